@@ -1,0 +1,74 @@
+include = "signoff/fc_port.limits.toml"
+design = "designs/fc_port.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/fc_port/1_synth.v"
+def = "$build/fc_port/6_final.def"
+gds = "$build/fc_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fc_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fc_port.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's: FC pins add the top's strip buffer and wire to its budgets, and
+# core_clk signals cross the boundary flop to flop.
+[[timing.port]]
+name = ["fc_rx_data", "fc_rx_ctrl", "fc_rx_valid"]
+modes = ["func"]
+input_ns = [0.0, 1.10]
+
+[[timing.port]]
+name = ["fc_tx_data", "fc_tx_ctrl"]
+modes = ["func"]
+output_ns = [0.0, 1.22]
+
+[[timing.port]]
+name = ["enc_ready", "enc_flushed", "dec_data", "dec_valid", "dec_sop", "dec_eop", "dec_empty",
+        "credit_return", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
+modes = ["func"]
+input_ns = [0.02, 0.50]
+
+[[timing.port]]
+name = ["enc_data", "enc_valid", "enc_sop", "enc_eop", "enc_empty", "enc_priority", "enc_bad",
+        "enc_flush", "dec_ready", "port_id", "cfg_ready", "cfg_rdata", "cfg_rvalid"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+optional = true
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain ones and are stitched into chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
+modes = ["func"]
+reason = "raw resets, each synchronized in its own domain by a reset synchronizer"

@@ -1,0 +1,42 @@
+include = "signoff/fcoe_adapter.limits.toml"
+design = "designs/fcoe_adapter.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/fcoe_adapter/1_synth.v"
+def = "$build/fcoe_adapter/6_final.def"
+gds = "$build/fcoe_adapter/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcoe_adapter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcoe_adapter.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fc_port"
+lef = "$build/fc_port/fc_port.lef"
+gds = "$build/fc_port/6_final.gds"
+lib = { slow = "$build/fc_port/fc_port_slow.lib", typical = "$build/fc_port/fc_port_typical.lib", fast = "$build/fc_port/fc_port_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain ones and are stitched into chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset, synchronized by the top's own reset synchronizer"
