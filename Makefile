@@ -1,0 +1,98 @@
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include tests/bench.mk
+
+RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv)))
+LEVELS := fc_port fcoe_adapter
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl
+
+.PHONY: all synth floorplan place abstract ci-flow early check-floorplan FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each stage
+# depends on a stamp that holds a digest of its inputs and is rewritten only when it differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# A stage fails, and leaves no result, when a constraint matched nothing
+define flow_stage
+	$(call run_flow,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(3).log) || (rm -f $(BUILD)/$(1)/$(3).odb; tail -20 $(BUILD)/$(1)/$(3).log; false)
+	$(call check_unmatched,$(BUILD)/$(1)/$(3).log) || (rm -f $(BUILD)/$(1)/$(3).odb; false)
+endef
+
+# STAGES OF ONE LEVEL
+# $(1) level, $(2) extra inputs of its floorplan, $(3) black boxes of its synthesis
+define level_rules
+$(BUILD)/$(1)/1_synth.stamp: FORCE
+	$$(call stamp,$$@,$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	rm -rf $(BUILD)/$(1)/stages && mkdir -p $(BUILD)/$(1)
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(RTL_FILES),constraints/$(1).func.sdc,,$(3)) || (tail -20 $(BUILD)/$(1)/1_synth.log; false)
+
+$(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(2) FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/1_synth.v $(2) $(FLOW_LIBRARY) flow/floorplan.tcl flow/$(1)/setup.tcl \
+		flow/$(1)/floorplan.tcl flow/$(1)/power.tcl constraints/$(1).func.sdc)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
+	$$(call flow_stage,$(1),floorplan,2_floorplan)
+
+$(BUILD)/$(1)/3_1_global.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/2_floorplan.def $(FLOW_LIBRARY) flow/global_place.tcl flow/$(1)/place.tcl)
+$(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/3_1_global.stamp
+	$$(call flow_stage,$(1),global_place,3_1_global)
+
+$(BUILD)/$(1)/3_place.stamp: $(BUILD)/$(1)/3_1_global.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/3_1_global.def $(FLOW_LIBRARY) flow/detail_place.tcl flow/$(1)/place.tcl)
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
+	$$(call flow_stage,$(1),detail_place,3_place)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+endef
+
+# PARTITION ABSTRACT
+# The LEF and one Liberty view a corner, each in a session of its own with one corner
+# loaded, timed from the constraints without their driving cells
+ABSTRACT_CORNERS := SS TT FF
+ABSTRACT_VIEWS := $(BUILD)/fc_port/fc_port.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/fc_port/fc_port_$(corner).lib)
+
+$(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/3_place.odb FORCE
+	$(call stamp,$@,$(BUILD)/fc_port/3_place.def flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
+$(ABSTRACT_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
+	grep -v '^set_driving_cell' constraints/fc_port.func.sdc > $(BUILD)/fc_port/abstract.sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+		ABSTRACT_CORNER=$$corner $(call run_flow,fc_port,flow/abstract.tcl,$(BUILD)/fc_port/abstract_$$corner.log) || exit 1; \
+	done
+
+$(eval $(call level_rules,fc_port,,))
+$(eval $(call level_rules,fcoe_adapter,$(ABSTRACT_VIEWS),fc_port))
+
+# LEVELS
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+abstract: $(ABSTRACT_VIEWS)
+
+# CI FLOW
+# The partition through global placement, whose checks stop it on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
+# then its netlist is proved equal to the RTL.
+ci-flow: $(BUILD)/fc_port/3_1_global.odb
+	$(call prove_equal,fc_port,3_1_global,)
+
+# SIGN-OFF BEFORE ROUTING
+early: $(BUILD)/fc_port/3_1_global.odb $(BUILD)/fcoe_adapter/1_synth.v
+	signoff run signoff/fc_port.toml --early $(BUILD)/fc_port/3_1_global.def -D build=$(BUILD)
+	signoff run signoff/fcoe_adapter.toml --early $(BUILD)/fcoe_adapter/1_synth.v -D build=$(BUILD)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(BUILD)/fc_port/3_1_global.odb
+	BLOCK=fc_port BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,94 @@
+# PATHS
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set block_dir $flow_dir/$block
+set results_dir $build_dir/$block
+file mkdir $results_dir
+
+set_thread_count $::env(THREADS)
+
+# Tool hooks live outside the flow, so that it keeps to plain OpenROAD commands
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
+
+# TECHNOLOGY AND CELLS
+set threshold_tags {R L SL}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag $threshold_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+
+# Liberty at one corner (SS, TT or FF); macros' views of that corner come after the cells
+proc read_corner_libraries {corner} {
+    global platform_dir
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+# Cells that repair and the tree builder may not use: scan flops and clock gates come only
+# from the swap and the wrappers, and DFFHQx4 has no scan twin.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+}
+
+# WIRES
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # Clock nets are routed on M5, whose resistance is far below the platform's default
+    set_wire_rc -clock -layer M5
+}
+
+# STAGES
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+}
+
+proc load_stage {name} {
+    global results_dir
+    read_db $results_dir/$name.odb
+}
+
+# A constraint file read for the flow, with its own helper for port budgets
+proc read_constraints {mode} {
+    global block flow_dir
+    read_sdc [file normalize $flow_dir/../constraints/$block.$mode.sdc]
+}
+
+# The flow times scan paths too, so scan_en stays free here and gets its buffer tree. It is
+# timed from core_clk with 40% of its period outside; flops of the other clocks see it
+# through the crossing bounds. The sign-off modes hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set period [get_property [get_clocks core_clk] period]
+    set_input_delay [expr {0.4 * $period}] -clock core_clk [get_ports scan_en]
+}
+
+# TIMING REPORT
+proc report_stage_timing {name} {
+    global results_dir
+    set report $results_dir/$name.timing.rpt
+    report_tns > $report
+    report_wns >> $report
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} >> $report
+    report_checks -path_delay min -group_path_count 5 >> $report
+    puts "timing report: $report"
+    report_tns
+    report_wns
+}

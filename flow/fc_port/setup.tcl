@@ -1,0 +1,41 @@
+# OUTLINE
+# 77 by 93 um at first, to be corrected from the first synthesis to 58% utilization
+set die_width 77.004
+set die_height 93.150
+set core_margin 0.540
+set target_utilization 0.58
+
+# LAYERS
+set signal_layers M2-M5
+set pin_layer M5
+
+# PINS
+# South edge, west to east: the FC lanes in the neighbour's order, with the FC clocks and
+# resets mid-edge. The top's pins for port N lie below these in the same order.
+proc bus_bits {name msb lsb} {
+    set bits {}
+    for {set i $msb} {$i >= $lsb} {incr i -1} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+set south_pins [concat [bus_bits fc_rx_data 127 0] [bus_bits fc_rx_ctrl 3 0] fc_rx_valid \
+                       fc_rx_clk fc_rx_rst_n fc_tx_rst_n fc_tx_clk \
+                       [bus_bits fc_tx_ctrl 3 0] [bus_bits fc_tx_data 127 0]]
+
+# North edge, west to east: the encapsulation stream (whose buffer lies west at the top),
+# configuration, credit and the core clock mid-edge, then the decapsulation stream.
+set north_pins [concat enc_valid enc_ready enc_sop enc_eop [bus_bits enc_empty 4 0] \
+                       [bus_bits enc_priority 2 0] enc_bad enc_flush enc_flushed \
+                       [bus_bits enc_data 255 0] \
+                       credit_return [bus_bits port_id 15 0] \
+                       cfg_valid cfg_write cfg_ready cfg_rvalid [bus_bits cfg_addr 7 0] \
+                       [bus_bits cfg_wdata 31 0] [bus_bits cfg_rdata 31 0] \
+                       core_rst_n core_clk scan_clk scan_mode scan_en \
+                       [bus_bits scan_in 7 0] [bus_bits scan_out 7 0] \
+                       [bus_bits dec_data 255 0] \
+                       dec_valid dec_ready dec_sop dec_eop [bus_bits dec_empty 4 0]]
+
+
+# SCAN
+# Eight chains, each in one clock domain; the domain's chains share its flops evenly.
+# The constraints time scan_in[N] and scan_out[N] on the same clocks.
+set scan_chains {core_clk {0 1 2 3} fc_rx_clk {4 5 6} fc_tx_clk {7}}
