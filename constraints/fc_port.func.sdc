@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fc_rx_clk fc_tx_clk}]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan flops take their D inputs and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the tester parks scan_clk low
+set_case_analysis 0 [get_ports scan_clk]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -63,11 +65,13 @@ foreach {clock chains period} {core_clk {0 1 2 3} 888.88 fc_rx_clk {4 5 6} 2352.
 }
 
 # RESETS
-# Raw resets are synchronized in their own domain by reset synchronizers. The bound keeps
-# the wire to the first stage within one core cycle, and hold is not checked on it.
-set raw_resets [get_ports {core_rst_n fc_rx_rst_n fc_tx_rst_n}]
-set_max_delay 888 -ignore_clock_latency -from $raw_resets
-set_false_path -hold -from $raw_resets
+# Raw resets are synchronized in their own domain by reset synchronizers. Each keeps its
+# hold check from its own clock, and its setup is bounded to one core cycle instead.
+foreach {reset clock} {core_rst_n core_clk fc_rx_rst_n fc_rx_clk fc_tx_rst_n fc_tx_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $reset]
+}
+# Raw resets are asynchronous: bounded above without clock latency
+set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n fc_rx_rst_n fc_tx_rst_n}]
 
 # CROSSINGS
 # Gray pointers and counts reach a synchronizer's first stage, and FIFO words are read only

@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Scan shift: scan flops take their scan inputs and clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the functional clocks are stopped low
+set_case_analysis 0 [get_ports {core_clk fc_rx_clk fc_tx_clk}]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -17,6 +17,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan flops take their D inputs and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the tester parks scan_clk low
+set_case_analysis 0 [get_ports scan_clk]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -76,8 +78,12 @@ foreach port {0 1 2 3} {
 
 # RESETS
 # Raw resets are synchronized in their own domain by reset synchronizers, here and in each
-# partition. The bound keeps the wire to the first stage within one core cycle, and hold
-# is not checked on it.
-set raw_resets [get_ports {core_rst_n fc_rx_rst_n[*] fc_tx_rst_n[*]}]
-set_max_delay 888 -ignore_clock_latency -from $raw_resets
-set_false_path -hold -from $raw_resets
+# partition. Each keeps its hold check from its own clock, and its setup is bounded to one
+# core cycle instead.
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+foreach port {0 1 2 3} {
+    set_input_delay {*}[at_mean_arrival fc_rx_clk$port] 0 [get_ports "fc_rx_rst_n\[$port\]"]
+    set_input_delay {*}[at_mean_arrival fc_tx_clk$port] 0 [get_ports "fc_tx_rst_n\[$port\]"]
+}
+# Raw resets are asynchronous: bounded above without clock latency
+set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n fc_rx_rst_n[*] fc_tx_rst_n[*]}]

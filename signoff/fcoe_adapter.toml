@@ -25,7 +25,7 @@ name = "fakeram_256x128"
 name = "fc_port"
 lef = "$build/fc_port/fc_port.lef"
 gds = "$build/fc_port/6_final.gds"
-lib = { slow = "$build/fc_port/fc_port_slow.lib", typical = "$build/fc_port/fc_port_typical.lib", fast = "$build/fc_port/fc_port_fast.lib" }
+lib = { slow = "$build/fc_port/fc_port_SS.lib", typical = "$build/fc_port/fc_port_TT.lib", fast = "$build/fc_port/fc_port_FF.lib" }
 
 # SCAN
 [[inserted]]
