@@ -1,0 +1,847 @@
+Plentywood-FCOE specification
+=============================
+
+The adapter joins four 64GFC Fibre Channel ports to one 256-bit FCoE stream of
+the switch fabric. Frames received on an FC port are delineated and checked,
+wrapped in Ethernet, VLAN and FCoE headers, given an Ethernet FCS and stored in a
+shared frame buffer until fabric egress takes them. Frames arriving on fabric
+ingress take the reverse path to an FC transmit link. The switch holds six
+adapters for its 24 FC ports.
+
+The block is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a top level,
+``fcoe_adapter``, with four hardened copies of one port partition, ``fc_port``
+(``u_port0`` to ``u_port3``). The ports, the stream protocols and every register
+are given in the interface specification. This document gives the structure, the rules
+behind the behaviour seen at those ports, and the arithmetic behind the main
+sizes.
+
+Figures marked *estimate* rest on an assumption that no run has measured yet,
+most often the typical-only SRAM model.
+
+Plan
+----
+
+Levels and units
+~~~~~~~~~~~~~~~~
+
+=================  =========  ================  ==============================================
+unit               level      clock             job
+=================  =========  ================  ==============================================
+``rx_delineate``   fc_port    ``fc_rx_clk``     finds SOF, EOF and R_RDY in any lane, checks
+                                                frame length, counts frames
+``rx_crc``         fc_port    ``fc_rx_clk``     FC CRC over 128 bits a cycle
+``rx_fifo``        fc_port    both              ``CDC_DEPTH`` entries of two FC words
+``encap``          fc_port    ``core_clk``      aligns content to beats, adds header and
+                                                trailer
+``fcs_gen``        fc_port    ``core_clk``      Ethernet FCS, 256 bits a cycle, pipelined
+``fcs_check``      fc_port    ``core_clk``      FCS of frames from the top
+``decap``          fc_port    ``core_clk``      strips headers, restores SOF and EOF
+``tx_fifo``        fc_port    both              ``CDC_DEPTH`` entries of two FC words
+``tx_framer``      fc_port    ``fc_tx_clk``     sends frames, R_RDY and idles, keeps
+                                                transmit BB_Credit and the R_RDY ledger
+``port_regs``      fc_port    ``core_clk``      the partition's registers and counters
+``enc_buffer``     top        ``core_clk``      encapsulation half of the frame buffer,
+                                                its queue manager and egress scheduler
+``dec_buffer``     top        ``core_clk``      decapsulation half of the frame buffer and
+                                                its queue manager
+``fabric_rx``      top        ``core_clk``      FCS and length check, parsing and routing
+                                                of fabric ingress
+``fabric_tx``      top        ``core_clk``      merges data, PFC frames and configuration
+                                                responses onto fabric egress
+``pfc``            top        ``core_clk``      pause timers for received PFC, pause state
+                                                and PFC frames to send
+``config``         top        ``core_clk``      configuration requests, top registers,
+                                                ``cfg_*`` bus to the partitions
+=================  =========  ================  ==============================================
+
+The encapsulation path runs ``rx_delineate``, ``rx_crc``, ``rx_fifo``,
+``encap``, ``fcs_gen``, ``enc_buffer``, ``fabric_tx``. The decapsulation path
+runs ``fabric_rx``, ``dec_buffer``, ``fcs_check``, ``decap``, ``tx_fifo``,
+``tx_framer``. SRAMs, clock gates, clock muxes and synchronizers are reached only
+through their wrappers (``sram_256x128``, ``clock_gate``, ``clock_mux``,
+``sync_cell``, ``reset_sync``).
+
+Floorplan
+~~~~~~~~~
+
+The top is a rectangle of about 360 by 216 um with its long side to the south.
+Every wide interface meets the port-group neighbour on the south edge, in the
+neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
+
+- A strip of top rows 4 um high runs along the south edge and holds the port
+  buffers.
+- The four partitions, 77 by 93 um each, stand on that strip in the order 0 to 3
+  from the west. Their FC pins are on their south edge, their ``enc``, ``dec``,
+  ``cfg``, ``credit_return``, ``enc_flush`` and clock pins on their north edge.
+- The fabric gap between partitions 1 and 2 is 30 um wide. The fabric input and
+  output registers sit at its foot, and the fabric bus climbs it to the logic
+  band, partly on M7 over the partitions.
+- The 16 SRAMs stand in one row along the north edge, the west half for
+  encapsulation and the east half for decapsulation. Each bank pair is two
+  SRAMs mirrored so that their pin edges face a shared channel, which holds the
+  pair's address, data and read-mux cells.
+- The logic band between the SRAM row and the partitions holds the crossbars,
+  both queue managers, ``pfc`` and ``config``, with ``fabric_rx`` and
+  ``fabric_tx`` close to the gap.
+
+Widths along the south edge: 4 x 77 um of partitions, 30 um of gap and two
+channels of 10 um make 358 um, which leaves 1 um at each side. Widths along the
+north edge: the SRAM is 16.72 by 84 um with every pin on one long edge (M4), so a
+bank pair with a 10 um channel is 2 x 16.72 + 10 = 43.4 um, and eight pairs take
+347.5 um. The remaining 12.5 um gives a 1.5 um halo between pairs. Heights: the
+strip (4 um), the partitions (93 um) and the SRAM row (84 um) leave a logic band
+of 35 um. Every plain channel is at most 12 um, the fabric gap aside.
+
+Pin density on the south edge: a port has 265 signal pins (128 + 4 + 1 in,
+128 + 4 out) over its 77 um, 3.4 pins per um, on M5. The fabric has 530 signal
+pins. On M5 and M7 together, placed every fourth track (0.192 um on M5,
+0.256 um on M7), they need about 58 um,
+so they spread from the gap under the south edges of partitions 1 and 2 and are
+brought to the gap on M6 and M7 above the partitions' M5.
+
+Clocks, modes and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==========  =====================================
+clock                              period      use
+=================================  ==========  =====================================
+``core_clk``                       888.88 ps   top and the core side of every
+                                               partition
+``fc_rx_clk[N]`` (partition:       2352.94 ps  receive side of port N, recovered by
+``fc_rx_clk``)                                 the lane, asynchronous to all others
+``fc_tx_clk[N]`` (partition:       2352.94 ps  transmit side of port N, within
+``fc_tx_clk``)                                 100 ppm of receive, asynchronous
+``scan_clk``                       5000 ps     every register, shift mode only
+=================================  ==========  =====================================
+
+There are two modes. In ``func`` the constraints hold ``scan_mode`` and
+``scan_en`` at 0. In ``shift`` both are 1 and only ``scan_clk`` runs. Each level
+muxes its own clock roots to ``scan_clk`` through ``clock_mux``, selected by
+``scan_mode``. Every register is a scan flop, and chains stay within one clock
+domain, eight chains at each level.
+
+Resets are synchronous, active low and one per domain: ``core_rst_n``,
+``fc_rx_rst_n[N]`` and ``fc_tx_rst_n[N]``. Each level synchronizes every raw
+reset in its own domain with ``reset_sync``, so that no raw reset reaches logic.
+Note that the top and the partitions release ``core_rst_n`` through separate
+synchronizers and can leave reset a cycle apart, which the registered ``ready``
+of every boundary stream covers.
+
+Frame formats
+-------------
+
+Byte and lane order of the 128-bit FC word and the 256-bit beat are given in
+the interface specification. On the FC link, byte 0 of lane 0 goes first. In a beat, byte 0
+is ``data[255:248]``.
+
+FC frame and ordered sets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An FC frame is a SOF ordered set, its content and an EOF ordered set. The
+content is the 24-byte FC header, a payload of 0 to 2112 bytes in whole words
+and the 4-byte CRC, so 7 to 535 words. SOF and EOF may sit in any lane. The CRC
+is the Ethernet CRC-32 over header and payload (polynomial 0x04C11DB7, reflected,
+preset to all ones, complemented, sent least significant byte first).
+
+======================  ============  =====  ===========================================
+field                   header bytes  bits   use
+======================  ============  =====  ===========================================
+D_ID                    1 to 3               byte 1 domain, byte 2 area (fabric routing
+                                             of the reverse direction)
+CS_CTL                  4             7:5    priority of the frame
+S_ID                    5 to 7               low half of the FCoE source MAC
+======================  ============  =====  ===========================================
+
+Every ordered set starts with K28.5 (0xBC) and is flagged in its word's control
+bits. Transmit uses the byte 1 shown. Receive also accepts 0xB5 in byte 1 of EOFn,
+EOFt and EOFa, and 0xAA in byte 1 of EOFni (the other running disparity).
+
+===========  ===============  ==================
+set          bytes 0 to 3     FC-BB-5 code byte
+===========  ===============  ==================
+Idle         BC 95 B5 B5
+R_RDY        BC 95 4A 4A
+SOFf         BC B5 58 58      0x28
+SOFi2        BC B5 55 55      0x2D
+SOFn2        BC B5 35 35      0x35
+SOFi3        BC B5 56 56      0x2E
+SOFn3        BC B5 36 36      0x36
+EOFn         BC 95 D5 D5      0x41
+EOFt         BC 95 75 75      0x42
+EOFni        BC 8A D5 D5      0x49
+EOFa         BC 95 F5 F5      0x50
+===========  ===============  ==================
+
+Receive classifies each flagged lane as follows.
+
+- Outside a frame, a known SOF starts a frame. A lane with byte 1 = 0xB5 and
+  bytes 2 and 3 equal that is neither a known SOF nor an EOF is an unknown SOF:
+  it starts a frame that is marked as a length error. An EOF outside a frame
+  (its SOF was lost) is a frame of its own with no content, marked as a length
+  error, so that the far end still gets its R_RDY. R_RDY is counted for
+  transmit credit. Every other ordered set is a fill word.
+- Inside a frame, a known EOF ends the frame. A SOF ends the frame as a length
+  error and starts the next one. Any other flagged lane ends the frame as a
+  length error, and an R_RDY among them is still counted for credit.
+- A frame whose content passes 535 words is closed as a length error at the
+  536th word. Lanes up to and including the next EOF are then discarded, so the
+  frame costs the far end one credit and earns one R_RDY. A SOF ends that state.
+- Unflagged lanes outside a frame are ignored.
+
+Transmit places at least six ordered sets between an EOF and the next SOF, and
+starts a SOF in any lane. Between frames it sends idles and R_RDYs only.
+
+FCoE encapsulation
+~~~~~~~~~~~~~~~~~~
+
+``encap`` turns an FC frame with C content bytes into an Ethernet frame of
+C + 40 bytes: a 32-byte header, the content, a 4-byte trailer and the FCS.
+
+=========  ==========================================================
+bytes      contents
+=========  ==========================================================
+0 to 5     destination MAC: the port's FCF MAC register
+6 to 8     source MAC, high half: the port's FC_MAP register
+9 to 11    source MAC, low half: the frame's S_ID
+12 to 13   0x8100
+14 to 15   TCI: priority (CS_CTL bits 7:5) in bits 15:13, DEI 0,
+           VLAN register in bits 11:0
+16 to 17   0x8906
+18         version 0 in bits 7:4, bits 3:0 zero
+19 to 30   zero
+31         SOF code byte
+32 on      FC content, header first (beat 1 starts with header byte 0)
+C+32       EOF code byte
+C+33..35   zero
+C+36..39   Ethernet FCS over bytes 0 to C+35
+=========  ==========================================================
+
+A full-size frame (C = 2140) is 2180 bytes, 69 beats, with 28 empty bytes in the
+last beat. A frame that failed on receive still leaves ``encap`` as a frame of at
+least one beat, with ``enc_bad`` on its last beat. Its contents are not defined,
+and the top frees it.
+
+``decap`` accepts tagged frames (content from byte 32) and untagged frames
+(EtherType 0x8906 at byte 12, content from byte 28). It ignores the version and
+reserved bytes, restores SOF and EOF from their code bytes and drops the
+trailer. If the FCS fails, the frame is already leaving on the link, so it is
+closed with EOFni in place of its EOF and counted.
+
+PFC frame
+~~~~~~~~~
+
+Received PFC frames may carry an 802.1Q tag, which is skipped. Sent PFC frames
+are untagged, 64 bytes, 2 beats.
+
+=========  ==========================================================
+bytes      contents
+=========  ==========================================================
+0 to 5     01-80-C2-00-00-01
+6 to 11    adapter MAC (top registers)
+12 to 13   0x8808
+14 to 15   opcode 0x0101
+16 to 17   class-enable vector, bit p for priority p (sent: 0x00FF)
+18 to 33   eight pause times of 2 bytes, priority 0 first
+34 to 59   zero
+60 to 63   FCS
+=========  ==========================================================
+
+One pause quantum is 512 bit times, which is 2 core cycles on the 256-bit bus.
+
+Configuration request and response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration uses EtherType 0x88B5. A request may carry an 802.1Q tag, which
+shifts the fields below by 4 bytes. The response is untagged. Both are 64 bytes.
+The destination MAC of a request is not checked.
+
+=========  ===========================  ==================================
+bytes      request                      response
+=========  ===========================  ==================================
+0 to 5     destination MAC              the request's source MAC
+6 to 11    source MAC                   adapter MAC
+12 to 13   0x88B5                       0x88B5
+14 to 15   sequence number              the request's sequence number
+16         opcode: 0x00 read,           request opcode OR 0x80
+           0x01 write
+17         target: 0 to 3 port N,       the request's target
+           4 top
+18         register address             the request's address
+19 to 22   write data, big-endian       read data, or the request's data
+                                        for a write
+23         ignored                      status: 0x00 done, 0x01 error
+24 to 59   ignored                      zero
+60 to 63   FCS                          FCS
+=========  ===========================  ==================================
+
+Frame buffer
+------------
+
+Cells and bank pairs
+~~~~~~~~~~~~~~~~~~~~
+
+The buffer is 16 SRAMs of 256 words by 128 bits (64 KB), 8 for each direction,
+used as 4 bank pairs of 256 bits. A cell is 8 beats (256 bytes), so each
+direction holds 128 cells. A frame starts a new cell, on any bank pair s, and s
+is stored with the frame. Beat w of a cell lies in bank pair (s + w) mod 4, at
+row 2c or 2c + 1 of cell c.
+
+The calendar
+~~~~~~~~~~~~
+
+Each direction runs a fixed 16-cycle calendar, counted from the end of core
+reset. The fabric-side stream (ingress writes for decapsulation, egress reads for
+encapsulation) owns bank pair t mod 4 in cycle t. In each round of four cycles
+one port is left out in rotation (port r in round r), and the three other ports
+own the three other pairs. We assign the pairs so that a port never waits more
+than 7 cycles for a given pair (F is the fabric side, Pn is port n):
+
+=====  =====  =====  =====  =====
+cycle  pair0  pair1  pair2  pair3
+=====  =====  =====  =====  =====
+0      F      P1     P2     P3
+1      P3     F      P1     P2
+2      P2     P3     F      P1
+3      P1     P2     P3     F
+4      F      P2     P3     P0
+5      P0     F      P2     P3
+6      P3     P0     F      P2
+7      P2     P3     P0     F
+8      F      P1     P0     P3
+9      P3     F      P1     P0
+10     P0     P3     F      P1
+11     P1     P0     P3     F
+12     F      P2     P1     P0
+13     P0     F      P2     P1
+14     P1     P0     F      P2
+15     P2     P1     P0     F
+=====  =====  =====  =====  =====
+
+In rounds 0 and 1 the port k places after the left-out port owns pair
+(t + k) mod 4, and in rounds 2 and 3 pair (t − k) mod 4. Note that the plain
+rotation, (t + k) mod 4 in every round, leaves a port up to 9 cycles from a pair.
+A search over all assignments of this form finds no longest gap shorter than 8
+cycles between two slots of one port on one pair, so 7 cycles of waiting is the
+least this form allows.
+
+Every port meets every pair three times in 16 cycles and has 12 slots, 0.75
+beats a cycle or 216 Gb/s, four times what an FC port needs. No two requesters
+ever meet on a bank pair, so the crossbars are fixed by the cycle count and need
+no arbitration.
+
+Staging and reorder buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a 4-beat staging buffer for writes (encapsulation) and a 4-beat
+reorder buffer for reads (decapsulation). A beat waits in it until its port owns
+the pair the beat belongs to. Fabric egress has a 4-beat reorder buffer, so that
+a frame leaves at one beat a cycle whatever its start pair.
+
+Fabric ingress has a 4-beat staging buffer too, because ``fabric_in_valid`` may
+fall inside a frame. Once a frame's first beat is written, later beats meet
+their pair in consecutive cycles only while they arrive in consecutive cycles.
+After a cycle without a beat, the next beat waits up to 3 cycles for its pair,
+and beats arriving meanwhile queue behind it. The lag never exceeds 3 beats,
+because beats arrive at one a cycle at most and are written at one a cycle once
+aligned, so 4 beats of staging never overflow.
+
+Queues, cells and the free list
+-------------------------------
+
+Each direction's queue manager keeps 32 queues (port x 8 + priority) as linked
+lists of cells: head, tail and occupancy in cells per queue, a next-cell table
+and a free list, all in flip-flops. A frame is linked onto its queue only at its
+last beat. A frame that ends bad is freed instead. Occupancy is updated and
+compared with its thresholds in the same cycle, because a queue can take a write
+and a read every cycle.
+
+Encapsulation:
+
+- Each port may hold at most 27 cells. A frame that would need a 28th cell is
+  dropped, its cells are freed, it is counted (ENC_EXCESS) and it is still
+  credited.
+- The egress scheduler starts frames only from queues whose priority is not
+  paused by received PFC. A frame in progress always finishes. Among eligible
+  queues it takes one frame from each in round-robin order. Frames of one queue
+  leave in the order received.
+- When a frame's last cell is freed (sent, freed as bad, or dropped as excess),
+  ``credit_return`` pulses for its port.
+
+Decapsulation:
+
+- A frame goes to queue (port, priority) with the port chosen by D_ID bytes 1
+  and 2 against each port's PORT_ID (the lowest matching port wins) and the
+  priority taken from the VLAN PCP (untagged: 0).
+- A frame of a lossless priority (PFC_ENABLE bit set) is always admitted. Should
+  the buffer run out of cells inside such a frame, the frame is dropped and
+  counted (DEC_DROPPED). This does not happen while the fabric keeps to the
+  pause response time assumed below.
+- A frame of a lossy priority is dropped at its first beat and counted when
+  free cells are at or below SHARED_XOFF or its queue holds XOFF_CELLS or more,
+  so lossy traffic never uses the shared headroom.
+- Each partition takes frames from its eight queues in round-robin order, only
+  while it has transmit credit for them. Frames of one queue leave in the order
+  received.
+
+Credit
+------
+
+Receive
+~~~~~~~
+
+Each port advertises three credits of full-size frames. Every frame received
+earns exactly one R_RDY in the end, whether stored, freed as bad, dropped as
+excess or dropped inside the partition. The only exception is an FC link reset,
+after which both ends start afresh.
+
+The transmit side keeps the R_RDY ledger in ``fc_tx_clk``. Its inputs cross as
+Gray counts that step by one at most per cycle.
+
+- received: every frame ``rx_delineate`` saw, from ``fc_rx_clk``
+- delivered: frames handed to the core side, from ``fc_rx_clk``
+- credited: ``credit_return`` pulses, from ``core_clk``, accumulated in
+  ``fc_tx_clk`` so that they survive a core reset
+- lost: frames delivered and never credited because of a core reset
+- sent: R_RDYs sent for received frames
+
+An R_RDY is due while sent < (received − delivered) + credited + lost. The
+receive side hands a frame to the core side (at its SOF) only while its own
+crossing is up and ``deliver_enable`` is set, a level from the transmit side.
+The transmit side clears ``deliver_enable`` when the core side goes down, waits
+for the receive side to acknowledge, adds delivered − credited to lost, and sets
+``deliver_enable`` again once the core side is up. Frames that arrive in
+between are dropped whole at the front end and so are credited by the
+partition itself.
+
+For verification the ledger reduces to two rules. When a link is quiet (every
+frame sent to the port has been freed or dropped), R_RDYs sent since the link
+started equal frames received since then. At any time, R_RDYs sent never exceed
+frames received less the port's frames still stored in the adapter.
+
+R_RDYs collect in the ledger, so two or more R_RDYs due in one cycle leave in
+successive ordered-set slots. Received R_RDYs, up to four per word, collect in a
+pending count in ``fc_rx_clk`` so that the Gray count to ``fc_tx_clk`` steps by
+one at most per cycle.
+
+Transmit
+~~~~~~~~
+
+The transmit BB_Credit count is TX_CREDIT at link start, less one for every
+frame started and plus one for every R_RDY received. The partition takes a frame
+from the top only when it has credit for it beyond the frames it already holds,
+so frames waiting for credit stay in the decapsulation buffer and count towards
+its pause thresholds. ``tx_framer`` starts a frame only when ``tx_fifo`` holds
+the frame's last entry or is full.
+
+Within a gap, due R_RDYs take the first ordered-set slots. The next frame starts
+after six ordered sets when it has credit and no further R_RDY is due. A frame
+in progress is never interrupted, so R_RDYs that fall due during a frame leave
+right after its EOF.
+
+PFC
+---
+
+Sending: each decapsulation queue has an XOFF state, set when its occupancy
+reaches XOFF_CELLS and cleared when it falls below XON_CELLS (set wins if both
+hold). A shared state is set while free cells are at or below SHARED_XOFF. The
+pause state of priority p is PFC_ENABLE[p] AND (the OR of its four queues' XOFF
+states, OR the shared state). ``pfc`` requests a PFC frame whenever the pause
+state of any priority changes, and, while any priority is paused, again every
+PAUSE_QUANTA core cycles after the last one started (half the pause time). A
+sent frame carries the whole state, taken when ``fabric_tx`` starts it:
+PAUSE_QUANTA for a paused priority and 0 for the others. If the state changes
+again while a frame waits, one frame carries the latest state. After a core
+reset ``pfc`` sends one frame with every time 0, so that a fabric paused before
+the reset resumes at once.
+
+Receiving: a good PFC frame, at its last beat, loads the pause timer of every
+priority whose class-enable bit is set with 2 x its time in core cycles. A
+priority is paused while its timer is not zero. A load in the cycle where the
+timer would reach zero wins. PFC_ENABLE does not affect received PFC.
+
+``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
+configuration response, then data.
+
+Configuration
+-------------
+
+``fabric_rx`` passes a good 0x88B5 frame to ``config`` at its last beat. Up to
+four requests wait, counted from acceptance until their response starts on
+fabric egress. A fifth is dropped and counted (CFG_DROPPED) and gets no
+response. ``config`` serves requests one at a time in arrival order. It answers
+top registers itself and sends partition requests over that port's ``cfg_*``
+bus, one outstanding, and decides the status byte from its own address map. A
+write is in effect everywhere before its response starts on fabric egress.
+
+Resets of one domain
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset. Every crossing
+FIFO and Gray count clears both its ends together through a handshake: the side
+in reset raises its flag and holds its pointers until the other side
+acknowledges that it has stopped reading them. The frame in progress is dropped
+as bad on the side that is up. No stale word and no false credit is read.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- The top and the core side of every partition are reset. Both buffers, every
+  queue, the PFC state, the configuration queue and every counter are cleared,
+  and the registers return to their reset values.
+- ``fabric_in_ready`` is low. ``fabric_out_valid`` is low, and a frame cut on
+  egress is never completed, so the fabric discards it.
+- The FC domains keep running. Receive drops every frame whole at the front end.
+  Transmit cuts a frame in progress with EOFni and sends idles and the R_RDYs
+  owed.
+- The ledger repays every frame delivered and not credited, and every frame
+  dropped meanwhile. Transmit credit and received R_RDYs are unaffected.
+- After the reset, ``pfc`` sends one PFC frame with all times zero. A core reset
+  is not a link reset, so the far ends keep their credit.
+
+Receive reset of one port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``fc_rx_rst_n[N]`` pulse is a link reset of port N. The frame being received
+is cut and reaches the core side marked bad, or not at all. The partition starts
+the flush below, and the link restarts with fresh credit at both ends.
+
+Transmit reset of one port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``fc_tx_rst_n[N]`` pulse is also a link reset of port N. ``fc_tx_data``
+shows idles while in reset. The partition takes the rest of a ``dec`` frame in
+progress and discards it, then keeps ``dec_ready`` low until the link is up
+again, so frames for the port wait in the decapsulation buffer. The flush below
+follows.
+
+Link reset flush
+~~~~~~~~~~~~~~~~
+
+An FC link reset restarts credit, so the port's old frames must leave the
+encapsulation buffer without ``credit_return``. Otherwise they would hold the
+port's 27 cells against the far end's fresh credit and later return R_RDYs for
+frames sent before the reset. The sequence is:
+
+1. The partition sees either FC domain of the port go down and raises
+   ``enc_flush``. Its receive side drops every new frame (RX_DROPPED), its
+   transmit side sends idles without R_RDY, and it ignores ``credit_return``.
+2. While the top sees ``enc_flush``, it frees every stored frame of the port
+   without ``credit_return``, drops every beat from the port, including the rest
+   of a frame in progress, lets a frame of the port already on egress finish and
+   frees it uncredited.
+3. When the port holds no cell, no beat of it is staged and no frame of it is on
+   egress, the top raises ``enc_flushed``.
+4. When both FC domains are out of reset, their crossings are up and
+   ``enc_flushed`` is high, the partition lowers ``enc_flush``.
+5. The top lowers ``enc_flushed`` when it sees ``enc_flush`` low.
+6. When the partition sees ``enc_flushed`` low, the link starts: transmit credit
+   is TX_CREDIT, the ledger is cleared, frames are delivered again, ``dec_ready``
+   may rise and STATUS shows the link up.
+
+A further FC reset during the flush extends it at step 4. A core reset during
+the flush empties the buffer, and the link starts at step 6 once the core side
+is up. The far end must treat the port as down from the start of the reset until
+STATUS shows it up, and then starts with three credits.
+
+Sizes and margins
+-----------------
+
+Cells per frame
+~~~~~~~~~~~~~~~
+
+An FC frame with C content bytes (C = payload + 28) becomes C + 40 bytes, so it
+takes ceil((C + 40) / 32) beats and ceil(beats / 8) cells. A full-size frame
+takes 69 beats and 9 cells, as does every frame with more than 2,008 content
+bytes. The smallest FCoE frame the adapter accepts is an
+untagged one of 64 bytes, which takes 2 beats and one cell.
+
+Buffer budget
+~~~~~~~~~~~~~
+
+Encapsulation: 3 credits x 9 cells x 4 ports = 108 of 128 cells. A port that
+keeps its BB_Credit therefore never finds the buffer full, and the limit of
+27 cells a port (3 x 9) means a sender that exceeds its credit loses only its own
+excess frames. A paused priority keeps its frames and their credits, which is
+how pause state holds back the FC senders.
+
+Three credits cover the credit round trip at line rate with full-size frames.
+A sender starts frame 1 at time 0 and finishes frame 3 after 3 x 136 FC cycles
+= 960 ns. Frame 1 is fully received after 320 ns. It then needs about 30 ns
+through ``rx_fifo`` and ``encap``, at most 3 x 69 + 69 egress beats = 245 ns
+behind three other ports' frames, and 15.3 ns for the R_RDY, about 610 ns in
+all. This leaves 350 ns of margin.
+
+Pause headroom and the shared threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We assume that the fabric starts no new frame of a paused priority later than
+64 core cycles after the last beat of the PFC frame leaves fabric egress, and
+finishes a frame already started. Integration must confirm this figure. From the
+cycle a threshold is crossed, fabric ingress can deliver one beat a cycle for:
+
+==============================================================  ======
+step                                                            cycles
+==============================================================  ======
+state compared and registered                                   1
+``pfc`` raises its request                                      1
+egress frame in progress finishes (full size)                   68
+PFC frame built and sent (4 pipeline cycles and 2 beats)        6
+fabric pause response (assumed)                                 64
+smallest frame already started at the fabric finishes           1
+beats accepted but not yet holding a cell (boundary register,   8
+parsing, staging)
+total                                                           149
+==============================================================  ======
+
+With the smallest frame, 2 beats and one cell, 149 beats take 75 cells. This is
+the headroom every XOFF needs. Reserving it for each of 32 queues is impossible
+(32 x 75 is far beyond 128), and per-queue thresholds alone fail. Even at one
+cell, each priority collects about 18 full-size cells before its pause takes
+effect, and eight priorities would need 144 cells. The shared state reserves one headroom for the single ingress stream, so
+SHARED_XOFF must be at least 75. We give it 5 cells of margin (its default is
+in the interface specification), which leaves 48 cells, five full-size frames, for normal
+queueing. XOFF_CELLS and XON_CELLS default to two full-size frames and one.
+
+The shared threshold costs no throughput. Once the fabric resumes, the first new
+beat arrives about 150 cycles after free cells rise above the threshold. In that
+time four ports at line rate drain at most 4 x 150 / 360 full-size frames, about
+15 cells, far less than the 48 cells in use.
+
+Throughput by frame size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric bus carries 256 bits at 1.125 GHz, 288 Gb/s. Four FC ports carry
+4 x 128 bits at 425 MHz, 217.6 Gb/s. At line rate an FC frame with C content
+bytes takes (C / 4 + 8) / 4 FC cycles with SOF, EOF and six ordered sets. The
+egress load from four ports is therefore
+4 x 425 MHz x 4 / (C / 4 + 8) x ceil((C + 40) / 32) / 1.125 GHz.
+
+=======  =====  =====  =====  =========  ==========
+payload  C      beats  cells  FC cycles  egress load
+=======  =====  =====  =====  =========  ==========
+0        28     3      1      3.75       120.9 %
+16       44     3      1      4.75       95.4 %
+36       64     4      1      6.00       100.7 %
+64       92     5      1      7.75       97.5 %
+128      156    7      1      11.75      90.0 %
+256      284    11     2      19.75      84.2 %
+512      540    19     3      35.75      80.3 %
+1024     1052   35     5      67.75      78.1 %
+2048     2076   67     9      131.75     76.8 %
+2112     2140   69     9      135.75     76.8 %
+=======  =====  =====  =====  =========  ==========
+
+Encapsulation holds four ports at line rate for every payload except 0 to 12
+and 32 to 36 bytes, where the 40 bytes of encapsulation and the rounding to
+beats ask for up to 121% of the bus. For those sizes the buffer fills, R_RDYs
+wait, and each port gets 83% of line rate or more with nothing lost.
+Decapsulation is limited by the FC links, since 288 Gb/s of ingress exceeds what
+four links take. Each port's 12 calendar slots in 16 cycles are four times its
+need in both directions.
+
+Crossing FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+Each side keeps its pointer in a Gray-coded register that drives the
+synchronizer with no logic between, and the synchronizers have 3 stages. Take
+``rx_fifo``: an entry written at FC edge 0 is seen by the core after at most
+3 core cycles plus one for phase (3.56 ns, 1.51 FC cycles), read, and its read
+pointer changes at the next core edge. The FC side captures that change at FC
+edge 2, resolves it through edges 3 and 4, and can write the slot again at
+edge 5. The round trip is therefore 5 FC cycles, and at most ``CDC_DEPTH``
+entries can be written in any 5 consecutive FC cycles. ``tx_fifo`` has the same
+round trip in the other direction.
+
+An entry holds two FC words of one frame. We counted the entries written in any
+5 consecutive cycles over every content length and SOF lane:
+
+===============================  ===================  ===================
+spacing between frames           entries in 5 cycles  entries in 6 cycles
+===============================  ===================  ===================
+six ordered sets (FC minimum)    3                    4
+two ordered sets                 4                    4
+none (EOF and SOF adjacent)      4                    5
+===============================  ===================  ===================
+
+The smallest depth that holds line rate is 3 entries for frames spaced as FC
+requires, and 4 for any spacing at all. Every accepted depth (4 to 12, even)
+therefore holds line rate, and 4 still holds it with one more register on either
+side of the crossing when frames keep the FC spacing. Long frames need only
+0.5 entries a cycle. Depths are even because a Gray cycle of even length exists
+for every even depth. With one word an entry, as first planned, depth 4 carries
+only 4 words in 5 cycles and fails.
+
+Synchronizer depth
+~~~~~~~~~~~~~~~~~~
+
+We use the failure-rate estimate of "Chapter 2. Timing and synchronisation",
+section 2.1. A synchronizer fails with probability
+P = t_a x f_c x exp(−t_w / tau) for each data change, where t_a is the aperture,
+f_c the sampling clock, t_w the resolution time and tau the flop's time
+constant. With f_d data changes per second, MTBF = 1 / (P x f_d). Our formula
+reproduces the section's example (2.59e17 s).
+
+Assumptions (*estimate*, no run measured them): tau = 20 ps and t_a = 20 ps for
+an ASAP7 scan flop at SS, 0.63 V, 100 C, and 110 ps of each stage's period lost
+to clock-to-output, setup and uncertainty.
+
+The count: each port has 8 Gray-coded buses (the two pointers of each FIFO, and
+the R_RDY, credit, received and delivered counts) and about 20 single-bit
+handshake and status flags, and each adapter synchronizes 21 raw resets. For six
+adapters that is about 800 synchronizers. We bound every one by the worst pair,
+sampling at 1.125 GHz a signal changing at 425 MHz. A Gray bus changes one bit at
+a time, so it counts once.
+
+============  ================  ===========================
+stages        t_w (core_clk)    MTBF of the switch
+============  ================  ===========================
+2             779 ps            0.34 years
+3             1558 ps           2.8e16 years
+============  ================  ===========================
+
+Three stages keep the switch above 1,000 years for any tau up to 33 ps. Two
+stages would need tau under 17 ps. We use 3 stages in every synchronizer
+(``SYNC_STAGES``). Crossings that sample at 425 MHz have far more margin.
+
+R_RDY return
+~~~~~~~~~~~~
+
+A freed buffer must reach the link as R_RDY within 4 core cycles plus 5 FC
+cycles (3.56 + 11.76 = 15.3 ns) when the link is between frames.
+
+=========================================================  =========
+step                                                       budget
+=========================================================  =========
+top frees the last cell and registers ``credit_return``    1 core
+partition boundary register                                1 core
+credit count Gray register                                 1 core
+spare                                                      1 core
+first synchronizer stage, including phase                  1 FC
+second and third stages                                    2 FC
+ledger compare and the framer's output register            1 FC
+spare                                                      1 FC
+=========================================================  =========
+
+The chain uses 3 core and 4 FC cycles, about 12.1 ns, if the framer's output
+register drives the pins with no logic after it.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets (FC receive input 1.06 ns, FC transmit output 1.18 ns,
+fabric ingress input 356 ps, fabric egress output 400 ps, scan 40% of the
+period) are the specification's limits. Setup uncertainty is 30 ps on
+``core_clk`` and 60 ps on the FC clocks, hold uncertainty 8 ps. Crossing paths
+are bounded to one ``core_clk`` period (888 ps) with ``set_max_delay
+-ignore_clock_latency`` and have no hold check, so Gray-coded bits arrive within
+a period of each other.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every signal crossing a partition boundary is driven from a register and
+captured into a register, clocks, resets and scan controls aside. The budget of
+a path between a top register and a partition register is:
+
+==================================================  =========
+share of the core_clk period                        ps
+==================================================  =========
+period                                              888.88
+setup uncertainty                                   −30
+skew across the hierarchy                           −100
+top: clock-to-output and the route to the pin       −460
+partition: pin to register, setup                   −298.88
+==================================================  =========
+
+The partition's constraints therefore set 560 ps (460 + 100) as input and
+output delay on every ``core_clk`` port, and 0 ps as the minimum. The FC ports
+pass through one buffer in the top's strip. We give that 30 ps, so the partition
+sets 1.09 ns input delay on ``fc_rx_*`` and 1.21 ns output delay on ``fc_tx_*``.
+Scan ports get 42% of the scan period. Budgets count from the mean clock arrival
+at the registers.
+
+Clock plan
+~~~~~~~~~~
+
+``core_clk`` enters mid-south at the foot of the fabric gap, passes the clock
+mux, climbs the gap and is spread by the top's tree to the top registers, the
+SRAMs and each partition's ``core_clk`` pin. The nominal insertion of an
+ordinary register is 500 ps at SS: 300 ps to a partition pin and 200 ps inside
+it. The limit is 595 ps from the pin to any register of either level, and skew
+is at most 100 ps across the hierarchy, scheduled offsets excluded.
+``fc_rx_clk[N]`` and ``fc_tx_clk[N]`` enter on port N's pin group and go
+straight into partition N, with at most 350 ps of insertion (320 ps inside the
+partition) and 80 ps of skew per domain.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Three groups are clocked apart from the 500 ps of ordinary registers. Each
+offset must land within 15 ps of its declared value at the slow corner.
+
+=============================  =========  ========  ===============================
+group                          insertion  offset    reason
+=============================  =========  ========  ===============================
+SRAM clock pins                420 ps     −80 ps    read data crosses the bank-pair
+                                                    mux to the logic band in one
+                                                    cycle
+occupancy registers of both    560 ps     +60 ps    same-cycle update and compare
+queue managers                                      against the thresholds
+fabric egress output           340 ps     −160 ps   fabric egress output delay
+registers and                                       from the ``core_clk`` port
+``fabric_in_ready``
+=============================  =========  ========  ===============================
+
+SRAM (*estimate*, typical-only SRAM model with the 10% derate): clock to read
+data 218 x 1.1 = 240 ps. The read path is 240 ps, the bank-pair mux 60 ps,
+300 ps of route to the far port's reorder buffer, 25 ps setup and 30 ps
+uncertainty, 655 ps, plus 21 ps of OCV. The write path is 50 ps clock to
+output, 300 ps of route, 60 ps of address mux, 55 ps SRAM setup and 30 ps, plus
+21 ps, 516 ps. Moving the SRAM clock 80 ps early balances both at about 596 ps.
+Neither side costs hold, because the SRAM captures earlier and its 218 ps
+clock-to-output covers the 80 ps on the read side.
+
+Occupancy: the late offset is limited by the insertion limit. 500 + 60 + 15 =
+575 ps leaves 20 ps below 595 ps. The paths into these 512 registers then need
+60 ps more delay for hold, which we expect to cost at most two buffers on each
+short path (*estimate*).
+
+Fabric egress: the outputs must be at the pins 888.88 − 400 − 30 = 458.88 ps
+after the clock edge at the ``core_clk`` port. With 5% OCV on clock and data,
+45 ps clock to output and 35 ps for the output buffer and the last 15 um,
+1.05 x (I + 15 + 80) <= 458.88 ps gives an insertion I of at most 342 ps
+including the 15 ps landing tolerance. We declare 340 ps, 160 ps early. The
+registers sit next to the clock entry, so a short branch from the root reaches
+them. They drive only their pins, and any internal copy is a separate register.
+The stage that feeds them has 888.88 − 160 = 728.88 ps. Hold into them is
+easier, not harder. The sign-off check counts port budgets from the mean clock
+arrival, which gives the egress outputs more room still. We meet the stricter
+reading from the port, so that the neighbour may have any insertion.
+
+Power grid
+~~~~~~~~~~
+
+The static IR limit of 3% per rail is shared out as 1.5% to the top and 1.5% to
+each partition, because their drops add. Partitions use M1 to M5 with M4 and M5
+straps and power pins on M5. The top adds M6 and M7 straps over everything,
+joined to the partitions' M5 pins and the SRAMs' M4 pins. The SRAMs count 3 mW
+each at full access, 48 mW for the 16.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is standard-cell and macro area over core area, at the top less the
+partitions' footprints. The targets are 58% in the partitions and 52% at the top.
+
+- Partition: 77 x 93 = 7,161 um². At 58% it takes 4,153 um² of cells, 0.17 um²
+  for each of the 24,000 planned instances.
+- Top: 360 x 216 = 77,760 um², less 4 x 7,161 for the partitions, leaves
+  49,116 um². The SRAMs take 16 x 1,404.5 = 22,472 um² (46%), so 52% leaves
+  3,068 um² for the top's cells.
+
+The staging and reorder buffers alone hold 10 x 4 x 256 = 10,240 flip-flops, so
+the top's 16,000 planned instances are tight. The outline is corrected after the
+first synthesis so that the top reaches 52% and the partitions 58%.
