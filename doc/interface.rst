@@ -380,8 +380,8 @@ core reset during a configuration request  the request is lost and gets no respo
                                            registers return to reset values
 FC reset during a frame on ``enc``         the top drops the frame, including beats already
                                            staged
-R_RDY due when a frame could start at      the R_RDY goes first and the SOF follows in the
-transmit                                   next lane
+R_RDY due when a frame could start at      the R_RDY goes first and the SOF follows it
+transmit
 R_RDY received and a frame started at      transmit credit is unchanged (−1 and +1)
 transmit, same cycle
 a fifth configuration request              dropped and counted in CFG_DROPPED, no response
@@ -404,15 +404,15 @@ First access after a reset
 Figures the testbench reports
 -----------------------------
 
-================================  ===================================================  ======
-figure                            definition                                           target
-================================  ===================================================  ======
-``FIGURE credit_wait_cycles``     FC cycles in which a far-end sender held a frame     0
-                                  but no credit, with four ports at line rate and
-                                  full-size frames
-``FIGURE frame_beats``            fabric egress beats of a full-size FC frame           69
-``FIGURE tx_gap_excess_cycles``   FC cycles of Idle beyond six ordered sets and the     0
-                                  due R_RDYs between two frames, counted while the
-                                  port had a whole frame stored for it and transmit
-                                  credit
-================================  ===================================================  ======
+===============================  ======  ====================================================
+figure                           target  definition
+===============================  ======  ====================================================
+``FIGURE credit_wait_cycles``    0       FC cycles in which a far-end sender held a frame but
+                                         no credit, with four ports at line rate and
+                                         full-size frames
+``FIGURE frame_beats``           69      fabric egress beats of a full-size FC frame
+``FIGURE tx_gap_excess_cycles``  0       words strictly between an EOF word and the next SOF
+                                         word, beyond two, that carry no R_RDY, counted while
+                                         the port had a whole frame stored for it and
+                                         transmit credit
+===============================  ======  ====================================================

@@ -189,7 +189,7 @@ Receive classifies each flagged lane as follows.
 - Unflagged lanes outside a frame are ignored.
 
 Transmit places at least six ordered sets between an EOF and the next SOF, and
-starts a SOF in any lane. Between frames it sends idles and R_RDYs only.
+may start a SOF in any lane. Between frames it sends idles and R_RDYs only.
 
 FCoE encapsulation
 ~~~~~~~~~~~~~~~~~~
@@ -293,8 +293,8 @@ Each direction runs a fixed 16-cycle calendar, counted from the end of core
 reset. The fabric-side stream (ingress writes for decapsulation, egress reads for
 encapsulation) owns bank pair t mod 4 in cycle t. In each round of four cycles
 one port is left out in rotation (port r in round r), and the three other ports
-own the three other pairs. We assign the pairs so that a port never waits more
-than 7 cycles for a given pair (F is the fabric side, Pn is port n):
+own the three other pairs. The pairs are assigned so that a port never waits
+more than 7 cycles for a given pair (F is the fabric side, Pn is port n):
 
 =====  =====  =====  =====  =====
 cycle  pair0  pair1  pair2  pair3
@@ -303,26 +303,36 @@ cycle  pair0  pair1  pair2  pair3
 1      P3     F      P1     P2
 2      P2     P3     F      P1
 3      P1     P2     P3     F
-4      F      P2     P3     P0
-5      P0     F      P2     P3
-6      P3     P0     F      P2
-7      P2     P3     P0     F
+4      F      P0     P2     P3
+5      P3     F      P0     P2
+6      P2     P3     F      P0
+7      P0     P2     P3     F
 8      F      P1     P0     P3
 9      P3     F      P1     P0
 10     P0     P3     F      P1
 11     P1     P0     P3     F
-12     F      P2     P1     P0
-13     P0     F      P2     P1
-14     P1     P0     F      P2
-15     P2     P1     P0     F
+12     F      P0     P2     P1
+13     P1     F      P0     P2
+14     P2     P1     F      P0
+15     P0     P2     P1     F
 =====  =====  =====  =====  =====
 
-In rounds 0 and 1 the port k places after the left-out port owns pair
-(t + k) mod 4, and in rounds 2 and 3 pair (t − k) mod 4. Note that the plain
-rotation, (t + k) mod 4 in every round, leaves a port up to 9 cycles from a pair.
-A search over all assignments of this form finds no longest gap shorter than 8
+Port p owns pair (t + offset) mod 4, with the offset taken from its round:
+
+=====  ======  ======  ======  ======
+round  port 0  port 1  port 2  port 3
+=====  ======  ======  ======  ======
+0      out     1       2       3
+1      1       out     2       3
+2      2       1       out     3
+3      1       3       2       out
+=====  ======  ======  ======  ======
+
+Note that the plain rotation, in which the port k places after the left-out port
+owns pair (t + k) mod 4 in every round, leaves a port up to 9 cycles from a pair.
+A search over every assignment of this form finds no longest gap shorter than 8
 cycles between two slots of one port on one pair, so 7 cycles of waiting is the
-least this form allows.
+least this form allows, and the table above reaches it.
 
 Every port meets every pair three times in 16 cycles and has 12 slots, 0.75
 beats a cycle or 216 Gb/s, four times what an FC port needs. No two requesters
@@ -395,23 +405,20 @@ excess or dropped inside the partition. The only exception is an FC link reset,
 after which both ends start afresh.
 
 The transmit side keeps the R_RDY ledger in ``fc_tx_clk``. Its inputs cross as
-Gray counts that step by one at most per cycle.
+Gray counts that step by one at most per cycle: frames the receive side passed to
+the core side, frames it dropped whole at the front end, and ``credit_return``
+pulses. The ledger holds two counts.
 
-- received: every frame ``rx_delineate`` saw, from ``fc_rx_clk``
-- delivered: frames handed to the core side, from ``fc_rx_clk``
-- credited: ``credit_return`` pulses, from ``core_clk``, accumulated in
-  ``fc_tx_clk`` so that they survive a core reset
-- lost: frames delivered and never credited because of a core reset
-- sent: R_RDYs sent for received frames
+- The balance: frames received and not yet answered with R_RDY.
+- The owed count: R_RDYs due now. In normal operation one R_RDY is owed for each
+  ``credit_return`` and for each frame dropped at the front end.
 
-An R_RDY is due while sent < (received − delivered) + credited + lost. The
-receive side hands a frame to the core side (at its SOF) only while its own
-crossing is up and ``deliver_enable`` is set, a level from the transmit side.
-The transmit side clears ``deliver_enable`` when the core side goes down, waits
-for the receive side to acknowledge, adds delivered − credited to lost, and sets
-``deliver_enable`` again once the core side is up. Frames that arrive in
-between are dropped whole at the front end and so are credited by the
-partition itself.
+While the core side is down, and until the transmit side has repaid, every frame
+in the balance is owed, because the buffer that held the rest was discarded. The
+core side keeps the front end dropping new frames until the transmit side
+reports that repayment is done, so no frame of the new core epoch enters the
+balance before normal accounting resumes. Frames dropped meanwhile are answered
+by the partition itself.
 
 For verification the ledger reduces to two rules. When a link is quiet (every
 frame sent to the port has been freed or dropped), R_RDYs sent since the link
@@ -433,10 +440,10 @@ so frames waiting for credit stay in the decapsulation buffer and count towards
 its pause thresholds. ``tx_framer`` starts a frame only when ``tx_fifo`` holds
 the frame's last entry or is full.
 
-Within a gap, due R_RDYs take the first ordered-set slots. The next frame starts
-after six ordered sets when it has credit and no further R_RDY is due. A frame
-in progress is never interrupted, so R_RDYs that fall due during a frame leave
-right after its EOF.
+Within a gap, due R_RDYs go first. The next frame starts once at least six
+ordered sets have followed the EOF, it has credit and no further R_RDY is due.
+A frame in progress is never interrupted, and no fill word is ever sent inside a
+frame, so R_RDYs that fall due during a frame leave right after its EOF.
 
 PFC
 ---
@@ -455,8 +462,9 @@ reset ``pfc`` sends one frame with every time 0, so that a fabric paused before
 the reset resumes at once.
 
 Receiving: a good PFC frame, at its last beat, loads the pause timer of every
-priority whose class-enable bit is set with 2 x its time in core cycles. A
-priority is paused while its timer is not zero. A load in the cycle where the
+priority whose class-enable bit is set with its time. The timers count down
+every other core cycle, one quantum, and a priority is paused while its timer is
+not zero. A load in the cycle where the
 timer would reach zero wins. PFC_ENABLE does not affect received PFC.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
