@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan and worked concrete cases through it. Rows R1 to R9
+come from the first review, rows S1 to S5 from the second. Each fault was fixed
+in the plan, and the fix is part of the specification. Bench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 4-cycle calendar gives the ports 12 of the 16 slots they need, so some
+       port never meets some bank pair, its frame stalls at beat 1 and
+       ``rx_fifo`` overflows.
+     - high
+     - 16-cycle calendar leaving one port out per round in rotation, 4-beat
+       staging and reorder buffers, longest wait 7 cycles.
+     - ``workload``; calendar assertion that every port is offered every pair
+       within 16 cycles
+   * - R2
+     - Two ports share a priority. One queue drains below XON and XON is sent
+       while the other is still above XOFF, and the buffer fills. A queue held
+       above XOFF past the pause time gets no refresh.
+     - high
+     - Pause state per priority as the OR of its four queues, XON only when all
+       are clear, XOFF repeated at half the pause time.
+     - ``pfc`` with two congested ports on one priority; no lossless drop and
+       refresh checked; credit model (``make model``)
+   * - R3
+     - Two R_RDYs in one word move the Gray count by two, so the transmit side
+       can read a mixed code and gain up to 16 credits.
+     - high
+     - R_RDYs collect in a pending count and the Gray count steps by one at most
+       per cycle.
+     - ``credit`` with two R_RDYs per word; assertion in the count crossing that
+       successive Gray values differ in one bit
+   * - R4
+     - Occupancy in beats: 128 smallest frames fill all 128 cells at 384 beats,
+       so an XOFF at 512 beats never fires.
+     - high
+     - Occupancy, thresholds and headroom in cells, headroom sized for the
+       smallest frame.
+     - ``min_frames`` to one slow port; assertion that a cell is free whenever a
+       lossless frame arrives
+   * - R5
+     - Frames must start on bank pair 0, costing up to 3 cycles each, so small
+       frames need 156% of the bus and mid sizes miss line rate.
+     - medium
+     - Start pair stored with the frame, 4-beat egress reorder buffer,
+       throughput stated by frame size.
+     - ``workload`` and ``mixed_sizes`` printing the rate per size against the
+       specification's table
+   * - R6
+     - A core reset discards paused frames with their credits, and counts reset
+       from one side produce false R_RDYs, so senders stall or one port holds
+       99 cells.
+     - high
+     - Handshake clears both ends of every count together, a core reset repays
+       every discarded frame, an FC reset is a link reset, 27-cell port limit.
+     - ``reset_core``, ``reset_fc_rx``, ``reset_fc_tx`` checking far-end credit;
+       ``credit`` with a sender beyond its credit; credit model
+   * - R7
+     - An ``fc_rx`` reset moves the write pointer to 0 at once. If the flag is
+       seen a cycle late, the core side reads stale entries and forwards a
+       spliced frame with a valid FCS.
+     - high
+     - Pointers cleared only through the handshake, the reader ignores the
+       pointer while the flag or acknowledge is up.
+     - ``reset_fc_rx`` with frames in flight and a random extra cycle in the
+       synchronizer's simulation model; scoreboard finds no spliced frame
+   * - R8
+     - PFC and configuration frames act without an FCS check, so a flipped bit
+       rewrites a port's address or pauses the wrong priority.
+     - high
+     - ``fabric_rx`` checks FCS and length of every frame, PFC and configuration
+       act only at the last beat of a good frame.
+     - ``errors`` with corrupted and truncated PFC and configuration frames;
+       ``config``
+   * - R9
+     - With one word an entry, depth 4 carries 4 words in the 5-cycle pointer
+       round trip, so frames underrun or overflow.
+     - high
+     - Two words an entry; the minimum depth is derived (3, or 4 for any
+       spacing).
+     - ``make regress-depth`` running ``workload`` at ``CDC_DEPTH`` 4, 8 and 12
+   * - S1
+     - Port 0 holds 27 cells of paused frames when its receive side is reset.
+       The far end's three fresh credits are dropped as excess, and the old
+       frames later return R_RDYs for frames sent before the reset.
+     - high
+     - Link reset flush: the top discards the port's frames uncredited, the
+       link stays down until the port holds no cell
+       (``enc_flush``/``enc_flushed``).
+     - ``reset_fc_rx`` and ``reset_fc_tx`` with the priority paused and the port
+       at 27 cells; far end then sends three frames without loss; credit model
+   * - S2
+     - Frames arriving during a 2 us core reset never reach the buffer, earn no
+       R_RDY, and the far end ends at zero credit.
+     - high
+     - Every received frame is counted in ``fc_rx_clk`` and carried to
+       ``fc_tx_clk``; after a core reset R_RDYs are sent until sent equals
+       received.
+     - ``reset_core`` with a 2 us reset under traffic, checking R_RDYs sent
+       equal frames received; credit model
+   * - S3
+     - With all transmit links out of credit, eight priorities each collect
+       18 cells before their XOFF takes effect: 144 cells of 128.
+     - high
+     - Shared free-cell threshold pausing every lossless priority, sized for the
+       whole pause response with the smallest frames (75 cells, default 80).
+     - ``pfc`` with all links out of credit over eight priorities;
+       ``min_frames``; no lossless drop
+   * - S4
+     - One cycle without ``fabric_in_valid`` inside a frame leaves the next
+       beats without their bank-pair slot, and they are lost.
+     - high
+     - 4-beat staging buffer at fabric ingress; ``fabric_in_valid`` may fall
+       inside a frame.
+     - ``backpressure`` and ``mixed_sizes`` with random gaps in ingress frames;
+       scoreboard
+   * - S5
+     - Egress outputs must reach the pins 458.88 ps after the clock edge at the
+       port, but the balanced tree clocks the egress registers at 495 ps or
+       later.
+     - high
+     - Egress output registers and ``fabric_in_ready`` scheduled 160 ps early
+       (340 ps), the stage before them budgeted 728.88 ps.
+     - flat timing; skew and offset scripts

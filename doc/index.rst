@@ -1,0 +1,9 @@
+Plentywood-FCOE
+===============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
