@@ -11,9 +11,9 @@ adapters for its 24 FC ports.
 The block is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a top level,
 ``fcoe_adapter``, with four hardened copies of one port partition, ``fc_port``
 (``u_port0`` to ``u_port3``). The ports, the stream protocols and every register
-are given in the interface specification. This document gives the structure, the rules
-behind the behaviour seen at those ports, and the arithmetic behind the main
-sizes.
+are given in the interface specification. This document gives the structure,
+the rules behind the behaviour seen at those ports, and the arithmetic behind
+the main sizes.
 
 Figures marked *estimate* rest on an assumption that no run has measured yet,
 most often the typical-only SRAM model.
@@ -37,9 +37,12 @@ unit               level      clock             job
 ``fcs_check``      fc_port    ``core_clk``      FCS of frames from the top
 ``decap``          fc_port    ``core_clk``      strips headers, restores SOF and EOF
 ``tx_fifo``        fc_port    both              ``CDC_DEPTH`` entries of two FC words
-``tx_framer``      fc_port    ``fc_tx_clk``     sends frames, R_RDY and idles, keeps
-                                                transmit BB_Credit and the R_RDY ledger
+``tx_framer``      fc_port    ``fc_tx_clk``     sends frames, R_RDY and idles
+``credit_ctrl``    fc_port    ``fc_tx_clk``     R_RDY ledger and transmit BB_Credit
 ``port_regs``      fc_port    ``core_clk``      the partition's registers and counters
+``bank_calendar``  top        ``core_clk``      the 16-cycle bank-pair calendar
+``queue_manager``  top        ``core_clk``      queues, next-cell table, free list and
+                                                occupancy of one direction
 ``enc_buffer``     top        ``core_clk``      encapsulation half of the frame buffer,
                                                 its queue manager and egress scheduler
 ``dec_buffer``     top        ``core_clk``      decapsulation half of the frame buffer and
@@ -84,20 +87,19 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   both queue managers, ``pfc`` and ``config``, with ``fabric_rx`` and
   ``fabric_tx`` close to the gap.
 
-Widths along the south edge: 4 x 77 um of partitions, 30 um of gap and two
-channels of 10 um make 358 um, which leaves 1 um at each side. Widths along the
-north edge: the SRAM is 16.72 by 84 um with every pin on one long edge (M4), so a
-bank pair with a 10 um channel is 2 x 16.72 + 10 = 43.4 um, and eight pairs take
-347.5 um. The remaining 12.5 um gives a 1.5 um halo between pairs. Heights: the
-strip (4 um), the partitions (93 um) and the SRAM row (84 um) leave a logic band
-of 35 um. Every plain channel is at most 12 um, the fabric gap aside.
+Along the south edge, 4 x 77 um of partitions, 30 um of gap and two channels of
+10 um make 358 um, which leaves 1 um at each side. Along the north edge, the SRAM
+is 16.72 by 84 um with every pin on one long edge (M4), so a bank pair with a
+10 um channel is 2 x 16.72 + 10 = 43.4 um, and eight pairs take 347.5 um. The
+remaining 12.5 um gives a 1.5 um halo between pairs. The strip (4 um), the
+partitions (93 um) and the SRAM row (84 um) leave a logic band 35 um high. Every
+plain channel is at most 12 um, the fabric gap aside.
 
-Pin density on the south edge: a port has 265 signal pins (128 + 4 + 1 in,
-128 + 4 out) over its 77 um, 3.4 pins per um, on M5. The fabric has 530 signal
-pins. On M5 and M7 together, placed every fourth track (0.192 um on M5,
-0.256 um on M7), they need about 58 um,
-so they spread from the gap under the south edges of partitions 1 and 2 and are
-brought to the gap on M6 and M7 above the partitions' M5.
+A port has 265 signal pins (128 + 4 + 1 in, 128 + 4 out) over its 77 um, 3.4
+pins per um, on M5. The fabric has 530 signal pins. Placed every fourth track on
+M5 and M7 together (0.192 um and 0.256 um), they need about 58 um, so they spread
+from the gap under the south edges of partitions 1 and 2 and reach the gap on M6
+and M7 above the partitions' M5.
 
 Clocks, modes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,8 +133,8 @@ Frame formats
 -------------
 
 Byte and lane order of the 128-bit FC word and the 256-bit beat are given in
-the interface specification. On the FC link, byte 0 of lane 0 goes first. In a beat, byte 0
-is ``data[255:248]``.
+the interface specification. On the FC link, byte 0 of lane 0 goes first. In a
+beat, byte 0 is ``data[255:248]``.
 
 FC frame and ordered sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,8 +466,7 @@ the reset resumes at once.
 Receiving: a good PFC frame, at its last beat, loads the pause timer of every
 priority whose class-enable bit is set with its time. The timers count down
 every other core cycle, one quantum, and a priority is paused while its timer is
-not zero. A load in the cycle where the
-timer would reach zero wins. PFC_ENABLE does not affect received PFC.
+not zero. A load in the cycle where the timer would reach zero wins. PFC_ENABLE does not affect received PFC.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
 configuration response, then data.
@@ -501,8 +502,8 @@ Core reset alone
 - The FC domains keep running. Receive drops every frame whole at the front end.
   Transmit cuts a frame in progress with EOFni and sends idles and the R_RDYs
   owed.
-- The ledger repays every frame delivered and not credited, and every frame
-  dropped meanwhile. Transmit credit and received R_RDYs are unaffected.
+- The ledger repays every frame in its balance, which covers the frames the
+  buffer held and every frame dropped meanwhile. Transmit credit and received R_RDYs are unaffected.
 - After the reset, ``pfc`` sends one PFC frame with all times zero. A core reset
   is not a link reset, so the far ends keep their credit.
 
@@ -560,8 +561,8 @@ Cells per frame
 An FC frame with C content bytes (C = payload + 28) becomes C + 40 bytes, so it
 takes ceil((C + 40) / 32) beats and ceil(beats / 8) cells. A full-size frame
 takes 69 beats and 9 cells, as does every frame with more than 2,008 content
-bytes. The smallest FCoE frame the adapter accepts is an
-untagged one of 64 bytes, which takes 2 beats and one cell.
+bytes. The smallest FCoE frame the adapter accepts is an untagged one of
+64 bytes, which takes 2 beats and one cell.
 
 Buffer budget
 ~~~~~~~~~~~~~
@@ -605,10 +606,10 @@ With the smallest frame, 2 beats and one cell, 149 beats take 75 cells. This is
 the headroom every XOFF needs. Reserving it for each of 32 queues is impossible
 (32 x 75 is far beyond 128), and per-queue thresholds alone fail. Even at one
 cell, each priority collects about 18 full-size cells before its pause takes
-effect, and eight priorities would need 144 cells. The shared state reserves one headroom for the single ingress stream, so
-SHARED_XOFF must be at least 75. We give it 5 cells of margin (its default is
-in the interface specification), which leaves 48 cells, five full-size frames, for normal
-queueing. XOFF_CELLS and XON_CELLS default to two full-size frames and one.
+effect, and eight priorities would need 144 cells. The shared state reserves
+one headroom for the single ingress stream, so SHARED_XOFF must be at least 75.
+We give it 5 cells of margin (its default is in the interface specification),
+which leaves 48 cells, five full-size frames, for normal queueing. XOFF_CELLS and XON_CELLS default to two full-size frames and one.
 
 The shared threshold costs no throughput. Once the fabric resumes, the first new
 beat arrives about 150 cycles after free cells rise above the threshold. In that
@@ -694,7 +695,8 @@ an ASAP7 scan flop at SS, 0.63 V, 100 C, and 110 ps of each stage's period lost
 to clock-to-output, setup and uncertainty.
 
 The count: each port has 8 Gray-coded buses (the two pointers of each FIFO, and
-the R_RDY, credit, received and delivered counts) and about 20 single-bit
+the counts of received R_RDYs, of frames passed and dropped by the receive
+side, and of ``credit_return`` pulses) and about 20 single-bit
 handshake and status flags, and each adapter synchronizes 21 raw resets. For six
 adapters that is about 800 synchronizers. We bound every one by the worst pair,
 sampling at 1.125 GHz a signal changing at 425 MHz. A Gray bus changes one bit at
