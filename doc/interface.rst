@@ -147,9 +147,9 @@ while valid is high and ready is low.
 - ``fabric_in_ready`` is low while the core side is in reset and for a few
   cycles after, and high at all other times. The adapter never holds back
   ingress for lack of room, because pause and drops handle that.
-- ``fabric_out_valid`` is low in reset. Once a frame has started it stays high to
-  the eop beat, apart from cycles that follow ``fabric_out_ready`` low. Frames
-  are whole Ethernet frames with their FCS.
+- ``fabric_out_valid`` is low in reset. The adapter offers one beat a cycle
+  within a frame while ``fabric_out_ready`` is high, but the fabric must accept
+  valid falling inside a frame. Frames are whole Ethernet frames with their FCS.
 - A frame in progress on egress when ``core_rst_n`` falls is never completed.
   The fabric must discard a frame that has no eop when the adapter leaves reset.
 
@@ -161,8 +161,8 @@ Ready is registered and means room for at least 4 more beats. The sender offers 
 beat only while its own registered copy of ready is high, so up to 3 beats can
 arrive after ready falls, and the receiver must take them.
 
-- ``enc_priority`` is constant from sop to eop. ``enc_bad`` counts only on the
-  eop beat.
+- ``enc_priority`` is constant from sop to eop. ``enc_bad`` is meaningful only on
+  the eop beat.
 - The top sends on ``dec_*`` only whole stored frames, as received on fabric
   ingress with their FCS. The partition checks the FCS itself.
 - ``dec_ready`` also falls between frames while the partition has no transmit
