@@ -1,0 +1,37 @@
+#!/bin/bash
+# Builds and runs the port partition's unit testbenches in Verilator; the last line gives the totals.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/units}
+mkdir -p "$build"
+passed=0
+failed=0
+
+run_unit() {
+  local name=$1
+  local top=$2
+  shift 2
+  local dir=$build/$name
+  rm -rf "$dir"
+  if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       -j 4 --Mdir "$dir" --top-module "$top" -o sim "$@" >"$build/$name.build.log" 2>&1 \
+     && "$dir/sim" >"$build/$name.log" 2>&1 \
+     && grep -qx "UNIT PASS" "$build/$name.log" \
+     && ! grep -q "UNIT FAIL\|%Error\|%Warning\|Assertion failed" "$build/$name.log"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (see $build/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+rtl=$root/rtl
+units=$root/tests/units
+common="$rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv $rtl/crc32_words.sv"
+
+# ENCAPSULATION
+run_unit encap encap_tb $common $rtl/encap.sv $rtl/fcs_gen.sv $units/encap_tb.sv
+
+echo "units: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
