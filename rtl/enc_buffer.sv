@@ -79,6 +79,7 @@ module enc_buffer (
   logic [31:0][6:0]  queue_head;
   logic [31:0][13:0] queue_meta;
   logic [31:0]       queue_xoff_unused;
+  logic [31:0]       queue_full_unused;
   logic              shared_xoff_unused;
   logic [7:0]        free_cells_unused;
   logic [3:0][7:0]   port_cells;
@@ -115,6 +116,7 @@ module enc_buffer (
     .queue_head        (queue_head),
     .queue_meta        (queue_meta),
     .queue_xoff        (queue_xoff_unused),
+    .queue_full        (queue_full_unused),
     .shared_xoff       (shared_xoff_unused),
     .free_cells        (free_cells_unused),
     .writer_cells      (port_cells)
@@ -414,8 +416,9 @@ module enc_buffer (
     assign credit_total = credit_pending + 3'(immediate_credit) + 3'(egress_credit[p])
                           + 3'(walker_credit[p]);
 
+    // The partition restarts credit after a flush, so nothing owed before it is sent.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || flush_q[p]) begin
         credit_pending   <= '0;
         credit_return[p] <= 1'b0;
       end else begin
@@ -429,7 +432,8 @@ module enc_buffer (
       if (!rst_n) begin
         enc_flushed[p] <= 1'b0;
       end else begin
-        enc_flushed[p] <= port_cells[p] == 8'd0 && !(egress_active && egress_queue[4:3] == 2'(p));
+        enc_flushed[p] <= flush_q[p] && port_cells[p] == 8'd0 && entry_valid == '0
+                          && !in_valid && !(egress_active && egress_queue[4:3] == 2'(p));
       end
     end
 

@@ -41,6 +41,7 @@ module queue_manager #(
   output logic [31:0][6:0]          queue_head,
   output logic [31:0][13:0]         queue_meta,
   output logic [31:0]               queue_xoff,
+  output logic [31:0]               queue_full,       // occupancy at or above xoff_cells
   output logic                      shared_xoff,
   output logic [7:0]                free_cells,
   output logic [WRITERS-1:0][7:0]   writer_cells
@@ -281,8 +282,10 @@ module queue_manager #(
         if (!rst_n) begin
           occupancy[q]  <= '0;
           queue_xoff[q] <= 1'b0;
+          queue_full[q] <= 1'b0;
         end else begin
-          occupancy[q] <= occupancy[q] + 8'(grow) - 8'(shrink);
+          occupancy[q]  <= occupancy[q] + 8'(grow) - 8'(shrink);
+          queue_full[q] <= reach_xoff;
           if (reach_xoff) begin
             queue_xoff[q] <= 1'b1;
           end else if (!reach_xon) begin
@@ -293,6 +296,7 @@ module queue_manager #(
     end
   end else begin : g_no_occupancy
     assign queue_xoff = '0;
+    assign queue_full = '0;
   end
 
   // CHECKS
