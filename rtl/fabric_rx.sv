@@ -201,6 +201,12 @@ module fabric_rx #(
   logic         eof_ok_q;
   logic [1:0]   check_eop;
   logic [1:0]   check_length_ok;
+  logic [6:0]   end_beat;
+  logic [4:0]   end_empty;
+  logic         end_fcoe;
+  logic         end_tagged;
+  logic [11:0]  end_length;
+  logic         fcoe_length_ok;
 
   assign tail_window = {prev_tail, in_data};
   assign eof_index   = 5'd31 - wr_empty;
@@ -219,11 +225,22 @@ module fabric_rx #(
     end
   end
 
+  // FCoE content is 7 to 535 words: 64 to 2176 bytes untagged, 68 to 2180 tagged
+  assign end_length     = {end_beat + 7'd1, 5'd0} - 12'(end_empty);
+  assign fcoe_length_ok = !end_fcoe ||
+                          (end_tagged ? (end_length >= 12'd68 && end_length <= 12'd2180)
+                                      : (end_length >= 12'd64 && end_length <= 12'd2176));
+
   always_ff @(posedge clk) begin
-    eof_byte_q      <= eof_byte;
-    eof_ok_q        <= (eof_byte_q == EOF_N_CODE) || (eof_byte_q == EOF_T_CODE) ||
-                       (eof_byte_q == EOF_NI_CODE) || (eof_byte_q == EOF_A_CODE);
-    check_length_ok <= {check_length_ok[0], length_ok};
+    eof_byte_q         <= eof_byte;
+    eof_ok_q           <= (eof_byte_q == EOF_N_CODE) || (eof_byte_q == EOF_T_CODE) ||
+                          (eof_byte_q == EOF_NI_CODE) || (eof_byte_q == EOF_A_CODE);
+    end_beat           <= beat_index;
+    end_empty          <= wr_empty;
+    end_fcoe           <= !wr_sop && head_kind == KIND_FCOE;
+    end_tagged         <= head_tagged;
+    check_length_ok[0] <= length_ok;
+    check_length_ok[1] <= check_length_ok[0] && fcoe_length_ok;
   end
 
   // CLASSIFICATION AT BEAT 0
@@ -350,13 +367,13 @@ module fabric_rx #(
     end
   end
 
-  // Ready looks only at the fill register, because it sits in the early-clocked pin stage.
-  // Two beats can still arrive after it falls: the one on the pins and the one in the input register.
+  // Ingress is never held back for room: pause and drops bound the traffic, and the store
+  // outruns its worst case (two young beats and three during a bank-slot wait) by two entries.
   always_ff @(posedge clk) begin
     if (!rst_n)
       pin_in_ready <= 1'b0;
     else
-      pin_in_ready <= fill <= COUNT_BITS'(DEPTH - 3);
+      pin_in_ready <= 1'b1;
   end
 
   assign fabric_in_ready = pin_in_ready;
@@ -472,8 +489,10 @@ module fabric_rx #(
   logic        popped;
   logic        popped_eop;
   logic        popped_forward;
+  logic        popped_cut;             // meant for the buffer, which was in reset
   logic [1:0]  popped_beat;            // 0, 1, or 2 for any later beat
   logic [1:0]  frame_kind;
+  logic        frame_meant;            // decided for the buffer at its first beat
   logic        frame_tagged;
   logic [2:0]  popped_result;
 
@@ -489,10 +508,12 @@ module fabric_rx #(
     if (pop) begin
       popped_eop     <= head_is_eop;
       popped_forward <= forward_beat;
+      popped_cut     <= (head_is_sop ? head_desc[7] : frame_meant) && !forward_beat;
       popped_result  <= head_result;
       if (head_is_sop) begin
         popped_beat  <= 2'd0;
         frame_kind   <= head_desc[6:5];
+        frame_meant  <= head_desc[7];
       end else if (popped_beat != 2'd2) begin
         popped_beat  <= popped_beat + 2'd1;
       end
@@ -554,7 +575,7 @@ module fabric_rx #(
 
   assign frame_end  = popped && popped_eop;
   assign frame_good = popped_result[2] && popped_result[1];
-  assign frame_used = (frame_kind == KIND_PFC) || (frame_kind == KIND_CONFIG) ||
+  assign frame_used = (frame_kind == KIND_PFC) || (frame_kind == KIND_CONFIG) || popped_cut ||
                       (frame_kind == KIND_FCOE && popped_forward && popped_result[0]);
 
   always_ff @(posedge clk) begin

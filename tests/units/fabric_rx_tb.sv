@@ -327,6 +327,10 @@ module fabric_rx_tb;
       endcase
     end
     drain();
+    gap_percent = 60;
+    for (int i = 0; i < 10; i++)
+      send_fcoe(1, 1, i % 4, $urandom_range(100));
+    drain();
 
     // Damaged frames
     gap_percent = 10;
@@ -372,7 +376,8 @@ module fabric_rx_tb;
     expect_length_errors++;
     send(close_frame(ethernet_header(48'h1, 48'h2, 0, 3'd0, 16'h88B5), 0));
 
-    // 2188 bytes is one word over the limit; 2184 is the limit itself
+    // 2188 bytes is one word over the limit, and 2184 bytes is within it but holds 536 FCoE
+    // content words
     frame = fcoe_frame(1, 3'd6, port_address(2), 8'h2E, 8'h41, 530);
     expect_frame.push_back(frame);
     expect_port.push_back(2);
@@ -381,7 +386,17 @@ module fabric_rx_tb;
     expect_frames++;
     expect_length_errors++;
     send(frame);
-    send_fcoe(1, 6, 2, 529);
+    frame = fcoe_frame(1, 3'd6, port_address(2), 8'h2E, 8'h41, 529);
+    expect_frame.push_back(frame);
+    expect_port.push_back(2);
+    expect_priority.push_back(6);
+    expect_bad.push_back(1);
+    expect_frames++;
+    expect_length_errors++;
+    send(frame);
+    send(other_frame(16'h0800, 2184));
+    expect_frames++;
+    expect_dropped++;
 
     // A frame far over the limit is cut at 70 beats
     frame = fcoe_frame(1, 3'd6, port_address(1), 8'h2E, 8'h41, 600);
@@ -436,10 +451,12 @@ module fabric_rx_tb;
     send_dropped(other_frame(16'h8808, 64));
     drain();
 
-    // Buffer in reset: FCoE frames are dropped whole
+    // Buffer in reset: FCoE frames are discarded whole and not counted as dropped
     ing_ready = 1'b0;
-    for (int i = 0; i < 4; i++)
-      send_dropped(fcoe_frame(1, 3'd1, port_address(i), 8'h2E, 8'h41, 30));
+    for (int i = 0; i < 4; i++) begin
+      expect_frames++;
+      send(fcoe_frame(1, 3'd1, port_address(i), 8'h2E, 8'h41, 30));
+    end
     send_pfc(1, 8'h01, '0);
     drain();
     ing_ready = 1'b1;

@@ -12,7 +12,7 @@ run_unit() {
   local top=$2
   shift 2
   local dir=$build/$name
-  rm -rf "$dir"
+  rm -rf "$dir" "$build/$name.log"
   if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        -j 4 --Mdir "$dir" --top-module "$top" -o sim "$@" >"$build/$name.build.log" 2>&1 \
      && "$dir/sim" >"$build/$name.log" 2>&1 \
@@ -31,6 +31,7 @@ units=$root/tests/units
 common="$rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv $units/fabric_frames_pkg.sv"
 
 run_unit fabric_rx fabric_rx_tb $common $rtl/crc32_words.sv $rtl/fabric_rx.sv $units/fabric_rx_tb.sv
+run_unit fabric_tx fabric_tx_tb $common $rtl/crc32_words.sv $rtl/fabric_tx.sv $units/fabric_tx_tb.sv
 
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

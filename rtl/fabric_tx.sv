@@ -1,0 +1,243 @@
+// Fabric egress: merges PFC frames and configuration responses into the frame stream.
+module fabric_tx (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // FRAMES FROM THE ENCAPSULATION BUFFER
+  input  logic [255:0]  egr_data,
+  input  logic          egr_valid,
+  input  logic          egr_sop,
+  input  logic          egr_eop,
+  input  logic [4:0]    egr_empty,
+  output logic          egr_ready,
+
+  // PFC FRAME
+  input  logic          pfc_request,
+  input  logic [127:0]  pfc_times,             // class 0 in [127:112]
+  output logic          pfc_grant,             // contents taken in this cycle
+
+  // CONFIGURATION RESPONSE
+  input  logic          response_valid,
+  input  logic [47:0]   response_destination,
+  input  logic [15:0]   response_sequence,
+  input  logic [7:0]    response_opcode,
+  input  logic [7:0]    response_target,
+  input  logic [7:0]    response_address,
+  input  logic [31:0]   response_data,
+  input  logic [7:0]    response_status,
+  output logic          response_grant,        // contents taken in this cycle
+  output logic          response_started,      // a response frame enters the egress stream
+
+  input  logic [47:0]   adapter_mac,
+
+  // FABRIC EGRESS PINS
+  output logic [255:0]  fabric_out_data,
+  output logic          fabric_out_valid,
+  output logic          fabric_out_sop,
+  output logic          fabric_out_eop,
+  output logic [4:0]    fabric_out_empty,
+  input  logic          fabric_out_ready
+);
+
+  import fcoe_pkg::*;
+
+  // CONTROL FRAME BUILDER
+  // PFC frames and responses are 60 bytes and the FCS, two beats; both are built ahead of the
+  // frame boundary so that the FCS is known when the first beat leaves.
+  typedef enum logic [2:0] {
+    BUILD_IDLE,
+    BUILD_FIRST,
+    BUILD_LAST,
+    BUILD_WAIT,
+    BUILD_READY
+  } build_t;
+
+  build_t        build;
+  logic [255:0]  control_first;
+  logic [15:0]   control_time7;          // first two bytes of the second beat
+  logic [31:0]  control_fcs;
+  logic [255:0]  control_second;
+  logic [255:0]  pfc_first;
+  logic [255:0]  response_first;
+  logic          capture;
+  logic          control_response;       // the built frame is a response
+  logic          control_clk;
+  logic          control_sent;
+  logic          crc_in_valid;
+  logic          crc_valid;
+  logic [31:0]   crc_fcs;
+
+  assign pfc_grant      = build == BUILD_IDLE && pfc_request;
+  assign response_grant = build == BUILD_IDLE && !pfc_request && response_valid;
+  assign capture        = pfc_grant || response_grant;
+
+  assign pfc_first      = {PFC_DEST_MAC, adapter_mac, ETHERTYPE_PAUSE, PFC_OPCODE, 16'h00FF,
+                           pfc_times[127:16]};
+  assign response_first = {response_destination, adapter_mac, ETHERTYPE_CONFIG, response_sequence,
+                           response_opcode, response_target, response_address, response_data,
+                           response_status, 64'd0};
+
+  clock_gate u_control_gate (
+    .clk_in      (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .clk_out     (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    control_first    <= pfc_grant ? pfc_first : response_first;
+    control_time7    <= pfc_grant ? pfc_times[15:0] : 16'd0;
+    control_response <= !pfc_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_valid && build == BUILD_WAIT)
+      control_fcs <= crc_fcs;
+  end
+
+  assign control_second = {control_time7, 208'd0, control_fcs};
+  assign crc_in_valid   = build == BUILD_FIRST || build == BUILD_LAST;
+
+  crc32_words #(
+    .WORDS   (8),
+    .LATENCY (2)
+  ) u_crc (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (crc_in_valid),
+    .in_first      (build == BUILD_FIRST),
+    .in_last       (build == BUILD_LAST),
+    .in_data       (build == BUILD_FIRST ? control_first : {control_time7, 240'd0}),
+    .in_word_valid (build == BUILD_FIRST ? 8'hFF : 8'hFE),
+    .out_valid     (crc_valid),
+    .out_fcs       (crc_fcs),
+    .out_good      ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build <= BUILD_IDLE;
+    end else begin
+      case (build)
+        BUILD_IDLE:  if (capture) build <= BUILD_FIRST;
+        BUILD_FIRST: build <= BUILD_LAST;
+        BUILD_LAST:  build <= BUILD_WAIT;
+        BUILD_WAIT:  if (crc_valid) build <= BUILD_READY;
+        default:     if (control_sent) build <= BUILD_IDLE;
+      endcase
+    end
+  end
+
+  // MERGE AT FRAME BOUNDARIES
+  typedef enum logic [1:0] {
+    MERGE_BOUNDARY,
+    MERGE_DATA,
+    MERGE_CONTROL
+  } merge_t;
+
+  merge_t        merge;
+  logic          stage_valid;
+  logic [255:0]  stage_data;
+  logic          stage_sop;
+  logic          stage_eop;
+  logic [4:0]    stage_empty;
+  logic          stage_advance;
+  logic          pin_advance;
+  logic          take_control;
+  logic          take_data;
+  logic          stage_load;
+  logic          stage_clk;
+
+  assign take_control  = stage_advance && merge == MERGE_BOUNDARY && build == BUILD_READY;
+  assign egr_ready     = rst_n && stage_advance && (merge == MERGE_DATA ||
+                                                    (merge == MERGE_BOUNDARY && build != BUILD_READY));
+  assign take_data     = egr_ready && egr_valid;
+  assign control_sent  = stage_advance && merge == MERGE_CONTROL;
+  assign stage_load    = take_control || take_data || control_sent;
+  assign stage_advance = !stage_valid || pin_advance;
+  assign response_started = take_control && control_response;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge <= MERGE_BOUNDARY;
+    end else begin
+      if (take_control)
+        merge <= MERGE_CONTROL;
+      else if (control_sent)
+        merge <= MERGE_BOUNDARY;
+      else if (take_data)
+        merge <= egr_eop ? MERGE_BOUNDARY : MERGE_DATA;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk_in      (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .clk_out     (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (take_data) begin
+      stage_data  <= egr_data;
+      stage_sop   <= egr_sop;
+      stage_eop   <= egr_eop;
+      stage_empty <= egr_empty;
+    end else begin
+      stage_data  <= take_control ? control_first : control_second;
+      stage_sop   <= take_control;
+      stage_eop   <= control_sent;
+      stage_empty <= 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else if (stage_advance)
+      stage_valid <= stage_load;
+  end
+
+  // PIN STAGE
+  // These registers drive the pins with no logic after them and are clocked early by the skew
+  // schedule, so they load straight from the merge stage. The beat on the pins transfers in a
+  // cycle where valid and fabric_out_ready are both high, so the ready pin goes through one gate
+  // to the stage enable: no registered copy of it can tell in time whether the beat was taken.
+  logic          pin_valid;
+  logic [255:0]  pin_data;
+  logic          pin_sop;
+  logic          pin_eop;
+  logic [4:0]    pin_empty;
+  logic          pin_clk;
+
+  assign pin_advance = !pin_valid || fabric_out_ready;
+
+  clock_gate u_pin_gate (
+    .clk_in      (clk),
+    .enable      (pin_advance),
+    .test_enable (scan_en),
+    .clk_out     (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data  <= stage_data;
+    pin_sop   <= stage_sop;
+    pin_eop   <= stage_eop;
+    pin_empty <= stage_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pin_valid <= 1'b0;
+    else if (pin_advance)
+      pin_valid <= stage_valid;
+  end
+
+  assign fabric_out_data  = pin_data;
+  assign fabric_out_valid = pin_valid;
+  assign fabric_out_sop   = pin_sop;
+  assign fabric_out_eop   = pin_eop;
+  assign fabric_out_empty = pin_empty;
+
+endmodule
