@@ -9,7 +9,7 @@ RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/
 LEVELS := fc_port fcoe_adapter
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl
 
-.PHONY: all synth floorplan place abstract ci-flow early check-floorplan FORCE
+.PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE
 all: place
 
 # CONTENT STAMPS
@@ -94,5 +94,16 @@ early: $(BUILD)/fc_port/3_1_global.odb $(BUILD)/fcoe_adapter/1_synth.v
 	signoff run signoff/fcoe_adapter.toml --early $(BUILD)/fcoe_adapter/1_synth.v -D build=$(BUILD)
 
 # FLOORPLAN AND SCAN TARGETS
+check_floorplan = BLOCK=$(1) CHECK_STAGE=$(2) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: $(BUILD)/fc_port/3_1_global.odb
-	BLOCK=fc_port BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
+	$(call check_floorplan,fc_port,3_1_global)
+check-floorplan-top: $(BUILD)/fcoe_adapter/3_place.odb
+	$(call check_floorplan,fcoe_adapter,3_place)
+
+# PICTURES
+picture: $(BUILD)/fcoe_adapter/3_place.odb $(BUILD)/fc_port/3_place.odb
+	for level in $(LEVELS); do \
+		BLOCK=$$level PICTURE_STAGE=3_place BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+			openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; \
+	done

@@ -35,6 +35,9 @@ proc read_corner_libraries {corner} {
         read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+    if {[info exists ::macro_liberty]} {
+        read_liberty [dict get $::macro_liberty $corner]
+    }
 }
 
 # Cells that repair and the tree builder may not use: scan flops and clock gates come only

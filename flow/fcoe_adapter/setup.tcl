@@ -1,0 +1,60 @@
+# OUTLINE
+# 360 by 216 um (5:3, long side south) at first, to be corrected from the first synthesis
+# to 52% utilization over the core less the partitions
+set die_width 360.018
+set die_height 216.000
+set core_margin 0.540
+set target_utilization 0.52
+
+# LAYERS
+set signal_layers M2-M7
+set pin_layers {M5 M7}
+
+# PARTITIONS
+# Four copies of the port partition stand on the strip of port-buffer rows along the south
+# edge, in the order 0 to 3 from the west. Partitions 1 and 2 leave the fabric gap between
+# them, and the plain channels 0-1 and 2-3 stay under the 12 um limit.
+set partition_master fc_port
+read_lef $build_dir/fc_port/fc_port.lef
+set macro_liberty [dict create SS $build_dir/fc_port/fc_port_SS.lib \
+                               TT $build_dir/fc_port/fc_port_TT.lib \
+                               FF $build_dir/fc_port/fc_port_FF.lib]
+set port_strip_height 4.050
+set fabric_gap 30.0
+set partition_channel 6.0
+set partition_halo 0.540
+
+# SRAMS
+# One row along the north edge: the encapsulation buffer's four bank pairs in the west
+# half, the decapsulation buffer's in the east half. The two SRAMs of a pair are mirrored
+# so that their pins face a shared channel for the pair's address, data and read-mux cells.
+set sram_master fakeram_256x128
+set sram_buffers {*enc* *dec*}
+set sram_pair_channel 12.0
+set sram_halo 0.540
+
+# PINS
+# The south edge only, in the neighbour's order: ports 0 and 1, the fabric and the
+# adapter's own pins mid-edge, ports 2 and 3. Each FC pin stands straight below its pin on
+# the partition.
+proc bus_bits {name msb lsb} {
+    set bits {}
+    for {set i $msb} {$i >= $lsb} {incr i -1} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+set fabric_pins [concat [bus_bits fabric_in_data 255 0] fabric_in_valid fabric_in_sop fabric_in_eop \
+                        [bus_bits fabric_in_empty 4 0] fabric_in_ready \
+                        core_clk core_rst_n scan_clk scan_mode scan_en \
+                        [bus_bits scan_in 39 0] [bus_bits scan_out 39 0] \
+                        fabric_out_ready [bus_bits fabric_out_empty 4 0] fabric_out_eop fabric_out_sop \
+                        fabric_out_valid [bus_bits fabric_out_data 255 0]]
+
+# Partition pin name to the top's pin name for port N
+proc partition_pin_to_top {pin port} {
+    if {[regexp {^fc_(rx|tx)_(clk|rst_n)$} $pin]} { return "$pin\[$port\]" }
+    if {[regexp {^fc_(.*)$} $pin -> rest]} { return "fc${port}_$rest" }
+    return ""
+}
+
+# SCAN
+set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
