@@ -11,6 +11,7 @@ module fcs_check (
   input  logic         in_eop,
   input  logic [4:0]   in_empty,
   output logic         in_ready,       // registered, drives dec_ready
+  input  logic         admit,          // the link runs or a frame is in progress
 
   // BEATS TO DECAPSULATION
   output logic         out_valid,
@@ -103,7 +104,7 @@ module fcs_check (
       ready_q <= 1'b0;
     end else begin
       count   <= count_next;
-      ready_q <= (count_next == 3'd0);
+      ready_q <= (count_next == 3'd0) && admit;
     end
   end
 

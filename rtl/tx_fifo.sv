@@ -26,7 +26,9 @@ module tx_fifo #(
   output logic         out_second,
   output logic         out_start,
   output logic         out_end,
-  output logic         out_link_up
+  output logic         out_link_up,
+  output logic [7:0]   out_permit_count,   // frames whose last entry is written, or that met a full FIFO
+  output logic         out_permit_up
 );
 
   localparam int WIDTH = 256 + 8 + 3;
@@ -55,6 +57,49 @@ module tx_fifo #(
     .rd_data     (read_data),
     .rd_ready    (out_ready),
     .rd_link_up  (out_link_up)
+  );
+
+  // FRAME PERMITS
+  // One count per frame, once its last entry is written or the FIFO fills under it,
+  // so the reader can start a frame that will not run dry.
+  logic write;
+  logic frame_open;
+  logic counted;
+  logic full_stall;
+  logic permit;
+
+  assign write      = in_valid && in_ready;
+  assign full_stall = in_valid && !in_ready && in_link_up && frame_open && !counted;
+  assign permit     = (write && in_end && !counted) || full_stall;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !in_link_up) begin
+      frame_open <= 1'b0;
+      counted    <= 1'b0;
+    end else begin
+      if (write && in_end) begin
+        frame_open <= 1'b0;
+        counted    <= 1'b0;
+      end else begin
+        if (write && in_start)
+          frame_open <= 1'b1;
+        if (full_stall)
+          counted <= 1'b1;
+      end
+    end
+  end
+
+  cdc_count #(
+    .WIDTH (8)
+  ) u_permit_count (
+    .src_clk     (core_clk),
+    .src_rst_n   (core_rst_n),
+    .src_add     (3'(permit)),
+    .src_link_up (),
+    .dst_clk     (fc_tx_clk),
+    .dst_rst_n   (fc_tx_rst_n),
+    .dst_count   (out_permit_count),
+    .dst_link_up (out_permit_up)
   );
 
 endmodule

@@ -43,8 +43,10 @@ module decap_tb;
   logic         send_start;
   logic         send_end;
   logic         send_link_up;
-  logic         rrdy_due = 1'b0;
-  logic         rrdy_sent;
+  logic [7:0]   permit_count;
+  logic         permit_up;
+  logic [2:0]   rrdy_due = 3'd0;
+  logic [2:0]   rrdy_sent;
   logic         credit_ok = 1'b1;
   logic         frame_started;
   logic [127:0] fc_tx_data;
@@ -60,6 +62,7 @@ module decap_tb;
     .in_eop    (dec_eop),
     .in_empty  (dec_empty),
     .in_ready  (dec_ready),
+    .admit     (1'b1),
     .out_valid (checked_valid),
     .out_ready (checked_ready),
     .out_data  (checked_data),
@@ -113,7 +116,9 @@ module decap_tb;
     .out_second  (send_second),
     .out_start   (send_start),
     .out_end     (send_end),
-    .out_link_up (send_link_up)
+    .out_link_up (send_link_up),
+    .out_permit_count (permit_count),
+    .out_permit_up    (permit_up)
   );
 
   tx_framer u_framer (
@@ -127,6 +132,8 @@ module decap_tb;
     .in_start      (send_start),
     .in_end        (send_end),
     .in_link_up    (send_link_up),
+    .permit_count  (permit_count),
+    .permit_up     (permit_up),
     .rrdy_due      (rrdy_due),
     .rrdy_sent     (rrdy_sent),
     .credit_ok     (credit_ok),
@@ -243,10 +250,11 @@ module decap_tb;
   int          rrdy_lanes = 0;
   int          rrdy_pulses = 0;
   int          idle_words_inside = 0;
+  int          since_eof = 100;
 
   always @(posedge tx_clk) begin
     if (tx_rst_n) begin
-      if (rrdy_sent) rrdy_pulses++;
+      rrdy_pulses += int'(rrdy_sent);
       for (int lane = 0; lane < 4; lane++) begin
         logic [31:0] w;
         logic        k;
@@ -260,6 +268,10 @@ module decap_tb;
           end
         end
         if (k && w[31:16] == 16'hBCB5) begin
+          if (since_eof < 6) begin
+            $display("UNIT FAIL %0d ordered sets before a SOF", since_eof);
+            errors++;
+          end
           if (in_frame) begin
             $display("UNIT FAIL SOF in_frame a frame");
             errors++;
@@ -267,6 +279,8 @@ module decap_tb;
           in_frame = 1'b1;
           collected.delete();
           collected.push_back(w);
+        end else if (!in_frame && k) begin
+          since_eof++;
         end else if (in_frame) begin
           if (k && w == OS_IDLE) begin
             idle_words_inside++;
@@ -275,6 +289,7 @@ module decap_tb;
             if (k) begin
               fc_frame_t f;
               in_frame = 1'b0;
+              since_eof = 0;
               f = expected.pop_front();
               if (collected.size() != f.words.size()) begin
                 $display("UNIT FAIL frame %0d: %0d words, expected %0d", frames_received, collected.size(), f.words.size());
@@ -336,10 +351,10 @@ module decap_tb;
       drain();
       repeat (300) begin
         @(negedge tx_clk);
-        rrdy_due = ($urandom_range(2) == 0);
+        rrdy_due = ($urandom_range(2) == 0) ? 3'($urandom_range(1, 5)) : 3'd0;
       end
     join
-    rrdy_due = 1'b0;
+    rrdy_due = 3'd0;
 
     // No frame starts without credit
     @(negedge tx_clk);

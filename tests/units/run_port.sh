@@ -34,7 +34,7 @@ common="$rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv $rtl/crc3
 run_unit encap encap_tb $common $rtl/encap.sv $rtl/fcs_gen.sv $units/encap_tb.sv
 
 # TRANSMIT PATH
-run_unit decap decap_tb $common $units/models/sync_cell_model.sv $rtl/cdc_fifo.sv \
+run_unit decap decap_tb $common $units/models/sync_cell_model.sv $rtl/cdc_fifo.sv $rtl/cdc_count.sv \
   $rtl/fcs_check.sv $rtl/decap.sv $rtl/tx_fifo.sv $rtl/tx_framer.sv $units/decap_tb.sv
 
 echo "units: $passed passed, $failed failed"
