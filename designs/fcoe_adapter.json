@@ -1,0 +1,107 @@
+{
+  "top": "fcoe_adapter",
+  "files": [
+    "rtl/fcoe_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/cdc_count.sv",
+    "rtl/cdc_fifo.sv",
+    "rtl/crc32_words.sv",
+    "rtl/credit_ctrl.sv",
+    "rtl/decap.sv",
+    "rtl/encap.sv",
+    "rtl/fc_port.sv",
+    "rtl/fcoe_adapter.sv",
+    "rtl/fcs_check.sv",
+    "rtl/fcs_gen.sv",
+    "rtl/port_regs.sv",
+    "rtl/tx_fifo.sv",
+    "rtl/tx_framer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.88888,
+      "target_ns": 0.88888
+    },
+    {
+      "port": "fc_rx_clk",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_tx_clk",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fc_rx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "fc_tx_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fcoe_adapter_tb",
+    "files": [
+      "tb/fcoe_model_pkg.sv",
+      "tb/fcoe_adapter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1fs",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed_sizes",
+      "+test=errors",
+      "+test=pfc",
+      "+test=credit",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_fc_rx",
+      "+test=reset_fc_tx",
+      "+test=backpressure",
+      "+test=min_frames"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/fcoe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fcoe_adapter/config.mk",
+    "sdc": [
+      "constraints/fcoe_adapter.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
