@@ -37,5 +37,9 @@ run_unit encap encap_tb $common $rtl/encap.sv $rtl/fcs_gen.sv $units/encap_tb.sv
 run_unit decap decap_tb $common $units/models/sync_cell_model.sv $rtl/cdc_fifo.sv $rtl/cdc_count.sv \
   $rtl/fcs_check.sv $rtl/decap.sv $rtl/tx_fifo.sv $rtl/tx_framer.sv $units/decap_tb.sv
 
+# REGISTERS
+run_unit port_regs port_regs_tb $rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv \
+  $rtl/port_regs.sv $units/port_regs_tb.sv
+
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
