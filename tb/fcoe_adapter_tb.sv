@@ -69,9 +69,9 @@ module fcoe_adapter_tb;
   logic [39:0]  scan_in = '0;
   wire  [39:0]  scan_out;
 
-  logic [127:0] fc_rx_data  [4];
-  logic [3:0]   fc_rx_ctrl  [4];
-  logic         fc_rx_valid [4];
+  wire  [127:0] fc_rx_data  [4];
+  wire  [3:0]   fc_rx_ctrl  [4];
+  wire          fc_rx_valid [4];
   wire  [127:0] fc_tx_data  [4];
   wire  [3:0]   fc_tx_ctrl  [4];
 
@@ -312,6 +312,7 @@ module fcoe_adapter_tb;
     bit          ignore_credit = 0;
     int          delivery = DELIVER;
     int          gap = RX_GAP;
+    fc_frame     carried [$];    // good frames within the raw words
   endclass
 
   send_item     send_queue [4][$];
@@ -343,9 +344,6 @@ module fcoe_adapter_tb;
     for (int p = 0; p < 4; p++) begin
       far_credit[p] = FAR_END_CREDIT;
       sender_on[p] = 1;
-      fc_rx_data[p] = {4{OS_IDLE}};
-      fc_rx_ctrl[p] = 4'hF;
-      fc_rx_valid[p] = 1'b0;
     end
 
   function automatic void start_item(int p, send_item item);
@@ -367,9 +365,13 @@ module fcoe_adapter_tb;
       if (item.delivery != NEVER)
         expect_encap(p, item.frame, item.delivery);
     end
-    else
+    else begin
       foreach (item.raw[i])
         word_queue[p].push_back(item.raw[i]);
+      foreach (item.carried[i])
+        if (!rx_dead[p])
+          expect_encap(p, item.carried[i], rx_lossy[p] ? MAY_LOSE : DELIVER);
+    end
     gap_left[p] = item.gap;
   endfunction
 
@@ -409,6 +411,14 @@ module fcoe_adapter_tb;
   endfunction
 
   for (genvar p = 0; p < 4; p++) begin : g_sender
+    logic [127:0] rx_data;
+    logic [3:0]   rx_ctrl;
+    logic         rx_valid = 1'b0;
+
+    assign fc_rx_data[p] = rx_data;
+    assign fc_rx_ctrl[p] = rx_ctrl;
+    assign fc_rx_valid[p] = rx_valid;
+
     always @(posedge fc_rx_clk[p]) begin
       logic [127:0] data;
       logic [3:0]   ctrl;
@@ -425,9 +435,9 @@ module fcoe_adapter_tb;
         first_cycle_item[p] = null;
       end
       if (valid_skip_percent[p] != 0 && $urandom_range(99) < valid_skip_percent[p]) begin
-        fc_rx_valid[p] <= 1'b0;
-        fc_rx_data[p] <= {$urandom, $urandom, $urandom, $urandom};
-        fc_rx_ctrl[p] <= 4'($urandom);
+        rx_valid <= 1'b0;
+        rx_data <= {$urandom, $urandom, $urandom, $urandom};
+        rx_ctrl <= 4'($urandom);
       end
       else if (special_words[p].size() != 0 && word_queue[p].size() == 0 && gap_left[p] == 0) begin
         {ctrl, data} = special_words[p].pop_front();
@@ -436,9 +446,9 @@ module fcoe_adapter_tb;
             far_rrdy_sent[p]++;
             rrdy_times[p].push_back($realtime);
           end
-        fc_rx_valid[p] <= 1'b1;
-        fc_rx_data[p] <= data;
-        fc_rx_ctrl[p] <= ctrl;
+        rx_valid <= 1'b1;
+        rx_data <= data;
+        rx_ctrl <= ctrl;
       end
       else begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -446,9 +456,9 @@ module fcoe_adapter_tb;
           data[127 - 32*lane -: 32] = word[31:0];
           ctrl[3 - lane] = word[32];
         end
-        fc_rx_valid[p] <= 1'b1;
-        fc_rx_data[p] <= data;
-        fc_rx_ctrl[p] <= ctrl;
+        rx_valid <= 1'b1;
+        rx_data <= data;
+        rx_ctrl <= ctrl;
       end
       if (waited && measure_credit_wait)
         credit_wait_cycles[p]++;
@@ -1382,8 +1392,8 @@ module fcoe_adapter_tb;
     raw_frame(item, 12, OS_SOF_I3, OS_EOF_T, 0);
     frame = make_fc_frame(24'h0B0C0D, port_s_id(2), 3'd3, 96, new_frame_id());
     raw_content(item, frame, OS_EOF_T);
+    item.carried.push_back(frame);
     send_fc(2, item);
-    expect_encap(2, frame, DELIVER);
 
     // An unknown SOF
     item = raw_item(1);
@@ -1399,13 +1409,13 @@ module fcoe_adapter_tb;
     frame = make_fc_frame(24'h0B0C0D, port_s_id(3), 3'd0, 64, new_frame_id(), SOF_N3_CODE, EOF_N_CODE);
     item = raw_item(1);
     raw_content(item, frame, eof_set_other_disparity(EOF_N_CODE));
+    item.carried.push_back(frame);
     send_fc(3, item);
-    expect_encap(3, frame, DELIVER);
     frame = make_fc_frame(24'h0B0C0D, port_s_id(3), 3'd0, 12, new_frame_id(), SOF_I3_CODE, EOF_NI_CODE);
     item = raw_item(1);
     raw_content(item, frame, eof_set_other_disparity(EOF_NI_CODE));
+    item.carried.push_back(frame);
     send_fc(3, item);
-    expect_encap(3, frame, DELIVER);
     send_fc(3, fc_item(3, 0, 128));
 
     // Fabric: FCS error
