@@ -16,6 +16,7 @@ module fabric_tx (
   input  logic          pfc_request,
   input  logic [127:0]  pfc_times,             // class 0 in [127:112]
   output logic          pfc_grant,             // contents taken in this cycle
+  output logic          pfc_started,           // a PFC frame enters the egress stream
 
   // CONFIGURATION RESPONSE
   input  logic          response_valid,
@@ -61,6 +62,7 @@ module fabric_tx (
   logic [255:0]  pfc_first;
   logic [255:0]  response_first;
   logic          capture;
+  logic          rebuild;
   logic          control_response;       // the built frame is a response
   logic          control_clk;
   logic          control_sent;
@@ -68,7 +70,10 @@ module fabric_tx (
   logic          crc_valid;
   logic [31:0]   crc_fcs;
 
-  assign pfc_grant      = build == BUILD_IDLE && pfc_request;
+  // A PFC frame that still waits for a boundary is built again when the state changes, so that
+  // one frame carries the latest state.
+  assign rebuild        = build == BUILD_READY && !control_response && !take_control;
+  assign pfc_grant      = (build == BUILD_IDLE || rebuild) && pfc_request;
   assign response_grant = build == BUILD_IDLE && !pfc_request && response_valid;
   assign capture        = pfc_grant || response_grant;
 
@@ -124,7 +129,8 @@ module fabric_tx (
         BUILD_FIRST: build <= BUILD_LAST;
         BUILD_LAST:  build <= BUILD_WAIT;
         BUILD_WAIT:  if (crc_valid) build <= BUILD_READY;
-        default:     if (control_sent) build <= BUILD_IDLE;
+        default:     if (pfc_grant) build <= BUILD_FIRST;
+                     else if (control_sent) build <= BUILD_IDLE;
       endcase
     end
   end
@@ -157,6 +163,7 @@ module fabric_tx (
   assign stage_load    = take_control || take_data || control_sent;
   assign stage_advance = !stage_valid || pin_advance;
   assign response_started = take_control && control_response;
+  assign pfc_started      = take_control && !control_response;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -25,6 +25,8 @@ module fabric_tx_tb;
   logic [31:0]   response_data;
   logic [7:0]    response_status;
   logic          response_grant;
+  logic          response_started;
+  logic          pfc_started;
   logic [47:0]   adapter_mac;
   logic [255:0]  fabric_out_data;
   logic          fabric_out_valid;
@@ -55,7 +57,8 @@ module fabric_tx_tb;
     .response_data        (response_data),
     .response_status      (response_status),
     .response_grant       (response_grant),
-    .response_started     (),
+    .response_started     (response_started),
+    .pfc_started          (pfc_started),
     .adapter_mac          (adapter_mac),
     .fabric_out_data      (fabric_out_data),
     .fabric_out_valid     (fabric_out_valid),
@@ -110,6 +113,11 @@ module fabric_tx_tb;
     taken = egr_valid && egr_ready;
 
   // CONTROL REQUESTS
+  // A PFC frame may be built again before it starts, so the frame expected is the last one taken
+  bytes_t pending_pfc;
+  bytes_t pending_response;
+  int     starts = 0;
+
   always @(negedge clk) begin
     if (rst_n && pfc_request && pfc_grant) begin
       bytes_t frame;
@@ -121,7 +129,7 @@ module fabric_tx_tb;
       push_half(frame, 16'h00FF);
       for (int i = 7; i >= 0; i--)
         push_half(frame, pfc_times[16 * i +: 16]);
-      expect_control.push_back(close_frame(frame));
+      pending_pfc = close_frame(frame);
     end
     if (rst_n && response_valid && response_grant) begin
       bytes_t frame;
@@ -140,7 +148,15 @@ module fabric_tx_tb;
       push_half(frame, response_data[31:16]);
       push_half(frame, response_data[15:0]);
       frame.push_back(response_status);
-      expect_control.push_back(close_frame(frame));
+      pending_response = close_frame(frame);
+    end
+    if (rst_n && pfc_started) begin
+      expect_control.push_back(pending_pfc);
+      starts++;
+    end
+    if (rst_n && response_started) begin
+      expect_control.push_back(pending_response);
+      starts++;
     end
   end
 
@@ -319,9 +335,9 @@ module fabric_tx_tb;
     end
     wait_idle();
 
-    $display("before reset: %0d data frames, %0d control frames, %0d grants", data_frames,
-             control_frames, grants);
-    if (expect_data.size() != 0 || expect_control.size() != 0 || control_frames != grants ||
+    $display("before reset: %0d data frames, %0d control frames, %0d grants, %0d starts",
+             data_frames, control_frames, grants, starts);
+    if (expect_data.size() != 0 || expect_control.size() != 0 || control_frames != starts ||
         control_frames < 12) begin
       $display("UNIT FAIL: frames missing before the reset");
       errors++;
@@ -342,6 +358,7 @@ module fabric_tx_tb;
     in_frame = 0;
     control_frames = 0;
     grants = 0;
+    starts = 0;
     pfc_request = 1'b0;
     response_valid = 1'b0;
     rst_n = 1'b1;
@@ -349,7 +366,7 @@ module fabric_tx_tb;
     wait_idle();
 
     $display("%0d data frames, %0d control frames", data_frames, control_frames);
-    if (expect_data.size() != 0 || expect_control.size() != 0 || control_frames != grants) begin
+    if (expect_data.size() != 0 || expect_control.size() != 0 || control_frames != starts) begin
       $display("UNIT FAIL: %0d data and %0d control frames missing",
                expect_data.size(), expect_control.size());
       errors++;

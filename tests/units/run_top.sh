@@ -31,6 +31,7 @@ units=$root/tests/units
 common="$rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv $units/fabric_frames_pkg.sv"
 
 run_unit fabric_rx fabric_rx_tb $common $rtl/crc32_words.sv $rtl/fabric_rx.sv $units/fabric_rx_tb.sv
+run_unit control control_tb $common $rtl/pfc.sv $rtl/config_unit.sv $units/control_tb.sv
 run_unit fabric_tx fabric_tx_tb $common $rtl/crc32_words.sv $rtl/fabric_tx.sv $units/fabric_tx_tb.sv
 
 echo "units: $passed passed, $failed failed"
