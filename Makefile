@@ -52,10 +52,16 @@ $(BUILD)/$(1)/3_place.stamp: $(BUILD)/$(1)/3_1_global.odb FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call flow_stage,$(1),detail_place,3_place)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+$(BUILD)/$(1)/4_cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/3_place.def $(FLOW_LIBRARY) flow/clock.tcl flow/$(1)/clock.tcl tools/hooks/clock.tcl)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.stamp
+	$$(call flow_stage,$(1),clock,4_cts)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
 endef
 
 # PARTITION ABSTRACT
