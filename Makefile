@@ -81,6 +81,11 @@ $(ABSTRACT_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
 $(eval $(call level_rules,fc_port,,))
 $(eval $(call level_rules,fcoe_adapter,$(ABSTRACT_VIEWS),fc_port))
 
+# ECO ROUNDS
+# make eco-LEVEL ECO_STAGE=4_cts saves 4_cts_eco beside the stage it starts from
+eco-%: FORCE
+	ECO_STAGE=$(ECO_STAGE) $(call run_flow,$*,flow/eco.tcl,$(BUILD)/$*/$(ECO_STAGE)_eco.log)
+
 # LEVELS
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
