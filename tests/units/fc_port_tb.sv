@@ -1,0 +1,400 @@
+// Unit testbench of the whole port partition: traffic both ways, credit, core reset and link reset.
+module fc_port_tb;
+  import fcoe_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+
+  always #0.4444 core_clk = ~core_clk;
+  always #1.1765 rx_clk = ~rx_clk;
+  always #1.1764 tx_clk = ~tx_clk;
+
+  logic [127:0] fc_rx_data = {4{OS_IDLE}};
+  logic [3:0]   fc_rx_ctrl = 4'hF;
+  logic         fc_rx_valid = 1'b1;
+  logic [127:0] fc_tx_data;
+  logic [3:0]   fc_tx_ctrl;
+  logic [255:0] enc_data;
+  logic         enc_valid;
+  logic         enc_ready = 1'b0;
+  logic         enc_sop;
+  logic         enc_eop;
+  logic [4:0]   enc_empty;
+  logic [2:0]   enc_priority;
+  logic         enc_bad;
+  logic         enc_flush;
+  logic         enc_flushed = 1'b0;
+  logic [255:0] dec_data = '0;
+  logic         dec_valid = 1'b0;
+  logic         dec_ready;
+  logic         dec_sop = 1'b0;
+  logic         dec_eop = 1'b0;
+  logic [4:0]   dec_empty = '0;
+  logic         credit_return = 1'b0;
+  logic [15:0]  port_id;
+  logic         cfg_valid = 1'b0;
+  logic         cfg_write = 1'b0;
+  logic [7:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ready;
+  logic [31:0]  cfg_rdata;
+  logic         cfg_rvalid;
+  logic [7:0]   scan_out;
+
+  fc_port #(.CDC_DEPTH(8)) dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fc_rx_clk     (rx_clk),
+    .fc_rx_rst_n   (rx_rst_n),
+    .fc_tx_clk     (tx_clk),
+    .fc_tx_rst_n   (tx_rst_n),
+    .scan_clk      (1'b0),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'b0),
+    .scan_out      (scan_out),
+    .fc_rx_data    (fc_rx_data),
+    .fc_rx_ctrl    (fc_rx_ctrl),
+    .fc_rx_valid   (fc_rx_valid),
+    .fc_tx_data    (fc_tx_data),
+    .fc_tx_ctrl    (fc_tx_ctrl),
+    .enc_data      (enc_data),
+    .enc_valid     (enc_valid),
+    .enc_ready     (enc_ready),
+    .enc_sop       (enc_sop),
+    .enc_eop       (enc_eop),
+    .enc_empty     (enc_empty),
+    .enc_priority  (enc_priority),
+    .enc_bad       (enc_bad),
+    .enc_flush     (enc_flush),
+    .enc_flushed   (enc_flushed),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_sop       (dec_sop),
+    .dec_eop       (dec_eop),
+    .dec_empty     (dec_empty),
+    .credit_return (credit_return),
+    .port_id       (port_id),
+    .cfg_valid     (cfg_valid),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ready     (cfg_ready),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_rvalid    (cfg_rvalid)
+  );
+
+  int errors = 0;
+
+  function automatic logic [31:0] crc_bytes(input byte unsigned data[$]);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    foreach (data[k]) begin
+      crc = crc ^ 32'(data[k]);
+      for (int b = 0; b < 8; b++)
+        crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+    end
+    return ~crc;
+  endfunction
+
+  // TOP MODEL: ENCAPSULATION BUFFER
+  // Stores each frame and frees it after a while with credit_return, unless a
+  // flush discards it; enc_flushed is the four-phase acknowledge.
+  int  stored = 0;
+  int  enc_frames = 0;
+  int  free_timer = 0;
+  logic flush_seen = 1'b0;
+  logic enc_open = 1'b0;
+  logic [1:0] return_queue = '0;
+
+  always @(posedge core_clk) begin
+    credit_return <= 1'b0;
+    flush_seen    <= enc_flush;
+    enc_ready     <= core_rst_n;
+    if (!core_rst_n) begin
+      stored      = 0;
+      enc_open    = 1'b0;
+      enc_flushed <= 1'b0;
+    end else begin
+      if (enc_valid) begin
+        if (enc_sop) enc_open = 1'b1;
+        if (enc_eop) begin
+          enc_open = 1'b0;
+          if (!flush_seen) begin
+            stored++;
+            enc_frames++;
+          end
+        end
+      end
+      if (flush_seen) begin
+        stored = 0;
+      end else if (stored != 0) begin
+        free_timer++;
+        if (free_timer >= 40) begin
+          free_timer = 0;
+          stored--;
+          credit_return <= 1'b1;
+        end
+      end
+      enc_flushed <= flush_seen && stored == 0 && !enc_open;
+    end
+  end
+
+  // TOP MODEL: DECAPSULATION SOURCE
+  typedef struct {
+    logic [255:0] data;
+    logic         sop;
+    logic         eop;
+    logic [4:0]   empty;
+  } beat_t;
+  beat_t dec_beats[$];
+  logic  dec_ready_seen = 1'b0;
+  int    dec_frames_queued = 0;
+
+  task automatic queue_dec_frame(input int words);
+    byte unsigned bytes[$];
+    logic [31:0]  fcs;
+    beat_t        b;
+    repeat (12) bytes.push_back($urandom());
+    bytes.push_back(8'h89); bytes.push_back(8'h06);
+    repeat (13) bytes.push_back(8'h00);
+    bytes.push_back(SOF_N3_CODE);
+    repeat (4 * words) bytes.push_back($urandom());
+    bytes.push_back(EOF_T_CODE); repeat (3) bytes.push_back(8'h00);
+    fcs = crc_bytes(bytes);
+    for (int i = 0; i < 4; i++) bytes.push_back(fcs[8*i +: 8]);
+    for (int k = 0; k < bytes.size(); k += 32) begin
+      b.data = '0;
+      for (int i = 0; i < 32 && k + i < bytes.size(); i++)
+        b.data[255-8*i -: 8] = bytes[k+i];
+      b.sop   = (k == 0);
+      b.eop   = (k + 32 >= bytes.size());
+      b.empty = b.eop ? 5'(k + 32 - bytes.size()) : 5'd0;
+      dec_beats.push_back(b);
+    end
+    dec_frames_queued++;
+  endtask
+
+  always @(posedge core_clk) begin
+    dec_ready_seen <= dec_ready;
+    if (dec_ready_seen && dec_beats.size() != 0) begin
+      dec_valid <= 1'b1;
+      dec_data  <= dec_beats[0].data;
+      dec_sop   <= dec_beats[0].sop;
+      dec_eop   <= dec_beats[0].eop;
+      dec_empty <= dec_beats[0].empty;
+      void'(dec_beats.pop_front());
+    end else begin
+      dec_valid <= 1'b0;
+    end
+  end
+
+  // FAR END
+  // Sends frames on fc_rx while it has credit, and answers every frame it receives
+  // on fc_tx with one R_RDY.
+  int   far_credit = 0;
+  int   far_sent = 0;          // frames sent since the link started
+  int   far_rrdy = 0;          // R_RDYs received since the link started
+  int   far_received = 0;
+  int   far_owed = 0;
+  logic far_enabled = 1'b0;
+  logic far_inside = 1'b0;
+  int   far_words_left = 0;
+  int   far_gap = 0;
+  logic [31:0] far_lanes[$];
+
+  always @(posedge tx_clk) begin
+    if (tx_rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] w;
+        w = fc_tx_data[127-32*lane -: 32];
+        if (fc_tx_ctrl[3-lane] && w == OS_R_RDY) begin
+          far_rrdy++;
+          far_credit++;
+          if (far_rrdy > far_sent) begin
+            $display("UNIT FAIL more R_RDYs (%0d) than frames sent (%0d)", far_rrdy, far_sent);
+            errors++;
+          end
+        end
+        if (fc_tx_ctrl[3-lane] && w[31:16] == 16'hBCB5) far_inside = 1'b1;
+        if (fc_tx_ctrl[3-lane] && far_inside && w[31:24] == 8'hBC && w[31:16] != 16'hBCB5) begin
+          far_inside = 1'b0;
+          far_received++;
+          far_owed++;
+        end
+      end
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    logic [127:0] word;
+    logic [3:0]   ctrl;
+    word = {4{OS_IDLE}};
+    ctrl = 4'hF;
+    if (far_words_left == 0 && far_owed != 0) begin
+      word[127:96] = OS_R_RDY;
+      far_owed--;
+      far_gap++;
+    end else if (far_words_left == 0 && far_enabled && far_credit > 0 && far_gap >= 2) begin
+      far_words_left = $urandom_range(3, 12);
+      far_credit--;
+      far_sent++;
+      word = {OS_SOF_I3, 32'h00AA0000 | 32'(far_sent), 32'h60000000 | 32'($urandom_range(255)), $urandom()};
+      ctrl = 4'b1000;
+      far_gap = 0;
+    end else if (far_words_left > 1) begin
+      word = {$urandom(), $urandom(), $urandom(), $urandom()};
+      ctrl = 4'b0000;
+      far_words_left--;
+    end else if (far_words_left == 1) begin
+      word = {$urandom(), OS_EOF_T, OS_IDLE, OS_IDLE};
+      ctrl = 4'b0111;
+      far_words_left = 0;
+    end else begin
+      far_gap++;
+    end
+    fc_rx_data <= word;
+    fc_rx_ctrl <= ctrl;
+  end
+
+  // CONFIGURATION
+  task automatic cfg_access(input logic is_write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int wait_cycles = 0;
+    @(negedge core_clk);
+    while (!cfg_ready) @(negedge core_clk);
+    cfg_valid = 1'b1;
+    cfg_write = is_write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    @(negedge core_clk);
+    cfg_valid = 1'b0;
+    while (!cfg_rvalid && wait_cycles < 100) begin
+      @(negedge core_clk);
+      wait_cycles++;
+    end
+    if (!cfg_rvalid) begin
+      $display("UNIT FAIL no configuration response");
+      errors++;
+    end
+    result = cfg_rdata;
+  endtask
+
+  task automatic wait_link_up();
+    logic [31:0] status;
+    int tries = 0;
+    status = 0;
+    while (status[3:0] != 4'b0111 && tries < 2000) begin
+      repeat (10) @(posedge core_clk);
+      cfg_access(1'b0, PREG_STATUS, 0, status);
+      tries++;
+    end
+    if (status[3:0] != 4'b0111) begin
+      $display("UNIT FAIL link never started, STATUS %h", status);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_quiet(input string what);
+    int tries = 0;
+    while ((far_rrdy != far_sent || far_owed != 0 || far_words_left != 0 || stored != 0) && tries < 20000) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    if (far_rrdy != far_sent) begin
+      $display("UNIT FAIL %s: %0d frames sent, %0d R_RDYs back", what, far_sent, far_rrdy);
+      errors++;
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] value;
+    repeat (20) @(posedge tx_clk);
+    if (enc_valid !== 1'b0 || dec_ready !== 1'b0 || cfg_ready !== 1'b0 || enc_flush !== 1'b0
+        || fc_tx_ctrl !== 4'hF || scan_out !== 8'h00) begin
+      $display("UNIT FAIL outputs in reset");
+      errors++;
+    end
+    core_rst_n = 1'b1;
+    rx_rst_n   = 1'b1;
+    tx_rst_n   = 1'b1;
+    wait_link_up();
+    far_credit  = 3;
+    far_sent    = 0;
+    far_rrdy    = 0;
+    far_enabled = 1'b1;
+
+    // Traffic both ways
+    for (int n = 0; n < 12; n++)
+      queue_dec_frame($urandom_range(7, 60));
+    repeat (6000) @(posedge core_clk);
+    far_enabled = 1'b0;
+    wait_quiet("normal traffic");
+    cfg_access(1'b0, PREG_RX_DROPPED, 0, value);
+    if (enc_frames + int'(value) != far_sent) begin
+      $display("UNIT FAIL %0d frames on enc and %0d dropped, %0d sent", enc_frames, value, far_sent);
+      errors++;
+    end
+    if (far_received != dec_frames_queued) begin
+      $display("UNIT FAIL %0d frames transmitted, %0d queued", far_received, dec_frames_queued);
+      errors++;
+    end
+    $display("normal: %0d frames in, %0d out", far_sent, far_received);
+
+    // Core reset alone in mid-traffic: every frame still gets its R_RDY
+    far_enabled = 1'b1;
+    repeat (700) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (2000) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4000) @(posedge core_clk);
+    far_enabled = 1'b0;
+    wait_quiet("core reset");
+    cfg_access(1'b0, PREG_RX_DROPPED, 0, value);
+    $display("core reset: %0d frames in, %0d R_RDYs, %0d dropped after the reset", far_sent, far_rrdy, value);
+
+    // Receive reset: a link reset, after which both ends start afresh
+    far_enabled = 1'b1;
+    repeat (500) @(posedge core_clk);
+    far_enabled = 1'b0;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (20) @(posedge rx_clk);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    wait (enc_flush);
+    wait_link_up();
+    repeat (50) @(posedge tx_clk);
+    far_words_left = 0;
+    far_owed    = 0;
+    far_credit  = 3;
+    far_sent    = 0;
+    far_rrdy    = 0;
+    far_enabled = 1'b1;
+    repeat (3000) @(posedge core_clk);
+    far_enabled = 1'b0;
+    wait_quiet("link reset");
+    $display("link reset: %0d frames in, %0d R_RDYs", far_sent, far_rrdy);
+
+    if (errors == 0)
+      $display("UNIT PASS");
+    else
+      $display("UNIT FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("UNIT FAIL watchdog");
+    $finish;
+  end
+
+endmodule
