@@ -49,8 +49,8 @@ module config_unit (
   input  logic              count_fab_dropped,
   input  logic              count_pfc_rx,
   input  logic              count_pfc_tx,
-  input  logic [2:0]        count_enc_bad,       // 0 to 4 per cycle
-  input  logic [2:0]        count_enc_excess,    // 0 to 4 per cycle
+  input  logic [3:0]        count_enc_bad,       // one bit per port
+  input  logic [3:0]        count_enc_excess,    // one bit per port
   input  logic              count_dec_dropped
 );
 
@@ -172,8 +172,10 @@ module config_unit (
   assign counter_add[3]  = 3'(count_fab_dropped);
   assign counter_add[4]  = 3'(count_pfc_rx);
   assign counter_add[5]  = 3'(count_pfc_tx);
-  assign counter_add[6]  = count_enc_bad;
-  assign counter_add[7]  = count_enc_excess;
+  assign counter_add[6]  = 3'(count_enc_bad[0]) + 3'(count_enc_bad[1]) +
+                           3'(count_enc_bad[2]) + 3'(count_enc_bad[3]);
+  assign counter_add[7]  = 3'(count_enc_excess[0]) + 3'(count_enc_excess[1]) +
+                           3'(count_enc_excess[2]) + 3'(count_enc_excess[3]);
   assign counter_add[8]  = 3'(count_request);
   assign counter_add[9]  = 3'(count_dec_dropped);
   assign counter_add[10] = 3'(count_dropped);

@@ -426,7 +426,6 @@ module fabric_rx #(
   logic        head_is_eop;
   logic [7:0]  head_desc;
   logic [2:0]  head_result;
-  logic        head_good;
   logic [1:0]  calendar;
   logic [1:0]  next_slot;
   logic        rd_forward;

@@ -236,7 +236,7 @@ module control_tb;
   logic [7:0]        shared_cells;
   logic [7:0]        config_enable;
   logic              count_fab_frame;
-  logic [2:0]        count_enc_bad;
+  logic [3:0]        count_enc_bad;
 
   config_unit u_config (
     .clk                    (clk),
@@ -279,7 +279,7 @@ module control_tb;
     .count_pfc_rx           (1'b0),
     .count_pfc_tx           (1'b0),
     .count_enc_bad          (count_enc_bad),
-    .count_enc_excess       (3'd0),
+    .count_enc_excess       (4'd0),
     .count_dec_dropped      (1'b0)
   );
 
@@ -441,11 +441,11 @@ module control_tb;
       count_fab_frame = 1'b0;
       step();
     end
-    count_enc_bad = 3'd3;
+    count_enc_bad = 4'b1011;
     step();
-    count_enc_bad = 3'd4;
+    count_enc_bad = 4'b1111;
     step();
-    count_enc_bad = 3'd0;
+    count_enc_bad = 4'd0;
     request(8'h00, 8'h04, 8'h20, 32'h0, 32'd5, 8'h00);
     request(8'h00, 8'h04, 8'h38, 32'h0, 32'd7, 8'h00);
     settle();
@@ -463,7 +463,7 @@ module control_tb;
     pfc_enable      = 8'hFF;
     request_valid   = 1'b0;
     count_fab_frame = 1'b0;
-    count_enc_bad   = 3'd0;
+    count_enc_bad   = 4'd0;
     step(4);
     if (response_valid || cfg_valid != 0 || paused != 0)
       fail("active in reset");
