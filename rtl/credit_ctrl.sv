@@ -114,7 +114,8 @@ module credit_ctrl #(
     end
   end
 
-  assign due      = repay ? balance : owed;
+  // Counts arriving this cycle are due at once, to keep the R_RDY return short
+  assign due      = repay ? balance_add : owed + returned_delta + dropped_delta;
   assign rrdy_due = flush ? 3'd0 : ((due > COUNT_BITS'(7)) ? 3'd7 : 3'(due));
 
   // TRANSMIT CREDIT
