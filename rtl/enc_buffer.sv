@@ -37,6 +37,22 @@ module enc_buffer (
 
   localparam int MAX_FRAME_BEATS = 72;   // nine cells, above the largest legal frame
 
+  // Lowest set bit of 32 by a tree of 2:1 selects
+  function automatic logic [4:0] lowest_set(logic [31:0] bits);
+    logic [5:0][31:0]      valid;
+    logic [5:0][31:0][4:0] index;
+    valid    = '0;
+    index    = '0;
+    valid[0] = bits;
+    for (int l = 0; l < 5; l++) begin
+      for (int n = 0; n < (32 >> (l + 1)); n++) begin
+        valid[l+1][n] = valid[l][2*n] || valid[l][2*n+1];
+        index[l+1][n] = valid[l][2*n] ? index[l][2*n] : (index[l][2*n+1] | 5'(1 << l));
+      end
+    end
+    return index[5][0];
+  endfunction
+
   // CALENDAR
   logic [3:0]      cycle;
   logic [1:0]      fabric_pair;
@@ -228,12 +244,12 @@ module enc_buffer (
       end
     end
 
-    // Ready: the sender may still deliver a beat for every cycle in the last
-    // four that ready was high, so ready stays low unless all of those beats
-    // and one more fit in the staging entries.
+    // Ready: a beat reaches the boundary flop up to three cycles after the
+    // sender saw ready, so ready stays low unless a beat for each of the last
+    // three ready cycles and one more fit in the staging entries.
     logic [2:0] staged_count;
     logic [2:0] staged_next;
-    logic [2:0] ready_history;
+    logic [1:0] ready_history;
 
     always_comb begin
       staged_next = 3'd0;
@@ -251,8 +267,8 @@ module enc_buffer (
         ready_history <= '0;
       end else begin
         enc_ready[p]  <= 4'(staged_count) + 4'(enc_ready[p]) + 4'(ready_history[0])
-                         + 4'(ready_history[1]) + 4'(ready_history[2]) <= 4'd3;
-        ready_history <= {ready_history[1:0], enc_ready[p]};
+                         + 4'(ready_history[1]) <= 4'd3;
+        ready_history <= {ready_history[0], enc_ready[p]};
       end
     end
 
@@ -511,14 +527,7 @@ module enc_buffer (
     end
   end
 
-  always_comb begin
-    flush_queue = '0;
-    for (int q = 31; q >= 0; q--) begin
-      if (flush_candidates[q]) begin
-        flush_queue = 5'(q);
-      end
-    end
-  end
+  assign flush_queue = lowest_set(flush_candidates);
 
   assign flush_pop = (|flush_candidates) && !egress_pop;
 
@@ -536,19 +545,7 @@ module enc_buffer (
     end
   end
 
-  always_comb begin
-    choice = '0;
-    for (int q = 31; q >= 0; q--) begin
-      if (eligible[q]) begin
-        choice = 5'(q);
-      end
-    end
-    for (int q = 31; q >= 0; q--) begin
-      if (upper[q]) begin
-        choice = 5'(q);
-      end
-    end
-  end
+  assign choice = (|upper) ? lowest_set(upper) : lowest_set(eligible);
 
   assign choice_valid = (|eligible) && !egress_active;
 

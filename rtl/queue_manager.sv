@@ -79,13 +79,25 @@ module queue_manager #(
 
     assign region_free = free_map[i*REGION +: REGION];
 
+    // Lowest free cell by a tree of 2:1 selects, seven levels for 128 cells
+    logic [REGION_BITS:0][REGION-1:0]                  level_valid;
+    logic [REGION_BITS:0][REGION-1:0][REGION_BITS-1:0] level_index;
+
     always_comb begin
-      first_free = '0;
-      for (int c = REGION - 1; c >= 0; c--) begin
-        if (region_free[c]) begin
-          first_free = REGION_BITS'(c);
+      level_valid    = '0;
+      level_index    = '0;
+      level_valid[0] = region_free;
+      for (int l = 0; l < REGION_BITS; l++) begin
+        for (int n = 0; n < (REGION >> (l + 1)); n++) begin
+          level_valid[l+1][n] = level_valid[l][2*n] || level_valid[l][2*n+1];
+          if (level_valid[l][2*n]) begin
+            level_index[l+1][n] = level_index[l][2*n];
+          end else begin
+            level_index[l+1][n] = level_index[l][2*n+1] | REGION_BITS'(1 << l);
+          end
         end
       end
+      first_free = level_index[REGION_BITS][0];
     end
 
     if (WRITERS == 1) begin : g_whole
@@ -118,26 +130,53 @@ module queue_manager #(
   end
 
   // CELL COUNTS
-  logic [2:0] take_count;
+  // Takes reach the free count and the occupancy one cycle later, from
+  // registers, because the take decision ends a long ingress path. The free
+  // map and the writer counts, which decide allocation, see them at once.
+  localparam int COUNT_BITS = $clog2(WRITERS + 1);
+
+  logic [WRITERS-1:0]      taken;
+  logic [WRITERS-1:0][4:0] taken_queue;
+  logic [COUNT_BITS-1:0]   take_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_queue <= take_queue;
+  end
 
   always_comb begin
     take_count = '0;
     for (int i = 0; i < WRITERS; i++) begin
-      take_count = take_count + 3'(take[i]);
+      take_count = take_count + COUNT_BITS'(taken[i]);
     end
   end
 
-  logic [7:0] free_next;
+  // The takes settle late in the cycle, so every possible count and its
+  // compare are formed from the early terms and the takes only select.
+  logic [WRITERS:0][7:0] free_choice;
+  logic [WRITERS:0]      shared_choice;
 
-  assign free_next = free_cells - 8'(take_count) + 8'(release_valid);
+  always_comb begin
+    for (int k = 0; k <= WRITERS; k++) begin
+      free_choice[k]   = free_cells + 8'(release_valid) - 8'(k);
+      shared_choice[k] = free_choice[k] <= shared_xoff_cells;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_cells  <= 8'(CELLS);
       shared_xoff <= 1'b0;
     end else begin
-      free_cells  <= free_next;
-      shared_xoff <= (free_next <= shared_xoff_cells);
+      free_cells  <= free_choice[take_count];
+      shared_xoff <= shared_choice[take_count];
     end
   end
 
@@ -151,6 +190,37 @@ module queue_manager #(
     end
   end
 
+  // CHAIN AND LINK REGISTERS
+  // Chain writes and links land one cycle after they are asked for, which
+  // takes the late take decision off the next-cell table's write enables.
+  logic [WRITERS-1:0]       chain_q;
+  logic [WRITERS-1:0][6:0]  chain_previous_q;
+  logic [WRITERS-1:0][6:0]  chain_cell_q;
+  logic [WRITERS-1:0]       link_q;
+  logic [WRITERS-1:0][4:0]  link_queue_q;
+  logic [WRITERS-1:0][6:0]  link_first_q;
+  logic [WRITERS-1:0][6:0]  link_last_q;
+  logic [WRITERS-1:0][13:0] link_meta_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_q <= '0;
+      link_q  <= '0;
+    end else begin
+      chain_q <= take & take_chain;
+      link_q  <= link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_previous_q <= take_previous;
+    chain_cell_q     <= alloc_cell;
+    link_queue_q     <= link_queue;
+    link_first_q     <= link_first;
+    link_last_q      <= link_last;
+    link_meta_q      <= link_meta;
+  end
+
   // NEXT-CELL TABLE
   // Each entry has one writer, the owner of its region: a take chains the new
   // cell after the previous one, a link chains a frame after a queue's tail.
@@ -162,21 +232,21 @@ module queue_manager #(
     logic chain_hit;
     logic link_hit;
 
-    assign chain_hit = take[OWNER] && take_chain[OWNER] && take_previous[OWNER] == 7'(c);
-    assign link_hit  = link[OWNER] && !queue_empty_now[link_queue[OWNER]]
-                       && queue_tail[link_queue[OWNER]] == 7'(c);
+    assign chain_hit = chain_q[OWNER] && chain_previous_q[OWNER] == 7'(c);
+    assign link_hit  = link_q[OWNER] && !queue_empty_now[link_queue_q[OWNER]]
+                       && queue_tail[link_queue_q[OWNER]] == 7'(c);
 
     always_ff @(posedge clk) begin
       if (chain_hit) begin
-        next_cell[c] <= alloc_cell[OWNER];
+        next_cell[c] <= chain_cell_q[OWNER];
       end else if (link_hit) begin
-        next_cell[c] <= link_first[OWNER];
+        next_cell[c] <= link_first_q[OWNER];
       end
     end
 
     always_ff @(posedge clk) begin
       if (link_hit) begin
-        next_meta[c] <= link_meta[OWNER];
+        next_meta[c] <= link_meta_q[OWNER];
       end
     end
   end
@@ -194,7 +264,7 @@ module queue_manager #(
       link_hit = 1'b0;
       linker   = 0;
       for (int i = 0; i < WRITERS; i++) begin
-        if (link[i] && link_queue[i] == 5'(q)) begin
+        if (link_q[i] && link_queue_q[i] == 5'(q)) begin
           link_hit = 1'b1;
           linker   = i;
         end
@@ -213,8 +283,8 @@ module queue_manager #(
 
     always_ff @(posedge clk) begin
       if (link_hit && queue_empty_now[q]) begin
-        queue_head[q] <= link_first[linker];
-        queue_meta[q] <= link_meta[linker];
+        queue_head[q] <= link_first_q[linker];
+        queue_meta[q] <= link_meta_q[linker];
       end else if (pop_hit) begin
         queue_head[q] <= release_next;
         if (pop_frame_end) begin
@@ -225,7 +295,7 @@ module queue_manager #(
 
     always_ff @(posedge clk) begin
       if (link_hit) begin
-        queue_tail[q] <= link_last[linker];
+        queue_tail[q] <= link_last_q[linker];
       end
     end
   end
@@ -257,7 +327,7 @@ module queue_manager #(
       always_comb begin
         grow = 1'b0;
         for (int i = 0; i < WRITERS; i++) begin
-          if (take[i] && take_queue[i] == 5'(q)) begin
+          if (taken[i] && taken_queue[i] == 5'(q)) begin
             grow = 1'b1;
           end
         end
@@ -284,7 +354,7 @@ module queue_manager #(
           queue_xoff[q] <= 1'b0;
           queue_full[q] <= 1'b0;
         end else begin
-          occupancy[q]  <= occupancy[q] + 8'(grow) - 8'(shrink);
+          occupancy[q]  <= grow ? occupancy[q] + 8'd1 - 8'(shrink) : occupancy[q] - 8'(shrink);
           queue_full[q] <= reach_xoff;
           if (reach_xoff) begin
             queue_xoff[q] <= 1'b1;

@@ -161,6 +161,7 @@ module dec_buffer_tb;
   logic drain_stop [4];
   frame_t current [4];
   int   beat_of [4];
+  logic in_frame [4];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -173,6 +174,7 @@ module dec_buffer_tb;
           word = dec_data[p][31:0];
           if (dec_sop[p]) begin
             beat_of[p] = 0;
+            in_frame[p] = 1'b1;
             if (word[31:30] != 2'(p) || expect_queue[word[31:27]].size() == 0) begin
               $display("UNIT FAIL port %0d got an unexpected frame %h", p, word);
               errors++;
@@ -189,7 +191,10 @@ module dec_buffer_tb;
             $display("UNIT FAIL port %0d seq %0d beat %0d end", p, current[p].sequence_number, beat_of[p]);
             errors++;
           end
-          if (dec_eop[p]) received++;
+          if (dec_eop[p]) begin
+            received++;
+            in_frame[p] = 1'b0;
+          end
           beat_of[p]++;
           held[p]++;
           if (held[p] > 8) begin
@@ -216,6 +221,7 @@ module dec_buffer_tb;
     while (waited < limit) begin
       logic busy = 1'b0;
       for (int q = 0; q < 32; q++) if (expect_queue[q].size() != 0) busy = 1'b1;
+      for (int p = 0; p < 4; p++) if (in_frame[p]) busy = 1'b1;
       if (!busy) break;
       @(posedge clk);
       waited++;
@@ -234,7 +240,10 @@ module dec_buffer_tb;
     xon_cells = 8'd9;
     shared_xoff_cells = 8'd80;
     pfc_enable = 8'hFF;
-    for (int p = 0; p < 4; p++) drain_stop[p] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      drain_stop[p] = 1'b0;
+      in_frame[p] = 1'b0;
+    end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     @(posedge clk);

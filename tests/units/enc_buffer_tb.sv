@@ -32,14 +32,14 @@ module enc_buffer_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .enc_data      (port_data),
-    .enc_valid     (port_valid),
+    .enc_data      (enc_data),
+    .enc_valid     (enc_valid),
     .enc_ready     (enc_ready),
-    .enc_sop       (port_sop),
-    .enc_eop       (port_eop),
-    .enc_empty     (port_empty),
-    .enc_priority  (port_priority),
-    .enc_bad       (port_bad),
+    .enc_sop       (enc_sop),
+    .enc_eop       (enc_eop),
+    .enc_empty     (enc_empty),
+    .enc_priority  (enc_priority),
+    .enc_bad       (enc_bad),
     .enc_flush     (enc_flush),
     .enc_flushed   (enc_flushed),
     .credit_return (credit_return),
@@ -85,11 +85,11 @@ module enc_buffer_tb;
   int     sequence_counter;
   logic   ignore_credit [4];
   int     started [4];
-  int     delay_stages;
 
   // PARTITION MODELS
-  // Each sender keeps a registered copy of ready and, with delay_stages set,
-  // one more register on its outputs, which is the slowest sender allowed.
+  // Each sender keeps a registered copy of ready and decides its output
+  // registers from it, so a beat reaches the boundary flop three cycles after
+  // the ready it was sent on, the latest that the interface allows.
   logic [3:0] ready_copy;
   logic [3:0] stage_valid;
   logic [3:0][255:0] stage_data;
@@ -102,7 +102,6 @@ module enc_buffer_tb;
     if (!rst_n) begin
       ready_copy  <= '0;
       stage_valid <= '0;
-      enc_valid   <= '0;
       for (int p = 0; p < 4; p++) beat_of[p] <= 0;
     end else begin
       ready_copy <= enc_ready;
@@ -131,33 +130,16 @@ module enc_buffer_tb;
           end
         end
       end
-      enc_valid <= (delay_stages != 0) ? stage_valid : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    enc_data     <= stage_data;
-    enc_sop      <= stage_sop;
-    enc_eop      <= stage_eop;
-    enc_empty    <= stage_empty;
-    enc_priority <= stage_priority;
-    enc_bad      <= stage_bad;
-  end
-
-  // Without the extra stage the sender drives the boundary from its stage registers
-  logic [3:0][255:0] port_data;
-  logic [3:0]        port_valid;
-  logic [3:0]        port_sop, port_eop, port_bad;
-  logic [3:0][4:0]   port_empty;
-  logic [3:0][2:0]   port_priority;
-
-  assign port_valid    = (delay_stages != 0) ? enc_valid : stage_valid;
-  assign port_data     = (delay_stages != 0) ? enc_data : stage_data;
-  assign port_sop      = (delay_stages != 0) ? enc_sop : stage_sop;
-  assign port_eop      = (delay_stages != 0) ? enc_eop : stage_eop;
-  assign port_empty    = (delay_stages != 0) ? enc_empty : stage_empty;
-  assign port_priority = (delay_stages != 0) ? enc_priority : stage_priority;
-  assign port_bad      = (delay_stages != 0) ? enc_bad : stage_bad;
+  assign enc_valid    = stage_valid;
+  assign enc_data     = stage_data;
+  assign enc_sop      = stage_sop;
+  assign enc_eop      = stage_eop;
+  assign enc_empty    = stage_empty;
+  assign enc_priority = stage_priority;
+  assign enc_bad      = stage_bad;
 
   // EGRESS CHECKER
   frame_t current;
@@ -274,7 +256,6 @@ module enc_buffer_tb;
     paused = '0;
     enc_flush = '0;
     backpressure = 1'b0;
-    delay_stages = 0;
     cycle_count = 0;
     for (int p = 0; p < 4; p++) begin
       ignore_credit[p] = 1'b0;
@@ -304,8 +285,7 @@ module enc_buffer_tb;
       errors++;
     end
 
-    // Slowest sender and egress backpressure
-    delay_stages = 1;
+    // Egress backpressure
     backpressure = 1'b1;
     for (int n = 0; n < 30; n++) begin
       for (int p = 0; p < 4; p++) queue_frame(p, $urandom % 8, 1 + $urandom % 40, 1'b0, 1'b1);
