@@ -164,6 +164,7 @@ module config_unit (
   localparam int COUNTERS = 11;
 
   logic [2:0]  counter_add [COUNTERS];
+  logic [2:0]  counter_add_q [COUNTERS];
   logic [31:0] counter [COUNTERS];
 
   assign counter_add[0]  = 3'(count_fab_frame);
@@ -180,23 +181,39 @@ module config_unit (
   assign counter_add[9]  = 3'(count_dec_dropped);
   assign counter_add[10] = 3'(count_dropped);
 
+  // Events are registered first, because several of them come from logic in other units
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (!rst_n)
+        counter_add_q[k] <= '0;
+      else
+        counter_add_q[k] <= counter_add[k];
+    end
+  end
+
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic counter_clk;
 
     clock_gate u_gate (
       .clk_in      (clk),
-      .enable      (counter_add[k] != 3'd0 || !rst_n),
+      .enable      (counter_add_q[k] != 3'd0 || !rst_n),
       .test_enable (scan_en),
       .clk_out     (counter_clk)
     );
 
     logic [31:0] value;
+    logic [16:0] low_sum;
+    logic [15:0] high_next;
+
+    // Carry select: the upper half is incremented beside the lower sum, which picks it
+    assign low_sum   = {1'b0, value[15:0]} + 17'(counter_add_q[k]);
+    assign high_next = low_sum[16] ? value[31:16] + 16'd1 : value[31:16];
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n)
         value <= '0;
       else
-        value <= value + 32'(counter_add[k]);
+        value <= {high_next, low_sum[15:0]};
     end
 
     assign counter[k] = value;

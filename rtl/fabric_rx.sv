@@ -121,6 +121,8 @@ module fabric_rx #(
   logic [4:0]        wr_empty;
   logic [6:0]        beat_index;
   logic              frame_error;
+  logic              head_tagged;        // classification of the frame being written
+  logic [1:0]        head_kind;
 
   assign accepted    = in_valid && in_offered;
   assign wr_en       = accepted && (wr_in_frame || in_sop);
@@ -278,8 +280,6 @@ module fabric_rx #(
     end
   end
 
-  logic        head_tagged;
-  logic [1:0]  head_kind;
   logic        head_sof_ok;
   logic [2:0]  head_pcp;
   logic [3:0]  head_match;
@@ -367,8 +367,8 @@ module fabric_rx #(
     end
   end
 
-  // Ingress is never held back for room: pause and drops bound the traffic, and the store
-  // outruns its worst case (two young beats and three during a bank-slot wait) by two entries.
+  // Ingress is never held back for room, since pause and drops bound the traffic. The store
+  // holds at most six beats (three awaiting their checks and three during a bank-slot wait).
   always_ff @(posedge clk) begin
     if (!rst_n)
       pin_in_ready <= 1'b0;

@@ -54,7 +54,14 @@ module fabric_tx (
     BUILD_READY
   } build_t;
 
+  typedef enum logic [1:0] {
+    MERGE_BOUNDARY,
+    MERGE_DATA,
+    MERGE_CONTROL
+  } merge_t;
+
   build_t        build;
+  merge_t        merge;
   logic [255:0]  control_first;
   logic [15:0]   control_time7;          // first two bytes of the second beat
   logic [31:0]  control_fcs;
@@ -63,6 +70,8 @@ module fabric_tx (
   logic [255:0]  response_first;
   logic          capture;
   logic          rebuild;
+  logic          take_control;
+  logic          control_ready;
   logic          control_response;       // the built frame is a response
   logic          control_clk;
   logic          control_sent;
@@ -70,9 +79,9 @@ module fabric_tx (
   logic          crc_valid;
   logic [31:0]   crc_fcs;
 
-  // A PFC frame that still waits for a boundary is built again when the state changes, so that
+  // A PFC frame that waits behind a data frame is built again when the state changes, so that
   // one frame carries the latest state.
-  assign rebuild        = build == BUILD_READY && !control_response && !take_control;
+  assign rebuild        = build == BUILD_READY && !control_response && merge == MERGE_DATA;
   assign pfc_grant      = (build == BUILD_IDLE || rebuild) && pfc_request;
   assign response_grant = build == BUILD_IDLE && !pfc_request && response_valid;
   assign capture        = pfc_grant || response_grant;
@@ -136,13 +145,6 @@ module fabric_tx (
   end
 
   // MERGE AT FRAME BOUNDARIES
-  typedef enum logic [1:0] {
-    MERGE_BOUNDARY,
-    MERGE_DATA,
-    MERGE_CONTROL
-  } merge_t;
-
-  merge_t        merge;
   logic          stage_valid;
   logic [255:0]  stage_data;
   logic          stage_sop;
@@ -150,14 +152,15 @@ module fabric_tx (
   logic [4:0]    stage_empty;
   logic          stage_advance;
   logic          pin_advance;
-  logic          take_control;
   logic          take_data;
   logic          stage_load;
   logic          stage_clk;
 
-  assign take_control  = stage_advance && merge == MERGE_BOUNDARY && build == BUILD_READY;
+  // The first beat of a built frame needs no FCS, so it may leave in the cycle the FCS arrives
+  assign control_ready = build == BUILD_READY || (build == BUILD_WAIT && crc_valid);
+  assign take_control  = stage_advance && merge == MERGE_BOUNDARY && control_ready;
   assign egr_ready     = rst_n && stage_advance && (merge == MERGE_DATA ||
-                                                    (merge == MERGE_BOUNDARY && build != BUILD_READY));
+                                                    (merge == MERGE_BOUNDARY && !control_ready));
   assign take_data     = egr_ready && egr_valid;
   assign control_sent  = stage_advance && merge == MERGE_CONTROL;
   assign stage_load    = take_control || take_data || control_sent;

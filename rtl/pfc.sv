@@ -13,8 +13,8 @@ module pfc (
   output logic [7:0]    paused,
 
   // DECAPSULATION BUFFER STATE
-  input  logic [31:0]   queue_xoff,          // port * 8 + priority
-  input  logic          shared_xoff,
+  input  logic [31:0]   queue_xoff,          // port * 8 + priority, from registers
+  input  logic          shared_xoff,         // from a register
 
   // REGISTERS
   input  logic [15:0]   pause_quanta,
@@ -76,28 +76,16 @@ module pfc (
   end
 
   // TRANSMIT STATE
-  logic [31:0] queue_xoff_q;
-  logic        shared_xoff_q;
   logic [7:0]  state_next;
   logic [7:0]  state;
   logic        held;
   logic        refresh_due;
   logic [15:0] refresh_count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_xoff_q  <= '0;
-      shared_xoff_q <= 1'b0;
-    end else begin
-      queue_xoff_q  <= queue_xoff;
-      shared_xoff_q <= shared_xoff;
-    end
-  end
-
   always_comb begin
     for (int p = 0; p < PRIORITIES; p++)
-      state_next[p] = pfc_enable[p] && (shared_xoff_q || queue_xoff_q[p] || queue_xoff_q[8 + p] ||
-                                        queue_xoff_q[16 + p] || queue_xoff_q[24 + p]);
+      state_next[p] = pfc_enable[p] && (shared_xoff || queue_xoff[p] || queue_xoff[8 + p] ||
+                                        queue_xoff[16 + p] || queue_xoff[24 + p]);
   end
 
   assign held        = state != 8'd0;
