@@ -52,9 +52,9 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 560 $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
 
 # SCAN PORTS
-# Chains stay in one clock domain: chains 0 to 3 run on core_clk, 4 to 6 on fc_rx_clk
+# Chains stay in one clock domain: chains 0 to 4 run on core_clk, 5 and 6 on fc_rx_clk
 # and 7 on fc_tx_clk. In this mode their ports carry 40% of that clock's period.
-foreach {clock chains period} {core_clk {0 1 2 3} 888.88 fc_rx_clk {4 5 6} 2352.94 fc_tx_clk {7} 2352.94} {
+foreach {clock chains period} {core_clk {0 1 2 3 4} 888.88 fc_rx_clk {5 6} 2352.94 fc_tx_clk {7} 2352.94} {
     set budget [expr {0.4 * $period}]
     foreach chain $chains {
         set_input_delay {*}[at_mean_arrival $clock] -max $budget [get_ports "scan_in\[$chain\]"]

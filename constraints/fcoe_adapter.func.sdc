@@ -55,7 +55,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 $fabric_outputs
 
 # SCAN PORTS
 # Chains 0 to 7 are the top's own, on core_clk. Chains 8N+8 to 8N+15 pass through to
-# port partition N, whose chains 0 to 3 run on core_clk, 4 to 6 on its receive clock and 7
+# port partition N, whose chains 0 to 4 run on core_clk, 5 and 6 on its receive clock and 7
 # on its transmit clock. In this mode each port carries 40% of its chain's period.
 proc scan_budget {chain clock period} {
     set budget [expr {0.4 * $period}]
@@ -68,7 +68,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     scan_budget $chain core_clk 888.88
 }
 foreach port {0 1 2 3} {
-    foreach {clock chains period} [list core_clk {0 1 2 3} 888.88 fc_rx_clk$port {4 5 6} 2352.94 \
+    foreach {clock chains period} [list core_clk {0 1 2 3 4} 888.88 fc_rx_clk$port {5 6} 2352.94 \
                                         fc_tx_clk$port {7} 2352.94] {
         foreach chain $chains {
             scan_budget [expr {8 * $port + 8 + $chain}] $clock $period

@@ -89,8 +89,8 @@ proc report_stage_timing {name} {
     report_wns >> $report
     report_worst_slack -max >> $report
     report_worst_slack -min >> $report
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} >> $report
-    report_checks -path_delay min -group_path_count 5 >> $report
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} >> $report
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack >> $report
     puts "timing report: $report"
     report_tns
     report_wns

@@ -68,6 +68,32 @@ reason = "scan flops replace the plain ones and are stitched into chains after p
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_gray", "*.rd_gray", "*.src_gray"]
+reason = "Gray-coded FIFO pointers and crossing counts, which step by one bit at most per cycle, each bit into a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_status", "*.rd_status", "*.src_status", "*.dst_status"]
+reason = "the link states of the two sides of each crossing FIFO and count, coded so that every step changes one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit.repay_done"]
+reason = "a level from the transmit side that the core side waits for after a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.tx_credit"]
+reason = "TX_CREDIT, a configuration register that the transmit side loads once when its link starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.g_entry[*].entry"]
+to = ["*.rd_data"]
+reason = "FIFO words, loaded into the read side's output register only behind the synchronized write pointer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
 modes = ["func"]

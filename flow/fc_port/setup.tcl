@@ -1,7 +1,7 @@
 # OUTLINE
 # 77 by 93 um at first, to be corrected from the first synthesis to 58% utilization
-set die_width 77.004
-set die_height 93.150
+set die_width 103.680
+set die_height 125.010
 set core_margin 0.540
 set target_utilization 0.58
 
@@ -38,4 +38,4 @@ set north_pins [concat enc_valid enc_ready enc_sop enc_eop [bus_bits enc_empty 4
 # SCAN
 # Eight chains, each in one clock domain; the domain's chains share its flops evenly.
 # The constraints time scan_in[N] and scan_out[N] on the same clocks.
-set scan_chains {core_clk {0 1 2 3} fc_rx_clk {4 5 6} fc_tx_clk {7}}
+set scan_chains {core_clk {0 1 2 3 4} fc_rx_clk {5 6} fc_tx_clk {7}}
