@@ -189,24 +189,27 @@ module fabric_tx (
   );
 
   always_ff @(posedge stage_clk) begin
-    if (take_data) begin
-      stage_data  <= egr_data;
-      stage_sop   <= egr_sop;
-      stage_eop   <= egr_eop;
-      stage_empty <= egr_empty;
-    end else begin
-      stage_data  <= take_control ? control_first : control_second;
-      stage_sop   <= take_control;
-      stage_eop   <= control_sent;
-      stage_empty <= 5'd0;
-    end
+    if (take_data)
+      stage_data <= egr_data;
+    else
+      stage_data <= take_control ? control_first : control_second;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       stage_valid <= 1'b0;
-    else if (stage_advance)
-      stage_valid <= stage_load;
+      stage_sop   <= 1'b0;
+      stage_eop   <= 1'b0;
+      stage_empty <= '0;
+    end else begin
+      if (stage_advance)
+        stage_valid <= stage_load;
+      if (stage_load) begin
+        stage_sop   <= take_data ? egr_sop : take_control;
+        stage_eop   <= take_data ? egr_eop : control_sent;
+        stage_empty <= take_data ? egr_empty : 5'd0;
+      end
+    end
   end
 
   // PIN STAGE
@@ -230,18 +233,22 @@ module fabric_tx (
     .clk_out     (pin_clk)
   );
 
-  always_ff @(posedge pin_clk) begin
-    pin_data  <= stage_data;
-    pin_sop   <= stage_sop;
-    pin_eop   <= stage_eop;
-    pin_empty <= stage_empty;
-  end
+  always_ff @(posedge pin_clk)
+    pin_data <= stage_data;
 
+  // Frame markers are reset with valid, so that no control pin is unknown after reset
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pin_valid <= 1'b0;
-    else if (pin_advance)
+      pin_sop   <= 1'b0;
+      pin_eop   <= 1'b0;
+      pin_empty <= '0;
+    end else if (pin_advance) begin
       pin_valid <= stage_valid;
+      pin_sop   <= stage_sop;
+      pin_eop   <= stage_eop;
+      pin_empty <= stage_empty;
+    end
   end
 
   assign fabric_out_data  = pin_data;
