@@ -1,4 +1,4 @@
-// Fabric ingress: skid and staging buffer, frame checks, parsing and dispatch.
+// Fabric ingress: staging buffer, frame checks, parsing and dispatch.
 module fabric_rx #(
   parameter int DEPTH = 8
 ) (
@@ -272,7 +272,7 @@ module fabric_rx #(
       kind = KIND_PFC;
   end
 
-  // Untagged FCoE carries D_ID in beat 0 (bytes 29 and 30), vlan_tagged in beat 1 (bytes 1 and 2)
+  // Untagged FCoE carries D_ID in beat 0 (bytes 29 and 30), tagged in beat 1 (bytes 1 and 2)
   always_comb begin
     for (int n = 0; n < PORTS; n++) begin
       match_untagged[n] = beat_half(in_data, 29) == port_id_q[n];
