@@ -1,7 +1,9 @@
 # OUTLINE
-# 77 by 93 um at first, to be corrected from the first synthesis to 58% utilization
-set die_width 103.680
-set die_height 125.010
+# Sized from the first synthesis (6,774 um2, 39,668 cells) for 58% of the core after the
+# scan swap, port buffers and repair at placement (7,970 um2). The partition is taller
+# than wide, so that four of them and the SRAM row keep the top near 5:3.
+set die_width 94.500
+set die_height 148.500
 set core_margin 0.540
 set target_utilization 0.58
 
