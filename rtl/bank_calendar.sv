@@ -20,8 +20,10 @@ module bank_calendar (
   end
 
   // PORT OFFSETS
-  // These offsets give the shortest longest wait of any rotation: a port meets
-  // every pair at least once in any 8 consecutive cycles, so it waits at most 7.
+  // Port p uses the offsets of port 0 one round per port later, so every
+  // partition keeps the same copy, started by its own synchronizing pulse. Of
+  // such tables this one keeps a port that writes its pairs in order at one
+  // beat every two cycles, and meets every pair within 9 cycles.
   logic [1:0] round;
   logic [1:0] step;
   logic [3:0][1:0] offset;
@@ -31,10 +33,10 @@ module bank_calendar (
 
   always_comb begin
     case (round)
-      2'd0:    offset = {2'd3, 2'd2, 2'd1, 2'd0};
+      2'd0:    offset = {2'd1, 2'd3, 2'd2, 2'd0};
       2'd1:    offset = {2'd3, 2'd2, 2'd0, 2'd1};
-      2'd2:    offset = {2'd3, 2'd0, 2'd1, 2'd2};
-      default: offset = {2'd0, 2'd2, 2'd3, 2'd1};
+      2'd2:    offset = {2'd2, 2'd0, 2'd1, 2'd3};
+      default: offset = {2'd0, 2'd1, 2'd3, 2'd2};
     endcase
   end
 

@@ -1,10 +1,9 @@
-// Two 128-bit SRAMs used as one 256-bit bank with request and read-tag registers.
+// Two 128-bit SRAMs used as one 256-bit bank, driven straight from the calendar muxes.
 module bank_pair #(
   parameter int TAG_BITS = 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
   input  logic                request_valid,
   input  logic                request_write,
   input  logic [7:0]          request_row,
@@ -15,56 +14,24 @@ module bank_pair #(
   output logic [TAG_BITS-1:0] read_tag
 );
 
-  // REQUEST REGISTERS
-  logic                enable_q;
-  logic                write_q;
-  logic [7:0]          row_q;
-  logic [255:0]        data_q;
-  logic [TAG_BITS-1:0] tag_q;
-  logic                data_clock;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      write_q  <= 1'b0;
-    end else begin
-      enable_q <= request_valid;
-      write_q  <= request_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    row_q <= request_row;
-    tag_q <= request_tag;
-  end
-
-  clock_gate u_data_gate (
-    .clk_in      (clk),
-    .enable      (request_valid && request_write),
-    .test_enable (scan_en),
-    .clk_out     (data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
-    data_q <= request_data;
-  end
-
   // MEMORIES
+  // The requests come from the boundary and reader registers through the
+  // calendar muxes, with no register of their own in front of the SRAMs.
   sram_256x128 u_high (
     .clk        (clk),
-    .enable     (enable_q),
-    .write      (write_q),
-    .address    (row_q),
-    .write_data (data_q[255:128]),
+    .enable     (request_valid),
+    .write      (request_write),
+    .address    (request_row),
+    .write_data (request_data[255:128]),
     .read_data  (read_data[255:128])
   );
 
   sram_256x128 u_low (
     .clk        (clk),
-    .enable     (enable_q),
-    .write      (write_q),
-    .address    (row_q),
-    .write_data (data_q[127:0]),
+    .enable     (request_valid),
+    .write      (request_write),
+    .address    (request_row),
+    .write_data (request_data[127:0]),
     .read_data  (read_data[127:0])
   );
 
@@ -73,12 +40,12 @@ module bank_pair #(
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= enable_q && !write_q;
+      read_valid <= request_valid && !request_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_tag <= tag_q;
+    read_tag <= request_tag;
   end
 
 endmodule

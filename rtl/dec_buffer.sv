@@ -65,21 +65,24 @@ module dec_buffer (
   logic [4:0]        take_queue;
   logic              take_chain;
   logic [6:0]        take_previous;
+  logic              mark;
+  logic [6:0]        mark_cell;
+  logic [10:0]       mark_info;
   logic              link;
   logic [4:0]        link_queue;
   logic [6:0]        link_first;
   logic [6:0]        link_last;
-  logic [13:0]       link_meta;
-  logic              pop;
-  logic [4:0]        pop_queue;
-  logic              pop_frame_end;
-  logic              discard;
-  logic [6:0]        discard_cell;
-  logic [4:0]        discard_queue;
-  logic [6:0]        discard_next;
+  logic              access;
+  logic [6:0]        access_lookup;
+  logic              access_release;
+  logic              access_advance;
+  logic [6:0]        access_cell;
+  logic [4:0]        access_queue;
+  logic [6:0]        access_next;
+  logic [10:0]       access_info;
+  logic [6:0]        walk_next_unused;
   logic [31:0]       queue_ready;
   logic [31:0][6:0]  queue_head;
-  logic [31:0][13:0] queue_meta;
   logic [31:0]       queue_full;
   logic [7:0]        free_cells_unused;
   logic [7:0]        writer_cells_unused;
@@ -87,7 +90,8 @@ module dec_buffer (
   queue_manager #(
     .WRITERS    (1),
     .THRESHOLDS (1),
-    .PORT_LIMIT (0)
+    .PORT_LIMIT (0),
+    .LOCAL_FREE (0)
   ) u_queues (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -100,21 +104,28 @@ module dec_buffer (
     .take_queue        (take_queue),
     .take_chain        (take_chain),
     .take_previous     (take_previous),
+    .mark              (mark),
+    .mark_cell         (mark_cell),
+    .mark_info         (mark_info),
     .link              (link),
     .link_queue        (link_queue),
     .link_first        (link_first),
     .link_last         (link_last),
-    .link_meta         (link_meta),
-    .pop               (pop),
-    .pop_queue         (pop_queue),
-    .pop_frame_end     (pop_frame_end),
-    .discard           (discard),
-    .discard_cell      (discard_cell),
-    .discard_queue     (discard_queue),
-    .discard_next      (discard_next),
+    .access            (access),
+    .access_lookup     (access_lookup),
+    .access_release    (access_release),
+    .access_advance    (access_advance),
+    .access_cell       (access_cell),
+    .access_queue      (access_queue),
+    .access_next       (access_next),
+    .access_info       (access_info),
+    .walk              (1'b0),
+    .walk_cell         (7'd0),
+    .walk_next         (walk_next_unused),
+    .drop              (1'b0),
+    .drop_cell         (7'd0),
     .queue_ready       (queue_ready),
     .queue_head        (queue_head),
-    .queue_meta        (queue_meta),
     .queue_xoff        (queue_xoff),
     .queue_full        (queue_full),
     .shared_xoff       (shared_xoff),
@@ -184,6 +195,12 @@ module dec_buffer (
   assign write_valid = ing_valid && !drop_beat;
   assign write_row   = {cell_after, beat_index[2]};
 
+  // Readers learn the start pair from every cell and the frame's end from its last cell
+  assign mark      = write_valid && (cell_needed || ing_eop);
+  assign mark_cell = cell_after;
+  assign mark_info = {beat_start_pair, ing_eop, ing_eop ? beat_index[2:0] : 3'd7,
+                      ing_eop ? ing_empty : 5'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
@@ -227,14 +244,13 @@ module dec_buffer (
       link_queue <= beat_queue;
       link_first <= first_after;
       link_last  <= cell_after;
-      link_meta  <= {beat_start_pair, beat_index + 7'd1, ing_empty};
     end
   end
 
   // DISCARD RECORDS
-  // Dropped frames wait here for the walker, which frees one cell a cycle.
-  // Ingress has no backpressure, and frames of two beats or more cannot fill
-  // four records before the walker frees a nine-cell frame.
+  // Dropped frames wait here for the walker, which frees one cell a cycle and
+  // has the shared access first. Ingress has no backpressure, and frames of two
+  // beats or more cannot fill four records before the walker frees a nine-cell frame.
   logic [3:0][6:0] record_first;
   logic [3:0][6:0] record_last;
   logic [3:0][4:0] record_queue;
@@ -272,10 +288,6 @@ module dec_buffer (
     end
   end
 
-  assign discard       = walker_active;
-  assign discard_cell  = walker_cell;
-  assign discard_queue = walker_queue;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walker_active <= 1'b0;
@@ -292,7 +304,7 @@ module dec_buffer (
       walker_last  <= record_last[record_read[1:0]];
       walker_queue <= record_queue[record_read[1:0]];
     end else if (walker_active) begin
-      walker_cell <= discard_next;
+      walker_cell <= access_next;
     end
   end
 
@@ -303,16 +315,23 @@ module dec_buffer (
     else $error("ingress beat outside its bank-pair slot");
 
   // PORT READERS
+  // Each reader holds the cell it reads and the next one with its information,
+  // fetched through the shared access, and reads its frame's beats in order in
+  // its own slots while the partition's registered ready allows.
+  typedef enum logic [1:0] {NEXT_NONE, NEXT_WANT, NEXT_HAVE} next_state_t;
+
+  logic [3:0]        reader_request;
+  logic [3:0]        reader_grant;
+  logic [3:0][6:0]   reader_lookup;
+  logic [3:0]        reader_release;
+  logic [3:0]        reader_advance;
+  logic [3:0][6:0]   reader_cell;
+  logic [3:0][4:0]   reader_queue;
   logic [3:0]        read_issue;
   logic [3:0][7:0]   read_row;
-  logic [3:0]        pop_request;
-  logic [3:0]        pop_grant;
-  logic [3:0]        reader_last;
-  logic [3:0][4:0]   reader_queue;
-  logic [1:0]        pop_turn;
+  logic [1:0]        grant_turn;
   logic [3:0][255:0] bank_read_data;
   logic [3:0]        bank_read_valid;
-  logic [3:0][1:0]   bank_read_tag;
 
   for (genvar p = 0; p < 4; p++) begin : g_reader
     // Scheduler
@@ -322,14 +341,6 @@ module dec_buffer (
     logic [2:0] choice;
     logic       choice_valid;
     logic       active;
-    logic [1:0] start_pair;
-    logic [6:0] beats;
-    logic [4:0] empty;
-    logic [6:0] beat;
-    logic [1:0] pair;
-    logic       candidate;
-    logic       needs_pop;
-    logic [3:0] rob_busy;
 
     assign eligible = queue_ready[p*8 +: 8];
 
@@ -352,14 +363,37 @@ module dec_buffer (
 
     assign choice_valid = (|eligible) && !active;
 
-    // Reads
-    assign pair           = start_pair + beat[1:0];
-    assign reader_last[p] = beat == beats - 7'd1;
-    assign needs_pop      = beat[2:0] == 3'd7 || reader_last[p];
-    assign candidate      = active && port_active[p] && port_pair[p] == pair && !rob_busy[pair];
-    assign pop_request[p] = candidate && needs_pop;
-    assign read_issue[p]  = candidate && (!needs_pop || pop_grant[p]);
-    assign read_row[p]    = {queue_head[reader_queue[p]], beat[2]};
+    // Cells
+    next_state_t next_state;
+    logic        current_valid;
+    logic [6:0]  current_cell;
+    logic        current_last;
+    logic [2:0]  current_last_beat;
+    logic [4:0]  current_empty;
+    logic [6:0]  next_cell;
+    logic [10:0] next_info;
+    logic [6:0]  next_after;
+    logic        release_pending;
+    logic        release_advance;
+    logic [6:0]  release_cell;
+    logic [1:0]  start_pair;
+    logic [6:0]  beat;
+    logic        final_beat;
+    logic        promote;
+    logic        ready_copy;
+
+    assign reader_request[p] = active && (next_state == NEXT_WANT || release_pending);
+    assign reader_lookup[p]  = (release_pending && release_advance) ? release_cell : next_cell;
+    assign reader_release[p] = release_pending;
+    assign reader_advance[p] = release_pending && release_advance;
+    assign reader_cell[p]    = release_cell;
+
+    assign final_beat    = current_last ? beat[2:0] == current_last_beat : beat[2:0] == 3'd7;
+    assign read_issue[p] = current_valid && ready_copy && port_active[p]
+                           && port_pair[p] == start_pair + beat[1:0]
+                           && !(final_beat && release_pending && !reader_grant[p]);
+    assign read_row[p]   = {current_cell, beat[2]};
+    assign promote       = next_state == NEXT_HAVE && (!current_valid || (read_issue[p] && final_beat));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -368,136 +402,131 @@ module dec_buffer (
       end else if (choice_valid) begin
         active      <= 1'b1;
         last_served <= choice;
-      end else if (read_issue[p] && reader_last[p]) begin
+      end else if (reader_grant[p] && release_pending && release_advance) begin
         active <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        current_valid   <= 1'b0;
+        next_state      <= NEXT_NONE;
+        release_pending <= 1'b0;
+      end else if (choice_valid) begin
+        current_valid   <= 1'b0;
+        next_state      <= NEXT_WANT;
+        release_pending <= 1'b0;
+      end else begin
+        if (reader_grant[p] && next_state == NEXT_WANT && !(release_pending && release_advance)) begin
+          next_state <= NEXT_HAVE;
+        end
+        if (reader_grant[p]) begin
+          release_pending <= 1'b0;
+        end
+        if (read_issue[p] && final_beat) begin
+          release_pending <= 1'b1;
+          current_valid   <= 1'b0;
+        end
+        if (promote) begin
+          current_valid <= 1'b1;
+          next_state    <= next_info[8] ? NEXT_NONE : NEXT_WANT;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (choice_valid) begin
         reader_queue[p] <= {2'(p), choice};
-        start_pair      <= queue_meta[{2'(p), choice}][13:12];
-        beats           <= queue_meta[{2'(p), choice}][11:5];
-        empty           <= queue_meta[{2'(p), choice}][4:0];
+        next_cell       <= queue_head[{2'(p), choice}];
         beat            <= '0;
-      end else if (read_issue[p]) begin
-        beat <= beat + 7'd1;
+      end else begin
+        if (reader_grant[p] && next_state == NEXT_WANT) begin
+          next_info  <= access_info;
+          next_after <= access_next;
+        end
+        if (read_issue[p]) begin
+          beat <= beat + 7'd1;
+        end
+        if (read_issue[p] && final_beat) begin
+          release_cell    <= current_cell;
+          release_advance <= current_last;
+        end
+        if (promote) begin
+          current_cell      <= next_cell;
+          current_last      <= next_info[8];
+          current_last_beat <= next_info[7:5];
+          current_empty     <= next_info[4:0];
+          next_cell         <= next_after;
+          if (!current_valid && beat == 7'd0) begin
+            start_pair <= next_info[10:9];
+          end
+        end
       end
     end
 
-    // Reorder buffer, one entry per bank pair
-    logic [3:0][255:0] rob_data;
-    logic [3:0]        rob_filled;
-    logic [3:0]        rob_sop;
-    logic [3:0]        rob_eop;
-    logic [3:0][4:0]   rob_empty;
-    logic [3:0][1:0]   rob_order;
-    logic [1:0]        order_write;
-    logic [1:0]        order_read;
-    logic [1:0]        rob_head;
-    logic              ready_copy;
-    logic              send;
-
-    assign rob_head = rob_order[order_read];
-    assign send     = ready_copy && rob_busy[rob_head] && rob_filled[rob_head];
-
-    for (genvar q = 0; q < 4; q++) begin : g_rob
-      logic         rob_clock;
-      logic [255:0] rob_entry;
-      logic         capture;
-
-      assign capture = bank_read_valid[q] && bank_read_tag[q] == 2'(p);
-
-      clock_gate u_rob_gate (
-        .clk_in      (clk),
-        .enable      (capture),
-        .test_enable (scan_en),
-        .clk_out     (rob_clock)
-      );
-
-      always_ff @(posedge rob_clock) begin
-        rob_entry <= bank_read_data[q];
-      end
-
-      assign rob_data[q] = rob_entry;
-    end
+    // Boundary flops, loaded straight from the SRAM outputs
+    logic         land_valid;
+    logic [1:0]   land_pair;
+    logic         land_sop;
+    logic         land_eop;
+    logic [4:0]   land_empty;
+    logic         output_clock;
+    logic [255:0] output_data;
+    logic         output_sop;
+    logic         output_eop;
+    logic [4:0]   output_empty;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rob_busy    <= '0;
-        rob_filled  <= '0;
-        order_write <= '0;
-        order_read  <= '0;
+        ready_copy   <= 1'b0;
+        land_valid   <= 1'b0;
+        dec_valid[p] <= 1'b0;
       end else begin
-        if (send) begin
-          rob_busy[rob_head]   <= 1'b0;
-          rob_filled[rob_head] <= 1'b0;
-          order_read <= order_read + 2'd1;
-        end
-        for (int q = 0; q < 4; q++) begin
-          if (bank_read_valid[q] && bank_read_tag[q] == 2'(p)) begin
-            rob_filled[q] <= 1'b1;
-          end
-        end
-        if (read_issue[p]) begin
-          rob_busy[pair] <= 1'b1;
-          order_write <= order_write + 2'd1;
-        end
+        ready_copy   <= dec_ready[p];
+        land_valid   <= read_issue[p];
+        dec_valid[p] <= land_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_issue[p]) begin
-        rob_order[order_write] <= pair;
-        rob_sop[pair]          <= beat == 7'd0;
-        rob_eop[pair]          <= reader_last[p];
-        rob_empty[pair]        <= reader_last[p] ? empty : 5'd0;
-      end
+      land_pair  <= port_pair[p];
+      land_sop   <= beat == 7'd0;
+      land_eop   <= current_last && final_beat;
+      land_empty <= (current_last && final_beat) ? current_empty : 5'd0;
     end
-
-    // Boundary flops
-    logic         output_clock;
-    logic [255:0] output_data;
 
     clock_gate u_output_gate (
       .clk_in      (clk),
-      .enable      (send),
+      .enable      (land_valid),
       .test_enable (scan_en),
       .clk_out     (output_clock)
     );
 
     always_ff @(posedge output_clock) begin
-      output_data <= rob_data[rob_head];
+      output_data  <= bank_read_data[land_pair];
+      output_sop   <= land_sop;
+      output_eop   <= land_eop;
+      output_empty <= land_empty;
     end
 
-    assign dec_data[p] = output_data;
+    assign dec_data[p]  = output_data;
+    assign dec_sop[p]   = output_sop;
+    assign dec_eop[p]   = output_eop;
+    assign dec_empty[p] = output_empty;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ready_copy   <= 1'b0;
-        dec_valid[p] <= 1'b0;
-      end else begin
-        ready_copy   <= dec_ready[p];
-        dec_valid[p] <= send;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      dec_sop[p]   <= rob_sop[rob_head];
-      dec_eop[p]   <= rob_eop[rob_head];
-      dec_empty[p] <= rob_empty[rob_head];
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && !bank_read_valid[land_pair]))
+      else $error("port %0d data without a read", p);
   end
 
-  // RELEASE PORT
+  // SHARED ACCESS
   // The walker goes first because ingress cannot wait for it; readers take
-  // turns for the pop of each cell they finish.
+  // turns for the rest.
   always_comb begin
-    pop_grant = '0;
+    reader_grant = '0;
     if (!walker_active) begin
       for (int i = 3; i >= 0; i--) begin
-        if (pop_request[2'(pop_turn + 2'(i))]) begin
-          pop_grant = 4'(1 << (2'(pop_turn + 2'(i))));
+        if (reader_request[2'(grant_turn + 2'(i))]) begin
+          reader_grant = 4'(1 << (2'(grant_turn + 2'(i))));
         end
       end
     end
@@ -505,21 +534,27 @@ module dec_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop_turn <= '0;
-    end else if (|pop_grant) begin
-      pop_turn <= pop_turn + 2'd1;
+      grant_turn <= '0;
+    end else if (|reader_grant) begin
+      grant_turn <= grant_turn + 2'd1;
     end
   end
 
   always_comb begin
-    pop           = 1'b0;
-    pop_queue     = '0;
-    pop_frame_end = 1'b0;
+    access         = walker_active;
+    access_lookup  = walker_cell;
+    access_release = 1'b1;
+    access_advance = 1'b0;
+    access_cell    = walker_cell;
+    access_queue   = walker_queue;
     for (int p = 0; p < 4; p++) begin
-      if (pop_grant[p]) begin
-        pop           = 1'b1;
-        pop_queue     = reader_queue[p];
-        pop_frame_end = reader_last[p];
+      if (reader_grant[p]) begin
+        access         = 1'b1;
+        access_lookup  = reader_lookup[p];
+        access_release = reader_release[p];
+        access_advance = reader_advance[p];
+        access_cell    = reader_cell[p];
+        access_queue   = reader_queue[p];
       end
     end
   end
@@ -529,6 +564,7 @@ module dec_buffer (
     logic       fabric_write;
     logic [1:0] owner;
     logic       port_read;
+    logic [1:0] tag_unused;
 
     assign owner        = pair_port[q];
     assign fabric_write = write_valid && pair_fabric[q];
@@ -539,7 +575,6 @@ module dec_buffer (
     ) u_bank (
       .clk           (clk),
       .rst_n         (rst_n),
-      .scan_en       (scan_en),
       .request_valid (fabric_write || port_read),
       .request_write (fabric_write),
       .request_row   (fabric_write ? write_row : read_row[owner]),
@@ -547,7 +582,7 @@ module dec_buffer (
       .request_tag   (owner),
       .read_data     (bank_read_data[q]),
       .read_valid    (bank_read_valid[q]),
-      .read_tag      (bank_read_tag[q])
+      .read_tag      (tag_unused)
     );
   end
 

@@ -15,6 +15,7 @@ module enc_buffer (
   input  logic [3:0]        enc_bad,
   input  logic [3:0]        enc_flush,
   output logic [3:0]        enc_flushed,
+  output logic [3:0]        enc_slot_sync,  // pulse at cycle 0 of each port's own calendar
   output logic [3:0]        credit_return,
 
   // PAUSE STATE FROM RECEIVED PFC
@@ -72,6 +73,17 @@ module enc_buffer (
     .pair_fabric (pair_fabric)
   );
 
+  // Port p's own calendar starts in cycle 4p
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enc_slot_sync <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        enc_slot_sync[p] <= cycle == 4'(4 * p - 1);
+      end
+    end
+  end
+
   // QUEUE MANAGER
   logic [3:0]        alloc_available;
   logic [3:0][6:0]   alloc_cell;
@@ -79,21 +91,28 @@ module enc_buffer (
   logic [3:0][4:0]   take_queue;
   logic [3:0]        take_chain;
   logic [3:0][6:0]   take_previous;
+  logic [3:0]        mark;
+  logic [3:0][6:0]   mark_cell;
+  logic [3:0][10:0]  mark_info;
   logic [3:0]        link;
   logic [3:0][4:0]   link_queue;
   logic [3:0][6:0]   link_first;
   logic [3:0][6:0]   link_last;
-  logic [3:0][13:0]  link_meta;
-  logic              pop;
-  logic [4:0]        pop_queue;
-  logic              pop_frame_end;
-  logic              discard;
-  logic [6:0]        discard_cell;
-  logic [4:0]        discard_queue;
-  logic [6:0]        discard_next;
+  logic              access;
+  logic [6:0]        access_lookup;
+  logic              access_release;
+  logic              access_advance;
+  logic [6:0]        access_cell;
+  logic [4:0]        access_queue;
+  logic [6:0]        access_next;
+  logic [10:0]       access_info;
+  logic [3:0]        walk;
+  logic [3:0][6:0]   walk_cell;
+  logic [3:0][6:0]   walk_next;
+  logic [3:0]        drop;
+  logic [3:0][6:0]   drop_cell;
   logic [31:0]       queue_ready;
   logic [31:0][6:0]  queue_head;
-  logic [31:0][13:0] queue_meta;
   logic [31:0]       queue_xoff_unused;
   logic [31:0]       queue_full_unused;
   logic              shared_xoff_unused;
@@ -103,7 +122,8 @@ module enc_buffer (
   queue_manager #(
     .WRITERS    (4),
     .THRESHOLDS (0),
-    .PORT_LIMIT (PORT_CELL_MAX)
+    .PORT_LIMIT (PORT_CELL_MAX),
+    .LOCAL_FREE (1)
   ) u_queues (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -116,21 +136,28 @@ module enc_buffer (
     .take_queue        (take_queue),
     .take_chain        (take_chain),
     .take_previous     (take_previous),
+    .mark              (mark),
+    .mark_cell         (mark_cell),
+    .mark_info         (mark_info),
     .link              (link),
     .link_queue        (link_queue),
     .link_first        (link_first),
     .link_last         (link_last),
-    .link_meta         (link_meta),
-    .pop               (pop),
-    .pop_queue         (pop_queue),
-    .pop_frame_end     (pop_frame_end),
-    .discard           (discard),
-    .discard_cell      (discard_cell),
-    .discard_queue     (discard_queue),
-    .discard_next      (discard_next),
+    .access            (access),
+    .access_lookup     (access_lookup),
+    .access_release    (access_release),
+    .access_advance    (access_advance),
+    .access_cell       (access_cell),
+    .access_queue      (access_queue),
+    .access_next       (access_next),
+    .access_info       (access_info),
+    .walk              (walk),
+    .walk_cell         (walk_cell),
+    .walk_next         (walk_next),
+    .drop              (drop),
+    .drop_cell         (drop_cell),
     .queue_ready       (queue_ready),
     .queue_head        (queue_head),
-    .queue_meta        (queue_meta),
     .queue_xoff        (queue_xoff_unused),
     .queue_full        (queue_full_unused),
     .shared_xoff       (shared_xoff_unused),
@@ -138,31 +165,23 @@ module enc_buffer (
     .writer_cells      (port_cells)
   );
 
-  // SHARED REQUESTS BETWEEN THE PORTS AND THE EGRESS
-  logic [3:0]            write_valid;      // port writes its head beat this cycle
-  logic [3:0][7:0]       write_row;
-  logic [3:0][3:0][255:0] staged_data;     // [port][pair]
-  logic                  read_issue;       // egress reads the fabric pair this cycle
-  logic [7:0]            read_row;
-  logic                  egress_pop;
-  logic                  egress_active;
-  logic [4:0]            egress_queue;
-  logic [3:0]            egress_credit;
-  logic [3:0]            walker_credit;
-  logic                  walker_busy;
-  logic [3:0]            discard_pending;
-  logic [3:0]            discard_accept;
-  logic [3:0][6:0]       discard_first;
-  logic [3:0][6:0]       discard_last;
-  logic [3:0][4:0]       discard_queue_port;
-  logic [3:0]            discard_credit;
-  logic [3:0]            flush_q;
+  // SHARED STATE
+  logic [3:0]             write_valid;
+  logic [3:0][7:0]        write_row;
+  logic [3:0][255:0]      write_data;
+  logic [3:0]             flush_q;
+  logic [3:0]             egress_credit;
+  logic                   egress_active;
+  logic [4:0]             egress_queue;
+  logic                   flush_active;
+  logic [4:0]             flush_queue;
 
   // PORT WRITE PATHS
+  // A port presents each beat so that it reaches the boundary flop in a slot of
+  // the pair it belongs to, and the beat is written from there in that cycle.
   for (genvar p = 0; p < 4; p++) begin : g_port
     // Boundary flops
     logic         in_valid;
-    logic [255:0] in_data;
     logic         in_sop;
     logic         in_eop;
     logic [4:0]   in_empty;
@@ -171,121 +190,24 @@ module enc_buffer (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_valid   <= 1'b0;
-        flush_q[p] <= 1'b0;
+        in_valid     <= 1'b0;
+        flush_q[p]   <= 1'b0;
+        enc_ready[p] <= 1'b0;
       end else begin
-        in_valid   <= enc_valid[p];
-        flush_q[p] <= enc_flush[p];
+        in_valid     <= enc_valid[p];
+        flush_q[p]   <= enc_flush[p];
+        enc_ready[p] <= !flush_q[p];
       end
     end
 
     always_ff @(posedge clk) begin
-      in_data     <= enc_data[p];
-      in_sop      <= enc_sop[p];
-      in_eop      <= enc_eop[p];
-      in_empty    <= enc_empty[p];
-      in_priority <= enc_priority[p];
-      in_bad      <= enc_bad[p];
+      write_data[p] <= enc_data[p];
+      in_sop        <= enc_sop[p];
+      in_eop        <= enc_eop[p];
+      in_empty      <= enc_empty[p];
+      in_priority   <= enc_priority[p];
+      in_bad        <= enc_bad[p];
     end
-
-    // Staging entries, one per bank pair
-    logic [3:0]      entry_valid;
-    logic [3:0]      entry_sop;
-    logic [3:0]      entry_eop;
-    logic [3:0][4:0] entry_empty;
-    logic [3:0][2:0] entry_priority;
-    logic [3:0]      entry_bad;
-    logic [1:0]      in_pointer;
-    logic [1:0]      out_pointer;
-    logic            advance;
-
-    for (genvar e = 0; e < 4; e++) begin : g_entry
-      logic         entry_clock;
-      logic [255:0] entry_data;
-
-      clock_gate u_entry_gate (
-        .clk_in      (clk),
-        .enable      (in_valid && in_pointer == 2'(e)),
-        .test_enable (scan_en),
-        .clk_out     (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        entry_data <= in_data;
-      end
-
-      assign staged_data[p][e] = entry_data;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_valid <= '0;
-        in_pointer  <= '0;
-        out_pointer <= '0;
-      end else begin
-        if (in_valid) begin
-          entry_valid[in_pointer] <= 1'b1;
-          in_pointer <= in_pointer + 2'd1;
-        end
-        if (advance) begin
-          entry_valid[out_pointer] <= 1'b0;
-          out_pointer <= out_pointer + 2'd1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        entry_sop[in_pointer]      <= in_sop;
-        entry_eop[in_pointer]      <= in_eop;
-        entry_empty[in_pointer]    <= in_eop ? in_empty : 5'd0;
-        entry_priority[in_pointer] <= in_priority;
-        entry_bad[in_pointer]      <= in_bad;
-      end
-    end
-
-    // Ready: a beat reaches the boundary flop up to three cycles after the
-    // sender saw ready, so ready stays low unless a beat for each of the last
-    // three ready cycles and one more fit in the staging entries.
-    logic [2:0] staged_count;
-    logic [2:0] staged_next;
-    logic [1:0] ready_history;
-
-    always_comb begin
-      staged_next = 3'd0;
-      for (int e = 0; e < 4; e++) begin
-        staged_next = staged_next + 3'(entry_valid[e]);
-      end
-      staged_next = staged_next + 3'(in_valid) - 3'(advance);
-    end
-
-    assign staged_count = staged_next;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        enc_ready[p]  <= 1'b0;
-        ready_history <= '0;
-      end else begin
-        enc_ready[p]  <= 4'(staged_count) + 4'(enc_ready[p]) + 4'(ready_history[0])
-                         + 4'(ready_history[1]) <= 4'd3;
-        ready_history <= {ready_history[0], enc_ready[p]};
-      end
-    end
-
-    // Head beat
-    logic       head_valid;
-    logic       head_sop;
-    logic       head_eop;
-    logic [4:0] head_empty;
-    logic [2:0] head_priority;
-    logic       head_bad;
-
-    assign head_valid    = entry_valid[out_pointer];
-    assign head_sop      = entry_sop[out_pointer];
-    assign head_eop      = entry_eop[out_pointer];
-    assign head_empty    = entry_empty[out_pointer];
-    assign head_priority = entry_priority[out_pointer];
-    assign head_bad      = entry_bad[out_pointer];
 
     // Frame state
     logic       frame_active;
@@ -304,55 +226,54 @@ module enc_buffer (
     logic [6:0] beat_index;
     logic [4:0] beat_queue;
     logic [1:0] beat_start_pair;
+    logic       misaligned;
     logic       cell_needed;
     logic       oversize;
     logic       excess;
-    logic       dropping_before;
     logic       drop_beat;
-    logic       slot_open;
     logic       cells_after;
-    logic       needs_discard;
     logic [6:0] first_after;
     logic [6:0] cell_after;
 
-    assign orphan          = !head_sop && !frame_active;
-    assign beat_index      = head_sop ? 7'd0 : frame_beat;
-    assign beat_queue      = head_sop ? {2'(p), head_priority} : frame_queue;
-    assign beat_start_pair = head_sop ? out_pointer : frame_start_pair;
-    assign dropping_before = !head_sop && frame_dropping;
+    assign orphan          = !in_sop && !frame_active;
+    assign beat_index      = in_sop ? 7'd0 : frame_beat;
+    assign beat_queue      = in_sop ? {2'(p), in_priority} : frame_queue;
+    assign beat_start_pair = in_sop ? port_pair[p] : frame_start_pair;
+    assign misaligned      = !port_active[p] || port_pair[p] != beat_start_pair + beat_index[1:0];
     assign cell_needed     = beat_index[2:0] == 3'd0;
     assign oversize        = cell_needed && beat_index >= 7'(MAX_FRAME_BEATS);
     assign excess          = cell_needed && !oversize && !alloc_available[p];
-    assign drop_beat       = orphan || dropping_before || flush_q[p] || oversize || excess
-                             || (head_eop && head_bad);
-    assign slot_open       = port_active[p] && port_pair[p] == out_pointer;
+    assign drop_beat       = orphan || (!in_sop && frame_dropping) || flush_q[p] || misaligned
+                             || oversize || excess || (in_eop && in_bad);
 
-    assign take[p]          = head_valid && !drop_beat && cell_needed && slot_open;
+    assign take[p]          = in_valid && !drop_beat && cell_needed;
     assign take_queue[p]    = beat_queue;
-    assign take_chain[p]    = !head_sop;
+    assign take_chain[p]    = !in_sop;
     assign take_previous[p] = frame_cell;
 
-    assign cells_after   = take[p] || (!head_sop && frame_has_cells);
-    assign first_after   = head_sop ? alloc_cell[p] : frame_first;
-    assign cell_after    = take[p] ? alloc_cell[p] : frame_cell;
-    assign needs_discard = head_eop && !orphan && drop_beat && cells_after;
+    assign cells_after = take[p] || (!in_sop && frame_has_cells);
+    assign first_after = in_sop ? alloc_cell[p] : frame_first;
+    assign cell_after  = take[p] ? alloc_cell[p] : frame_cell;
 
-    assign advance = head_valid && (drop_beat || slot_open)
-                     && !(needs_discard && discard_pending[p]);
-
-    assign write_valid[p] = advance && !drop_beat;
+    assign write_valid[p] = in_valid && !drop_beat;
     assign write_row[p]   = {cell_after, beat_index[2]};
+
+    // Readers learn the start pair from every cell and the frame's end from its last cell
+    assign mark[p]      = write_valid[p] && (cell_needed || in_eop);
+    assign mark_cell[p] = cell_after;
+    assign mark_info[p] = {beat_start_pair, in_eop, in_eop ? beat_index[2:0] : 3'd7,
+                           in_eop ? in_empty : 5'd0};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_active <= 1'b0;
-      end else if (advance && !orphan) begin
-        frame_active <= !head_eop;
+      end else if (in_valid && !orphan) begin
+        frame_active <= !in_eop;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (advance && !orphan) begin
+      if (in_valid && !orphan) begin
         frame_beat       <= beat_index + 7'd1;
         frame_queue      <= beat_queue;
         frame_start_pair <= beat_start_pair;
@@ -360,28 +281,34 @@ module enc_buffer (
         frame_cell       <= cell_after;
         frame_has_cells  <= cells_after;
         frame_dropping   <= drop_beat;
-        frame_credit     <= (head_sop || frame_credit) && !flush_q[p];
-        frame_excess     <= (!head_sop && frame_excess) || excess;
-        frame_oversize   <= (!head_sop && frame_oversize) || oversize;
+        frame_credit     <= (in_sop || frame_credit) && !flush_q[p];
+        frame_excess     <= (!in_sop && frame_excess) || excess;
+        frame_oversize   <= (!in_sop && frame_oversize) || oversize;
       end
     end
 
-    // Frame end: link, discard or credit at once
+    // Frame end: link, or free and credit
     logic frame_end;
     logic end_credit;
     logic end_excess;
     logic end_bad;
+    logic end_drop;
 
-    assign frame_end  = advance && !orphan && head_eop;
-    assign end_credit = (head_sop || frame_credit) && !flush_q[p];
-    assign end_excess = (!head_sop && frame_excess) || excess;
-    assign end_bad    = !end_excess && ((!head_sop && frame_oversize) || oversize || head_bad);
+    assign frame_end  = in_valid && !orphan && in_eop;
+    assign end_credit = (in_sop || frame_credit) && !flush_q[p];
+    assign end_excess = (!in_sop && frame_excess) || excess;
+    assign end_bad    = !end_excess && ((!in_sop && frame_oversize) || oversize || in_bad || misaligned);
+    assign end_drop   = frame_end && drop_beat;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        link[p] <= 1'b0;
+        link[p]         <= 1'b0;
+        bad_frame[p]    <= 1'b0;
+        excess_frame[p] <= 1'b0;
       end else begin
-        link[p] <= frame_end && !drop_beat;
+        link[p]         <= frame_end && !drop_beat;
+        bad_frame[p]    <= end_drop && end_credit && end_bad;
+        excess_frame[p] <= end_drop && end_credit && end_excess;
       end
     end
 
@@ -390,47 +317,96 @@ module enc_buffer (
         link_queue[p] <= beat_queue;
         link_first[p] <= first_after;
         link_last[p]  <= cell_after;
-        link_meta[p]  <= {beat_start_pair, beat_index + 7'd1, head_empty};
       end
     end
+
+    // Dropped frames
+    // A frame of one cell is freed at once. A longer one waits for the walker,
+    // which frees a cell a cycle. A frame of m cells has at least 8m - 7 beats,
+    // which take at least as many cycles to arrive as the walker needs for the
+    // frame before it, so one waiting record never overflows.
+    logic       free_credit;
+    logic       record_valid;
+    logic [6:0] record_first;
+    logic [6:0] record_last;
+    logic       record_credit;
+    logic       walk_active;
+    logic [6:0] walk_last;
+    logic       walk_credit;
+    logic       walk_done;
+    logic       immediate_credit;
+    logic       record_new;
+
+    assign record_new = end_drop && cells_after && first_after != cell_after;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        discard_pending[p] <= 1'b0;
-      end else if (frame_end && needs_discard) begin
-        discard_pending[p] <= 1'b1;
-      end else if (discard_accept[p]) begin
-        discard_pending[p] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (frame_end && needs_discard) begin
-        discard_first[p]      <= first_after;
-        discard_last[p]       <= cell_after;
-        discard_queue_port[p] <= beat_queue;
-        discard_credit[p]     <= end_credit;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bad_frame[p]    <= 1'b0;
-        excess_frame[p] <= 1'b0;
+        drop[p]          <= 1'b0;
+        immediate_credit <= 1'b0;
       end else begin
-        bad_frame[p]    <= frame_end && drop_beat && end_credit && end_bad;
-        excess_frame[p] <= frame_end && drop_beat && end_credit && end_excess;
+        drop[p]          <= end_drop && cells_after && first_after == cell_after;
+        immediate_credit <= end_drop && !cells_after && end_credit;
       end
     end
+
+    always_ff @(posedge clk) begin
+      drop_cell[p] <= cell_after;
+      free_credit  <= end_credit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid <= 1'b0;
+      end else if (record_new) begin
+        record_valid <= 1'b1;
+      end else if (!walk_active) begin
+        record_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (record_new) begin
+        record_first  <= first_after;
+        record_last   <= cell_after;
+        record_credit <= end_credit;
+      end
+    end
+
+    assign walk[p]   = walk_active;
+    assign walk_done = walk_active && walk_cell[p] == walk_last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walk_active <= 1'b0;
+      end else if (!walk_active) begin
+        walk_active <= record_valid;
+      end else if (walk_done) begin
+        walk_active <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!walk_active) begin
+        walk_cell[p] <= record_first;
+        walk_last    <= record_last;
+        walk_credit  <= record_credit;
+      end else begin
+        walk_cell[p] <= walk_next[p];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(record_new && record_valid && walk_active))
+      else $error("port %0d drop record overflow", p);
 
     // Credit return
-    logic       immediate_credit;
+    // Every source is a register, and a second credit in one cycle waits in the
+    // pending count for the next.
     logic [2:0] credit_pending;
     logic [2:0] credit_total;
 
-    assign immediate_credit = frame_end && drop_beat && !cells_after && end_credit;
-    assign credit_total = credit_pending + 3'(immediate_credit) + 3'(egress_credit[p])
-                          + 3'(walker_credit[p]);
+    assign credit_total = credit_pending + 3'(immediate_credit) + 3'(drop[p] && free_credit)
+                          + 3'(walk_done && walk_credit) + 3'(egress_credit[p]);
 
     // The partition restarts credit after a flush, so nothing owed before it is sent.
     always_ff @(posedge clk) begin
@@ -448,88 +424,14 @@ module enc_buffer (
       if (!rst_n) begin
         enc_flushed[p] <= 1'b0;
       end else begin
-        enc_flushed[p] <= flush_q[p] && port_cells[p] == 8'd0 && entry_valid == '0
-                          && !in_valid && !(egress_active && egress_queue[4:3] == 2'(p));
+        enc_flushed[p] <= flush_q[p] && port_cells[p] == 8'd0 && !in_valid
+                          && !(egress_active && egress_queue[4:3] == 2'(p));
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && entry_valid[in_pointer]))
-      else $error("port %0d staging overflow", p);
+    assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && misaligned && !flush_q[p]))
+      else $error("port %0d beat outside a slot of its pair", p);
   end
-
-  // DISCARD WALKER
-  logic       walker_active;
-  logic [6:0] walker_cell;
-  logic [6:0] walker_last;
-  logic [4:0] walker_queue;
-  logic       walker_credit_flag;
-  logic       flush_pop;
-  logic [4:0] flush_queue;
-
-  always_comb begin
-    discard_accept = '0;
-    if (!walker_active) begin
-      for (int p = 3; p >= 0; p--) begin
-        if (discard_pending[p]) begin
-          discard_accept = 4'(1 << p);
-        end
-      end
-    end
-  end
-
-  assign discard       = walker_active && !egress_pop && !flush_pop;
-  assign discard_cell  = walker_cell;
-  assign discard_queue = walker_queue;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walker_active <= 1'b0;
-    end else if (!walker_active) begin
-      walker_active <= |discard_pending;
-    end else if (discard && walker_cell == walker_last) begin
-      walker_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!walker_active) begin
-      for (int p = 0; p < 4; p++) begin
-        if (discard_accept[p]) begin
-          walker_cell        <= discard_first[p];
-          walker_last        <= discard_last[p];
-          walker_queue       <= discard_queue_port[p];
-          walker_credit_flag <= discard_credit[p];
-        end
-      end
-    end else if (discard) begin
-      walker_cell <= discard_next;
-    end
-  end
-
-  always_comb begin
-    walker_credit = '0;
-    if (discard && walker_cell == walker_last && walker_credit_flag) begin
-      walker_credit[walker_queue[4:3]] = 1'b1;
-    end
-  end
-
-  assign walker_busy = walker_active;
-
-  // FLUSH
-  // Queues of a flushing port are emptied a cell at a time, except the one
-  // whose head frame is on egress: that frame finishes first.
-  logic [31:0] flush_candidates;
-
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      flush_candidates[q] = queue_ready[q] && flush_q[q / 8]
-                            && !(egress_active && egress_queue == 5'(q));
-    end
-  end
-
-  assign flush_queue = lowest_set(flush_candidates);
-
-  assign flush_pop = (|flush_candidates) && !egress_pop;
 
   // EGRESS SCHEDULER
   logic [31:0] eligible;
@@ -540,7 +442,8 @@ module enc_buffer (
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
-      eligible[q] = queue_ready[q] && !paused[q % 8] && !flush_q[q / 8];
+      eligible[q] = queue_ready[q] && !paused[q % 8] && !flush_q[q / 8]
+                    && !(flush_active && flush_queue == 5'(q));
       upper[q]    = eligible[q] && 5'(q) > last_served;
     end
   end
@@ -550,21 +453,41 @@ module enc_buffer (
   assign choice_valid = (|eligible) && !egress_active;
 
   // EGRESS READER
-  logic [1:0] egress_start_pair;
-  logic [6:0] egress_beats;
-  logic [4:0] egress_empty;
-  logic [6:0] egress_beat;
-  logic       egress_flushed;
-  logic [1:0] egress_pair;
-  logic       egress_last;
-  logic [3:0] rob_busy;
+  // The reader holds the cell it reads and the next one with its information,
+  // fetched through the shared access while the present cell is read, so a
+  // frame leaves at one beat a cycle. It reads the fabric-side pair of each
+  // cycle, in order from the frame's start pair.
+  typedef enum logic [1:0] {NEXT_NONE, NEXT_WANT, NEXT_HAVE} next_state_t;
 
-  assign egress_pair = egress_start_pair + egress_beat[1:0];
-  assign egress_last = egress_beat == egress_beats - 7'd1;
-  assign read_issue  = egress_active && egress_pair == fabric_pair && !rob_busy[egress_pair];
-  assign read_row    = {queue_head[egress_queue], egress_beat[2]};
-  assign egress_pop  = read_issue && (egress_beat[2:0] == 3'd7 || egress_last);
+  logic        current_valid;
+  logic [6:0]  current_cell;
+  logic        current_last;
+  logic [2:0]  current_last_beat;
+  logic [4:0]  current_empty;
+  next_state_t next_state;
+  logic [6:0]  next_cell;
+  logic [10:0] next_info;
+  logic [6:0]  next_after;
+  logic        release_pending;
+  logic [6:0]  release_cell;
+  logic        release_advance;
+  logic [1:0]  start_pair;
+  logic [6:0]  egress_beat;
+  logic        egress_flushed;
+  logic        egress_request;
+  logic        final_beat;
+  logic        read_issue;
+  logic [7:0]  read_row;
+  logic        room;
+  logic        promote;
 
+  assign egress_request = egress_active && (next_state == NEXT_WANT || release_pending);
+  assign final_beat     = current_last ? egress_beat[2:0] == current_last_beat : egress_beat[2:0] == 3'd7;
+  assign read_issue     = current_valid && fabric_pair == start_pair + egress_beat[1:0] && room;
+  assign read_row       = {current_cell, egress_beat[2]};
+  assign promote        = next_state == NEXT_HAVE && (!current_valid || (read_issue && final_beat));
+
+  // The reader has the shared access first, so its requests are always granted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_active <= 1'b0;
@@ -572,38 +495,135 @@ module enc_buffer (
     end else if (choice_valid) begin
       egress_active <= 1'b1;
       last_served   <= choice;
-    end else if (read_issue && egress_last) begin
+    end else if (egress_request && release_pending && release_advance) begin
       egress_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid   <= 1'b0;
+      next_state      <= NEXT_NONE;
+      release_pending <= 1'b0;
+    end else if (choice_valid) begin
+      current_valid   <= 1'b0;
+      next_state      <= NEXT_WANT;
+      release_pending <= 1'b0;
+    end else begin
+      if (egress_request && next_state == NEXT_WANT && !(release_pending && release_advance)) begin
+        next_state <= NEXT_HAVE;
+      end
+      if (egress_request) begin
+        release_pending <= 1'b0;
+      end
+      if (read_issue && final_beat) begin
+        release_pending <= 1'b1;
+        current_valid   <= 1'b0;
+      end
+      if (promote) begin
+        current_valid <= 1'b1;
+        next_state    <= next_info[8] ? NEXT_NONE : NEXT_WANT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (choice_valid) begin
-      egress_queue      <= choice;
-      egress_start_pair <= queue_meta[choice][13:12];
-      egress_beats      <= queue_meta[choice][11:5];
-      egress_empty      <= queue_meta[choice][4:0];
-      egress_beat       <= '0;
-      egress_flushed    <= flush_q[choice / 8];
-    end else if (egress_active) begin
+      egress_queue   <= choice;
+      next_cell      <= queue_head[choice];
+      egress_beat    <= '0;
+      egress_flushed <= flush_q[choice / 8];
+    end else begin
       egress_flushed <= egress_flushed || flush_q[egress_queue[4:3]];
+      if (egress_request && next_state == NEXT_WANT) begin
+        next_info  <= access_info;
+        next_after <= access_next;
+      end
       if (read_issue) begin
         egress_beat <= egress_beat + 7'd1;
+      end
+      if (read_issue && final_beat) begin
+        release_cell    <= current_cell;
+        release_advance <= current_last;
+      end
+      if (promote) begin
+        current_cell      <= next_cell;
+        current_last      <= next_info[8];
+        current_last_beat <= next_info[7:5];
+        current_empty     <= next_info[4:0];
+        next_cell         <= next_after;
+        if (!current_valid && egress_beat == 7'd0) begin
+          start_pair <= next_info[10:9];
+        end
       end
     end
   end
 
   always_comb begin
     egress_credit = '0;
-    if (read_issue && egress_last && !egress_flushed && !flush_q[egress_queue[4:3]]) begin
+    if (egress_request && release_pending && release_advance && !egress_flushed
+        && !flush_q[egress_queue[4:3]]) begin
       egress_credit[egress_queue[4:3]] = 1'b1;
     end
   end
 
-  // RELEASE PORT
-  assign pop           = egress_pop || flush_pop;
-  assign pop_queue     = egress_pop ? egress_queue : flush_queue;
-  assign pop_frame_end = egress_pop ? egress_last : 1'b1;
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_issue && final_beat && release_pending && !egress_request))
+    else $error("egress finished a cell before the last one was released");
+
+  // FLUSH
+  // Queues of a flushing port are emptied a cell at a time, except the one
+  // whose head frame is on egress: that frame finishes first.
+  logic [31:0] flush_candidates;
+  logic [6:0]  flush_cell;
+  logic        flush_step;
+
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      flush_candidates[q] = queue_ready[q] && flush_q[q / 8]
+                            && !(egress_active && egress_queue == 5'(q));
+    end
+  end
+
+  assign flush_step = flush_active && !egress_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_active <= 1'b0;
+    end else if (!flush_active) begin
+      flush_active <= |flush_candidates;
+    end else if (flush_step && access_info[8]) begin
+      flush_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush_active) begin
+      flush_queue <= lowest_set(flush_candidates);
+      flush_cell  <= queue_head[lowest_set(flush_candidates)];
+    end else if (flush_step) begin
+      flush_cell <= access_next;
+    end
+  end
+
+  // SHARED ACCESS
+  always_comb begin
+    if (egress_request) begin
+      access         = 1'b1;
+      access_lookup  = (release_pending && release_advance) ? release_cell : next_cell;
+      access_release = release_pending;
+      access_advance = release_pending && release_advance;
+      access_cell    = release_cell;
+      access_queue   = egress_queue;
+    end else begin
+      access         = flush_step;
+      access_lookup  = flush_cell;
+      access_release = 1'b1;
+      access_advance = access_info[8];
+      access_cell    = flush_cell;
+      access_queue   = flush_queue;
+    end
+  end
 
   // BANK PAIRS
   logic [3:0][255:0] bank_read_data;
@@ -624,93 +644,102 @@ module enc_buffer (
     ) u_bank (
       .clk           (clk),
       .rst_n         (rst_n),
-      .scan_en       (scan_en),
       .request_valid (port_write || fabric_read),
       .request_write (port_write),
       .request_row   (port_write ? write_row[owner] : read_row),
-      .request_data  (staged_data[owner][q]),
+      .request_data  (write_data[owner]),
       .request_tag   (1'b0),
       .read_data     (bank_read_data[q]),
       .read_valid    (bank_read_valid[q]),
       .read_tag      (tag_unused)
     );
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(write_valid[owner] && !pair_fabric[q] && port_pair[owner] != 2'(q)))
-      else $error("pair %0d written by a port that does not own it", q);
   end
 
-  // REORDER BUFFER
-  // One entry per bank pair, loaded straight from that pair's SRAM outputs.
-  logic [3:0][255:0] rob_data;
-  logic [3:0]        rob_filled;
-  logic [3:0]        rob_sop;
-  logic [3:0]        rob_eop;
-  logic [3:0][4:0]   rob_empty;
-  logic [3:0][1:0]   rob_order;
-  logic [1:0]        order_write;
-  logic [1:0]        order_read;
-  logic [1:0]        rob_head;
+  // EGRESS QUEUE
+  // Three entries, because a read is issued before the fabric side's ready for
+  // the cycle its data lands is known: one beat leaving, one landing, one read.
+  logic [2:0][255:0] out_data;
+  logic [2:0]        out_sop;
+  logic [2:0]        out_eop;
+  logic [2:0][4:0]   out_empty;
+  logic [1:0]        out_write;
+  logic [1:0]        out_read;
+  logic [1:0]        out_count;
+  logic              land_valid;
+  logic [1:0]        land_pair;
+  logic              land_sop;
+  logic              land_eop;
+  logic [4:0]        land_empty;
   logic              egr_take;
 
-  assign rob_head = rob_order[order_read];
+  assign room     = 3'(out_count) + 3'(land_valid) <= 3'd2;
   assign egr_take = egr_valid && egr_ready;
 
-  for (genvar q = 0; q < 4; q++) begin : g_rob
-    logic         rob_clock;
-    logic [255:0] rob_entry;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= read_issue;
+    end
+  end
 
-    clock_gate u_rob_gate (
+  always_ff @(posedge clk) begin
+    land_pair  <= fabric_pair;
+    land_sop   <= egress_beat == 7'd0;
+    land_eop   <= current_last && final_beat;
+    land_empty <= (current_last && final_beat) ? current_empty : 5'd0;
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_out
+    logic         entry_clock;
+    logic [255:0] entry_data;
+    logic         entry_sop;
+    logic         entry_eop;
+    logic [4:0]   entry_empty;
+
+    clock_gate u_entry_gate (
       .clk_in      (clk),
-      .enable      (bank_read_valid[q]),
+      .enable      (land_valid && out_write == 2'(e)),
       .test_enable (scan_en),
-      .clk_out     (rob_clock)
+      .clk_out     (entry_clock)
     );
 
-    always_ff @(posedge rob_clock) begin
-      rob_entry <= bank_read_data[q];
+    always_ff @(posedge entry_clock) begin
+      entry_data  <= bank_read_data[land_pair];
+      entry_sop   <= land_sop;
+      entry_eop   <= land_eop;
+      entry_empty <= land_empty;
     end
 
-    assign rob_data[q] = rob_entry;
+    assign out_data[e]  = entry_data;
+    assign out_sop[e]   = entry_sop;
+    assign out_eop[e]   = entry_eop;
+    assign out_empty[e] = entry_empty;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rob_busy    <= '0;
-      rob_filled  <= '0;
-      order_write <= '0;
-      order_read  <= '0;
+      out_write <= '0;
+      out_read  <= '0;
+      out_count <= '0;
     end else begin
+      if (land_valid) begin
+        out_write <= (out_write == 2'd2) ? 2'd0 : out_write + 2'd1;
+      end
       if (egr_take) begin
-        rob_busy[rob_head]   <= 1'b0;
-        rob_filled[rob_head] <= 1'b0;
-        order_read <= order_read + 2'd1;
+        out_read <= (out_read == 2'd2) ? 2'd0 : out_read + 2'd1;
       end
-      for (int q = 0; q < 4; q++) begin
-        if (bank_read_valid[q]) begin
-          rob_filled[q] <= 1'b1;
-        end
-      end
-      if (read_issue) begin
-        rob_busy[egress_pair] <= 1'b1;
-        order_write <= order_write + 2'd1;
-      end
+      out_count <= out_count + 2'(land_valid) - 2'(egr_take);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      rob_order[order_write] <= egress_pair;
-      rob_sop[egress_pair]   <= egress_beat == 7'd0;
-      rob_eop[egress_pair]   <= egress_last;
-      rob_empty[egress_pair] <= egress_last ? egress_empty : 5'd0;
-    end
-  end
+  assign egr_valid = out_count != 2'd0;
+  assign egr_data  = out_data[out_read];
+  assign egr_sop   = out_sop[out_read];
+  assign egr_eop   = out_eop[out_read];
+  assign egr_empty = out_empty[out_read];
 
-  assign egr_valid = rob_busy[rob_head] && rob_filled[rob_head];
-  assign egr_data  = rob_data[rob_head];
-  assign egr_sop   = rob_sop[rob_head];
-  assign egr_eop   = rob_eop[rob_head];
-  assign egr_empty = rob_empty[rob_head];
+  assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && !bank_read_valid[land_pair]))
+    else $error("egress data without a read");
 
 endmodule

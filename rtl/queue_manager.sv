@@ -2,7 +2,8 @@
 module queue_manager #(
   parameter int WRITERS    = 1,   // writers, each with its own region of cells
   parameter int THRESHOLDS = 1,   // keep per-queue occupancy and XOFF state
-  parameter int PORT_LIMIT = 0    // cells a writer may hold, 0 for no limit
+  parameter int PORT_LIMIT = 0,   // cells a writer may hold, 0 for no limit
+  parameter int LOCAL_FREE = 0    // each writer frees its own dropped frames
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -20,26 +21,37 @@ module queue_manager #(
   input  logic [WRITERS-1:0]        take_chain,       // cell follows take_previous in its frame
   input  logic [WRITERS-1:0][6:0]   take_previous,
 
+  // CELL INFORMATION FOR THE READERS
+  input  logic [WRITERS-1:0]        mark,
+  input  logic [WRITERS-1:0][6:0]   mark_cell,
+  input  logic [WRITERS-1:0][10:0]  mark_info,        // start pair, last cell, last beat, empty
+
   // LINKING AT THE END OF A FRAME
   input  logic [WRITERS-1:0]        link,
   input  logic [WRITERS-1:0][4:0]   link_queue,
   input  logic [WRITERS-1:0][6:0]   link_first,
   input  logic [WRITERS-1:0][6:0]   link_last,
-  input  logic [WRITERS-1:0][13:0]  link_meta,
 
-  // RELEASE, ONE CELL A CYCLE
-  input  logic                      pop,              // head cell of pop_queue
-  input  logic [4:0]                pop_queue,
-  input  logic                      pop_frame_end,
-  input  logic                      discard,          // a cell of a frame never linked
-  input  logic [6:0]                discard_cell,
-  input  logic [4:0]                discard_queue,
-  output logic [6:0]                discard_next,
+  // SHARED ACCESS, ONE A CYCLE
+  input  logic                      access,
+  input  logic [6:0]                access_lookup,    // cell whose next cell and information are read
+  input  logic                      access_release,   // free access_cell
+  input  logic                      access_advance,   // access_cell ends the head frame of access_queue
+  input  logic [6:0]                access_cell,
+  input  logic [4:0]                access_queue,
+  output logic [6:0]                access_next,
+  output logic [10:0]               access_info,
+
+  // FREES BY EACH WRITER IN ITS OWN REGION
+  input  logic [WRITERS-1:0]        walk,             // a cell of a dropped frame, next cell wanted
+  input  logic [WRITERS-1:0][6:0]   walk_cell,
+  output logic [WRITERS-1:0][6:0]   walk_next,
+  input  logic [WRITERS-1:0]        drop,             // the only cell of a dropped frame
+  input  logic [WRITERS-1:0][6:0]   drop_cell,
 
   // STATE
   output logic [31:0]               queue_ready,
-  output logic [31:0][6:0]          queue_head,
-  output logic [31:0][13:0]         queue_meta,
+  output logic [31:0][6:0]          queue_head,       // first cell of the head frame
   output logic [31:0]               queue_xoff,
   output logic [31:0]               queue_full,       // occupancy at or above xoff_cells
   output logic                      shared_xoff,
@@ -53,63 +65,103 @@ module queue_manager #(
 
   logic [CELLS-1:0]       free_map;
   logic [CELLS-1:0][6:0]  next_cell;
-  logic [CELLS-1:0][13:0] next_meta;
+  logic [CELLS-1:0][10:0] cell_info;
   logic [31:0][6:0]       queue_tail;
 
-  // RELEASE LOOKUP
-  logic       release_valid;
-  logic [6:0] release_cell;
-  logic [4:0] release_queue;
-  logic [6:0] release_next;
-  logic [13:0] release_meta;
-  int         release_region;
-
-  assign release_valid = pop || discard;
-  assign release_cell  = pop ? queue_head[pop_queue] : discard_cell;
-  assign release_queue = pop ? pop_queue : discard_queue;
-  assign release_next  = next_cell[release_cell];
-  assign release_meta  = next_meta[release_cell];
-  assign discard_next  = release_next;
-  assign release_region = int'(release_cell) / REGION;
-
-  // ALLOCATION
-  for (genvar i = 0; i < WRITERS; i++) begin : g_alloc
-    logic [REGION-1:0] region_free;
-    logic [REGION_BITS-1:0] first_free;
-
-    assign region_free = free_map[i*REGION +: REGION];
-
-    // Lowest free cell by a tree of 2:1 selects, seven levels for 128 cells
+  // Lowest set bit of a region by a tree of 2:1 selects
+  function automatic logic [REGION_BITS-1:0] lowest_free(logic [REGION-1:0] bits);
     logic [REGION_BITS:0][REGION-1:0]                  level_valid;
     logic [REGION_BITS:0][REGION-1:0][REGION_BITS-1:0] level_index;
-
-    always_comb begin
-      level_valid    = '0;
-      level_index    = '0;
-      level_valid[0] = region_free;
-      for (int l = 0; l < REGION_BITS; l++) begin
-        for (int n = 0; n < (REGION >> (l + 1)); n++) begin
-          level_valid[l+1][n] = level_valid[l][2*n] || level_valid[l][2*n+1];
-          if (level_valid[l][2*n]) begin
-            level_index[l+1][n] = level_index[l][2*n];
-          end else begin
-            level_index[l+1][n] = level_index[l][2*n+1] | REGION_BITS'(1 << l);
-          end
+    level_valid    = '0;
+    level_index    = '0;
+    level_valid[0] = bits;
+    for (int l = 0; l < REGION_BITS; l++) begin
+      for (int n = 0; n < (REGION >> (l + 1)); n++) begin
+        level_valid[l+1][n] = level_valid[l][2*n] || level_valid[l][2*n+1];
+        if (level_valid[l][2*n]) begin
+          level_index[l+1][n] = level_index[l][2*n];
+        end else begin
+          level_index[l+1][n] = level_index[l][2*n+1] | REGION_BITS'(1 << l);
         end
       end
-      first_free = level_index[REGION_BITS][0];
+    end
+    return level_index[REGION_BITS][0];
+  endfunction
+
+  // LOOKUPS
+  assign access_next = next_cell[access_lookup];
+  assign access_info = cell_info[access_lookup];
+
+  for (genvar i = 0; i < WRITERS; i++) begin : g_walk
+    logic [REGION-1:0][6:0] region_next;
+
+    assign region_next  = next_cell[i*REGION +: REGION];
+    assign walk_next[i] = region_next[walk_cell[i][REGION_BITS-1:0]];
+  end
+
+  // RELEASES
+  logic [CELLS-1:0]   released;
+  logic [WRITERS-1:0] region_access;
+  logic [WRITERS-1:0] region_walk;
+  logic [WRITERS-1:0] region_drop;
+
+  always_comb begin
+    released = '0;
+    if (access && access_release) begin
+      released[access_cell] = 1'b1;
+    end
+    if (LOCAL_FREE != 0) begin
+      for (int i = 0; i < WRITERS; i++) begin
+        if (walk[i]) released[walk_cell[i]] = 1'b1;
+        if (drop[i]) released[drop_cell[i]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WRITERS; i++) begin
+      region_access[i] = access && access_release && int'(access_cell) / REGION == i;
+      region_walk[i]   = LOCAL_FREE != 0 && walk[i];
+      region_drop[i]   = LOCAL_FREE != 0 && drop[i];
+    end
+  end
+
+  // ALLOCATION
+  // Each writer holds a free cell of its region ready in a register, so a take
+  // writes the SRAM row without waiting for a search of the free map. The next
+  // one is searched among the other free cells while the present one is offered.
+  for (genvar i = 0; i < WRITERS; i++) begin : g_alloc
+    logic [REGION-1:0]      region_free;
+    logic [REGION-1:0]      region_other;
+    logic [REGION_BITS-1:0] spare;
+    logic                   spare_valid;
+
+    assign region_free  = free_map[i*REGION +: REGION];
+    assign region_other = region_free & ~(REGION'(1) << spare);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare       <= '0;
+        spare_valid <= 1'b1;
+      end else if (take[i]) begin
+        spare       <= lowest_free(region_other);
+        spare_valid <= |region_other;
+      end else begin
+        spare       <= lowest_free(region_free);
+        spare_valid <= |region_free;
+      end
     end
 
     if (WRITERS == 1) begin : g_whole
-      assign alloc_cell[i] = 7'(first_free);
+      assign alloc_cell[i] = 7'(spare);
     end else begin : g_part
-      assign alloc_cell[i] = {(7 - REGION_BITS)'(i), first_free};
+      assign alloc_cell[i] = {(7 - REGION_BITS)'(i), spare};
     end
 
     if (PORT_LIMIT > 0) begin : g_limit
-      assign alloc_available[i] = (|region_free) && (writer_cells[i] < 8'(PORT_LIMIT));
+      assign alloc_available[i] = spare_valid && (writer_cells[i] < 8'(PORT_LIMIT));
     end else begin : g_free
-      assign alloc_available[i] = |region_free;
+      assign alloc_available[i] = spare_valid;
     end
   end
 
@@ -118,21 +170,33 @@ module queue_manager #(
     if (!rst_n) begin
       free_map <= '1;
     end else begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (released[c]) begin
+          free_map[c] <= 1'b1;
+        end
+      end
       for (int i = 0; i < WRITERS; i++) begin
         if (take[i]) begin
           free_map[alloc_cell[i]] <= 1'b0;
         end
       end
-      if (release_valid) begin
-        free_map[release_cell] <= 1'b1;
-      end
     end
   end
 
   // CELL COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer_cells <= '0;
+    end else begin
+      for (int i = 0; i < WRITERS; i++) begin
+        writer_cells[i] <= writer_cells[i] + 8'(take[i]) - 8'(region_access[i]) - 8'(region_walk[i])
+                           - 8'(region_drop[i]);
+      end
+    end
+  end
+
   // Takes reach the free count and the occupancy one cycle later, from
-  // registers, because the take decision ends a long ingress path. The free
-  // map and the writer counts, which decide allocation, see them at once.
+  // registers, because the take decision ends a long ingress path.
   localparam int COUNT_BITS = $clog2(WRITERS + 1);
 
   logic [WRITERS-1:0]      taken;
@@ -158,56 +222,55 @@ module queue_manager #(
     end
   end
 
-  // The takes settle late in the cycle, so every possible count and its
-  // compare are formed from the early terms and the takes only select.
-  logic [WRITERS:0][7:0] free_choice;
-  logic [WRITERS:0]      shared_choice;
+  if (THRESHOLDS != 0) begin : g_free_count
+    // Every possible count and its compare are formed from the early terms and
+    // the takes only select.
+    logic [WRITERS:0][7:0] free_choice;
+    logic [WRITERS:0]      shared_choice;
 
-  always_comb begin
-    for (int k = 0; k <= WRITERS; k++) begin
-      free_choice[k]   = free_cells + 8'(release_valid) - 8'(k);
-      shared_choice[k] = free_choice[k] <= shared_xoff_cells;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_cells  <= 8'(CELLS);
-      shared_xoff <= 1'b0;
-    end else begin
-      free_cells  <= free_choice[take_count];
-      shared_xoff <= shared_choice[take_count];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writer_cells <= '0;
-    end else begin
-      for (int i = 0; i < WRITERS; i++) begin
-        writer_cells[i] <= writer_cells[i] + 8'(take[i]) - 8'(release_valid && release_region == i);
+    always_comb begin
+      for (int k = 0; k <= WRITERS; k++) begin
+        free_choice[k]   = free_cells + 8'(access && access_release) - 8'(k);
+        shared_choice[k] = free_choice[k] <= shared_xoff_cells;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_cells  <= 8'(CELLS);
+        shared_xoff <= 1'b0;
+      end else begin
+        free_cells  <= free_choice[take_count];
+        shared_xoff <= shared_choice[take_count];
+      end
+    end
+  end else begin : g_no_free_count
+    assign free_cells  = '0;
+    assign shared_xoff = 1'b0;
   end
 
-  // CHAIN AND LINK REGISTERS
-  // Chain writes and links land one cycle after they are asked for, which
-  // takes the late take decision off the next-cell table's write enables.
+  // CHAIN, INFORMATION AND LINK REGISTERS
+  // These writes land one cycle after they are asked for, which takes the late
+  // take decision off the tables' write enables.
   logic [WRITERS-1:0]       chain_q;
   logic [WRITERS-1:0][6:0]  chain_previous_q;
   logic [WRITERS-1:0][6:0]  chain_cell_q;
+  logic [WRITERS-1:0]       mark_q;
+  logic [WRITERS-1:0][6:0]  mark_cell_q;
+  logic [WRITERS-1:0][10:0] mark_info_q;
   logic [WRITERS-1:0]       link_q;
   logic [WRITERS-1:0][4:0]  link_queue_q;
   logic [WRITERS-1:0][6:0]  link_first_q;
   logic [WRITERS-1:0][6:0]  link_last_q;
-  logic [WRITERS-1:0][13:0] link_meta_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_q <= '0;
+      mark_q  <= '0;
       link_q  <= '0;
     end else begin
       chain_q <= take & take_chain;
+      mark_q  <= mark;
       link_q  <= link;
     end
   end
@@ -215,13 +278,14 @@ module queue_manager #(
   always_ff @(posedge clk) begin
     chain_previous_q <= take_previous;
     chain_cell_q     <= alloc_cell;
+    mark_cell_q      <= mark_cell;
+    mark_info_q      <= mark_info;
     link_queue_q     <= link_queue;
     link_first_q     <= link_first;
     link_last_q      <= link_last;
-    link_meta_q      <= link_meta;
   end
 
-  // NEXT-CELL TABLE
+  // NEXT-CELL AND INFORMATION TABLES
   // Each entry has one writer, the owner of its region: a take chains the new
   // cell after the previous one, a link chains a frame after a queue's tail.
   logic [31:0] queue_empty_now;
@@ -245,20 +309,22 @@ module queue_manager #(
     end
 
     always_ff @(posedge clk) begin
-      if (link_hit) begin
-        next_meta[c] <= link_meta_q[OWNER];
+      if (mark_q[OWNER] && mark_cell_q[OWNER] == 7'(c)) begin
+        cell_info[c] <= mark_info_q[OWNER];
       end
     end
   end
 
   // QUEUES
   for (genvar q = 0; q < 32; q++) begin : g_queue
-    logic pop_hit;
+    logic advance_hit;
+    logic advance_empty;
     logic link_hit;
     int   linker;
 
-    assign pop_hit = pop && pop_queue == 5'(q);
-    assign queue_empty_now[q] = !queue_ready[q] || (pop_hit && queue_head[q] == queue_tail[q]);
+    assign advance_hit   = access && access_advance && access_queue == 5'(q);
+    assign advance_empty = advance_hit && access_cell == queue_tail[q];
+    assign queue_empty_now[q] = !queue_ready[q] || advance_empty;
 
     always_comb begin
       link_hit = 1'b0;
@@ -276,7 +342,7 @@ module queue_manager #(
         queue_ready[q] <= 1'b0;
       end else if (link_hit) begin
         queue_ready[q] <= 1'b1;
-      end else if (pop_hit && queue_head[q] == queue_tail[q]) begin
+      end else if (advance_empty) begin
         queue_ready[q] <= 1'b0;
       end
     end
@@ -284,12 +350,8 @@ module queue_manager #(
     always_ff @(posedge clk) begin
       if (link_hit && queue_empty_now[q]) begin
         queue_head[q] <= link_first_q[linker];
-        queue_meta[q] <= link_meta_q[linker];
-      end else if (pop_hit) begin
-        queue_head[q] <= release_next;
-        if (pop_frame_end) begin
-          queue_meta[q] <= release_meta;
-        end
+      end else if (advance_hit) begin
+        queue_head[q] <= access_next;
       end
     end
 
@@ -333,7 +395,7 @@ module queue_manager #(
         end
       end
 
-      assign shrink = release_valid && release_queue == 5'(q);
+      assign shrink = access && access_release && access_queue == 5'(q);
 
       always_comb begin
         if (grow && !shrink) begin
@@ -370,16 +432,23 @@ module queue_manager #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && discard))
-    else $error("pop and discard in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || queue_ready[pop_queue])
-    else $error("pop from an empty queue");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(access && access_advance) || (access_release && access_lookup == access_cell))
+    else $error("head advanced without its own lookup");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(access && access_advance) || queue_ready[access_queue])
+    else $error("head frame ended on an empty queue");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(access && access_release) || !free_map[access_cell])
+    else $error("a free cell released");
 
   for (genvar i = 0; i < WRITERS; i++) begin : g_writer_check
     assert property (@(posedge clk) disable iff (!rst_n) !take[i] || alloc_available[i])
       else $error("writer %0d takes a cell that is not available", i);
     assert property (@(posedge clk) disable iff (!rst_n) !(link[i] && take[i] && take_chain[i]))
       else $error("writer %0d links and chains in one cycle", i);
+    assert property (@(posedge clk) disable iff (!rst_n) !(walk[i] && drop[i] && walk_cell[i] == drop_cell[i]))
+      else $error("writer %0d frees one cell twice", i);
   end
 
 endmodule

@@ -17,6 +17,7 @@ module enc_buffer_tb;
   logic [3:0]        enc_bad;
   logic [3:0]        enc_flush;
   logic [3:0]        enc_flushed;
+  logic [3:0]        enc_slot_sync;
   logic [3:0]        credit_return;
   logic [7:0]        paused;
   logic [255:0]      egr_data;
@@ -42,6 +43,7 @@ module enc_buffer_tb;
     .enc_bad       (enc_bad),
     .enc_flush     (enc_flush),
     .enc_flushed   (enc_flushed),
+    .enc_slot_sync (enc_slot_sync),
     .credit_return (credit_return),
     .paused        (paused),
     .egr_data      (egr_data),
@@ -87,32 +89,59 @@ module enc_buffer_tb;
   int     started [4];
 
   // PARTITION MODELS
-  // Each sender keeps a registered copy of ready and decides its output
-  // registers from it, so a beat reaches the boundary flop three cycles after
-  // the ready it was sent on, the latest that the interface allows.
+  // Each sender keeps a registered copy of ready and of the slot pulse, and
+  // loads its output registers only for a beat that reaches the boundary flop
+  // two cycles later in a slot of the pair it belongs to, as a partition does.
   logic [3:0] ready_copy;
+  logic [3:0] sync_copy;
   logic [3:0] stage_valid;
   logic [3:0][255:0] stage_data;
   logic [3:0] stage_sop, stage_eop, stage_bad;
   logic [3:0][4:0] stage_empty;
   logic [3:0][2:0] stage_priority;
   int         beat_of [4];
+  logic [3:0][3:0] land_cycle;
+  logic [3:0] land_known;
+  logic [3:0][1:0] next_pair;
+
+  function automatic logic [2:0] land_slot(logic [3:0] position);
+    // active bit and pair of a port's own calendar position
+    case (position[3:2])
+      2'd0:    return {1'b0, 2'd0};
+      2'd1:    return {1'b1, 2'(position[1:0] + 2'd1)};
+      2'd2:    return {1'b1, 2'(position[1:0] + 2'd3)};
+      default: return {1'b1, 2'(position[1:0] + 2'd2)};
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_copy  <= '0;
+      sync_copy   <= '0;
+      land_known  <= '0;
       stage_valid <= '0;
       for (int p = 0; p < 4; p++) beat_of[p] <= 0;
     end else begin
       ready_copy <= enc_ready;
+      sync_copy  <= enc_slot_sync;
       for (int p = 0; p < 4; p++) begin
         logic       send;
+        logic [2:0] slot;
         frame_t     frame;
-        send = ready_copy[p] && send_queue[p].size() > 0 && ($urandom % 4 != 0)
+        if (sync_copy[p]) begin
+          land_cycle[p] <= 4'd4;
+          land_known[p] <= 1'b1;
+        end else begin
+          land_cycle[p] <= land_cycle[p] + 4'd1;
+        end
+        slot = land_slot(land_cycle[p]);
+        send = ready_copy[p] && land_known[p] && slot[2] && (beat_of[p] == 0 || slot[1:0] == next_pair[p])
+               && send_queue[p].size() > 0 && ($urandom % 4 != 0)
                && (beat_of[p] != 0 || ignore_credit[p] || started[p] - credits[p] < 3);
         stage_valid[p] <= send;
         if (send) begin
           frame = send_queue[p][0];
+          next_pair[p]      <= slot[1:0] + 2'd1;
           stage_data[p]     <= beat_data(frame, beat_of[p]);
           stage_sop[p]      <= beat_of[p] == 0;
           stage_eop[p]      <= beat_of[p] == int'(frame.beats) - 1;
@@ -213,7 +242,7 @@ module enc_buffer_tb;
         if (dut.u_calendar.port_active[p]) begin
           int q;
           q = int'(dut.u_calendar.port_pair[p]);
-          if (last_offer[p][q] != 0 && cycle_count - last_offer[p][q] > 8) begin
+          if (last_offer[p][q] != 0 && cycle_count - last_offer[p][q] > 9) begin
             $display("UNIT FAIL port %0d waited %0d cycles for pair %0d", p, cycle_count - last_offer[p][q] - 1, q);
             errors++;
           end
