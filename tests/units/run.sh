@@ -51,5 +51,14 @@ run_unit cdc_count_fc cdc_count_tb -GSRC_PS=2353 -GDST_PS=2347 \
 run_unit cdc_count_core cdc_count_tb -GSRC_PS=889 -GDST_PS=2353 \
   $rtl/fcoe_pkg.sv $units/models/sync_cell_model.sv $rtl/cdc_count.sv $units/cdc_count_tb.sv
 
+# RECEIVE FRONT END
+front="$rtl/fcoe_pkg.sv $units/models/sync_cell_model.sv $rtl/clock_gate.sv $units/models/icg_model.sv \
+  $rtl/crc32_words.sv $rtl/cdc_fifo.sv $rtl/rx_delineate.sv $rtl/rx_crc.sv $rtl/rx_fifo.sv $rtl/rx_front.sv"
+for test in 0 1 2; do
+  for depth in 4 8 12; do
+    run_unit rx_front_d${depth}_t${test} rx_front_tb -GDEPTH=$depth -GTEST=$test $front $units/rx_front_tb.sv
+  done
+done
+
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
