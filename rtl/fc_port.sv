@@ -35,6 +35,7 @@ module fc_port #(
   output logic         enc_bad,
   output logic         enc_flush,      // level: drop this port's stored frames uncredited
   input  logic         enc_flushed,    // level: this port holds no cell and no flush is running
+  input  logic         enc_slot_sync,  // pulse at cycle 0 of this port's calendar in the top
 
   // FRAMES FROM THE TOP FOR DECAPSULATION (core_clk)
   input  logic [255:0] dec_data,
@@ -84,6 +85,7 @@ module fc_port #(
   // BOUNDARY INPUTS (core_clk)
   logic         enc_ready_q;
   logic         enc_flushed_q;
+  logic         enc_slot_sync_q;
   logic         credit_return_q;
   logic         cfg_valid_q;
   logic         cfg_write_q;
@@ -99,6 +101,7 @@ module fc_port #(
     if (!core_rst_sync_n) begin
       enc_ready_q     <= 1'b0;
       enc_flushed_q   <= 1'b0;
+      enc_slot_sync_q <= 1'b0;
       credit_return_q <= 1'b0;
       cfg_valid_q     <= 1'b0;
       cfg_write_q     <= 1'b0;
@@ -111,6 +114,7 @@ module fc_port #(
     end else begin
       enc_ready_q     <= enc_ready;
       enc_flushed_q   <= enc_flushed;
+      enc_slot_sync_q <= enc_slot_sync;
       credit_return_q <= credit_return;
       cfg_valid_q     <= cfg_valid;
       cfg_write_q     <= cfg_write;
@@ -267,6 +271,7 @@ module fc_port #(
     .in_priority  (beat_priority),
     .in_bad       (beat_bad),
     .advance      (enc_ready_q),
+    .slot_sync    (enc_slot_sync_q),
     .out_valid    (enc_valid),
     .out_data     (enc_data),
     .out_sop      (enc_sop),

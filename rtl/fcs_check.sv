@@ -23,9 +23,12 @@ module fcs_check (
   output logic         out_good        // with out_eop: the FCS is correct
 );
 
-  // Five slots hold the beat in the capture flop plus the four that the sender
-  // may still present after its copy of ready falls, so ready asks for an empty buffer.
-  localparam int DEPTH      = 5;
+  // Ready high in cycle c lets the top read a beat in c + 1 that reaches in_valid
+  // in c + 4, through the top's copy of ready, the SRAM, the top's boundary flop
+  // and the capture flop. Beats of the last FLIGHT cycles of ready may therefore
+  // still arrive, and ready rises only while they and one more fit.
+  localparam int FLIGHT     = 4;
+  localparam int DEPTH      = FLIGHT + 1;
   localparam int ENTRY_BITS = 256 + 1 + 1 + 5;
   localparam int RESULTS    = 4;
 
@@ -86,6 +89,8 @@ module fcs_check (
   logic [DEPTH-1:0]      slot_shift;
   logic [DEPTH-1:0]      slot_clk;
   logic                  ready_q;
+  logic [FLIGHT-2:0]     ready_history;  // ready of the cycles before this one
+  logic [2:0]            outstanding;
 
   assign count_next     = count + 3'(in_valid) - 3'(pop);
   assign write_position = count - 3'(pop);
@@ -98,13 +103,21 @@ module fcs_check (
     end
   end
 
+  always_comb begin
+    outstanding = 3'(ready_q);
+    for (int i = 0; i < FLIGHT - 1; i++)
+      outstanding = outstanding + 3'(ready_history[i]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count   <= '0;
-      ready_q <= 1'b0;
+      count         <= '0;
+      ready_q       <= 1'b0;
+      ready_history <= '0;
     end else begin
-      count   <= count_next;
-      ready_q <= (count_next == 3'd0) && admit;
+      count         <= count_next;
+      ready_q       <= admit && 4'(count_next) + 4'(outstanding) + 4'd1 <= 4'(DEPTH);
+      ready_history <= {ready_history[FLIGHT-3:0], ready_q};
     end
   end
 

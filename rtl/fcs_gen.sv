@@ -16,6 +16,7 @@ module fcs_gen (
 
   // OUTPUT REGISTER, DRIVES THE enc_* PINS
   input  logic         advance,        // registered copy of enc_ready
+  input  logic         slot_sync,      // registered copy of enc_slot_sync
   output logic         out_valid,
   output logic [255:0] out_data,
   output logic         out_sop,
@@ -29,6 +30,8 @@ module fcs_gen (
 
   localparam int CRC_LATENCY = 2;
 
+  logic step;            // the output register may load, and the pipeline may move
+
   // CRC
   // The CRC runs on the input side and its result waits in a two-entry queue
   // until the frame's last beat reaches the merge stage. Two entries suffice
@@ -41,7 +44,7 @@ module fcs_gen (
   logic [31:0] crc_fcs;
   logic        crc_good;
 
-  assign move     = advance && !extra;
+  assign move     = step && !extra;
   assign in_ready = move;
 
   always_comb begin
@@ -156,6 +159,54 @@ module fcs_gen (
   always_ff @(posedge stage_clk[2])
     stage2_data <= stage1_data;
 
+  // CALENDAR COPY
+  // A beat loaded into the output register is written by the top two cycles
+  // later, from its boundary flop. land_cycle is the position in this port's
+  // own calendar of that cycle, so a beat leaves only when it lands in a slot
+  // of the bank pair it belongs to: any slot for a first beat, the pair after
+  // the previous beat's for the others.
+  logic [3:0] land_cycle;
+  logic       land_known;
+  logic       land_active;
+  logic [1:0] land_pair;
+  logic [1:0] next_pair;
+  logic       slot_open;
+  logic       send_sop;
+  logic       send_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_known <= 1'b0;
+      land_cycle <= '0;
+    end else if (slot_sync) begin
+      land_known <= 1'b1;
+      land_cycle <= 4'd4;
+    end else begin
+      land_cycle <= land_cycle + 4'd1;
+    end
+  end
+
+  assign land_active = land_cycle[3:2] != 2'd0;
+
+  always_comb begin
+    case (land_cycle[3:2])
+      2'd1:    land_pair = land_cycle[1:0] + 2'd1;
+      2'd2:    land_pair = land_cycle[1:0] + 2'd3;
+      2'd3:    land_pair = land_cycle[1:0] + 2'd2;
+      default: land_pair = land_cycle[1:0];
+    endcase
+  end
+
+  assign send_valid = extra || stage_valid[2];
+  assign send_sop   = !extra && stage_sop[2];
+  assign slot_open  = land_known && land_active && (send_sop || land_pair == next_pair);
+  assign step       = advance && (!send_valid || slot_open);
+
+  always_ff @(posedge clk) begin
+    if (step && send_valid)
+      next_pair <= land_pair + 2'd1;
+  end
+
   // MERGE
   // A last beat with room takes the FCS in its first free word; a full last beat
   // is followed by a beat of its own that holds only the FCS.
@@ -165,7 +216,7 @@ module fcs_gen (
 
   assign last_full = stage_valid[2] && stage_eop[2] && (stage_empty[2] == 5'd0);
   assign fcs_word  = 3'(4'd8 - 4'(stage_empty[2][4:2]));
-  assign fcs_pop   = advance && (extra || (stage_valid[2] && stage_eop[2] && !last_full));
+  assign fcs_pop   = step && (extra || (stage_valid[2] && stage_eop[2] && !last_full));
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -179,7 +230,7 @@ module fcs_gen (
   logic out_load;
   logic out_clk;
 
-  assign out_load = advance && (extra || stage_valid[2]);
+  assign out_load = step && (extra || stage_valid[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +242,7 @@ module fcs_gen (
       out_bad      <= 1'b0;
       extra        <= 1'b0;
       extra_bad    <= 1'b0;
-    end else if (!advance) begin
+    end else if (!step) begin
       out_valid <= 1'b0;
     end else if (extra) begin
       out_valid <= 1'b1;

@@ -220,23 +220,31 @@ module decap_tb;
   endtask
 
   // SOURCE
-  // Beats are sent while the registered ready was high one cycle earlier, so up to
-  // three more arrive after ready falls, as the interface allows.
+  // As the top does: a beat is read while the copy of ready taken one cycle
+  // earlier is high, and reaches fcs_check three cycles later through the SRAM
+  // and two flops, so four beats can arrive after ready falls.
   logic ready_seen = 1'b0;
   int   gap_percent = 0;
+  logic read_valid = 1'b0;
+  logic flop_valid = 1'b0;
+  beat_t read_beat;
+  beat_t flop_beat;
 
   always @(posedge core_clk) begin
     ready_seen <= dec_ready;
+    read_valid <= 1'b0;
     if (core_rst_n && ready_seen && beats.size() != 0 && $urandom_range(99) >= gap_percent) begin
-      dec_valid <= 1'b1;
-      dec_data  <= beats[0].data;
-      dec_sop   <= beats[0].sop;
-      dec_eop   <= beats[0].eop;
-      dec_empty <= beats[0].empty;
+      read_valid <= 1'b1;
+      read_beat  <= beats[0];
       void'(beats.pop_front());
-    end else begin
-      dec_valid <= 1'b0;
     end
+    flop_valid <= read_valid;
+    flop_beat  <= read_beat;
+    dec_valid  <= flop_valid;
+    dec_data   <= flop_beat.data;
+    dec_sop    <= flop_beat.sop;
+    dec_eop    <= flop_beat.eop;
+    dec_empty  <= flop_beat.empty;
   end
 
   always @(posedge core_clk) begin

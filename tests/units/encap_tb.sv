@@ -19,6 +19,7 @@ module encap_tb;
   logic         in_bad = 1'b0;
   logic         in_link_up = 1'b1;
   logic         advance = 1'b0;
+  logic         slot_sync = 1'b0;
 
   logic         beat_valid;
   logic         beat_ready;
@@ -82,6 +83,7 @@ module encap_tb;
     .in_priority  (beat_priority),
     .in_bad       (beat_bad),
     .advance      (advance),
+    .slot_sync    (slot_sync),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_sop      (out_sop),
@@ -179,6 +181,36 @@ module encap_tb;
       full_size_beats = beats;
     frames_checked++;
   endfunction
+
+  // CALENDAR
+  // The generator stands as port 0 behind the boundary flops: slot_sync is the
+  // partition's copy of the pulse, one cycle after the top's calendar cycle 0,
+  // and a beat loaded into the output register lands two cycles after it loads.
+  logic [3:0] calendar = '0;
+  logic [1:0] expected_pair = '0;
+
+  function automatic logic [2:0] port0_slot(logic [3:0] position);
+    case (position[3:2])
+      2'd0:    return {1'b0, 2'd0};
+      2'd1:    return {1'b1, 2'(position[1:0] + 2'd1)};
+      2'd2:    return {1'b1, 2'(position[1:0] + 2'd3)};
+      default: return {1'b1, 2'(position[1:0] + 2'd2)};
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    calendar  <= calendar + 4'd1;
+    slot_sync <= calendar == 4'd0;
+    if (rst_n && out_valid) begin
+      logic [2:0] slot;
+      slot = port0_slot(calendar + 4'd1);
+      if (!slot[2] || (!out_sop && slot[1:0] != expected_pair)) begin
+        $display("UNIT FAIL beat lands outside a slot of its pair");
+        errors++;
+      end
+      expected_pair <= slot[1:0] + 2'd1;
+    end
+  end
 
   // SINK
   always @(posedge clk) begin
@@ -315,7 +347,8 @@ module encap_tb;
       queue_frame($urandom_range(FC_MIN_CONTENT_WORDS, FC_MAX_CONTENT_WORDS), $urandom_range(7), $urandom_range(1));
     drain();
 
-    // Full-size frames back to back must leave at one beat a cycle
+    // Full-size frames back to back must leave at the calendar's rate for a port
+    // that writes its pairs in order, one beat every two cycles
     gap_percent   = 0;
     ready_percent = 100;
     repeat (20) @(posedge clk);
@@ -329,7 +362,7 @@ module encap_tb;
       $display("UNIT FAIL full-size frame is %0d beats", full_size_beats);
       errors++;
     end
-    if (cycles - start_cycle > 8 * 69 + 20) begin
+    if (cycles - start_cycle > 2 * 8 * 69 + 20) begin
       $display("UNIT FAIL full-size frames do not leave back to back");
       errors++;
     end

@@ -28,6 +28,7 @@ module fc_port_tb;
   logic         enc_bad;
   logic         enc_flush;
   logic         enc_flushed = 1'b0;
+  logic         enc_slot_sync = 1'b0;
   logic [255:0] dec_data = '0;
   logic         dec_valid = 1'b0;
   logic         dec_ready;
@@ -72,6 +73,7 @@ module fc_port_tb;
     .enc_bad       (enc_bad),
     .enc_flush     (enc_flush),
     .enc_flushed   (enc_flushed),
+    .enc_slot_sync (enc_slot_sync),
     .dec_data      (dec_data),
     .dec_valid     (dec_valid),
     .dec_ready     (dec_ready),
@@ -145,6 +147,40 @@ module fc_port_tb;
     end
   end
 
+  // TOP MODEL: CALENDAR
+  // The partition stands as port 0, whose calendar starts with the top's. A beat
+  // on the pins is written in the next cycle and must land in a slot of its pair.
+  logic [3:0] calendar = '0;
+  logic [1:0] expected_pair = '0;
+
+  function automatic logic [2:0] port0_slot(logic [3:0] position);
+    case (position[3:2])
+      2'd0:    return {1'b0, 2'd0};
+      2'd1:    return {1'b1, 2'(position[1:0] + 2'd1)};
+      2'd2:    return {1'b1, 2'(position[1:0] + 2'd3)};
+      default: return {1'b1, 2'(position[1:0] + 2'd2)};
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      calendar      <= '0;
+      enc_slot_sync <= 1'b0;
+    end else begin
+      calendar      <= calendar + 4'd1;
+      enc_slot_sync <= calendar == 4'd15;
+      if (enc_valid) begin
+        logic [2:0] slot;
+        slot = port0_slot(calendar + 4'd1);
+        if (!slot[2] || (!enc_sop && slot[1:0] != expected_pair)) begin
+          $display("UNIT FAIL enc beat lands outside a slot of its pair");
+          errors++;
+        end
+        expected_pair <= slot[1:0] + 2'd1;
+      end
+    end
+  end
+
   // TOP MODEL: DECAPSULATION SOURCE
   typedef struct {
     logic [255:0] data;
@@ -180,18 +216,23 @@ module fc_port_tb;
     dec_frames_queued++;
   endtask
 
+  // A beat read on the top's copy of ready passes the SRAM before its output flop
+  logic  dec_read_valid = 1'b0;
+  beat_t dec_read;
+
   always @(posedge core_clk) begin
     dec_ready_seen <= dec_ready;
+    dec_read_valid <= 1'b0;
     if (dec_ready_seen && dec_beats.size() != 0) begin
-      dec_valid <= 1'b1;
-      dec_data  <= dec_beats[0].data;
-      dec_sop   <= dec_beats[0].sop;
-      dec_eop   <= dec_beats[0].eop;
-      dec_empty <= dec_beats[0].empty;
+      dec_read_valid <= 1'b1;
+      dec_read       <= dec_beats[0];
       void'(dec_beats.pop_front());
-    end else begin
-      dec_valid <= 1'b0;
     end
+    dec_valid <= dec_read_valid;
+    dec_data  <= dec_read.data;
+    dec_sop   <= dec_read.sop;
+    dec_eop   <= dec_read.eop;
+    dec_empty <= dec_read.empty;
   end
 
   // FAR END
