@@ -95,6 +95,7 @@ module dec_buffer (
   ) u_queues (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .xoff_cells        (xoff_cells),
     .xon_cells         (xon_cells),
     .shared_xoff_cells (shared_xoff_cells),

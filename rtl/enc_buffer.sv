@@ -127,6 +127,7 @@ module enc_buffer (
   ) u_queues (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .xoff_cells        (8'd0),
     .xon_cells         (8'd0),
     .shared_xoff_cells (8'd0),

@@ -7,6 +7,7 @@ module queue_manager #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // THRESHOLDS IN CELLS
   input  logic [7:0]                xoff_cells,
@@ -290,29 +291,52 @@ module queue_manager #(
   // cell after the previous one, a link chains a frame after a queue's tail.
   logic [31:0] queue_empty_now;
 
+  // A take's chain and a link of one writer never meet in one cycle: a chain
+  // needs a ninth beat of a frame that starts after the linked frame's end.
+  logic [WRITERS-1:0][6:0] next_write;
+
+  for (genvar i = 0; i < WRITERS; i++) begin : g_next_write
+    assign next_write[i] = chain_q[i] ? chain_cell_q[i] : link_first_q[i];
+  end
+
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
     localparam int OWNER = c / REGION;
 
-    logic chain_hit;
-    logic link_hit;
+    logic        chain_hit;
+    logic        link_hit;
+    logic        next_clock;
+    logic        info_clock;
+    logic [6:0]  next_entry;
+    logic [10:0] info_entry;
 
     assign chain_hit = chain_q[OWNER] && chain_previous_q[OWNER] == 7'(c);
     assign link_hit  = link_q[OWNER] && !queue_empty_now[link_queue_q[OWNER]]
                        && queue_tail[link_queue_q[OWNER]] == 7'(c);
 
-    always_ff @(posedge clk) begin
-      if (chain_hit) begin
-        next_cell[c] <= chain_cell_q[OWNER];
-      end else if (link_hit) begin
-        next_cell[c] <= link_first_q[OWNER];
-      end
+    clock_gate u_next_gate (
+      .clk_in      (clk),
+      .enable      (chain_hit || link_hit),
+      .test_enable (scan_en),
+      .clk_out     (next_clock)
+    );
+
+    always_ff @(posedge next_clock) begin
+      next_entry <= next_write[OWNER];
     end
 
-    always_ff @(posedge clk) begin
-      if (mark_q[OWNER] && mark_cell_q[OWNER] == 7'(c)) begin
-        cell_info[c] <= mark_info_q[OWNER];
-      end
+    clock_gate u_info_gate (
+      .clk_in      (clk),
+      .enable      (mark_q[OWNER] && mark_cell_q[OWNER] == 7'(c)),
+      .test_enable (scan_en),
+      .clk_out     (info_clock)
+    );
+
+    always_ff @(posedge info_clock) begin
+      info_entry <= mark_info_q[OWNER];
     end
+
+    assign next_cell[c] = next_entry;
+    assign cell_info[c] = info_entry;
   end
 
   // QUEUES
@@ -347,19 +371,35 @@ module queue_manager #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (link_hit && queue_empty_now[q]) begin
-        queue_head[q] <= link_first_q[linker];
-      end else if (advance_hit) begin
-        queue_head[q] <= access_next;
-      end
+    logic       head_clock;
+    logic       tail_clock;
+    logic [6:0] head_entry;
+    logic [6:0] tail_entry;
+
+    clock_gate u_head_gate (
+      .clk_in      (clk),
+      .enable      ((link_hit && queue_empty_now[q]) || advance_hit),
+      .test_enable (scan_en),
+      .clk_out     (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_entry <= (link_hit && queue_empty_now[q]) ? link_first_q[linker] : access_next;
     end
 
-    always_ff @(posedge clk) begin
-      if (link_hit) begin
-        queue_tail[q] <= link_last_q[linker];
-      end
+    clock_gate u_tail_gate (
+      .clk_in      (clk),
+      .enable      (link_hit),
+      .test_enable (scan_en),
+      .clk_out     (tail_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      tail_entry <= link_last_q[linker];
     end
+
+    assign queue_head[q] = head_entry;
+    assign queue_tail[q] = tail_entry;
   end
 
   // OCCUPANCY AND XOFF
@@ -449,6 +489,8 @@ module queue_manager #(
       else $error("writer %0d links and chains in one cycle", i);
     assert property (@(posedge clk) disable iff (!rst_n) !(walk[i] && drop[i] && walk_cell[i] == drop_cell[i]))
       else $error("writer %0d frees one cell twice", i);
+    assert property (@(posedge clk) disable iff (!rst_n) !(chain_q[i] && link_q[i]))
+      else $error("writer %0d chains and links in one cycle", i);
   end
 
 endmodule
