@@ -89,6 +89,7 @@ module fcoe_adapter (
   logic [3:0]        enc_bad;
   logic [3:0]        enc_flush;
   logic [3:0]        enc_flushed;
+  logic [3:0]        enc_slot_sync;
   logic [3:0]        credit_return;
   logic [3:0][255:0] dec_data;
   logic [3:0]        dec_valid;
@@ -133,6 +134,7 @@ module fcoe_adapter (
     .enc_bad       (enc_bad[0]),
     .enc_flush     (enc_flush[0]),
     .enc_flushed   (enc_flushed[0]),
+    .enc_slot_sync (enc_slot_sync[0]),
     .dec_data      (dec_data[0]),
     .dec_valid     (dec_valid[0]),
     .dec_ready     (dec_ready[0]),
@@ -177,6 +179,7 @@ module fcoe_adapter (
     .enc_bad       (enc_bad[1]),
     .enc_flush     (enc_flush[1]),
     .enc_flushed   (enc_flushed[1]),
+    .enc_slot_sync (enc_slot_sync[1]),
     .dec_data      (dec_data[1]),
     .dec_valid     (dec_valid[1]),
     .dec_ready     (dec_ready[1]),
@@ -221,6 +224,7 @@ module fcoe_adapter (
     .enc_bad       (enc_bad[2]),
     .enc_flush     (enc_flush[2]),
     .enc_flushed   (enc_flushed[2]),
+    .enc_slot_sync (enc_slot_sync[2]),
     .dec_data      (dec_data[2]),
     .dec_valid     (dec_valid[2]),
     .dec_ready     (dec_ready[2]),
@@ -265,6 +269,7 @@ module fcoe_adapter (
     .enc_bad       (enc_bad[3]),
     .enc_flush     (enc_flush[3]),
     .enc_flushed   (enc_flushed[3]),
+    .enc_slot_sync (enc_slot_sync[3]),
     .dec_data      (dec_data[3]),
     .dec_valid     (dec_valid[3]),
     .dec_ready     (dec_ready[3]),
@@ -307,6 +312,7 @@ module fcoe_adapter (
     .enc_bad       (enc_bad),
     .enc_flush     (enc_flush),
     .enc_flushed   (enc_flushed),
+    .enc_slot_sync (enc_slot_sync),
     .credit_return (credit_return),
     .paused        (paused),
     .egr_data      (egr_data),
