@@ -41,7 +41,7 @@ set_output_delay {*}[at_mean_arrival fc_tx_clk] -min 0 $fc_tx_outputs
 # Every signal to and from the top runs flop to flop. Outside this partition an input
 # has 500 ps for the top's clock-to-output and wire, and an output leaves 560 ps for
 # the wire and setup at the top's boundary register.
-set core_inputs [get_ports {enc_ready enc_flushed dec_data[*] dec_valid dec_sop dec_eop dec_empty[*] \
+set core_inputs [get_ports {enc_ready enc_flushed enc_slot_sync dec_data[*] dec_valid dec_sop dec_eop dec_empty[*] \
                            credit_return cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 500 $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 20 $core_inputs

@@ -27,7 +27,7 @@ set_load 5 [all_outputs]
 # period outside, the resets included, since the tester drives them with the shift clock.
 set shift_inputs [get_ports {core_rst_n fc_rx_rst_n fc_tx_rst_n scan_in[*] \
                             fc_rx_data[*] fc_rx_ctrl[*] fc_rx_valid \
-                            enc_ready enc_flushed dec_data[*] dec_valid dec_sop dec_eop dec_empty[*] \
+                            enc_ready enc_flushed enc_slot_sync dec_data[*] dec_valid dec_sop dec_eop dec_empty[*] \
                             credit_return cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $shift_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs

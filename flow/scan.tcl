@@ -60,6 +60,9 @@ proc snake_order {insts band_um} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Instance names in the database keep the escapes of their brackets
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -108,7 +111,7 @@ proc stitch_scan_chains {chains_by_clock synchronizer_pattern} {
 
             # A chain never ends on a synchronizer stage, whose output may feed only the next stage
             set tail_index [expr {[llength $members] - 1}]
-            while {[string match $synchronizer_pattern [[lindex $members $tail_index] getName]]} {
+            while {[string match $synchronizer_pattern [plain_name [lindex $members $tail_index]]]} {
                 incr tail_index -1
             }
             set tail [lindex $members $tail_index]

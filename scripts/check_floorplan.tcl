@@ -251,7 +251,7 @@ dict for {clock chains} $scan_chains {
             set net [[$next findITerm QN] getNet]
         }
         if {!$reached_out} { lappend faults "chain $chain does not reach scan_out\[$chain\]" }
-        if {$tail ne "" && [string match $synchronizer_pattern [$tail getName]]} {
+        if {$tail ne "" && [string match $synchronizer_pattern [string map {\\ {}} [$tail getName]]]} {
             lappend faults "chain $chain ends on [$tail getName]"
         }
         incr chained $length

@@ -31,7 +31,7 @@ modes = ["func"]
 output_ns = [0.0, 1.22]
 
 [[timing.port]]
-name = ["enc_ready", "enc_flushed", "dec_data", "dec_valid", "dec_sop", "dec_eop", "dec_empty",
+name = ["enc_ready", "enc_flushed", "enc_slot_sync", "dec_data", "dec_valid", "dec_sop", "dec_eop", "dec_empty",
         "credit_return", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
 modes = ["func"]
 input_ns = [0.02, 0.50]

@@ -25,7 +25,7 @@ set south_pins [concat [bus_bits fc_rx_data 127 0] [bus_bits fc_rx_ctrl 3 0] fc_
 
 # North edge, west to east: the encapsulation stream (whose buffer lies west at the top),
 # configuration, credit and the core clock mid-edge, then the decapsulation stream.
-set north_pins [concat enc_valid enc_ready enc_sop enc_eop [bus_bits enc_empty 4 0] \
+set north_pins [concat enc_slot_sync enc_valid enc_ready enc_sop enc_eop [bus_bits enc_empty 4 0] \
                        [bus_bits enc_priority 2 0] enc_bad enc_flush enc_flushed \
                        [bus_bits enc_data 255 0] \
                        credit_return [bus_bits port_id 15 0] \
