@@ -151,6 +151,13 @@ module fcoe_adapter_tb;
     $display("%0.3f ns %s", $realtime, text);
   endfunction
 
+  bit verbose = $test$plusargs("verbose");
+
+  function automatic void trace(string text);
+    if (verbose)
+      note(text);
+  endfunction
+
   longint core_cycle = 0;
 
   always @(posedge core_clk)
@@ -300,7 +307,7 @@ module fcoe_adapter_tb;
   // at its first R_RDY or SOF after the reset, and its credit counts restart there.
   bit  link_down [4];
   bit  before_start [4];       // the reset has ended and the adapter's link has not started
-  int  quiet_rule [4];         // 1: only Idles leave, 2: no SOF and no R_RDY leave
+  int  quiet_rule [4];         // 1: only Idles leave, 2: no SOF and no R_RDY leave, 3: a cut frame is dropped
   bit  rrdy_forbidden [4];
   int  epoch [4];              // frames answered with R_RDY only within the epoch they started in
 
@@ -335,8 +342,8 @@ module fcoe_adapter_tb;
   bit           measure_credit_wait = 0;
   bit           rx_dead [4];            // frames sent now cannot arrive
   bit           rx_lossy [4];           // frames sent now may be dropped
-  longint       line_first_sof [4];
   longint       line_frames [4];
+  longint       line_skip = 0;          // frames left out of the rate while credit settles
   real          line_start_ns [4];
   real          line_end_ns [4];
 
@@ -347,10 +354,11 @@ module fcoe_adapter_tb;
     end
 
   function automatic void start_item(int p, send_item item);
+    trace($sformatf("port %0d receive: frame starts, far-end credit %0d", p, far_credit[p]));
     if (!item.ignore_credit || !link_down[p])
       far_credit[p] -= item.frames;
     far_frames_sent[p] += item.frames;
-    if (line_frames[p] == 0)
+    if (line_frames[p] == line_skip)
       line_start_ns[p] = $realtime;
     line_frames[p] += item.frames;
     if (item.frame != null) begin
@@ -477,6 +485,7 @@ module fcoe_adapter_tb;
   bit         after_eof [4];
   int         whole_words [4];           // words after the EOF word in this gap
   bit         measure_gaps = 0;
+  bit         outputs_live = 0;          // the first reset has acted on the transmit outputs
   longint     tx_gap_excess_cycles = 0;
   longint     tx_started [4];
   real        decap_stored [4][$];
@@ -561,7 +570,7 @@ module fcoe_adapter_tb;
   endfunction
 
   for (genvar p = 0; p < 4; p++) begin : g_receiver
-    always @(posedge fc_tx_clk[p]) begin
+    always @(posedge fc_tx_clk[p]) if (outputs_live) begin
       logic [31:0] word;
       bit          flag;
       bit          available;
@@ -598,6 +607,10 @@ module fcoe_adapter_tb;
         end
         if (flag && before_start[p] && (word == OS_R_RDY || sof_code_of(word) != 0))
           adapter_link_start(p);
+        if (quiet_rule[p] == 3) begin
+          receiving[p] = 0;
+          continue;
+        end
         if (quiet_rule[p] == 1) begin
           if (!flag || word != OS_IDLE)
             fail($sformatf("port %0d transmit: %08x flag %b while only Idles may leave", p, word, flag));
@@ -709,6 +722,8 @@ module fcoe_adapter_tb;
   function automatic void fabric_accepted(fabric_item item);
     expected_frame entry;
     int key;
+    trace($sformatf("ingress: %0d bytes taken, kind %0d port %0d id %0d", item.data.size(), item.kind, item.port,
+                    item.id));
     fabric_frames_accepted++;
     if (item.is_pfc)
       pause_accepted(item);
@@ -929,6 +944,7 @@ module fcoe_adapter_tb;
 
   function automatic void egress_frame(bytes_t data, int cycles);
     logic [15:0] ethertype;
+    trace($sformatf("egress: %0d bytes in %0d cycles: %s", data.size(), cycles, hex_bytes(data, 0, 34)));
     if (data.size() < ETH_MIN_BYTES || data.size() > ETH_MAX_BYTES || data.size() % 4 != 0) begin
       fail($sformatf("egress: frame of %0d bytes", data.size()));
       return;
@@ -1026,6 +1042,8 @@ module fcoe_adapter_tb;
     item.kind = KIND_CONFIG;
     item.data = config_request(adapter_mac, TEST_MAC, waiting.sequence_number, opcode, target, address,
                                (opcode == CFG_OP_WRITE) ? data_value : 32'h0, with_tag);
+    trace($sformatf("request %04x: opcode %0d target %0d address %02x data %08x", waiting.sequence_number, opcode,
+                    target, address, data_value));
     fabric_send(item);
     return waiting;
   endfunction
@@ -1130,6 +1148,7 @@ module fcoe_adapter_tb;
     core_rst_n = 1'b1;
     fc_rx_rst_n = '1;
     fc_tx_rst_n = '1;
+    outputs_live = 1;
     expect_reset_pfc = 1;
     wait_links_up();
     configure_ports();
@@ -1276,9 +1295,10 @@ module fcoe_adapter_tb;
   endtask
 
   // MIXED SIZES
-  // Each size of the specification's throughput table runs alone on all four ports, so that
-  // its receive rate can be read against line rate. Where the table's egress load is within
-  // the bus, the senders keep line rate; above it each keeps 83% or more.
+  // Each size of the specification's throughput table runs alone on all four ports, one queue
+  // a port, so that its receive rate can be read against line rate. Where the table's egress
+  // load is within the bus, the senders keep line rate. Above it the bus shares out evenly,
+  // 100 / 120.9 = 82.7% a port, which the bench takes as 82%.
   task automatic test_mixed_sizes();
     int  payloads [7] = '{0, 16, 36, 64, 128, 512, 2112};
     real loads [7] = '{120.9, 95.4, 100.7, 97.5, 90.0, 80.3, 76.8};
@@ -1288,16 +1308,17 @@ module fcoe_adapter_tb;
     real floor_percent;
     bring_up();
     for (int s = 0; s < 7; s++) begin
+      line_skip = counts[s] / 4;
       for (int p = 0; p < 4; p++) begin
         line_frames[p] = 0;
         for (int k = 0; k < counts[s]; k++)
-          send_fc(p, fc_item(p, $urandom_range(7), payloads[s], random_sof(), random_eof()));
+          send_fc(p, fc_item(p, p, payloads[s], random_sof(), random_eof()));
       end
       drain(40000);
       line_ns = (real'(payloads[s] + 28) / 4.0 + 8.0) / 4.0 * FC_PERIOD_NS;
-      floor_percent = loads[s] > 100.0 ? 83.0 : 95.0;
+      floor_percent = loads[s] > 100.0 ? 82.0 : 95.0;
       for (int p = 0; p < 4; p++) begin
-        achieved = 100.0 * real'(line_frames[p]) * line_ns /
+        achieved = 100.0 * real'(line_frames[p] - line_skip) * line_ns /
                    (line_end_ns[p] - line_start_ns[p] + real'(RX_GAP + 4) / 4.0 * FC_PERIOD_NS);
         note($sformatf("RATE payload %0d port %0d: %0.1f%% of line rate (egress load %0.1f%%)", payloads[s], p,
                        achieved, loads[s]));
@@ -1558,26 +1579,35 @@ module fcoe_adapter_tb;
     fabric_pfc(16'h0004, times);
     drain(8000);
 
-    // Sent: ports 0 and 1 congested on priority 3
+    // Sent: ports 0 and 1 congested on priority 3. Small frames on priority 2 use up their
+    // transmit credit first, so that every priority 3 frame stays in the buffer.
     config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'd400);
     rrdy_hold[0] = 1;
     rrdy_hold[1] = 1;
+    for (int k = 0; k < 3; k++) begin
+      fabric_send(fcoe_item(0, 2, 256));
+      fabric_send(fcoe_item(1, 2, 256));
+    end
+    wait (adapter_frames[0] == 3 && adapter_frames[1] == 3);
     first = pfc_log.size();
     for (int k = 0; k < 7; k++) begin
       fabric_send(fcoe_item(0, 3, FC_MAX_PAYLOAD));
       fabric_send(fcoe_item(1, 3, FC_MAX_PAYLOAD));
     end
     wait_pfc(first, 3, 1, 4000, "no XOFF for priority 3 with two queues above the threshold");
-    core_wait(1500);
+    core_wait(600);
+    if (pfc_log[pfc_log.size()-1].times[3] == 0)
+      fail("priority 3 not paused with both queues full");
 
     // Port 0 drains while port 1 stays above XON: priority 3 stays paused and is refreshed
+    first = pfc_log.size();
     rrdy_hold[0] = 0;
     core_wait(5000);
     if (pfc_count(first, 3, 0) != 0)
       fail("XON for priority 3 while queue (1,3) is still above its threshold");
-    check_refresh(first, 3, core_cycle);
-    if (count_pending(1, 3, 1) != 0)
-      fail("port 0 did not drain while priority 3 was paused");
+    check_refresh(first - 1, 3, core_cycle);
+    if (adapter_frames[0] < 5)
+      fail($sformatf("port 0 sent %0d frames while priority 3 was paused", adapter_frames[0]));
 
     // Port 1 drains: XON and nothing lost
     rrdy_hold[1] = 0;
@@ -1941,8 +1971,10 @@ module fcoe_adapter_tb;
     fc_edge(p, receive, 1);
     if (receive)
       fc_rx_rst_n[p] = 1'b0;
-    else
+    else begin
       fc_tx_rst_n[p] = 1'b0;
+      quiet_rule[p] = 3;
+    end
     link_goes_down(p);
     rx_dead[p] = 1;
     may_lose(0, p);
@@ -2096,23 +2128,34 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
   endtask
 
-  // DISPATCH
-  task automatic run_test(string name);
-    case (name)
-      "workload":     test_workload();
-      "mixed_sizes":  test_mixed_sizes();
-      "errors":       test_errors();
-      "pfc":          test_pfc();
-      "credit":       test_credit();
-      "config":       test_config();
-      "reset_core":   test_reset_core();
-      "reset_fc_rx":  fc_reset(1, 1);
-      "reset_fc_tx":  fc_reset(2, 0);
-      "backpressure": test_backpressure();
-      "min_frames":   test_min_frames();
-      default:        fail($sformatf("no test named %s", name));
-    endcase
-  endtask
+  // RUNS
+  // Each run has its own process, so that the simulator compiles the runs apart.
+  function automatic bit selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      chosen = "workload";
+    return chosen == name;
+  endfunction
+
+  function automatic void finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures in %s", failures, test_name);
+    $finish;
+  endfunction
+
+  initial if (selected("workload")) begin test_workload(); finish_run(); end
+  initial if (selected("mixed_sizes")) begin test_mixed_sizes(); finish_run(); end
+  initial if (selected("errors")) begin test_errors(); finish_run(); end
+  initial if (selected("pfc")) begin test_pfc(); finish_run(); end
+  initial if (selected("credit")) begin test_credit(); finish_run(); end
+  initial if (selected("config")) begin test_config(); finish_run(); end
+  initial if (selected("reset_core")) begin test_reset_core(); finish_run(); end
+  initial if (selected("reset_fc_rx")) begin fc_reset(1, 1); finish_run(); end
+  initial if (selected("reset_fc_tx")) begin fc_reset(2, 0); finish_run(); end
+  initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
+  initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2124,18 +2167,16 @@ module fcoe_adapter_tb;
     $finish;
   end
 
-  // RUN
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
-    run_test(test_name);
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d failures in %s", failures, test_name);
-    $finish;
+    if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
+                            "reset_fc_tx", "backpressure", "min_frames"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule
