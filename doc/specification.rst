@@ -40,7 +40,9 @@ unit               level      clock             job
 ``tx_framer``      fc_port    ``fc_tx_clk``     sends frames, R_RDY and idles
 ``credit_ctrl``    fc_port    ``fc_tx_clk``     R_RDY ledger and transmit BB_Credit
 ``port_regs``      fc_port    ``core_clk``      the partition's registers and counters
-``bank_calendar``  top        ``core_clk``      the 16-cycle bank-pair calendar
+``bank_calendar``  top        ``core_clk``      the 16-cycle bank-pair calendar (a copy
+                                                of port 0's column runs in every
+                                                ``fcs_gen``)
 ``queue_manager``  top        ``core_clk``      queues, next-cell table, free list and
                                                 occupancy of one direction
 ``enc_buffer``     top        ``core_clk``      encapsulation half of the frame buffer,
@@ -53,7 +55,7 @@ unit               level      clock             job
                                                 responses onto fabric egress
 ``pfc``            top        ``core_clk``      pause timers for received PFC, pause state
                                                 and PFC frames to send
-``config``         top        ``core_clk``      configuration requests, top registers,
+``config_unit``    top        ``core_clk``      configuration requests, top registers,
                                                 ``cfg_*`` bus to the partitions
 =================  =========  ================  ==============================================
 
@@ -71,11 +73,12 @@ The top is a rectangle of about 360 by 216 um with its long side to the south.
 Every wide interface meets the port-group neighbour on the south edge, in the
 neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
 
-- A strip of top rows 4 um high runs along the south edge and holds the port
-  buffers.
+- A strip of top rows 4 um high runs along the south edge and holds the buffers
+  of the FC pins.
 - The four partitions, 77 by 93 um each, stand on that strip in the order 0 to 3
   from the west. Their FC pins are on their south edge, their ``enc``, ``dec``,
-  ``cfg``, ``credit_return``, ``enc_flush`` and clock pins on their north edge.
+  ``cfg``, ``credit_return``, ``enc_flush``, ``enc_slot_sync`` and clock pins on
+  their north edge.
 - The fabric gap between partitions 1 and 2 is 30 um wide. The fabric input and
   output registers sit at its foot, and the fabric bus climbs it to the logic
   band, partly on M7 over the partitions.
@@ -84,7 +87,7 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   SRAMs mirrored so that their pin edges face a shared channel, which holds the
   pair's address, data and read-mux cells.
 - The logic band between the SRAM row and the partitions holds the crossbars,
-  both queue managers, ``pfc`` and ``config``, with ``fabric_rx`` and
+  both queue managers, ``pfc`` and ``config_unit``, with ``fabric_rx`` and
   ``fabric_tx`` close to the gap.
 
 Along the south edge, 4 x 77 um of partitions, 30 um of gap and two channels of
@@ -178,16 +181,18 @@ Receive classifies each flagged lane as follows.
 
 - Outside a frame, a known SOF starts a frame. A lane with byte 1 = 0xB5 and
   bytes 2 and 3 equal that is neither a known SOF nor an EOF is an unknown SOF:
-  it starts a frame that is marked as a length error. An EOF outside a frame
-  (its SOF was lost) is a frame of its own with no content, marked as a length
-  error, so that the far end still gets its R_RDY. R_RDY is counted for
-  transmit credit. Every other ordered set is a fill word.
+  it starts a frame that is marked as a length error. A SOF starts a frame only
+  when no other ordered set follows it in the same word. An EOF outside a frame
+  (its SOF was lost) is ignored, so the far end loses that frame's credit until
+  the next link reset. R_RDY is counted for transmit credit. Every other ordered
+  set is a fill word.
 - Inside a frame, a known EOF ends the frame. A SOF ends the frame as a length
   error and starts the next one. Any other flagged lane ends the frame as a
   length error, and an R_RDY among them is still counted for credit.
-- A frame whose content passes 535 words is closed as a length error at the
-  536th word. Lanes up to and including the next EOF are then discarded, so the
-  frame costs the far end one credit and earns one R_RDY. A SOF ends that state.
+- A frame whose content passes 535 words is closed as a length error in the
+  word that takes it past 535. The content lanes that follow are outside a frame
+  and the EOF that ends them is ignored, so the frame costs the far end one
+  credit and earns one R_RDY.
 - Unflagged lanes outside a frame are ignored.
 
 Transmit places at least six ordered sets between an EOF and the next SOF, and
@@ -293,69 +298,95 @@ The calendar
 
 Each direction runs a fixed 16-cycle calendar, counted from the end of core
 reset. The fabric-side stream (ingress writes for decapsulation, egress reads for
-encapsulation) owns bank pair t mod 4 in cycle t. In each round of four cycles
-one port is left out in rotation (port r in round r), and the three other ports
-own the three other pairs. The pairs are assigned so that a port never waits
-more than 7 cycles for a given pair (F is the fabric side, Pn is port n):
+encapsulation) owns bank pair t mod 4 in cycle t. In round r (cycles 4r to
+4r + 3) port r is left out, and the three other ports own the three other
+pairs. Port p owns pair (t + O[(r - p) mod 4]) mod 4, with O = (left out, 1, 3,
+2). Every port therefore runs port 0's column shifted by p rounds, which is what
+lets identical partitions keep their own copy of it (F is the fabric side, Pn is
+port n):
 
 =====  =====  =====  =====  =====
 cycle  pair0  pair1  pair2  pair3
 =====  =====  =====  =====  =====
-0      F      P1     P2     P3
-1      P3     F      P1     P2
-2      P2     P3     F      P1
-3      P1     P2     P3     F
+0      F      P3     P1     P2
+1      P2     F      P3     P1
+2      P1     P2     F      P3
+3      P3     P1     P2     F
 4      F      P0     P2     P3
 5      P3     F      P0     P2
 6      P2     P3     F      P0
 7      P0     P2     P3     F
-8      F      P1     P0     P3
-9      P3     F      P1     P0
-10     P0     P3     F      P1
-11     P1     P0     P3     F
-12     F      P0     P2     P1
-13     P1     F      P0     P2
-14     P2     P1     F      P0
-15     P0     P2     P1     F
+8      F      P1     P3     P0
+9      P0     F      P1     P3
+10     P3     P0     F      P1
+11     P1     P3     P0     F
+12     F      P2     P0     P1
+13     P1     F      P2     P0
+14     P0     P1     F      P2
+15     P2     P0     P1     F
 =====  =====  =====  =====  =====
-
-Port p owns pair (t + offset) mod 4, with the offset taken from its round:
 
 =====  ======  ======  ======  ======
 round  port 0  port 1  port 2  port 3
 =====  ======  ======  ======  ======
-0      out     1       2       3
+0      out     2       3       1
 1      1       out     2       3
-2      2       1       out     3
-3      1       3       2       out
+2      3       1       out     2
+3      2       3       1       out
 =====  ======  ======  ======  ======
 
-Note that the plain rotation, in which the port k places after the left-out port
-owns pair (t + k) mod 4 in every round, leaves a port up to 9 cycles from a pair.
-A search over every assignment of this form finds no longest gap shorter than 8
-cycles between two slots of one port on one pair, so 7 cycles of waiting is the
-least this form allows, and the table above reaches it.
+No two requesters ever meet on a bank pair, so the crossbars are set by the
+cycle count and need no arbitration. Every port has 12 slots in 16 cycles and
+meets every pair three times, at most 9 cycles apart (8 cycles without it).
 
-Every port meets every pair three times in 16 cycles and has 12 slots, 0.75
-beats a cycle or 216 Gb/s, four times what an FC port needs. No two requesters
-ever meet on a bank pair, so the crossbars are fixed by the cycle count and need
-no arbitration.
+The top sends each partition ``enc_slot_sync``, a one-cycle pulse in top
+calendar cycle 4p for port p. The partition's FCS generator restarts its copy
+of port 0's column from it, so it knows, two cycles ahead, which pair the top
+will offer in each cycle.
 
-Staging and reorder buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+In-order transfers
+~~~~~~~~~~~~~~~~~~
 
-Each port has a 4-beat staging buffer for writes (encapsulation) and a 4-beat
-reorder buffer for reads (decapsulation). A beat waits in it until its port owns
-the pair the beat belongs to. Fabric egress has a 4-beat reorder buffer, so that
-a frame leaves at one beat a cycle whatever its start pair.
+Ports write and read their beats strictly in order, in their own slots, with no
+staging or reorder buffer on the port side.
 
-Fabric ingress has a 4-beat staging buffer too, because ``fabric_in_valid`` may
-fall inside a frame. Once a frame's first beat is written, later beats meet
-their pair in consecutive cycles only while they arrive in consecutive cycles.
-After a cycle without a beat, the next beat waits up to 3 cycles for its pair,
-and beats arriving meanwhile queue behind it. The lag never exceeds 3 beats,
-because beats arrive at one a cycle at most and are written at one a cycle once
-aligned, so 4 beats of staging never overflow.
+- A frame's first beat may go into any slot of its port, and its pair becomes
+  the frame's start pair s. Beat w must use a slot of pair (s + w) mod 4.
+- Within one round a port's slots run through consecutive pairs. Of the
+  rotation-symmetric tables, the offsets (1, 3, 2) bring the next pair in order
+  back soonest after a round boundary. A port that keeps to the order gets one beat
+  every two cycles in steady state (16 beats in 32 cycles), against 0.193 beats
+  a cycle that a 64GFC port needs with full-size frames. All four ports get the
+  same rate, because their slot patterns are rotations of one another.
+- Encapsulation: ``fcs_gen`` loads a beat into its output register (the
+  ``enc_*`` pins) only when it will sit in the top's boundary register in a slot
+  of its pair, two cycles later. The top writes it from that register in that
+  cycle. A non-first beat that arrives outside a slot of its pair drops the frame
+  and fires an assertion. This does not happen with a correct partition.
+- Decapsulation: each port's reader reads the beats of its current frame in
+  order in the port's slots, while its registered copy of ``dec_ready`` is high.
+  The SRAM output goes straight into the ``dec_*`` boundary registers.
+- Encapsulation egress reads pair t mod 4 in cycle t, in order from the frame's
+  start pair, into a three-entry queue that drives the egress stream. Three
+  entries are needed because a read is issued before the egress ready for the
+  cycle its data lands is known. Once a frame's first beat is read, a frame
+  leaves at one beat a cycle while egress is ready, so a full-size frame takes
+  69 consecutive cycles.
+- Between two frames, egress spends 4 cycles releasing the last cell, choosing
+  the next queue and fetching its first cell, and then waits up to 3 cycles for
+  the frame's start pair. There are therefore 4 to 7 idle cycles between
+  back-to-back frames on the egress stream. A port reader of the decapsulation
+  side has the same 4 cycles and then waits up to 8 cycles for a slot of the
+  start pair.
+
+Fabric ingress keeps a staging store in ``fabric_rx``, because
+``fabric_in_valid`` may fall inside a frame. A beat becomes eligible three
+cycles after it is stored, when the checks of an end beat are known. Beat w of a
+frame leaves the store in a cycle congruent to its first beat's plus w modulo 4,
+so it meets its pair. After a cycle without a beat the next beat waits up to 3
+cycles, and beats arriving meanwhile queue behind it. The store holds at most 6
+beats (3 waiting for their checks and 3 during a slot wait) and has 8 entries, so
+``fabric_in_ready`` never falls for room.
 
 Queues, cells and the free list
 -------------------------------
@@ -377,7 +408,13 @@ Encapsulation:
   queues it takes one frame from each in round-robin order. Frames of one queue
   leave in the order received.
 - When a frame's last cell is freed (sent, freed as bad, or dropped as excess),
-  ``credit_return`` pulses for its port.
+  ``credit_return`` pulses for its port in the next cycle. A frame sent on
+  egress frees its last cell in the cycle after its last beat is read. A dropped
+  frame of one cell is freed in the cycle after its last beat reaches the
+  boundary register, and a longer one by a walker that frees one cell a cycle.
+  The pulses of one port come from registers and pass through a pending count,
+  so when two or three frames of the port are freed in one cycle the extra
+  pulses follow in the next two cycles.
 
 Decapsulation:
 
@@ -403,8 +440,11 @@ Receive
 
 Each port advertises three credits of full-size frames. Every frame received
 earns exactly one R_RDY in the end, whether stored, freed as bad, dropped as
-excess or dropped inside the partition. The only exception is an FC link reset,
-after which both ends start afresh.
+excess or dropped inside the partition. The exception is an FC link reset, after
+which both ends start afresh. Frames received from the start of the reset until
+the link starts, including a frame whose SOF arrives in the first cycle after
+``fc_rx_rst_n`` rises, earn no R_RDY. A frame whose SOF was lost also earns
+none, because its EOF is ignored.
 
 The transmit side keeps the R_RDY ledger in ``fc_tx_clk``. Its inputs cross as
 Gray counts that step by one at most per cycle: frames the receive side passed to
@@ -466,7 +506,16 @@ the reset resumes at once.
 Receiving: a good PFC frame, at its last beat, loads the pause timer of every
 priority whose class-enable bit is set with its time. The timers count down
 every other core cycle, one quantum, and a priority is paused while its timer is
-not zero. A load in the cycle where the timer would reach zero wins. PFC_ENABLE does not affect received PFC.
+not zero. A load in the cycle where the timer would reach zero wins.
+PFC_ENABLE does not affect received PFC.
+
+The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
+is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
+chooses no frame of that priority from then on. A frame chosen before that may
+still leave. Its first beat reaches ``fabric_out_*`` within 10 cycles of its
+choice, or 14 with a PFC frame and a response merged ahead of it. No frame of a
+paused priority therefore starts on fabric egress later than 24 core cycles
+after that last beat, counting only cycles with ``fabric_out_ready`` high.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
 configuration response, then data.
@@ -474,10 +523,10 @@ configuration response, then data.
 Configuration
 -------------
 
-``fabric_rx`` passes a good 0x88B5 frame to ``config`` at its last beat. Up to
+``fabric_rx`` passes a good 0x88B5 frame to ``config_unit`` at its last beat. Up to
 four requests wait, counted from acceptance until their response starts on
 fabric egress. A fifth is dropped and counted (CFG_DROPPED) and gets no
-response. ``config`` serves requests one at a time in arrival order. It answers
+response. ``config_unit`` serves requests one at a time in arrival order. It answers
 top registers itself and sends partition requests over that port's ``cfg_*``
 bus, one outstanding, and decides the status byte from its own address map. A
 write is in effect everywhere before its response starts on fabric egress.
@@ -536,10 +585,10 @@ frames sent before the reset. The sequence is:
    transmit side sends idles without R_RDY, and it ignores ``credit_return``.
 2. While the top sees ``enc_flush``, it frees every stored frame of the port
    without ``credit_return``, drops every beat from the port, including the rest
-   of a frame in progress, lets a frame of the port already on egress finish and
+   of a frame in progress (``enc_ready`` is low meanwhile), lets a frame of the port already on egress finish and
    frees it uncredited.
-3. When the port holds no cell, no beat of it is staged and no frame of it is on
-   egress, the top raises ``enc_flushed``.
+3. When the port holds no cell, its boundary register holds no beat and no frame
+   of it is on egress, the top raises ``enc_flushed``.
 4. When both FC domains are out of reset, their crossings are up and
    ``enc_flushed`` is high, the partition lowers ``enc_flush``.
 5. The top lowers ``enc_flushed`` when it sees ``enc_flush`` low.
@@ -576,9 +625,9 @@ how pause state holds back the FC senders.
 Three credits cover the credit round trip at line rate with full-size frames.
 A sender starts frame 1 at time 0 and finishes frame 3 after 3 x 136 FC cycles
 = 960 ns. Frame 1 is fully received after 320 ns. It then needs about 30 ns
-through ``rx_fifo`` and ``encap``, at most 3 x 69 + 69 egress beats = 245 ns
-behind three other ports' frames, and 15.3 ns for the R_RDY, about 610 ns in
-all. This leaves 350 ns of margin.
+through ``rx_fifo`` and ``encap``, at most 3 x (69 + 7) + 69 + 7 = 304 egress
+cycles = 270 ns behind three other ports' frames, and 15.3 ns for the R_RDY,
+about 640 ns in all. This leaves 320 ns of margin.
 
 Pause headroom and the shared threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,32 +670,58 @@ Throughput by frame size
 
 The fabric bus carries 256 bits at 1.125 GHz, 288 Gb/s. Four FC ports carry
 4 x 128 bits at 425 MHz, 217.6 Gb/s. At line rate an FC frame with C content
-bytes takes (C / 4 + 8) / 4 FC cycles with SOF, EOF and six ordered sets. The
-egress load from four ports is therefore
-4 x 425 MHz x 4 / (C / 4 + 8) x ceil((C + 40) / 32) / 1.125 GHz.
+bytes takes (C / 4 + 8) / 4 FC cycles with SOF, EOF and six ordered sets, and
+ceil((C + 40) / 32) beats. Three limits apply.
 
-=======  =====  =====  =====  =========  ==========
-payload  C      beats  cells  FC cycles  egress load
-=======  =====  =====  =====  =========  ==========
-0        28     3      1      3.75       120.9 %
-16       44     3      1      4.75       95.4 %
-36       64     4      1      6.00       100.7 %
-64       92     5      1      7.75       97.5 %
-128      156    7      1      11.75      90.0 %
-256      284    11     2      19.75      84.2 %
-512      540    19     3      35.75      80.3 %
-1024     1052   35     5      67.75      78.1 %
-2048     2076   67     9      131.75     76.8 %
-2112     2140   69     9      135.75     76.8 %
-=======  =====  =====  =====  =========  ==========
+- Port slots: a port writes or reads in order at about 0.5 beats a cycle. At
+  line rate a port needs 0.19 beats a cycle with full-size frames and at most
+  0.30 with the smallest, so the slots never limit encapsulation. On the
+  decapsulation side the reader also loses 4 to 12 cycles between frames, which
+  keeps the smallest frames (payload below 16 bytes) at about 85% of the link
+  (*estimate*, from the slot pattern).
+- Egress start gap: egress needs beats + 4 to 7 cycles for each frame. The load
+  of four ports at line rate is
+  4 x 425 MHz x 4 / (C / 4 + 8) x (beats + gap) / 1.125 GHz.
+- Credit round trip: with three credits a port sends at most three frames per
+  round trip, from a frame's SOF on ``fc_rx_data`` to its R_RDY on
+  ``fc_tx_data``. The round trip is the frame's own time on the link, about
+  50 ns of fixed latency (receive front end and crossing 14 ns, ``encap`` and
+  ``fcs_gen`` 8 ns, slot wait and link in the top up to 9 ns, choice and first
+  read 4 to 7 ns, release 2 ns, R_RDY 13.5 ns) and one core cycle per beat
+  (*estimate*, from the pipeline depths). Time on the far end's side of the
+  pins adds to it.
 
-Encapsulation holds four ports at line rate for every payload except 0 to 12
-and 32 to 36 bytes, where the 40 bytes of encapsulation and the rounding to
-beats ask for up to 121% of the bus. For those sizes the buffer fills, R_RDYs
-wait, and each port gets 83% of line rate or more with nothing lost.
+=======  =====  =====  =====  =========  ============  ============  ==========
+payload  C      beats  cells  FC cycles  egress load   round trip    one port
+                                         (gap 4 to 7)  (estimate)    by credit
+=======  =====  =====  =====  =========  ============  ============  ==========
+0        28     3      1      3.75       282 to 403 %  58 ns         46 %
+16       44     3      1      4.75       223 to 318 %  60 ns         56 %
+64       92     5      1      7.75       175 to 234 %  69 ns         79 %
+128      156    7      1      11.75      141 to 180 %  80 ns         100 %
+256      284    11     2      19.75      115 to 138 %  103 ns        100 %
+512      540    19     3      35.75      97 to 110 %   147 ns        100 %
+1024     1052   35     5      67.75      87 to 94 %    237 ns        100 %
+2048     2076   67     9      131.75     81 to 85 %    416 ns        100 %
+2112     2140   69     9      135.75     81 to 85 %    427 ns        100 %
+=======  =====  =====  =====  =========  ============  ============  ==========
+
+What this means for each size:
+
+- One port alone reaches line rate from about 120 bytes of payload (150 bytes if
+  the fixed latency is 60 ns). Below that, the three credits limit it to three
+  frames per round trip, 40 to 50% for an empty payload, whatever the bus does.
+- Four ports at once reach line rate from about 660 bytes of payload whatever
+  the start pairs, and from about 380 bytes when every frame finds its start
+  pair at once. Below that, egress carries 1.125 GHz / (beats + 4 to 7) frames a
+  second for the four ports together, about 25 to 35% of line rate each for an
+  empty payload.
+- Full-size frames use 81 to 85% of the egress and leave at one beat a cycle.
+
+No size loses frames. When a limit applies, frames wait in the buffer, R_RDYs
+are late and the senders wait for credit, within the 27-cell port limit.
 Decapsulation is limited by the FC links, since 288 Gb/s of ingress exceeds what
-four links take. Each port's 12 calendar slots in 16 cycles are four times its
-need in both directions.
+four links take.
 
 Crossing FIFO depth
 ~~~~~~~~~~~~~~~~~~~
@@ -717,23 +792,27 @@ R_RDY return
 ~~~~~~~~~~~~
 
 A freed buffer must reach the link as R_RDY within 4 core cycles plus 5 FC
-cycles (3.56 + 11.76 = 15.3 ns) when the link is between frames.
+cycles (3.56 + 11.76 = 15.3 ns) when the link is between frames. We count from
+the clock edge at which the frame's last cell enters the free list, which is
+also the edge that loads ``credit_return``.
 
 =========================================================  =========
-step                                                       budget
+step                                                       cycles
 =========================================================  =========
-top frees the last cell and registers ``credit_return``    1 core
+``credit_return`` register in the top                      0 core
 partition boundary register                                1 core
 credit count Gray register                                 1 core
-spare                                                      1 core
+second or third pulse of one cycle, in the pending count   up to 2 core
 first synchronizer stage, including phase                  1 FC
 second and third stages                                    2 FC
-ledger compare and the framer's output register            1 FC
-spare                                                      1 FC
+destination count register                                 1 FC
+ledger and the framer's output register                    1 FC
 =========================================================  =========
 
-The chain uses 3 core and 4 FC cycles, about 12.1 ns, if the framer's output
-register drives the pins with no logic after it.
+A single pulse takes 2 core and 5 FC cycles, 13.5 ns. The third of three frames
+freed in one cycle takes 4 core and 5 FC cycles, exactly the limit, so no step
+above may be added. The framer's output register drives the pins with no logic
+after it.
 
 Timing budgets
 --------------
@@ -807,7 +886,7 @@ registers and                                       from the ``core_clk`` port
 
 SRAM (*estimate*, typical-only SRAM model with the 10% derate): clock to read
 data 218 x 1.1 = 240 ps. The read path is 240 ps, the bank-pair mux 60 ps,
-300 ps of route to the far port's reorder buffer, 25 ps setup and 30 ps
+300 ps of route to the far port's ``dec_*`` boundary register, 25 ps setup and 30 ps
 uncertainty, 655 ps, plus 21 ps of OCV. The write path is 50 ps clock to
 output, 300 ps of route, 60 ps of address mux, 55 ps SRAM setup and 30 ps, plus
 21 ps, 516 ps. Moving the SRAM clock 80 ps early balances both at about 596 ps.
@@ -852,6 +931,10 @@ partitions' footprints. The targets are 58% in the partitions and 52% at the top
   49,116 um². The SRAMs take 16 x 1,404.5 = 22,472 um² (46%), so 52% leaves
   3,068 um² for the top's cells.
 
-The staging and reorder buffers alone hold 10 x 4 x 256 = 10,240 flip-flops, so
-the top's 16,000 planned instances are tight. The outline is corrected after the
+The top's synthesised netlist must stay under 48,000 cells (1.5 times its
+32,000-instance limit). With 4-beat staging and reorder buffers the two frame
+buffers alone synthesised to about 70,000 cells. In-order transfers in the
+ports' own slots remove those buffers and the SRAM request registers, and with
+clock gates in place of enable muxes the two buffers come to about 36,000 cells
+(19,025 and 17,350). The outline is corrected after the
 first synthesis so that the top reaches 52% and the partitions 58%.
