@@ -78,7 +78,8 @@ port               width  dir  clock          meaning
 ``fc_tx_ctrl``     4      out  ``fc_tx_clk``  as ``fcN_tx_ctrl``
 ``enc_data``       256    out  ``core_clk``   encapsulated beat to the top
 ``enc_valid``      1      out  ``core_clk``   a beat transfers this cycle
-``enc_ready``      1      in   ``core_clk``   the top has room for 4 more beats
+``enc_ready``      1      in   ``core_clk``   the top is out of reset and the port is not
+                                              flushing
 ``enc_sop``        1      out  ``core_clk``   first beat of a frame
 ``enc_eop``        1      out  ``core_clk``   last beat of a frame
 ``enc_empty``      5      out  ``core_clk``   unused bytes at the end of the eop beat
@@ -87,9 +88,11 @@ port               width  dir  clock          meaning
 ``enc_flush``      1      out  ``core_clk``   an FC domain of the port went down: discard the
                                               port's frames uncredited
 ``enc_flushed``    1      in   ``core_clk``   the flush is complete
+``enc_slot_sync``  1      in   ``core_clk``   one-cycle pulse in top calendar cycle 4N for
+                                              ``u_portN``
 ``dec_data``       256    in   ``core_clk``   beat for decapsulation from the top
 ``dec_valid``      1      in   ``core_clk``   a beat transfers this cycle
-``dec_ready``      1      out  ``core_clk``   the partition has room for 4 more beats
+``dec_ready``      1      out  ``core_clk``   the partition takes a beat 3 cycles later
 ``dec_sop``        1      in   ``core_clk``   first beat of a frame
 ``dec_eop``        1      in   ``core_clk``   last beat of a frame
 ``dec_empty``      5      in   ``core_clk``   unused bytes at the end of the eop beat
@@ -157,10 +160,26 @@ Partition streams
 ~~~~~~~~~~~~~~~~~
 
 On ``enc_*`` and ``dec_*`` a beat transfers in every cycle where valid is high.
-Ready is registered and means room for at least 4 more beats. The sender offers a
-beat only while its own registered copy of ready is high, so up to 3 beats can
-arrive after ready falls, and the receiver must take them.
+Both sides capture the other's signals in a register first.
 
+- ``enc_*``: the top never holds back beats for room. ``enc_ready`` falls only
+  in reset and while the port flushes, and beats that arrive meanwhile are
+  discarded. The partition sends only while its registered copy of
+  ``enc_ready`` is high, so ``enc_valid`` is high in cycle m only if
+  ``enc_ready`` was high in cycle m − 2.
+- Slots: the top writes a beat in the cycle after it is on the pins. Counting
+  top calendar cycles t from ``enc_slot_sync`` of port N (cycle 4N), port N owns
+  pair (t + O[(t / 4 − N) mod 4]) mod 4 with O = (none, 1, 3, 2), as in the
+  specification's calendar. The sop beat may use any slot of the port, and beat
+  w of the frame must use a slot of pair (s + w) mod 4, s being the sop beat's
+  pair. A beat outside its slot drops the frame and fires an assertion. The
+  partition sends nothing until it has seen ``enc_slot_sync``.
+- ``dec_*``: the top sends a beat in cycle m only if ``dec_ready`` was high in
+  cycle m − 3, at most one beat for each such cycle. Up to 3 beats therefore
+  arrive in the first 3 cycles with ``dec_ready`` low, and the partition, whose
+  ``dec_ready`` is itself a register, keeps room for 4 beats beyond those it
+  decided on. Beats of one frame come at most one every cycle and, in practice,
+  about one every two cycles.
 - ``enc_priority`` is constant from sop to eop. ``enc_bad`` is meaningful only on
   the eop beat.
 - The top sends on ``dec_*`` only whole stored frames, as received on fabric
@@ -176,9 +195,12 @@ Credit return
 ``credit_return`` pulses for one cycle for each encapsulated frame of the port
 whose last cell is freed, whether the frame was sent on egress, freed as bad, or
 dropped at the 27-cell limit. Pulses may come in consecutive cycles, and each
-counts once. No pulse comes for a frame discarded by a flush. The partition sends
-one R_RDY for each pulse, within 4 core cycles plus 5 FC cycles of the free when
-its link is between frames.
+counts once. No pulse comes for a frame discarded by a flush. The pulse comes in
+the cycle after the frame's last cell is freed, and up to two cycles later when
+other frames of the port are freed in the same cycle. For a frame sent on fabric
+egress it comes no later than the cycle its eop beat is first offered on
+``fabric_out_*``. The partition sends one R_RDY for each pulse, within 4 core
+cycles plus 5 FC cycles of the free when its link is between frames.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -192,7 +214,7 @@ Flush handshake
    frame of the port on egress finish, and pulses no ``credit_return`` for the
    port.
 3. The top raises ``enc_flushed`` once ``enc_flush`` is high and the port holds
-   no cell, no staged beat and no frame on egress.
+   no cell, no beat in the top's boundary register and no frame on egress.
 4. The partition lowers ``enc_flush`` once ``enc_flushed`` is high and both its
    FC domains are out of reset with their crossings up.
 5. The top lowers ``enc_flushed`` once ``enc_flush`` is low.
@@ -209,7 +231,7 @@ top holds it steady until then. The top has one request outstanding at a time.
 Exactly one ``cfg_rvalid`` pulse answers each request, in order, with
 ``cfg_rdata`` the read data, or 0 for a write. The latency is not fixed. A read
 of an unmapped address returns 0. A write to a read-only or unmapped address
-has no effect. The top's ``config`` decides the response status from its own
+has no effect. The top's ``config_unit`` decides the response status from its own
 address map.
 
 Configuration packet
@@ -379,7 +401,7 @@ core reset during a configuration request  the request is lost and gets no respo
                                            response cut on egress is never completed;
                                            registers return to reset values
 FC reset during a frame on ``enc``         the top drops the frame, including beats already
-                                           staged
+                                           written
 R_RDY due when a frame could start at      the R_RDY goes first and the SOF follows it
 transmit
 R_RDY received and a frame started at      transmit credit is unchanged (−1 and +1)
@@ -410,7 +432,10 @@ figure                           target  definition
 ``FIGURE credit_wait_cycles``    0       FC cycles in which a far-end sender held a frame but
                                          no credit, with four ports at line rate and
                                          full-size frames
-``FIGURE frame_beats``           69      fabric egress beats of a full-size FC frame
+``FIGURE frame_beats``           69      core cycles from the sop beat to the eop beat,
+                                         both included, of a full-size frame on
+                                         fabric egress with ``fabric_out_ready`` high
+                                         throughout
 ``FIGURE tx_gap_excess_cycles``  0       words strictly between an EOF word and the next SOF
                                          word, beyond two, that carry no R_RDY, counted while
                                          the port had a whole frame stored for it and
