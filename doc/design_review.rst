@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, by reviewers who had only the
 requirements and the plan and worked concrete cases through it. Rows R1 to R9
-come from the first review, rows S1 to S5 from the second. Each fault was fixed
-in the plan, and the fix is part of the specification. Bench runs are named by
+come from the first review, rows S1 to S5 from the second. Rows T1 to T3 come
+from the review of the change to in-order slot transfers, made for the top's
+cell budget. Each fault was fixed in the plan, or the reason for none is given,
+and the fix is part of the specification. Bench runs are named by
 their ``+test`` argument.
 
 .. list-table::
@@ -134,3 +136,34 @@ their ``+test`` argument.
      - Egress output registers and ``fabric_in_ready`` scheduled 160 ps early
        (340 ps), the stage before them budgeted 728.88 ps.
      - flat timing; skew and offset scripts
+   * - T1
+     - The top's synthesised netlist must stay under 48,000 cells, but with
+       4-beat port staging and reorder buffers and an egress reorder buffer the
+       two frame buffers alone synthesised to about 70,000 cells.
+     - high
+     - Ports write and read their beats in order in their own slots, with no
+       staging or reorder buffer and no SRAM request registers, clock gates in
+       place of enable muxes. The two buffers come to about 36,000 cells.
+     - ``workload`` at line rate with four ports; calendar assertion that every
+       port is offered every pair within 16 cycles; slot assertion in the
+       encapsulation buffer
+   * - T2
+     - Identical partitions cannot know their port number, so a calendar table
+       that differs per port cannot be copied into the partition to place
+       beats in the right slots.
+     - high
+     - Rotation-symmetric table (port p uses offset O[(r − p) mod 4], O = (left
+       out, 1, 3, 2)) started per port by ``enc_slot_sync`` in cycle 4p. Every
+       pair within 9 cycles, 0.5 beats a cycle in order against 0.193 needed.
+     - calendar assertion; slot assertion in the encapsulation buffer;
+       ``workload``
+   * - T3
+     - Egress spends 4 to 7 idle cycles between frames, so four ports at line
+       rate with payloads below about 660 bytes ask for more than the egress
+       carries (403% for an empty payload).
+     - medium
+     - None in this change. Frames are not lost: they wait in the buffer and
+       the senders wait for credit, and one port alone is limited more by its
+       three credits below 120 bytes. The throughput is stated by frame size.
+     - ``mixed_sizes`` reporting the rate per size against the specification's
+       table; ``workload`` for full-size frames
