@@ -10,7 +10,8 @@ module fcoe_adapter_tb;
   localparam real STORED_NS       = 20.0;    // fabric ingress last beat to a frame stored in the buffer
   localparam real RRDY_TRANSIT_NS = 25.0;    // far-end R_RDY to transmit credit inside the adapter
   localparam int  PAUSE_RESPONSE  = 64;      // core cycles the fabric takes to act on a PFC frame
-  localparam int  PAUSE_ACT       = 40;      // core cycles the adapter may take to act on a PFC frame
+  localparam int  PAUSE_ACT       = 24;      // core cycles the adapter may take to act on a PFC frame
+  localparam int  EGRESS_GAP      = 7;       // most idle cycles between frames on egress
   localparam int  FAR_END_CREDIT  = 3;       // BB_Credit the adapter advertises
   localparam int  FAILURE_LIMIT   = 20;
 
@@ -1296,18 +1297,17 @@ module fcoe_adapter_tb;
 
   // MIXED SIZES
   // Each size of the specification's throughput table runs alone on all four ports, one queue
-  // a port, so that its receive rate can be read against line rate. Where the table's egress
-  // load is within the bus, the senders keep line rate. Above it the bus shares out evenly,
-  // 100 / 120.9 = 82.7% a port, which the bench takes as 82%.
+  // a port. A port keeps line rate unless egress, at its beats and the longest start gap per
+  // frame shared by four ports, carries less; the bench asks for 95% of that bound.
   task automatic test_mixed_sizes();
-    int  payloads [7] = '{0, 16, 36, 64, 128, 512, 2112};
-    real loads [7] = '{120.9, 95.4, 100.7, 97.5, 90.0, 80.3, 76.8};
-    int  counts [7] = '{40, 32, 26, 22, 15, 6, 4};
+    int  payloads [8] = '{0, 16, 64, 128, 256, 512, 1024, 2112};
+    int  counts [8] = '{32, 28, 24, 20, 14, 8, 5, 4};
     real line_ns;
+    real egress_ns;
+    real bound;
     real achieved;
-    real floor_percent;
     bring_up();
-    for (int s = 0; s < 7; s++) begin
+    for (int s = 0; s < 8; s++) begin
       line_skip = counts[s] / 4;
       for (int p = 0; p < 4; p++) begin
         line_frames[p] = 0;
@@ -1316,15 +1316,16 @@ module fcoe_adapter_tb;
       end
       drain(40000);
       line_ns = (real'(payloads[s] + 28) / 4.0 + 8.0) / 4.0 * FC_PERIOD_NS;
-      floor_percent = loads[s] > 100.0 ? 82.0 : 95.0;
+      egress_ns = 4.0 * real'(beats_of(payloads[s] + 28 + 40) + EGRESS_GAP) * core_period_ns;
+      bound = egress_ns > line_ns ? 100.0 * line_ns / egress_ns : 100.0;
       for (int p = 0; p < 4; p++) begin
         achieved = 100.0 * real'(line_frames[p] - line_skip) * line_ns /
                    (line_end_ns[p] - line_start_ns[p] + real'(RX_GAP + 4) / 4.0 * FC_PERIOD_NS);
-        note($sformatf("RATE payload %0d port %0d: %0.1f%% of line rate (egress load %0.1f%%)", payloads[s], p,
-                       achieved, loads[s]));
-        if (achieved < floor_percent)
-          fail($sformatf("payload %0d: port %0d received at %0.1f%% of line rate, below %0.0f%%", payloads[s], p,
-                         achieved, floor_percent));
+        note($sformatf("RATE payload %0d port %0d: %0.1f%% of line rate, bound %0.1f%%", payloads[s], p, achieved,
+                       bound));
+        if (achieved < 0.95 * bound)
+          fail($sformatf("payload %0d: port %0d received at %0.1f%% of line rate, bound %0.1f%%", payloads[s], p,
+                         achieved, bound));
       end
     end
 
@@ -1421,8 +1422,8 @@ module fcoe_adapter_tb;
     raw_frame(item, 10, 32'hBCB5_7777, OS_EOF_N);
     send_fc(2, item);
 
-    // An EOF outside a frame stands for a frame whose SOF was lost, and earns an R_RDY
-    item = raw_item(1);
+    // An EOF outside a frame is ignored and earns no R_RDY
+    item = raw_item(0);
     item.raw.push_back({1'b1, OS_EOF_N});
     send_fc(3, item);
 
@@ -1499,15 +1500,15 @@ module fcoe_adapter_tb;
     counter_check(8'd1, PREG_RX_LEN_ERR, 3, "port 1 length errors");
     counter_check(8'd2, PREG_RX_FRAMES, 4, "port 2 frames received");
     counter_check(8'd2, PREG_RX_LEN_ERR, 2, "port 2 length errors");
-    counter_check(8'd3, PREG_RX_FRAMES, 5, "port 3 frames received");
-    counter_check(8'd3, PREG_RX_LEN_ERR, 1, "port 3 length errors");
+    counter_check(8'd3, PREG_RX_FRAMES, 4, "port 3 frames received");
+    counter_check(8'd3, PREG_RX_LEN_ERR, 0, "port 3 length errors");
     counter_check(8'd3, PREG_RX_CRC_ERR, 0, "port 3 CRC errors");
     for (int p = 0; p < 4; p++) begin
       counter_check(8'(p), PREG_RX_DROPPED, 0, $sformatf("port %0d frames dropped", p));
       counter_check(8'(p), PREG_TX_FCS_ERR, 0, $sformatf("port %0d transmit FCS errors", p));
     end
     counter_check(8'd0, PREG_TX_FRAMES, 2, "port 0 frames transmitted");
-    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 7, "bad frames freed");
+    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 6, "bad frames freed");
     counter_check(CFG_TARGET_TOP, TREG_FAB_FCS_ERR, 2, "fabric FCS errors");
     counter_check(CFG_TARGET_TOP, TREG_FAB_LEN_ERR, 6, "fabric length errors");
     counter_check(CFG_TARGET_TOP, TREG_FAB_DROPPED, 5, "fabric frames not used");
