@@ -128,20 +128,17 @@ module cdc_count #(
   assign dst_link_up = dst_rst_n && dst_status == DST_UP && src_status_sync[0];
 
   // DESTINATION COUNT
+  // Decoded straight from the last synchronizer stage with no register behind it, to
+  // save a destination cycle on the R_RDY return. A consumer registers what it needs.
   logic [WIDTH-1:0] decoded;
 
   always_comb begin
-    decoded[WIDTH-1] = src_gray_sync[WIDTH-1];
-    for (int b = WIDTH - 2; b >= 0; b--)
-      decoded[b] = decoded[b+1] ^ src_gray_sync[b];
+    decoded = src_gray_sync;
+    for (int shift = 1; shift < WIDTH; shift = shift * 2)
+      decoded = decoded ^ (decoded >> shift);
   end
 
-  always_ff @(posedge dst_clk) begin
-    if (!dst_link_up)
-      dst_count <= '0;
-    else
-      dst_count <= decoded;
-  end
+  assign dst_count = dst_link_up ? decoded : '0;
 
   // CHECKS
   logic [WIDTH-1:0] gray_step;

@@ -550,16 +550,30 @@ module fc_port #(
     .dst_link_up (core_dropped_up)
   );
 
+  // The count comes straight from the synchronizer, so it is registered here, to keep
+  // the Gray decode and the counter's add in separate cycles.
+  logic [COUNT_BITS-1:0] core_dropped_seen;
+  logic                  core_dropped_seen_up;
   logic [COUNT_BITS-1:0] core_dropped_last;
   logic [COUNT_BITS-1:0] core_dropped_delta;
 
-  assign core_dropped_delta = core_dropped_up ? core_dropped_count - core_dropped_last : '0;
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n) begin
+      core_dropped_seen    <= '0;
+      core_dropped_seen_up <= 1'b0;
+    end else begin
+      core_dropped_seen    <= core_dropped_count;
+      core_dropped_seen_up <= core_dropped_up;
+    end
+  end
+
+  assign core_dropped_delta = core_dropped_seen_up ? core_dropped_seen - core_dropped_last : '0;
   assign rx_dropped_add     = (core_dropped_delta > COUNT_BITS'(7)) ? 3'd7 : 3'(core_dropped_delta);
 
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n)
       core_dropped_last <= '0;
-    else if (!core_dropped_up)
+    else if (!core_dropped_seen_up)
       core_dropped_last <= '0;
     else
       core_dropped_last <= core_dropped_last + COUNT_BITS'(rx_dropped_add);

@@ -104,12 +104,30 @@ module fc_port_tb;
     return ~crc;
   endfunction
 
+  // R_RDY RETURN TIMING
+  // Counted from the core edge that raises credit_return on the pin to the transmit
+  // edge that puts the R_RDY on fc_tx_data. From the pin the crossing has two core
+  // cycles (boundary and Gray registers), and the FC side five cycles at most.
+  localparam realtime CORE_PERIOD = 0.8888;
+  localparam realtime TX_PERIOD   = 2.3528;
+  localparam realtime RRDY_LIMIT  = 2.0 * CORE_PERIOD + 5.0 * TX_PERIOD;
+
+  logic    return_timing = 1'b0;
+  realtime return_times[$];
+  realtime tx_last_edge = 0.0;
+  realtime rrdy_latency_min = 1.0e9;
+  realtime rrdy_latency_max = 0.0;
+  realtime rrdy_latency_sum = 0.0;
+  int      rrdy_timed = 0;
+
   // TOP MODEL: ENCAPSULATION BUFFER
   // Stores each frame and frees it after a while with credit_return, unless a
   // flush discards it; enc_flushed is the four-phase acknowledge.
   int  stored = 0;
   int  enc_frames = 0;
   int  free_timer = 0;
+  int  free_after = 40;
+  int  burst_left = 0;
   logic flush_seen = 1'b0;
   logic enc_open = 1'b0;
   logic [1:0] return_queue = '0;
@@ -137,10 +155,20 @@ module fc_port_tb;
         stored = 0;
       end else if (stored != 0) begin
         free_timer++;
-        if (free_timer >= 40) begin
+        if (burst_left != 0 || free_timer >= free_after) begin
           free_timer = 0;
           stored--;
           credit_return <= 1'b1;
+          if (return_timing)
+            return_times.push_back($realtime);
+          if (burst_left != 0)
+            burst_left--;
+          else if (return_timing) begin
+            free_after = $urandom_range(4, 60);
+            burst_left = ($urandom_range(2) == 0) ? 2 : 0;
+          end
+          if (burst_left > stored)
+            burst_left = stored;
         end
       end
       enc_flushed <= flush_seen && stored == 0 && !enc_open;
@@ -257,6 +285,23 @@ module fc_port_tb;
         if (fc_tx_ctrl[3-lane] && w == OS_R_RDY) begin
           far_rrdy++;
           far_credit++;
+          if (return_timing) begin
+            if (return_times.size() == 0) begin
+              $display("UNIT FAIL R_RDY without a credit_return while timing");
+              errors++;
+            end else begin
+              realtime latency;
+              latency = tx_last_edge - return_times.pop_front();
+              rrdy_timed++;
+              rrdy_latency_sum += latency;
+              if (latency < rrdy_latency_min) rrdy_latency_min = latency;
+              if (latency > rrdy_latency_max) rrdy_latency_max = latency;
+              if (latency > RRDY_LIMIT) begin
+                $display("UNIT FAIL R_RDY %.2f ns after credit_return, limit %.2f ns", latency, RRDY_LIMIT);
+                errors++;
+              end
+            end
+          end
           if (far_rrdy > far_sent) begin
             $display("UNIT FAIL more R_RDYs (%0d) than frames sent (%0d)", far_rrdy, far_sent);
             errors++;
@@ -270,6 +315,7 @@ module fc_port_tb;
         end
       end
     end
+    tx_last_edge = $realtime;
   end
 
   always @(posedge rx_clk) begin
@@ -387,6 +433,22 @@ module fc_port_tb;
       errors++;
     end
     $display("normal: %0d frames in, %0d out", far_sent, far_received);
+
+    // R_RDY return between frames, with frees at random times and in bursts
+    return_times.delete();
+    return_timing = 1'b1;
+    far_enabled   = 1'b1;
+    repeat (8000) @(posedge core_clk);
+    far_enabled = 1'b0;
+    wait_quiet("R_RDY timing");
+    return_timing = 1'b0;
+    free_after    = 40;
+    if (rrdy_timed < 100 || return_times.size() != 0) begin
+      $display("UNIT FAIL %0d R_RDYs timed, %0d returns unanswered", rrdy_timed, return_times.size());
+      errors++;
+    end
+    $display("R_RDY return: %0d timed, %.2f to %.2f ns (mean %.2f), limit %.2f ns", rrdy_timed,
+             rrdy_latency_min, rrdy_latency_max, rrdy_latency_sum / real'(rrdy_timed), RRDY_LIMIT);
 
     // Core reset alone in mid-traffic: every frame still gets its R_RDY
     far_enabled = 1'b1;
