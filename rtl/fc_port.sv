@@ -180,6 +180,8 @@ module fc_port #(
   logic [7:0]   rx_sof_code;
   logic [7:0]   rx_eof_code;
   logic         rx_bad;
+  logic         rx_crc_error;
+  logic         rx_length_error;
   logic         rx_core_link_up;
   logic         core_hold;
   logic [2:0]   rx_rrdy_add;
@@ -207,6 +209,8 @@ module fc_port #(
     .out_sof_code     (rx_sof_code),
     .out_eof_code     (rx_eof_code),
     .out_bad          (rx_bad),
+    .out_crc_error    (rx_crc_error),
+    .out_length_error (rx_length_error),
     .out_link_up      (rx_core_link_up),
     .core_hold        (core_hold),
     .rx_rrdy_add      (rx_rrdy_add),
@@ -282,9 +286,35 @@ module fc_port #(
     .busy         (fcs_gen_busy)
   );
 
-  assign rx_frame_count  = encap_done;
-  assign rx_crc_count    = encap_done && beat_bad;
-  assign rx_length_count = 1'b0;
+  // RECEIVE ERROR COUNTS
+  // Each bad frame counts once, when its last entry leaves the receive FIFO. A frame
+  // cut by a receive reset is closed by encap on the same condition as here and counts
+  // as a length error.
+  logic rx_open;
+  logic rx_take;
+  logic rx_cut;
+
+  assign rx_take = rx_valid && rx_ready;
+  assign rx_cut  = rx_open && rx_ready && !rx_valid && !rx_core_link_up;
+
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n) begin
+      rx_open         <= 1'b0;
+      rx_crc_count    <= 1'b0;
+      rx_length_count <= 1'b0;
+    end else begin
+      if (rx_take && rx_end)
+        rx_open <= 1'b0;
+      else if (rx_take && rx_start)
+        rx_open <= 1'b1;
+      else if (rx_cut)
+        rx_open <= 1'b0;
+      rx_crc_count    <= rx_take && rx_end && rx_crc_error;
+      rx_length_count <= (rx_take && rx_end && rx_length_error) || rx_cut;
+    end
+  end
+
+  assign rx_frame_count = encap_done;
 
   // DECAPSULATION
   logic         checked_valid;

@@ -26,6 +26,7 @@ module rx_crc (
   output logic [3:0]   out_old_lanes,
   output logic         out_old_end,
   output logic         out_old_bad,    // final: CRC error included
+  output logic         out_old_crc_error,
   output logic [7:0]   out_old_eof_code,
   output logic         out_new_start,
   output logic [3:0]   out_new_lanes,
@@ -84,7 +85,9 @@ module rx_crc (
   assign {out_data, out_old_lanes, out_old_end, old_bad, old_check, out_old_eof_code,
           out_new_start, out_new_lanes, out_new_bad, out_new_sof_code} = delay_fields[LATENCY];
 
-  assign out_valid   = delay_valid[LATENCY];
-  assign out_old_bad = old_bad || (old_check && !(result_valid && result_good));
+  // Only a frame of good length is checked, so a CRC error is never a length error too
+  assign out_valid         = delay_valid[LATENCY];
+  assign out_old_crc_error = old_check && !(result_valid && result_good);
+  assign out_old_bad       = old_bad || out_old_crc_error;
 
 endmodule

@@ -13,6 +13,7 @@ module rx_fifo
   input  logic [3:0]   in_old_lanes,
   input  logic         in_old_end,
   input  logic         in_old_bad,
+  input  logic         in_old_crc_error,
   input  logic [7:0]   in_old_eof_code,
   input  logic         in_new_start,
   input  logic [3:0]   in_new_lanes,
@@ -35,11 +36,13 @@ module rx_fifo
   output logic [7:0]   out_sof_code,
   output logic [7:0]   out_eof_code,
   output logic         out_bad,
+  output logic         out_crc_error,    // with out_end: of the bad frames, the CRC errors
+  output logic         out_length_error, // with out_end: the other bad frames
   output logic         out_link_up,
   input  logic         core_hold
 );
 
-  localparam int ENTRY_BITS = 256 + 8 + 1 + 1 + 8 + 8 + 1;
+  localparam int ENTRY_BITS = 256 + 8 + 1 + 1 + 8 + 8 + 1 + 1;
 
   // HOLD FROM THE CORE SIDE
   logic hold;
@@ -73,8 +76,12 @@ module rx_fifo
     .rd_link_up (out_link_up)
   );
 
+  logic rd_crc_error;
+
   assign link_up = wr_link_up;
-  assign {out_words, out_lanes, out_start, out_end, out_sof_code, out_eof_code, out_bad} = rd_entry;
+  assign {out_words, out_lanes, out_start, out_end, out_sof_code, out_eof_code, out_bad, rd_crc_error} = rd_entry;
+  assign out_crc_error    = rd_crc_error;
+  assign out_length_error = out_bad && !rd_crc_error;
 
   // PACKER STATE
   // The open entry collects up to two content words of the accepted frame. It is written
@@ -115,8 +122,9 @@ module rx_fifo
   assign starting     = in_valid && in_new_start;
   assign drop         = !wr_link_up || hold || cut_pending || overflow;
 
-  assign flush_entry = {open_word_a, open_word_b, open_lanes, open_start, 1'b0, frame_sof, EOF_A_CODE, 1'b0};
-  assign cut_entry   = {256'b0, 8'b0, cut_start, 1'b1, cut_sof, EOF_A_CODE, 1'b1};
+  // A frame cut short by overflow counts as a length error
+  assign flush_entry = {open_word_a, open_word_b, open_lanes, open_start, 1'b0, frame_sof, EOF_A_CODE, 2'b00};
+  assign cut_entry   = {256'b0, 8'b0, cut_start, 1'b1, cut_sof, EOF_A_CODE, 2'b10};
 
   assign wr_valid = closed_valid || cut_pending || flush_needed;
 
@@ -161,7 +169,8 @@ module rx_fifo
         end
       endcase
     end
-    closing = {word_a, word_b, lanes, start, 1'b1, frame_sof, in_old_eof_code, frame_bad || in_old_bad};
+    closing = {word_a, word_b, lanes, start, 1'b1, frame_sof, in_old_eof_code, frame_bad || in_old_bad,
+               in_old_crc_error && !frame_bad};
   end
 
   // OPEN ENTRY LOADS

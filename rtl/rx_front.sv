@@ -23,6 +23,8 @@ module rx_front #(
   output logic [7:0]   out_sof_code,
   output logic [7:0]   out_eof_code,
   output logic         out_bad,
+  output logic         out_crc_error,
+  output logic         out_length_error,
   output logic         out_link_up,
   input  logic         core_hold,
 
@@ -80,6 +82,7 @@ module rx_front #(
   logic [3:0]   checked_old_lanes;
   logic         checked_old_end;
   logic         checked_old_bad;
+  logic         checked_old_crc_error;
   logic [7:0]   checked_old_eof_code;
   logic         checked_new_start;
   logic [3:0]   checked_new_lanes;
@@ -109,6 +112,7 @@ module rx_front #(
     .out_old_lanes    (checked_old_lanes),
     .out_old_end      (checked_old_end),
     .out_old_bad      (checked_old_bad),
+    .out_old_crc_error(checked_old_crc_error),
     .out_old_eof_code (checked_old_eof_code),
     .out_new_start    (checked_new_start),
     .out_new_lanes    (checked_new_lanes),
@@ -128,6 +132,7 @@ module rx_front #(
     .in_old_lanes    (checked_old_lanes),
     .in_old_end      (checked_old_end),
     .in_old_bad      (checked_old_bad),
+    .in_old_crc_error(checked_old_crc_error),
     .in_old_eof_code (checked_old_eof_code),
     .in_new_start    (checked_new_start),
     .in_new_lanes    (checked_new_lanes),
@@ -148,6 +153,8 @@ module rx_front #(
     .out_sof_code    (out_sof_code),
     .out_eof_code    (out_eof_code),
     .out_bad         (out_bad),
+    .out_crc_error   (out_crc_error),
+    .out_length_error(out_length_error),
     .out_link_up     (out_link_up),
     .core_hold       (core_hold)
   );

@@ -275,6 +275,8 @@ module fc_port_tb;
   logic far_inside = 1'b0;
   int   far_words_left = 0;
   int   far_gap = 0;
+  int   far_short_percent = 0;   // frames of four content words, a length error
+  int   far_short = 0;
   logic [31:0] far_lanes[$];
 
   always @(posedge tx_clk) begin
@@ -328,7 +330,11 @@ module fc_port_tb;
       far_owed--;
       far_gap++;
     end else if (far_words_left == 0 && far_enabled && far_credit > 0 && far_gap >= 2) begin
-      far_words_left = $urandom_range(3, 12);
+      if ($urandom_range(99) < far_short_percent) begin
+        far_words_left = 1;
+        far_short++;
+      end else
+        far_words_left = $urandom_range(3, 12);
       far_credit--;
       far_sent++;
       word = {OS_SOF_I3, 32'h00AA0000 | 32'(far_sent), 32'h60000000 | 32'($urandom_range(255)), $urandom()};
@@ -434,21 +440,45 @@ module fc_port_tb;
     end
     $display("normal: %0d frames in, %0d out", far_sent, far_received);
 
-    // R_RDY return between frames, with frees at random times and in bursts
+    // R_RDY return between frames, with frees at random times and in bursts; a
+    // quarter of the frames are too short
     return_times.delete();
-    return_timing = 1'b1;
-    far_enabled   = 1'b1;
+    return_timing     = 1'b1;
+    far_short_percent = 25;
+    far_enabled       = 1'b1;
     repeat (8000) @(posedge core_clk);
     far_enabled = 1'b0;
     wait_quiet("R_RDY timing");
-    return_timing = 1'b0;
-    free_after    = 40;
+    return_timing     = 1'b0;
+    far_short_percent = 0;
+    free_after        = 40;
     if (rrdy_timed < 100 || return_times.size() != 0) begin
       $display("UNIT FAIL %0d R_RDYs timed, %0d returns unanswered", rrdy_timed, return_times.size());
       errors++;
     end
     $display("R_RDY return: %0d timed, %.2f to %.2f ns (mean %.2f), limit %.2f ns", rrdy_timed,
              rrdy_latency_min, rrdy_latency_max, rrdy_latency_sum / real'(rrdy_timed), RRDY_LIMIT);
+
+    // Receive counters: the far end's CRC is never right, so every frame of good
+    // length is a CRC error and the short ones are length errors
+    begin
+      logic [31:0] frames;
+      logic [31:0] crc_errors;
+      logic [31:0] length_errors;
+      logic [31:0] dropped;
+      cfg_access(1'b0, PREG_RX_FRAMES, 0, frames);
+      cfg_access(1'b0, PREG_RX_CRC_ERR, 0, crc_errors);
+      cfg_access(1'b0, PREG_RX_LEN_ERR, 0, length_errors);
+      cfg_access(1'b0, PREG_RX_DROPPED, 0, dropped);
+      if (frames + dropped != far_sent || crc_errors + length_errors != frames ||
+          length_errors > far_short || length_errors + dropped < far_short || far_short == 0) begin
+        $display("UNIT FAIL counters: %0d frames, %0d CRC errors, %0d length errors, %0d dropped; %0d sent, %0d short",
+                 frames, crc_errors, length_errors, dropped, far_sent, far_short);
+        errors++;
+      end
+      $display("counters: RX_FRAMES %0d, RX_CRC_ERR %0d, RX_LEN_ERR %0d, RX_DROPPED %0d (%0d sent, %0d short)",
+               frames, crc_errors, length_errors, dropped, far_sent, far_short);
+    end
 
     // Core reset alone in mid-traffic: every frame still gets its R_RDY
     far_enabled = 1'b1;

@@ -25,6 +25,8 @@ module rx_front_tb #(
   logic [7:0]   out_sof_code;
   logic [7:0]   out_eof_code;
   logic         out_bad;
+  logic         out_crc_error;
+  logic         out_length_error;
   logic         out_link_up;
   logic         core_hold;
   logic [2:0]   rx_rrdy_add;
@@ -72,6 +74,7 @@ module rx_front_tb #(
     logic [7:0]  sof_code;
     logic [7:0]  eof_code;
     logic        bad;
+    logic        crc_error;    // bad, with a good length
     logic        ignored;      // starts and ends in one word
     longint      sof_lane;
     longint      last_lane;
@@ -130,6 +133,7 @@ module rx_front_tb #(
     f.sof_code  = sof_codes[sof_type];
     f.eof_code  = eof_codes[eof_type];
     f.bad       = kind != GOOD;
+    f.crc_error = 1'b0;
     f.ignored   = 1'b0;
     f.disturbed = 1'b0;
     f.hold_state = 0;
@@ -156,6 +160,7 @@ module rx_front_tb #(
     // CRC beat when it has content in that word
     if (last_good_end && last_eof_lane / 4 == f.sof_lane / 4 && (f.sof_lane % 4) != 3 && words > 0)
       f.bad = 1'b1;
+    f.crc_error = f.bad && (kind == GOOD || kind == CRC_ERROR);
 
     foreach (body[i])
       push_lane(body[i], 1'b0);
@@ -268,7 +273,7 @@ module rx_front_tb #(
   int          skipped;
   longint      core_cycle;
 
-  task automatic finish_frame(input logic bad, input logic [7:0] eof_code, input logic cut);
+  task automatic finish_frame(input logic bad, input logic crc_error, input logic [7:0] eof_code, input logic cut);
     int id;
     int at;
     delivered++;
@@ -318,6 +323,10 @@ module rx_front_tb #(
                bad, got_sof, eof_code, frames[at].bad, frames[at].sof_code, frames[at].eof_code);
       errors++;
     end
+    if (crc_error !== frames[at].crc_error) begin
+      $display("FAIL: frame %0d CRC error %b, expected %b", frames[at].id, crc_error, frames[at].crc_error);
+      errors++;
+    end
     if (!same(got, frames[at].content)) begin
       $display("FAIL: frame %0d content differs: %0d words, expected %0d", frames[at].id, got.size(),
                frames[at].content.size());
@@ -328,12 +337,12 @@ module rx_front_tb #(
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
     if (released && ($isunknown({out_valid, out_link_up}) ||
-                     (out_valid && $isunknown({out_lanes, out_start, out_end, out_bad})))) begin
+                     (out_valid && $isunknown({out_lanes, out_start, out_end, out_bad, out_crc_error, out_length_error})))) begin
       $display("FAIL: unknown core-side output");
       errors++;
     end
     if (core_rst_n && in_frame && !out_link_up) begin
-      finish_frame(1'b1, EOF_A_CODE, 1'b1);
+      finish_frame(1'b1, 1'b0, EOF_A_CODE, 1'b1);
       in_frame = 1'b0;
     end
     if (!core_rst_n)
@@ -380,8 +389,13 @@ module rx_front_tb #(
         end
       end
       if (out_end) begin
+        // a bad frame is a CRC error or a length error, never both
+        if ({out_crc_error, out_length_error} !== (out_bad ? {out_crc_error, !out_crc_error} : 2'b00)) begin
+          $display("FAIL: bad %b with CRC error %b and length error %b", out_bad, out_crc_error, out_length_error);
+          errors++;
+        end
         if (in_frame)
-          finish_frame(out_bad, out_eof_code, 1'b0);
+          finish_frame(out_bad, out_crc_error, out_eof_code, 1'b0);
         in_frame = 1'b0;
       end
     end
