@@ -405,6 +405,29 @@ module fc_port_tb;
     end
   endtask
 
+  // UNKNOWN OUTPUTS
+  // Meaningful in a four-state simulator only
+  logic released = 1'b0;
+  int   unknown_samples = 0;
+
+  always @(posedge core_clk) begin
+    if (released && ($isunknown({enc_valid, enc_flush, dec_ready, cfg_ready, cfg_rvalid, port_id}) ||
+                     (enc_valid && $isunknown({enc_sop, enc_eop, enc_bad, enc_empty, enc_priority})) ||
+                     (cfg_rvalid && $isunknown(cfg_rdata)))) begin
+      if (unknown_samples == 0)
+        $display("UNIT FAIL unknown core-side output at %0t", $realtime);
+      unknown_samples++;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (released && $isunknown({fc_tx_ctrl, fc_tx_data})) begin
+      if (unknown_samples == 0)
+        $display("UNIT FAIL unknown transmit output at %0t", $realtime);
+      unknown_samples++;
+    end
+  end
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
@@ -417,6 +440,8 @@ module fc_port_tb;
     core_rst_n = 1'b1;
     rx_rst_n   = 1'b1;
     tx_rst_n   = 1'b1;
+    repeat (4) @(posedge tx_clk);
+    released = 1'b1;
     wait_link_up();
     far_credit  = 3;
     far_sent    = 0;
@@ -517,6 +542,7 @@ module fc_port_tb;
     wait_quiet("link reset");
     $display("link reset: %0d frames in, %0d R_RDYs", far_sent, far_rrdy);
 
+    errors += unknown_samples;
     if (errors == 0)
       $display("UNIT PASS");
     else
