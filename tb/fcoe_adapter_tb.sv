@@ -355,7 +355,9 @@ module fcoe_adapter_tb;
     end
 
   function automatic void start_item(int p, send_item item);
-    trace($sformatf("port %0d receive: frame starts, far-end credit %0d", p, far_credit[p]));
+    trace($sformatf("port %0d receive: frame %0d starts, %0d words, gap %0d, far-end credit %0d", p,
+                    item.frame != null ? item.frame.id : -1, item.frame != null ? item.frame.words() : item.raw.size(),
+                    item.gap, far_credit[p]));
     if (!item.ignore_credit || !link_down[p])
       far_credit[p] -= item.frames;
     far_frames_sent[p] += item.frames;
@@ -924,14 +926,25 @@ module fcoe_adapter_tb;
     config_expect waiting;
     bytes_t expected;
     int difference;
-    while (config_waiting.size() > 1 && config_waiting[0].optional &&
-           get16(data, 14) != config_waiting[0].sequence_number)
-      void'(config_waiting.pop_front());
-    if (config_waiting.size() == 0) begin
-      fail($sformatf("egress: configuration response nobody asked for: %s", hex_bytes(data, 0, 28)));
+    waiting = null;
+    foreach (config_waiting[i])
+      if (config_waiting[i].sequence_number == get16(data, 14)) begin
+        waiting = config_waiting[i];
+        break;
+      end
+    if (waiting == null) begin
+      fail($sformatf("egress: configuration response nobody waits for: %s", hex_bytes(data, 0, 28)));
       return;
     end
-    waiting = config_waiting.pop_front();
+
+    // Responses come in request order; a dropped request may only be one sent beyond four waiting
+    while (config_waiting[0] != waiting) begin
+      if (!config_waiting[0].optional)
+        fail($sformatf("egress: request %04x got no response before request %04x",
+                       config_waiting[0].sequence_number, waiting.sequence_number));
+      void'(config_waiting.pop_front());
+    end
+    void'(config_waiting.pop_front());
     if (!waiting.check_data)
       waiting.data_value = get32(data, 19);
     expected = config_response(TEST_MAC, adapter_mac, waiting.sequence_number, waiting.opcode, waiting.target,
@@ -945,7 +958,8 @@ module fcoe_adapter_tb;
 
   function automatic void egress_frame(bytes_t data, int cycles);
     logic [15:0] ethertype;
-    trace($sformatf("egress: %0d bytes in %0d cycles: %s", data.size(), cycles, hex_bytes(data, 0, 34)));
+    trace($sformatf("egress: %0d bytes in %0d cycles, id %0d: %s", data.size(), cycles,
+                    data.size() >= 56 ? frame_id_of_content(data, FCOE_HEADER_BYTES) : -1, hex_bytes(data, 0, 34)));
     if (data.size() < ETH_MIN_BYTES || data.size() > ETH_MAX_BYTES || data.size() % 4 != 0) begin
       fail($sformatf("egress: frame of %0d bytes", data.size()));
       return;
@@ -1284,7 +1298,7 @@ module fcoe_adapter_tb;
         send_fc(p, fc_item(p, p, FC_MAX_PAYLOAD));
     fabric_streams(frames, 1, 0);
     wait (pacers_running == 0);
-    drain(40000);
+    drain(16000);
     measure_credit_wait = 0;
     measure_gaps = 0;
     note($sformatf("egress: %0d FCoE frames, %0.1f Gb/s over the run", egress_fcoe_frames,
@@ -1314,7 +1328,7 @@ module fcoe_adapter_tb;
         for (int k = 0; k < counts[s]; k++)
           send_fc(p, fc_item(p, p, payloads[s], random_sof(), random_eof()));
       end
-      drain(40000);
+      drain(16000);
       line_ns = (real'(payloads[s] + 28) / 4.0 + 8.0) / 4.0 * FC_PERIOD_NS;
       egress_ns = 4.0 * real'(beats_of(payloads[s] + 28 + 40) + EGRESS_GAP) * core_period_ns;
       bound = egress_ns > line_ns ? 100.0 * line_ns / egress_ns : 100.0;
@@ -1342,7 +1356,7 @@ module fcoe_adapter_tb;
     end
     fabric_streams(12, 2, 1);
     wait (pacers_running == 0);
-    drain(40000);
+    drain(16000);
   endtask
 
   // ERRORS
@@ -1498,8 +1512,10 @@ module fcoe_adapter_tb;
     counter_check(8'd0, PREG_RX_LEN_ERR, 0, "port 0 length errors");
     counter_check(8'd1, PREG_RX_FRAMES, 5, "port 1 frames received");
     counter_check(8'd1, PREG_RX_LEN_ERR, 3, "port 1 length errors");
+    counter_check(8'd1, PREG_RX_CRC_ERR, 0, "port 1 CRC errors");
     counter_check(8'd2, PREG_RX_FRAMES, 4, "port 2 frames received");
     counter_check(8'd2, PREG_RX_LEN_ERR, 2, "port 2 length errors");
+    counter_check(8'd2, PREG_RX_CRC_ERR, 0, "port 2 CRC errors");
     counter_check(8'd3, PREG_RX_FRAMES, 4, "port 3 frames received");
     counter_check(8'd3, PREG_RX_LEN_ERR, 0, "port 3 length errors");
     counter_check(8'd3, PREG_RX_CRC_ERR, 0, "port 3 CRC errors");
@@ -1627,7 +1643,7 @@ module fcoe_adapter_tb;
     core_wait(2000);
     for (int p = 0; p < 4; p++)
       rrdy_hold[p] = 0;
-    drain(40000);
+    drain(16000);
     if (pfc_log[pfc_log.size()-1].times[0] != 0)
       fail("pause not lifted after the buffer drained");
 
@@ -1826,11 +1842,11 @@ module fcoe_adapter_tb;
     config_check(8'd1, PREG_RX_FRAMES, 32'h1, "port 1 frames after a write");
     config_check(8'd1, PREG_VLAN, 32'h0A1, "port 1 VLAN after requests to other targets");
 
-    // Back-to-back requests: a read after a write to the same register sees the write
+    // Four back-to-back requests: a read after a write to the same register sees the write
     model_write(8'd0, PREG_VLAN, 32'h0321);
     waiting.push_back(config_post(CFG_OP_WRITE, 8'd0, PREG_VLAN, 32'h0321, CFG_STATUS_OK, 1));
     waiting.push_back(config_post(CFG_OP_READ, 8'd0, PREG_VLAN, 32'h0321, CFG_STATUS_OK, 1));
-    for (int p = 1; p < 4; p++)
+    for (int p = 1; p < 3; p++)
       waiting.push_back(config_post(CFG_OP_READ, 8'(p), PREG_VLAN, 32'h0A0 + 32'(p), CFG_STATUS_OK, 1));
     foreach (waiting[i])
       config_wait(waiting[i], value);
@@ -1880,7 +1896,7 @@ module fcoe_adapter_tb;
         send_fc(p, fc_item(p, $urandom_range(7), random_payload(), random_sof(), random_eof()));
     fabric_streams(8, 2, 1);
     wait (pacers_running == 0);
-    drain(60000);
+    drain(16000);
     ready_low_percent = 0;
     fabric_gap_percent = 0;
   endtask
@@ -1896,7 +1912,7 @@ module fcoe_adapter_tb;
     for (int p = 1; p < 4; p++)
       for (int k = 0; k < 10; k++)
         fabric_send(fcoe_item(p, 0, 0, 0));
-    drain(60000);
+    drain(16000);
     if (pfc_count(first, 0, 1) == 0)
       fail("no XOFF for priority 0 while port 0 fell behind");
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
@@ -1977,6 +1993,7 @@ module fcoe_adapter_tb;
       quiet_rule[p] = 3;
     end
     link_goes_down(p);
+    note($sformatf("port %0d: %s reset starts", p, receive ? "receive" : "transmit"));
     rx_dead[p] = 1;
     may_lose(0, p);
     may_lose(1, p);
@@ -2008,7 +2025,9 @@ module fcoe_adapter_tb;
       fc_edge(p, 1, 1);
     end
     first_cycle_item[p] = item;
+    note($sformatf("port %0d: reset ends", p));
     port_status_up(p);
+    note($sformatf("port %0d: STATUS shows the link up", p));
     far_end_restart(p);
     resync_pacing(p);
   endtask
@@ -2086,7 +2105,7 @@ module fcoe_adapter_tb;
     for (int p = 0; p < 4; p++)
       rx_lossy[p] = 0;
     wait (pacers_running == 0);
-    drain(60000);
+    drain(16000);
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
     counter_check(CFG_TARGET_TOP, TREG_CFG_DROPPED, 0, "configuration requests dropped");
@@ -2119,7 +2138,7 @@ module fcoe_adapter_tb;
     for (int k = 0; k < 4; k++)
       send_fc(p, fc_item(p, k, random_payload()));
     wait (pacers_running == 0);
-    drain(60000);
+    drain(16000);
     settle_lost();
     for (int q = 0; q < 4; q++)
       if (q != p && encap_lost[q] + decap_lost[q] != 0)
@@ -2161,7 +2180,7 @@ module fcoe_adapter_tb;
   // WATCHDOG
   initial begin
     real limit_ns;
-    limit_ns = 80000.0;
+    limit_ns = 30000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, test_name);
