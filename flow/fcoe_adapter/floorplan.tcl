@@ -52,7 +52,8 @@ foreach inst $partitions x $partition_x {
 # SRAMS
 # Pairs are keyed by the bank that holds both SRAMs; the lower-named SRAM of a pair is the
 # western one, mirrored so that its pins face east into the channel.
-set sram_width [snap_up [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}] $sram_step]
+set sram_drawn_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_width [snap_up $sram_drawn_width $sram_step]
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
 set pairs {}
 foreach pattern $sram_buffers {
@@ -73,7 +74,7 @@ if {[llength $pairs] != 8} { error "floorplan: [llength $pairs] bank pairs, not 
 # Pairs stand back to back, so the row's spare width goes first to the pair channels, up to
 # their limit, and the rest to the two ends of the row
 set spare [expr {$core_right - $core_left - 16 * $sram_width}]
-set pair_channel [expr {floor(min($sram_pair_channel, $spare / 8.0) / $sram_step) * $sram_step}]
+set pair_channel [expr {floor((min($sram_pair_channel, $spare / 8.0) - ($sram_width - $sram_drawn_width)) / $sram_step) * $sram_step}]
 set row_end [expr {($spare - 8 * $pair_channel) / 2.0}]
 set pair_width [expr {2 * $sram_width + $pair_channel}]
 set sram_y [expr {floor(($core_top - $sram_height) / $sram_step) * $sram_step}]

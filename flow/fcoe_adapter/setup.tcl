@@ -1,8 +1,10 @@
 # OUTLINE
-# 360 by 216 um (5:3, long side south) at first, to be corrected from the first synthesis
-# to 52% utilization over the core less the partitions
-set die_width 360.018
-set die_height 216.000
+# 5:3 with the long side south, sized from the first placement for 52% over the core less
+# the partitions: SRAMs 22,470 um2 and the top's own cells 14,220 um2 at placement (9,260
+# um2 synthesized, with the scan swap, port buffers and repair), against 56,130 um2 of
+# partitions
+set die_width 461.052
+set die_height 276.750
 set core_margin 0.540
 set target_utilization 0.52
 
@@ -29,7 +31,7 @@ set partition_halo 0.540
 # half, the decapsulation buffer's in the east half. The two SRAMs of a pair are mirrored
 # so that their pins face a shared channel for the pair's address, data and read-mux cells.
 set sram_master fakeram_256x128
-set sram_buffers {*enc* *dec*}
+set sram_buffers {u_enc_buffer.* u_dec_buffer.*}
 set sram_pair_channel 12.0
 set sram_halo 0.540
 
