@@ -1,6 +1,6 @@
 // Fabric ingress: staging buffer, frame checks, parsing and dispatch.
 module fabric_rx #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -214,10 +214,17 @@ module fabric_rx #(
   assign eof_index   = 5'd31 - wr_empty;
   assign eof_byte    = tail_window[311 - 8 * eof_index -: 8];
 
-  always_ff @(posedge clk) begin
-    if (wr_en)
-      prev_tail <= in_data[55:0];
-  end
+  logic tail_clk;
+
+  clock_gate u_tail_gate (
+    .clk_in      (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .clk_out     (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk)
+    prev_tail <= in_data[55:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -367,8 +374,9 @@ module fabric_rx #(
     end
   end
 
-  // Ingress is never held back for room, since pause and drops bound the traffic. The store
-  // holds at most six beats (three awaiting their checks and three during a bank-slot wait).
+  // Ingress is never held back for room, since pause and drops bound the traffic. A beat leaves
+  // three cycles after it was written, or up to three cycles later to meet its bank slot, and
+  // the wait shrinks while beats follow back to back, so the store holds at most six beats.
   always_ff @(posedge clk) begin
     if (!rst_n)
       pin_in_ready <= 1'b0;
@@ -392,9 +400,21 @@ module fabric_rx #(
 
   assign result_push = check_eop[1];
 
+  for (genvar e = 0; e < DEPTH; e++) begin : g_desc
+    logic desc_clk;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (desc_push && desc_wr_ptr == PTR_BITS'(e)),
+      .test_enable (scan_en),
+      .clk_out     (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk)
+      desc_entry[e] <= decide_entry;
+  end
+
   always_ff @(posedge clk) begin
-    if (desc_push)
-      desc_entry[desc_wr_ptr] <= decide_entry;
     if (result_push)
       result_entry[result_wr_ptr] <= {check_length_ok[1], crc_good, eof_ok_q};
   end
@@ -525,45 +545,83 @@ module fabric_rx #(
   logic extract_first;
   logic extract_second;
   logic beat_tagged;
+  logic pfc_head_clk;
+  logic pfc_middle_clk;
+  logic pfc_tail_clk;
+  logic request_clk;
 
   assign extract_first  = popped && popped_beat == 2'd0;
   assign extract_second = popped && popped_beat == 2'd1;
   assign beat_tagged    = extract_first ? (beat_half(ing_data, 12) == ETHERTYPE_VLAN) : frame_tagged;
 
-  always_ff @(posedge clk) begin
-    if (extract_first && frame_kind == KIND_PFC) begin
-      if (beat_tagged) begin
-        pfc_class_enable   <= beat_byte(ing_data, 21);
-        pfc_times[127:48]  <= ing_data[255 - 8 * 22 -: 80];
-      end else begin
-        pfc_class_enable   <= beat_byte(ing_data, 17);
-        pfc_times[127:16]  <= ing_data[255 - 8 * 18 -: 112];
-      end
-    end
-    if (extract_second && frame_kind == KIND_PFC) begin
-      if (frame_tagged)
-        pfc_times[47:0] <= ing_data[255 -: 48];
-      else
-        pfc_times[15:0] <= ing_data[255 -: 16];
+  // Times 0 to 1 come from the first beat when untagged, from the second when tagged
+  clock_gate u_pfc_head_gate (
+    .clk_in      (clk),
+    .enable      (extract_first && frame_kind == KIND_PFC),
+    .test_enable (scan_en),
+    .clk_out     (pfc_head_clk)
+  );
+
+  clock_gate u_pfc_middle_gate (
+    .clk_in      (clk),
+    .enable      (frame_kind == KIND_PFC && ((extract_first && !beat_tagged) ||
+                                             (extract_second && frame_tagged))),
+    .test_enable (scan_en),
+    .clk_out     (pfc_middle_clk)
+  );
+
+  clock_gate u_pfc_tail_gate (
+    .clk_in      (clk),
+    .enable      (extract_second && frame_kind == KIND_PFC),
+    .test_enable (scan_en),
+    .clk_out     (pfc_tail_clk)
+  );
+
+  always_ff @(posedge pfc_head_clk) begin
+    if (beat_tagged) begin
+      pfc_class_enable  <= beat_byte(ing_data, 21);
+      pfc_times[127:48] <= ing_data[255 - 8 * 22 -: 80];
+    end else begin
+      pfc_class_enable  <= beat_byte(ing_data, 17);
+      pfc_times[127:48] <= ing_data[255 - 8 * 18 -: 80];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_first && frame_kind == KIND_CONFIG) begin
-      request_source <= ing_data[255 - 8 * 6 -: 48];
-      if (beat_tagged) begin
-        request_sequence <= beat_half(ing_data, 18);
-        request_opcode   <= beat_byte(ing_data, 20);
-        request_target   <= beat_byte(ing_data, 21);
-        request_address  <= beat_byte(ing_data, 22);
-        request_data     <= ing_data[255 - 8 * 23 -: 32];
-      end else begin
-        request_sequence <= beat_half(ing_data, 14);
-        request_opcode   <= beat_byte(ing_data, 16);
-        request_target   <= beat_byte(ing_data, 17);
-        request_address  <= beat_byte(ing_data, 18);
-        request_data     <= ing_data[255 - 8 * 19 -: 32];
-      end
+  always_ff @(posedge pfc_middle_clk) begin
+    if (extract_first)
+      pfc_times[47:16] <= ing_data[255 - 8 * 28 -: 32];
+    else
+      pfc_times[47:16] <= ing_data[255 -: 32];
+  end
+
+  always_ff @(posedge pfc_tail_clk) begin
+    if (frame_tagged)
+      pfc_times[15:0] <= ing_data[255 - 8 * 4 -: 16];
+    else
+      pfc_times[15:0] <= ing_data[255 -: 16];
+  end
+
+  clock_gate u_request_gate (
+    .clk_in      (clk),
+    .enable      (extract_first && frame_kind == KIND_CONFIG),
+    .test_enable (scan_en),
+    .clk_out     (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_source <= ing_data[255 - 8 * 6 -: 48];
+    if (beat_tagged) begin
+      request_sequence <= beat_half(ing_data, 18);
+      request_opcode   <= beat_byte(ing_data, 20);
+      request_target   <= beat_byte(ing_data, 21);
+      request_address  <= beat_byte(ing_data, 22);
+      request_data     <= ing_data[255 - 8 * 23 -: 32];
+    end else begin
+      request_sequence <= beat_half(ing_data, 14);
+      request_opcode   <= beat_byte(ing_data, 16);
+      request_target   <= beat_byte(ing_data, 17);
+      request_address  <= beat_byte(ing_data, 18);
+      request_data     <= ing_data[255 - 8 * 19 -: 32];
     end
   end
 
@@ -600,6 +658,8 @@ module fabric_rx #(
     if (rst_n) begin
       assert (!(wr_en && fill == COUNT_BITS'(DEPTH)) || pop)
         else $error("fabric_rx: beat store overflow");
+      assert (!(desc_push && desc_count == COUNT_BITS'(DEPTH)) || desc_pop)
+        else $error("fabric_rx: descriptor overflow");
       assert (crc_valid == check_eop[1])
         else $error("fabric_rx: FCS result out of step with the frame end");
     end
