@@ -105,10 +105,17 @@ module fabric_tx (
     control_response <= !pfc_grant;
   end
 
-  always_ff @(posedge clk) begin
-    if (crc_valid && build == BUILD_WAIT)
-      control_fcs <= crc_fcs;
-  end
+  logic fcs_clk;
+
+  clock_gate u_fcs_gate (
+    .clk_in      (clk),
+    .enable      (crc_valid && build == BUILD_WAIT),
+    .test_enable (scan_en),
+    .clk_out     (fcs_clk)
+  );
+
+  always_ff @(posedge fcs_clk)
+    control_fcs <= crc_fcs;
 
   assign control_second = {control_time7, 208'd0, control_fcs};
   assign crc_in_valid   = build == BUILD_FIRST || build == BUILD_LAST;
