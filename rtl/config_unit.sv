@@ -295,21 +295,17 @@ module config_unit (
     if (!rst_n) begin
       step         <= IDLE;
       timer        <= '0;
-      result_data  <= '0;
       result_error <= 1'b0;
     end else begin
       case (step)
         IDLE: begin
           timer <= '0;
           if (queued != '0) begin
-            result_data  <= head_write ? head_data : 32'd0;
             result_error <= 1'b1;
             step         <= RESPOND;
             if (head_target == CFG_TARGET_TOP) begin
-              if (head_read && top_readable) begin
-                result_data  <= top_read_data;
+              if (head_read && top_readable)
                 result_error <= 1'b0;
-              end
               if (head_write && top_writable)
                 result_error <= 1'b0;
             end else if (head_target < CFG_TARGET_TOP) begin
@@ -329,9 +325,7 @@ module config_unit (
           timer <= timer + 6'd1;
           if (rvalid_q[port]) begin
             result_error <= 1'b0;
-            if (head_read)
-              result_data <= rdata_q[port];
-            step <= RESPOND;
+            step         <= RESPOND;
           end else if (timed_out) begin
             step <= RESPOND;
           end
@@ -342,6 +336,31 @@ module config_unit (
         end
       endcase
     end
+  end
+
+  // RESULT DATA
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = !rst_n || (step == IDLE && queued != '0) ||
+                       (step == WAIT && rvalid_q[port] && head_read);
+
+  clock_gate u_result_gate (
+    .clk_in      (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .clk_out     (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n)
+      result_data <= '0;
+    else if (step == WAIT)
+      result_data <= rdata_q[port];
+    else if (head_target == CFG_TARGET_TOP && head_read && top_readable)
+      result_data <= top_read_data;
+    else
+      result_data <= head_write ? head_data : 32'd0;
   end
 
   // PARTITION BUS OUTPUTS
@@ -356,38 +375,66 @@ module config_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each partition keeps its own copy, for the wire to it
+  logic bus_clk;
+
+  clock_gate u_bus_gate (
+    .clk_in      (clk),
+    .enable      (step == IDLE),
+    .test_enable (scan_en),
+    .clk_out     (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     for (int n = 0; n < PORTS; n++) begin
-      if (step == IDLE) begin
-        cfg_write[n] <= head_write;
-        cfg_addr[n]  <= head_address;
-        cfg_wdata[n] <= head_data;
-      end
+      cfg_write[n] <= head_write;
+      cfg_addr[n]  <= head_address;
+      cfg_wdata[n] <= head_data;
     end
   end
 
   // TOP REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      adapter_mac  <= '0;
-      xoff_cells   <= XOFF_CELLS_DEFAULT;
-      xon_cells    <= XON_CELLS_DEFAULT;
-      pause_quanta <= 16'hFFFF;
-      shared_xoff  <= SHARED_XOFF_DEFAULT;
-      pfc_enable   <= 8'hFF;
-    end else if (top_write) begin
-      case (head_address)
-        TREG_MAC_HI:       adapter_mac[47:32] <= head_data[15:0];
-        TREG_MAC_LO:       adapter_mac[31:0]  <= head_data;
-        TREG_XOFF_CELLS:   xoff_cells         <= head_data[7:0];
-        TREG_XON_CELLS:    xon_cells          <= head_data[7:0];
-        TREG_PAUSE_QUANTA: pause_quanta       <= head_data[15:0];
-        TREG_SHARED_XOFF:  shared_xoff        <= head_data[7:0];
-        TREG_PFC_ENABLE:   pfc_enable         <= head_data[7:0];
-        default:           ;
-      endcase
-    end
+  // Each register has its own clock gate, opened in reset for its default
+  logic [6:0] top_load;
+  logic [6:0] top_clk;
+
+  assign top_load[0] = top_write && head_address == TREG_MAC_HI;
+  assign top_load[1] = top_write && head_address == TREG_MAC_LO;
+  assign top_load[2] = top_write && head_address == TREG_XOFF_CELLS;
+  assign top_load[3] = top_write && head_address == TREG_XON_CELLS;
+  assign top_load[4] = top_write && head_address == TREG_PAUSE_QUANTA;
+  assign top_load[5] = top_write && head_address == TREG_SHARED_XOFF;
+  assign top_load[6] = top_write && head_address == TREG_PFC_ENABLE;
+
+  for (genvar r = 0; r < 7; r++) begin : g_top_gate
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (top_load[r] || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (top_clk[r])
+    );
   end
+
+  always_ff @(posedge top_clk[0])
+    adapter_mac[47:32] <= rst_n ? head_data[15:0] : 16'd0;
+
+  always_ff @(posedge top_clk[1])
+    adapter_mac[31:0] <= rst_n ? head_data : 32'd0;
+
+  always_ff @(posedge top_clk[2])
+    xoff_cells <= rst_n ? head_data[7:0] : XOFF_CELLS_DEFAULT;
+
+  always_ff @(posedge top_clk[3])
+    xon_cells <= rst_n ? head_data[7:0] : XON_CELLS_DEFAULT;
+
+  always_ff @(posedge top_clk[4])
+    pause_quanta <= rst_n ? head_data[15:0] : 16'hFFFF;
+
+  always_ff @(posedge top_clk[5])
+    shared_xoff <= rst_n ? head_data[7:0] : SHARED_XOFF_DEFAULT;
+
+  always_ff @(posedge top_clk[6])
+    pfc_enable <= rst_n ? head_data[7:0] : 8'hFF;
 
   // RESPONSE
   assign response_valid       = step == RESPOND;
