@@ -435,16 +435,27 @@ module dec_buffer (
       end
     end
 
+    // Next cell fetch
+    logic fetch_clk;
+
+    clock_gate u_fetch_gate (
+      .clk_in      (clk),
+      .enable      (!choice_valid && reader_grant[p] && next_state == NEXT_WANT),
+      .test_enable (scan_en),
+      .clk_out     (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
+      next_info  <= access_info;
+      next_after <= access_next;
+    end
+
     always_ff @(posedge clk) begin
       if (choice_valid) begin
         reader_queue[p] <= {2'(p), choice};
         next_cell       <= queue_head[{2'(p), choice}];
         beat            <= '0;
       end else begin
-        if (reader_grant[p] && next_state == NEXT_WANT) begin
-          next_info  <= access_info;
-          next_after <= access_next;
-        end
         if (read_issue[p]) begin
           beat <= beat + 7'd1;
         end

@@ -528,6 +528,21 @@ module enc_buffer (
     end
   end
 
+  // Next cell fetch
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk_in      (clk),
+    .enable      (!choice_valid && egress_request && next_state == NEXT_WANT),
+    .test_enable (scan_en),
+    .clk_out     (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    next_info  <= access_info;
+    next_after <= access_next;
+  end
+
   always_ff @(posedge clk) begin
     if (choice_valid) begin
       egress_queue   <= choice;
@@ -536,10 +551,6 @@ module enc_buffer (
       egress_flushed <= flush_q[choice / 8];
     end else begin
       egress_flushed <= egress_flushed || flush_q[egress_queue[4:3]];
-      if (egress_request && next_state == NEXT_WANT) begin
-        next_info  <= access_info;
-        next_after <= access_next;
-      end
       if (read_issue) begin
         egress_beat <= egress_beat + 7'd1;
       end
