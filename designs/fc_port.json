@@ -16,6 +16,10 @@
     "rtl/fcs_check.sv",
     "rtl/fcs_gen.sv",
     "rtl/port_regs.sv",
+    "rtl/rx_crc.sv",
+    "rtl/rx_delineate.sv",
+    "rtl/rx_fifo.sv",
+    "rtl/rx_front.sv",
     "rtl/tx_fifo.sv",
     "rtl/tx_framer.sv"
   ],
@@ -62,14 +66,24 @@
   "bench": {
     "top": "fcoe_adapter_tb",
     "files": [
+      "rtl/bank_calendar.sv",
+      "rtl/bank_pair.sv",
+      "rtl/config_unit.sv",
+      "rtl/dec_buffer.sv",
+      "rtl/enc_buffer.sv",
+      "rtl/fabric_rx.sv",
+      "rtl/fabric_tx.sv",
       "rtl/fcoe_adapter.sv",
+      "rtl/pfc.sv",
+      "rtl/queue_manager.sv",
+      "rtl/sram_256x128.sv",
       "tb/fcoe_model_pkg.sv",
       "tb/fcoe_adapter_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1fs",
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",

@@ -6,17 +6,31 @@
     "rtl/clock_mux.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/bank_calendar.sv",
+    "rtl/bank_pair.sv",
     "rtl/cdc_count.sv",
     "rtl/cdc_fifo.sv",
+    "rtl/config_unit.sv",
     "rtl/crc32_words.sv",
     "rtl/credit_ctrl.sv",
+    "rtl/dec_buffer.sv",
     "rtl/decap.sv",
+    "rtl/enc_buffer.sv",
     "rtl/encap.sv",
+    "rtl/fabric_rx.sv",
+    "rtl/fabric_tx.sv",
     "rtl/fc_port.sv",
     "rtl/fcoe_adapter.sv",
     "rtl/fcs_check.sv",
     "rtl/fcs_gen.sv",
+    "rtl/pfc.sv",
     "rtl/port_regs.sv",
+    "rtl/queue_manager.sv",
+    "rtl/rx_crc.sv",
+    "rtl/rx_delineate.sv",
+    "rtl/rx_fifo.sv",
+    "rtl/rx_front.sv",
+    "rtl/sram_256x128.sv",
     "rtl/tx_fifo.sv",
     "rtl/tx_framer.sv"
   ],
@@ -69,7 +83,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1fs",
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=mixed_sizes",
@@ -87,7 +101,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/fcoe_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fc_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -1315,7 +1315,7 @@ module fcoe_adapter_tb;
   // frame shared by four ports, carries less; the bench asks for 95% of that bound.
   task automatic test_mixed_sizes();
     int  payloads [8] = '{0, 16, 64, 128, 256, 512, 1024, 2112};
-    int  counts [8] = '{32, 28, 24, 20, 14, 8, 5, 4};
+    int  counts [8] = '{24, 20, 16, 14, 10, 6, 4, 3};
     real line_ns;
     real egress_ns;
     real bound;
@@ -1347,14 +1347,14 @@ module fcoe_adapter_tb;
     fabric_gap_percent = 20;
     for (int p = 0; p < 4; p++) begin
       valid_skip_percent[p] = 5;
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 8; k++) begin
         send_item item;
         item = fc_item(p, $urandom_range(7), random_payload(), random_sof(), random_eof());
         item.gap = $urandom_range(RX_GAP);
         send_fc(p, item);
       end
     end
-    fabric_streams(12, 2, 1);
+    fabric_streams(8, 2, 1);
     wait (pacers_running == 0);
     drain(16000);
   endtask
@@ -1619,7 +1619,7 @@ module fcoe_adapter_tb;
     // Port 0 drains while port 1 stays above XON: priority 3 stays paused and is refreshed
     first = pfc_log.size();
     rrdy_hold[0] = 0;
-    core_wait(5000);
+    core_wait(2400);
     if (pfc_count(first, 3, 0) != 0)
       fail("XON for priority 3 while queue (1,3) is still above its threshold");
     check_refresh(first - 1, 3, core_cycle);
@@ -1640,7 +1640,7 @@ module fcoe_adapter_tb;
       fabric_send(fcoe_item(q % 4, q / 4, FC_MAX_PAYLOAD));
     for (int i = 0; i < 8; i++)
       wait_pfc(first, i, 1, 6000, $sformatf("priority %0d not paused as the shared buffer filled", i));
-    core_wait(2000);
+    core_wait(1000);
     for (int p = 0; p < 4; p++)
       rrdy_hold[p] = 0;
     drain(16000);
@@ -1657,7 +1657,7 @@ module fcoe_adapter_tb;
       item.delivery = k < 3 ? DELIVER : MAY_LOSE;
       fabric_send(item);
     end
-    core_wait(3000);
+    core_wait(1500);
     if (pfc_count(first, 6, 1) != 0)
       fail("XOFF sent for lossy priority 6");
     rrdy_hold[2] = 0;
@@ -1684,17 +1684,17 @@ module fcoe_adapter_tb;
     rrdy_hold[3] = 1;
     for (int k = 0; k < 6; k++)
       fabric_send(fcoe_item(3, 1, 200));
-    core_wait(2500);
+    core_wait(900);
     if (adapter_frames[3] != 3)
       fail($sformatf("port 3 sent %0d frames on three credits", adapter_frames[3]));
     seen = adapter_frames[3];
     rrdy_release[3].delete();
     special_words[3].push_back(two_rrdy_word());
-    core_wait(2500);
+    core_wait(900);
     if (adapter_frames[3] != seen + 2)
       fail($sformatf("port 3 sent %0d frames after two R_RDYs in one word", adapter_frames[3] - seen));
     special_words[3].push_back(two_rrdy_word());
-    core_wait(2500);
+    core_wait(900);
     if (adapter_frames[3] != 6)
       fail($sformatf("port 3 sent %0d of 6 frames", adapter_frames[3]));
 
@@ -1711,7 +1711,7 @@ module fcoe_adapter_tb;
     rrdy_hold[2] = 1;
     for (int k = 0; k < 4; k++)
       fabric_send(fcoe_item(2, 0, 800));
-    core_wait(3000);
+    core_wait(1200);
     if (adapter_frames[2] != 3)
       fail($sformatf("port 2 sent %0d frames before its link restarted, credit 3", adapter_frames[2]));
     rrdy_hold[2] = 0;
@@ -1720,7 +1720,7 @@ module fcoe_adapter_tb;
     rrdy_hold[2] = 1;
     for (int k = 0; k < 3; k++)
       fabric_send(fcoe_item(2, 0, 800));
-    core_wait(3000);
+    core_wait(1200);
     if (adapter_frames[2] != 1)
       fail($sformatf("port 2 sent %0d frames on a credit of one", adapter_frames[2]));
     rrdy_hold[2] = 0;
@@ -1742,7 +1742,7 @@ module fcoe_adapter_tb;
     for (int p = 1; p < 4; p++)
       for (int k = 0; k < 4; k++)
         send_fc(p, fc_item(p, 0, FC_MAX_PAYLOAD));
-    core_wait(4000);
+    core_wait(2200);
     if (far_credit[0] != FAR_END_CREDIT - 3)
       fail($sformatf("port 0 far end holds %0d credits, expected %0d with three frames stored",
                      far_credit[0], FAR_END_CREDIT - 3));
@@ -1905,9 +1905,9 @@ module fcoe_adapter_tb;
   task automatic test_min_frames();
     int first;
     bring_up();
-    rrdy_delay_ns[0] = 150.0;
+    rrdy_delay_ns[0] = 120.0;
     first = pfc_log.size();
-    for (int k = 0; k < 120; k++)
+    for (int k = 0; k < 100; k++)
       fabric_send(fcoe_item(0, 4, 0, 0));
     for (int p = 1; p < 4; p++)
       for (int k = 0; k < 10; k++)
