@@ -219,7 +219,7 @@ module fcoe_adapter_tb;
     encap_key[frame.id] = key;
   endfunction
 
-  // Drops entries ahead of the one seen; only those that may be lost can go unseen
+  // Drops the entries ahead of the one seen, which only frames that may be lost can be
   function automatic expected_frame take_expected(bit decap_side, int key, int id, string where);
     expected_frame entry;
     forever begin
@@ -937,7 +937,7 @@ module fcoe_adapter_tb;
       return;
     end
 
-    // Responses come in request order; a dropped request may only be one sent beyond four waiting
+    // Responses come in request order, and only a request sent beyond four waiting may go unanswered
     while (config_waiting[0] != waiting) begin
       if (!config_waiting[0].optional)
         fail($sformatf("egress: request %04x got no response before request %04x",
@@ -1310,9 +1310,9 @@ module fcoe_adapter_tb;
   endtask
 
   // MIXED SIZES
-  // Each size of the specification's throughput table runs alone on all four ports, one queue
-  // a port. A port keeps line rate unless egress, at its beats and the longest start gap per
-  // frame shared by four ports, carries less; the bench asks for 95% of that bound.
+  // Each payload size runs alone on all four ports, one queue a port. A port keeps line rate
+  // unless egress carries less, at the frame's beats plus the longest start gap shared by four
+  // ports, and the bench asks for 95% of that bound.
   task automatic test_mixed_sizes();
     int  payloads [8] = '{0, 16, 64, 128, 256, 512, 1024, 2112};
     int  counts [8] = '{24, 20, 16, 14, 10, 6, 4, 3};
@@ -1454,13 +1454,13 @@ module fcoe_adapter_tb;
     send_fc(3, item);
     send_fc(3, fc_item(3, 0, 128));
 
-    // Fabric: FCS error
+    // Fabric FCS error
     fabric = fcoe_item(0, 2, 300);
     fabric.delivery = NEVER;
     fabric.data[100] = fabric.data[100] ^ 8'h01;
     fabric_send(fabric);
 
-    // Fabric: not a multiple of four, too short, too long, too little content
+    // Fabric length errors
     data = fcoe_item(1, 2, 64).data;
     data = data[0 : data.size() - 5];
     data.push_back(8'h00);
@@ -1476,7 +1476,7 @@ module fcoe_adapter_tb;
     frame.content = frame.content[0 : 23];
     fabric_send(fabric_raw(fabric_fcoe(48'h0E_FC_00_FF_FF_FE, FABRIC_MAC, 1, 3'd0, 12'h064, frame)));
 
-    // Fabric: a truncated PFC frame and a PFC frame with a bad FCS pause nothing
+    // A truncated PFC frame and a PFC frame with a bad FCS pause nothing
     for (int i = 0; i < 8; i++)
       times[i] = 16'hFFFF;
     fabric_pfc(16'h00FF, times, 1);
@@ -1485,8 +1485,7 @@ module fcoe_adapter_tb;
     append_crc(data);
     fabric_send(fabric_raw(data));
 
-    // Fabric: another EtherType, MAC control without the PFC opcode, no matching port,
-    // unknown SOF and EOF codes
+    // Fabric frames that are not used
     fabric_send(fabric_raw(ethernet_frame(16'h0800, 46)));
     data = ethernet_frame(ETHERTYPE_PAUSE, 46);
     fabric_send(fabric_raw(data));
@@ -1577,7 +1576,7 @@ module fcoe_adapter_tb;
     int  first;
     bring_up();
 
-    // Received: priority 2 waits, priority 3 flows, XON releases priority 2
+    // Received pause holds priority 2 while priority 3 flows
     for (int i = 0; i < 8; i++)
       times[i] = 16'h0;
     times[2] = 16'd1500;
@@ -1596,7 +1595,7 @@ module fcoe_adapter_tb;
     fabric_pfc(16'h0004, times);
     drain(8000);
 
-    // Sent: ports 0 and 1 congested on priority 3. Small frames on priority 2 use up their
+    // Ports 0 and 1 congested on priority 3. Small frames on priority 2 use up their
     // transmit credit first, so that every priority 3 frame stays in the buffer.
     config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'd400);
     rrdy_hold[0] = 1;
@@ -1616,7 +1615,7 @@ module fcoe_adapter_tb;
     if (pfc_log[pfc_log.size()-1].times[3] == 0)
       fail("priority 3 not paused with both queues full");
 
-    // Port 0 drains while port 1 stays above XON: priority 3 stays paused and is refreshed
+    // Port 0 drains while port 1 stays above XON, so priority 3 stays paused and is refreshed
     first = pfc_log.size();
     rrdy_hold[0] = 0;
     core_wait(2400);
@@ -1626,13 +1625,13 @@ module fcoe_adapter_tb;
     if (adapter_frames[0] < 5)
       fail($sformatf("port 0 sent %0d frames while priority 3 was paused", adapter_frames[0]));
 
-    // Port 1 drains: XON and nothing lost
+    // Port 1 drains, XON follows and nothing is lost
     rrdy_hold[1] = 0;
     drain(20000);
     if (pfc_count(first, 3, 0) == 0)
       fail("no XON for priority 3 after both queues drained");
 
-    // Shared threshold: one frame on every queue and every transmitter stopped
+    // Shared threshold with one frame on every queue and every transmitter stopped
     for (int p = 0; p < 4; p++)
       rrdy_hold[p] = 1;
     first = pfc_log.size();
@@ -1780,7 +1779,7 @@ module fcoe_adapter_tb;
     config_check(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'h1234, "pause quanta");
     config_check(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd90, "shared XOFF threshold");
 
-    // The adapter address: the write's own response already carries it
+    // The adapter address is in the write's own response
     config_write(CFG_TARGET_TOP, TREG_MAC_HI, 32'h5555_02AB);
     config_write(CFG_TARGET_TOP, TREG_MAC_LO, 32'hCDEF_0042);
     config_check(CFG_TARGET_TOP, TREG_MAC_HI, 32'h0000_02AB, "adapter address, high");
@@ -1809,7 +1808,7 @@ module fcoe_adapter_tb;
     end
     drain(8000);
 
-    // A new port identifier moves routing at once; equal identifiers go to the lower port
+    // A new port identifier moves routing at once, and equal identifiers go to the lower port
     begin
       logic [15:0] old_id;
       old_id = port_settings[2].port_id;
