@@ -72,13 +72,13 @@ proc read_constraints {mode} {
     read_sdc [file normalize $flow_dir/../constraints/$block.$mode.sdc]
 }
 
-# The flow times scan paths too, so scan_en stays free here and gets its buffer tree. It is
-# timed from core_clk with 40% of its period outside; flops of the other clocks see it
-# through the crossing bounds. The sign-off modes hold it by case analysis.
+# The flow times scan paths too, so scan_en stays free here and gets its buffer tree and
+# hold repair. Its setup is judged in shift mode, with 3 ns inside the block, so the flow
+# gives it no input delay; flops of the other clocks see it through the crossing bounds.
+# The sign-off modes hold it by case analysis.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set period [get_property [get_clocks core_clk] period]
-    set_input_delay [expr {0.4 * $period}] -clock core_clk [get_ports scan_en]
+    set_input_delay 0 -clock core_clk [get_ports scan_en]
 }
 
 # TIMING REPORT

@@ -12,16 +12,18 @@ set signal_layers M2-M5
 set pin_layer M5
 
 # PINS
-# South edge, west to east: the FC lanes in the neighbour's order, with the FC clocks and
-# resets mid-edge. The top's pins for port N lie below these in the same order.
+# South edge, west to east: the FC lanes in the neighbour's order, with the FC clocks, resets
+# and the scan chains' ends mid-edge. The top's pins for port N lie below these in the same
+# order, so that scan ports, which carry 40% of a functional period in that mode too, reach
+# the top's pins across the port strip alone.
 proc bus_bits {name msb lsb} {
     set bits {}
     for {set i $msb} {$i >= $lsb} {incr i -1} { lappend bits "$name\[$i\]" }
     return $bits
 }
 set south_pins [concat [bus_bits fc_rx_data 127 0] [bus_bits fc_rx_ctrl 3 0] fc_rx_valid \
-                       fc_rx_clk fc_rx_rst_n fc_tx_rst_n fc_tx_clk \
-                       [bus_bits fc_tx_ctrl 3 0] [bus_bits fc_tx_data 127 0]]
+                       fc_rx_clk fc_rx_rst_n [bus_bits scan_in 7 0] [bus_bits scan_out 7 0] \
+                       fc_tx_rst_n fc_tx_clk [bus_bits fc_tx_ctrl 3 0] [bus_bits fc_tx_data 127 0]]
 
 # North edge, west to east: the encapsulation stream (whose buffer lies west at the top),
 # configuration, credit and the core clock mid-edge, then the decapsulation stream.
@@ -32,7 +34,6 @@ set north_pins [concat enc_slot_sync enc_valid enc_ready enc_sop enc_eop [bus_bi
                        cfg_valid cfg_write cfg_ready cfg_rvalid [bus_bits cfg_addr 7 0] \
                        [bus_bits cfg_wdata 31 0] [bus_bits cfg_rdata 31 0] \
                        core_rst_n core_clk scan_clk scan_mode scan_en \
-                       [bus_bits scan_in 7 0] [bus_bits scan_out 7 0] \
                        [bus_bits dec_data 255 0] \
                        dec_valid dec_ready dec_sop dec_eop [bus_bits dec_empty 4 0]]
 

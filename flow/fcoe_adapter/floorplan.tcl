@@ -90,8 +90,9 @@ foreach pair $pairs {
 }
 
 # PINS
-# Each FC pin goes straight below its partition pin; the fabric and the adapter's own pins
-# fill the fabric gap and spread under the inner edges of partitions 1 and 2.
+# Each FC and partition scan pin goes straight below its partition pin; the fabric and the
+# adapter's own pins fill the fabric gap and spread under the inner edges of partitions 1
+# and 2.
 set partition_master_db [[lindex $partitions 0] getMaster]
 foreach inst $partitions port {0 1 2 3} {
     lassign [$inst getOrigin] origin_x origin_y

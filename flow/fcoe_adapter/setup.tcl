@@ -37,8 +37,8 @@ set sram_halo 0.540
 
 # PINS
 # The south edge only, in the neighbour's order: ports 0 and 1, the fabric and the
-# adapter's own pins mid-edge, ports 2 and 3. Each FC pin stands straight below its pin on
-# the partition.
+# adapter's own pins mid-edge, ports 2 and 3. Each FC pin and each scan pin of a partition's
+# chains stands straight below its pin on the partition.
 proc bus_bits {name msb lsb} {
     set bits {}
     for {set i $msb} {$i >= $lsb} {incr i -1} { lappend bits "$name\[$i\]" }
@@ -47,14 +47,18 @@ proc bus_bits {name msb lsb} {
 set fabric_pins [concat [bus_bits fabric_in_data 255 0] fabric_in_valid fabric_in_sop fabric_in_eop \
                         [bus_bits fabric_in_empty 4 0] fabric_in_ready \
                         core_clk core_rst_n scan_clk scan_mode scan_en \
-                        [bus_bits scan_in 39 0] [bus_bits scan_out 39 0] \
+                        [bus_bits scan_in 7 0] [bus_bits scan_out 7 0] \
                         fabric_out_ready [bus_bits fabric_out_empty 4 0] fabric_out_eop fabric_out_sop \
                         fabric_out_valid [bus_bits fabric_out_data 255 0]]
 
-# Partition pin name to the top's pin name for port N
+# Partition pin name to the top's pin name for port N; partition N's scan chains are the
+# top's chains 8N+8 to 8N+15
 proc partition_pin_to_top {pin port} {
     if {[regexp {^fc_(rx|tx)_(clk|rst_n)$} $pin]} { return "$pin\[$port\]" }
     if {[regexp {^fc_(.*)$} $pin -> rest]} { return "fc${port}_$rest" }
+    if {[regexp {^(scan_in|scan_out)\[([0-7])\]$} $pin -> name chain]} {
+        return "$name\[[expr {8 * $port + 8 + $chain}]\]"
+    }
     return ""
 }
 
