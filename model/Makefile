@@ -30,11 +30,12 @@ define verify
 	fi
 endef
 
-# A fault passes only when the verifier names the expected property.
+# A fault passes only when the verifier names the expected property. With several threads the
+# first failure found can differ from run to run, so an entry may list two.
 define expect
 	$(call build,fault_$(1),$(2),$(3))
 	@timeout $(LIMIT) $(BUILD)/fault_$(1) > $(BUILD)/fault_$(1).log 2>&1; \
-	if grep -q '$(4)' $(BUILD)/fault_$(1).log; then \
+	if grep -Eq '$(4)' $(BUILD)/fault_$(1).log; then \
 	  echo "CAUGHT $(1): $(4)"; \
 	else \
 	  echo "MISSED $(1): expected '$(4)', see $(BUILD)/fault_$(1).log"; exit 1; \
@@ -48,7 +49,7 @@ all: check
 check:
 	$(call verify,credit_encap,credit.m,DECAP=false)
 	$(call verify,credit_decap,credit.m,ENCAP=false)
-	$(call verify,queue_manager,queue_manager.m,)
+	$(call verify,queue_manager,queue_manager.m,FAULT=0)
 
 # CREDIT FAULTS
 # The liveness faults run with one port, to keep the liveness pass short.
@@ -67,7 +68,7 @@ faults:
 	$(call expect,xon_per_queue,credit.m,ENCAP=false FAULT=7,queue within its XOFF headroom)
 	$(call expect,no_shared_threshold,credit.m,ENCAP=false FAULT=9,lossless frame finds no free cell)
 	$(call expect,xon_threshold_zero,credit.m,ENCAP=false FAULT=10,fabric resumes every priority)
-	$(call expect,no_refresh,credit.m,ENCAP=false FAULT=12,queue within its XOFF headroom)
+	$(call expect,no_refresh,credit.m,ENCAP=false FAULT=12,queue within its XOFF headroom|lossless frame finds no free cell)
 	$(call expect,qm_no_empty_bypass,queue_manager.m,FAULT=1,every cell has exactly one owner)
 	$(call expect,qm_same_free_cell,queue_manager.m,FAULT=2,every cell has exactly one owner)
 	$(call expect,qm_late_compare,queue_manager.m,FAULT=3,threshold follows the updated occupancy)

@@ -8,6 +8,7 @@ const
   ENC_CELLS     : 12;  -- PORTS * PORT_CELL_MAX, so a port within credit never finds the buffer full
   ROGUE         : 1;   -- this port's sender ignores its credit, and its R_RDYs are not tracked
   WIRE_MAX      : 3;
+  ROGUE_WIRE    : 2;   -- enough for port 1 to pass its limit
   EVENT_MAX     : 4;
   NOTE_MAX      : 5;
   RRDY_MAX      : 6;
@@ -248,7 +249,7 @@ end;
 -- FC SENDER
 ruleset p : Port do
   rule "far end sends a frame"
-    ENCAP & link_state[p] = LINK_UP & wire_count[p] < WIRE_MAX & (p = ROGUE | far_credit[p] > 0)
+    ENCAP & link_state[p] = LINK_UP & (p = ROGUE ? wire_count[p] < ROGUE_WIRE : far_credit[p] > 0)
   ==>
   begin
     wire_count[p] := wire_count[p] + 1;
