@@ -228,8 +228,8 @@ qm_cells_below_limits               3 cells for two ports of 2                  
 ==================================  =================================================  ==========================================
 
 The two liveness variants of the encapsulation side run with one port, so that the liveness pass
-stays short. The whole set took about four minutes. With four threads the first failure found can change from run to run, and
-``no_refresh`` has been seen to fail either of its two properties. The whole set took about three minutes.
+stays short. The whole set took about four minutes. With four threads the first failure found
+can change from run to run, and ``no_refresh`` has been seen to fail either of its two properties.
 
 Counterexamples and decisions
 -----------------------------
