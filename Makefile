@@ -7,6 +7,7 @@ include tools/tools.mk
 
 RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv)))
 LEVELS := fc_port fcoe_adapter
+include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl
 
 .PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE
@@ -28,10 +29,10 @@ define flow_stage
 endef
 
 # STAGES OF ONE LEVEL
-# $(1) level, $(2) extra inputs of its floorplan, $(3) black boxes of its synthesis
+# $(1) level, $(2) views of its hardened blocks, $(3) black boxes of its synthesis
 define level_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
-	$$(call stamp,$$@,$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc)
+	$$(call stamp,$$@,$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc flow/$(1)/config.mk)
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	rm -rf $(BUILD)/$(1)/stages && mkdir -p $(BUILD)/$(1)
 	$$(call synthesize,$(1),$(BUILD)/$(1),$(RTL_FILES),constraints/$(1).func.sdc,,$(3)) || (tail -20 $(BUILD)/$(1)/1_synth.log; false)
@@ -67,19 +68,15 @@ endef
 # PARTITION ABSTRACT
 # The LEF and one Liberty view a corner, each in a session of its own with one corner
 # loaded, timed from the constraints without their driving cells
-ABSTRACT_CORNERS := SS TT FF
-ABSTRACT_VIEWS := $(BUILD)/fc_port/fc_port.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/fc_port/fc_port_$(corner).lib)
-
 $(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/3_place.odb FORCE
 	$(call stamp,$@,$(BUILD)/fc_port/3_place.def flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
-$(ABSTRACT_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
+$(fc_port_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
 	grep -v '^set_driving_cell' constraints/fc_port.func.sdc > $(BUILD)/fc_port/abstract.sdc
-	for corner in $(ABSTRACT_CORNERS); do \
+	for corner in $(fc_port_ABSTRACT_CORNERS); do \
 		ABSTRACT_CORNER=$$corner $(call run_flow,fc_port,flow/abstract.tcl,$(BUILD)/fc_port/abstract_$$corner.log) || exit 1; \
 	done
 
-$(eval $(call level_rules,fc_port,,))
-$(eval $(call level_rules,fcoe_adapter,$(ABSTRACT_VIEWS),fc_port))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level),$($(level)_MACRO_VIEWS),$($(level)_BLACKBOXES))))
 
 # ECO ROUNDS
 # make eco-LEVEL ECO_STAGE=4_cts saves 4_cts_eco beside the stage it starts from
@@ -90,7 +87,7 @@ eco-%: FORCE
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
-abstract: $(ABSTRACT_VIEWS)
+abstract: $(fc_port_VIEWS)
 
 # CI FLOW
 # The partition through global placement, whose checks stop it on an unconstrained

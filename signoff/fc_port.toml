@@ -17,6 +17,11 @@ sdc = ["constraints/fc_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/fc_port.shift.sdc"]
 
+# MACROS
+# The partition is tested where it stands in the top's bench, among the top's SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
 # PORT BUDGETS
 # Derived from the top's: FC pins add the top's strip buffer and wire to its budgets, and
 # core_clk signals cross the boundary flop to flop.
