@@ -201,7 +201,7 @@ module fc_port #(
     .fc_rx_ctrl       (fc_rx_ctrl),
     .fc_rx_valid      (fc_rx_valid),
     .out_valid        (rx_valid),
-    .out_ready        (rx_ready),
+    .out_ready        (rx_fifo_ready),
     .out_words        (rx_words),
     .out_lanes        (rx_lanes),
     .out_start        (rx_start),
@@ -219,6 +219,19 @@ module fc_port #(
     .rx_link_up       (rx_link_up)
   );
 
+  // RECEIVE DRAIN
+  // The top holds enc_ready low while the port flushes, so nothing can leave the
+  // encapsulation pipeline then. The pipeline is cleared instead and receive entries
+  // are discarded, so that no frame from before a link reset reaches the top after it.
+  logic drain;
+  logic pipe_rst_n;
+  logic encap_valid;
+  logic rx_fifo_ready;
+
+  assign pipe_rst_n    = core_rst_sync_n && !drain;
+  assign encap_valid   = rx_valid && !drain;
+  assign rx_fifo_ready = rx_ready || drain;
+
   // ENCAPSULATION
   logic         beat_valid;
   logic         beat_ready;
@@ -234,9 +247,9 @@ module fc_port #(
 
   encap u_encap (
     .clk          (core_root),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (pipe_rst_n),
     .scan_en      (scan_en),
-    .in_valid     (rx_valid),
+    .in_valid     (encap_valid),
     .in_ready     (rx_ready),
     .in_words     (rx_words),
     .in_lanes     (rx_lanes),
@@ -264,7 +277,7 @@ module fc_port #(
   // The output register of the FCS generator is the boundary flop of enc_*
   fcs_gen u_fcs_gen (
     .clk          (core_root),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (pipe_rst_n),
     .scan_en      (scan_en),
     .in_valid     (beat_valid),
     .in_ready     (beat_ready),
@@ -289,13 +302,15 @@ module fc_port #(
   // RECEIVE ERROR COUNTS
   // Each bad frame counts once, when its last entry leaves the receive FIFO. A frame
   // cut by a receive reset is closed by encap on the same condition as here and counts
-  // as a length error.
+  // as a length error. Frames discarded by the drain are not counted.
   logic rx_open;
+  logic rx_leave;
   logic rx_take;
   logic rx_cut;
 
-  assign rx_take = rx_valid && rx_ready;
-  assign rx_cut  = rx_open && rx_ready && !rx_valid && !rx_core_link_up;
+  assign rx_leave = rx_valid && rx_fifo_ready;
+  assign rx_take  = rx_leave && !drain;
+  assign rx_cut   = rx_open && rx_ready && !rx_valid && !rx_core_link_up && !drain;
 
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n) begin
@@ -303,11 +318,11 @@ module fc_port #(
       rx_crc_count    <= 1'b0;
       rx_length_count <= 1'b0;
     end else begin
-      if (rx_take && rx_end)
+      if (rx_leave && rx_end)
         rx_open <= 1'b0;
-      else if (rx_take && rx_start)
+      else if (rx_leave && rx_start)
         rx_open <= 1'b1;
-      else if (rx_cut)
+      else if (!rx_core_link_up && (rx_cut || drain))
         rx_open <= 1'b0;
       rx_crc_count    <= rx_take && rx_end && rx_crc_error;
       rx_length_count <= (rx_take && rx_end && rx_length_error) || rx_cut;
@@ -437,7 +452,9 @@ module fc_port #(
   // side has repaid the credit of every frame lost with the buffer. A link reset
   // raises enc_flush until both FC domains are up again and the top acknowledges
   // with enc_flushed that the port holds nothing; enc_flush then falls, and the
-  // link starts when enc_flushed falls in turn.
+  // link starts when enc_flushed falls in turn. A transmit reset also restarts the
+  // ledger in repayment, which answers frames as they arrive, so the flush waits for
+  // repay_done too.
   typedef enum logic [2:0] {
     WAIT_LINK,
     WAIT_SETTLE,
@@ -489,7 +506,7 @@ module fc_port #(
             enc_flush  <= 1'b1;
           end
         FLUSH:
-          if (links_up && enc_flushed_q && !encap_busy && !fcs_gen_busy) begin
+          if (links_up && enc_flushed_q && !rx_open && state_time == 5'd31 && repay_done_sync) begin
             state      <= RELEASE;
             state_time <= '0;
             enc_flush  <= 1'b0;
@@ -505,6 +522,16 @@ module fc_port #(
           end
       endcase
     end
+  end
+
+  // The drain lasts at least 31 cycles, longer than a frame the receive side took just
+  // before it saw the hold needs to show its first entry here (about 20 cycles), and
+  // then until that frame's last entry has left.
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n)
+      drain <= 1'b0;
+    else
+      drain <= (state == FLUSH);
   end
 
   assign core_hold   = (state != RUN);
