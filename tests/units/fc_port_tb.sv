@@ -122,45 +122,50 @@ module fc_port_tb;
 
   // TOP MODEL: ENCAPSULATION BUFFER
   // Stores each frame and frees it after a while with credit_return, unless a
-  // flush discards it; enc_flushed is the four-phase acknowledge.
+  // flush discards it. As in the top, enc_ready is low while the port flushes,
+  // beats are dropped while enc_flush is seen, and enc_flushed is the four-phase
+  // acknowledge. With free_bad set a bad frame is freed at its last beat.
   int  stored = 0;
   int  enc_frames = 0;
   int  free_timer = 0;
   int  free_after = 40;
   int  burst_left = 0;
+  int  returns_pending = 0;
+  logic free_bad = 1'b0;
   logic flush_seen = 1'b0;
   logic enc_open = 1'b0;
-  logic [1:0] return_queue = '0;
 
   always @(posedge core_clk) begin
     credit_return <= 1'b0;
     flush_seen    <= enc_flush;
-    enc_ready     <= core_rst_n;
+    enc_ready     <= core_rst_n && !flush_seen;
     if (!core_rst_n) begin
-      stored      = 0;
-      enc_open    = 1'b0;
-      enc_flushed <= 1'b0;
+      stored          = 0;
+      returns_pending = 0;
+      enc_open        = 1'b0;
+      enc_flushed     <= 1'b0;
     end else begin
-      if (enc_valid) begin
+      if (enc_valid && !enc_flush) begin
         if (enc_sop) enc_open = 1'b1;
         if (enc_eop) begin
           enc_open = 1'b0;
-          if (!flush_seen) begin
+          enc_frames++;
+          if (free_bad && enc_bad)
+            returns_pending++;
+          else
             stored++;
-            enc_frames++;
-          end
         end
       end
-      if (flush_seen) begin
-        stored = 0;
+      if (enc_flush) begin
+        stored          = 0;
+        returns_pending = 0;
+        enc_open        = 1'b0;
       end else if (stored != 0) begin
         free_timer++;
         if (burst_left != 0 || free_timer >= free_after) begin
           free_timer = 0;
           stored--;
-          credit_return <= 1'b1;
-          if (return_timing)
-            return_times.push_back($realtime);
+          returns_pending++;
           if (burst_left != 0)
             burst_left--;
           else if (return_timing) begin
@@ -171,7 +176,13 @@ module fc_port_tb;
             burst_left = stored;
         end
       end
-      enc_flushed <= flush_seen && stored == 0 && !enc_open;
+      if (returns_pending != 0) begin
+        returns_pending--;
+        credit_return <= 1'b1;
+        if (return_timing)
+          return_times.push_back($realtime);
+      end
+      enc_flushed <= enc_flush && stored == 0 && !enc_valid;
     end
   end
 
@@ -388,14 +399,16 @@ module fc_port_tb;
       tries++;
     end
     if (status[3:0] != 4'b0111) begin
-      $display("UNIT FAIL link never started, STATUS %h", status);
+      $display("UNIT FAIL link never started, STATUS %h, link state %0d, encap busy %b, FCS generator busy %b",
+               status, dut.state, dut.encap_busy, dut.fcs_gen_busy);
       errors++;
     end
   endtask
 
   task automatic wait_quiet(input string what);
     int tries = 0;
-    while ((far_rrdy != far_sent || far_owed != 0 || far_words_left != 0 || stored != 0) && tries < 20000) begin
+    while ((far_rrdy != far_sent || far_owed != 0 || far_words_left != 0 || stored != 0 || returns_pending != 0)
+           && tries < 20000) begin
       @(posedge core_clk);
       tries++;
     end
@@ -403,6 +416,48 @@ module fc_port_tb;
       $display("UNIT FAIL %s: %0d frames sent, %0d R_RDYs back", what, far_sent, far_rrdy);
       errors++;
     end
+  endtask
+
+  // After a link reset the far end starts afresh with full credit once STATUS shows
+  // the link up, so an R_RDY for a frame from before the reset shows as one too many.
+  task automatic restart_far_end(input string what);
+    wait_link_up();
+    far_words_left = 0;
+    far_owed    = 0;
+    far_credit  = 3;
+    far_sent    = 0;
+    far_rrdy    = 0;
+    far_enabled = 1'b1;
+    repeat (1500) @(posedge core_clk);
+    far_enabled = 0;
+    wait_quiet(what);
+    $display("%s: %0d frames in, %0d R_RDYs", what, far_sent, far_rrdy);
+  endtask
+
+  task automatic wait_flush_start(input string what);
+    int tries = 0;
+    while (!enc_flush && tries < 2000) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    if (!enc_flush) begin
+      $display("UNIT FAIL %s: no enc_flush", what);
+      errors++;
+    end
+  endtask
+
+  // Waits until a frame is part way out on enc and the receive FIFO holds more
+  task automatic wait_frames_inside();
+    int tries = 0;
+    while (!(enc_valid && !enc_eop && dut.rx_valid) && tries < 5000) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    if (tries == 5000) begin
+      $display("UNIT FAIL no frame on enc with the receive FIFO busy");
+      errors++;
+    end
+    repeat ($urandom_range(3)) @(posedge core_clk);
   endtask
 
   // UNKNOWN OUTPUTS
@@ -528,19 +583,98 @@ module fc_port_tb;
     repeat (20) @(posedge rx_clk);
     @(negedge rx_clk);
     rx_rst_n = 1'b1;
-    wait (enc_flush);
-    wait_link_up();
-    repeat (50) @(posedge tx_clk);
-    far_words_left = 0;
-    far_owed    = 0;
-    far_credit  = 3;
-    far_sent    = 0;
-    far_rrdy    = 0;
-    far_enabled = 1'b1;
-    repeat (3000) @(posedge core_clk);
-    far_enabled = 1'b0;
-    wait_quiet("link reset");
-    $display("link reset: %0d frames in, %0d R_RDYs", far_sent, far_rrdy);
+    wait_flush_start("link reset");
+    restart_far_end("link reset");
+
+    // Core reset with a frame arriving at once, in the first core cycle after the
+    // reset in round 0 and later in the others, each bad frame freed at its last beat
+    free_bad = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat ($urandom_range(4, 40)) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      if (round != 0)
+        repeat (16 * round + $urandom_range(15)) @(posedge core_clk);
+      far_enabled = 1'b1;
+      repeat (600) @(posedge core_clk);
+      far_enabled = 1'b0;
+      wait_quiet($sformatf("core reset round %0d, bad frames freed at once", round));
+    end
+    free_bad = 1'b0;
+    $display("core reset, bad frames freed at once: %0d frames in, %0d R_RDYs", far_sent, far_rrdy);
+
+    // Core reset while the transmit link is down: inside the transmit reset, during
+    // the flush after it, and overlapping its end
+    for (int variant = 0; variant < 3; variant++) begin
+      far_enabled = 1'b1;
+      repeat (300) @(posedge core_clk);
+      far_enabled = 1'b0;
+      @(negedge tx_clk);
+      tx_rst_n = 1'b0;
+      repeat (20) @(posedge tx_clk);
+      case (variant)
+        0: begin
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (30) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          repeat (200) @(posedge core_clk);
+          @(negedge tx_clk);
+          tx_rst_n = 1'b1;
+        end
+        1: begin
+          @(negedge tx_clk);
+          tx_rst_n = 1'b1;
+          wait_flush_start("core reset in the flush");
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (30) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+        default: begin
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (30) @(posedge core_clk);
+          @(negedge tx_clk);
+          tx_rst_n = 1'b1;
+          repeat (5) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      endcase
+      repeat (20) @(posedge core_clk);
+      restart_far_end($sformatf("core reset with the transmit link down, variant %0d", variant));
+    end
+
+    // Link resets with a frame part way out on enc and more in the receive FIFO,
+    // on the receive side in even rounds and the transmit side in odd ones
+    for (int round = 0; round < 8; round++) begin
+      far_enabled = 1'b1;
+      repeat ($urandom_range(100, 300)) @(posedge core_clk);
+      wait_frames_inside();
+      if (round % 2 == 0) begin
+        @(negedge rx_clk);
+        rx_rst_n       = 1'b0;
+        far_enabled    = 1'b0;
+        far_words_left = 0;
+        repeat (20) @(posedge rx_clk);
+        @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+      end else begin
+        @(negedge tx_clk);
+        tx_rst_n    = 1'b0;
+        far_enabled = 1'b0;
+        repeat (20) @(posedge tx_clk);
+        @(negedge tx_clk);
+        tx_rst_n = 1'b1;
+      end
+      wait_flush_start("link reset with frames inside");
+      restart_far_end($sformatf("link reset with frames inside, round %0d", round));
+    end
 
     errors += unknown_samples;
     if (errors == 0)
