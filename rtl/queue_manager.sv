@@ -63,6 +63,8 @@ module queue_manager #(
   localparam int CELLS  = 128;
   localparam int REGION = CELLS / WRITERS;
   localparam int REGION_BITS = $clog2(REGION);
+  localparam int WRITER_QUEUES = 32 / WRITERS;   // writer i links only queues of its own port
+  localparam int WRITER_QUEUE_BITS = $clog2(WRITER_QUEUES);
 
   logic [CELLS-1:0]       free_map;
   logic [CELLS-1:0][6:0]  next_cell;
@@ -129,29 +131,32 @@ module queue_manager #(
 
   // ALLOCATION
   // Each writer holds a free cell of its region ready in a register, so a take
-  // writes the SRAM row without waiting for a search of the free map. The next
-  // one is searched among the other free cells while the present one is offered.
+  // writes the SRAM row without waiting for a search of the free map. The spare
+  // stays until it is taken, so one search of the other free cells serves both
+  // a take and an empty spare.
   for (genvar i = 0; i < WRITERS; i++) begin : g_alloc
     logic [REGION-1:0]      region_free;
     logic [REGION-1:0]      region_other;
     logic [REGION_BITS-1:0] spare;
     logic                   spare_valid;
+    logic [REGION_BITS-1:0] search;
 
     assign region_free  = free_map[i*REGION +: REGION];
-    assign region_other = region_free & ~(REGION'(1) << spare);
+    assign region_other = region_free & ~({{(REGION-1){1'b0}}, spare_valid} << spare);
+    assign search       = lowest_free(region_other);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         spare       <= '0;
         spare_valid <= 1'b1;
-      end else if (take[i]) begin
-        spare       <= lowest_free(region_other);
+      end else if (take[i] || !spare_valid) begin
+        spare       <= search;
         spare_valid <= |region_other;
-      end else begin
-        spare       <= lowest_free(region_free);
-        spare_valid <= |region_free;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !spare_valid || region_free[spare])
+      else $error("writer %0d offers a spare cell that is not free", i);
 
     if (WRITERS == 1) begin : g_whole
       assign alloc_cell[i] = 7'(spare);
@@ -185,15 +190,21 @@ module queue_manager #(
   end
 
   // CELL COUNTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writer_cells <= '0;
-    end else begin
-      for (int i = 0; i < WRITERS; i++) begin
-        writer_cells[i] <= writer_cells[i] + 8'(take[i]) - 8'(region_access[i]) - 8'(region_walk[i])
-                           - 8'(region_drop[i]);
+  localparam int HELD_BITS = $clog2(REGION + 1);
+
+  for (genvar i = 0; i < WRITERS; i++) begin : g_count
+    logic [HELD_BITS-1:0] held;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= held + HELD_BITS'(take[i]) - HELD_BITS'(region_access[i]) - HELD_BITS'(region_walk[i])
+                - HELD_BITS'(region_drop[i]);
       end
     end
+
+    assign writer_cells[i] = 8'(held);
   end
 
   // Takes reach the free count and the occupancy one cycle later, from
@@ -260,7 +271,7 @@ module queue_manager #(
   logic [WRITERS-1:0][6:0]  mark_cell_q;
   logic [WRITERS-1:0][10:0] mark_info_q;
   logic [WRITERS-1:0]       link_q;
-  logic [WRITERS-1:0][4:0]  link_queue_q;
+  logic [WRITERS-1:0][WRITER_QUEUE_BITS-1:0] link_queue_q;
   logic [WRITERS-1:0][6:0]  link_first_q;
   logic [WRITERS-1:0][6:0]  link_last_q;
 
@@ -281,7 +292,9 @@ module queue_manager #(
     chain_cell_q     <= alloc_cell;
     mark_cell_q      <= mark_cell;
     mark_info_q      <= mark_info;
-    link_queue_q     <= link_queue;
+    for (int i = 0; i < WRITERS; i++) begin
+      link_queue_q[i] <= link_queue[i][WRITER_QUEUE_BITS-1:0];
+    end
     link_first_q     <= link_first;
     link_last_q      <= link_last;
   end
@@ -292,30 +305,37 @@ module queue_manager #(
   logic [31:0] queue_empty_now;
 
   // A take's chain and a link of one writer never meet in one cycle: a chain
-  // needs a ninth beat of a frame that starts after the linked frame's end.
+  // needs a ninth beat of a frame that starts after the linked frame's end. So
+  // each writer writes at most one entry a cycle, at one address.
+  logic [WRITERS-1:0]      next_enable;
+  logic [WRITERS-1:0][6:0] next_address;
   logic [WRITERS-1:0][6:0] next_write;
 
   for (genvar i = 0; i < WRITERS; i++) begin : g_next_write
-    assign next_write[i] = chain_q[i] ? chain_cell_q[i] : link_first_q[i];
+    logic [WRITER_QUEUE_BITS-1:0]     own_queue;
+    logic [WRITER_QUEUES-1:0][6:0]    own_tails;
+    logic [WRITER_QUEUES-1:0]         own_empty;
+
+    assign own_queue = link_queue_q[i];
+    assign own_tails = queue_tail[i*WRITER_QUEUES +: WRITER_QUEUES];
+    assign own_empty = queue_empty_now[i*WRITER_QUEUES +: WRITER_QUEUES];
+
+    assign next_enable[i]  = chain_q[i] || (link_q[i] && !own_empty[own_queue]);
+    assign next_address[i] = chain_q[i] ? chain_previous_q[i] : own_tails[own_queue];
+    assign next_write[i]   = chain_q[i] ? chain_cell_q[i] : link_first_q[i];
   end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
     localparam int OWNER = c / REGION;
 
-    logic        chain_hit;
-    logic        link_hit;
     logic        next_clock;
     logic        info_clock;
     logic [6:0]  next_entry;
     logic [10:0] info_entry;
 
-    assign chain_hit = chain_q[OWNER] && chain_previous_q[OWNER] == 7'(c);
-    assign link_hit  = link_q[OWNER] && !queue_empty_now[link_queue_q[OWNER]]
-                       && queue_tail[link_queue_q[OWNER]] == 7'(c);
-
     clock_gate u_next_gate (
       .clk_in      (clk),
-      .enable      (chain_hit || link_hit),
+      .enable      (next_enable[OWNER] && next_address[OWNER] == 7'(c)),
       .test_enable (scan_en),
       .clk_out     (next_clock)
     );
@@ -341,25 +361,16 @@ module queue_manager #(
 
   // QUEUES
   for (genvar q = 0; q < 32; q++) begin : g_queue
+    localparam int LINKER = q / WRITER_QUEUES;
+
     logic advance_hit;
     logic advance_empty;
     logic link_hit;
-    int   linker;
 
     assign advance_hit   = access && access_advance && access_queue == 5'(q);
     assign advance_empty = advance_hit && access_cell == queue_tail[q];
     assign queue_empty_now[q] = !queue_ready[q] || advance_empty;
-
-    always_comb begin
-      link_hit = 1'b0;
-      linker   = 0;
-      for (int i = 0; i < WRITERS; i++) begin
-        if (link_q[i] && link_queue_q[i] == 5'(q)) begin
-          link_hit = 1'b1;
-          linker   = i;
-        end
-      end
-    end
+    assign link_hit      = link_q[LINKER] && link_queue_q[LINKER] == WRITER_QUEUE_BITS'(q);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -384,7 +395,7 @@ module queue_manager #(
     );
 
     always_ff @(posedge head_clock) begin
-      head_entry <= (link_hit && queue_empty_now[q]) ? link_first_q[linker] : access_next;
+      head_entry <= (link_hit && queue_empty_now[q]) ? link_first_q[LINKER] : access_next;
     end
 
     clock_gate u_tail_gate (
@@ -395,7 +406,7 @@ module queue_manager #(
     );
 
     always_ff @(posedge tail_clock) begin
-      tail_entry <= link_last_q[linker];
+      tail_entry <= link_last_q[LINKER];
     end
 
     assign queue_head[q] = head_entry;
@@ -403,60 +414,90 @@ module queue_manager #(
   end
 
   // OCCUPANCY AND XOFF
+  // Thresholds are kept for one writer, whose takes step one queue at a time.
   if (THRESHOLDS != 0) begin : g_occupancy
-    // Thresholds one below and one above are kept in registers, so the compare
-    // runs on the present occupancy in parallel with the increment and only a
-    // final select waits for the take and release decisions.
-    logic [7:0] xoff_below, xoff_exact, xoff_above;
-    logic [7:0] xon_below, xon_exact, xon_above;
+    // Every queue compares its present count with the thresholds, and a step of
+    // one corrects the result: up by one reaches a threshold one above, down by
+    // one leaves a threshold met exactly. Only the taking writer's queue can step
+    // up, so its equality tests are made once on that queue's count, early, from
+    // the registered take. The compares see no late input.
+    logic [7:0]       xoff_exact;
+    logic [7:0]       xon_exact;
+    logic [7:0]       xoff_below;
+    logic [7:0]       xon_below;
     logic [31:0][7:0] occupancy;
+    logic [31:0]      grow;
+    logic [31:0]      shrink;
+    logic [7:0]       grow_occupancy;
+    logic             grow_meets_xoff;
+    logic             grow_meets_xon;
 
     always_ff @(posedge clk) begin
-      xoff_below <= (xoff_cells == 8'd0) ? 8'd0 : xoff_cells - 8'd1;
       xoff_exact <= xoff_cells;
-      xoff_above <= (xoff_cells == 8'hFF) ? 8'hFF : xoff_cells + 8'd1;
-      xon_below  <= (xon_cells == 8'd0) ? 8'd0 : xon_cells - 8'd1;
       xon_exact  <= xon_cells;
-      xon_above  <= (xon_cells == 8'hFF) ? 8'hFF : xon_cells + 8'd1;
+      xoff_below <= xoff_cells - 8'd1;
+      xon_below  <= xon_cells - 8'd1;
     end
 
-    for (genvar q = 0; q < 32; q++) begin : g_queue_count
-      logic grow;
-      logic shrink;
-      logic reach_xoff;
-      logic reach_xon;
-
-      always_comb begin
-        grow = 1'b0;
-        for (int i = 0; i < WRITERS; i++) begin
-          if (taken[i] && taken_queue[i] == 5'(q)) begin
-            grow = 1'b1;
-          end
+    always_comb begin
+      grow           = '0;
+      grow_occupancy = '0;
+      for (int i = 0; i < WRITERS; i++) begin
+        if (taken[i]) begin
+          grow[taken_queue[i]] = 1'b1;
+          grow_occupancy       = occupancy[taken_queue[i]];
         end
       end
+    end
 
-      assign shrink = access && access_release && access_queue == 5'(q);
+    assign shrink = (access && access_release) ? 32'(1) << access_queue : 32'd0;
+
+    // A zero threshold is met at any count, so the step up needs no test there.
+    assign grow_meets_xoff = grow_occupancy == xoff_below;
+    assign grow_meets_xon  = grow_occupancy == xon_below;
+
+    for (genvar q = 0; q < 32; q++) begin : g_queue_count
+      logic at_xoff;
+      logic at_xon;
+      logic above_xoff;
+      logic above_xon;
+      logic reach_xoff;
+      logic reach_xon;
+      logic [7:0] count;
+
+      assign at_xoff    = count >= xoff_exact;
+      assign at_xon     = count >= xon_exact;
+      assign above_xoff = at_xoff && count != xoff_exact;
+      assign above_xon  = at_xon && count != xon_exact;
 
       always_comb begin
-        if (grow && !shrink) begin
-          reach_xoff = occupancy[q] >= xoff_below;
-          reach_xon  = occupancy[q] >= xon_below;
-        end else if (shrink && !grow) begin
-          reach_xoff = occupancy[q] >= xoff_above;
-          reach_xon  = occupancy[q] >= xon_above;
+        if (grow[q] && !shrink[q]) begin
+          reach_xoff = at_xoff || grow_meets_xoff;
+          reach_xon  = at_xon || grow_meets_xon;
+        end else if (shrink[q] && !grow[q]) begin
+          reach_xoff = above_xoff;
+          reach_xon  = above_xon;
         end else begin
-          reach_xoff = occupancy[q] >= xoff_exact;
-          reach_xon  = occupancy[q] >= xon_exact;
+          reach_xoff = at_xoff;
+          reach_xon  = at_xon;
         end
       end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          occupancy[q]  <= '0;
+          count <= '0;
+        end else begin
+          count <= grow[q] ? count + 8'd1 - 8'(shrink[q]) : count - 8'(shrink[q]);
+        end
+      end
+
+      assign occupancy[q] = count;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
           queue_xoff[q] <= 1'b0;
           queue_full[q] <= 1'b0;
         end else begin
-          occupancy[q]  <= grow ? occupancy[q] + 8'd1 - 8'(shrink) : occupancy[q] - 8'(shrink);
           queue_full[q] <= reach_xoff;
           if (reach_xoff) begin
             queue_xoff[q] <= 1'b1;
@@ -465,7 +506,15 @@ module queue_manager #(
           end
         end
       end
+
+      // The full flag is the compare after the step, at the thresholds of that cycle
+      assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && $stable(xoff_exact) |->
+        queue_full[q] == (occupancy[q] >= xoff_exact))
+        else $error("queue %0d full flag differs from its occupancy", q);
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(|shrink) || occupancy[access_queue] != 8'd0)
+      else $error("a cell released from an empty queue count");
   end else begin : g_no_occupancy
     assign queue_xoff = '0;
     assign queue_full = '0;
@@ -491,6 +540,9 @@ module queue_manager #(
       else $error("writer %0d frees one cell twice", i);
     assert property (@(posedge clk) disable iff (!rst_n) !(chain_q[i] && link_q[i]))
       else $error("writer %0d chains and links in one cycle", i);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !link[i] || int'(link_queue[i]) / WRITER_QUEUES == i)
+      else $error("writer %0d links a queue of another writer", i);
   end
 
 endmodule

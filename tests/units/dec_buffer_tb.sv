@@ -245,8 +245,9 @@ module dec_buffer_tb;
       in_frame[p] = 1'b0;
     end
     repeat (5) @(posedge clk);
-    rst_n = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;   // between edges, so that no gated register sees it change at an edge
+    @(negedge clk);
     if (!ing_ready) begin
       $display("UNIT FAIL ingress not ready after reset");
       errors++;

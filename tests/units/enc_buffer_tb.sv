@@ -293,7 +293,8 @@ module enc_buffer_tb;
       sent_frames[p] = 0;
     end
     repeat (5) @(posedge clk);
-    rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;   // between edges, so that no gated register sees it change at an edge
 
     // Mixed sizes from every port with bad frames
     for (int n = 0; n < 40; n++) begin
