@@ -416,11 +416,14 @@ module queue_manager #(
   // OCCUPANCY AND XOFF
   // Thresholds are kept for one writer, whose takes step one queue at a time.
   if (THRESHOLDS != 0) begin : g_occupancy
-    // Every queue compares its present count with the thresholds, and a step of
-    // one corrects the result: up by one reaches a threshold one above, down by
-    // one leaves a threshold met exactly. Only the taking writer's queue can step
-    // up, so its equality tests are made once on that queue's count, early, from
-    // the registered take. The compares see no late input.
+    // Releases reach the occupancy one cycle after the access, from registers,
+    // as takes do. At most one queue then steps up and one steps down in a
+    // cycle, so both new counts and their threshold tests are formed once, and
+    // each queue loads one of them. Every queue compares its present count with
+    // the thresholds, and the step corrects the result: up by one reaches a
+    // threshold one above, down by one leaves a threshold met exactly.
+    logic             released;
+    logic [4:0]       released_queue;
     logic [7:0]       xoff_exact;
     logic [7:0]       xon_exact;
     logic [7:0]       xoff_below;
@@ -429,65 +432,79 @@ module queue_manager #(
     logic [31:0]      grow;
     logic [31:0]      shrink;
     logic [7:0]       grow_occupancy;
+    logic [7:0]       shrink_occupancy;
+    logic [7:0]       grow_count;
+    logic [7:0]       shrink_count;
     logic             grow_meets_xoff;
     logic             grow_meets_xon;
+    logic             shrink_leaves_xoff;
+    logic             shrink_leaves_xon;
 
     always_ff @(posedge clk) begin
-      xoff_exact <= xoff_cells;
-      xon_exact  <= xon_cells;
-      xoff_below <= xoff_cells - 8'd1;
-      xon_below  <= xon_cells - 8'd1;
-    end
-
-    always_comb begin
-      grow           = '0;
-      grow_occupancy = '0;
-      for (int i = 0; i < WRITERS; i++) begin
-        if (taken[i]) begin
-          grow[taken_queue[i]] = 1'b1;
-          grow_occupancy       = occupancy[taken_queue[i]];
-        end
+      if (!rst_n) begin
+        released <= 1'b0;
+      end else begin
+        released <= access && access_release;
       end
     end
 
-    assign shrink = (access && access_release) ? 32'(1) << access_queue : 32'd0;
+    always_ff @(posedge clk) begin
+      released_queue <= access_queue;
+      xoff_exact     <= xoff_cells;
+      xon_exact      <= xon_cells;
+      xoff_below     <= xoff_cells - 8'd1;
+      xon_below      <= xon_cells - 8'd1;
+    end
+
+    assign grow             = taken[0] ? 32'(1) << taken_queue[0] : 32'd0;
+    assign shrink           = released ? 32'(1) << released_queue : 32'd0;
+    assign grow_occupancy   = occupancy[taken_queue[0]];
+    assign shrink_occupancy = occupancy[released_queue];
+    assign grow_count       = grow_occupancy + 8'd1;
+    assign shrink_count     = shrink_occupancy - 8'd1;
 
     // A zero threshold is met at any count, so the step up needs no test there.
-    assign grow_meets_xoff = grow_occupancy == xoff_below;
-    assign grow_meets_xon  = grow_occupancy == xon_below;
+    assign grow_meets_xoff    = grow_occupancy == xoff_below;
+    assign grow_meets_xon     = grow_occupancy == xon_below;
+    assign shrink_leaves_xoff = shrink_occupancy == xoff_exact;
+    assign shrink_leaves_xon  = shrink_occupancy == xon_exact;
 
     for (genvar q = 0; q < 32; q++) begin : g_queue_count
-      logic at_xoff;
-      logic at_xon;
-      logic above_xoff;
-      logic above_xon;
-      logic reach_xoff;
-      logic reach_xon;
+      logic       at_xoff;
+      logic       at_xon;
+      logic       reach_xoff;
+      logic       reach_xon;
+      logic       count_clock;
       logic [7:0] count;
 
-      assign at_xoff    = count >= xoff_exact;
-      assign at_xon     = count >= xon_exact;
-      assign above_xoff = at_xoff && count != xoff_exact;
-      assign above_xon  = at_xon && count != xon_exact;
+      assign at_xoff = count >= xoff_exact;
+      assign at_xon  = count >= xon_exact;
 
       always_comb begin
         if (grow[q] && !shrink[q]) begin
           reach_xoff = at_xoff || grow_meets_xoff;
           reach_xon  = at_xon || grow_meets_xon;
         end else if (shrink[q] && !grow[q]) begin
-          reach_xoff = above_xoff;
-          reach_xon  = above_xon;
+          reach_xoff = at_xoff && !shrink_leaves_xoff;
+          reach_xon  = at_xon && !shrink_leaves_xon;
         end else begin
           reach_xoff = at_xoff;
           reach_xon  = at_xon;
         end
       end
 
-      always_ff @(posedge clk) begin
+      clock_gate u_count_gate (
+        .clk_in      (clk),
+        .enable      (!rst_n || grow[q] != shrink[q]),
+        .test_enable (scan_en),
+        .clk_out     (count_clock)
+      );
+
+      always_ff @(posedge count_clock) begin
         if (!rst_n) begin
           count <= '0;
         end else begin
-          count <= grow[q] ? count + 8'd1 - 8'(shrink[q]) : count - 8'(shrink[q]);
+          count <= grow[q] ? grow_count : shrink_count;
         end
       end
 
@@ -513,7 +530,7 @@ module queue_manager #(
         else $error("queue %0d full flag differs from its occupancy", q);
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(|shrink) || occupancy[access_queue] != 8'd0)
+    assert property (@(posedge clk) disable iff (!rst_n) !released || shrink_occupancy != 8'd0)
       else $error("a cell released from an empty queue count");
   end else begin : g_no_occupancy
     assign queue_xoff = '0;
