@@ -331,7 +331,7 @@ module dec_buffer (
   logic [3:0]        read_issue;
   logic [3:0][7:0]   read_row;
   logic [1:0]        grant_turn;
-  logic [3:0][255:0] bank_read_data;
+  logic [3:0][255:0] bank_read_data_n;
   logic [3:0]        bank_read_valid;
 
   for (genvar p = 0; p < 4; p++) begin : g_reader
@@ -483,7 +483,7 @@ module dec_buffer (
     logic         land_eop;
     logic [4:0]   land_empty;
     logic         output_clock;
-    logic [255:0] output_data;
+    logic [255:0] output_data_n;   // complement, as read
     logic         output_sop;
     logic         output_eop;
     logic [4:0]   output_empty;
@@ -515,13 +515,13 @@ module dec_buffer (
     );
 
     always_ff @(posedge output_clock) begin
-      output_data  <= bank_read_data[land_pair];
-      output_sop   <= land_sop;
-      output_eop   <= land_eop;
-      output_empty <= land_empty;
+      output_data_n <= bank_read_data_n[land_pair];
+      output_sop    <= land_sop;
+      output_eop    <= land_eop;
+      output_empty  <= land_empty;
     end
 
-    assign dec_data[p]  = output_data;
+    assign dec_data[p]  = ~output_data_n;
     assign dec_sop[p]   = output_sop;
     assign dec_eop[p]   = output_eop;
     assign dec_empty[p] = output_empty;
@@ -592,7 +592,7 @@ module dec_buffer (
       .request_row   (fabric_write ? write_row : read_row[owner]),
       .request_data  (ing_data),
       .request_tag   (owner),
-      .read_data     (bank_read_data[q]),
+      .read_data_n   (bank_read_data_n[q]),
       .read_valid    (bank_read_valid[q]),
       .read_tag      (tag_unused)
     );

@@ -638,7 +638,7 @@ module enc_buffer (
   end
 
   // BANK PAIRS
-  logic [3:0][255:0] bank_read_data;
+  logic [3:0][255:0] bank_read_data_n;
   logic [3:0]        bank_read_valid;
 
   for (genvar q = 0; q < 4; q++) begin : g_bank
@@ -661,7 +661,7 @@ module enc_buffer (
       .request_row   (port_write ? write_row[owner] : read_row),
       .request_data  (write_data[owner]),
       .request_tag   (1'b0),
-      .read_data     (bank_read_data[q]),
+      .read_data_n   (bank_read_data_n[q]),
       .read_valid    (bank_read_valid[q]),
       .read_tag      (tag_unused)
     );
@@ -704,7 +704,7 @@ module enc_buffer (
 
   for (genvar e = 0; e < 3; e++) begin : g_out
     logic         entry_clock;
-    logic [255:0] entry_data;
+    logic [255:0] entry_data_n;   // complement, as read
     logic         entry_sop;
     logic         entry_eop;
     logic [4:0]   entry_empty;
@@ -717,13 +717,13 @@ module enc_buffer (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data  <= bank_read_data[land_pair];
-      entry_sop   <= land_sop;
-      entry_eop   <= land_eop;
-      entry_empty <= land_empty;
+      entry_data_n <= bank_read_data_n[land_pair];
+      entry_sop    <= land_sop;
+      entry_eop    <= land_eop;
+      entry_empty  <= land_empty;
     end
 
-    assign out_data[e]  = entry_data;
+    assign out_data[e]  = ~entry_data_n;
     assign out_sop[e]   = entry_sop;
     assign out_eop[e]   = entry_eop;
     assign out_empty[e] = entry_empty;
