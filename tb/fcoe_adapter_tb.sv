@@ -1307,6 +1307,13 @@ module fcoe_adapter_tb;
                                                credit_wait_cycles[2] + credit_wait_cycles[3]);
     $display("FIGURE frame_beats %0d", frame_beats_max);
     $display("FIGURE tx_gap_excess_cycles %0d", tx_gap_excess_cycles);
+    for (int p = 0; p < 4; p++) begin
+      counter_check(8'(p), PREG_RX_FRAMES, frames, $sformatf("port %0d frames received", p));
+      counter_check(8'(p), PREG_TX_FRAMES, frames, $sformatf("port %0d frames transmitted", p));
+    end
+    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 0, "bad frames freed");
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+    counter_check(CFG_TARGET_TOP, TREG_PFC_TX, pfc_log.size(), "PFC frames sent");
   endtask
 
   // MIXED SIZES
@@ -1645,6 +1652,7 @@ module fcoe_adapter_tb;
     drain(16000);
     if (pfc_log[pfc_log.size()-1].times[0] != 0)
       fail("pause not lifted after the buffer drained");
+    counter_check(CFG_TARGET_TOP, TREG_PFC_RX, 2, "PFC frames taken");
 
     // A lossy priority is dropped, not paused, once its queue is full
     config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hBF);
@@ -1667,6 +1675,7 @@ module fcoe_adapter_tb;
       fail($sformatf("%0d frames dropped at decapsulation, %0d missing at port 2", value, decap_lost[2]));
     if (decap_lost[2] == 0)
       fail("no lossy frame dropped with its queue full");
+    counter_check(CFG_TARGET_TOP, TREG_PFC_TX, pfc_log.size(), "PFC frames sent");
   endtask
 
   // CREDIT
@@ -1882,6 +1891,10 @@ module fcoe_adapter_tb;
         fail($sformatf("waiting request %0d of 4 not answered", k + 1));
     config_waiting.delete();
     counter_check(CFG_TARGET_TOP, TREG_CFG_DROPPED, 6 - answered, "configuration requests dropped");
+    answered = config_result.num();
+    config_read(CFG_TARGET_TOP, TREG_CFG_REQUESTS, value);
+    if (value != 32'(answered) && value != 32'(answered + 1))
+      fail($sformatf("configuration requests %0d, %0d answered before the read", value, answered));
     drain(4000);
   endtask
 
