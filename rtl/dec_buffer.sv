@@ -80,7 +80,6 @@ module dec_buffer (
   logic [4:0]        access_queue;
   logic [6:0]        access_next;
   logic [10:0]       access_info;
-  logic [6:0]        walk_next_unused;
   logic [31:0]       queue_ready;
   logic [31:0][6:0]  queue_head;
   logic [31:0]       queue_full;
@@ -120,11 +119,8 @@ module dec_buffer (
     .access_queue      (access_queue),
     .access_next       (access_next),
     .access_info       (access_info),
-    .walk              (1'b0),
-    .walk_cell         (7'd0),
-    .walk_next         (walk_next_unused),
-    .drop              (1'b0),
-    .drop_cell         (7'd0),
+    .close             (1'b0),
+    .close_free        (1'b0),
     .queue_ready       (queue_ready),
     .queue_head        (queue_head),
     .queue_xoff        (queue_xoff),

@@ -106,11 +106,8 @@ module enc_buffer (
   logic [4:0]        access_queue;
   logic [6:0]        access_next;
   logic [10:0]       access_info;
-  logic [3:0]        walk;
-  logic [3:0][6:0]   walk_cell;
-  logic [3:0][6:0]   walk_next;
+  logic [3:0]        close;
   logic [3:0]        drop;
-  logic [3:0][6:0]   drop_cell;
   logic [31:0]       queue_ready;
   logic [31:0][6:0]  queue_head;
   logic [31:0]       queue_xoff_unused;
@@ -152,11 +149,8 @@ module enc_buffer (
     .access_queue      (access_queue),
     .access_next       (access_next),
     .access_info       (access_info),
-    .walk              (walk),
-    .walk_cell         (walk_cell),
-    .walk_next         (walk_next),
-    .drop              (drop),
-    .drop_cell         (drop_cell),
+    .close             (close),
+    .close_free        (drop),
     .queue_ready       (queue_ready),
     .queue_head        (queue_head),
     .queue_xoff        (queue_xoff_unused),
@@ -322,83 +316,23 @@ module enc_buffer (
     end
 
     // Dropped frames
-    // A frame of one cell is freed at once. A longer one waits for the walker,
-    // which frees a cell a cycle. A frame of m cells has at least 8m - 7 beats,
-    // which take at least as many cycles to arrive as the walker needs for the
-    // frame before it, so one waiting record never overflows.
-    logic       free_credit;
-    logic       record_valid;
-    logic [6:0] record_first;
-    logic [6:0] record_last;
-    logic       record_credit;
-    logic       walk_active;
-    logic [6:0] walk_last;
-    logic       walk_credit;
-    logic       walk_done;
-    logic       immediate_credit;
-    logic       record_new;
-
-    assign record_new = end_drop && cells_after && first_after != cell_after;
+    // The queue manager frees every cell of a dropped frame in the cycle after
+    // its last beat, so its credit leaves in the cycle after that.
+    logic free_credit;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        drop[p]          <= 1'b0;
-        immediate_credit <= 1'b0;
+        drop[p] <= 1'b0;
       end else begin
-        drop[p]          <= end_drop && cells_after && first_after == cell_after;
-        immediate_credit <= end_drop && !cells_after && end_credit;
+        drop[p] <= end_drop;
       end
     end
 
     always_ff @(posedge clk) begin
-      drop_cell[p] <= cell_after;
-      free_credit  <= end_credit;
+      free_credit <= end_credit;
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        record_valid <= 1'b0;
-      end else if (record_new) begin
-        record_valid <= 1'b1;
-      end else if (!walk_active) begin
-        record_valid <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (record_new) begin
-        record_first  <= first_after;
-        record_last   <= cell_after;
-        record_credit <= end_credit;
-      end
-    end
-
-    assign walk[p]   = walk_active;
-    assign walk_done = walk_active && walk_cell[p] == walk_last;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        walk_active <= 1'b0;
-      end else if (!walk_active) begin
-        walk_active <= record_valid;
-      end else if (walk_done) begin
-        walk_active <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!walk_active) begin
-        walk_cell[p] <= record_first;
-        walk_last    <= record_last;
-        walk_credit  <= record_credit;
-      end else begin
-        walk_cell[p] <= walk_next[p];
-      end
-    end
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(record_new && record_valid && walk_active))
-      else $error("port %0d drop record overflow", p);
+    assign close[p] = link[p] || drop[p];
 
     // Credit return
     // Every source is a register, and a second credit in one cycle waits in the
@@ -406,8 +340,7 @@ module enc_buffer (
     logic [2:0] credit_pending;
     logic [2:0] credit_total;
 
-    assign credit_total = credit_pending + 3'(immediate_credit) + 3'(drop[p] && free_credit)
-                          + 3'(walk_done && walk_credit) + 3'(egress_credit[p]);
+    assign credit_total = credit_pending + 3'(drop[p] && free_credit) + 3'(egress_credit[p]);
 
     // The partition restarts credit after a flush, so nothing owed before it is sent.
     always_ff @(posedge clk) begin

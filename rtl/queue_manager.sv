@@ -3,7 +3,7 @@ module queue_manager #(
   parameter int WRITERS    = 1,   // writers, each with its own region of cells
   parameter int THRESHOLDS = 1,   // keep per-queue occupancy and XOFF state
   parameter int PORT_LIMIT = 0,   // cells a writer may hold, 0 for no limit
-  parameter int LOCAL_FREE = 0    // each writer frees its own dropped frames
+  parameter int LOCAL_FREE = 0    // each writer frees its own dropped frames whole
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -43,12 +43,9 @@ module queue_manager #(
   output logic [6:0]                access_next,
   output logic [10:0]               access_info,
 
-  // FREES BY EACH WRITER IN ITS OWN REGION
-  input  logic [WRITERS-1:0]        walk,             // a cell of a dropped frame, next cell wanted
-  input  logic [WRITERS-1:0][6:0]   walk_cell,
-  output logic [WRITERS-1:0][6:0]   walk_next,
-  input  logic [WRITERS-1:0]        drop,             // the only cell of a dropped frame
-  input  logic [WRITERS-1:0][6:0]   drop_cell,
+  // FRAME ENDS BY EACH WRITER, THE CYCLE AFTER THE LAST BEAT
+  input  logic [WRITERS-1:0]        close,            // the open frame ends, linked or dropped
+  input  logic [WRITERS-1:0]        close_free,       // the open frame is dropped, free its cells
 
   // STATE
   output logic [31:0]               queue_ready,
@@ -95,28 +92,62 @@ module queue_manager #(
   assign access_next = next_cell[access_lookup];
   assign access_info = cell_info[access_lookup];
 
-  for (genvar i = 0; i < WRITERS; i++) begin : g_walk
-    logic [REGION-1:0][6:0] region_next;
+  // OPEN FRAMES
+  // Each writer marks the cells of its open frame, so that a dropped frame is
+  // freed whole in the cycle after its last beat, with no walk along its chain.
+  // A take in the closing cycle belongs to the next frame and stays marked.
+  logic [CELLS-1:0]        open_map;
+  logic [WRITERS-1:0][3:0] open_count;   // cells of the open frame, at most nine
 
-    assign region_next  = next_cell[i*REGION +: REGION];
-    assign walk_next[i] = region_next[walk_cell[i][REGION_BITS-1:0]];
+  if (LOCAL_FREE != 0) begin : g_open
+    for (genvar c = 0; c < CELLS; c++) begin : g_open_cell
+      localparam int OWNER = c / REGION;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          open_map[c] <= 1'b0;
+        end else if (take[OWNER] && alloc_cell[OWNER] == 7'(c)) begin
+          open_map[c] <= 1'b1;
+        end else if (close[OWNER]) begin
+          open_map[c] <= 1'b0;
+        end
+      end
+    end
+
+    for (genvar i = 0; i < WRITERS; i++) begin : g_open_count
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          open_count[i] <= '0;
+        end else if (close[i]) begin
+          open_count[i] <= 4'(take[i]);
+        end else begin
+          open_count[i] <= open_count[i] + 4'(take[i]);
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n) open_count[i] <= 4'd9)
+        else $error("writer %0d holds more than nine cells in its open frame", i);
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (open_map & free_map) == '0)
+      else $error("a cell of an open frame is also free");
+  end else begin : g_no_open
+    assign open_map   = '0;
+    assign open_count = '0;
   end
 
   // RELEASES
   logic [CELLS-1:0]   released;
   logic [WRITERS-1:0] region_access;
-  logic [WRITERS-1:0] region_walk;
-  logic [WRITERS-1:0] region_drop;
 
   always_comb begin
     released = '0;
     if (access && access_release) begin
       released[access_cell] = 1'b1;
     end
-    if (LOCAL_FREE != 0) begin
-      for (int i = 0; i < WRITERS; i++) begin
-        if (walk[i]) released[walk_cell[i]] = 1'b1;
-        if (drop[i]) released[drop_cell[i]] = 1'b1;
+    for (int c = 0; c < CELLS; c++) begin
+      if (close_free[c / REGION] && open_map[c]) begin
+        released[c] = 1'b1;
       end
     end
   end
@@ -124,8 +155,6 @@ module queue_manager #(
   always_comb begin
     for (int i = 0; i < WRITERS; i++) begin
       region_access[i] = access && access_release && int'(access_cell) / REGION == i;
-      region_walk[i]   = LOCAL_FREE != 0 && walk[i];
-      region_drop[i]   = LOCAL_FREE != 0 && drop[i];
     end
   end
 
@@ -199,8 +228,8 @@ module queue_manager #(
       if (!rst_n) begin
         held <= '0;
       end else begin
-        held <= held + HELD_BITS'(take[i]) - HELD_BITS'(region_access[i]) - HELD_BITS'(region_walk[i])
-                - HELD_BITS'(region_drop[i]);
+        held <= held + HELD_BITS'(take[i]) - HELD_BITS'(region_access[i])
+                - (close_free[i] ? HELD_BITS'(open_count[i]) : HELD_BITS'(0));
       end
     end
 
@@ -553,8 +582,6 @@ module queue_manager #(
       else $error("writer %0d takes a cell that is not available", i);
     assert property (@(posedge clk) disable iff (!rst_n) !(link[i] && take[i] && take_chain[i]))
       else $error("writer %0d links and chains in one cycle", i);
-    assert property (@(posedge clk) disable iff (!rst_n) !(walk[i] && drop[i] && walk_cell[i] == drop_cell[i]))
-      else $error("writer %0d frees one cell twice", i);
     assert property (@(posedge clk) disable iff (!rst_n) !(chain_q[i] && link_q[i]))
       else $error("writer %0d chains and links in one cycle", i);
     assert property (@(posedge clk) disable iff (!rst_n)
