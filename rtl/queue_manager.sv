@@ -65,6 +65,7 @@ module queue_manager #(
 
   logic [CELLS-1:0]       free_map;
   logic [CELLS-1:0][6:0]  next_cell;
+  logic [CELLS-1:0][REGION_BITS-1:0] next_offset;
   logic [CELLS-1:0][10:0] cell_info;
   logic [31:0][6:0]       queue_tail;
 
@@ -89,7 +90,13 @@ module queue_manager #(
   endfunction
 
   // LOOKUPS
-  assign access_next = next_cell[access_lookup];
+  // A frame's cells and the frames of one queue stay in one writer's region,
+  // so the tables keep only the offset in the region.
+  function automatic logic [6:0] in_region(int region, logic [REGION_BITS-1:0] offset);
+    return 7'(region * REGION) | 7'(offset);
+  endfunction
+
+  assign access_next = in_region(int'(access_lookup) / REGION, next_offset[access_lookup]);
   assign access_info = cell_info[access_lookup];
 
   // OPEN FRAMES
@@ -359,7 +366,7 @@ module queue_manager #(
 
     logic        next_clock;
     logic        info_clock;
-    logic [6:0]  next_entry;
+    logic [REGION_BITS-1:0] next_entry;
     logic [10:0] info_entry;
 
     clock_gate u_next_gate (
@@ -370,7 +377,7 @@ module queue_manager #(
     );
 
     always_ff @(posedge next_clock) begin
-      next_entry <= next_write[OWNER];
+      next_entry <= next_write[OWNER][REGION_BITS-1:0];
     end
 
     clock_gate u_info_gate (
@@ -384,7 +391,8 @@ module queue_manager #(
       info_entry <= mark_info_q[OWNER];
     end
 
-    assign next_cell[c] = next_entry;
+    assign next_offset[c] = next_entry;
+    assign next_cell[c]   = in_region(OWNER, next_entry);
     assign cell_info[c] = info_entry;
   end
 
@@ -413,8 +421,8 @@ module queue_manager #(
 
     logic       head_clock;
     logic       tail_clock;
-    logic [6:0] head_entry;
-    logic [6:0] tail_entry;
+    logic [REGION_BITS-1:0] head_entry;
+    logic [REGION_BITS-1:0] tail_entry;
 
     clock_gate u_head_gate (
       .clk_in      (clk),
@@ -424,7 +432,8 @@ module queue_manager #(
     );
 
     always_ff @(posedge head_clock) begin
-      head_entry <= (link_hit && queue_empty_now[q]) ? link_first_q[LINKER] : access_next;
+      head_entry <= (link_hit && queue_empty_now[q]) ? link_first_q[LINKER][REGION_BITS-1:0]
+                                                      : access_next[REGION_BITS-1:0];
     end
 
     clock_gate u_tail_gate (
@@ -435,11 +444,11 @@ module queue_manager #(
     );
 
     always_ff @(posedge tail_clock) begin
-      tail_entry <= link_last_q[LINKER];
+      tail_entry <= link_last_q[LINKER][REGION_BITS-1:0];
     end
 
-    assign queue_head[q] = head_entry;
-    assign queue_tail[q] = tail_entry;
+    assign queue_head[q] = in_region(LINKER, head_entry);
+    assign queue_tail[q] = in_region(LINKER, tail_entry);
   end
 
   // OCCUPANCY AND XOFF
@@ -587,6 +596,12 @@ module queue_manager #(
     assert property (@(posedge clk) disable iff (!rst_n)
       !link[i] || int'(link_queue[i]) / WRITER_QUEUES == i)
       else $error("writer %0d links a queue of another writer", i);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !link[i] || (int'(link_first[i]) / REGION == i && int'(link_last[i]) / REGION == i))
+      else $error("writer %0d links a frame outside its region", i);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(take[i] && take_chain[i]) || int'(take_previous[i]) / REGION == i)
+      else $error("writer %0d chains after a cell outside its region", i);
   end
 
 endmodule
