@@ -213,8 +213,8 @@ module enc_buffer (
     logic       frame_has_cells;
     logic [4:0] frame_queue;
     logic [1:0] frame_start_pair;
-    logic [6:0] frame_first;
-    logic [6:0] frame_cell;
+    logic [4:0] frame_first;   // offsets in the port's region of cells
+    logic [4:0] frame_cell;
     logic [6:0] frame_beat;
 
     logic       orphan;
@@ -244,11 +244,11 @@ module enc_buffer (
     assign take[p]          = in_valid && !drop_beat && cell_needed;
     assign take_queue[p]    = beat_queue;
     assign take_chain[p]    = !in_sop;
-    assign take_previous[p] = frame_cell;
+    assign take_previous[p] = {2'(p), frame_cell};
 
     assign cells_after = take[p] || (!in_sop && frame_has_cells);
-    assign first_after = in_sop ? alloc_cell[p] : frame_first;
-    assign cell_after  = take[p] ? alloc_cell[p] : frame_cell;
+    assign first_after = in_sop ? alloc_cell[p] : {2'(p), frame_first};
+    assign cell_after  = take[p] ? alloc_cell[p] : {2'(p), frame_cell};
 
     assign write_valid[p] = in_valid && !drop_beat;
     assign write_row[p]   = {cell_after, beat_index[2]};
@@ -272,8 +272,8 @@ module enc_buffer (
         frame_beat       <= beat_index + 7'd1;
         frame_queue      <= beat_queue;
         frame_start_pair <= beat_start_pair;
-        frame_first      <= first_after;
-        frame_cell       <= cell_after;
+        frame_first      <= first_after[4:0];
+        frame_cell       <= cell_after[4:0];
         frame_has_cells  <= cells_after;
         frame_dropping   <= drop_beat;
         frame_credit     <= (in_sop || frame_credit) && !flush_q[p];

@@ -301,10 +301,10 @@ module queue_manager #(
   // These writes land one cycle after they are asked for, which takes the late
   // take decision off the tables' write enables.
   logic [WRITERS-1:0]       chain_q;
-  logic [WRITERS-1:0][6:0]  chain_previous_q;
-  logic [WRITERS-1:0][6:0]  chain_cell_q;
+  logic [WRITERS-1:0][REGION_BITS-1:0] chain_previous_q;   // offsets in the writer's region
+  logic [WRITERS-1:0][REGION_BITS-1:0] chain_cell_q;
   logic [WRITERS-1:0]       mark_q;
-  logic [WRITERS-1:0][6:0]  mark_cell_q;
+  logic [WRITERS-1:0][REGION_BITS-1:0] mark_cell_q;
   logic [WRITERS-1:0][10:0] mark_info_q;
   logic [WRITERS-1:0]       link_q;
   logic [WRITERS-1:0][WRITER_QUEUE_BITS-1:0] link_queue_q;
@@ -324,9 +324,11 @@ module queue_manager #(
   end
 
   always_ff @(posedge clk) begin
-    chain_previous_q <= take_previous;
-    chain_cell_q     <= alloc_cell;
-    mark_cell_q      <= mark_cell;
+    for (int i = 0; i < WRITERS; i++) begin
+      chain_previous_q[i] <= take_previous[i][REGION_BITS-1:0];
+      chain_cell_q[i]     <= alloc_cell[i][REGION_BITS-1:0];
+      mark_cell_q[i]      <= mark_cell[i][REGION_BITS-1:0];
+    end
     mark_info_q      <= mark_info;
     for (int i = 0; i < WRITERS; i++) begin
       link_queue_q[i] <= link_queue[i][WRITER_QUEUE_BITS-1:0];
@@ -344,7 +346,7 @@ module queue_manager #(
   // needs a ninth beat of a frame that starts after the linked frame's end. So
   // each writer writes at most one entry a cycle, at one address.
   logic [WRITERS-1:0]      next_enable;
-  logic [WRITERS-1:0][6:0] next_address;
+  logic [WRITERS-1:0][REGION_BITS-1:0] next_address;
   logic [WRITERS-1:0][6:0] next_write;
 
   for (genvar i = 0; i < WRITERS; i++) begin : g_next_write
@@ -357,8 +359,8 @@ module queue_manager #(
     assign own_empty = queue_empty_now[i*WRITER_QUEUES +: WRITER_QUEUES];
 
     assign next_enable[i]  = chain_q[i] || (link_q[i] && !own_empty[own_queue]);
-    assign next_address[i] = chain_q[i] ? chain_previous_q[i] : own_tails[own_queue];
-    assign next_write[i]   = chain_q[i] ? chain_cell_q[i] : link_first_q[i];
+    assign next_address[i] = chain_q[i] ? chain_previous_q[i] : own_tails[own_queue][REGION_BITS-1:0];
+    assign next_write[i]   = chain_q[i] ? 7'(chain_cell_q[i]) : link_first_q[i];
   end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
@@ -371,7 +373,7 @@ module queue_manager #(
 
     clock_gate u_next_gate (
       .clk_in      (clk),
-      .enable      (next_enable[OWNER] && next_address[OWNER] == 7'(c)),
+      .enable      (next_enable[OWNER] && next_address[OWNER] == REGION_BITS'(c % REGION)),
       .test_enable (scan_en),
       .clk_out     (next_clock)
     );
@@ -382,7 +384,7 @@ module queue_manager #(
 
     clock_gate u_info_gate (
       .clk_in      (clk),
-      .enable      (mark_q[OWNER] && mark_cell_q[OWNER] == 7'(c)),
+      .enable      (mark_q[OWNER] && mark_cell_q[OWNER] == REGION_BITS'(c % REGION)),
       .test_enable (scan_en),
       .clk_out     (info_clock)
     );
@@ -602,6 +604,8 @@ module queue_manager #(
     assert property (@(posedge clk) disable iff (!rst_n)
       !(take[i] && take_chain[i]) || int'(take_previous[i]) / REGION == i)
       else $error("writer %0d chains after a cell outside its region", i);
+    assert property (@(posedge clk) disable iff (!rst_n) !mark[i] || int'(mark_cell[i]) / REGION == i)
+      else $error("writer %0d marks a cell outside its region", i);
   end
 
 endmodule
