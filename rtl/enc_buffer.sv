@@ -210,7 +210,6 @@ module enc_buffer (
     logic       frame_credit;
     logic       frame_excess;
     logic       frame_oversize;
-    logic       frame_has_cells;
     logic [4:0] frame_queue;
     logic [1:0] frame_start_pair;
     logic [4:0] frame_first;   // offsets in the port's region of cells
@@ -226,7 +225,6 @@ module enc_buffer (
     logic       oversize;
     logic       excess;
     logic       drop_beat;
-    logic       cells_after;
     logic [6:0] first_after;
     logic [6:0] cell_after;
 
@@ -246,7 +244,6 @@ module enc_buffer (
     assign take_chain[p]    = !in_sop;
     assign take_previous[p] = {2'(p), frame_cell};
 
-    assign cells_after = take[p] || (!in_sop && frame_has_cells);
     assign first_after = in_sop ? alloc_cell[p] : {2'(p), frame_first};
     assign cell_after  = take[p] ? alloc_cell[p] : {2'(p), frame_cell};
 
@@ -274,7 +271,6 @@ module enc_buffer (
         frame_start_pair <= beat_start_pair;
         frame_first      <= first_after[4:0];
         frame_cell       <= cell_after[4:0];
-        frame_has_cells  <= cells_after;
         frame_dropping   <= drop_beat;
         frame_credit     <= (in_sop || frame_credit) && !flush_q[p];
         frame_excess     <= (!in_sop && frame_excess) || excess;
