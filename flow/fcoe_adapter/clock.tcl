@@ -16,21 +16,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
-# Each SRAM joins the leaf net of the nearest register of its own bank pair
+# Each SRAM joins the leaf net of the nearest scan flop, its own bank pair's if it has any
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
 foreach {pin net} $sram_clock_pins {
     set inst [$pin getInst]
     set bank [join [lrange [split [$inst getName] .] 0 end-2] .]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance Inf
-    foreach other [[ord::get_db_block] getInsts] {
-        if {![string match "$bank.*" [$other getName]]} continue
-        set clock_pin [$other findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {[string first "$bank." [$flop getName]] == 0} { set distance [expr {$distance / 4}] }
         if {$distance < $best_distance} {
-            set best [$clock_pin getNet]
+            set best [[$flop findITerm CLK] getNet]
             set best_distance $distance
         }
     }
