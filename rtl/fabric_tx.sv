@@ -63,8 +63,11 @@ module fabric_tx (
   build_t        build;
   merge_t        merge;
   logic [255:0]  control_first;
+  logic [255:0]  control_first_n;        // complement, as stored
   logic [15:0]   control_time7;          // first two bytes of the second beat
-  logic [31:0]  control_fcs;
+  logic [15:0]   control_time7_n;
+  logic [31:0]   control_fcs;
+  logic [31:0]   control_fcs_n;
   logic [255:0]  control_second;
   logic [255:0]  pfc_first;
   logic [255:0]  response_first;
@@ -99,11 +102,16 @@ module fabric_tx (
     .clk_out     (control_clk)
   );
 
+  // The built frame is held as its complement. The flops offer only an inverted output, so the
+  // merge stage and the CRC then read it without an inverter per bit.
   always_ff @(posedge control_clk) begin
-    control_first    <= pfc_grant ? pfc_first : response_first;
-    control_time7    <= pfc_grant ? pfc_times[15:0] : 16'd0;
+    control_first_n  <= ~(pfc_grant ? pfc_first : response_first);
+    control_time7_n  <= ~(pfc_grant ? pfc_times[15:0] : 16'd0);
     control_response <= !pfc_grant;
   end
+
+  assign control_first = ~control_first_n;
+  assign control_time7 = ~control_time7_n;
 
   logic fcs_clk;
 
@@ -115,7 +123,9 @@ module fabric_tx (
   );
 
   always_ff @(posedge fcs_clk)
-    control_fcs <= crc_fcs;
+    control_fcs_n <= ~crc_fcs;
+
+  assign control_fcs = ~control_fcs_n;
 
   assign control_second = {control_time7, 208'd0, control_fcs};
   assign crc_in_valid   = build == BUILD_FIRST || build == BUILD_LAST;
