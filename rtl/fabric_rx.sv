@@ -223,8 +223,12 @@ module fabric_rx #(
     .clk_out     (tail_clk)
   );
 
+  logic [55:0] prev_tail_n;
+
   always_ff @(posedge tail_clk)
-    prev_tail <= in_data[55:0];
+    prev_tail_n <= ~in_data[55:0];
+
+  assign prev_tail = ~prev_tail_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,15 +347,19 @@ module fabric_rx #(
       .clk_out     (store_clk[e])
     );
 
-    logic [262:0] entry;
+    logic [6:0]   entry;
+    logic [255:0] entry_data_n;   // complement, as stored
 
-    always_ff @(posedge store_clk[e])
-      entry <= {wr_sop, wr_eop, wr_empty, in_data};
+    // The data is stored as its complement, straight from the inverted output of in_data
+    always_ff @(posedge store_clk[e]) begin
+      entry        <= {wr_sop, wr_eop, wr_empty};
+      entry_data_n <= ~in_data;
+    end
 
-    assign store_sop[e]   = entry[262];
-    assign store_eop[e]   = entry[261];
-    assign store_empty[e] = entry[260:256];
-    assign store_data[e]  = entry[255:0];
+    assign store_sop[e]   = entry[6];
+    assign store_eop[e]   = entry[5];
+    assign store_empty[e] = entry[4:0];
+    assign store_data[e]  = ~entry_data_n;
   end
 
   // A beat becomes eligible three cycles after it was written, when the checks of an end beat
@@ -550,6 +558,17 @@ module fabric_rx #(
   logic pfc_tail_clk;
   logic request_clk;
 
+  // The fields are held as their complement, loaded from the inverted outputs of ing_data, and
+  // leave as true values straight from the inverted outputs of their own flops
+  logic [7:0]   pfc_class_enable_n;
+  logic [127:0] pfc_times_n;
+  logic [47:0]  request_source_n;
+  logic [15:0]  request_sequence_n;
+  logic [7:0]   request_opcode_n;
+  logic [7:0]   request_target_n;
+  logic [7:0]   request_address_n;
+  logic [31:0]  request_data_n;
+
   assign extract_first  = popped && popped_beat == 2'd0;
   assign extract_second = popped && popped_beat == 2'd1;
   assign beat_tagged    = extract_first ? (beat_half(ing_data, 12) == ETHERTYPE_VLAN) : frame_tagged;
@@ -579,27 +598,30 @@ module fabric_rx #(
 
   always_ff @(posedge pfc_head_clk) begin
     if (beat_tagged) begin
-      pfc_class_enable  <= beat_byte(ing_data, 21);
-      pfc_times[127:48] <= ing_data[255 - 8 * 22 -: 80];
+      pfc_class_enable_n  <= ~beat_byte(ing_data, 21);
+      pfc_times_n[127:48] <= ~ing_data[255 - 8 * 22 -: 80];
     end else begin
-      pfc_class_enable  <= beat_byte(ing_data, 17);
-      pfc_times[127:48] <= ing_data[255 - 8 * 18 -: 80];
+      pfc_class_enable_n  <= ~beat_byte(ing_data, 17);
+      pfc_times_n[127:48] <= ~ing_data[255 - 8 * 18 -: 80];
     end
   end
 
   always_ff @(posedge pfc_middle_clk) begin
     if (extract_first)
-      pfc_times[47:16] <= ing_data[255 - 8 * 28 -: 32];
+      pfc_times_n[47:16] <= ~ing_data[255 - 8 * 28 -: 32];
     else
-      pfc_times[47:16] <= ing_data[255 -: 32];
+      pfc_times_n[47:16] <= ~ing_data[255 -: 32];
   end
 
   always_ff @(posedge pfc_tail_clk) begin
     if (frame_tagged)
-      pfc_times[15:0] <= ing_data[255 - 8 * 4 -: 16];
+      pfc_times_n[15:0] <= ~ing_data[255 - 8 * 4 -: 16];
     else
-      pfc_times[15:0] <= ing_data[255 -: 16];
+      pfc_times_n[15:0] <= ~ing_data[255 -: 16];
   end
+
+  assign pfc_class_enable = ~pfc_class_enable_n;
+  assign pfc_times        = ~pfc_times_n;
 
   clock_gate u_request_gate (
     .clk_in      (clk),
@@ -609,21 +631,28 @@ module fabric_rx #(
   );
 
   always_ff @(posedge request_clk) begin
-    request_source <= ing_data[255 - 8 * 6 -: 48];
+    request_source_n <= ~ing_data[255 - 8 * 6 -: 48];
     if (beat_tagged) begin
-      request_sequence <= beat_half(ing_data, 18);
-      request_opcode   <= beat_byte(ing_data, 20);
-      request_target   <= beat_byte(ing_data, 21);
-      request_address  <= beat_byte(ing_data, 22);
-      request_data     <= ing_data[255 - 8 * 23 -: 32];
+      request_sequence_n <= ~beat_half(ing_data, 18);
+      request_opcode_n   <= ~beat_byte(ing_data, 20);
+      request_target_n   <= ~beat_byte(ing_data, 21);
+      request_address_n  <= ~beat_byte(ing_data, 22);
+      request_data_n     <= ~ing_data[255 - 8 * 23 -: 32];
     end else begin
-      request_sequence <= beat_half(ing_data, 14);
-      request_opcode   <= beat_byte(ing_data, 16);
-      request_target   <= beat_byte(ing_data, 17);
-      request_address  <= beat_byte(ing_data, 18);
-      request_data     <= ing_data[255 - 8 * 19 -: 32];
+      request_sequence_n <= ~beat_half(ing_data, 14);
+      request_opcode_n   <= ~beat_byte(ing_data, 16);
+      request_target_n   <= ~beat_byte(ing_data, 17);
+      request_address_n  <= ~beat_byte(ing_data, 18);
+      request_data_n     <= ~ing_data[255 - 8 * 19 -: 32];
     end
   end
+
+  assign request_source   = ~request_source_n;
+  assign request_sequence = ~request_sequence_n;
+  assign request_opcode   = ~request_opcode_n;
+  assign request_target   = ~request_target_n;
+  assign request_address  = ~request_address_n;
+  assign request_data     = ~request_data_n;
 
   // ACTIONS AND COUNTS AT THE END OF A FRAME
   logic frame_end;
