@@ -375,8 +375,13 @@ module config_unit (
     end
   end
 
-  // Each partition keeps its own copy, for the wire to it
-  logic bus_clk;
+  // Each partition keeps its own copy, for the wire to it. The copies hold the complement, so
+  // that they load from the inverted outputs of the request queue and drive the partition pins
+  // from their own inverted outputs, with no inverter per bit on either side.
+  logic             bus_clk;
+  logic [3:0]       cfg_write_n;
+  logic [3:0][7:0]  cfg_addr_n;
+  logic [3:0][31:0] cfg_wdata_n;
 
   clock_gate u_bus_gate (
     .clk_in      (clk),
@@ -387,11 +392,15 @@ module config_unit (
 
   always_ff @(posedge bus_clk) begin
     for (int n = 0; n < PORTS; n++) begin
-      cfg_write[n] <= head_write;
-      cfg_addr[n]  <= head_address;
-      cfg_wdata[n] <= head_data;
+      cfg_write_n[n] <= !head_write;
+      cfg_addr_n[n]  <= ~head_address;
+      cfg_wdata_n[n] <= ~head_data;
     end
   end
+
+  assign cfg_write = ~cfg_write_n;
+  assign cfg_addr  = ~cfg_addr_n;
+  assign cfg_wdata = ~cfg_wdata_n;
 
   // TOP REGISTERS
   // Each register has its own clock gate, opened in reset for its default
