@@ -49,6 +49,8 @@ module fabric_tx (
   typedef enum logic [2:0] {
     BUILD_IDLE,
     BUILD_FIRST,
+    BUILD_SECOND,
+    BUILD_THIRD,
     BUILD_LAST,
     BUILD_WAIT,
     BUILD_READY
@@ -79,6 +81,7 @@ module fabric_tx (
   logic          control_clk;
   logic          control_sent;
   logic          crc_in_valid;
+  logic [127:0]  crc_data;
   logic          crc_valid;
   logic [31:0]   crc_fcs;
 
@@ -128,10 +131,22 @@ module fabric_tx (
   assign control_fcs = ~control_fcs_n;
 
   assign control_second = {control_time7, 208'd0, control_fcs};
-  assign crc_in_valid   = build == BUILD_FIRST || build == BUILD_LAST;
+  assign crc_in_valid   = build == BUILD_FIRST || build == BUILD_SECOND || build == BUILD_THIRD ||
+                          build == BUILD_LAST;
+
+  // The CRC takes four words a cycle, so the 15 words of a frame take four cycles. Half the
+  // width of a beat needs about half the cells of a full-beat CRC for two more build cycles.
+  always_comb begin
+    case (build)
+      BUILD_FIRST:  crc_data = control_first[255:128];
+      BUILD_SECOND: crc_data = control_first[127:0];
+      BUILD_THIRD:  crc_data = {control_time7, 112'd0};
+      default:      crc_data = '0;
+    endcase
+  end
 
   crc32_words #(
-    .WORDS   (8),
+    .WORDS   (4),
     .LATENCY (2)
   ) u_crc (
     .clk           (clk),
@@ -139,8 +154,8 @@ module fabric_tx (
     .in_valid      (crc_in_valid),
     .in_first      (build == BUILD_FIRST),
     .in_last       (build == BUILD_LAST),
-    .in_data       (build == BUILD_FIRST ? control_first : {control_time7, 240'd0}),
-    .in_word_valid (build == BUILD_FIRST ? 8'hFF : 8'hFE),
+    .in_data       (crc_data),
+    .in_word_valid (build == BUILD_LAST ? 4'b1110 : 4'b1111),
     .out_valid     (crc_valid),
     .out_fcs       (crc_fcs),
     .out_good      ()
@@ -151,12 +166,14 @@ module fabric_tx (
       build <= BUILD_IDLE;
     end else begin
       case (build)
-        BUILD_IDLE:  if (capture) build <= BUILD_FIRST;
-        BUILD_FIRST: build <= BUILD_LAST;
-        BUILD_LAST:  build <= BUILD_WAIT;
-        BUILD_WAIT:  if (crc_valid) build <= BUILD_READY;
-        default:     if (pfc_grant) build <= BUILD_FIRST;
-                     else if (control_sent) build <= BUILD_IDLE;
+        BUILD_IDLE:   if (capture) build <= BUILD_FIRST;
+        BUILD_FIRST:  build <= BUILD_SECOND;
+        BUILD_SECOND: build <= BUILD_THIRD;
+        BUILD_THIRD:  build <= BUILD_LAST;
+        BUILD_LAST:   build <= BUILD_WAIT;
+        BUILD_WAIT:   if (crc_valid) build <= BUILD_READY;
+        default:      if (pfc_grant) build <= BUILD_FIRST;
+                      else if (control_sent) build <= BUILD_IDLE;
       endcase
     end
   end
