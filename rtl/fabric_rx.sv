@@ -223,12 +223,8 @@ module fabric_rx #(
     .clk_out     (tail_clk)
   );
 
-  logic [55:0] prev_tail_n;
-
   always_ff @(posedge tail_clk)
-    prev_tail_n <= ~in_data[55:0];
-
-  assign prev_tail = ~prev_tail_n;
+    prev_tail <= in_data[55:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
