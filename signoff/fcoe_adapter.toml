@@ -38,5 +38,13 @@ reason = "scan flops replace the plain ones and are stitched into chains after p
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
 modes = ["func"]
 reason = "the raw core reset, synchronized by the top's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.fc_rx_rst_n", "u_port*.fc_tx_rst_n"]
+modes = ["func"]
+reason = "raw resets into the port partitions, each synchronized there in its own domain by a reset synchronizer that the partition's own sign-off checks"
