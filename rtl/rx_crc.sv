@@ -78,16 +78,81 @@ module rx_crc (
       delay_fields[s] <= delay_fields[s-1];
   end
 
+  // SHARED WORD
+  // A frame that ends in the word where the next one starts gets no beat of that word, as
+  // the beat starts the new frame. Its state is still in the engine for the one cycle
+  // before that beat lands, so it is finished here from the engine's output. Such a frame
+  // has at most lane 0 of the word, because a new frame with content starts in lane 2 at
+  // the latest.
+  function automatic logic [31:0] serial_word(input logic [31:0] state, input logic [31:0] word);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = state;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        feedback = crc[0] ^ word[24 - 8*b + i];
+        crc = {1'b0, crc[31:1]} ^ (feedback ? 32'hEDB88320 : 32'h0);
+      end
+    end
+    return crc;
+  endfunction
+
+  // Row r holds the state bits in [31:0] and the word bits in [63:32] whose sum gives bit r
+  function automatic logic [2047:0] word_rows();
+    logic [2047:0] rows;
+    logic [31:0]   column;
+    for (int c = 0; c < 64; c++) begin
+      column = (c < 32) ? serial_word(32'h1 << c, 32'h0) : serial_word(32'h0, 32'h1 << (c - 32));
+      for (int r = 0; r < 32; r++)
+        rows[64*r + c] = column[r];
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [31:0] residue_state();
+    logic [31:0] state;
+    for (int i = 0; i < 32; i++)
+      state[i] = fcoe_pkg::CRC32_RESIDUE[31 - i];
+    return state;
+  endfunction
+
+  localparam logic [2047:0] ROWS    = word_rows();
+  localparam logic [31:0]   RESIDUE = residue_state();
+
+  logic [127:0] tail_data;
+  logic [3:0]   tail_lanes;
+  logic [31:0]  engine_state;
+  logic [31:0]  tail_state;
+  logic         shared_good;
+
+  assign {tail_data, tail_lanes} = delay_fields[LATENCY-1][FIELDS-1 -: 132];
+
+  // the engine shows its state only as the complemented FCS
+  assign engine_state = ~{result_fcs[7:0], result_fcs[15:8], result_fcs[23:16], result_fcs[31:24]};
+
+  always_comb begin
+    logic [63:0] operands;
+    operands = {tail_data[127:96], engine_state};
+    for (int r = 0; r < 32; r++)
+      tail_state[r] = ^(ROWS[64*r +: 64] & operands);
+  end
+
+  always_ff @(posedge clk)
+    shared_good <= (tail_lanes[3] ? tail_state : engine_state) == RESIDUE;
+
   // MERGE
   logic old_bad;
   logic old_check;
+  logic shared;
 
   assign {out_data, out_old_lanes, out_old_end, old_bad, old_check, out_old_eof_code,
           out_new_start, out_new_lanes, out_new_bad, out_new_sof_code} = delay_fields[LATENCY];
 
+  assign shared = old_check && out_new_start && out_new_lanes != '0;
+
   // Only a frame of good length is checked, so a CRC error is never a length error too
   assign out_valid         = delay_valid[LATENCY];
-  assign out_old_crc_error = old_check && !(result_valid && result_good);
+  assign out_old_crc_error = old_check && !(shared ? shared_good : result_valid && result_good);
   assign out_old_bad       = old_bad || out_old_crc_error;
 
 endmodule

@@ -171,8 +171,8 @@ module rx_delineate
     new_start_d  = last_sof != 3'd4 && !sets_after_sof;
     new_lanes_d  = new_start_d ? after_last_sof : 4'b0;
 
-    // The CRC takes one beat a word. When a frame that may be good ends in the word that
-    // starts the next, the new frame loses its first beat, so its CRC check fails.
+    // The CRC takes one beat a word. When a frame ends in the word that starts the next,
+    // the beat goes to the new frame and rx_crc finishes the old one from the CRC state.
     old_beat  = valid_q && in_frame && (old_lanes_d != '0 || old_end_d);
     new_beat  = valid_q && new_start_d && new_lanes_d != '0;
     new_bad_d = !is_sof_known[3 - last_sof[1:0]];
@@ -188,7 +188,7 @@ module rx_delineate
       if (new_start_d) begin
         in_frame    <= 1'b1;
         length      <= 10'(ones(new_lanes_d));
-        crc_started <= new_beat && !old_check_d;
+        crc_started <= new_beat;
         frame_bad   <= new_bad_d;
       end else if (old_end_d) begin
         in_frame    <= 1'b0;
@@ -223,7 +223,7 @@ module rx_delineate
     new_lanes    <= new_lanes_d;
     new_bad      <= new_bad_d;
     new_sof_code <= sof_code[last_sof[1:0]];
-    if (old_beat && (old_check_d || !new_beat)) begin
+    if (old_beat && !new_beat) begin
       crc_first <= !crc_started;
       crc_last  <= old_end_d;
       crc_lanes <= old_lanes_d;

@@ -117,9 +117,7 @@ module rx_front_tb #(
 
   typedef enum int {GOOD, CRC_ERROR, SHORT, ZERO, LONG, SOF_INSIDE, UNKNOWN_SOF, UNKNOWN_EOF} kind_t;
 
-  int     frame_count;
-  logic   last_good_end;     // the previous frame may be good and ended by an EOF
-  longint last_eof_lane;
+  int frame_count;
 
   function automatic void push_frame(input kind_t kind, input int words);
     frame_t f;
@@ -156,10 +154,6 @@ module rx_front_tb #(
     end else
       push_lane(sof_sets[sof_type], 1'b1);
 
-    // a frame that starts in the word where a possibly good frame ended loses its first
-    // CRC beat when it has content in that word
-    if (last_good_end && last_eof_lane / 4 == f.sof_lane / 4 && (f.sof_lane % 4) != 3 && words > 0)
-      f.bad = 1'b1;
     f.crc_error = f.bad && (kind == GOOD || kind == CRC_ERROR);
 
     foreach (body[i])
@@ -194,8 +188,6 @@ module rx_front_tb #(
     if (kind == ZERO || kind == SHORT)
       f.ignored = (f.sof_lane / 4) == ((next_lane() - 1) / 4);
 
-    last_good_end = (kind == GOOD || kind == CRC_ERROR) && !f.ignored;
-    last_eof_lane = next_lane() - 1;
     if (!f.ignored)
       frames.push_back(f);
   endfunction
@@ -486,6 +478,27 @@ module rx_front_tb #(
     end
   endfunction
 
+  // Every EOF lane followed by a SOF zero to two lanes later, so that most pairs share a
+  // word, for short, long and mixed frames
+  function automatic void adjacent_sweep(input logic errors_too);
+    for (int size = 0; size < 3; size++) begin
+      for (int eof_lane = 0; eof_lane < 4; eof_lane++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          int    words;
+          kind_t kind;
+          logic  long_frame;
+          long_frame = size == 1 || (size == 2 && $urandom_range(1) == 1);
+          words = long_frame ? $urandom_range(520, 531) : $urandom_range(7, 10);
+          while ((next_lane() + 1 + longint'(words)) % 4 != longint'(eof_lane))
+            words++;
+          kind = (errors_too && $urandom_range(3) == 0) ? CRC_ERROR : GOOD;
+          push_frame(kind, words);
+          push_gap(gap, 50);
+        end
+      end
+    end
+  endfunction
+
   int frames_expected;
 
   initial begin
@@ -503,8 +516,6 @@ module rx_front_tb #(
     hold_level        = 1'b0;
     hold_changed      = -100;
     core_hold         = 1'b0;
-    last_good_end     = 1'b0;
-    last_eof_lane     = -10;
     valid_gap_percent = 0;
     ready_percent     = 100;
     in_frame          = 1'b0;
@@ -531,6 +542,7 @@ module rx_front_tb #(
         // mixed sizes and every error, PCS gaps, backpressure, hold switched between frames
         valid_gap_percent = 10;
         ready_percent     = 60;
+        adjacent_sweep(1'b1);
         random_traffic(300, 1'b1);
         fork
           begin
@@ -557,6 +569,11 @@ module rx_front_tb #(
           push_frame(GOOD, (n % 4 == 3) ? 7 : 535);
           push_gap(2, 50);
         end
+        wait_drained();
+
+        // then every EOF and SOF lane pair with at most two sets between
+        for (int n = 0; n < 3; n++)
+          adjacent_sweep(1'b0);
         wait_drained();
       end
       default: begin
