@@ -1,6 +1,6 @@
 // One Fibre Channel port partition: receive, encapsulation, decapsulation and transmit.
 module fc_port #(
-  parameter int CDC_DEPTH = 8
+  parameter int CDC_DEPTH = 4
 ) (
   // CLOCKS, RESETS AND SCAN
   input  logic         core_clk,
@@ -534,8 +534,17 @@ module fc_port #(
       drain <= (state == FLUSH);
   end
 
-  assign core_hold   = (state != RUN);
-  assign flush_level = (state == FLUSH) || (state == RELEASE);
+  // Hold and flush leave from registers, since each one feeds a synchronizer
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n) begin
+      core_hold   <= 1'b1;
+      flush_level <= 1'b0;
+    end else begin
+      core_hold   <= (state != RUN);
+      flush_level <= (state == FLUSH) || (state == RELEASE);
+    end
+  end
+
   assign dec_admit   = (state == RUN) || dec_open;
   assign status      = {enc_flush, tx_core_link_up && !flush_level, rx_core_link_up && !flush_level, 1'b1};
 
