@@ -42,12 +42,42 @@
       "target_ns": 0.88888
     },
     {
-      "port": "fc_rx_clk",
+      "port": "fc_rx_clk[0]",
       "period_ns": 2.35294,
       "target_ns": 2.35294
     },
     {
-      "port": "fc_tx_clk",
+      "port": "fc_rx_clk[1]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_rx_clk[2]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_rx_clk[3]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_tx_clk[0]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_tx_clk[1]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_tx_clk[2]",
+      "period_ns": 2.35294,
+      "target_ns": 2.35294
+    },
+    {
+      "port": "fc_tx_clk[3]",
       "period_ns": 2.35294,
       "target_ns": 2.35294
     },
