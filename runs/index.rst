@@ -1,0 +1,26 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (SS, 0.63 V,
+100 C) with scan flops, clock gates, 5% derates and uncertainty in, ideal clocks
+and estimated wires unless the stage says otherwise. Cells are synthesised
+cells; area is standard-cell area without SRAMs. No run has routed yet, so the
+overflow and DRC columns are empty.
+
+=====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
+run                    level         stage       WNS ps   TNS ps    hold ps  overflow  DRC    cells      record
+=====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
+buffer trial           top buffers   synthesis   -210     n/a       n/a      n/a       n/a    69,948     `r01_buffer_area.rst`
+first synthesis        fc_port       synthesis   -14      n/a       n/a      n/a       n/a    40,025     `r02_first_synthesis.rst`
+first synthesis        fcoe_adapter  synthesis   -1       n/a       n/a      n/a       n/a    58,897     `r02_first_synthesis.rst`
+area passes            fcoe_adapter  synthesis   -3       n/a       n/a      n/a       n/a    46,367     `r03_top_area.rst`
+first placement        fc_port       placement   0        0         +9       n/a       n/a    40,025     `r04_first_placement.rst`
+first placement        fcoe_adapter  placement   -56.6    -2,867    n/a      n/a       n/a    58,897     `r04_first_placement.rst`
+scan pins moved        fcoe_adapter  placement   0        0         +20      n/a       n/a    56,944     `r04_first_placement.rst`
+bench, first pass      fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a       n/a    n/a        `r05_bench.rst`
+protocol models        model         Murphi      n/a      n/a       n/a      n/a       n/a    n/a        `r06_protocol_models.rst`
+=====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
+
+The synthesis WNS is the synthesis tool's own estimate of the layout. The
+placement hold column is the worst hold slack that the placement report gives
+with ideal clocks, which says little until the trees are built.
