@@ -33,6 +33,9 @@ common="$rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv $units/fa
 run_unit fabric_rx fabric_rx_tb $common $rtl/crc32_words.sv $rtl/fabric_rx.sv $units/fabric_rx_tb.sv
 run_unit control control_tb $common $rtl/pfc.sv $rtl/config_unit.sv $units/control_tb.sv
 run_unit fabric_tx fabric_tx_tb $common $rtl/crc32_words.sv $rtl/fabric_tx.sv $units/fabric_tx_tb.sv
+run_unit egress egress_tb $common $units/models/fakeram_256x128.sv $rtl/sram_256x128.sv \
+  $rtl/bank_calendar.sv $rtl/bank_pair.sv $rtl/queue_manager.sv $rtl/enc_buffer.sv \
+  $rtl/crc32_words.sv $rtl/fabric_tx.sv $units/egress_tb.sv
 
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
