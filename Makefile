@@ -115,3 +115,9 @@ picture: $(BUILD)/fcoe_adapter/3_place.odb $(BUILD)/fc_port/3_place.odb
 		BLOCK=$$level PICTURE_STAGE=3_place BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 			openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	done
+
+# PROTOCOL MODELS
+# Outside CI: about four minutes on four threads
+.PHONY: model
+model:
+	$(MAKE) -C model check
