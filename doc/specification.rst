@@ -69,17 +69,17 @@ through their wrappers (``sram_256x128``, ``clock_gate``, ``clock_mux``,
 Floorplan
 ~~~~~~~~~
 
-The top is a rectangle of about 360 by 216 um with its long side to the south.
-Every wide interface meets the port-group neighbour on the south edge, in the
+The top is a rectangle of 461 by 277 um with its long side to the south. Every
+wide interface meets the port-group neighbour on the south edge, in the
 neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
 
-- A strip of top rows 4 um high runs along the south edge and holds the buffers
-  of the FC pins.
-- The four partitions, 77 by 93 um each, stand on that strip in the order 0 to 3
-  from the west. Their FC pins are on their south edge, their ``enc``, ``dec``,
-  ``cfg``, ``credit_return``, ``enc_flush``, ``enc_slot_sync`` and clock pins on
-  their north edge.
-- The fabric gap between partitions 1 and 2 is 30 um wide. The fabric input and
+- A strip of top rows 4.05 um high runs along the south edge and holds the
+  buffers of the FC pins.
+- The four partitions, 94.5 by 148.5 um each, stand on that strip in the order
+  0 to 3 from the west. Their FC pins are on their south edge, their ``enc``,
+  ``dec``, ``cfg``, ``credit_return``, ``enc_flush``, ``enc_slot_sync`` and clock
+  pins on their north edge.
+- The fabric gap between partitions 1 and 2 is 29.9 um wide. The fabric input and
   output registers sit at its foot, and the fabric bus climbs it to the logic
   band, partly on M7 over the partitions.
 - The 16 SRAMs stand in one row along the north edge, the west half for
@@ -90,19 +90,23 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   both queue managers, ``pfc`` and ``config_unit``, with ``fabric_rx`` and
   ``fabric_tx`` close to the gap.
 
-Along the south edge, 4 x 77 um of partitions, 30 um of gap and two channels of
-10 um make 358 um, which leaves 1 um at each side. Along the north edge, the SRAM
-is 16.72 by 84 um with every pin on one long edge (M4), so a bank pair with a
-10 um channel is 2 x 16.72 + 10 = 43.4 um, and eight pairs take 347.5 um. The
-remaining 12.5 um gives a 1.5 um halo between pairs. The strip (4 um), the
-partitions (93 um) and the SRAM row (84 um) leave a logic band 35 um high. Every
-plain channel is at most 12 um, the fabric gap aside.
+Both outlines were sized from the first synthesis (see Utilization). Along the
+south edge, the core is 460 um wide. Four partitions of 94.5 um, the 29.9 um
+fabric gap and the channels of 5.7 um (partitions 0 and 1) and 6.2 um
+(partitions 2 and 3) take 420 um, and 20 um is left at each end. Partition
+origins sit on the M5 track and site grid, which is why the gap and the two
+channels differ slightly from their nominal 30 and 6 um. Along the north edge,
+the SRAM is 16.72 by 84 um with every pin on one long edge (M4), so a bank pair
+with its 11.98 um channel is 45.4 um, and eight pairs take 363.7 um, which leaves
+48 um at each end of the row. The strip (4.05 um), the partitions (148.5 um) and
+the SRAM row (84 um) leave a logic band about 39 um high. Every plain channel
+is at most 12 um, the fabric gap aside.
 
-A port has 265 signal pins (128 + 4 + 1 in, 128 + 4 out) over its 77 um, 3.4
-pins per um, on M5. The fabric has 530 signal pins. Placed every fourth track on
-M5 and M7 together (0.192 um and 0.256 um), they need about 58 um, so they spread
-from the gap under the south edges of partitions 1 and 2 and reach the gap on M6
-and M7 above the partitions' M5.
+A port has 265 signal pins (128 + 4 + 1 in, 128 + 4 out) over its 94.5 um,
+2.8 pins per um, on M5. The fabric has 530 signal pins. Placed every fourth
+track on M5 and M7 together (0.192 um and 0.256 um), they need about 58 um, so
+they spread from the gap under the south edges of partitions 1 and 2 and reach
+the gap on M6 and M7 above the partitions' M5.
 
 Clocks, modes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,6 +198,9 @@ Receive classifies each flagged lane as follows.
   and the EOF that ends them is ignored, so the frame costs the far end one
   credit and earns one R_RDY.
 - Unflagged lanes outside a frame are ignored.
+
+Frames may follow one another with any spacing, EOF and SOF adjacent included,
+and a SOF may share a word with the previous frame's EOF in any later lane.
 
 Transmit places at least six ordered sets between an EOF and the next SOF, and
 may start a SOF in any lane. Between frames it sends idles and R_RDYs only.
@@ -293,6 +300,11 @@ direction holds 128 cells. A frame starts a new cell, on any bank pair s, and s
 is stored with the frame. Beat w of a cell lies in bank pair (s + w) mod 4, at
 row 2c or 2c + 1 of cell c.
 
+Bank rows hold the complement of the written data, because the flops on both
+sides of the SRAMs offer their inverted outputs for free. The buffers invert again
+on the way out, so nothing outside them sees it, but a test that reads SRAM
+contents directly must invert them.
+
 The calendar
 ~~~~~~~~~~~~
 
@@ -362,7 +374,9 @@ staging or reorder buffer on the port side.
   ``enc_*`` pins) only when it will sit in the top's boundary register in a slot
   of its pair, two cycles later. The top writes it from that register in that
   cycle. A non-first beat that arrives outside a slot of its pair drops the frame
-  and fires an assertion. This does not happen with a correct partition.
+  and fires an assertion. This does not happen with a correct partition. The
+  frame is still credited, but it counts in ENC_BAD only when its eop beat is
+  itself misaligned, oversize or bad.
 - Decapsulation: each port's reader reads the beats of its current frame in
   order in the port's slots, while its registered copy of ``dec_ready`` is high.
   The SRAM output goes straight into the ``dec_*`` boundary registers.
@@ -385,8 +399,10 @@ cycles after it is stored, when the checks of an end beat are known. Beat w of a
 frame leaves the store in a cycle congruent to its first beat's plus w modulo 4,
 so it meets its pair. After a cycle without a beat the next beat waits up to 3
 cycles, and beats arriving meanwhile queue behind it. The store holds at most 6
-beats (3 waiting for their checks and 3 during a slot wait) and has 8 entries, so
-``fabric_in_ready`` never falls for room.
+beats (3 waiting for their checks and 3 during a slot wait), because the wait
+only shrinks while beats follow back to back. It has 6 entries, an assertion
+checks that no seventh beat is held, and ``fabric_in_ready`` never falls for
+room.
 
 Queues, cells and the free list
 -------------------------------
@@ -394,9 +410,29 @@ Queues, cells and the free list
 Each direction's queue manager keeps 32 queues (port x 8 + priority) as linked
 lists of cells: head, tail and occupancy in cells per queue, a next-cell table
 and a free list, all in flip-flops. A frame is linked onto its queue only at its
-last beat. A frame that ends bad is freed instead. Occupancy is updated and
-compared with its thresholds in the same cycle, because a queue can take a write
-and a read every cycle.
+last beat. A frame that ends bad is freed instead. The rules below keep every
+cell with exactly one owner, and the queue manager model checks them.
+
+- A cell is taken at the first beat of each cell from the writer's spare, a
+  free cell held ready in a register. The spare stays until it is taken, and the
+  next spare is the lowest free cell of the writer's region other than the
+  present one, searched when a cell is taken or while no spare is held.
+- Each writer has its own region of cells, so two writers taking cells in one
+  cycle always get different cells. In encapsulation each port is a writer with
+  a region of 32 cells and links only its own queues (8p to 8p + 7), which an
+  assertion checks. Decapsulation has one writer and one region of 128 cells.
+- Freed cells can be taken again from the next cycle.
+- A frame linked onto a queue whose last cell is read in the same cycle takes
+  the head from the enqueue, since the empty test uses the occupancy after the
+  read.
+- The port limit counts the open frame's cells. A frame refused a cell at the
+  limit is closed at its last beat, its cells freed and the frame credited.
+- A decapsulation queue's occupancy counts a cell from the cycle after it is
+  taken until the cycle after it is released. Takes and releases reach the count
+  from registers, one cycle after the shared access, and the count and its
+  threshold tests are updated together in that cycle, so XOFF and the lossy
+  refusal see a release one cycle after the access. The encapsulation queue
+  manager keeps no occupancy.
 
 Encapsulation:
 
@@ -410,11 +446,11 @@ Encapsulation:
 - When a frame's last cell is freed (sent, freed as bad, or dropped as excess),
   ``credit_return`` pulses for its port in the next cycle. A frame sent on
   egress frees its last cell in the cycle after its last beat is read. A dropped
-  frame of one cell is freed in the cycle after its last beat reaches the
-  boundary register, and a longer one by a walker that frees one cell a cycle.
-  The pulses of one port come from registers and pass through a pending count,
-  so when two or three frames of the port are freed in one cycle the extra
-  pulses follow in the next two cycles.
+  frame (bad, excess, oversize, misaligned or flushed) is freed whole, whatever
+  its number of cells, in the cycle after its last beat reaches the boundary
+  register, from a map of each port's open-frame cells. A port can thus free at
+  most two frames in one cycle, one sent and one dropped. The pulses pass
+  through a pending count, so the second pulse follows in the next cycle.
 
 Decapsulation:
 
@@ -428,6 +464,10 @@ Decapsulation:
 - A frame of a lossy priority is dropped at its first beat and counted when
   free cells are at or below SHARED_XOFF or its queue holds XOFF_CELLS or more,
   so lossy traffic never uses the shared headroom.
+- A frame that is dropped after taking cells waits in one of four discard
+  records for a walker, which frees one cell a cycle and has the shared access
+  first. Ingress has no backpressure, and frames of two beats or more cannot
+  fill four records before the walker frees a nine-cell frame.
 - Each partition takes frames from its eight queues in round-robin order, only
   while it has transmit credit for them. Frames of one queue leave in the order
   received.
@@ -462,6 +502,28 @@ reports that repayment is done, so no frame of the new core epoch enters the
 balance before normal accounting resumes. Frames dropped meanwhile are answered
 by the partition itself.
 
+Repayment depends on the order in which the counts reach the ledger. Every frame
+passed to the core side before the reset must be in the balance before
+repayment ends, and no ``credit_return`` pulse of the new core epoch may be
+counted against the old balance. The partition has no marker for the core
+reset. It keeps the order by time instead.
+
+- The port's core side starts work only after both ends of its crossings have
+  acknowledged the reset: the ``rx_fifo`` handshake with the receive side, which
+  clears ``rx_fifo``, and the ``credit_return`` count with the transmit side.
+  The transmit side takes the core side as down even while its own link is down.
+- The ledger stays in repayment for 32 FC cycles after the ``credit_return``
+  count is up again. The passed and dropped counts lag by about 6 FC cycles, so
+  every frame passed before the reset reaches the balance well within that time.
+- Until the transmit side reports repayment done, the receive side drops every
+  frame and the partition passes no ``credit_return`` pulse to the ledger, so
+  no pulse of the new epoch can meet the old balance.
+
+A transmit reset restarts the ledger in repayment too, which answers every frame
+in the balance at once. The link therefore starts after a flush only once the
+transmit side reports repayment done, as after a core reset, or the first frames
+after the restart would earn two R_RDYs.
+
 For verification the ledger reduces to two rules. When a link is quiet (every
 frame sent to the port has been freed or dropped), R_RDYs sent since the link
 started equal frames received since then. At any time, R_RDYs sent never exceed
@@ -492,7 +554,9 @@ PFC
 
 Sending: each decapsulation queue has an XOFF state, set when its occupancy
 reaches XOFF_CELLS and cleared when it falls below XON_CELLS (set wins if both
-hold). A shared state is set while free cells are at or below SHARED_XOFF. The
+hold). XON_CELLS must be at least 1, because a count of 0 is never below it, so
+a queue would keep its XOFF state for good. The adapter takes a write of 0 as
+written, and a priority then stays paused until XON_CELLS is raised. A shared state is set while free cells are at or below SHARED_XOFF. The
 pause state of priority p is PFC_ENABLE[p] AND (the OR of its four queues' XOFF
 states, OR the shared state). ``pfc`` requests a PFC frame whenever the pause
 state of any priority changes, and, while any priority is paused, again every
@@ -552,7 +616,11 @@ Core reset alone
   Transmit cuts a frame in progress with EOFni and sends idles and the R_RDYs
   owed.
 - The ledger repays every frame in its balance, which covers the frames the
-  buffer held and every frame dropped meanwhile. Transmit credit and received R_RDYs are unaffected.
+  buffer held and every frame dropped meanwhile. Transmit credit and received
+  R_RDYs are unaffected.
+- Each partition's core side waits until its crossings are up again, then
+  16 cycles more, and then for repayment to be reported done, before it
+  accepts frames and passes ``credit_return`` again.
 - After the reset, ``pfc`` sends one PFC frame with all times zero. A core reset
   is not a link reset, so the far ends keep their credit.
 
@@ -585,12 +653,21 @@ frames sent before the reset. The sequence is:
    transmit side sends idles without R_RDY, and it ignores ``credit_return``.
 2. While the top sees ``enc_flush``, it frees every stored frame of the port
    without ``credit_return``, drops every beat from the port, including the rest
-   of a frame in progress (``enc_ready`` is low meanwhile), lets a frame of the port already on egress finish and
-   frees it uncredited.
+   of a frame in progress, lets a frame of the port already on egress finish and
+   frees it uncredited. ``enc_ready`` is low meanwhile, so the partition cannot
+   drain its pipeline through ``enc``. It clears ``encap`` and ``fcs_gen``
+   itself and discards the entries ``rx_fifo`` offers, which no RX counter
+   counts.
 3. When the port holds no cell, its boundary register holds no beat and no frame
    of it is on egress, the top raises ``enc_flushed``.
-4. When both FC domains are out of reset, their crossings are up and
-   ``enc_flushed`` is high, the partition lowers ``enc_flush``.
+4. The partition lowers ``enc_flush`` once every one of these holds: the flush
+   has lasted at least 31 core cycles, no receive frame is open at its side,
+   both FC domains are out of reset with their crossings up, the transmit side
+   reports repayment done, and ``enc_flushed`` is high. The 31 cycles cover a
+   frame that the receive side accepted just before it saw the hold, whose
+   first entry shows about 20 core cycles later. With these conditions no frame
+   from before the reset is left in ``rx_fifo`` or on ``enc`` when the link
+   starts, which would otherwise be stored and credited after the restart.
 5. The top lowers ``enc_flushed`` when it sees ``enc_flush`` low.
 6. When the partition sees ``enc_flushed`` low, the link starts: transmit credit
    is TX_CREDIT, the ledger is cleared, frames are delivered again, ``dec_ready``
@@ -643,22 +720,38 @@ step                                                            cycles
 state compared and registered                                   1
 ``pfc`` raises its request                                      1
 egress frame in progress finishes (full size)                   68
-PFC frame built and sent (4 pipeline cycles and 2 beats)        6
+PFC frame built and sent (6 pipeline cycles and 2 beats)        8
 fabric pause response (assumed)                                 64
 smallest frame already started at the fabric finishes           1
 beats accepted but not yet holding a cell (boundary register,   8
 parsing, staging)
-total                                                           149
+total                                                           151
 ==============================================================  ======
 
-With the smallest frame, 2 beats and one cell, 149 beats take 75 cells. This is
+With the smallest frame, 2 beats and one cell, 151 beats take 76 cells. This is
 the headroom every XOFF needs. Reserving it for each of 32 queues is impossible
 (32 x 75 is far beyond 128), and per-queue thresholds alone fail. Even at one
 cell, each priority collects about 18 full-size cells before its pause takes
 effect, and eight priorities would need 144 cells. The shared state reserves
-one headroom for the single ingress stream, so SHARED_XOFF must be at least 75.
-We give it 5 cells of margin (its default is in the interface specification),
-which leaves 48 cells, five full-size frames, for normal queueing. XOFF_CELLS and XON_CELLS default to two full-size frames and one.
+one headroom for the single ingress stream, so SHARED_XOFF must be at least 76.
+Its default of 80 cells gives 4 cells of margin and leaves 48 cells, five
+full-size frames, for normal queueing. XOFF_CELLS and XON_CELLS default to two
+full-size frames and one.
+
+The protocol model states the rule in frames: SHARED_XOFF must be at least the
+number of priorities times the frames the fabric starts in the response window
+times the cells of the largest frame, plus the cells of the largest frame less
+one. It gives each priority its own window, which is on the safe side. With one
+ingress stream for every priority the window is one span of that stream, which
+is what the table counts. The window starts when a priority's state rises, not
+when a PFC frame reaches the fabric, so it includes a PFC frame already in
+flight without the new state.
+
+The shared threshold keeps the buffer from overflowing, but not each queue
+within its own headroom. A queue takes at most XOFF_CELLS − 1 cells, the frame
+that crosses the threshold and the frames the fabric starts in the response
+window, and the rule that a priority is paused while any of its queues is in
+XOFF is what keeps it there.
 
 The shared threshold costs no throughput. Once the fabric resumes, the first new
 beat arrives about 150 cycles after free cells rise above the threshold. In that
@@ -687,7 +780,7 @@ ceil((C + 40) / 32) beats. Three limits apply.
   ``fc_tx_data``. The round trip is the frame's own time on the link, about
   50 ns of fixed latency (receive front end and crossing 14 ns, ``encap`` and
   ``fcs_gen`` 8 ns, slot wait and link in the top up to 9 ns, choice and first
-  read 4 to 7 ns, release 2 ns, R_RDY 13.5 ns) and one core cycle per beat
+  read 4 to 7 ns, release 2 ns, R_RDY 11.6 ns) and one core cycle per beat
   (*estimate*, from the pipeline depths). Time on the far end's side of the
   pins adds to it.
 
@@ -755,6 +848,10 @@ side of the crossing when frames keep the FC spacing. Long frames need only
 for every even depth. With one word an entry, as first planned, depth 4 carries
 only 4 words in 5 cycles and fails.
 
+``CDC_DEPTH`` defaults to 4. At depth 8 the partition synthesised to about
+40,000 cells, well above the 24,000 instances planned, so we take the accepted
+depth nearest the plan, the smallest.
+
 Synchronizer depth
 ~~~~~~~~~~~~~~~~~~
 
@@ -802,16 +899,17 @@ step                                                       cycles
 ``credit_return`` register in the top                      0 core
 partition boundary register                                1 core
 credit count Gray register                                 1 core
-second or third pulse of one cycle, in the pending count   up to 2 core
+second pulse of one cycle, in the top's pending count       up to 1 core
 first synchronizer stage, including phase                  1 FC
 second and third stages                                    2 FC
-destination count register                                 1 FC
 ledger and the framer's output register                    1 FC
 =========================================================  =========
 
-A single pulse takes 2 core and 5 FC cycles, 13.5 ns. The third of three frames
-freed in one cycle takes 4 core and 5 FC cycles, exactly the limit, so no step
-above may be added. The framer's output register drives the pins with no logic
+The count is decoded from the last synchronizer stage with no register behind
+it, and the ledger takes counts that arrive in a cycle as due at once. A single
+pulse takes 2 core and 4 FC cycles, 11.6 ns. The second of two frames freed in
+one cycle takes 3 core and 4 FC cycles, 12.1 ns, which leaves one core and one FC
+cycle of the limit. The framer's output register drives the pins with no logic
 after it.
 
 Timing budgets
@@ -869,7 +967,9 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 Three groups are clocked apart from the 500 ps of ordinary registers. Each
-offset must land within 15 ps of its declared value at the slow corner.
+offset must land within 15 ps of its declared value at the slow corner. The
+schedule is not yet built: the clock trees are not final, and the present trees
+are balanced, with the SRAM clock pins joined to the nearest register leaf.
 
 =============================  =========  ========  ===============================
 group                          insertion  offset    reason
@@ -877,8 +977,10 @@ group                          insertion  offset    reason
 SRAM clock pins                420 ps     −80 ps    read data crosses the bank-pair
                                                     mux to the logic band in one
                                                     cycle
-occupancy registers of both    560 ps     +60 ps    same-cycle update and compare
-queue managers                                      against the thresholds
+occupancy counts of the        560 ps     +60 ps    update and threshold compare
+decapsulation queue manager                         of a count in one cycle
+and their clock gates
+(``u_count_gate``)
 fabric egress output           340 ps     −160 ps   fabric egress output delay
 registers and                                       from the ``core_clk`` port
 ``fabric_in_ready``
@@ -893,8 +995,11 @@ output, 300 ps of route, 60 ps of address mux, 55 ps SRAM setup and 30 ps, plus
 Neither side costs hold, because the SRAM captures earlier and its 218 ps
 clock-to-output covers the 80 ps on the read side.
 
-Occupancy: the late offset is limited by the insertion limit. 500 + 60 + 15 =
-575 ps leaves 20 ps below 595 ps. The paths into these 512 registers then need
+Occupancy: the group is the 32 counts of 8 bits in ``u_dec_buffer`` (each
+queue's ``u_count_gate`` and the flops it clocks). The XOFF and full flags stay
+on the plain clock, and the encapsulation queue manager has no occupancy
+registers. The late offset is limited by the insertion limit. 500 + 60 + 15 =
+575 ps leaves 20 ps below 595 ps. The paths into these 256 registers then need
 60 ps more delay for hold, which we expect to cost at most two buffers on each
 short path (*estimate*).
 
@@ -902,9 +1007,10 @@ Fabric egress: the outputs must be at the pins 888.88 − 400 − 30 = 458.88 ps
 after the clock edge at the ``core_clk`` port. With 5% OCV on clock and data,
 45 ps clock to output and 35 ps for the output buffer and the last 15 um,
 1.05 x (I + 15 + 80) <= 458.88 ps gives an insertion I of at most 342 ps
-including the 15 ps landing tolerance. We declare 340 ps, 160 ps early. The
-registers sit next to the clock entry, so a short branch from the root reaches
-them. They drive only their pins, and any internal copy is a separate register.
+including the 15 ps landing tolerance. We declare 340 ps, 160 ps early. The group is the pin stage of ``fabric_tx`` (``pin_data``, ``pin_valid``,
+``pin_sop``, ``pin_eop``, ``pin_empty`` and their clock gate ``u_pin_gate``) and
+``pin_in_ready`` of ``fabric_rx``. The registers sit next to the clock entry, so
+a short branch from the root reaches them. They drive only their pins, and any internal copy is a separate register.
 The stage that feeds them has 888.88 − 160 = 728.88 ps. Hold into them is
 easier, not harder. The sign-off check counts port budgets from the mean clock
 arrival, which gives the egress outputs more room still. We meet the stricter
@@ -925,16 +1031,34 @@ Utilization
 Utilization is standard-cell and macro area over core area, at the top less the
 partitions' footprints. The targets are 58% in the partitions and 52% at the top.
 
-- Partition: 77 x 93 = 7,161 um². At 58% it takes 4,153 um² of cells, 0.17 um²
-  for each of the 24,000 planned instances.
-- Top: 360 x 216 = 77,760 um², less 4 x 7,161 for the partitions, leaves
-  49,116 um². The SRAMs take 16 x 1,404.5 = 22,472 um² (46%), so 52% leaves
-  3,068 um² for the top's cells.
+The plan sized the partition at 77 by 93 um for 24,000 instances and the top at
+360 by 216 um with 3,068 um² left for its own cells. Both were too small. The
+partition's first synthesis (``CDC_DEPTH`` 8) gave 40,025 cells and 6,781 um²,
+with 12,875 registers, so the partition grew to 94.5 by 148.5 um. After the scan
+swap, port buffers and repair at placement its cells take 7,982 um², 58% of the
+core. The top's own logic, mainly the two frame buffers and their queue
+managers, needs far more than the plan left it. Its outline, 461 by 277 um, was
+sized from the first placement, so that the SRAMs (22,470 um²) and the top's
+own cells (14,220 um² at placement) take 52% of the core less the partitions'
+56,130 um². The partition was made taller than wide so that four of them and the
+SRAM row keep the top near 5:3.
 
 The top's synthesised netlist must stay under 48,000 cells (1.5 times its
 32,000-instance limit). With 4-beat staging and reorder buffers the two frame
 buffers alone synthesised to about 70,000 cells. In-order transfers in the
-ports' own slots remove those buffers and the SRAM request registers, and with
-clock gates in place of enable muxes the two buffers come to about 36,000 cells
-(19,025 and 17,350). The outline is corrected after the
-first synthesis so that the top reaches 52% and the partitions 58%.
+ports' own slots remove those buffers and the SRAM request registers, and clock
+gates replace enable muxes.
+
+All cell counts below come from synthesis at the slow corner, before placement.
+
+==============================  ====================  ===================================
+level                           cells                 run
+==============================  ====================  ===================================
+partition                       about 40,000          first synthesis, ``CDC_DEPTH`` 8
+top, partitions as black boxes  56,944                first synthesis
+top, partitions as black boxes  46,367                after the area passes
+==============================  ====================  ===================================
+
+The area passes took the top from 56,944 to 46,367 cells, under the ceiling of
+48,000 by 1,633 cells. The partition at the default ``CDC_DEPTH`` of 4 has not
+been measured yet.
