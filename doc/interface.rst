@@ -54,7 +54,7 @@ Partition ports
 ---------------
 
 ``fc_port`` has one parameter, ``CDC_DEPTH`` (entries of each crossing FIFO,
-even, 4 to 12, default 8). Every ``core_clk`` signal below is driven from a
+even, 4 to 12, default 4). Every ``core_clk`` signal below is driven from a
 register and captured into a register on the other side of the boundary.
 
 =================  =====  ===  =============  ================================================
@@ -173,7 +173,9 @@ Both sides capture the other's signals in a register first.
   specification's calendar. The sop beat may use any slot of the port, and beat
   w of the frame must use a slot of pair (s + w) mod 4, s being the sop beat's
   pair. A beat outside its slot drops the frame and fires an assertion. The
-  partition sends nothing until it has seen ``enc_slot_sync``.
+  frame is still credited, and it counts in ENC_BAD only when its eop beat is
+  itself outside its slot, oversize or bad. The partition sends nothing until it
+  has seen ``enc_slot_sync``.
 - ``dec_*``: the top sends a beat in cycle m only if ``dec_ready`` was high in
   cycle m − 3, at most one beat for each such cycle. Up to 3 beats therefore
   arrive in the first 3 cycles with ``dec_ready`` low, and the partition, whose
@@ -196,8 +198,8 @@ Credit return
 whose last cell is freed, whether the frame was sent on egress, freed as bad, or
 dropped at the 27-cell limit. Pulses may come in consecutive cycles, and each
 counts once. No pulse comes for a frame discarded by a flush. The pulse comes in
-the cycle after the frame's last cell is freed, and up to two cycles later when
-other frames of the port are freed in the same cycle. For a frame sent on fabric
+the cycle after the frame's last cell is freed, and one cycle later when another
+frame of the port is freed in the same cycle. For a frame sent on fabric
 egress it comes no later than the cycle its eop beat is first offered on
 ``fabric_out_*``. The partition sends one R_RDY for each pulse, within 4 core
 cycles plus 5 FC cycles of the free when its link is between frames.
@@ -215,8 +217,10 @@ Flush handshake
    port.
 3. The top raises ``enc_flushed`` once ``enc_flush`` is high and the port holds
    no cell, no beat in the top's boundary register and no frame on egress.
-4. The partition lowers ``enc_flush`` once ``enc_flushed`` is high and both its
-   FC domains are out of reset with their crossings up.
+4. The partition lowers ``enc_flush`` once ``enc_flushed`` is high, the flush
+   has lasted at least 31 core cycles, no receive frame is open at its side,
+   both its FC domains are out of reset with their crossings up, and its
+   transmit side has finished repaying.
 5. The top lowers ``enc_flushed`` once ``enc_flush`` is low.
 6. The link starts when the partition sees ``enc_flushed`` low.
 
@@ -279,7 +283,8 @@ address  name              width  reset       access  meaning
 0x08     MAC_LO            32     0           RW      adapter MAC bytes 2 to 5
 0x0C     XOFF_CELLS        8      18          RW      a decapsulation queue sets its XOFF state at
                                                       this many cells or more
-0x10     XON_CELLS         8      9           RW      the queue clears its XOFF state below this
+0x10     XON_CELLS         8      9           RW      the queue clears its XOFF state below this;
+                                                      must be at least 1
 0x14     PAUSE_QUANTA      16     0xFFFF      RW      pause time sent for a paused priority, and
                                                       the refresh interval in core cycles
 0x18     SHARED_XOFF       8      80          RW      every lossless priority is paused while free
