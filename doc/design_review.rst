@@ -6,8 +6,9 @@ requirements and the plan and worked concrete cases through it. Rows R1 to R9
 come from the first review, rows S1 to S5 from the second. Rows T1 to T3 come
 from the review of the change to in-order slot transfers, made for the top's
 cell budget. Each fault was fixed in the plan, or the reason for none is given,
-and the fix is part of the specification. Bench runs are named by
-their ``+test`` argument.
+and the fix is part of the specification. Rows F1 to F5 are faults found after
+the plan, in the RTL or in the protocol model, with how each stands. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,67 @@ their ``+test`` argument.
        three credits below 120 bytes. The throughput is stated by frame size.
      - ``mixed_sizes`` reporting the rate per size against the specification's
        table; ``workload`` for full-size frames
+   * - F1
+     - A frame whose SOF sits in lane 1 or 2 of the word that carries the
+       previous frame's EOF loses its first CRC beat to the old frame, is
+       flagged as a CRC error and dropped (still credited). Found by
+       ``mixed_sizes``.
+     - high
+     - Fixed in the receive front end, which finishes the old frame from the
+       CRC state and lane 0 of the shared word, so the new frame keeps its
+       first beat.
+     - ``mixed_sizes``; front-end testbench sweeping every EOF lane with a SOF
+       zero to two lanes later, short and long frames
+   * - F2
+     - A link reset with a frame part way out on ``enc`` hangs in the flush,
+       because the top holds ``enc_ready`` low and the partition cannot drain
+       its pipeline. Found by the partition testbench.
+     - high
+     - Fixed in ``fc_port``. While flushing, the partition clears ``encap`` and
+       ``fcs_gen`` and discards receive entries, and it ends the flush only after
+       31 cycles with no receive frame open.
+     - partition testbench, link resets with a frame on ``enc`` and more in
+       ``rx_fifo``, on either FC side; ``reset_fc_rx``, ``reset_fc_tx``
+   * - F3
+     - After a transmit reset the ledger restarts in repayment, so the first
+       frames after the restart earn two R_RDYs. Found by the partition
+       testbench.
+     - high
+     - Fixed in ``fc_port``. The link starts after a flush only once the
+       transmit side reports repayment done.
+     - partition testbench, transmit reset rounds checked for one R_RDY per
+       frame; ``reset_fc_tx``
+   * - F4
+     - At ``CDC_DEPTH`` 4 a full-size frame that follows a merged PFC frame on
+       egress takes 71 or 72 cycles instead of 69, because the egress reader
+       loses its place in the pair rotation while the control frame leaves.
+       Found by ``make regress-depth``.
+     - medium
+     - Open. The fix is being made in ``enc_buffer`` and ``fabric_tx``.
+     - ``make regress-depth`` (``frame_beats`` at depths 4, 8 and 12)
+   * - F5
+     - Protocol model: a ``credit_return`` pulse of the new core epoch counted
+       before the old epoch's repayment is settled leaves the repayment one
+       short.
+     - high
+     - Not present in the RTL by design. The partition passes no
+       ``credit_return`` and drops every received frame until repayment is done,
+       and repayment lasts 32 FC cycles after the crossing is up against a count
+       lag of about 6. There is no marker, so the order rests on that time.
+     - partition testbench, core-reset rounds with a bad frame in the first
+       cycle after the reset and later, and core resets inside, during and
+       across a transmit reset
+
+The second review's cases stand as follows.
+
+- S1 is built. The link reset flush runs as the specification gives it, with
+  the exit conditions added after F2 and F3.
+- S2 is built. Every received frame is counted in ``fc_rx_clk`` and repaid
+  after a core reset. The partition keeps the order of the counts by time
+  rather than by the model's marker (F5).
+- S3 is built. SHARED_XOFF defaults to 80 cells against the 76 now needed,
+  since the PFC frame takes 8 cycles to build and send.
+- S4 is built. The ingress staging store holds at most 6 beats and has 6
+  entries.
+- S5 is in the specification but not yet built. The clock trees are not final,
+  and the present trees clock the egress output registers with the rest.
