@@ -1,9 +1,9 @@
 Plentywood-FCOE
 ===============
 
-.. toctree::
-   :maxdepth: 2
+The adapter's documents:
 
-   specification
-   interface
-   design_review
+- `Specification <specification.html>`_
+- `Interface <interface.html>`_
+- `Design review <design_review.html>`_
+- `Protocol models <protocol_models.html>`_
