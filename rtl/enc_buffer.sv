@@ -28,6 +28,8 @@ module enc_buffer (
   output logic              egr_sop,
   output logic              egr_eop,
   output logic [4:0]        egr_empty,
+  output logic              egr_starting,   // a first beat lands in the egress queue next cycle
+  input  logic              egr_hold,       // a control frame goes first: start no frame
 
   // EVENTS FOR THE COUNTERS
   output logic [3:0]        bad_frame,      // freed as bad, one pulse per frame
@@ -413,7 +415,8 @@ module enc_buffer (
 
   assign egress_request = egress_active && (next_state == NEXT_WANT || release_pending);
   assign final_beat     = current_last ? egress_beat[2:0] == current_last_beat : egress_beat[2:0] == 3'd7;
-  assign read_issue     = current_valid && fabric_pair == start_pair + egress_beat[1:0] && room;
+  assign read_issue     = current_valid && fabric_pair == start_pair + egress_beat[1:0] && room
+                          && !(egr_hold && egress_beat == 7'd0);
   assign read_row       = {current_cell, egress_beat[2]};
   assign promote        = next_state == NEXT_HAVE && (!current_valid || (read_issue && final_beat));
 
@@ -673,6 +676,8 @@ module enc_buffer (
       out_count <= out_count + 2'(land_valid) - 2'(egr_take);
     end
   end
+
+  assign egr_starting = land_valid && land_sop;
 
   assign egr_valid = out_count != 2'd0;
   assign egr_data  = out_data[out_read];

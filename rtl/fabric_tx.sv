@@ -11,6 +11,8 @@ module fabric_tx (
   input  logic          egr_eop,
   input  logic [4:0]    egr_empty,
   output logic          egr_ready,
+  input  logic          egr_starting,          // a first beat lands in the egress queue
+  output logic          egr_hold,              // start no data frame
 
   // PFC FRAME
   input  logic          pfc_request,
@@ -192,9 +194,22 @@ module fabric_tx (
 
   // The first beat of a built frame needs no FCS, so it may leave in the cycle the FCS arrives
   assign control_ready = build == BUILD_READY || (build == BUILD_WAIT && crc_valid);
-  assign take_control  = stage_advance && merge == MERGE_BOUNDARY && control_ready;
+
+  // A control frame must never go in front of a data frame whose first beat is already read:
+  // the reader reads ahead in step with the pair rotation, and stopped with its queue full it
+  // loses up to 3 cycles inside the frame. The reader therefore starts no frame from the build's
+  // last cycle until the control frame has left the merge stage (early enough to keep a PFC
+  // frame on idle egress at 8 cycles), and a data frame already started goes first.
+  logic data_started;
+  logic control_now;
+
+  assign egr_hold      = build == BUILD_LAST || build == BUILD_WAIT || build == BUILD_READY
+                         || merge == MERGE_CONTROL;
+  assign data_started  = egr_starting || (egr_valid && egr_sop);
+  assign control_now   = control_ready && !data_started;
+  assign take_control  = stage_advance && merge == MERGE_BOUNDARY && control_now;
   assign egr_ready     = rst_n && stage_advance && (merge == MERGE_DATA ||
-                                                    (merge == MERGE_BOUNDARY && !control_ready));
+                                                    (merge == MERGE_BOUNDARY && !control_now));
   assign take_data     = egr_ready && egr_valid;
   assign control_sent  = stage_advance && merge == MERGE_CONTROL;
   assign stage_load    = take_control || take_data || control_sent;
@@ -251,44 +266,46 @@ module fabric_tx (
   // schedule, so they load straight from the merge stage. The beat on the pins transfers in a
   // cycle where valid and fabric_out_ready are both high, so the ready pin goes through one gate
   // to the stage enable: no registered copy of it can tell in time whether the beat was taken.
-  logic          pin_valid;
+  // The registers hold the complement, so that each pin is driven by a flop's inverted output
+  // with no inverter on the output path. They share one clock gate, which also opens in reset so
+  // that no control pin is unknown after reset.
+  logic          pin_valid;              // complement, as are all pin_* registers
   logic [255:0]  pin_data;
   logic          pin_sop;
   logic          pin_eop;
   logic [4:0]    pin_empty;
   logic          pin_clk;
 
-  assign pin_advance = !pin_valid || fabric_out_ready;
+  assign pin_advance = pin_valid || fabric_out_ready;
 
   clock_gate u_pin_gate (
     .clk_in      (clk),
-    .enable      (pin_advance),
+    .enable      (pin_advance || !rst_n),
     .test_enable (scan_en),
     .clk_out     (pin_clk)
   );
 
   always_ff @(posedge pin_clk)
-    pin_data <= stage_data;
+    pin_data <= ~stage_data;
 
-  // Frame markers are reset with valid, so that no control pin is unknown after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
-      pin_valid <= 1'b0;
-      pin_sop   <= 1'b0;
-      pin_eop   <= 1'b0;
-      pin_empty <= '0;
-    end else if (pin_advance) begin
-      pin_valid <= stage_valid;
-      pin_sop   <= stage_sop;
-      pin_eop   <= stage_eop;
-      pin_empty <= stage_empty;
+      pin_valid <= 1'b1;
+      pin_sop   <= 1'b1;
+      pin_eop   <= 1'b1;
+      pin_empty <= '1;
+    end else begin
+      pin_valid <= !stage_valid;
+      pin_sop   <= !stage_sop;
+      pin_eop   <= !stage_eop;
+      pin_empty <= ~stage_empty;
     end
   end
 
-  assign fabric_out_data  = pin_data;
-  assign fabric_out_valid = pin_valid;
-  assign fabric_out_sop   = pin_sop;
-  assign fabric_out_eop   = pin_eop;
-  assign fabric_out_empty = pin_empty;
+  assign fabric_out_data  = ~pin_data;
+  assign fabric_out_valid = !pin_valid;
+  assign fabric_out_sop   = !pin_sop;
+  assign fabric_out_eop   = !pin_eop;
+  assign fabric_out_empty = ~pin_empty;
 
 endmodule

@@ -294,6 +294,8 @@ module fcoe_adapter (
   logic         egr_sop;
   logic         egr_eop;
   logic [4:0]   egr_empty;
+  logic         egr_starting;
+  logic         egr_hold;
   logic [7:0]   paused;
   logic [3:0]   enc_bad_frame;
   logic [3:0]   enc_excess_frame;
@@ -321,6 +323,8 @@ module fcoe_adapter (
     .egr_sop       (egr_sop),
     .egr_eop       (egr_eop),
     .egr_empty     (egr_empty),
+    .egr_starting  (egr_starting),
+    .egr_hold      (egr_hold),
     .bad_frame     (enc_bad_frame),
     .excess_frame  (enc_excess_frame)
   );
@@ -519,6 +523,8 @@ module fcoe_adapter (
     .egr_eop              (egr_eop),
     .egr_empty            (egr_empty),
     .egr_ready            (egr_ready),
+    .egr_starting         (egr_starting),
+    .egr_hold             (egr_hold),
     .pfc_request          (pfc_request),
     .pfc_times            (pfc_times),
     .pfc_grant            (pfc_grant),

@@ -23,6 +23,8 @@ module egress_tb;
   logic              egr_sop;
   logic              egr_eop;
   logic [4:0]        egr_empty;
+  logic              egr_starting;
+  logic              egr_hold;
   logic              pfc_request;
   logic [127:0]      pfc_times;
   logic              pfc_grant;
@@ -63,6 +65,8 @@ module egress_tb;
     .egr_sop       (egr_sop),
     .egr_eop       (egr_eop),
     .egr_empty     (egr_empty),
+    .egr_starting  (egr_starting),
+    .egr_hold      (egr_hold),
     .bad_frame     (),
     .excess_frame  ()
   );
@@ -77,6 +81,8 @@ module egress_tb;
     .egr_eop              (egr_eop),
     .egr_empty            (egr_empty),
     .egr_ready            (egr_ready),
+    .egr_starting         (egr_starting),
+    .egr_hold             (egr_hold),
     .pfc_request          (pfc_request),
     .pfc_times            (pfc_times),
     .pfc_grant            (pfc_grant),
@@ -332,7 +338,7 @@ module egress_tb;
             in_data    = 1'b1;
             data_beat  = 0;
             data_start = cycle_count;
-            if (cycle_count - last_control_end <= 3)
+            if (cycle_count - last_control_end <= 6)
               merged_before++;
             if (choice_cycle.size() != 0) begin
               int wait_cycles;

@@ -52,6 +52,8 @@ module enc_buffer_tb;
     .egr_sop       (egr_sop),
     .egr_eop       (egr_eop),
     .egr_empty     (egr_empty),
+    .egr_starting  (),
+    .egr_hold      (1'b0),
     .bad_frame     (bad_frame),
     .excess_frame  (excess_frame)
   );

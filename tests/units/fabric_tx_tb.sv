@@ -45,6 +45,8 @@ module fabric_tx_tb;
     .egr_eop              (egr_eop),
     .egr_empty            (egr_empty),
     .egr_ready            (egr_ready),
+    .egr_starting         (1'b0),
+    .egr_hold             (),
     .pfc_request          (pfc_request),
     .pfc_times            (pfc_times),
     .pfc_grant            (pfc_grant),
