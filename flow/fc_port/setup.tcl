@@ -1,9 +1,10 @@
 # OUTLINE
-# Sized from the first synthesis (6,774 um2, 39,668 cells) for 58% of the core after the
-# scan swap, port buffers and repair at placement (7,970 um2). The partition is taller
-# than wide, so that four of them and the SRAM row keep the top near 5:3.
+# Sized for 58% of the core after the scan swap, port buffers and repair at placement:
+# first from the synthesis at CDC_DEPTH 8 (148.5 um high), then cut to the 51.2% that
+# placement gave at CDC_DEPTH 4. The partition is taller than wide, so that four of them
+# and the SRAM row keep the top near 5:3.
 set die_width 94.500
-set die_height 148.500
+set die_height 131.220
 set core_margin 0.540
 set target_utilization 0.58
 

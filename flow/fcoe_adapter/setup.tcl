@@ -1,10 +1,9 @@
 # OUTLINE
-# 5:3 with the long side south, sized from the first placement for 52% over the core less
-# the partitions: SRAMs 22,470 um2 and the top's own cells 14,220 um2 at placement (9,260
-# um2 synthesized, with the scan swap, port buffers and repair), against 56,130 um2 of
-# partitions
-set die_width 461.052
-set die_height 276.750
+# 5:3 with the long side south, sized from placement for 52% over the core less the
+# partitions: SRAMs and the top's own cells came to 34,560 um2 at placement, against
+# 49,600 um2 of partitions at CDC_DEPTH 4
+set die_width 441.000
+set die_height 264.600
 set core_margin 0.540
 set target_utilization 0.52
 
