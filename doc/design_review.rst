@@ -204,7 +204,10 @@ are named by their ``+test`` argument.
        loses its place in the pair rotation while the control frame leaves.
        Found by ``make regress-depth``.
      - medium
-     - Open. The fix is being made in ``enc_buffer`` and ``fabric_tx``.
+     - Fixed in ``fabric_tx``. The reader decides the frame boundary when it
+       reads a data frame's first beat, starts no frame while a control frame
+       is being built or merged, and lets a started data frame go ahead of a
+       control frame that became ready after it.
      - ``make regress-depth`` (``frame_beats`` at depths 4, 8 and 12)
    * - F5
      - Protocol model: a ``credit_return`` pulse of the new core epoch counted

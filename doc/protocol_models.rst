@@ -278,5 +278,6 @@ specification and a case for the testbench.
 - Link resets of the FC port stored at its 27-cell limit under pause: the plan's restart without a
   flush drops the new frames as excess and later returns R_RDYs for frames sent before the reset.
   Bench runs ``reset_fc_rx`` and ``reset_fc_tx`` with priority 3 paused and port 0 at 27 cells.
-- Frames freed as bad are freed cell by cell with their chain, and a frame refused a cell at the
-  port limit is closed at its last beat. Bench runs ``errors`` and ``credit``.
+- Frames that end bad are freed whole. In encapsulation that happens in one cycle from a map of
+  the port's open-frame cells, and in decapsulation cell by cell along the chain. A frame refused
+  a cell at the port limit is closed at its last beat. Bench runs ``errors`` and ``credit``.

@@ -19,6 +19,8 @@ first placement        fcoe_adapter  placement   -56.6    -2,867    n/a      n/a
 scan pins moved        fcoe_adapter  placement   0        0         +20      n/a       n/a    56,944     `r04_first_placement.rst`
 bench, first pass      fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a       n/a    n/a        `r05_bench.rst`
 protocol models        model         Murphi      n/a      n/a       n/a      n/a       n/a    n/a        `r06_protocol_models.rst`
+outlines resized       fc_port       placement   0        0         +20       n/a       n/a    37,373     `r08_outlines.rst`
+outlines resized       fcoe_adapter  placement   0        0         +20       n/a       n/a    46,088     `r08_outlines.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The

@@ -34,4 +34,5 @@ Each run was seen to fail once on a copy of the RTL with one planted fault.
 The crossing FIFO regression (``make regress-depth``) passed at depths 4, 8 and
 12, but at depth 4 a full-size frame that followed a merged PFC frame took 71
 or 72 cycles instead of 69: the egress reader lost its place in the pair
-rotation while the control frame went out.
+rotation while the control frame went out. The egress fix in ``fabric_tx``
+(design review F4) brought ``frame_beats`` to 69 at all three depths.
