@@ -303,7 +303,9 @@ row 2c or 2c + 1 of cell c.
 Bank rows hold the complement of the written data, because the flops on both
 sides of the SRAMs offer their inverted outputs for free. The buffers invert again
 on the way out, so nothing outside them sees it, but a test that reads SRAM
-contents directly must invert them.
+contents directly must invert them. The ``fabric_out_*`` pin registers and the
+partition bus copies hold their complement in the same way and drive their pins
+from the flops' inverted outputs.
 
 The calendar
 ~~~~~~~~~~~~
@@ -582,7 +584,12 @@ paused priority therefore starts on fabric egress later than 24 core cycles
 after that last beat, counting only cycles with ``fabric_out_ready`` high.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
-configuration response, then data.
+configuration response, then data. The boundary is decided when the egress
+reader reads a data frame's first beat. The reader starts no data frame while a
+control frame is in its last build cycle, waiting or in the merge stage, and a
+data frame already started goes ahead of a control frame that becomes ready
+after it. A data frame then leaves one beat a cycle, 69 cycles for a full-size
+frame, whatever control frames surround it.
 
 Configuration
 -------------
