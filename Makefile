@@ -9,6 +9,7 @@ RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/
 LEVELS := fc_port fcoe_adapter
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl
+ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl
 
 .PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE
 all: place
@@ -54,7 +55,8 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call flow_stage,$(1),detail_place,3_place)
 
 $(BUILD)/$(1)/4_cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/3_place.def $(FLOW_LIBRARY) flow/clock.tcl flow/$(1)/clock.tcl tools/hooks/clock.tcl)
+	$$(call stamp,$$@,$(BUILD)/$(1)/3_place.def $(ROUTE_LIBRARY) flow/clock.tcl flow/$(1)/clock.tcl tools/hooks/clock.tcl \
+		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.stamp
 	$$(call flow_stage,$(1),clock,4_cts)
 

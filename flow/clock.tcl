@@ -1,33 +1,47 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
 source $flow_dir/checks.tcl
 source $block_dir/setup.tcl
 
 # DESIGN
-read_corner_libraries SS
+# The trees are built in shift mode, where scan_clk passes the three clock muxes, so that
+# one tree balances all three domains. Each functional clock then sees its own branch,
+# and shift paths between the domains need no more hold buffers than those inside one.
+read_timing_corners
 load_stage 3_place
-read_constraints func
+read_constraints shift
 set_wire_values
 set_flow_dont_use
-free_scan_enable
 set clock_tree_options {}
 run_hook read
 run_hook clock
 
 # CLOCK TREES
+# A level's clock settings may raise the repair margins below
+set setup_margin 0
+set hold_margin 0
 source $block_dir/clock.tcl
 set_propagated_clock [all_clocks]
 
 # The constraints are read again now that the tree is built, so that port budgets count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_constraints func
-free_scan_enable
+read_constraints shift
 set_propagated_clock [all_clocks]
 
-# TIMING REPAIR
+# SHIFT HOLD
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+report_corner_slacks 4_cts_shift_tree
+repair_timing -hold -hold_margin $hold_margin
+report_corner_slacks 4_cts_shift
+
+# FUNCTIONAL REPAIR
+enter_functional_mode
+estimate_parasitics -placement
+report_corner_slacks 4_cts_tree
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -35,5 +49,8 @@ check_supplies
 run_hook cts
 estimate_parasitics -placement
 report_stage_timing 4_cts
+report_corner_slacks 4_cts
+report_scan_enable_tree 4_cts
 report_clock_skew > $results_dir/4_cts.skew.rpt
+report_clock_latency > $results_dir/4_cts.latency.rpt
 save_stage 4_cts

@@ -1,8 +1,14 @@
 # CLOCK TREES
-# One tree for each of core_clk, fc_rx_clk and fc_tx_clk from its pin. Clock gates and the
-# clock muxes stay where synthesis put them, and the trees behind them are balanced with
-# the rest. SLVT buffers keep the FC trees under 350 ps and leave the core tree room
-# within the 595 ps that it may take from the top's pin.
+# scan_clk reaches the three clock muxes, and behind each of them the tree of core_clk,
+# fc_rx_clk or fc_tx_clk. Clock gates stay where synthesis put them, and the trees behind
+# them are balanced with the rest. SLVT buffers keep the FC trees under 350 ps and leave the core
+# tree room within the 595 ps that it may take from the top's pin.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# REPAIR MARGINS
+# Setup keeps 10 ps for routing and extraction. Hold keeps 10 ps over the constraints' 8 ps
+# uncertainty, since the fast corner's routed wires come out shorter than estimated.
+set setup_margin 10
+set hold_margin 10
