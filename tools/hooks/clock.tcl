@@ -1,3 +1,3 @@
 # The tree builder spends skew on timing unless it is bounded; 40 ps keeps each domain
-# well inside its 80 ps limit
-set clock_tree_options {-max_skew 40}
+# well inside its 80 ps limit. Hooks are sourced inside a proc, so the option list is global.
+set ::clock_tree_options {-max_skew 40}
