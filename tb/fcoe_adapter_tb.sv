@@ -1350,6 +1350,18 @@ module fcoe_adapter_tb;
       end
     end
 
+    // EOF and SOF in one word on port 0. An odd number of payload words puts the CRC word of
+    // many frames in lane 0 with the next SOF two lanes later, where the CRC check finishes
+    // from the engine's state.
+    for (int k = 0; k < 40; k++) begin
+      send_item item;
+      item = fc_item(0, 1, 16 * $urandom_range(15) + ($urandom_range(1) ? 4 : 12));
+      item.gap = 0;
+      send_fc(0, item);
+    end
+    drain(8000);
+    counter_check(8'd0, PREG_RX_CRC_ERR, 0, "port 0 CRC errors with EOF and SOF in one word");
+
     // Any spacing, skipped receive cycles, gaps in ingress frames, every code
     fabric_gap_percent = 20;
     for (int p = 0; p < 4; p++) begin
@@ -1438,6 +1450,15 @@ module fcoe_adapter_tb;
     item.carried.push_back(frame);
     send_fc(2, item);
 
+    // Unflagged words between frames are ignored
+    frame = make_fc_frame(24'h0B0C0D, port_s_id(2), 3'd4, 48, new_frame_id());
+    item = raw_item(1);
+    raw_content(item, frame, eof_set(frame.eof_code));
+    for (int i = 0; i < 10; i++)
+      item.raw.push_back({1'b0, $urandom});
+    item.carried.push_back(frame);
+    send_fc(2, item);
+
     // An unknown SOF
     item = raw_item(1);
     raw_frame(item, 10, 32'hBCB5_7777, OS_EOF_N);
@@ -1519,7 +1540,7 @@ module fcoe_adapter_tb;
     counter_check(8'd1, PREG_RX_FRAMES, 5, "port 1 frames received");
     counter_check(8'd1, PREG_RX_LEN_ERR, 3, "port 1 length errors");
     counter_check(8'd1, PREG_RX_CRC_ERR, 0, "port 1 CRC errors");
-    counter_check(8'd2, PREG_RX_FRAMES, 4, "port 2 frames received");
+    counter_check(8'd2, PREG_RX_FRAMES, 5, "port 2 frames received");
     counter_check(8'd2, PREG_RX_LEN_ERR, 2, "port 2 length errors");
     counter_check(8'd2, PREG_RX_CRC_ERR, 0, "port 2 CRC errors");
     counter_check(8'd3, PREG_RX_FRAMES, 4, "port 3 frames received");
@@ -1631,6 +1652,17 @@ module fcoe_adapter_tb;
     check_refresh(first - 1, 3, core_cycle);
     if (adapter_frames[0] < 5)
       fail($sformatf("port 0 sent %0d frames while priority 3 was paused", adapter_frames[0]));
+
+    // Clearing and setting the enable bit of the held priority changes its pause state, and
+    // each change is sent at once rather than at the next refresh. The model takes the cleared
+    // bit only after the response, because a refresh may still pause priority 3 until then.
+    first = pfc_log.size();
+    config_access(CFG_OP_WRITE, CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hF7, CFG_STATUS_OK, 1, value);
+    model_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hF7);
+    wait_pfc(first, 3, 0, 200, "no PFC frame for priority 3 after its enable bit was cleared");
+    first = pfc_log.size();
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hFF);
+    wait_pfc(first, 3, 1, 200, "no PFC frame for priority 3 after its enable bit was set again");
 
     // Port 1 drains, XON follows and nothing is lost
     rrdy_hold[1] = 0;
@@ -2121,6 +2153,22 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
     counter_check(CFG_TARGET_TOP, TREG_CFG_DROPPED, 0, "configuration requests dropped");
+
+    // One-cycle resets a few cycles after a burst of one-beat frames, whose counts are still
+    // on their way when the reset acts. The counters must restart from zero all the same.
+    for (int delay = 0; delay < 6; delay++) begin
+      for (int k = 0; k < 24; k++)
+        fabric_send(fabric_raw(ethernet_frame(16'h0800, 14)));
+      wait (fabric_queue.size() == 0 && fabric_current == null);
+      core_wait(delay);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      model_reset_registers();
+      expect_reset_pfc = 1;
+      counter_check(CFG_TARGET_TOP, TREG_FAB_LEN_ERR, 0, $sformatf("length errors after a short reset (%0d)", delay));
+    end
   endtask
 
   // With its priority paused the port holds 27 cells when its link is reset. Afterwards the far
