@@ -61,6 +61,7 @@ module fcoe_adapter (
   // CLOCK AND RESET
   logic core_root;
   logic rst_n;
+  logic rst_pending;
 
   clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
@@ -72,7 +73,8 @@ module fcoe_adapter (
   reset_sync u_core_reset_sync (
     .clk       (core_root),
     .raw_rst_n (core_rst_n),
-    .rst_n     (rst_n)
+    .rst_n     (rst_n),
+    .pending   (rst_pending)
   );
 
   // The top's own chains are stitched after placement
@@ -357,6 +359,7 @@ module fcoe_adapter (
   fabric_rx u_fabric_rx (
     .clk                (core_root),
     .rst_n              (rst_n),
+    .rst_pending        (rst_pending),
     .scan_en            (scan_en),
     .fabric_in_data     (fabric_in_data),
     .fabric_in_valid    (fabric_in_valid),

@@ -41,6 +41,7 @@ module fabric_rx_tb;
   fabric_rx dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_pending        (1'b0),
     .scan_en            (1'b0),
     .fabric_in_data     (fabric_in_data),
     .fabric_in_valid    (fabric_in_valid),
