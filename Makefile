@@ -1,6 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 -include tests/bench.mk
@@ -60,11 +61,37 @@ $(BUILD)/$(1)/4_cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.stamp
 	$$(call flow_stage,$(1),clock,4_cts)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+$(BUILD)/$(1)/5_1_grt.stamp: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/4_cts.def $(ROUTE_LIBRARY) flow/global_route.tcl flow/$(1)/route.tcl \
+		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.stamp
+	$$(call flow_stage,$(1),global_route,5_1_grt)
+
+$(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_1_grt.def $(BUILD)/$(1)/5_1_grt.guide $(ROUTE_LIBRARY) flow/detail_route.tcl \
+		flow/$(1)/route.tcl constraints/$(1).func.sdc)
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp
+	$$(call flow_stage,$(1),detail_route,5_2_route)
+
+$(BUILD)/$(1)/6_1_fill.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(ROUTE_LIBRARY) flow/fill.tcl flow/$(1)/route.tcl tools/hooks/fill.tcl \
+		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/6_1_fill.stamp
+	$$(call flow_stage,$(1),fill,6_1_fill)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_1_fill.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/$(1)/6_final.def $$@ $(PLATFORM_DIR) > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
+		|| (rm -f $$@; tail -20 $(BUILD)/$(1)/6_final_gds.log; false)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fill-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
+grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+fill-$(1): $(BUILD)/$(1)/6_1_fill.odb
+gds-$(1): $(BUILD)/$(1)/6_final.gds
 endef
 
 # PARTITION ABSTRACT

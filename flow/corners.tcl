@@ -36,6 +36,14 @@ proc load_shift_stage {name} {
     set_propagated_clock [all_clocks]
 }
 
+proc load_functional_stage {name} {
+    read_timing_corners
+    load_stage $name
+    set ::clock_tree_built 1
+    set_flow_dont_use
+    enter_functional_mode
+}
+
 proc enter_functional_mode {} {
     set_mode func
     read_constraints func
