@@ -21,6 +21,8 @@ bench, first pass      fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a
 protocol models        model         Murphi      n/a      n/a       n/a      n/a       n/a    n/a        `r06_protocol_models.rst`
 outlines resized       fc_port       placement   0        0         +20       n/a       n/a    37,373     `r08_outlines.rst`
 outlines resized       fcoe_adapter  placement   0        0         +20       n/a       n/a    46,088     `r08_outlines.rst`
+short core reset       fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a       n/a    45,731     `r09_short_reset_and_mutants.rst`
+mutants                both          RTL bench   n/a      n/a       n/a      n/a       n/a    n/a        `r09_short_reset_and_mutants.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
