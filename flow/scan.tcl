@@ -75,24 +75,37 @@ proc port_net {name} {
     return $net
 }
 
-# The scan output leaves the tie cell that held it low in the RTL
+# The scan output leaves the tie cell that held it low in the RTL, and the buffers that
+# synthesis may have put after it, which would be left driving a net of the port's name
 proc drive_port_from {port_name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port_name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_unloaded_drivers $old
     }
     $bterm connect $net
+}
+
+proc remove_unloaded_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver [$iterm getInst]
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} return
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }
 
 proc stitch_scan_chains {chains_by_clock synchronizer_pattern} {
