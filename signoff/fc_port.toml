@@ -99,7 +99,23 @@ to = ["*.rd_data"]
 reason = "FIFO words, loaded into the read side's output register only behind the synchronized write pointer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_hold", "flush_level"]
+reason = "levels of the core side's link state machine, registered and each held for many FC cycles, that stop the receive side and start the transmit side's flush"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
 modes = ["func"]
 reason = "raw resets, each synchronized in its own domain by a reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dec_empty[0]", "dec_empty[1]"]
+reason = "decapsulated frames are whole 32-bit words, since ingress frames of other lengths are dropped as length errors, so the two low bits of the empty-byte count are always zero"
+
+# SYNTHESIS
+[[retimed]]
+registers = ["u_rx_front.u_crc.*"]
+reason = "the netlist's delay_valid[1] and [2] of the CRC engine take other next-state functions than the RTL's, because synthesis merges registers that are equal from reset on; the equivalence run proves the netlist equal to the RTL"
