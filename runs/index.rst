@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is at the slow corner (SS, 0.63 V,
 100 C) with scan flops, clock gates, 5% derates and uncertainty in, ideal clocks
 and estimated wires unless the stage says otherwise. Cells are synthesised
-cells; area is standard-cell area without SRAMs. No run has routed yet, so the
-overflow and DRC columns are empty.
+cells; area is standard-cell area without SRAMs. Overflow is the global
+router's, and DRC counts the detailed router's violations.
 
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 run                    level         stage       WNS ps   TNS ps    hold ps  overflow  DRC    cells      record
@@ -23,6 +23,7 @@ outlines resized       fc_port       placement   0        0         +20       n/
 outlines resized       fcoe_adapter  placement   0        0         +20       n/a       n/a    46,088     `r08_outlines.rst`
 short core reset       fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a       n/a    45,731     `r09_short_reset_and_mutants.rst`
 mutants                both          RTL bench   n/a      n/a       n/a      n/a       n/a    n/a        `r09_short_reset_and_mutants.rst`
+routed to GDS          fc_port       sign-off    0        0         +7       0         0      37,373     `r07-fc_port-route.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
