@@ -1482,6 +1482,16 @@ module fcoe_adapter_tb;
     send_fc(3, item);
     send_fc(3, fc_item(3, 0, 128));
 
+    // A set in lane 1 that is not an EOF (byte 2 0xDD) ends the frame as a length error.
+    // The words go out whole so that the set lands in lane 1, and the frame's credit is
+    // taken here.
+    far_credit[3]--;
+    far_frames_sent[3]++;
+    special_words[3].push_back({4'b1000, OS_SOF_N3, $urandom, $urandom, $urandom});
+    for (int i = 0; i < 2; i++)
+      special_words[3].push_back({4'b0000, $urandom, $urandom, $urandom, $urandom});
+    special_words[3].push_back({4'b0111, $urandom, 32'hBC95_DDDD, OS_IDLE, OS_IDLE});
+
     // Fabric FCS error
     fabric = fcoe_item(0, 2, 300);
     fabric.delivery = NEVER;
@@ -1543,15 +1553,15 @@ module fcoe_adapter_tb;
     counter_check(8'd2, PREG_RX_FRAMES, 5, "port 2 frames received");
     counter_check(8'd2, PREG_RX_LEN_ERR, 2, "port 2 length errors");
     counter_check(8'd2, PREG_RX_CRC_ERR, 0, "port 2 CRC errors");
-    counter_check(8'd3, PREG_RX_FRAMES, 4, "port 3 frames received");
-    counter_check(8'd3, PREG_RX_LEN_ERR, 0, "port 3 length errors");
+    counter_check(8'd3, PREG_RX_FRAMES, 5, "port 3 frames received");
+    counter_check(8'd3, PREG_RX_LEN_ERR, 1, "port 3 length errors");
     counter_check(8'd3, PREG_RX_CRC_ERR, 0, "port 3 CRC errors");
     for (int p = 0; p < 4; p++) begin
       counter_check(8'(p), PREG_RX_DROPPED, 0, $sformatf("port %0d frames dropped", p));
       counter_check(8'(p), PREG_TX_FCS_ERR, 0, $sformatf("port %0d transmit FCS errors", p));
     end
     counter_check(8'd0, PREG_TX_FRAMES, 2, "port 0 frames transmitted");
-    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 6, "bad frames freed");
+    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 7, "bad frames freed");
     counter_check(CFG_TARGET_TOP, TREG_FAB_FCS_ERR, 2, "fabric FCS errors");
     counter_check(CFG_TARGET_TOP, TREG_FAB_LEN_ERR, 6, "fabric length errors");
     counter_check(CFG_TARGET_TOP, TREG_FAB_DROPPED, 5, "fabric frames not used");
@@ -2206,6 +2216,15 @@ module fcoe_adapter_tb;
     if (decap_lost[p] > FAR_END_CREDIT)
       fail($sformatf("port %0d lost %0d frames for transmit in its link reset", p, decap_lost[p]));
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
+
+    // The receive crossing stays up through a transmit reset, so the frame in the first cycle
+    // after it, and any the far end sent meanwhile, are dropped whole and counted
+    if (!receive) begin
+      logic [31:0] dropped;
+      config_read(8'(p), PREG_RX_DROPPED, dropped);
+      if (dropped < 1 || dropped > 3)
+        fail($sformatf("port %0d dropped %0d frames in its transmit reset, expected 1 to 3", p, dropped));
+    end
   endtask
 
   // RUNS
