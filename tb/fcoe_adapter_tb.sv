@@ -1156,9 +1156,12 @@ module fcoe_adapter_tb;
       config_write(8'(p), PREG_PORT_ID, {16'h0, 8'h40 + 8'(p), 8'h10 + 8'(p)});
   endtask
 
+  // Registers start in any state, so the design's assertions are armed only once the
+  // first reset has passed every synchronizer
   task automatic bring_up();
     model_reset_registers();
     #(20.0);
+    $asserton;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     fc_rx_rst_n = '1;
@@ -2268,6 +2271,7 @@ module fcoe_adapter_tb;
 
   initial begin
     int seed;
+    $assertoff;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
