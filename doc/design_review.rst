@@ -221,6 +221,17 @@ are named by their ``+test`` argument.
      - partition testbench, core-reset rounds with a bad frame in the first
        cycle after the reset and later, and core resets inside, during and
        across a transmit reset
+   * - F6
+     - A receive reset of port 1 while a frame of that port is still on its
+       way through the partition, or just after its EOF has left, leaves the
+       link flush held: STATUS reads 0x00000009 long after the reset and frames
+       sent afterwards never reach egress. A receive reset of an idle port
+       recovers. Found by a draft of a ``reset_fc_rx`` extension that is not
+       yet in the testbench.
+     - high
+     - Open. The cause is not yet found. The flush should end once no receive
+       frame is open at the partition's side.
+     - none yet; the draft test fails on the present design
 
 The second review's cases stand as follows.
 
