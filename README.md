@@ -19,11 +19,13 @@ edge with the fabric gap between partitions 1 and 2.
 ## Status
 
 The design is **not signed off**. RTL, testbench, protocol models,
-constraints and the flow through placement are in place for both levels.
-Clock trees, routing, GDS and a whole sign-off run are still to come. The
+constraints and the flow through placement are in place for both levels. The
+partition `fc_port` has been taken through clock trees, routing, fill and GDS,
+and a whole sign-off run on it (r07) passed timing, electrical, clocks, DRC,
+LVS, power and IR. The top is not yet routed. The
 figures below come from the runs named in [runs/](runs/index.rst), on the RTL
-of commit 3d8181b and the outlines of commit 99ecd97, except where a row
-names another commit.
+of commit 3d8181b and the outlines of commit 99ecd97, except rows of r07 and r09,
+which ran on later commits up to 8ac7b3f.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,11 +40,12 @@ names another commit.
 | utilization | 58% partition, 52% top | 58.0%, 52.8% | r08 |
 | channels | at most 12 um, fabric gap aside | 6.16 um; SRAM pair channels at most 12 um | r08 |
 | SLVT share | at most 25% of instances | 1.7% partition, 6.6% top, placed | r08 |
-| mutants | 85% caught | top 86.7%, partition 76.7% (open) | mutants run on commit 70b123d |
+| mutants | 85% caught | top 86.7%, partition 83.3% (open) | r09; partition again on commit 8ac7b3f |
+| partition sign-off | SIGNOFF PASS | setup +85.7 ps, hold +7.1 ps, 0 DRC, LVS pass; not signed off (mutants open, F6 open) | r07 |
 | setup and hold uncertainty, IO budgets | see constraints/ | held by the early sign-off run | `make early` |
-| skew, insertion, scheduled offsets | 80/100 ps, 595/350 ps, 15 ps | not measured: no clock tree built yet | open |
-| hold buffers | 8% partition, 10% top | not measured | open |
-| static IR drop | 1.5% per level | not measured | open |
+| skew, insertion, scheduled offsets | 80/100 ps, 595/350 ps, 15 ps | partition skew 19.4 ps, mean arrival 224 ps core, 203/180 ps FC; top not built | r07 |
+| hold buffers | 8% partition, 10% top | partition 4.4%; top not built | r07 |
+| static IR drop | 1.5% per level | partition 0.18%; top not built | r07 |
 | equivalence | netlist equal to RTL | partition after global placement proved | `make ci-flow` |
 
 Closed: the specification and interface documents, the design review table,
@@ -55,14 +58,19 @@ Open:
 - The instance counts are above the plan: 37,373 cells a partition against
   24,000 even at the smallest CDC_DEPTH, and 46,088 at the top against 16,000,
   so the whole design is far above the 112,000 instances that the plan expects.
-- Mutants: the partition's score is 76.7% against 85% (listed in
-  signoff/pending), and four survivors remain at the top, which passes. Each
-  survivor needs a better test.
-- Clock trees with the skew schedule (SRAM clock pins and fabric egress
-  registers early, occupancy registers late), routing, GDS, `make signoff` and
-  a whole sign-off run at both levels.
+- Mutants: the partition's score is 83.3% against 85% (listed in
+  signoff/pending), and four survivors remain at the top, which passes. Some
+  survivors are judged equivalent by reading, which no run has proved.
+- Design review F6: a receive reset with a frame in flight leaves the link
+  flush held, found by a draft test that is not yet in the testbench.
+- At the top: clock trees with the skew schedule (SRAM clock pins and fabric
+  egress registers early, occupancy registers late), routing, GDS and a whole
+  sign-off run. The partition's views for the top are still those of its
+  placement.
 - The own scripts for the scan shift simulation, the four-state reset check at
-  the top, flat timing, skew and offsets, and the hold-buffer area.
+  the top, flat timing, and skew and offsets. The hold-buffer area
+  (scripts/hold_buffer_area.tcl) and SLVT share (scripts/slvt_share.tcl)
+  checks exist and pass on the routed partition.
 
 ## Tools
 
