@@ -5,6 +5,7 @@ PYTHON_EXE ?= python3
 
 include tools/tools.mk
 -include tests/bench.mk
+include $(wildcard scripts/*.mk)
 
 RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv)))
 LEVELS := fc_port fcoe_adapter
