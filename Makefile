@@ -96,10 +96,10 @@ gds-$(1): $(BUILD)/$(1)/6_final.gds
 endef
 
 # PARTITION ABSTRACT
-# The LEF and one Liberty view a corner, each in a session of its own with one corner
+# From the routed and extracted block: the LEF and one Liberty view a corner, each in a session of its own with one corner
 # loaded, timed from the constraints without their driving cells
-$(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/3_place.odb FORCE
-	$(call stamp,$@,$(BUILD)/fc_port/3_place.def flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
+$(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/6_1_fill.odb FORCE
+	$(call stamp,$@,$(BUILD)/fc_port/6_final.def $(BUILD)/fc_port/6_final.spef flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
 $(fc_port_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
 	grep -v '^set_driving_cell' constraints/fc_port.func.sdc > $(BUILD)/fc_port/abstract.sdc
 	for corner in $(fc_port_ABSTRACT_CORNERS); do \
