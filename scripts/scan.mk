@@ -59,3 +59,38 @@ scan-shift-broken:
 	  else echo "FAIL $$fault: no SCAN $$check FAIL (see $$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+# RESET X
+# The RTL top from unknown registers: clocks running, every input driven, reset applied and
+# released, and every control output checked for unknown bits at fixed times
+RESET_X_BUILD ?= $(BUILD)/reset_x
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_MODELS := tests/units/models/icg_model.sv tests/units/models/fakeram_256x128.sv
+
+.PHONY: reset-x
+reset-x:
+	rm -rf $(RESET_X_BUILD) && mkdir -p $(RESET_X_BUILD)
+	printf '%s\n' $(abspath $(RESET_X_MODELS) $(RESET_X_RTL) scripts/reset_x/reset_x_tb.sv) > $(RESET_X_BUILD)/files.f
+	$(call simulate,$(RESET_X_BUILD)/files.f,reset_x_tb,$(RESET_X_BUILD)/reset_x.log) \
+		|| { tail -n 30 $(RESET_X_BUILD)/reset_x.log; false; }
+	grep '^RESET X PASS' $(RESET_X_BUILD)/reset_x.log
+
+# BROKEN RTL
+# Each copy of the RTL has the reset of one control register taken out (its first
+# assignment, which is the reset branch), and the check must fail on it
+RESET_X_FAULTS := fabric_tx:pin_valid fc_port:enc_flush
+
+.PHONY: reset-x-broken
+reset-x-broken:
+	@failed=0; \
+	for item in $(RESET_X_FAULTS); do \
+	  file=rtl/$${item%%:*}.sv; register=$${item##*:}; folder=$(RESET_X_BUILD)/broken/$$register; \
+	  mkdir -p $$folder; \
+	  sed "0,/^ *$$register *<= *[^;]*; *$$/{//d}" $$file > $$folder/$$(basename $$file); \
+	  [ "$$(diff $$file $$folder/$$(basename $$file) | grep -c '^<')" = 1 ] || { echo "FAIL $$register: no reset line taken out"; exit 1; }; \
+	  rtl=$$(printf '%s\n' $(RTL_FILES) | sed "s#^$$file\$$#$$folder/$$(basename $$file)#"); \
+	  $(MAKE) --no-print-directory reset-x RESET_X_BUILD=$$folder/run RESET_X_RTL="$$rtl" > $$folder/run.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "RESET X FAIL" $$folder/run/reset_x.log; then \
+	    echo "PASS $$register: $$(grep -h ' is [01]*[xz]' $$folder/run/reset_x.log | head -n 1 | sed 's/^ *//')"; \
+	  else echo "FAIL $$register: no RESET X FAIL (see $$folder/run.log)"; failed=1; fi; \
+	done; \
+	exit $$failed
