@@ -2230,6 +2230,58 @@ module fcoe_adapter_tb;
     end
   endtask
 
+  // RECEIVE RESET AROUND A FRAME
+  // A full-size frame is cut late by a receive reset, or the reset follows right after its EOF.
+  // Either way the flush must end, the three frames sent after STATUS shows the link up must
+  // reach egress, and a cut frame counts once, as a length error.
+  task automatic rx_reset_around_frame(int p, bit after_eof);
+    logic [31:0] frames_before;
+    logic [31:0] length_before;
+    logic [31:0] crc_before;
+    logic [31:0] frames_after;
+    logic [31:0] length_after;
+    logic [31:0] crc_after;
+    logic [31:0] status;
+    config_read(8'(p), PREG_RX_FRAMES, frames_before);
+    config_read(8'(p), PREG_RX_LEN_ERR, length_before);
+    config_read(8'(p), PREG_RX_CRC_ERR, crc_before);
+
+    send_fc(p, fc_item(p, 2, FC_MAX_PAYLOAD));
+    while (send_queue[p].size() != 0 || word_queue[p].size() > (after_eof ? 0 : 60))
+      fc_edge(p, 1, 1);
+    note($sformatf("port %0d: receive reset with %0d words of the frame still to send", p, word_queue[p].size()));
+    link_reset(p, 1, 300.0, 0);
+
+    for (int k = 0; k < 3; k++)
+      send_fc(p, fc_item(p, 2, 512));
+    drain(8000);
+    settle_lost();
+
+    config_read(8'(p), PREG_STATUS, status);
+    if (status[3:0] != 4'b0111)
+      fail($sformatf("port %0d status %08x after its traffic drained", p, status));
+    config_read(8'(p), PREG_RX_FRAMES, frames_after);
+    config_read(8'(p), PREG_RX_LEN_ERR, length_after);
+    config_read(8'(p), PREG_RX_CRC_ERR, crc_after);
+    frames_after -= frames_before;
+    length_after -= length_before;
+    crc_after -= crc_before;
+    note($sformatf("port %0d: %0d frames, %0d length errors, %0d CRC errors since the frame was sent", p,
+                   frames_after, length_after, crc_after));
+    if (crc_after != 0)
+      fail($sformatf("port %0d: %0d CRC errors counted around the reset", p, crc_after));
+
+    // A frame whose EOF was sent may still be cut in the adapter, or discarded by the drain, in
+    // which case it counts nowhere. A length error is one of the frames received.
+    if (!after_eof && length_after != 1)
+      fail($sformatf("port %0d: %0d length errors for one cut frame", p, length_after));
+    if (after_eof && length_after > 1)
+      fail($sformatf("port %0d: %0d length errors for a frame ended before the reset", p, length_after));
+    if (frames_after < 3 + length_after || frames_after > 4)
+      fail($sformatf("port %0d: %0d frames received for three sent after the reset and %0d length errors", p,
+                     frames_after, length_after));
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2254,7 +2306,12 @@ module fcoe_adapter_tb;
   initial if (selected("credit")) begin test_credit(); finish_run(); end
   initial if (selected("config")) begin test_config(); finish_run(); end
   initial if (selected("reset_core")) begin test_reset_core(); finish_run(); end
-  initial if (selected("reset_fc_rx")) begin fc_reset(1, 1); finish_run(); end
+  initial if (selected("reset_fc_rx")) begin
+    fc_reset(1, 1);
+    rx_reset_around_frame(1, 0);
+    rx_reset_around_frame(1, 1);
+    finish_run();
+  end
   initial if (selected("reset_fc_tx")) begin fc_reset(2, 0); finish_run(); end
   initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
