@@ -1019,8 +1019,10 @@ after the clock edge at the ``core_clk`` port. With 5% OCV on clock and data,
 45 ps clock to output and 35 ps for the output buffer and the last 15 um,
 1.05 x (I + 15 + 80) <= 458.88 ps gives an insertion I of at most 342 ps
 including the 15 ps landing tolerance. We declare 340 ps, 160 ps early. The group is the pin stage of ``fabric_tx`` (``pin_data``, ``pin_valid``,
-``pin_sop``, ``pin_eop``, ``pin_empty`` and their clock gate ``u_pin_gate``) and
-``pin_in_ready`` of ``fabric_rx``. The registers sit next to the clock entry, so
+``pin_sop``, ``pin_eop`` and ``pin_empty``) and ``pin_in_ready`` of ``fabric_rx``.
+The pin stage loads through an enable rather than a clock gate. A gate would sit
+ahead of the early branch, and ``fabric_out_ready`` reaches its enable only one
+gate after the 356 ps input budget, which missed the gate's setup by about 100 ps. The registers sit next to the clock entry, so
 a short branch from the root reaches them. They drive only their pins, and any internal copy is a separate register.
 The stage that feeds them has 888.88 − 160 = 728.88 ps. Hold into them is
 easier, not harder. The sign-off check counts port budgets from the mean clock

@@ -267,34 +267,30 @@ module fabric_tx (
   // cycle where valid and fabric_out_ready are both high, so the ready pin goes through one gate
   // to the stage enable: no registered copy of it can tell in time whether the beat was taken.
   // The registers hold the complement, so that each pin is driven by a flop's inverted output
-  // with no inverter on the output path. They share one clock gate, which also opens in reset so
-  // that no control pin is unknown after reset.
+  // with no inverter on the output path. They load through an enable, not a clock gate: a gate
+  // ahead of the early clock wanted fabric_out_ready about 100 ps before the input budget
+  // brings it. The enable is also forced in reset, so that no control pin is unknown after it.
   logic          pin_valid;              // complement, as are all pin_* registers
   logic [255:0]  pin_data;
   logic          pin_sop;
   logic          pin_eop;
   logic [4:0]    pin_empty;
-  logic          pin_clk;
+  logic          pin_load;
 
   assign pin_advance = pin_valid || fabric_out_ready;
+  assign pin_load    = pin_advance || !rst_n;
 
-  clock_gate u_pin_gate (
-    .clk_in      (clk),
-    .enable      (pin_advance || !rst_n),
-    .test_enable (scan_en),
-    .clk_out     (pin_clk)
-  );
+  always_ff @(posedge clk)
+    if (pin_load)
+      pin_data <= ~stage_data;
 
-  always_ff @(posedge pin_clk)
-    pin_data <= ~stage_data;
-
-  always_ff @(posedge pin_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b1;
       pin_sop   <= 1'b1;
       pin_eop   <= 1'b1;
       pin_empty <= '1;
-    end else begin
+    end else if (pin_advance) begin
       pin_valid <= !stage_valid;
       pin_sop   <= !stage_sop;
       pin_eop   <= !stage_eop;
