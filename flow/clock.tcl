@@ -4,12 +4,10 @@ source $flow_dir/checks.tcl
 source $block_dir/setup.tcl
 
 # DESIGN
-# The trees are built in shift mode, where scan_clk passes the three clock muxes, so that
-# one tree balances all three domains. Each functional clock then sees its own branch,
-# and shift paths between the domains need no more hold buffers than those inside one.
+# Each level names the mode its trees are built in
 read_timing_corners
 load_stage 3_place
-read_constraints shift
+read_constraints $clock_tree_mode
 set_wire_values
 set_flow_dont_use
 set clock_tree_options {}

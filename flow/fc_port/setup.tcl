@@ -43,3 +43,9 @@ set north_pins [concat enc_slot_sync enc_valid enc_ready enc_sop enc_eop [bus_bi
 # Eight chains, each in one clock domain; the domain's chains share its flops evenly.
 # The constraints time scan_in[N] and scan_out[N] on the same clocks.
 set scan_chains {core_clk {0 1 2 3 4} fc_rx_clk {5 6} fc_tx_clk {7}}
+
+# CLOCK TREES
+# The trees are built in shift mode, where scan_clk passes the three clock muxes, so that
+# one tree balances all three domains. Each functional clock then sees its own branch,
+# and shift paths between the domains need no more hold buffers than those inside one.
+set clock_tree_mode shift

@@ -1,40 +1,63 @@
 # CLOCK TREES
-# The top's core_clk tree reaches its own registers, the SRAMs and each partition's
-# core_clk pin. The SRAM clock pins leave the net while the tree is built, so that they
-# are not put on a tree of their own ahead of the registers, and join the register tree's
-# nearest leaf net after it.
+# The functional trees are built first: core_clk reaches the top's registers and SRAMs
+# behind the clock mux, and each partition's core_clk pin, whose internal insertion the
+# partition's timing view gives. The scheduled groups are set as clock latency on their
+# pins, which the tree builder turns into skew and then removes.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
-set sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin [$pin getNet]
-    $pin disconnect
+# SKEW SCHEDULE
+set clock_schedule {}
+proc clock_offset {group offset patterns} {
+    lappend ::clock_schedule $group $offset $patterns
 }
+source $block_dir/clock_schedule.tcl
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
-
-# Each SRAM joins the leaf net of the nearest scan flop, its own bank pair's if it has any
-set flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
-}
-foreach {pin net} $sram_clock_pins {
-    set inst [$pin getInst]
-    set bank [join [lrange [split [$inst getName] .] 0 end-2] .]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance Inf
-    foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {[string first "$bank." [$flop getName]] == 0} { set distance [expr {$distance / 4}] }
-        if {$distance < $best_distance} {
-            set best [[$flop findITerm CLK] getNet]
-            set best_distance $distance
+set nominal_insertion 500
+foreach {group offset patterns} $clock_schedule {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set clock_pin [expr {[[$inst getMaster] getName] eq $sram_master ? "clk" : "CLK"}]
+                lappend pins [get_pins [$inst getName]/$clock_pin]
+                break
+            }
         }
     }
-    $pin connect [expr {$best eq "" ? $net : $best}]
+    if {[llength $pins] == 0} { error "skew schedule: group $group matches no clock pin" }
+    puts "skew schedule: $group, [llength $pins] clock pins at [expr {$nominal_insertion + $offset}] ps"
+    set_clock_latency [expr {$nominal_insertion + $offset}] $pins
 }
+set_clock_latency $nominal_insertion [get_clocks core_clk]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -latency_as_skew {*}$clock_tree_options
+unset_clock_latency [get_clocks core_clk]
+
+# SCAN CLOCK
+# scan_clk is held at 0 in the functional mode, so placement repair buffered it as a
+# signal. Those buffers are removed and its tree is built in shift mode, where it reaches
+# the clock mux ahead of the standing core_clk tree and each partition's scan_clk pin.
+set scan_buffers {}
+set scan_nets [list [[ord::get_db_block] findNet scan_clk]]
+while {[llength $scan_nets] > 0} {
+    set scan_nets [lassign $scan_nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match rebuffer* [$inst getName]]} continue
+        lappend scan_buffers [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend scan_nets [$output getNet] }
+        }
+    }
+}
+if {[llength $scan_buffers] > 0} {
+    remove_buffers {*}$scan_buffers
+}
+
+read_constraints shift
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [get_nets scan_clk]
+
+# REPAIR MARGINS
+set setup_margin 5
+set hold_margin 5

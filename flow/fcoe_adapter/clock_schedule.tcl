@@ -1,6 +1,7 @@
 # SKEW SCHEDULE
 # clock_offset GROUP OFFSET_PS INSTANCE_PATTERNS: the clock pins of every instance whose
-# name matches a pattern (Tcl string match on the flattened name) are clocked OFFSET_PS
+# name matches a pattern (Tcl string match on the flattened name, whose brackets the
+# database keeps escaped, so the patterns leave them to a wildcard) are clocked OFFSET_PS
 # from the 500 ps insertion of ordinary core_clk registers at the slow corner. The flow
 # builds the offsets after the tree, and the offset check holds each group within 15 ps.
 
@@ -8,16 +9,15 @@
 # Read data crosses the bank-pair mux to the far port's dec_* boundary register in one
 # cycle (655 ps against 516 ps on the write side), so the SRAMs are clocked early.
 clock_offset sram -80 {
-    {u_dec_buffer.g_bank\[*\].u_bank.u_*.u_ram}
-    {u_enc_buffer.g_bank\[*\].u_bank.u_*.u_ram}
+    {u_dec_buffer.g_bank*.u_bank.u_*.u_ram}
+    {u_enc_buffer.g_bank*.u_bank.u_*.u_ram}
 }
 
 # Occupancy counts
 # Each queue's count is updated and compared with its thresholds in one cycle, so the
-# counts and their clock gates are clocked late.
+# counts are clocked late, behind their own clock gates.
 clock_offset occupancy +60 {
-    {u_dec_buffer.u_queues.g_occupancy.g_queue_count\[*\].count\[*\]*}
-    {u_dec_buffer.u_queues.g_occupancy.g_queue_count\[*\].u_count_gate.u_icg}
+    {u_dec_buffer.u_queues.g_occupancy.g_queue_count*.count*}
 }
 
 # Fabric egress pins

@@ -63,3 +63,8 @@ proc partition_pin_to_top {pin port} {
 
 # SCAN
 set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+
+# CLOCK TREES
+# The partitions take core_clk and scan_clk on pins of their own, so the functional tree
+# is built first and the scan clock's after it
+set clock_tree_mode func
