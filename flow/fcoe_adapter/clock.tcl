@@ -55,6 +55,8 @@ if {[llength $scan_buffers] > 0} {
     remove_buffers {*}$scan_buffers
 }
 
+# The functional constraints hold scan_clk at 0, so the mode is changed, not added to
+set_mode shift
 read_constraints shift
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [get_nets scan_clk]
 
