@@ -258,11 +258,19 @@ module enc_buffer (
     assign mark_info[p] = {beat_start_pair, in_eop, in_eop ? beat_index[2:0] : 3'd7,
                            in_eop ? in_empty : 5'd0};
 
+    // A flush clears the partition's pipeline, so the last beat of a frame open here
+    // never comes. The frame is closed in the first cycle without a beat and freed whole.
+    logic flush_cut;
+
+    assign flush_cut = flush_q[p] && frame_active && !in_valid;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_active <= 1'b0;
       end else if (in_valid && !orphan) begin
         frame_active <= !in_eop;
+      end else if (flush_cut) begin
+        frame_active <= 1'b0;
       end
     end
 
@@ -322,7 +330,7 @@ module enc_buffer (
       if (!rst_n) begin
         drop[p] <= 1'b0;
       end else begin
-        drop[p] <= end_drop;
+        drop[p] <= end_drop || flush_cut;
       end
     end
 
