@@ -58,6 +58,8 @@ if {[llength $scan_buffers] > 0} {
 # The functional constraints hold scan_clk, scan_mode and scan_en by case analysis, which
 # the shift constraints would not undo. The session keeps one mode, as the flow's later
 # mode change expects, so the three are lifted before the shift constraints are read.
+# The functional bounds on the raw resets stay until then, so this stage's own shift
+# setup report reads them against scan_clk; later stages load the shift mode alone.
 unset_case_analysis [get_ports {scan_clk scan_mode scan_en}]
 read_constraints shift
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [get_nets scan_clk]
