@@ -1973,6 +1973,26 @@ module fcoe_adapter_tb;
     if (pfc_count(first, 0, 1) == 0)
       fail("no XOFF for priority 0 while port 0 fell behind");
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+
+    // Smallest frames with EOF and SOF adjacent from every far end, sent beyond credit so that
+    // encapsulation queues entries while the FCS generator waits for its slots. A burst of 25
+    // one-cell frames fits in a port's 27 cells, so none of them may be lost.
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 25; k++) begin
+          send_item item;
+          item = fc_item(p, 1, 0);
+          item.gap = 0;
+          item.ignore_credit = 1;
+          send_fc(p, item);
+        end
+      drain(8000);
+    end
+    for (int p = 0; p < 4; p++) begin
+      counter_check(8'(p), PREG_RX_FRAMES, 100, $sformatf("port %0d frames received back to back", p));
+      counter_check(8'(p), PREG_RX_DROPPED, 0, $sformatf("port %0d frames dropped back to back", p));
+    end
+    counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
   endtask
 
   // RESETS
