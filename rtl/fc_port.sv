@@ -241,7 +241,6 @@ module fc_port #(
   logic [4:0]   beat_empty;
   logic [2:0]   beat_priority;
   logic         beat_bad;
-  logic         encap_done;
   logic         encap_busy;
   logic         fcs_gen_busy;
 
@@ -270,7 +269,7 @@ module fc_port #(
     .out_empty    (beat_empty),
     .out_priority (beat_priority),
     .out_bad      (beat_bad),
-    .frame_done   (encap_done),
+    .frame_done   (),
     .busy         (encap_busy)
   );
 
@@ -299,10 +298,11 @@ module fc_port #(
     .busy         (fcs_gen_busy)
   );
 
-  // RECEIVE ERROR COUNTS
-  // Each bad frame counts once, when its last entry leaves the receive FIFO. A frame
-  // cut by a receive reset is closed by encap on the same condition as here and counts
-  // as a length error. Frames discarded by the drain are not counted.
+  // RECEIVE COUNTS
+  // Each frame counts once, when its last entry leaves the receive FIFO. A frame cut
+  // by a receive reset counts here as a length error, because the flush that follows
+  // clears encap before its closing beat leaves. Frames discarded by the drain are
+  // not counted.
   logic rx_open;
   logic rx_leave;
   logic rx_take;
@@ -315,6 +315,7 @@ module fc_port #(
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n) begin
       rx_open         <= 1'b0;
+      rx_frame_count  <= 1'b0;
       rx_crc_count    <= 1'b0;
       rx_length_count <= 1'b0;
     end else begin
@@ -324,12 +325,11 @@ module fc_port #(
         rx_open <= 1'b1;
       else if (!rx_core_link_up && (rx_cut || drain))
         rx_open <= 1'b0;
+      rx_frame_count  <= (rx_take && rx_end) || rx_cut;
       rx_crc_count    <= rx_take && rx_end && rx_crc_error;
       rx_length_count <= (rx_take && rx_end && rx_length_error) || rx_cut;
     end
   end
-
-  assign rx_frame_count = encap_done;
 
   // DECAPSULATION
   logic         checked_valid;
