@@ -226,12 +226,20 @@ are named by their ``+test`` argument.
        way through the partition, or just after its EOF has left, leaves the
        link flush held: STATUS reads 0x00000009 long after the reset and frames
        sent afterwards never reach egress. A receive reset of an idle port
-       recovers. Found by a draft of a ``reset_fc_rx`` extension that is not
-       yet in the testbench.
+       recovers. Found by an extension of ``reset_fc_rx``.
      - high
-     - Open. The cause is not yet found. The flush should end once no receive
-       frame is open at the partition's side.
-     - none yet; the draft test fails on the present design
+     - Fixed in ``enc_buffer``. The frame was half written in the
+       encapsulation buffer (7 or 8 cells) when the flush began. The partition
+       clears ``encap`` and ``fcs_gen`` for the flush, so the frame's last beat
+       never came, its cells were never freed and ``enc_flushed`` never rose.
+       A frame still open when its port flushes is now freed whole, uncredited,
+       in the first cycle with no beat in the boundary register. The same test
+       showed the cut frame counted in RX_LEN_ERR but not in RX_FRAMES, since
+       ``encap`` was cleared before the frame left it. ``fc_port`` now counts
+       RX_FRAMES when a frame leaves ``rx_fifo`` or is cut, as it counts the
+       errors.
+     - ``reset_fc_rx``, with port 1 reset 60 words before the EOF of a
+       full-size frame and one FC cycle after it
 
 The second review's cases stand as follows.
 

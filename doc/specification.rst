@@ -454,8 +454,11 @@ Encapsulation:
   egress frees its last cell in the cycle after its last beat is read. A dropped
   frame (bad, excess, oversize, misaligned or flushed) is freed whole, whatever
   its number of cells, in the cycle after its last beat reaches the boundary
-  register, from a map of each port's open-frame cells. A port can thus free at
-  most two frames in one cycle, one sent and one dropped. The pulses pass
+  register, from a map of each port's open-frame cells. A frame still open when
+  its port starts a flush gets no last beat, because the partition clears its
+  pipeline, so it is freed whole in the first cycle of the flush with no beat in
+  the boundary register. A port can thus free at most two frames in one cycle,
+  one sent and one dropped. The pulses pass
   through a pending count, so the second pulse follows in the next cycle.
 
 Decapsulation:
@@ -639,8 +642,10 @@ Receive reset of one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An ``fc_rx_rst_n[N]`` pulse is a link reset of port N. The frame being received
-is cut and reaches the core side marked bad, or not at all. The partition starts
-the flush below, and the link restarts with fresh credit at both ends.
+is cut and reaches the core side marked bad, or not at all. A cut frame that
+reached the core side counts once in RX_FRAMES and once in RX_LEN_ERR. The
+partition starts the flush below, which also frees the cells of the cut frame
+already stored, and the link restarts with fresh credit at both ends.
 
 Transmit reset of one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +670,9 @@ frames sent before the reset. The sequence is:
 2. While the top sees ``enc_flush``, it frees every stored frame of the port
    without ``credit_return``, drops every beat from the port, including the rest
    of a frame in progress, lets a frame of the port already on egress finish and
-   frees it uncredited. ``enc_ready`` is low meanwhile, so the partition cannot
+   frees it uncredited. The part of a frame in progress already stored is freed
+   as soon as the boundary register holds no beat, since its last beat never
+   comes. ``enc_ready`` is low meanwhile, so the partition cannot
    drain its pipeline through ``enc``. It clears ``encap`` and ``fcs_gen``
    itself and discards the entries ``rx_fifo`` offers, which no RX counter
    counts.
