@@ -80,8 +80,9 @@ $(BUILD)/$(1)/6_1_fill.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
 $(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/6_1_fill.stamp
 	$$(call flow_stage,$(1),fill,6_1_fill)
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_1_fill.odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/$(1)/6_final.def $$@ $(PLATFORM_DIR) > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_1_fill.odb flow/merge_gds.py $($(1)_MACRO_LAYOUTS)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/$(1)/6_final.def $$@ $(PLATFORM_DIR) $($(1)_GDS_MACROS) \
+		> $(BUILD)/$(1)/6_final_gds.log 2>&1 \
 		|| (rm -f $$@; tail -20 $(BUILD)/$(1)/6_final_gds.log; false)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fill-$(1) gds-$(1)

@@ -6,7 +6,21 @@ import klayout.db as db
 # MERGE
 # The DEF's cells are replaced by their GDS layouts. The technology file gives the layer
 # map, but its LEF paths count from the DEF's folder, so the LEFs are named here in full.
+# Macros follow as --lef FILE (drawn from its LEF where no layout is given, as the kit's
+# SRAM models are) and --gds FILE (a hardened block's own layout)
 def_file, gds_file, platform_dir = sys.argv[1:4]
+macro_lefs = []
+macro_layouts = []
+arguments = sys.argv[4:]
+while arguments:
+    option, path = arguments[:2]
+    arguments = arguments[2:]
+    if option == "--lef":
+        macro_lefs.append(path)
+    elif option == "--gds":
+        macro_layouts.append(path)
+    else:
+        sys.exit("gds: unknown option " + option)
 technology = db.Technology()
 technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -16,9 +30,9 @@ lefdef.lef_files = [os.path.join(platform_dir, "lef", name) for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-)]
+)] + macro_lefs
 lefdef.macro_layout_files = [os.path.join(platform_dir, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavor)
-                             for flavor in ("R", "L", "SL")]
+                             for flavor in ("R", "L", "SL")] + macro_layouts
 lefdef.read_lef_with_def = False
 
 layout = db.Layout()
