@@ -25,7 +25,7 @@ enter_functional_mode
 estimate_parasitics -global_routing
 report_corner_slacks 5_1_grt_found
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

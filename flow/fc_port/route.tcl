@@ -6,6 +6,7 @@ set_global_routing_layer_adjustment M2-M5 0.20
 # REPAIR MARGINS
 set setup_margin 5
 set hold_margin 5
+set route_setup_repair {}
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules
