@@ -64,17 +64,20 @@ proc link_partition {name netlist spef} {
     check_annotation $name
 }
 
-# Every net with a load must carry extracted or estimated wires. Adders' unused carry and
-# sum outputs drive nets without loads, which no extraction writes.
+# Every net with a load must carry extracted or estimated wires, to all of its pins. Adders'
+# unused carry and sum outputs drive nets without loads, which no extraction writes.
 proc check_annotation {name} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         fail $name "no parasitic annotation summary in: [string range [string trim $text] 0 200]"
     }
+    if {$partial > 0} { fail $name "$partial drivers with parasitics that miss some of their pins" }
     set unannotated {}
     set floating 0
-    foreach line [lrange [split $text \n] 1 end] {
+    foreach line [split $text \n] {
         set label [string trim $line]
+        if {[string match "Found * partially*" $label]} break
         if {$label eq "" || [string match Found* $label]} continue
         set pin [get_pins -quiet $label]
         if {$pin eq ""} { fail $name "unannotated driver $label not found" }
