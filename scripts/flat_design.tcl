@@ -79,9 +79,13 @@ proc check_annotation {name} {
         set label [string trim $line]
         if {[string match "Found * partially*" $label]} break
         if {$label eq "" || [string match Found* $label]} continue
-        set pin [get_pins -quiet $label]
-        if {$pin eq ""} { fail $name "unannotated driver $label not found" }
-        set net [get_nets -quiet -of_objects $pin]
+        if {[get_pins -quiet $label] ne ""} {
+            set net [get_nets -quiet -of_objects [get_pins $label]]
+        } elseif {[get_ports -quiet $label] ne ""} {
+            set net [get_nets -quiet $label]
+        } else {
+            fail $name "unannotated driver $label not found"
+        }
         if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             incr floating
             continue
