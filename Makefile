@@ -97,12 +97,11 @@ gds-$(1): $(BUILD)/$(1)/6_final.gds
 endef
 
 # PARTITION ABSTRACT
-# From the routed and extracted block: the LEF and one Liberty view a corner, each in a session of its own with one corner
-# loaded, timed from the constraints without their driving cells
+# From the routed and extracted block: the LEF and one Liberty view a corner, each in a
+# session of its own with one corner loaded
 $(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/6_1_fill.odb FORCE
 	$(call stamp,$@,$(BUILD)/fc_port/6_final.def $(BUILD)/fc_port/6_final.spef flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
 $(fc_port_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
-	grep -v '^set_driving_cell' constraints/fc_port.func.sdc > $(BUILD)/fc_port/abstract.sdc
 	for corner in $(fc_port_ABSTRACT_CORNERS); do \
 		ABSTRACT_CORNER=$$corner $(call run_flow,fc_port,flow/abstract.tcl,$(BUILD)/fc_port/abstract_$$corner.log) || exit 1; \
 	done

@@ -8,6 +8,22 @@ load_stage 6_final
 # Views of the routed block: the built tree's latency and the extracted wires count into
 # every arc
 set ::clock_tree_built 1
+
+# VIEW CONSTRAINTS
+# The functional constraints without their driving cells, which would count into every arc.
+# The scan ports' case analysis is left out and scan_clk is created, so that the clock muxes
+# pass both clocks and the view holds the arcs of both modes: in the top's shift mode the
+# boundary arcs then count from the scan_clk pin.
+set source [open $flow_dir/../constraints/$block.func.sdc]
+set view [open $results_dir/abstract.sdc w]
+foreach line [split [read $source] "\n"] {
+    if {[string match {set_driving_cell *} $line]} continue
+    if {[string match {set_case_analysis 0 \[get_ports scan_*} $line]} continue
+    puts $view $line
+}
+puts $view {create_clock -name scan_clk -period 5000 [get_ports scan_clk]}
+close $source
+close $view
 read_sdc $results_dir/abstract.sdc
 set_propagated_clock [all_clocks]
 read_spef $results_dir/6_final.spef
