@@ -18,6 +18,7 @@ run_hook clock
 # A level's clock settings may raise the repair margins below
 set setup_margin 0
 set hold_margin 0
+set tree_setup_repair {}
 source $block_dir/clock.tcl
 set_propagated_clock [all_clocks]
 
@@ -38,7 +39,7 @@ enter_functional_mode
 estimate_parasitics -placement
 report_corner_slacks 4_cts_tree
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -65,5 +65,9 @@ read_constraints shift
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [get_nets scan_clk]
 
 # REPAIR MARGINS
+# Functional setup repair keeps the buffers it finds. It took out 4,998, among them the shift
+# mode's hold buffers, which global route then had to add again (4,718) in rows already
+# full, at a cost of 494 ps of functional setup.
 set setup_margin 5
 set hold_margin 5
+set tree_setup_repair {-skip_buffer_removal}

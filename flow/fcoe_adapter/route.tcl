@@ -11,7 +11,7 @@ set hold_margin 5
 # Setup repair on global routes changes the failing paths' cells alone. Left to size the
 # whole die, it took out 23,392 placement buffers and resized 38,546 cells for no gain in
 # slack (-19.3 to -25.2 ps), and the routes it left overflowed by 44,450 tracks.
-set route_setup_repair {-few_cells}
+set route_setup_repair {-few_cells -skip_buffer_removal}
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules
