@@ -2,16 +2,16 @@ name,figure,value
 fc_port,bench_credit_wait_cycles,0
 fc_port,bench_frame_beats,69
 fc_port,bench_tx_gap_excess_cycles,0
-fc_port,cell_area_um2,7452.52
+fc_port,cell_area_um2,7503.92
 fc_port,core_area_um2,12157.7
 fc_port,die_area_um2,12400.3
 fc_port,excepted_endpoints,1303
 fc_port,exceptions,9
-fc_port,hold_slack_ns,0.007123
+fc_port,hold_slack_ns,0.009014
 fc_port,max_delays_ns,0.888
 fc_port,period_ns,0.88888
-fc_port,power_mw,8.75195
-fc_port,setup_slack_ns,0.085665
-fc_port,synth_cells,37373
-fc_port,timed_endpoints,43544
-fc_port,wire_length_um,238415
+fc_port,power_mw,8.81836
+fc_port,setup_slack_ns,0.035584
+fc_port,synth_cells,37461
+fc_port,timed_endpoints,43548
+fc_port,wire_length_um,243100
