@@ -151,3 +151,15 @@ picture: $(BUILD)/fcoe_adapter/3_place.odb $(BUILD)/fc_port/3_place.odb
 .PHONY: model
 model:
 	$(MAKE) -C model check
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command on each, the partition
+# first since the top's run reads its verdict, then the own checks on the routed layouts
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN_CHECKS := scan-shift-fc_port scan-shift-fcoe_adapter reset-x flat-timing clock-check \
+	hold-buffers-fc_port hold-buffers-fcoe_adapter slvt-share-fc_port slvt-share-fcoe_adapter
+.PHONY: signoff
+signoff: $(BUILD)/fc_port/6_final.gds $(fc_port_VIEWS) $(BUILD)/fcoe_adapter/6_final.gds
+	signoff run signoff/fc_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fc_port
+	signoff run signoff/fcoe_adapter.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fcoe_adapter
+	$(MAKE) -k $(OWN_CHECKS)
