@@ -1,6 +1,9 @@
 include = "signoff/fcoe_adapter.limits.toml"
 design = "designs/fcoe_adapter.json"
 
+# The flat layout holds about 260,000 instances with the partitions' cells
+patience = 3
+
 [vars]
 build = "build"
 
@@ -48,3 +51,8 @@ from = ["core_rst_n", "fc_rx_rst_n", "fc_tx_rst_n"]
 to = ["u_port*.core_rst_n", "u_port*.fc_rx_rst_n", "u_port*.fc_tx_rst_n"]
 modes = ["func"]
 reason = "raw resets into the port partitions, each synchronized there in its own domain by a reset synchronizer that the partition's own sign-off checks"
+
+# SKEW SCHEDULE
+[[timing.offset]]
+name = ["u_fabric_tx.pin_*", "u_fabric_rx.pin_in_ready*"]
+reason = "the fabric egress pin registers and fabric_in_ready are clocked 160 ps before the ordinary registers by the skew schedule, so that the outputs meet the fabric's 400 ps output delay counted from the core_clk port"
