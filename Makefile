@@ -19,6 +19,7 @@ all: place
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: each stage
 # depends on a stamp that holds a digest of its inputs and is rewritten only when it differs.
+# Every stage that times the design counts the hardened blocks' views among its inputs.
 define stamp
 	@mkdir -p $(dir $(1))
 	@cat $(2) | sha256sum > $(1).new
@@ -47,35 +48,35 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
 	$$(call flow_stage,$(1),floorplan,2_floorplan)
 
 $(BUILD)/$(1)/3_1_global.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/2_floorplan.def $(FLOW_LIBRARY) flow/global_place.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$(BUILD)/$(1)/2_floorplan.def $(2) $(FLOW_LIBRARY) flow/global_place.tcl flow/$(1)/place.tcl)
 $(BUILD)/$(1)/3_1_global.odb: $(BUILD)/$(1)/3_1_global.stamp
 	$$(call flow_stage,$(1),global_place,3_1_global)
 
 $(BUILD)/$(1)/3_place.stamp: $(BUILD)/$(1)/3_1_global.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/3_1_global.def $(FLOW_LIBRARY) flow/detail_place.tcl flow/$(1)/place.tcl)
+	$$(call stamp,$$@,$(BUILD)/$(1)/3_1_global.def $(2) $(FLOW_LIBRARY) flow/detail_place.tcl flow/$(1)/place.tcl)
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call flow_stage,$(1),detail_place,3_place)
 
 $(BUILD)/$(1)/4_cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/3_place.def $(ROUTE_LIBRARY) flow/clock.tcl flow/$(1)/clock.tcl tools/hooks/clock.tcl \
+	$$(call stamp,$$@,$(BUILD)/$(1)/3_place.def $(2) $(ROUTE_LIBRARY) flow/clock.tcl flow/$(1)/clock.tcl tools/hooks/clock.tcl \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.stamp
 	$$(call flow_stage,$(1),clock,4_cts)
 
 $(BUILD)/$(1)/5_1_grt.stamp: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/4_cts.def $(ROUTE_LIBRARY) flow/global_route.tcl flow/$(1)/route.tcl \
+	$$(call stamp,$$@,$(BUILD)/$(1)/4_cts.def $(2) $(ROUTE_LIBRARY) flow/global_route.tcl flow/$(1)/route.tcl \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.stamp
 	$$(call flow_stage,$(1),global_route,5_1_grt)
 
 $(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/5_1_grt.def $(BUILD)/$(1)/5_1_grt.guide $(ROUTE_LIBRARY) flow/detail_route.tcl \
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_1_grt.def $(BUILD)/$(1)/5_1_grt.guide $(2) $(ROUTE_LIBRARY) flow/detail_route.tcl \
 		flow/$(1)/route.tcl constraints/$(1).func.sdc)
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp
 	$$(call flow_stage,$(1),detail_route,5_2_route)
 
 $(BUILD)/$(1)/6_1_fill.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(ROUTE_LIBRARY) flow/fill.tcl flow/$(1)/route.tcl tools/hooks/fill.tcl \
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(2) $(ROUTE_LIBRARY) flow/fill.tcl flow/$(1)/route.tcl tools/hooks/fill.tcl \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/6_1_fill.stamp
 	$$(call flow_stage,$(1),fill,6_1_fill)
