@@ -11,19 +11,15 @@ set ::clock_tree_built 1
 
 # VIEW CONSTRAINTS
 # The functional constraints without their driving cells, which would count into every arc.
-# The case analysis on scan_mode and scan_clk is left out and scan_clk is created, so that
-# the clock muxes pass both clocks and the view holds the arcs of both modes: in the top's
-# shift mode the boundary arcs then count from the scan_clk pin. scan_en stays at 0, since
-# arcs from it reached every clock of the partition and the top's flow, which leaves the
-# enable free, timed it into the FC clocks (-1,294 ps).
+# The view holds the functional mode alone. With scan_clk created and the mux free, the
+# partition's scan_clk pin and the arcs that count from it stood unclocked and unconstrained
+# in the top's functional mode (1,808 endpoints), which the flow's constraint check refuses,
+# so boundary paths in shift mode are timed only by the flat timing check.
 set source [open $flow_dir/../constraints/$block.func.sdc]
 set view [open $results_dir/abstract.sdc w]
 foreach line [split [read $source] "\n"] {
-    if {[string match {set_driving_cell *} $line]} continue
-    if {[regexp {^set_case_analysis 0 \[get_ports (scan_mode|scan_clk)\]} $line]} continue
-    puts $view $line
+    if {![string match {set_driving_cell *} $line]} { puts $view $line }
 }
-puts $view {create_clock -name scan_clk -period 5000 [get_ports scan_clk]}
 close $source
 close $view
 read_sdc $results_dir/abstract.sdc
