@@ -24,7 +24,9 @@ report_corner_slacks 5_1_grt_shift
 enter_functional_mode
 estimate_parasitics -global_routing
 report_corner_slacks 5_1_grt_found
-repair_design
+if {$route_design_repair} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

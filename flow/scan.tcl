@@ -122,6 +122,23 @@ proc stitch_scan_chains {chains_by_clock synchronizer_pattern} {
             set members [lrange $order $first $last]
             set first [expr {$last + 1}]
 
+            # Flops that a level clocks apart take their place in the chain by offset, latest
+            # first, so that no link runs from an early clock into a later one and needs hold
+            # buffers for the whole offset. Inside each offset the snake order stays.
+            if {[info exists ::scan_offsets]} {
+                set ranked {}
+                foreach inst $members {
+                    set offset 0
+                    foreach {patterns group_offset} $::scan_offsets {
+                        foreach pattern $patterns {
+                            if {[string match $pattern [$inst getName]]} { set offset $group_offset }
+                        }
+                    }
+                    lappend ranked [list $offset $inst]
+                }
+                set members [lmap item [lsort -real -decreasing -index 0 $ranked] { lindex $item 1 }]
+            }
+
             # A chain never ends on a synchronizer stage, whose output may feed only the next stage
             set tail_index [expr {[llength $members] - 1}]
             while {[string match $synchronizer_pattern [plain_name [lindex $members $tail_index]]]} {

@@ -7,6 +7,7 @@ set_global_routing_layer_adjustment M2-M5 0.20
 set setup_margin 5
 set hold_margin 5
 set route_setup_repair {}
+set route_design_repair 1
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules

@@ -12,6 +12,10 @@ set hold_margin 5
 # whole die, it took out 23,392 placement buffers and resized 38,546 cells for no gain in
 # slack (-19.3 to -25.2 ps), and the routes it left overflowed by 44,450 tracks.
 set route_setup_repair {-few_cells -skip_buffer_removal}
+# No slew, capacitance or fanout limit is broken on the global routes (the found limits
+# report is empty), and repair_design there buffered 46,694 nets for margins of its own on
+# nets over and into the partitions: 50,202 buffers, and setup fell to -232 ps.
+set route_design_repair 0
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules

@@ -63,6 +63,12 @@ proc partition_pin_to_top {pin port} {
 
 # SCAN
 set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+# The skew schedule's groups, each with its offset, for the order of the chains
+set scan_offsets {}
+proc clock_offset {group offset patterns} {
+    lappend ::scan_offsets $patterns $offset
+}
+source [file join [file dirname [info script]] clock_schedule.tcl]
 
 # CLOCK TREES
 # The partitions take core_clk and scan_clk on pins of their own, so the functional tree
