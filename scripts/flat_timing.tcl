@@ -17,7 +17,7 @@ read_mode_constraints $name fcoe_adapter $mode $out_dir
 bound_partition_crossings
 
 # WHOLE DESIGN
-set endpoints [llength [all_registers -data_pins]]
+set register_inputs [llength [all_registers -data_pins]]
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
@@ -75,8 +75,8 @@ foreach partition $partitions {
 
 # VERDICT
 set ok [expr {$setup_wns >= 0 && $hold_wns >= 0}]
-set summary [format "%-12s %s  setup wns %8.2f tns %10.2f  hold wns %8.2f tns %10.2f ps, %d endpoints" \
-    $name [expr {$ok ? "pass" : "FAIL"}] $setup_wns $setup_tns $hold_wns $hold_tns $endpoints]
+set summary [format "%-12s %s  setup wns %8.2f tns %10.2f  hold wns %8.2f tns %10.2f ps, %d register data pins" \
+    $name [expr {$ok ? "pass" : "FAIL"}] $setup_wns $setup_tns $hold_wns $hold_tns $register_inputs]
 lassign [dict get $worst_crossing max] setup_slack setup_partition setup_direction
 lassign [dict get $worst_crossing min] hold_slack hold_partition hold_direction
 set detail [format "%-12s       crossing setup %8.2f (%s %ss)  hold %8.2f (%s %ss)  inside hold %s" \
