@@ -97,8 +97,9 @@ fabric gap and the channels of 5.7 um (partitions 0 and 1) and 6.2 um
 origins sit on the M5 track and site grid, which is why the gap and the two
 channels differ slightly from their nominal 30 and 6 um. Along the north edge,
 the SRAM is 16.72 by 84 um with every pin on one long edge (M4), so a bank pair
-with its 11.98 um channel is 45.4 um, and eight pairs take 363.7 um, which leaves
-48 um at each end of the row. The strip (4.05 um), the partitions (148.5 um) and
+with its 11.98 um channel is 45.4 um. Neighbouring pairs stand 0.96 um apart,
+because abutted SRAMs bring their M4 edges within the spacing rule, so the row
+takes 370.4 um. The strip (4.05 um), the partitions (148.5 um) and
 the SRAM row (84 um) leave a logic band about 39 um high. Every plain channel
 is at most 12 um, the fabric gap aside.
 

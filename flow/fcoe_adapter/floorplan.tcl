@@ -71,9 +71,9 @@ foreach pattern $sram_buffers {
 }
 if {[llength $pairs] != 8} { error "floorplan: [llength $pairs] bank pairs, not 8" }
 
-# Pairs stand back to back, so the row's spare width goes first to the pair channels, up to
-# their limit, and the rest to the two ends of the row
-set spare [expr {$core_right - $core_left - 16 * $sram_width}]
+# Pairs stand nearly back to back, so the row's spare width goes first to the pair channels,
+# up to their limit, and the rest to the two ends of the row
+set spare [expr {$core_right - $core_left - 16 * $sram_width - 7 * $sram_pair_gap}]
 set pair_channel [expr {floor((min($sram_pair_channel, $spare / 8.0) - ($sram_width - $sram_drawn_width)) / $sram_step) * $sram_step}]
 set row_end [expr {($spare - 8 * $pair_channel) / 2.0}]
 set pair_width [expr {2 * $sram_width + $pair_channel}]
@@ -86,7 +86,7 @@ foreach pair $pairs {
         -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM
-    set x [expr {$x + $pair_width}]
+    set x [expr {$x + $pair_width + $sram_pair_gap}]
 }
 
 # BOUNDARY REGISTERS

@@ -32,6 +32,9 @@ set partition_halo 0.540
 set sram_master fakeram_256x128
 set sram_buffers {u_enc_buffer.* u_dec_buffer.*}
 set sram_pair_channel 12.0
+# Neighbouring pairs stand this far apart: abutted on the M4 grid, the SRAMs' M4 edges came
+# 32 nm apart and broke the M4 spacing rule (7 router violations)
+set sram_pair_gap 0.96
 set sram_halo 0.540
 
 # PINS
