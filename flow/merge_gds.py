@@ -6,8 +6,9 @@ import klayout.db as db
 # MERGE
 # The DEF's cells are replaced by their GDS layouts. The technology file gives the layer
 # map, but its LEF paths count from the DEF's folder, so the LEFs are named here in full.
-# Macros follow as --lef FILE (drawn from its LEF where no layout is given, as the kit's
-# SRAM models are) and --gds FILE (a hardened block's own layout)
+# Macros follow as --lef FILE, read with the DEF, and --gds FILE, a hardened block's own
+# layout. A macro that no such layout holds is drawn from its LEF, as the kit's SRAM models
+# are, which ship no layout.
 def_file, gds_file, platform_dir = sys.argv[1:4]
 macro_lefs = []
 macro_layouts = []
@@ -16,9 +17,9 @@ while arguments:
     option, path = arguments[:2]
     arguments = arguments[2:]
     if option == "--lef":
-        macro_lefs.append(path)
+        macro_lefs.append(os.path.abspath(path))
     elif option == "--gds":
-        macro_layouts.append(path)
+        macro_layouts.append(os.path.abspath(path))
     else:
         sys.exit("gds: unknown option " + option)
 technology = db.Technology()
@@ -32,8 +33,27 @@ lefdef.lef_files = [os.path.join(platform_dir, "lef", name) for name in (
     "asap7sc7p5t_28_SL_1x_220121a.lef",
 )] + macro_lefs
 lefdef.macro_layout_files = [os.path.join(platform_dir, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavor)
-                             for flavor in ("R", "L", "SL")] + macro_layouts
+                             for flavor in ("R", "L", "SL")]
 lefdef.read_lef_with_def = False
+
+# A macro's LEF names a foreign cell, so its layout comes in as one of its own: the block's
+# GDS where one is given, else the shapes of its LEF
+drawn = []
+for path in macro_layouts:
+    block_layout = db.Layout()
+    block_layout.read(path)
+    drawn.append(block_layout)
+laid_out = {cell.name for block_layout in drawn for cell in block_layout.each_cell()}
+for path in macro_lefs:
+    lef_options = db.LoadLayoutOptions()
+    lef_options.assign(options)
+    lef_options.lefdef_config.macro_resolution_mode = 1
+    lef_options.lefdef_config.lef_files = []
+    lef_layout = db.Layout()
+    lef_layout.read(path, lef_options)
+    if not {cell.name for cell in lef_layout.each_cell()} & laid_out:
+        drawn.append(lef_layout)
+lefdef.macro_layouts = drawn
 
 layout = db.Layout()
 layout.read(def_file, options)
