@@ -394,7 +394,7 @@ module fabric_rx #(
   assign fabric_in_ready = pin_in_ready;
 
   // FRAME DESCRIPTORS AND CHECK RESULTS
-  logic [7:0]            desc_entry  [DEPTH];
+  logic [DEPTH-1:0][7:0] desc_entry;            // packed: each entry has a clock of its own
   logic [PTR_BITS-1:0]   desc_wr_ptr;
   logic [PTR_BITS-1:0]   desc_rd_ptr;
   logic [2:0]            result_entry [DEPTH];    // length ok, FCS ok, EOF ok
