@@ -163,6 +163,15 @@ proc bound_partition_crossings {} {
             set_max_delay 888 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
             set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
         }
+
+        # The raw resets are bounded once at each level, 888 ps from the top's port to the
+        # partition's pin and 888 ps from that pin to the partition's synchronizer, so a
+        # flat path through the pin gets both
+        set reset_pins [get_pins -quiet "$partition/core_rst_n $partition/fc_rx_rst_n $partition/fc_tx_rst_n"]
+        if {[llength $reset_pins]} {
+            set_max_delay 1776 -ignore_clock_latency -from [get_ports {core_rst_n fc_rx_rst_n[*] fc_tx_rst_n[*]}] \
+                -through $reset_pins
+        }
     }
 }
 
