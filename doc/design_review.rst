@@ -240,6 +240,21 @@ are named by their ``+test`` argument.
        errors.
      - ``reset_fc_rx``, with port 1 reset 60 words before the EOF of a
        full-size frame and one FC cycle after it
+   * - F7
+     - ``fabric_in_ready`` must fall in the cycle after ``core_rst_n`` falls,
+       also for a one-cycle reset, so ``pin_in_ready`` of ``fabric_rx`` loads
+       from the top's reset synchronizer's ``pending`` output, which is the raw
+       reset ORed with the chain's stages. The raw reset is then sampled by a
+       register that is no synchronizer, and the chain's first stage feeds more
+       than the second. At reset entry ``pin_in_ready`` can go metastable for a
+       cycle. At reset exit the second stage masks the first, so the output
+       stays low. Found by sign-off's crossing check on the routed top.
+     - medium
+     - Open. A clean structure needs a shortest reset pulse in the interface
+       (the raw reset then gates the output pin alone, and the register loads
+       from the synchronized reset), or a register with an asynchronous clear,
+       which the scan flops lack.
+     - sign-off ``crossings`` on the top (fails)
 
 The second review's cases stand as follows.
 
