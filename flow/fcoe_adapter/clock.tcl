@@ -6,27 +6,6 @@
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
-# CLOCK ENTRY
-# The placer left the clock mux and the tree's root 103 um up the fabric gap, and the
-# core_clk pin drove that wire alone (97 ps of slew at the root). The mux goes to the foot
-# of the gap, just above the two clock pins, and core_clk gets a buffer at its pin.
-set db_block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$db_block getCoreArea]
-set clock_mux ""
-foreach iterm [[$db_block findNet core_clk] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne $partition_master} { set clock_mux [$iterm getInst] }
-}
-if {$clock_mux eq ""} { error "clock: no clock mux on core_clk" }
-set pin_box [lindex [[lindex [[$db_block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-$clock_mux setLocation $entry_x [expr {[$core yMin] + 4 * round(0.270 * $units)}]
-$clock_mux setPlacementStatus PLACED
-insert_buffer -net [get_nets -of_objects [get_ports core_clk]] -buffer_cell BUFx4_ASAP7_75t_SL \
-    -location [list [expr {$entry_x / double($units)}] [expr {([$core yMin] + $units) / double($units)}]] \
-    -buffer_name core_clk_port_buffer -net_name core_clk_port
-detailed_placement
-
 # SKEW SCHEDULE
 set clock_schedule {}
 proc clock_offset {group offset patterns} {
