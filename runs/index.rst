@@ -24,6 +24,9 @@ outlines resized       fcoe_adapter  placement   0        0         +20       n/
 short core reset       fcoe_adapter  RTL bench   n/a      n/a       n/a      n/a       n/a    45,731     `r09_short_reset_and_mutants.rst`
 mutants                both          RTL bench   n/a      n/a       n/a      n/a       n/a    n/a        `r09_short_reset_and_mutants.rst`
 routed to GDS          fc_port       sign-off    0        0         +7       0         0      37,373     `r07-fc_port-route.rst`
+partition signed off   fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r10_partition_signoff.rst`
+first routed top       fcoe_adapter  routed      -33.2    -311      +0.7     733       7      n/a        `r11_top_route.rst`
+second routed top      fcoe_adapter  routed      -83.0    -3,486    +4.0     n/a       0      n/a        `r11_top_route.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
