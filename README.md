@@ -10,67 +10,71 @@ managers, 802.1Qbb priority flow control, the configuration unit and the
 256-bit fabric streaming interface. It is built in ASAP7 at 1.125 GHz
 (SS, 0.63 V, 100 C).
 
-![Top level after placement](doc/images/fcoe_adapter_placed.png)
+![Top level after routing](doc/images/fcoe_adapter_routed.png)
 
-The picture shows the top after placement (run r08): the SRAM row in mirrored pairs
-along the north edge, the logic band below it, the four partitions on the south
-edge with the fabric gap between partitions 1 and 2.
+The picture shows the routed top (run r11): the SRAM row in mirrored pairs along
+the north edge, the logic band below it with the grey bands that hold each
+partition's boundary registers, the four partitions on the south edge and the
+fabric gap between partitions 1 and 2.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, protocol models,
-constraints and the flow through placement are in place for both levels. The
-partition `fc_port` has been taken through clock trees, routing, fill and GDS,
-and a whole sign-off run on it (r07) passed timing, electrical, clocks, DRC,
-LVS, power and IR. The top is not yet routed. The
-figures below come from the runs named in [runs/](runs/index.rst), on the RTL
-of commit 3d8181b and the outlines of commit 99ecd97, except rows of r07 and r09,
-which ran on later commits up to 8ac7b3f.
+The partition `fc_port` is **signed off**: a whole run of `signoff` gave SIGNOFF
+PASS on its layout, built from commit ad3db80 (r10). The top `fcoe_adapter` is
+routed to GDS but **not signed off**, and so the design is not. The open items
+are listed below and in signoff/pending. Figures come from the runs named in
+[runs/](runs/index.rst); the layouts of both levels were built from the flow of
+commit ad3db80, on the RTL of commit dc08177.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 888.88 ps at SS | WNS 0 at placement, worst +64 ps partition, +20 ps top | r08 (ideal clocks) |
-| FC clocks | 2352.94 ps at SS | met at placement | r08 |
+| core clock, partition | 888.88 ps at SS | setup +35.6 ps, hold +9.0 ps (FF), sign-off | r10 |
+| core clock, top | 888.88 ps at SS | setup -83.0 ps (TNS -3.49 ns), hold +4.0 ps (FF), sign-off setup -81.9 ps (110 endpoints, TNS -2.51 ns), output setup -16.1 ps to `scan_out[6]` (open) | r11 |
+| shift mode | 5 ns scan clock | partition passes; top setup +2372 ps, hold +4.0 ps (flow) | r10, r11 |
 | four ports at line rate, no credit wait | 0 cycles | 0 (`credit_wait_cycles`) | bench `workload` |
 | full-size frame on egress | 69 beats | 69 at CDC_DEPTH 4, 8 and 12 | bench `workload`, `regress-depth` |
 | transmit gap beyond the minimum | 0 cycles | 0 (`tx_gap_excess_cycles`) | bench `workload` |
-| R_RDY return | 4 core + 5 FC cycles | 8.84 to 11.77 ns from `credit_return` (budget 13.54 ns in the partition) | partition unit bench |
-| partition cells | 24,000 planned, 72,000 ceiling | 37,373 at CDC_DEPTH 4, the smallest depth | r08 |
-| top cells | 16,000 planned, 48,000 ceiling | 46,088 synthesised, about 77,000 placed with repair buffers | r08 |
-| utilization | 58% partition, 52% top | 58.0%, 52.8% | r08 |
-| channels | at most 12 um, fabric gap aside | 6.16 um; SRAM pair channels at most 12 um | r08 |
-| SLVT share | at most 25% of instances | 1.7% partition, 6.6% top, placed | r08 |
-| mutants | 85% caught | top 86.7%, partition 83.3% (open) | r09; partition again on commit 8ac7b3f |
-| partition sign-off | SIGNOFF PASS | setup +85.7 ps, hold +7.1 ps, 0 DRC, LVS pass; not signed off (mutants open, F6 open) | r07 |
-| setup and hold uncertainty, IO budgets | see constraints/ | held by the early sign-off run | `make early` |
-| skew, insertion, scheduled offsets | 80/100 ps, 595/350 ps, 15 ps | partition skew 19.4 ps, mean arrival 224 ps core, 203/180 ps FC; top not built | r07 |
-| hold buffers | 8% partition, 10% top | partition 4.4%; top not built | r07 |
-| static IR drop | 1.5% per level | partition 0.18%; top not built | r07 |
-| equivalence | netlist equal to RTL | partition after global placement proved | `make ci-flow` |
+| partition cells | 24,000 planned, 72,000 ceiling | 37,461 synthesized, 45,273 placed | r10 |
+| top cells | 16,000 planned, 48,000 ceiling | 46,557 synthesized (partitions and SRAMs as cells), 122,292 placed with repair and hold buffers | r11 |
+| utilization | 58% partition, 52% top | 58.0% and 52.8% at the outlines; 62.1% partition routed | r08, r10 |
+| mutants | 85% caught (70% control) | partition 86.7% (90%), top 86.7% | r10 |
+| line and branch coverage | 90% | partition 97.9% and 96.9%; top passes | r10, r11 |
+| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 72.6 ps and 503.5 ps; FC clocks at most 13.7 ps and 252 ps | r11 (`make clock-check`) |
+| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -96.6 ps (open), occupancy +19.6 ps (open), fabric egress -153.0 ps | r11 (`make clock-check`) |
+| hold buffers | 8% partition, 10% top | partition 5.01%; top 13.83% (open) | r11 (`make hold-buffers-LEVEL`) |
+| SLVT share | at most 25% of instances | partition 2.0%, top 14.3% | r11 (`make slvt-share-LEVEL`) |
+| static IR drop | 1.5% per level | partition 0.18%; top VSS 1.51% (open) | r10, r11 |
+| power (workload) | none given | partition 8.82 mW | r10 |
+| equivalence | netlist equal to RTL | both levels' final netlists proved | r10, r11 |
+| flat timing | slack 0 or more | func slow setup -81.3 ps (open), func fast hold +4.0 ps, shift fast hold -15.7 ps (open) | r11 (`make flat-timing`) |
+| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r11 (`make scan-shift-LEVEL`) |
+| reset with unknown start | no control output unknown | 62 outputs known at three times | `make reset-x` |
 
-Closed: the specification and interface documents, the design review table,
-the protocol models, the RTL of both levels, the self-checking top-level
-testbench (eleven runs), the CDC_DEPTH regression at 4, 8 and 12, constraints
-for both modes, floorplans, power grids, scan chains and placement at both
-levels, and the partition's equivalence after global placement.
+Closed: the specification, interface and design review documents, the protocol
+models, the RTL of both levels, the self-checking testbench (eleven runs), the
+CDC_DEPTH regression, constraints for both modes, both levels through routing
+and GDS, the partition's sign-off, and the own checks (scan shift, four-state
+reset, flat timing, clocks and offsets, hold-buffer area, SLVT share), each seen
+to fail on a bad input.
 
 Open:
-- The instance counts are above the plan: 37,373 cells a partition against
-  24,000 even at the smallest CDC_DEPTH, and 46,088 at the top against 16,000,
-  so the whole design is far above the 112,000 instances that the plan expects.
-- Mutants: the partition's score is 83.3% against 85% (listed in
-  signoff/pending), and four survivors remain at the top, which passes. Some
-  survivors are judged equivalent by reading, which no run has proved.
-- Design review F6: a receive reset with a frame in flight leaves the link
-  flush held, found by a draft test that is not yet in the testbench.
-- At the top: clock trees with the skew schedule (SRAM clock pins and fabric
-  egress registers early, occupancy registers late), routing, GDS and a whole
-  sign-off run. The partition's views for the top are still those of its
-  placement.
-- The own scripts for the scan shift simulation, the four-state reset check at
-  the top, flat timing, and skew and offsets. The hold-buffer area
-  (scripts/hold_buffer_area.tcl) and SLVT share (scripts/slvt_share.tcl)
-  checks exist and pass on the routed partition.
+- The top's sign-off run (r11) fails on slack (setup -81.9 ps at the slow
+  corner), crossings (design review F7), drc (684 markers of M4.S.2 along the
+  SRAMs' pin edges, cause not yet found) and ir (VSS 1.51% against 1.5%). Its
+  bench, coverage, mutants, equivalence, gate-level runs, rtl, lvs, routing,
+  electrical, grid, placement and macro checks passed. Each miss stands in
+  signoff/pending.
+- Own checks that fail on the routed top: flat timing (func slow setup -81.3
+  ps, shift fast hold -15.7 ps on partition 1's outputs), the SRAM and
+  occupancy offsets (-96.6 and +19.6 ps against -80 and +60) and the top's
+  hold-buffer area (13.83% against 10%).
+- The instance counts are above the plan: 37,461 cells a partition against
+  24,000 even at the smallest CDC_DEPTH, and about 46,000 synthesized at the top
+  against 16,000, so the whole design is far above the 112,000 instances that
+  the plan expects.
+- Mutant survivors judged equivalent by reading (partition 7, 8, 16 and 21, top
+  0, 7, 18 and 22) are not proved.
+- RTL freeze is not declared: design review F7 calls for one more change.
 
 ## Tools
 
@@ -82,13 +86,15 @@ protocol models.
 
 ## Running
 
-    bash .ci/run                     # the test command: bench, flow to global placement,
-                                     # equivalence, early sign-off, floorplan check
+    bash .ci/run                     # the test command: bench, mutants and coverage,
+                                     # reset check, flow to global placement, equivalence,
+                                     # early sign-off, floorplan check
     make bench                       # the eleven bench runs on the RTL
     make regress-depth               # the workload at CDC_DEPTH 4, 8 and 12
     make model                       # protocol models (outside CI, about 4 minutes)
     make place                       # both levels through placement
     make early                       # early sign-off of both levels
+    make signoff                     # both levels to GDS, sign-off and the own checks
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
