@@ -150,3 +150,49 @@ scan shift              40 chains at the top, 8 in fc_port               pass
 The SRAM and occupancy offsets met at the clock stage (-79.5 and +55.7 ps) and
 drifted once the tree was routed. The hold-buffer area is the shift mode's
 repair of the previous section.
+
+Sign-off on the second routed top
+---------------------------------
+
+A whole run (about 72 minutes, patience 3) gave SIGNOFF FAIL, 23 checks passed.
+Excerpt of its summary::
+
+  PASS  bench        23 of 23 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  crossings    2 of 4 items passed
+  FAIL  drc          3 of 4 items passed
+        fail rule/M4.S.2: 684 of 'Min. horizontal spacing between M4 : 40nm'
+  PASS  power        11 of 11 items passed
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        34 of 36 items passed
+        fail setup/func/SS: -0.081852 ns, u_fabric_rx.ing_priority[2] to
+        u_dec_buffer.g_bank[0].u_bank.u_low.u_ram/addr_in[7]; 110 of 35528
+        endpoints miss
+        fail output_setup/func/SS: -0.016125 ns, to scan_out[6]
+  FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 1.5097 % (at most 1.5)
+  PASS  routing      6 of 6 items passed
+  FAIL  clocks       9 of 10 items passed
+        fail port_skew/func/SS/core_clk: 0.047579 ns (at most 0.044444)
+  FAIL  levels       0 of 1 items passed
+        fail fc_port: no run of its own has judged this GDS
+
+==========================  =========================
+figure                      value
+==========================  =========================
+setup slack, slow           -81.9 ps
+hold slack                  +4.3 ps
+power, whole adapter        148.8 mW
+synthesized cells, top      46,537
+cell area, top              16,306 um2
+wire length                 1,489 mm
+==========================  =========================
+
+The levels check read the partition's report, which had been run with its build
+folder given as an absolute path outside the project and so named no GDS. The
+port-skew miss is two occupancy count registers: the schedule clocks them 60 ps
+late, and the chain order puts them next to ``scan_in`` at the head of their
+chains, which makes them port registers. The figures were written to
+``runs/signoff.csv`` by the run's record option.

@@ -44,7 +44,7 @@ commit ad3db80, on the RTL of commit dc08177.
 | hold buffers | 8% partition, 10% top | partition 5.01%; top 13.83% (open) | r11 (`make hold-buffers-LEVEL`) |
 | SLVT share | at most 25% of instances | partition 2.0%, top 14.3% | r11 (`make slvt-share-LEVEL`) |
 | static IR drop | 1.5% per level | partition 0.18%; top VSS 1.51% (open) | r10, r11 |
-| power (workload) | none given | partition 8.82 mW | r10 |
+| power (workload) | none given | partition 8.82 mW; whole adapter 148.8 mW (top with four partitions and 16 SRAMs) | r10, r11 |
 | equivalence | netlist equal to RTL | both levels' final netlists proved | r10, r11 |
 | flat timing | slack 0 or more | func slow setup -81.3 ps (open), func fast hold +4.0 ps, shift fast hold -15.7 ps (open) | r11 (`make flat-timing`) |
 | scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r11 (`make scan-shift-LEVEL`) |
@@ -60,9 +60,14 @@ to fail on a bad input.
 Open:
 - The top's sign-off run (r11) fails on slack (setup -81.9 ps at the slow
   corner), crossings (design review F7), drc (684 markers of M4.S.2 along the
-  SRAMs' pin edges, cause not yet found) and ir (VSS 1.51% against 1.5%). Its
+  SRAMs' pin edges, cause not yet found), ir (VSS 1.51% against 1.5%), clocks
+  (port skew 47.6 ps against 44.4 ps: two occupancy count registers, clocked
+  late by the schedule, stand at the head of their scan chains next to
+  `scan_in`) and levels (the partition's run had been given its build folder
+  as an absolute path, so its report named no GDS). Its
   bench, coverage, mutants, equivalence, gate-level runs, rtl, lvs, routing,
-  electrical, grid, placement and macro checks passed. Each miss stands in
+  electrical, power, grid, placement, macro, constraint and exception checks
+  passed. Each miss stands in
   signoff/pending.
 - Own checks that fail on the routed top: flat timing (func slow setup -81.3
   ps, shift fast hold -15.7 ps on partition 1's outputs), the SRAM and
