@@ -192,6 +192,9 @@ wire length                 1,489 mm
 
 The levels check read the partition's report, which had been run with its build
 folder given as an absolute path outside the project and so named no GDS. The
+partition was run again through the project's ``build`` link (SIGNOFF PASS, 27
+checks), and ``--only levels`` on the top then passed. No whole top run has
+followed. The
 port-skew miss is two occupancy count registers: the schedule clocks them 60 ps
 late, and the chain order puts them next to ``scan_in`` at the head of their
 chains, which makes them port registers. The figures were written to

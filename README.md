@@ -63,8 +63,10 @@ Open:
   SRAMs' pin edges, cause not yet found), ir (VSS 1.51% against 1.5%), clocks
   (port skew 47.6 ps against 44.4 ps: two occupancy count registers, clocked
   late by the schedule, stand at the head of their scan chains next to
-  `scan_in`) and levels (the partition's run had been given its build folder
-  as an absolute path, so its report named no GDS). Its
+  `scan_in`) and levels. The levels miss came from the partition's run, which
+  had been given its build folder as an absolute path, so its report named no
+  GDS; after a partition run through the project's `build` link (SIGNOFF PASS
+  again), the levels check passed in a run of its own. Its
   bench, coverage, mutants, equivalence, gate-level runs, rtl, lvs, routing,
   electrical, power, grid, placement, macro, constraint and exception checks
   passed. Each miss stands in
