@@ -250,11 +250,14 @@ are named by their ``+test`` argument.
        cycle. At reset exit the second stage masks the first, so the output
        stays low. Found by sign-off's crossing check on the routed top.
      - medium
-     - Open. A clean structure needs a shortest reset pulse in the interface
-       (the raw reset then gates the output pin alone, and the register loads
-       from the synchronized reset), or a register with an asynchronous clear,
-       which the scan flops lack.
-     - sign-off ``crossings`` on the top (fails)
+     - Fixed. ``core_rst_n`` now has a shortest pulse of four cycles. The top's
+       logic takes its reset one register after the synchronizer, and
+       ``pin_in_ready`` loads from the synchronizer's output, so ready is low in
+       exactly the cycles in which the top is in reset, and within the shortest
+       pulse. No register other than the synchronizer's first stage samples the
+       raw reset.
+     - sign-off ``crossings`` on the top; bench run ``reset_core`` with
+       shortest pulses and an access in the first cycle after each
 
 The second review's cases stand as follows.
 

@@ -147,10 +147,12 @@ and ready are both high. The offering side holds data, sop, eop and empty steady
 while valid is high and ready is low.
 
 - ``fabric_in_valid`` may fall inside a frame, for any number of cycles.
-- ``fabric_in_ready`` is low from the cycle after ``core_rst_n`` is low until a
-  few cycles after the core side leaves reset, and high at all other times. The
-  adapter never holds back ingress for lack of room, because pause and drops
-  handle that.
+- ``fabric_in_ready`` is low while the top is in reset, from the fourth cycle
+  after the first cycle in which ``core_rst_n`` is low until a few cycles after
+  the core side leaves reset, and high at all other times. Beats taken before
+  it falls are discarded by the reset with the rest of their frame. The adapter
+  never holds back ingress for lack of room, because pause and drops handle
+  that.
 - ``fabric_out_valid`` is low in reset. The adapter offers one beat a cycle
   within a frame while ``fabric_out_ready`` is high, but the fabric must accept
   valid falling inside a frame. Frames are whole Ethernet frames with their FCS.
@@ -418,7 +420,10 @@ a fifth configuration request              dropped and counted in CFG_DROPPED, n
 First access after a reset
 --------------------------
 
-- ``core_rst_n`` has no minimum width, and a one-cycle pulse is a full reset.
+- ``core_rst_n`` must stay low for at least four cycles of ``core_clk``, which
+  is as long as the top's reset takes to reach ``fabric_in_ready``. A beat offered
+  after such a pulse therefore waits. A shorter pulse still resets every
+  register, but beats taken just after it are lost with the reset.
 - After ``core_rst_n`` rises, a beat offered on fabric ingress in the first cycle
   waits for ``fabric_in_ready``. The testbench must not rely on a fixed number of
   cycles. The first frame on egress is a PFC frame with every time 0.

@@ -132,11 +132,12 @@ domain, eight chains at each level.
 
 Resets are synchronous, active low and one per domain: ``core_rst_n``,
 ``fc_rx_rst_n[N]`` and ``fc_tx_rst_n[N]``. Each level synchronizes every raw
-reset in its own domain with ``reset_sync``, so that no raw reset reaches logic
-except the ``fabric_in_ready`` register. It also takes the raw ``core_rst_n``
-and the synchronizer stages, so that ingress stops in the cycle after the pin
-falls. A beat taken while the reset is still in the synchronizer would be lost
-when the reset arrives, even after a one-cycle pulse.
+reset in its own domain with ``reset_sync``, so that no raw reset reaches logic.
+The top's logic takes its reset one register after the synchronizer, and the
+``fabric_in_ready`` register loads from the synchronizer's output, so that
+ingress is stopped in exactly the cycles in which the top is in reset. A beat
+taken before that belongs to a frame that the reset discards, like every frame
+the buffers hold.
 Note that the top and the partitions release ``core_rst_n`` through separate
 synchronizers and can leave reset a cycle apart, which the registered ``ready``
 of every boundary stream covers.

@@ -4,7 +4,7 @@ module fabric_rx #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              rst_pending,        // reset low at the pin or still in its synchronizer
+  input  logic              rst_next_n,         // rst_n one cycle ahead
   input  logic              scan_en,
 
   // FABRIC INGRESS PINS
@@ -382,14 +382,9 @@ module fabric_rx #(
   // Ingress is never held back for room, since pause and drops bound the traffic. A beat leaves
   // three cycles after it was written, or up to three cycles later to meet its bank slot, and
   // the wait shrinks while beats follow back to back, so the store holds at most six beats.
-  // Ready falls in the cycle after the reset pin does, because a beat taken while the reset is
-  // still in the synchronizer would be lost when it arrives, even after a one-cycle pulse.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pin_in_ready <= 1'b0;
-    else
-      pin_in_ready <= !rst_pending;
-  end
+  // Ready is low exactly while rst_n is
+  always_ff @(posedge clk)
+    pin_in_ready <= rst_next_n;
 
   assign fabric_in_ready = pin_in_ready;
 

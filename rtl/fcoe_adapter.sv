@@ -60,8 +60,8 @@ module fcoe_adapter (
 
   // CLOCK AND RESET
   logic core_root;
+  logic sync_rst_n;
   logic rst_n;
-  logic rst_pending;
 
   clock_mux u_core_clock_mux (
     .func_clk  (core_clk),
@@ -73,9 +73,13 @@ module fcoe_adapter (
   reset_sync u_core_reset_sync (
     .clk       (core_root),
     .raw_rst_n (core_rst_n),
-    .rst_n     (rst_n),
-    .pending   (rst_pending)
+    .rst_n     (sync_rst_n)
   );
+
+  // The logic's reset follows the synchronizer by one register, so that fabric_in_ready,
+  // loaded from the synchronizer itself, is low from the first cycle of reset.
+  always_ff @(posedge core_root)
+    rst_n <= sync_rst_n;
 
   // The top's own chains are stitched after placement
   assign scan_out[7:0] = '0;
@@ -359,7 +363,7 @@ module fcoe_adapter (
   fabric_rx u_fabric_rx (
     .clk                (core_root),
     .rst_n              (rst_n),
-    .rst_pending        (rst_pending),
+    .rst_next_n         (sync_rst_n),
     .scan_en            (scan_en),
     .fabric_in_data     (fabric_in_data),
     .fabric_in_valid    (fabric_in_valid),

@@ -4,8 +4,7 @@ module reset_sync #(
 ) (
   input  logic clk,
   input  logic raw_rst_n,
-  output logic rst_n,
-  output logic pending      // raw reset low or still in the chain
+  output logic rst_n
 );
 
   logic [STAGES-1:0] stage;
@@ -14,7 +13,6 @@ module reset_sync #(
   always_ff @(posedge clk)
     stage <= {stage[STAGES-2:0], raw_rst_n};
 
-  assign rst_n   = stage[STAGES-1];
-  assign pending = !raw_rst_n || !(&stage);
+  assign rst_n = stage[STAGES-1];
 
 endmodule
