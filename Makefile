@@ -10,7 +10,7 @@ include $(wildcard scripts/*.mk)
 RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv)))
 LEVELS := fc_port fcoe_adapter
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
-FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl tools/hooks/wires.tcl
 ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl
 
 .PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE

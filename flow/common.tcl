@@ -50,8 +50,9 @@ proc set_flow_dont_use {} {
 proc set_wire_values {} {
     global platform_dir
     source $platform_dir/setRC.tcl
-    # Clock nets are routed on M5, whose resistance is far below the platform's default
+    # Clock trunks are routed on M4 to M7, whose resistance is far below the platform's default
     set_wire_rc -clock -layer M5
+    run_hook wires
 }
 
 # STAGES

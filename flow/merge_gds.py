@@ -7,11 +7,14 @@ import klayout.db as db
 # The DEF's cells are replaced by their GDS layouts. The technology file gives the layer
 # map, but its LEF paths count from the DEF's folder, so the LEFs are named here in full.
 # Macros follow as --lef FILE, read with the DEF, and --gds FILE, a hardened block's own
-# layout. A macro that no such layout holds is drawn from its LEF, as the kit's SRAM models
-# are, which ship no layout.
+# layout. A macro that no such layout holds is drawn from its LEF. A macro given as
+# --black-box FILE stays an empty cell, as the stock flow streams the kit's SRAM models,
+# which ship no layout: drawn from its LEF, the SRAM's signal pins stand 24 nm from its own
+# M4 supply pins, which breaks M4.S.2 at every pin on a supply track.
 def_file, gds_file, platform_dir = sys.argv[1:4]
 macro_lefs = []
 macro_layouts = []
+black_box_lefs = []
 arguments = sys.argv[4:]
 while arguments:
     option, path = arguments[:2]
@@ -20,6 +23,8 @@ while arguments:
         macro_lefs.append(os.path.abspath(path))
     elif option == "--gds":
         macro_layouts.append(os.path.abspath(path))
+    elif option == "--black-box":
+        black_box_lefs.append(os.path.abspath(path))
     else:
         sys.exit("gds: unknown option " + option)
 technology = db.Technology()
@@ -31,7 +36,7 @@ lefdef.lef_files = [os.path.join(platform_dir, "lef", name) for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-)] + macro_lefs
+)] + macro_lefs + black_box_lefs
 lefdef.macro_layout_files = [os.path.join(platform_dir, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavor)
                              for flavor in ("R", "L", "SL")]
 lefdef.read_lef_with_def = False
@@ -55,6 +60,11 @@ for path in macro_lefs:
         drawn.append(lef_layout)
 lefdef.macro_layouts = drawn
 
+black_boxes = set()
+for path in black_box_lefs:
+    with open(path) as lef:
+        black_boxes.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+
 layout = db.Layout()
 layout.read(def_file, options)
 
@@ -62,7 +72,7 @@ layout.read(def_file, options)
 # Every placed cell needs shapes from the cell GDS; an empty one means a missing layout
 top = layout.top_cell()
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
-                if layout.cell(instance.cell_index).is_empty()})
+                if layout.cell(instance.cell_index).is_empty()} - black_boxes)
 if empty:
     sys.exit("gds: cells without a layout: " + " ".join(empty))
 

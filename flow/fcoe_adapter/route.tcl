@@ -1,7 +1,8 @@
 # LAYERS
-# Signals and clocks use M2 to M7. M6 and M7 carry the grid's straps over the partitions,
-# so the upper layers give up more of their tracks than the lower ones.
-set_routing_layers -signal M2-M7
+# Signals use M2 to M7, and clock trunks M4 to M7, whose resistance is half that of M2 and
+# M3, as the tree was built for. M6 and M7 carry the grid's straps over the partitions, so
+# the upper layers give up more of their tracks than the lower ones.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.30
 

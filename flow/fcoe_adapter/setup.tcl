@@ -11,6 +11,13 @@ set target_utilization 0.52
 set signal_layers M2-M7
 set pin_layers {M5 M7}
 
+# WIRE ESTIMATES
+# The clock trees carry skew on purpose. On the platform's layer values, global routes read
+# up to 100 ps more insertion at some registers than the routed top had (u_config.cfg_valid
+# at 679 ps against 547 at most once routed), and the repair there put hold buffers into
+# setup-critical paths. Estimates follow the extraction's rules instead.
+set estimates_from_extraction 1
+
 # PARTITIONS
 # Four copies of the port partition stand on the strip of port-buffer rows along the south
 # edge, in the order 0 to 3 from the west. Partitions 1 and 2 leave the fabric gap between
