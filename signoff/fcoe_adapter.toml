@@ -56,3 +56,7 @@ reason = "raw resets into the port partitions, each synchronized there in its ow
 [[timing.offset]]
 name = ["u_fabric_tx.pin_*", "u_fabric_rx.pin_in_ready*"]
 reason = "the fabric egress pin registers and fabric_in_ready are clocked 160 ps before the ordinary registers by the skew schedule, so that the outputs meet the fabric's 400 ps output delay counted from the core_clk port"
+
+[[timing.offset]]
+name = ["u_dec_buffer.u_queues.g_occupancy.g_queue_count*.count*"]
+reason = "the occupancy counts are clocked 60 ps after the ordinary registers by the skew schedule, since each count is updated and compared with its thresholds in one cycle; the scan chains start with them, so two of them stand next to scan_in and count as port registers"
