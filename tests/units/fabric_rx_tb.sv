@@ -6,7 +6,8 @@ module fabric_rx_tb;
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
 
-  logic              rst_n;
+  logic              rst_next_n;
+  logic              rst_n = 1'b0;
   logic [255:0]      fabric_in_data;
   logic              fabric_in_valid;
   logic              fabric_in_sop;
@@ -41,7 +42,7 @@ module fabric_rx_tb;
   fabric_rx dut (
     .clk                (clk),
     .rst_n              (rst_n),
-    .rst_pending        (1'b0),
+    .rst_next_n         (rst_next_n),
     .scan_en            (1'b0),
     .fabric_in_data     (fabric_in_data),
     .fabric_in_valid    (fabric_in_valid),
@@ -92,6 +93,26 @@ module fabric_rx_tb;
 
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The top's reset reaches its logic one register after the synchronizer, so rst_next_n
+  // is the stimulus and rst_n follows it here the same way
+  always @(posedge clk)
+    rst_n <= rst_next_n;
+
+  // READY AGAINST THE RESET
+  // Ready must be low in exactly the cycles in which rst_n is
+  bit ready_checked = 0;
+  int ready_reset_cycles = 0;
+
+  always @(negedge clk) begin
+    if (ready_checked && fabric_in_ready !== rst_n) begin
+      $display("UNIT FAIL: ready %b with rst_n %b at cycle %0d", fabric_in_ready, rst_n, cycle);
+      errors++;
+    end
+    if (!rst_n && fabric_in_ready === 1'b0)
+      ready_reset_cycles++;
+    ready_checked = 1;
+  end
 
   // SENDER
   task automatic present(logic [255:0] data, bit sop, bit eop, logic [4:0] empty);
@@ -266,6 +287,7 @@ module fabric_rx_tb;
   // STIMULUS
   initial begin
     bytes_t frame;
+    int     reset_cycles_before;
     errors               = 0;
     expect_frames        = 0;
     expect_fcs_errors    = 0;
@@ -284,14 +306,14 @@ module fabric_rx_tb;
     fabric_in_eop   = 1'b0;
     fabric_in_empty = '0;
     fabric_in_data  = '0;
-    rst_n           = 1'b0;
+    rst_next_n      = 1'b0;
     repeat (5) @(posedge clk);
     #0.1;
     if (fabric_in_ready) begin
       $display("UNIT FAIL: ready high in reset");
       errors++;
     end
-    rst_n = 1'b1;
+    rst_next_n = 1'b1;
     @(posedge clk);
     #0.1;
 
@@ -469,15 +491,16 @@ module fabric_rx_tb;
              frames_seen, forwarded, fcs_errors_seen, length_errors_seen, dropped_seen, cycle);
 
     // Reset in the middle of a frame, then a frame in the first cycles after it
+    reset_cycles_before = ready_reset_cycles;
     fork
       send(fcoe_frame(1, 3'd1, port_address(0), 8'h2E, 8'h41, 300));
       begin
         repeat (20) @(posedge clk);
         #0.2;
-        rst_n = 1'b0;
+        rst_next_n = 1'b0;
         repeat (3) @(posedge clk);
         #0.2;
-        rst_n = 1'b1;
+        rst_next_n = 1'b1;
       end
     join_any
     disable fork;
@@ -497,6 +520,10 @@ module fabric_rx_tb;
     expect_dropped = 0;
     send_fcoe(1, 2, 3, 50);
     drain();
+    if (ready_reset_cycles - reset_cycles_before != 3) begin
+      $display("UNIT FAIL: ready low for %0d cycles of a three-cycle reset", ready_reset_cycles - reset_cycles_before);
+      errors++;
+    end
 
     check_done();
     if (errors == 0)
