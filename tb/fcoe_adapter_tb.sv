@@ -13,6 +13,8 @@ module fcoe_adapter_tb;
   localparam int  PAUSE_ACT       = 24;      // core cycles the adapter may take to act on a PFC frame
   localparam int  EGRESS_GAP      = 7;       // most idle cycles between frames on egress
   localparam int  FAR_END_CREDIT  = 3;       // BB_Credit the adapter advertises
+  localparam int  CORE_RESET_MIN  = 4;       // shortest core_rst_n pulse, and the cycles until ready falls
+  localparam int  READY_RETURN    = 32;      // bound on the few cycles ready stays low after a core reset
   localparam int  FAILURE_LIMIT   = 20;
 
   localparam int DELIVER  = 0;
@@ -753,7 +755,13 @@ module fcoe_adapter_tb;
     int  last;
     bit  offered;
     offered = fabric_in_valid && fabric_current != null;
-    if (offered && fabric_in_ready) begin
+    if (offered && fabric_in_ready && !core_rst_n) begin
+      // A beat taken before ready falls is discarded by the reset with its frame, which goes again whole
+      fabric_queue.push_front(fabric_current);
+      fabric_current = null;
+      offered = 0;
+    end
+    else if (offered && fabric_in_ready) begin
       last = beats_of(fabric_current.data.size()) - 1;
       if (fabric_beat == last) begin
         fabric_accepted(fabric_current);
@@ -785,6 +793,48 @@ module fcoe_adapter_tb;
       fabric_in_eop <= 1'($urandom);
       fabric_in_empty <= 5'($urandom);
     end
+  end
+
+  // INGRESS READY AROUND A CORE RESET
+  // Ready is high from the first low cycle of core_rst_n for CORE_RESET_MIN cycles, low from then
+  // on while the top is in reset, and high again a few cycles after the release. Before the
+  // first reset has reached ready it is not checked, since registers start in any state.
+  int  reset_entry_age = -1;           // cycles since the first low cycle of core_rst_n
+  bit  top_in_reset = 0;
+  bit  ready_armed = 0;
+  bit  core_rst_n_before = 1'b0;
+  int  release_age = 0;
+
+  always @(posedge core_clk) begin
+    release_age = core_rst_n ? release_age + 1 : 0;
+    if (!core_rst_n && !top_in_reset && reset_entry_age < 0)
+      reset_entry_age = 0;
+    else if (reset_entry_age >= 0)
+      reset_entry_age++;
+
+    if (reset_entry_age == CORE_RESET_MIN) begin
+      reset_entry_age = -1;
+      top_in_reset = 1;
+      ready_armed = 1;
+      if (fabric_in_ready !== 1'b0)
+        fail($sformatf("fabric_in_ready is %b in cycle %0d after the first low cycle of core_rst_n",
+                       fabric_in_ready, CORE_RESET_MIN));
+    end
+    else if (top_in_reset) begin
+      if (fabric_in_ready !== 1'b0 && !(core_rst_n && core_rst_n_before))
+        fail($sformatf("fabric_in_ready is %b while the top is in reset (%s)", fabric_in_ready,
+                       core_rst_n ? "first cycle after core_rst_n rose" : "core_rst_n low"));
+      else if (fabric_in_ready === 1'b1)
+        top_in_reset = 0;
+      else if (release_age > READY_RETURN) begin
+        fail($sformatf("fabric_in_ready still low %0d cycles after core_rst_n rose", release_age));
+        top_in_reset = 0;
+      end
+    end
+    else if (ready_armed && fabric_in_ready !== 1'b1)
+      fail($sformatf("fabric_in_ready is %b outside a core reset%s", fabric_in_ready,
+                     reset_entry_age >= 0 ? $sformatf(", %0d cycles after core_rst_n fell", reset_entry_age) : ""));
+    core_rst_n_before = core_rst_n;
   end
 
   function automatic fabric_item fcoe_item(int port, int priority_value, int payload_bytes, bit with_tag = 1,
@@ -2118,8 +2168,6 @@ module fcoe_adapter_tb;
   endtask
 
   task automatic test_reset_core();
-    config_expect first_access;
-    logic [31:0]  value;
     real hold_end;
     bit credit_home;
     bring_up();
@@ -2151,14 +2199,10 @@ module fcoe_adapter_tb;
     end
 
     // A request is offered in the first cycle after the reset
-    model_reset_registers();
     for (int p = 0; p < 4; p++)
       sender_on[p] = 0;
     @(negedge core_clk);
-    core_rst_n = 1'b1;
-    expect_reset_pfc = 1;
-    first_access = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1);
-    config_wait(first_access, value);
+    core_release_read(TREG_ID, ADAPTER_ID, "identifier read in the first cycle after the core reset");
     wait_links_up();
     configure_ports();
 
@@ -2187,7 +2231,7 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
     counter_check(CFG_TARGET_TOP, TREG_CFG_DROPPED, 0, "configuration requests dropped");
 
-    // One-cycle resets a few cycles after a burst of one-beat frames, whose counts are still
+    // Shortest resets a few cycles after a burst of one-beat frames, whose counts are still
     // on their way when the reset acts. The counters must restart from zero all the same.
     for (int delay = 0; delay < 6; delay++) begin
       for (int k = 0; k < 24; k++)
@@ -2196,12 +2240,29 @@ module fcoe_adapter_tb;
       core_wait(delay);
       @(negedge core_clk);
       core_rst_n = 1'b0;
-      @(negedge core_clk);
-      core_rst_n = 1'b1;
-      model_reset_registers();
-      expect_reset_pfc = 1;
-      counter_check(CFG_TARGET_TOP, TREG_FAB_LEN_ERR, 0, $sformatf("length errors after a short reset (%0d)", delay));
+      repeat (CORE_RESET_MIN - 1)
+        @(negedge core_clk);
+      core_release_read(TREG_FAB_LEN_ERR, 0, $sformatf("length errors after a shortest reset (%0d)", delay));
     end
+  endtask
+
+  // Called at a falling clock edge once core_rst_n has been low for at least CORE_RESET_MIN - 1
+  // cycles. The read is queued before the last low cycle ends, so that the driver raises valid
+  // at the same edge that first samples core_rst_n high.
+  task automatic core_release_read(input logic [7:0] address, input logic [31:0] expected, input string what);
+    config_expect access;
+    logic [31:0]  value;
+    model_reset_registers();
+    expect_reset_pfc = 1;
+    access = config_post(CFG_OP_READ, CFG_TARGET_TOP, address, 32'h0, CFG_STATUS_OK, 0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    if (fabric_in_valid !== 1'b1 || fabric_in_sop !== 1'b1)
+      fail($sformatf("%s: no beat offered in the first cycle after the release", what));
+    config_wait(access, value);
+    if (value !== expected)
+      fail($sformatf("%s: read %08x, expected %08x", what, value, expected));
   endtask
 
   // With its priority paused the port holds 27 cells when its link is reset. Afterwards the far
