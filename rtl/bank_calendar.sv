@@ -74,7 +74,12 @@ module bank_calendar (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n, 15) |->
+  // The window opens only after 15 cycles out of reset, since a reset of several cycles
+  // stops the offers
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+    && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
+    && $past(rst_n, 11) && $past(rst_n, 12) && $past(rst_n, 13) && $past(rst_n, 14) && $past(rst_n, 15) |->
     &(offered | $past(offered, 1) | $past(offered, 2) | $past(offered, 3)
       | $past(offered, 4) | $past(offered, 5) | $past(offered, 6) | $past(offered, 7)
       | $past(offered, 8) | $past(offered, 9) | $past(offered, 10) | $past(offered, 11)
