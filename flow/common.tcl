@@ -44,6 +44,10 @@ proc read_corner_libraries {corner} {
 # from the swap and the wrappers, and DFFHQx4 has no scan twin.
 proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+    # A level may free the kit's delay cells for hold repair
+    if {[info exists ::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
 }
 
 # WIRES

@@ -1,3 +1,13 @@
+# WIRE ESTIMATES
+# From the clock trees on, estimates follow the extraction's rules. On the platform's layer
+# values, the global routes of the last routed top read up to 188 ps more clock insertion
+# than its extraction (u_config.cfg_valid at 682 ps against 494), and the repair there put
+# hold buffers into setup paths; from the rules they read 492. The placement keeps the
+# platform's values, since the rules there buffered 10,252 more nets and global routing then
+# overflowed at the SRAM channels' mouths.
+set estimates_from_extraction 1
+set_wire_values
+
 # CLOCK TREES
 # The functional trees are built first: core_clk reaches the top's registers and SRAMs
 # behind the clock mux, and each partition's core_clk pin, whose internal insertion the

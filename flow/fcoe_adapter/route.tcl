@@ -1,3 +1,8 @@
+# WIRE ESTIMATES
+# As at the clock stage
+set estimates_from_extraction 1
+set_wire_values
+
 # LAYERS
 # Signals use M2 to M7, and clock trunks M4 to M7, whose resistance is half that of M2 and
 # M3, as the tree was built for. M6 and M7 carry the grid's straps over the partitions, so

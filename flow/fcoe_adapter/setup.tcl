@@ -11,12 +11,11 @@ set target_utilization 0.52
 set signal_layers M2-M7
 set pin_layers {M5 M7}
 
-# WIRE ESTIMATES
-# The clock trees carry skew on purpose. On the platform's layer values, global routes read
-# up to 100 ps more insertion at some registers than the routed top had (u_config.cfg_valid
-# at 679 ps against 547 at most once routed), and the repair there put hold buffers into
-# setup-critical paths. Estimates follow the extraction's rules instead.
-set estimates_from_extraction 1
+# HOLD REPAIR
+# Most hold buffers pad scan hops (15,980 of 27,070 on the last routed top). The kit's delay
+# cells give 1.6 to 1.7 times a BUFx2's delay for each um2 at the fast corner, so repair may
+# use them here.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # PARTITIONS
 # Four copies of the port partition stand on the strip of port-buffer rows along the south
