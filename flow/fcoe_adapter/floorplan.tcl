@@ -116,6 +116,30 @@ foreach inst $partitions port {0 1 2 3} {
     puts "floorplan: [dict size $registers] boundary registers of [$inst getName] in their band"
 }
 
+# FABRIC PIN REGISTERS
+# The fabric egress pin registers and fabric_in_ready's register are clocked 160 ps early,
+# drive the fabric pins at the foot of the fabric gap, and fabric_out_ready loads all of
+# them in the cycle it arrives. Left to the placer they stood 85 to 100 um up the gap or in
+# the channel between partitions 0 and 1, and fabric_out_ready's path took 412 ps against
+# 290. They are held to the foot of the gap.
+set fabric_band 12.0
+set gap_left [expr {[lindex [[lindex $partitions 1] getOrigin] 0] / double($dbu) + $partition_width + $partition_halo}]
+set gap_right [expr {[lindex [[lindex $partitions 2] getOrigin] 0] / double($dbu) - $partition_halo}]
+set region [odb::dbRegion_create $block fabric_pins]
+odb::dbBox_create $region [expr {round($gap_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($gap_right * $dbu)}] [expr {round(($partition_y + $fabric_band) * $dbu)}]
+set group [odb::dbGroup_create $region fabric_pins]
+set fabric_registers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {u_fabric_tx.pin_*} $name] || [string match {u_fabric_rx.pin_in_ready*} $name]} {
+        $group addInst $inst
+        incr fabric_registers
+    }
+}
+if {$fabric_registers == 0} { error "floorplan: no fabric pin registers found" }
+puts "floorplan: $fabric_registers fabric pin registers at the foot of the fabric gap"
+
 # PINS
 # Each FC and partition scan pin goes straight below its partition pin; the fabric and the
 # adapter's own pins fill the fabric gap and spread under the inner edges of partitions 1
