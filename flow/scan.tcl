@@ -1,5 +1,6 @@
 # SCAN FLOP SWAP
-# Every DFFHQN flop becomes the SDFH of the same size and threshold, under the same name.
+# Every DFFHQN flop becomes the SDFH of the same size and threshold, under the same name
+# and in the same placement group.
 # Scan enables join the scan_en port; scan inputs stay open until the chains are stitched.
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
@@ -15,8 +16,10 @@ proc swap_scan_flops {} {
         foreach pin {D CLK QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_inst [odb::dbInst_create $block $scan_master $name]
+        if {$group ne "NULL"} { $group addInst $scan_inst }
         dict for {pin net} $nets {
             if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
         }
