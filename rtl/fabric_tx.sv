@@ -188,6 +188,7 @@ module fabric_tx (
   logic [4:0]    stage_empty;
   logic          stage_advance;
   logic          pin_advance;
+  logic          skid_valid;
   logic          take_data;
   logic          stage_load;
   logic          stage_clk;
@@ -213,7 +214,7 @@ module fabric_tx (
   assign take_data     = egr_ready && egr_valid;
   assign control_sent  = stage_advance && merge == MERGE_CONTROL;
   assign stage_load    = take_control || take_data || control_sent;
-  assign stage_advance = !stage_valid || pin_advance;
+  assign stage_advance = !stage_valid || !skid_valid;
   assign response_started = take_control && control_response;
   assign pfc_started      = take_control && !control_response;
 
@@ -261,15 +262,52 @@ module fabric_tx (
     end
   end
 
+  // SKID STAGE
+  // The merge stage leaves whenever the skid register is empty: to the pins if they advance,
+  // into the skid register if they stall. The merge stage and everything ahead of it therefore
+  // see a registered ready, and fabric_out_ready reaches the pin stage alone. While empty, the
+  // skid register copies the merge stage in every cycle, so only its valid bit waits for the
+  // ready pin.
+  logic          skid_load;
+  logic          skid_clk;
+  logic [255:0]  skid_data;
+  logic          skid_sop;
+  logic          skid_eop;
+  logic [4:0]    skid_empty;
+
+  assign skid_load = !skid_valid;
+
+  clock_gate u_skid_gate (
+    .clk_in      (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .clk_out     (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data  <= stage_data;
+    skid_sop   <= stage_sop;
+    skid_eop   <= stage_eop;
+    skid_empty <= stage_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else if (skid_valid)
+      skid_valid <= !pin_advance;
+    else
+      skid_valid <= stage_valid && !pin_advance;
+  end
+
   // PIN STAGE
   // These registers drive the pins with no logic after them and are clocked early by the skew
-  // schedule, so they load straight from the merge stage. The beat on the pins transfers in a
-  // cycle where valid and fabric_out_ready are both high, so the ready pin goes through one gate
-  // to the stage enable: no registered copy of it can tell in time whether the beat was taken.
-  // The registers hold the complement, so that each pin is driven by a flop's inverted output
-  // with no inverter on the output path. They load through an enable, not a clock gate: a gate
-  // ahead of the early clock wanted fabric_out_ready about 100 ps before the input budget
-  // brings it. The enable is also forced in reset, so that no control pin is unknown after it.
+  // schedule. The beat on the pins transfers in a cycle where valid and fabric_out_ready are
+  // both high, so the ready pin goes through one gate to the pin stage's enable. The registers
+  // hold the complement, so that each pin is driven by a flop's inverted output with no
+  // inverter on the output path. They load through an enable, not a clock gate: a gate ahead
+  // of the early clock wanted fabric_out_ready about 100 ps before the input budget brings it.
+  // The enable is also forced in reset, so that no control pin is unknown after it.
   logic          pin_valid;              // complement, as are all pin_* registers
   logic [255:0]  pin_data;
   logic          pin_sop;
@@ -282,7 +320,7 @@ module fabric_tx (
 
   always_ff @(posedge clk)
     if (pin_load)
-      pin_data <= ~stage_data;
+      pin_data <= skid_valid ? ~skid_data : ~stage_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,10 +329,10 @@ module fabric_tx (
       pin_eop   <= 1'b1;
       pin_empty <= '1;
     end else if (pin_advance) begin
-      pin_valid <= !stage_valid;
-      pin_sop   <= !stage_sop;
-      pin_eop   <= !stage_eop;
-      pin_empty <= ~stage_empty;
+      pin_valid <= !(skid_valid || stage_valid);
+      pin_sop   <= skid_valid ? !skid_sop : !stage_sop;
+      pin_eop   <= skid_valid ? !skid_eop : !stage_eop;
+      pin_empty <= skid_valid ? ~skid_empty : ~stage_empty;
     end
   end
 
