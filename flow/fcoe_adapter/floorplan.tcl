@@ -89,33 +89,6 @@ foreach pair $pairs {
     set x [expr {$x + $pair_width + $sram_pair_gap}]
 }
 
-# BOUNDARY REGISTERS
-# Each top register that a partition pin reads or drives directly is held to a band just
-# above its partition, so that the route between them stays within the 460 ps of the
-# boundary budget. Left to the placer, the output registers of partition 0's read port
-# stood beside the decapsulation SRAMs in the east half, 600 ps of wire from its pins.
-set boundary_band 16.0
-set partition_top [expr {$partition_y + [[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
-foreach inst $partitions port {0 1 2 3} {
-    set registers {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            set other_inst [$other getInst]
-            if {$other_inst eq $inst || ![string match {*DFF*} [[$other_inst getMaster] getName]]} continue
-            dict set registers [$other_inst getName] $other_inst
-        }
-    }
-    lassign [$inst getOrigin] origin_x origin_y
-    set region [odb::dbRegion_create $block boundary_$port]
-    odb::dbBox_create $region $origin_x [expr {round(($partition_top + $partition_halo) * $dbu)}] \
-        [expr {$origin_x + round($partition_width * $dbu)}] [expr {round(($partition_top + $boundary_band) * $dbu)}]
-    set group [odb::dbGroup_create $region boundary_$port]
-    foreach register [dict values $registers] { $group addInst $register }
-    puts "floorplan: [dict size $registers] boundary registers of [$inst getName] in their band"
-}
-
 # FABRIC PIN REGISTERS
 # The fabric egress pin registers and fabric_in_ready's register are clocked 160 ps early,
 # drive the fabric pins at the foot of the fabric gap, and fabric_out_ready loads all of
