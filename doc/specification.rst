@@ -1031,9 +1031,11 @@ including the 15 ps landing tolerance. We declare 340 ps, 160 ps early. The grou
 ``pin_sop``, ``pin_eop`` and ``pin_empty``) and ``pin_in_ready`` of ``fabric_rx``.
 The pin stage loads through an enable rather than a clock gate. A gate would sit
 ahead of the early branch, and ``fabric_out_ready`` reaches its enable only one
-gate after the 356 ps input budget, which missed the gate's setup by about 100 ps. The registers sit next to the clock entry, so
-a short branch from the root reaches them. They drive only their pins, and any internal copy is a separate register.
-The stage that feeds them has 888.88 − 160 = 728.88 ps. Hold into them is
+gate after the 356 ps input budget, which missed the gate's setup by about 100 ps. The registers are held to the
+foot of the fabric gap, beside their pins, where a short branch from the root reaches them. They drive only their
+pins, and any internal copy is a separate register. A skid register between the merge stage and the pin stage takes
+the beat that the pins cannot, so ``fabric_out_ready`` loads the pin stage alone and everything ahead of it sees a
+registered ready. The stages that feed the pin stage have 888.88 − 160 = 728.88 ps. Hold into them is
 easier, not harder. The sign-off check counts port budgets from the mean clock
 arrival, which gives the egress outputs more room still. We meet the stricter
 reading from the port, so that the neighbour may have any insertion.
