@@ -11,7 +11,7 @@ RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/
 LEVELS := fc_port fcoe_adapter
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl tools/hooks/wires.tcl
-ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl
+ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl tools/hooks/repair.tcl
 
 .PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE
 all: place

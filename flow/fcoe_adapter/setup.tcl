@@ -16,6 +16,10 @@ set pin_layers {M5 M7}
 # cells give 1.6 to 1.7 times a BUFx2's delay for each um2 at the fast corner, so repair may
 # use them here.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Ends that meet the 5 ps margin get no further padding. The estimates follow the extraction
+# from the clock stage on, and the padding took the hold buffers to 10.40% of the cell area
+# against the 10% limit on the third routed top.
+set hold_padding 0
 
 # PARTITIONS
 # Four copies of the port partition stand on the strip of port-buffer rows along the south
