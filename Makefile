@@ -75,8 +75,14 @@ $(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.odb FORCE
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp
 	$$(call flow_stage,$(1),detail_route,5_2_route)
 
-$(BUILD)/$(1)/6_1_fill.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(2) $(ROUTE_LIBRARY) flow/fill.tcl flow/$(1)/route.tcl tools/hooks/fill.tcl \
+$(BUILD)/$(1)/5_3_repair.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/5_2_route.spef $(BUILD)/$(1)/5_1_grt.guide $(2) $(ROUTE_LIBRARY) \
+		flow/route_repair.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(BUILD)/$(1)/5_3_repair.odb: $(BUILD)/$(1)/5_3_repair.stamp
+	$$(call flow_stage,$(1),route_repair,5_3_repair)
+
+$(BUILD)/$(1)/6_1_fill.stamp: $(BUILD)/$(1)/5_3_repair.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_3_repair.def $(2) $(ROUTE_LIBRARY) flow/fill.tcl flow/$(1)/route.tcl tools/hooks/fill.tcl \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/6_1_fill.odb: $(BUILD)/$(1)/6_1_fill.stamp
 	$$(call flow_stage,$(1),fill,6_1_fill)
@@ -86,13 +92,14 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_1_fill.odb flow/merge_gds.py $($(1)_M
 		> $(BUILD)/$(1)/6_final_gds.log 2>&1 \
 		|| (rm -f $$@; tail -20 $(BUILD)/$(1)/6_final_gds.log; false)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) fill-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) route-repair-$(1) fill-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
+route-repair-$(1): $(BUILD)/$(1)/5_3_repair.odb
 fill-$(1): $(BUILD)/$(1)/6_1_fill.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
 endef

@@ -4,7 +4,7 @@ source $flow_dir/checks.tcl
 source $block_dir/setup.tcl
 
 # DESIGN
-load_shift_stage 5_2_route
+load_shift_stage 5_3_repair
 source $block_dir/route.tcl
 run_hook read
 

@@ -23,6 +23,11 @@ set route_setup_repair {-few_cells -skip_buffer_removal}
 # nets over and into the partitions: 50,202 buffers, and setup fell to -232 ps.
 set route_design_repair 0
 
+# ROUTED REPAIR
+# The last misses are repaired on the extracted layout (the third routed top missed setup
+# by 4.2 ps at one fabric pin register, behind a gate whose output slew was 95 ps)
+set route_repair 1
+
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules
 set antenna_diode {}

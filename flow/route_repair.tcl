@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/checks.tcl
+source $block_dir/setup.tcl
+
+# DESIGN
+# The routed layout is timed on its extraction, first in shift mode, then functionally
+load_shift_stage 5_2_route
+read_guides $results_dir/5_1_grt.guide
+source $block_dir/route.tcl
+read_spef $results_dir/5_2_route.spef
+run_hook read
+set hold_repair_options {}
+run_hook repair
+
+# On routed wires the repair takes no delay cells: they drive the new wires too weakly, and
+# an HB4xp67 that a trial placed on a fabric input took 166 ps into 6 fF at the slow corner
+if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+}
+
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# REPAIR
+# Shift hold first, then functional setup and hold, as on the global routes. Cells keep their
+# places; new and resized cells are legalized around them, and every net on a changed cell
+# is routed again. A level without route_repair keeps its routed layout as it is.
+set changed_cells 0
+if {[info exists route_repair] && $route_repair} {
+    global_route -start_incremental
+    set before [cell_masters]
+    set standing [[ord::get_db_block] getInsts]
+    report_corner_slacks 5_3_repair_shift_found
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
+    enter_functional_mode
+    read_spef $results_dir/5_2_route.spef
+    report_corner_slacks 5_3_repair_found
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}$route_setup_repair
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
+
+    set changed_nets {}
+    set changed_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] $net }
+        }
+    }
+    puts "route repair: $changed_cells cells new or resized, [dict size $changed_nets] nets to route again"
+    if {$changed_cells > 0} {
+        foreach inst $standing { $inst setPlacementStatus LOCKED }
+        detailed_placement
+        foreach inst $standing { $inst setPlacementStatus PLACED }
+        check_placement -verbose
+        foreach net [dict values $changed_nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+}
+if {$changed_cells > 0} {
+    detailed_route -output_drc $results_dir/5_3_repair.drc.rpt \
+        -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
+    set antenna_violations [check_antennas -report_file $results_dir/5_3_repair.antenna.rpt]
+    puts "antenna violations after route repair: $antenna_violations"
+}
+check_supplies
+save_stage 5_3_repair
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_repair.spef
+read_spef $results_dir/5_3_repair.spef
+report_stage_timing 5_3_repair
+report_corner_slacks 5_3_repair
