@@ -13,7 +13,7 @@ include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl tools/hooks/wires.tcl
 ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl tools/hooks/repair.tcl
 
-.PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture FORCE
+.PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture picture-routed FORCE
 all: place
 
 # CONTENT STAMPS
@@ -153,6 +153,11 @@ picture: $(BUILD)/fcoe_adapter/3_place.odb $(BUILD)/fc_port/3_place.odb
 		BLOCK=$$level PICTURE_STAGE=3_place BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 			openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	done
+
+# The routed top for the README (doc/images/fcoe_adapter_routed.png is a copy)
+picture-routed: $(BUILD)/fcoe_adapter/6_final.gds
+	BLOCK=fcoe_adapter PICTURE_STAGE=6_final PICTURE_RESOLUTION=0.3 BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/fcoe_adapter/picture_routed.log 2>&1
 
 # PROTOCOL MODELS
 # Outside CI: about four minutes on four threads

@@ -20,4 +20,6 @@ gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.15 $results_dir/$stage.png
+# um a pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution $results_dir/$stage.png
