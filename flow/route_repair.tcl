@@ -35,7 +35,6 @@ set changed_cells 0
 if {[info exists route_repair] && $route_repair} {
     global_route -start_incremental
     set before [cell_masters]
-    set standing [[ord::get_db_block] getInsts]
     report_corner_slacks 5_3_repair_shift_found
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
     enter_functional_mode
@@ -44,11 +43,31 @@ if {[info exists route_repair] && $route_repair} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}$route_setup_repair
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
 
+    # Edits that sign-off asked for on an earlier routing of this layout
+    if {[info exists route_repair_hold_pins]} {
+        foreach pin $route_repair_hold_pins {
+            set load [get_pins -quiet $pin]
+            if {$load eq ""} { error "route repair: no pin $pin" }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name hold -net_name hold_net
+        }
+    }
+    if {[info exists route_repair_resize]} {
+        foreach {name master} $route_repair_resize {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} { error "route repair: no instance $name" }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+
     set changed_nets {}
     set changed_cells 0
+    set unchanged {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            lappend unchanged $inst
+            continue
+        }
         incr changed_cells
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -57,9 +76,15 @@ if {[info exists route_repair] && $route_repair} {
     }
     puts "route repair: $changed_cells cells new or resized, [dict size $changed_nets] nets to route again"
     if {$changed_cells > 0} {
-        foreach inst $standing { $inst setPlacementStatus LOCKED }
+        set locked {}
+        foreach inst $unchanged {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
         detailed_placement
-        foreach inst $standing { $inst setPlacementStatus PLACED }
+        foreach inst $locked { $inst setPlacementStatus PLACED }
         check_placement -verbose
         foreach net [dict values $changed_nets] {
             set wire [$net getWire]
