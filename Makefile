@@ -154,10 +154,12 @@ picture: $(BUILD)/fcoe_adapter/3_place.odb $(BUILD)/fc_port/3_place.odb
 			openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	done
 
-# The routed top for the README (doc/images/fcoe_adapter_routed.png is a copy)
+# Both routed levels (doc/images/LEVEL_routed.png are copies)
 picture-routed: $(BUILD)/fcoe_adapter/6_final.gds
-	BLOCK=fcoe_adapter PICTURE_STAGE=6_final PICTURE_RESOLUTION=0.3 BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/fcoe_adapter/picture_routed.log 2>&1
+	for level in fc_port:0.2 fcoe_adapter:0.3; do \
+		BLOCK=$${level%%:*} PICTURE_STAGE=6_final PICTURE_RESOLUTION=$${level##*:} BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+			QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/$${level%%:*}/picture_routed.log 2>&1 || exit 1; \
+	done
 
 # PROTOCOL MODELS
 # Outside CI: about four minutes on four threads
