@@ -27,6 +27,13 @@ routed to GDS          fc_port       sign-off    0        0         +7       0  
 partition signed off   fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r10_partition_signoff.rst`
 first routed top       fcoe_adapter  routed      -33.2    -311      +0.7     733       7      n/a        `r11_top_route.rst`
 second routed top      fcoe_adapter  routed      -83.0    -3,486    +4.0     n/a       0      n/a        `r11_top_route.rst`
+estimates everywhere   fcoe_adapter  global rt   n/a      n/a       n/a      7,652     n/a    46,305     `r12_top_closure.rst`
+estimates from tree    fcoe_adapter  global rt   n/a      n/a       n/a      17,586    n/a    46,305     `r12_top_closure.rst`
+groups in effect       fcoe_adapter  placement   -1,126   -121,383  n/a      n/a       n/a    46,305     `r12_top_closure.rst`
+third top, delay cell  fcoe_adapter  routed      -4.16    -4        +5.58    2,432     0      46,908     `r12_top_closure.rst`
+third top, no delay    fcoe_adapter  routed      -6.99    -11       +11.71   2,970     0      46,908     `r12_top_closure.rst`
+fourth top             fcoe_adapter  routed      +8.32    0         +5.15    1,205     0      46,908     `r12_top_closure.rst`
+fifth top              fcoe_adapter  routed      +8.25    0         +5.15    1,205     0      46,908     `r12_top_closure.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The

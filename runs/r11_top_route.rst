@@ -46,8 +46,11 @@ Faults found on the way
   beside the decapsulation SRAMs, 600 ps of wire from the partition's pins
   (-109.8 ps), and global routing overflowed by 5,359 tracks around the fabric
   gap's mouth. The top registers that a partition pin reads or drives directly
-  (613 a partition) are now held to a 16 um band above their partition. The first
-  global route then overflowed by 1,034 tracks, with -19.3 ps before repair.
+  (613 a partition) were to be held to a 16 um band above their partition. The
+  first global route then overflowed by 1,034 tracks, with -19.3 ps before
+  repair. A later run (r12) found that the bands had held no register, since the
+  scan swap recreated the flops outside their groups, so every layout of this
+  record was placed without them.
 - Setup repair on global routes resized the whole die: it removed 23,392
   buffers and resized 38,546 cells for no gain (-19.3 to -25.2 ps), and the
   routes it left overflowed by 44,450 tracks. It now changes the failing paths'

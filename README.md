@@ -12,76 +12,79 @@ managers, 802.1Qbb priority flow control, the configuration unit and the
 
 ![Top level after routing](doc/images/fcoe_adapter_routed.png)
 
-The picture shows the routed top (run r11): the SRAM row in mirrored pairs along
-the north edge, the logic band below it with the grey bands that hold each
-partition's boundary registers, the four partitions on the south edge and the
-fabric gap between partitions 1 and 2.
+The picture shows the routed top (run r12): the SRAM row in mirrored pairs along
+the north edge, the logic band below it, the four partitions on the south edge
+and the fabric gap between partitions 1 and 2, with the fabric pin registers at
+its foot.
 
 ## Status
 
-The partition `fc_port` is **signed off**: a whole run of `signoff` gave SIGNOFF
-PASS on its layout, built from commit ad3db80 (r10). The top `fcoe_adapter` is
-routed to GDS but **not signed off**, and so the design is not. The open items
-are listed below and in signoff/pending. Figures come from the runs named in
-[runs/](runs/index.rst); the layouts of both levels were built from the flow of
-commit ad3db80, on the RTL of commit dc08177.
+Both levels pass the sign-off command: a whole run of `signoff` gave SIGNOFF
+PASS on the partition `fc_port` (27 checks, r12) and on the top `fcoe_adapter`
+(29 checks, r12), in both modes at every corner. The design is **not yet
+signed off**, because two of the project's own checks still fail on the top:
+flat timing in shift mode (hold across partition 1's outputs) and the occupancy
+counts' scheduled offset. They are listed below and in signoff/pending. Figures
+come from the runs named in [runs/](runs/index.rst). Both levels' layouts were
+built from the flow of commit 9a7bd41 (the partition's is unchanged since
+11903c4) on the RTL of commit 88bc179, with the stages up to detailed routing of
+the top on 8 threads and its routed repair and fill on 10.
+
+**RTL freeze** is declared at commit 88bc179: the last runs (r12) call for no
+further RTL change. A later RTL change needs a reason from a report, a review or
+a failing test, given in its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888.88 ps at SS | setup +35.6 ps, hold +9.0 ps (FF), sign-off | r10 |
-| core clock, top | 888.88 ps at SS | setup -83.0 ps (TNS -3.49 ns), hold +4.0 ps (FF), sign-off setup -81.9 ps (110 endpoints, TNS -2.51 ns), output setup -16.1 ps to `scan_out[6]` (open) | r11 |
-| shift mode | 5 ns scan clock | partition passes; top setup +2372 ps, hold +4.0 ps (flow) | r10, r11 |
+| core clock, partition | 888.88 ps at SS | setup +35.6 ps, hold +9.0 ps (FF), sign-off | r10, r12 |
+| core clock, top | 888.88 ps at SS | sign-off setup +12.6 ps (SS), hold +0.1 ps (FF), in both modes at every corner | r12 |
+| shift mode | 5 ns scan clock | partition passes; top setup +2.43 ns, hold +0.1 ps (sign-off) | r12 |
 | four ports at line rate, no credit wait | 0 cycles | 0 (`credit_wait_cycles`) | bench `workload` |
 | full-size frame on egress | 69 beats | 69 at CDC_DEPTH 4, 8 and 12 | bench `workload`, `regress-depth` |
 | transmit gap beyond the minimum | 0 cycles | 0 (`tx_gap_excess_cycles`) | bench `workload` |
 | partition cells | 24,000 planned, 72,000 ceiling | 37,461 synthesized, 45,273 placed | r10 |
-| top cells | 16,000 planned, 48,000 ceiling | 46,557 synthesized (partitions and SRAMs as cells), 122,292 placed with repair and hold buffers | r11 |
+| top cells | 16,000 planned, 48,000 ceiling | 46,888 synthesized (partitions and SRAMs as cells), 82,891 placed with repair and hold buffers | r12 |
 | utilization | 58% partition, 52% top | 58.0% and 52.8% at the outlines; 62.1% partition routed | r08, r10 |
-| mutants | 85% caught (70% control) | partition 86.7% (90%), top 86.7% | r10 |
-| line and branch coverage | 90% | partition 97.9% and 96.9%; top passes | r10, r11 |
-| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 72.6 ps and 503.5 ps; FC clocks at most 13.7 ps and 252 ps | r11 (`make clock-check`) |
-| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -96.6 ps (open), occupancy +19.6 ps (open), fabric egress -153.0 ps | r11 (`make clock-check`) |
-| hold buffers | 8% partition, 10% top | partition 5.01%; top 13.83% (open) | r11 (`make hold-buffers-LEVEL`) |
-| SLVT share | at most 25% of instances | partition 2.0%, top 14.3% | r11 (`make slvt-share-LEVEL`) |
-| static IR drop | 1.5% per level | partition 0.18%; top VSS 1.51% (open) | r10, r11 |
-| power (workload) | none given | partition 8.82 mW; whole adapter 148.8 mW (top with four partitions and 16 SRAMs) | r10, r11 |
-| equivalence | netlist equal to RTL | both levels' final netlists proved | r10, r11 |
-| flat timing | slack 0 or more | func slow setup -81.3 ps (open), func fast hold +4.0 ps, shift fast hold -15.7 ps (open) | r11 (`make flat-timing`) |
-| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r11 (`make scan-shift-LEVEL`) |
-| reset with unknown start | no control output unknown | 62 outputs known at three times | `make reset-x` |
+| mutants | 85% caught (70% control) | partition 86.7% (90%), top 96.7% (80%) | r10, r12 |
+| line and branch coverage | 90% | partition 97.9% and 96.9%; top 98.2% and 97.4% | r10, r12 |
+| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 61.8 ps and 464.4 ps; FC clocks at most 13.7 ps and 248.9 ps | r12 (`make clock-check`) |
+| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -87.3 ps, occupancy +38.6 ps (open), fabric egress -149.8 ps | r12 (`make clock-check`) |
+| hold buffers | 8% partition, 10% top | partition 5.01%, top 2.59% | r12 (`make hold-buffers-LEVEL`) |
+| SLVT share | at most 25% of instances | partition 2.0%, top 9.2% | r12 (`make slvt-share-LEVEL`) |
+| static IR drop | 1.5% per level | partition 0.18%, top 0.85% | r10, r12 |
+| power (workload) | none given | partition 8.83 mW; whole adapter 174.9 mW (top with four partitions and 16 SRAMs, an estimate since the SRAM model has a typical view only) | r10, r12 |
+| equivalence | netlist equal to RTL | both levels' final netlists proved | r10, r12 |
+| flat timing | slack 0 or more | func slow setup +12.6 ps, func fast hold +5.2 ps; shift fast hold -29.9 ps and slow -12.8 ps across partition 1's outputs (open) | r12 (`make flat-timing`) |
+| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r12 (`make scan-shift-LEVEL`) |
+| reset with unknown start | no control output unknown | 62 outputs known at three times | r12 (`make reset-x`) |
 
-Closed: the specification, interface and design review documents, the protocol
-models, the RTL of both levels, the self-checking testbench (eleven runs), the
-CDC_DEPTH regression, constraints for both modes, both levels through routing
-and GDS, the partition's sign-off, and the own checks (scan shift, four-state
-reset, flat timing, clocks and offsets, hold-buffer area, SLVT share), each seen
-to fail on a bad input.
+Closed: the specification, interface and design review documents (F7 fixed),
+the protocol models, the RTL of both levels (frozen), the self-checking
+testbench (eleven runs), the CDC_DEPTH regression, constraints for both modes,
+both levels through routing and GDS, the partition's sign-off, and the own
+checks (scan shift, four-state reset, flat timing, clocks and offsets,
+hold-buffer area, SLVT share), each seen to fail on a bad input.
 
 Open:
-- The top's sign-off run (r11) fails on slack (setup -81.9 ps at the slow
-  corner), crossings (design review F7), drc (684 markers of M4.S.2 along the
-  SRAMs' pin edges, cause not yet found), ir (VSS 1.51% against 1.5%), clocks
-  (port skew 47.6 ps against 44.4 ps: two occupancy count registers, clocked
-  late by the schedule, stand at the head of their scan chains next to
-  `scan_in`) and levels. The levels miss came from the partition's run, which
-  had been given its build folder as an absolute path, so its report named no
-  GDS; after a partition run through the project's `build` link (SIGNOFF PASS
-  again), the levels check passed in a run of its own. Its
-  bench, coverage, mutants, equivalence, gate-level runs, rtl, lvs, routing,
-  electrical, power, grid, placement, macro, constraint and exception checks
-  passed. Each miss stands in
-  signoff/pending.
-- Own checks that fail on the routed top: flat timing (func slow setup -81.3
-  ps, shift fast hold -15.7 ps on partition 1's outputs), the SRAM and
-  occupancy offsets (-96.6 and +19.6 ps against -80 and +60) and the top's
-  hold-buffer area (13.83% against 10%).
+- Flat timing across the hierarchy (`make flat-timing`) fails in shift mode:
+  hold -29.9 ps at the fast corner and -12.8 ps at the slow one (TNS -826 ps)
+  from partition 1's configuration read data into `u_config.rdata_q`, and
+  -19.9 ps from partition 0. In shift mode each partition takes `scan_clk` at
+  its own pin, which the scan tree reaches ahead of the top's registers, and
+  neither the flow nor sign-off sees these paths through the partitions'
+  functional views. A delay at the partitions' scan clock and scan inputs was
+  tried and taken back (r12). The functional mode passes flat.
+- The occupancy counts stand +38.6 ps after the ordinary registers against the
+  +60 ps that the skew schedule declares (`make clock-check`); the SRAM and
+  fabric egress offsets are within 15 ps.
+- `make signoff` has not been run from a clean checkout in one go; the layouts
+  were built stage by stage, and the last top stages were run outside make
+  (r12).
 - The instance counts are above the plan: 37,461 cells a partition against
-  24,000 even at the smallest CDC_DEPTH, and about 46,000 synthesized at the top
-  against 16,000, so the whole design is far above the 112,000 instances that
-  the plan expects.
-- Mutant survivors judged equivalent by reading (partition 7, 8, 16 and 21, top
-  0, 7, 18 and 22) are not proved.
-- RTL freeze is not declared: design review F7 calls for one more change.
+  24,000 even at the smallest CDC_DEPTH, and about 47,000 synthesized at the top
+  against 16,000, so the whole design (196,626 cells at all levels) is far above
+  the 112,000 instances that the plan expects.
+- Mutant survivors judged equivalent by reading are not proved.
 
 ## Tools
 
