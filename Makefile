@@ -11,7 +11,7 @@ RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/
 LEVELS := fc_port fcoe_adapter
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl flow/checks.tcl tools/hooks/wires.tcl
-ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl tools/hooks/repair.tcl
+ROUTE_LIBRARY := $(FLOW_LIBRARY) flow/corners.tcl flow/extract.tcl tools/hooks/repair.tcl
 
 .PHONY: all synth floorplan place abstract ci-flow early check-floorplan check-floorplan-top picture picture-routed FORCE
 all: place
@@ -108,7 +108,8 @@ endef
 # From the routed and extracted block: the LEF and one Liberty view a corner, each in a
 # session of its own with one corner loaded
 $(BUILD)/fc_port/abstract.stamp: $(BUILD)/fc_port/6_1_fill.odb FORCE
-	$(call stamp,$@,$(BUILD)/fc_port/6_final.def $(BUILD)/fc_port/6_final.spef flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc)
+	$(call stamp,$@,$(BUILD)/fc_port/6_final.def $(BUILD)/fc_port/6_final.spef flow/common.tcl flow/abstract.tcl constraints/fc_port.func.sdc \
+		constraints/fc_port.shift.sdc)
 $(fc_port_VIEWS) &: $(BUILD)/fc_port/abstract.stamp
 	for corner in $(fc_port_ABSTRACT_CORNERS); do \
 		ABSTRACT_CORNER=$$corner $(call run_flow,fc_port,flow/abstract.tcl,$(BUILD)/fc_port/abstract_$$corner.log) || exit 1; \

@@ -41,13 +41,19 @@ proc read_corner_libraries {corner} {
 }
 
 # Cells that repair and the tree builder may not use: scan flops and clock gates come only
-# from the swap and the wrappers, and DFFHQx4 has no scan twin.
+# from the swap and the wrappers, and DFFHQx4 has no scan twin. The pattern *xp* also bars
+# the kit's delay cells, which a level may free for hold repair alone (repair_hold).
 proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
-    # A level may free the kit's delay cells for hold repair
-    if {[info exists ::hold_delay_cells]} {
-        unset_dont_use $::hold_delay_cells
-    }
+}
+
+# Hold repair, with the level's delay cells free for its own run only: freed for all repair,
+# one drove scan_mode from placement on, and sign-off read 329 ps of slew at its loads
+# against the 320 ps limit
+proc repair_hold {margin options} {
+    if {[info exists ::hold_delay_cells]} { unset_dont_use $::hold_delay_cells }
+    repair_timing -hold -hold_margin $margin {*}$options
+    if {[info exists ::hold_delay_cells]} { set_dont_use $::hold_delay_cells }
 }
 
 # WIRES
@@ -84,6 +90,18 @@ proc read_constraints {mode} {
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 -clock core_clk [get_ports scan_en]
+}
+
+# EXTRACTION
+# A saved stage's DEF is extracted in OpenROAD (flow/extract.tcl) and read back as SPEF. A
+# level that holds hardened blocks lists their LEFs in block_lefs.
+proc extract_stage {name} {
+    global flow_dir platform_dir results_dir
+    set ::env(EXTRACT_LEFS) [expr {[info exists ::block_lefs] ? $::block_lefs : {}}]
+    set ::env(EXTRACT_DEF) $results_dir/$name.def
+    set ::env(EXTRACT_SPEF) $results_dir/$name.spef
+    exec openroad -no_init -threads $::env(THREADS) -exit $flow_dir/extract.tcl > $results_dir/${name}_extract.log 2>@1
+    read_spef $results_dir/$name.spef
 }
 
 # TIMING REPORT

@@ -24,10 +24,7 @@ report_wire_length -summary -detailed_route
 save_stage 5_2_route
 
 # TIMING ON EXTRACTED WIRES
-# The timer sees the extraction only once it is read back as SPEF
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_2_route.spef
-read_spef $results_dir/5_2_route.spef
+extract_stage 5_2_route
 report_stage_timing 5_2_route
 report_corner_slacks 5_2_route
 report_clock_skew > $results_dir/5_2_route.skew.rpt

@@ -24,9 +24,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results_dir/6_final.v
 
 # TIMING ON EXTRACTED WIRES
 # Shift mode first, then the functional mode, each with both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef $results_dir/6_final.spef
+extract_stage 6_final
 report_corner_slacks 6_final_shift
 report_checks -path_delay min -group_path_count 5 -format end > $results_dir/6_final_shift.hold.rpt
 

@@ -13,11 +13,9 @@ run_hook read
 set hold_repair_options {}
 run_hook repair
 
-# On routed wires the repair takes no delay cells: they drive the new wires too weakly, and
-# an HB4xp67 that a trial placed on a fabric input took 166 ps into 6 fF at the slow corner
-if {[info exists hold_delay_cells]} {
-    set_dont_use $hold_delay_cells
-}
+# On routed wires hold repair takes no delay cells (repair_timing, not repair_hold): they
+# drive the new wires too weakly, and an HB4xp67 that a trial placed on a fabric input took
+# 166 ps into 6 fF at the slow corner
 
 proc cell_masters {} {
     set masters {}
@@ -103,8 +101,6 @@ check_supplies
 save_stage 5_3_repair
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_repair.spef
-read_spef $results_dir/5_3_repair.spef
+extract_stage 5_3_repair
 report_stage_timing 5_3_repair
 report_corner_slacks 5_3_repair

@@ -12,7 +12,8 @@ set_wire_values
 # The functional trees are built first: core_clk reaches the top's registers and SRAMs
 # behind the clock mux, and each partition's core_clk pin, whose internal insertion the
 # partition's timing view gives. The scheduled groups are set as clock latency on their
-# pins, which the tree builder turns into skew and then removes.
+# pins, which the tree builder turns into skew and then removes (the option that asks for
+# this is the builder's own, set by the clock hook).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
@@ -41,7 +42,8 @@ foreach {group offset patterns} $clock_schedule {
 }
 set_clock_latency $nominal_insertion [get_clocks core_clk]
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -latency_as_skew {*}$clock_tree_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$scheduled_tree_options \
+    {*}$clock_tree_options
 unset_clock_latency [get_clocks core_clk]
 
 # SCAN CLOCK
@@ -73,6 +75,69 @@ if {[llength $scan_buffers] > 0} {
 unset_case_analysis [get_ports {scan_clk scan_mode scan_en}]
 read_constraints shift
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [get_nets scan_clk]
+
+# SCAN CLOCK BALANCE
+# The scan tree reaches the clock mux, behind which the standing core_clk tree clocks the
+# top's registers, and each partition's scan_clk pin, behind which the partition's own tree
+# gives the insertion of its timing view. Built on the scan_clk net alone, the tree does not
+# balance the one branch against the other: on the fifth routed top the partitions' registers
+# were clocked about 60 ps before the top's at the fast corner, and shift hold from the
+# partitions into the top failed by 30 ps. Each partition's pin is therefore delayed by clock
+# buffers ahead of it until its registers' mean arrival, the pin's arrival plus the view's
+# mean insertion, lies within half a buffer of the mean arrival at the top's registers, at
+# the slow corner.
+set scan_balance_buffer BUFx4_ASAP7_75t_SL
+set scan_balance_limit 16
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival_mid {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "scan clock balance: no scan_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc view_insertion {corner_tag pin_name} {
+    # Mean of the view's shortest and longest clock tree path at the smallest input slew
+    set source [open [dict get $::macro_liberty $corner_tag]]
+    set text [read $source]
+    close $source
+    set at [string first "pin(\"$pin_name\")" $text]
+    if {$at < 0} { error "scan clock balance: the view has no pin $pin_name" }
+    set pin_text [string range $text $at [expr {$at + 4000}]]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $type;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[0-9.\]+)"
+        if {![regexp $pattern $pin_text -> value]} {
+            error "scan clock balance: the view gives $pin_name no $type"
+        }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+set ::clock_tree_built 1
+set top_sinks [dict get [::clock_arrival::sinks scan_clk] slow]
+set top_mean [::clock_arrival::mean $top_sinks]
+set insertion [view_insertion SS scan_clk]
+foreach inst [get_cells -filter "ref_name == $partition_master" *] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/scan_clk]
+    set added 0
+    # A first guess of one buffer's delay; each insertion measures its own
+    set step 20.0
+    while {$top_mean - [arrival_mid $pin slow] - $insertion > $step / 2} {
+        if {$added >= $scan_balance_limit} { error "scan clock balance: $name still early after $added buffers" }
+        set before [arrival_mid $pin slow]
+        insert_buffer -buffer_cell $scan_balance_buffer -load_pins $pin \
+            -buffer_name ${name}_scan_balance -net_name ${name}_scan_balance_net
+        estimate_parasitics -placement
+        set step [expr {[arrival_mid $pin slow] - $before}]
+        incr added
+        if {$step <= 0} { error "scan clock balance: a buffer ahead of $name/scan_clk gained $step ps" }
+    }
+    puts [format "scan clock balance: %s, %d buffers, registers %.1f ps against %.1f at the top's" $name $added \
+        [expr {[arrival_mid $pin slow] + $insertion}] $top_mean]
+}
 
 # REPAIR MARGINS
 # Functional setup repair keeps the buffers it finds. It took out 4,998, among them the shift

@@ -1,3 +1,5 @@
+# Every stage of this level runs on 8 threads, whatever THREADS the make call gives
+fcoe_adapter_THREADS := 8
 # The partitions are black boxes in the top's synthesis and hardened blocks in its layout
 fcoe_adapter_BLACKBOXES := fc_port
 fcoe_adapter_MACRO_VIEWS := $(fc_port_VIEWS)

@@ -27,18 +27,10 @@ set route_design_repair 0
 # The last misses are repaired on the extracted layout (the third routed top missed setup
 # by 4.2 ps at one fabric pin register, behind a gate whose output slew was 95 ps)
 set route_repair 1
-# Sign-off found these scan inputs short of hold at the fast corner on the fourth routed top
-# (-3.9 ps at worst, where the flow read +5.2), so each gets one buffer ahead of it
-set route_repair_hold_pins {
-    {u_config.cfg_wdata_n\[114\]$_DFF_P_/SI} {u_config.cfg_wdata_n\[75\]$_DFF_P_/SI}
-    {u_config.cfg_wdata_n\[76\]$_DFF_P_/SI} {u_config.cfg_wdata_n\[90\]$_DFF_P_/SI}
-    {u_config.cfg_wdata_n\[102\]$_DFF_P_/SI} {u_config.cfg_addr_n\[23\]$_DFF_P_/SI}
-    {u_config.cfg_addr_n\[27\]$_DFF_P_/SI} {u_config.cfg_wdata_n\[77\]$_DFF_P_/SI}
-    {u_config.cfg_wdata_n\[23\]$_DFF_P_/SI} {u_config.cfg_wdata_n\[28\]$_DFF_P_/SI}
-}
-# Placement repair drove scan_mode to the clock mux with a delay cell, whose loads sign-off
-# read at 329 ps of slew against the 320 ps limit
-set route_repair_resize {rebuffer10 BUFx4_ASAP7_75t_R}
+# The fourth and fifth routed tops also took a list of edits that sign-off asked for (ten
+# buffers at scan inputs that the flow read 9 ps too good, and a delay cell resized on
+# scan_mode). Both causes are mended in the flow itself: stages are extracted as sign-off
+# extracts them, and delay cells serve hold repair alone, so the top takes no edit list.
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules

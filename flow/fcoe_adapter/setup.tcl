@@ -26,7 +26,8 @@ set hold_padding 0
 # edge, in the order 0 to 3 from the west. Partitions 1 and 2 leave the fabric gap between
 # them, and the plain channels 0-1 and 2-3 stay under the 12 um limit.
 set partition_master fc_port
-read_lef $build_dir/fc_port/fc_port.lef
+set block_lefs [list $build_dir/fc_port/fc_port.lef]
+foreach lef $block_lefs { read_lef $lef }
 set macro_liberty [dict create SS $build_dir/fc_port/fc_port_SS.lib \
                                TT $build_dir/fc_port/fc_port_TT.lib \
                                FF $build_dir/fc_port/fc_port_FF.lib]
