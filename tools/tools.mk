@@ -7,12 +7,17 @@ TOOLS_DIR := $(abspath tools)
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,FILES,SDC,PARAMS,BLACKBOXES)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
-	SYNTH_PARAMS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_PARAMS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(call level_threads,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(2)/1_synth.log 2>&1
+
+# THREADS
+# Each level's stages run with the thread count pinned in its settings (LEVEL_THREADS), so
+# that a rebuild repeats them exactly; THREADS serves the rest
+level_threads = $(or $($(1)_THREADS),$(THREADS))
 
 # PLACE AND ROUTE
 # $(call run_flow,BLOCK,SCRIPT,LOG)
-run_flow = BLOCK=$(1) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+run_flow = BLOCK=$(1) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(call level_threads,$(1)) \
 	FLOW_HOOKS=$(TOOLS_DIR)/hooks $(PNR_TOOL) -exit $(2) > $(3) 2>&1
 
 # Messages of a constraint that matches nothing: port, pin, instance, clock or net not
