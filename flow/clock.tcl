@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 # SHIFT HOLD
 estimate_parasitics -placement
 report_corner_slacks 4_cts_shift_tree
-repair_hold $hold_margin $hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 report_corner_slacks 4_cts_shift
 
 # FUNCTIONAL REPAIR
@@ -43,7 +43,7 @@ estimate_parasitics -placement
 report_corner_slacks 4_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair
-repair_hold $hold_margin $hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -41,19 +41,13 @@ proc read_corner_libraries {corner} {
 }
 
 # Cells that repair and the tree builder may not use: scan flops and clock gates come only
-# from the swap and the wrappers, and DFFHQx4 has no scan twin. The pattern *xp* also bars
-# the kit's delay cells, which a level may free for hold repair alone (repair_hold).
+# from the swap and the wrappers, and DFFHQx4 has no scan twin.
 proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
-}
-
-# Hold repair, with the level's delay cells free for its own run only: freed for all repair,
-# one drove scan_mode from placement on, and sign-off read 329 ps of slew at its loads
-# against the 320 ps limit
-proc repair_hold {margin options} {
-    if {[info exists ::hold_delay_cells]} { unset_dont_use $::hold_delay_cells }
-    repair_timing -hold -hold_margin $margin {*}$options
-    if {[info exists ::hold_delay_cells]} { set_dont_use $::hold_delay_cells }
+    # A level may free the kit's delay cells for hold repair
+    if {[info exists ::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
 }
 
 # WIRES

@@ -19,7 +19,7 @@ report_wire_length -summary -global_route
 estimate_parasitics -global_routing
 report_corner_slacks 5_1_grt_shift_found
 global_route -start_incremental
-repair_hold $hold_margin $hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 report_corner_slacks 5_1_grt_shift
 
 # FUNCTIONAL REPAIR
@@ -30,7 +30,7 @@ if {$route_design_repair} {
     repair_design
 }
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_repair
-repair_hold $hold_margin $hold_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $results_dir/5_1_grt.congestion.rpt

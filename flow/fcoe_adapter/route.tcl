@@ -27,10 +27,11 @@ set route_design_repair 0
 # The last misses are repaired on the extracted layout (the third routed top missed setup
 # by 4.2 ps at one fabric pin register, behind a gate whose output slew was 95 ps)
 set route_repair 1
-# The fourth and fifth routed tops also took a list of edits that sign-off asked for (ten
-# buffers at scan inputs that the flow read 9 ps too good, and a delay cell resized on
-# scan_mode). Both causes are mended in the flow itself: stages are extracted as sign-off
-# extracts them, and delay cells serve hold repair alone, so the top takes no edit list.
+# The fourth and fifth routed tops also took a list of edits that sign-off asked for: ten
+# buffers at scan inputs that the flow read up to 9 ps too good, mended now that stages are
+# extracted as sign-off extracts them, and a delay cell on scan_mode resized for slew, which
+# the repair of broken limits on the extracted wires now finds itself.
+set route_repair_design 1
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules
