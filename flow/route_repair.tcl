@@ -11,6 +11,7 @@ source $block_dir/route.tcl
 read_spef $results_dir/5_2_route.spef
 run_hook read
 set hold_repair_options {}
+set limit_repair_options {}
 run_hook repair
 
 # On routed wires the repair takes no delay cells: they drive the new wires too weakly, and
@@ -42,10 +43,10 @@ if {[info exists route_repair] && $route_repair} {
     report_corner_slacks 5_3_repair_found
     # Slew, capacitance and fanout limits broken on the extracted wires, with no margin of
     # repair's own: on the fifth routed top sign-off read 329 ps of slew at the loads of
-    # scan_mode, which a delay cell from placement repair drove, against the 320 ps limit;
-    # scan_mode is held by case analysis, so its nets are repaired too
+    # scan_mode, which a delay cell from placement repair drove, against the 320 ps limit.
+    # scan_mode is held by case analysis, so the repair hook lets its nets be repaired too.
     if {[info exists route_repair_design] && $route_repair_design} {
-        repair_design -slew_margin 0 -cap_margin 0 -case_ports
+        repair_design -slew_margin 0 -cap_margin 0 {*}$limit_repair_options
     }
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}$route_setup_repair
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
