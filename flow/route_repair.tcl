@@ -11,13 +11,55 @@ source $block_dir/route.tcl
 read_spef $results_dir/5_2_route.spef
 run_hook read
 set hold_repair_options {}
-set limit_repair_options {}
 run_hook repair
 
 # On routed wires the repair takes no delay cells: they drive the new wires too weakly, and
 # an HB4xp67 that a trial placed on a fabric input took 166 ps into 6 fF at the slow corner
 if {[info exists hold_delay_cells]} {
     set_dont_use $hold_delay_cells
+}
+
+# One round of driver sizing or buffering at each pin over its slew limit. The new wires are
+# timed once the stage is extracted again, and the stage's limits report shows what stays.
+proc slew_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+proc stronger_buffer {master} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+    if {![regexp {^(BUFx[0-9]+f?|HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} { return "" }
+    set at [lsearch -exact $sizes $size]
+    # A delay cell gives way to a buffer of four; a buffer to the next size up
+    set next [expr {$at < 0 ? "BUFx4" : [lindex $sizes [expr {$at + 1}]]}]
+    if {$next eq ""} { return "" }
+    return ${next}_ASAP7_75t_$vt
+}
+proc repair_slew_violators {} {
+    set pins [slew_violators]
+    puts "route repair: [llength $pins] pins over their slew limit"
+    foreach name $pins {
+        # The report names pins plainly; brackets in a pattern would be a class of characters
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set pin [get_pins -quiet $pattern]
+        if {$pin eq ""} { set pin [get_ports $pattern] }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set stronger ""
+        if {[llength $driver] == 1} {
+            set inst [get_property $driver instance]
+            set stronger [stronger_buffer [get_property $inst ref_name]]
+        }
+        if {$stronger ne ""} {
+            replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+            puts "route repair: [get_full_name $inst] to $stronger for $name"
+        } else {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name slew -net_name slew_net
+            puts "route repair: a buffer ahead of $name"
+        }
+    }
 }
 
 proc cell_masters {} {
@@ -41,12 +83,13 @@ if {[info exists route_repair] && $route_repair} {
     enter_functional_mode
     read_spef $results_dir/5_2_route.spef
     report_corner_slacks 5_3_repair_found
-    # Slew, capacitance and fanout limits broken on the extracted wires, with no margin of
-    # repair's own: on the fifth routed top sign-off read 329 ps of slew at the loads of
-    # scan_mode, which a delay cell from placement repair drove, against the 320 ps limit.
-    # scan_mode is held by case analysis, so the repair hook lets its nets be repaired too.
-    if {[info exists route_repair_design] && $route_repair_design} {
-        repair_design -slew_margin 0 -cap_margin 0 {*}$limit_repair_options
+    # Slew limits broken on the extracted wires: on the fifth routed top sign-off read 329 ps
+    # at the loads of scan_mode, which a delay cell from placement repair drove, against the
+    # 320 ps limit. The driver of each violating pin is made stronger where it is a buffer,
+    # or a buffer is put ahead of the pin. A general limit repair here buffered 3,264 nets
+    # for limits of its own (5,278 buffers) and took setup from -1.1 to -200.5 ps.
+    if {[info exists route_repair_slew] && $route_repair_slew} {
+        repair_slew_violators
     }
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves {*}$route_setup_repair
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options

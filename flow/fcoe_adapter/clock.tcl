@@ -17,6 +17,28 @@ set_wire_values
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
+# CLOCK ARRIVALS
+# Midway between early and late at the slow corner, as the skew schedule and its check count
+proc arrival_mid {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock arrival: no $clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# {count mean} of a partition's registers on one of its clocks, counted from its pin, at SS
+proc partition_registers {clock} {
+    set source [open [dict get $::macro_clocks SS]]
+    set lines [split [string trim [read $source]] "\n"]
+    close $source
+    foreach line $lines {
+        lassign $line name count mean
+        if {$name eq $clock} { return [list $count $mean] }
+    }
+    error "clock arrival: the partition's clock summary has no $clock"
+}
+
 # SKEW SCHEDULE
 set clock_schedule {}
 proc clock_offset {group offset patterns} {
@@ -37,6 +59,7 @@ foreach {group offset patterns} $clock_schedule {
         }
     }
     if {[llength $pins] == 0} { error "skew schedule: group $group matches no clock pin" }
+    set schedule_pins($group) $pins
     puts "skew schedule: $group, [llength $pins] clock pins at [expr {$nominal_insertion + $offset}] ps"
     set_clock_latency [expr {$nominal_insertion + $offset}] $pins
 }
@@ -45,6 +68,91 @@ set_clock_latency $nominal_insertion [get_clocks core_clk]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$scheduled_tree_options \
     {*}$clock_tree_options
 unset_clock_latency [get_clocks core_clk]
+
+# SCHEDULE TRIM
+# The builder fell short of the late group: on the fifth routed top the occupancy counts
+# came to +38.6 ps against +60, and by the flow's own timer at the clock stage to +48.5 ps
+# against the top's registers, while the partitions' registers stood about 10 ps later
+# than the top's. Each group is therefore measured as the offset check measures it, against
+# the mean of the ordinary registers of both levels (the partitions' registers counted as
+# their pin's arrival plus the mean that the partition's clock summary gives, once for each
+# register), and a late group gets one clock buffer ahead of its clock pins on each net that
+# drives them, while it is short of its offset by more than half a buffer. An early group
+# cannot be trimmed so and is only reported.
+set schedule_trim_buffer BUFx4_ASAP7_75t_SL
+set schedule_trim_limit 4
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc group_of_instance {name} {
+    foreach {group offset patterns} $::clock_schedule {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { return $group }
+        }
+    }
+    return ""
+}
+proc sum_of {sums key} {
+    expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}
+}
+# The ordinary registers' mean, which the trim leaves as it is: measured once
+proc ordinary_mean {} {
+    lassign [partition_registers core_clk] partition_count partition_mean
+    set sum 0.0
+    set count 0
+    foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
+        set sum [expr {$sum + $partition_count * \
+            ([arrival_mid [get_pins [get_full_name $inst]/core_clk] core_clk] + $partition_mean)}]
+        incr count $partition_count
+    }
+    dict for {pin latency} [dict get [::clock_arrival::sinks core_clk] slow] {
+        if {[group_of_instance [string map {\\ ""} [get_full_name [get_property $pin instance]]]] ne ""} continue
+        set sum [expr {$sum + $latency}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+proc group_offset {group reference} {
+    set sum 0.0
+    foreach pin $::schedule_pins($group) {
+        set sum [expr {$sum + [arrival_mid $pin core_clk]}]
+    }
+    expr {$sum / [llength $::schedule_pins($group)] - $reference}
+}
+# The group's clock pins, gathered by the net that drives them
+proc group_leaf_loads {group} {
+    set loads {}
+    foreach pin $::schedule_pins($group) {
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    return [dict values $loads]
+}
+set reference [ordinary_mean]
+foreach {group offset patterns} $clock_schedule {
+    if {$offset <= 0} continue
+    set added 0
+    set step 15.0
+    while {$offset - [group_offset $group $reference] > $step / 2} {
+        if {$added >= $schedule_trim_limit} { error "schedule trim: $group still short after $added rounds" }
+        set before [group_offset $group $reference]
+        set leaves [group_leaf_loads $group]
+        set index 0
+        foreach pins $leaves {
+            insert_buffer -buffer_cell $schedule_trim_buffer -load_pins $pins \
+                -buffer_name ${group}_trim_${added}_[incr index] -net_name ${group}_trim_net_${added}_$index
+        }
+        estimate_parasitics -placement
+        set step [expr {[group_offset $group $reference] - $before}]
+        incr added
+        puts [format "schedule trim: %s, round %d, %d buffers, offset %+.1f ps" $group $added [llength $leaves] \
+            [group_offset $group $reference]]
+        if {$step <= 0} { error "schedule trim: a round on $group gained $step ps" }
+    }
+}
+foreach {group offset patterns} $clock_schedule {
+    puts [format "skew schedule: %s at %+.1f ps against %+d after the tree, ordinary registers at %.1f ps" \
+        $group [group_offset $group $reference] $offset $reference]
+}
 
 # SCAN CLOCK
 # scan_clk is held at 0 in the functional mode, so placement repair buffered it as a
@@ -83,60 +191,35 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
 # balance the one branch against the other: on the fifth routed top the partitions' registers
 # were clocked about 60 ps before the top's at the fast corner, and shift hold from the
 # partitions into the top failed by 30 ps. Each partition's pin is therefore delayed by clock
-# buffers ahead of it until its registers' mean arrival, the pin's arrival plus the view's
-# mean insertion, lies within half a buffer of the mean arrival at the top's registers, at
-# the slow corner.
+# buffers ahead of it until its registers' mean arrival, the pin's arrival plus the mean
+# that the partition's clock summary gives, lies within half a buffer of the mean arrival at
+# the top's registers, at the slow corner.
 set scan_balance_buffer BUFx4_ASAP7_75t_SL
 set scan_balance_limit 16
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc arrival_mid {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "scan clock balance: no scan_clk arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-proc view_insertion {corner_tag pin_name} {
-    # Mean of the view's shortest and longest clock tree path at the smallest input slew
-    set source [open [dict get $::macro_liberty $corner_tag]]
-    set text [read $source]
-    close $source
-    set at [string first "pin(\"$pin_name\")" $text]
-    if {$at < 0} { error "scan clock balance: the view has no pin $pin_name" }
-    set pin_text [string range $text $at [expr {$at + 4000}]]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern "timing_type : $type;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[0-9.\]+)"
-        if {![regexp $pattern $pin_text -> value]} {
-            error "scan clock balance: the view gives $pin_name no $type"
-        }
-        lappend values $value
-    }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2}
-}
 set ::clock_tree_built 1
 set top_sinks [dict get [::clock_arrival::sinks scan_clk] slow]
 set top_mean [::clock_arrival::mean $top_sinks]
-set insertion [view_insertion SS scan_clk]
+set insertion [lindex [partition_registers scan_clk] 1]
 foreach inst [get_cells -filter "ref_name == $partition_master" *] {
     set name [get_full_name $inst]
     set pin [get_pins $name/scan_clk]
     set added 0
     # A first guess of one buffer's delay; each insertion measures its own
     set step 20.0
-    while {$top_mean - [arrival_mid $pin slow] - $insertion > $step / 2} {
+    while {$top_mean - [arrival_mid $pin scan_clk] - $insertion > $step / 2} {
         if {$added >= $scan_balance_limit} { error "scan clock balance: $name still early after $added buffers" }
-        set before [arrival_mid $pin slow]
+        set before [arrival_mid $pin scan_clk]
         insert_buffer -buffer_cell $scan_balance_buffer -load_pins $pin \
             -buffer_name ${name}_scan_balance -net_name ${name}_scan_balance_net
         estimate_parasitics -placement
-        set step [expr {[arrival_mid $pin slow] - $before}]
+        set step [expr {[arrival_mid $pin scan_clk] - $before}]
         incr added
         if {$step <= 0} { error "scan clock balance: a buffer ahead of $name/scan_clk gained $step ps" }
     }
     puts [format "scan clock balance: %s, %d buffers, registers %.1f ps against %.1f at the top's" $name $added \
-        [expr {[arrival_mid $pin slow] + $insertion}] $top_mean]
+        [expr {[arrival_mid $pin scan_clk] + $insertion}] $top_mean]
 }
 
 # REPAIR MARGINS

@@ -30,8 +30,8 @@ set route_repair 1
 # The fourth and fifth routed tops also took a list of edits that sign-off asked for: ten
 # buffers at scan inputs that the flow read up to 9 ps too good, mended now that stages are
 # extracted as sign-off extracts them, and a delay cell on scan_mode resized for slew, which
-# the repair of broken limits on the extracted wires now finds itself.
-set route_repair_design 1
+# the routed repair's slew round now finds itself.
+set route_repair_slew 1
 
 # ANTENNAS
 # The kit has no diode cell, and its technology LEF no antenna rules

@@ -31,6 +31,10 @@ foreach lef $block_lefs { read_lef $lef }
 set macro_liberty [dict create SS $build_dir/fc_port/fc_port_SS.lib \
                                TT $build_dir/fc_port/fc_port_TT.lib \
                                FF $build_dir/fc_port/fc_port_FF.lib]
+# Beside each view, the partition's register count and mean clock arrival for each clock
+set macro_clocks [dict create SS $build_dir/fc_port/fc_port_SS.clocks \
+                              TT $build_dir/fc_port/fc_port_TT.clocks \
+                              FF $build_dir/fc_port/fc_port_FF.clocks]
 set port_strip_height 4.050
 set fabric_gap 30.0
 set partition_channel 6.0
