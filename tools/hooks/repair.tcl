@@ -4,6 +4,3 @@
 if {[info exists ::hold_padding] && !$::hold_padding} {
     set ::hold_repair_options {-hold_missed_only}
 }
-# Limit repair on routed wires also buffers and resizes the nets of ports held by case
-# analysis (scan_mode), which it otherwise leaves with all their loads
-set ::limit_repair_options {-case_ports}
