@@ -5,11 +5,13 @@ set_wire_values
 
 # LAYERS
 # Signals use M2 to M7, and clock trunks M4 to M7, whose resistance is half that of M2 and
-# M3, as the tree was built for. M6 and M7 carry the grid's straps over the partitions, so
-# the upper layers give up more of their tracks than the lower ones.
+# M3, as the tree was built for. M6 and M7 carry the grid's straps, which the router already
+# counts as blockages: an adjustment of 0.30 there as well left the fifth routed top with 1,205
+# overflows at global routing (804 of them at the foot of the fabric gap), 0.15 with 472 on
+# the same placement, and setup at global routing went from -17.4 to +9.9 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.30
+set_global_routing_layer_adjustment M6-M7 0.15
 
 # REPAIR MARGINS
 set setup_margin 5
