@@ -7,3 +7,4 @@ The adapter's documents:
 - `Interface <interface.html>`_
 - `Design review <design_review.html>`_
 - `Protocol models <protocol_models.html>`_
+- `Integration notes <integration.html>`_

@@ -1,0 +1,456 @@
+Plentywood-FCOE integration notes
+=================================
+
+The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
+hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
+and protocols are in the interface specification.
+
+Figures come from the fifth routed top and its whole sign-off run (run r12,
+SIGNOFF PASS on both levels), built by the flow of commit 9a7bd41 on the RTL of
+commit 88bc179. Where a figure depends on the layout, the table gives the
+figures of that run, and they can change with the release run. The top is
+handed over as GDS, DEF, netlist and SPEF with the constraints of both modes.
+The Makefile builds a LEF and Liberty views for the partition only.
+
+Outline and pins
+----------------
+
+Outline
+~~~~~~~
+
+The die is 441.018 by 264.6 um (116,693 um²) with its long side to the south,
+and the core is inset 0.54 um on every side (439.938 by 263.52 um). The
+outlines were cut from the first ones (461.1 by 276.8 um, partitions 148.5 um
+high) to the placed areas in run r08.
+
+Inside the block, from south to north:
+
+- A strip of top rows 4.05 um high holds the buffers of the FC pins.
+- The four partitions, 94.5 by 131.22 um each, stand on the strip in the order
+  0 to 3 from the west, all in orientation N.
+- The logic band, 44.2 um high, lies between the partitions and the SRAM row.
+- The 16 SRAMs (16.72 by 84 um) stand in one row along the north edge, from
+  x = 35.328 to 405.664 um, the encapsulation buffer's four bank pairs in the
+  west half and the decapsulation buffer's in the east half. The two SRAMs of a
+  pair are mirrored about their shared channel.
+
+========  ==================  =====================================
+instance  origin (x, y) um    neighbour to the east
+========  ==================  =====================================
+u_port0   10.368, 4.59        channel of 6.156 um
+u_port1   111.024, 4.59       fabric gap of 29.916 um
+u_port2   235.44, 4.59        channel of 6.156 um
+u_port3   336.096, 4.59       10.422 um to the die edge
+========  ==================  =====================================
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+All 1,691 signal pins are on the south edge, on M5, each 0.024 um wide and
+0.084 um deep from the die edge, at a pitch of 0.096 um (every second M5 track)
+within a group. They follow the neighbour's order: port 0, port 1, the fabric
+and the block's own pins mid-edge, port 2, port 3. Each FC pin and each scan
+pin of a partition's chains stands directly below the partition's own pin, so
+a few gaps of 0.53 or 0.58 um lie inside a port group where the partition's
+pins step over its M5 straps.
+
+========================  =====  ==================  ======================================
+group (west to east)      pins   x um                order within the group, west to east
+========================  =====  ==================  ======================================
+port 0                    285    40.284 to 69.804    see below, N = 0
+port 1                    285    140.94 to 170.46    N = 1
+fabric and block pins     551    185.724 to 238.524  see below
+port 2                    285    265.356 to 294.876  N = 2
+port 3                    285    366.012 to 395.532  N = 3
+========================  =====  ==================  ======================================
+
+A port group holds ``fcN_rx_data[127:0]``, ``fcN_rx_ctrl[3:0]``,
+``fcN_rx_valid``, ``fc_rx_clk[N]``, ``fc_rx_rst_n[N]``, ``scan_in[8N+15:8N+8]``,
+``scan_out[8N+15:8N+8]``, ``fc_tx_rst_n[N]``, ``fc_tx_clk[N]``,
+``fcN_tx_ctrl[3:0]`` and ``fcN_tx_data[127:0]``, in that order.
+
+The fabric group holds ``fabric_in_data[255:0]``, ``fabric_in_valid``,
+``fabric_in_sop``, ``fabric_in_eop``, ``fabric_in_empty[4:0]``,
+``fabric_in_ready``, ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_mode``,
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``fabric_out_ready``,
+``fabric_out_empty[4:0]``, ``fabric_out_eop``, ``fabric_out_sop``,
+``fabric_out_valid`` and ``fabric_out_data[255:0]``, in that order. It starts
+19.8 um under partition 1 and ends 3.1 um under partition 2, so ``core_clk``
+(x = 211.164 um) enters at the foot of the fabric gap, beside the fabric pin
+registers that the floorplan holds there.
+
+Layers, blockages and supply
+----------------------------
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and its clock trunks on M4 to M7. The
+partitions route on M2 to M5 with their rails on M1 and M2, and their LEF
+blocks M1 to M5 over the whole outline. The SRAM LEF blocks M1 to M4, so the
+top crosses the SRAMs on M5 to M7. The sign-off routing check found no net and
+no supply shape above M7, so M8 and M9 are free over the whole block. M1 to M7
+inside the outline belong to the block, and the top's M7 carries both its
+supply pins and 170.6 mm of its signal wires.
+
+=====  ===================  ==================
+layer  top wire length mm   partition (each)
+=====  ===================  ==================
+M2     169.4                41.5
+M3     273.6                91.4
+M4     246.0                54.9
+M5     248.1                55.3
+M6     296.8                none
+M7     170.6                none
+=====  ===================  ==================
+
+Supply pins and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The block has one supply, VDD and VSS in domain CORE. Its supply pins are the
+M7 straps: 41 for VDD and 41 for VSS, each 0.544 um wide and running the full
+core height (y = 0.531 to 264.069 um). The VDD straps stand at x = 2.94 to
+434.94 um (left edges) on a 10.8 um pitch, each VSS strap 0.128 um west of its
+VDD strap. The chip grid must reach every one of them from M8, because the
+IR-drop run took each strap as an ideal source.
+
+=========  =====  ========  ==========  ========  ===================================================
+level      layer  width um  spacing um  pitch um  use
+=========  =====  ========  ==========  ========  ===================================================
+top        M1/M2  0.018     n/a         rows      rails under the standard cells
+top        M5     0.12      0.072       5.4       straps stopping at the partitions, to the SRAMs' M4
+top        M6     0.288     0.096       5.46      straps over everything, to the partitions' M5 pins
+top        M7     0.544     0.128       10.8      straps over everything, the block's supply pins
+fc_port    M1/M2  0.018     n/a         rows      rails
+fc_port    M5     0.12      0.072       5.4       straps, the partition's supply pins
+fc_port    M4/M5  0.12      0.072       ring      ring round the core
+=========  =====  ========  ==========  ========  ===================================================
+
+IR drop and current
+~~~~~~~~~~~~~~~~~~~
+
+The specification shares the static limit of 3% per rail as 1.5% to the top
+and 1.5% to each partition, because their drops add. Both shares are measured
+from ideal supplies at the level's own pins, so the 3% leaves no share for the
+chip grid above M7. Drop in the chip grid comes on top of these figures.
+
+=========  ====  ==========================================  =======
+level      rail  worst static drop (at 0.7 V)                limit
+=========  ====  ==========================================  =======
+top        VDD   0.75% (5.28 mV), over ``u_port2``           1.5%
+top        VSS   0.85% (5.97 mV), at a clock buffer by the   1.5%
+                 SRAM row
+fc_port    VDD   0.17% (1.18 mV)                             1.5%
+fc_port    VSS   0.18% (1.25 mV)                             1.5%
+=========  ====  ==========================================  =======
+
+A register inside a partition therefore sees at most 0.85 + 0.18 = 1.03% of
+block drop on either rail. The drop was solved for the power of the workload
+run (four ports at line rate, functional mode, typical corner, 0.7 V), which
+is 174.9 mW for the whole block with each partition counted at the 8.83 mW of
+its own run. That is about 250 mA on each rail (174.9 mW over 0.7 V). Both the
+power and the drop are *estimates*, because the SRAM power comes from the
+SRAM's typical model alone (see below). The activity was taken without cell
+delays, so glitch power is left out.
+
+Clocks
+------
+
+Clocks at the pins
+~~~~~~~~~~~~~~~~~~
+
+Every clock enters on the south edge. ``core_clk`` and ``scan_clk`` enter
+mid-edge, and port N's FC clocks enter on its own pin group and go straight into
+partition N. Insertion is counted from the block's pin to the register clock
+pins at the slow corner (SS, 0.63 V, 100 C) with extracted wires. The limits
+are the specification's.
+
+====================  =========  ===================================  =====================  ===========
+clock                 period ps  insertion from the pin, ps           skew, ps               source
+====================  =========  ===================================  =====================  ===========
+``core_clk``          888.88     ordinary registers 414.0 mean,       61.8 across both       clock check
+                                 464.4 latest (limit 595)             levels (limit 100)
+``core_clk``          888.88     port registers 408.1 mean at SS,     port skew 32.1         sign-off
+                                 316.7 at TT, 269.4 at FF             (limit 44.4)
+``fc_rx_clk[N]``      2352.94    248.9 latest (limit 350)             13.7 (limit 80)        clock check
+``fc_tx_clk[N]``      2352.94    223.3 latest (limit 350)             3.4 (limit 80)         clock check
+``scan_clk``          5000       port registers 458.3 mean at SS,     port skew 32.1         sign-off
+                                 354.0 at TT, 300.6 at FF             (limit 250)
+====================  =========  ===================================  =====================  ===========
+
+The table gives the figures of the fifth routed top, from ``make clock-check``
+and from the sign-off clocks check at the port registers. Inside a partition the
+FC trees reach their registers within 229.1 ps (receive) and 203.4 ps
+(transmit) of its own pin, so about 20 ps of each FC insertion lies in the
+top's strip. The clock slew at the registers is at most 30.6 ps at the typical
+corner (limit 60). The FC clocks are asynchronous to ``core_clk`` and to each
+other, so they need no balance against it.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Three groups of the top are clocked apart from the ordinary registers. Each
+offset must land within 15 ps of its declared value at the slow corner.
+
+==============================  ========  ========  ============  ==============================================
+group                           declared  measured  mean          reason
+                                ps        ps        insertion ps
+==============================  ========  ========  ============  ==============================================
+SRAM clock pins (16)            -80       -87.3     326.7         read data crosses the bank-pair mux to the far
+                                                                  port's ``dec_*`` boundary register in one
+                                                                  cycle (655 ps against 516 ps on the write
+                                                                  side, *estimate*)
+occupancy counts and their      +60       +38.6     452.7         each queue's count is updated and compared
+clock gates (256 pins)                    (open)                  with its thresholds in one cycle
+fabric egress pin registers     -160      -149.8    264.3         the 400 ps output delay, counted from the
+and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
+(265 pins)                                                        to output and the route to the pins
+==============================  ========  ========  ============  ==============================================
+
+Offsets are measured against the ordinary registers' mean of 414.0 ps (44,351
+pins). The table gives the figures of the fifth routed top (``make
+clock-check``). Because the fabric egress outputs are launched 149.8 ps early,
+hold is the short side at their pins (see Boundary timing budgets).
+
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+From commit 089d548 on, the partition's Liberty views carry both modes' clocks
+(``core_clk``, ``fc_rx_clk``, ``fc_tx_clk`` and ``scan_clk``), each clock pin
+with its own insertion (282 to 296 ps at SS on ``scan_clk``), and the top
+selects the mode by case analysis. The flow now also buffers each partition's
+``scan_clk`` pin until its registers' mean arrival lies within half a buffer of
+the top's. The fifth routed top was signed off with the earlier views, which
+carry the functional clocks alone. Timed through the new views, sign-off's
+slack check finds shift hold of -45.1 ps at the fast corner on 525 ends of its
+partition boundary, which the earlier views hid.
+
+Boundary timing budgets
+-----------------------
+
+The budgets are the specification's and stand in the constraints of each mode.
+They count from the clock's mean arrival at the block's own registers (the
+constraints' reference pin), not from the clock pin. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. Setup uncertainty is
+30 ps on ``core_clk``, 60 ps on the FC clocks and on ``scan_clk``, and hold
+uncertainty 8 ps on every clock. Delays are given as maximum and minimum in ps.
+
+============================================  =============  ============  ==========  =====
+ports                                         clock          input         output      mode
+============================================  =============  ============  ==========  =====
+``fcN_rx_data``, ``fcN_rx_ctrl``,             fc_rx_clk[N]   1060 / 0                  func
+``fcN_rx_valid``
+``fcN_tx_data``, ``fcN_tx_ctrl``              fc_tx_clk[N]                 1180 / 0    func
+``fabric_in_*``, ``fabric_out_ready``         core_clk       356 / 0                   func
+``fabric_out_*``, ``fabric_in_ready``         core_clk                     400 / 0     func
+``scan_in``, ``scan_out`` of chains 0 to 7    core_clk       355.6 / 0     355.6 / 0   func
+and of each partition's chains 0 to 4
+``scan_in``, ``scan_out`` of each             the chain's    941.2 / 0     941.2 / 0   func
+partition's chains 5 to 7                     FC clock
+``core_rst_n``, ``fc_rx_rst_n``,              own clock      0, and at                 func
+``fc_tx_rst_n``                                              most 888 to
+                                                             the first
+                                                             stage
+every port but the clocks, ``scan_mode``      scan_clk       2000 / 0      2000 / 0    shift
+and ``scan_en``
+============================================  =============  ============  ==========  =====
+
+Scan ports in the functional mode carry 40% of the period of their chain's
+clock, and every port in the shift mode 40% of ``scan_clk``. A raw reset is
+asynchronous. Its bound of 888 ps ignores clock latency, and its hold is checked
+from its own clock.
+
+Because the budgets count from the block's port registers, the chip's tree
+meets them when it clocks the fabric neighbour's registers in step with those
+registers, 408.1 ps (SS) after the block's ``core_clk`` pin on the fifth routed
+top. The fabric egress outputs were designed to the stricter reading from the
+pin as well (specification, section "Skew schedule"). The FC budgets count from
+the port's own FC registers in the same way.
+
+On the fifth routed top the block's worst setup path starts at a port
+(``fabric_out_ready`` to ``u_fabric_tx.pin_data[9]``, +12.6 ps at SS). The
+worst output setup is +104.9 ps at ``scan_out[3]`` and the worst output hold
++28.8 ps at ``fabric_out_data[224]`` (FF), against a minimum output delay of
+0 ps. The block's worst hold, +0.1 ps at
+the fast corner, lies inside the top and leaves no margin.
+
+Inside the block, signals cross the partition boundary register to register.
+The partition's constraints give its ``core_clk`` inputs an input delay of
+500 ps (20 ps minimum) and its outputs an output delay of 560 ps. Its FC ports
+take 1100 ps input and 1220 ps output delay, the top's budgets plus 40 ps for
+the strip.
+
+Resets
+------
+
+Resets are synchronous, active low and one per domain. Each level synchronizes
+every raw reset in its own domain, so a raw reset may change at any time, and
+the domain's clock must run while its reset is low. Each reset can be asserted
+alone. The bench covers each one alone in mid-traffic (runs ``reset_core``,
+``reset_fc_rx`` and ``reset_fc_tx``), which passed on the RTL and on the final
+netlist in the sign-off run.
+
+``core_rst_n`` must stay low for at least four ``core_clk`` cycles, which is as
+long as the top's reset takes to reach ``fabric_in_ready``. A shorter pulse
+still resets every register, but beats taken just after it are lost with the
+reset.
+
+==================  ====================================================  ==========================================
+reset               traffic                                               credit
+==================  ====================================================  ==========================================
+``core_rst_n``      The top and the core side of every partition are      The ledger repays every frame in its
+                    cleared, both buffers emptied and every register      balance with R_RDY. Transmit credit and
+                    reset. ``fabric_in_ready`` is low from the fourth     received R_RDYs are unaffected, and the
+                    cycle after ``core_rst_n`` falls until a few cycles   far ends keep their credit, because a core
+                    after release. ``fabric_out_valid`` is low, and a     reset is no link reset.
+                    frame cut on egress is never completed. FC receive
+                    drops frames whole. Transmit cuts a frame with EOFni
+                    and sends idles and the R_RDYs owed. The first frame
+                    on egress after release is a PFC frame with every
+                    time 0.
+``fc_rx_rst_n[N]``  A link reset of port N. The frame being received is   The link restarts with fresh credit at
+                    cut, and the port's stored frames are flushed from    both ends. A frame whose SOF arrives in
+                    the encapsulation buffer.                             the first cycle after release earns no
+                                                                          R_RDY.
+``fc_tx_rst_n[N]``  A link reset of port N. ``fcN_tx_data`` sends idles,  As for the receive reset. Frames for the
+                    the rest of a frame in progress is discarded and the  port wait in the decapsulation buffer
+                    flush follows.                                        until the link is up again.
+==================  ====================================================  ==========================================
+
+No FC reset changes a register. After either FC reset the far end may send
+only once STATUS of that port reads bits 1 and 2 set and bit 3 clear, and it
+then has three credits. The four-state reset check found all 62 control outputs
+known in reset, 16 cycles after release and 400 cycles after it (run r12).
+
+Scan
+----
+
+Modes
+~~~~~
+
+Every register is a scan flop. Each level muxes its own clock roots to
+``scan_clk`` through ``clock_mux``, selected by ``scan_mode``.
+
+======  =============  ===========  ==================  ===================  ==========================
+mode    ``scan_mode``  ``scan_en``  ``scan_clk``        functional clocks    timed
+======  =============  ===========  ==================  ===================  ==========================
+func    0              0            0 (parked low)      running              ``core_clk``, FC clocks
+shift   1              1            5000 ps (200 MHz)   0 (stopped low)      ``scan_clk`` alone
+======  =============  ===========  ==================  ===================  ==========================
+
+Note that both modes hold ``scan_en``, so no check times a change of it, and no
+capture mode (``scan_mode`` 1 with ``scan_en`` 0) is constrained. The top
+reaches its ``scan_en`` sinks through a tree of 1,376 buffers and inverters
+(flow report of the fifth routed top). The shift mode signs off with +2.43 ns setup and +0.1 ps hold at the top (run r12).
+
+Chains
+~~~~~~
+
+The block has 40 chains, eight of the top and eight of each partition, with
+58,284 flops in all. Each chain stays within one clock domain. ``scan_in[k]``
+and ``scan_out[k]`` are the ends of chain k. Chains 8N+8 to 8N+15 pass straight
+through to partition N, whose pins stand above the block's own.
+
+==========================  ================  ==============  =========================
+chains                      domain            flops           ``scan_out`` against
+                                                              ``scan_in``
+==========================  ================  ==============  =========================
+0, 2, 4, 6 (top)            ``core_clk``      1,958 each      true
+1, 3, 5, 7 (top)            ``core_clk``      1,959 each      inverted
+8N+8 to 8N+11               ``core_clk``      1,460 each      true
+8N+12                       ``core_clk``      1,461           inverted
+8N+13, 8N+14                ``fc_rx_clk[N]``  1,335 each      inverted
+8N+15                       ``fc_tx_clk[N]``  683             inverted
+==========================  ================  ==============  =========================
+
+The longest chain takes 1,959 shift cycles, 9.8 us at 200 MHz. The shift check
+loaded every chain of the routed netlists with a pattern and read it back
+without a mismatch (run r12). The table gives the chains of the fifth routed
+top, and the stitching may change with the release run.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between clocks lies inside a partition, between its
+``core_clk`` side and its port's FC clocks or between the two FC clocks. The top's only crossings are the
+raw resets: ``core_rst_n`` into its own synchronizer and 12 raw resets into the
+partitions. Every synchronizer has 3 stages (``SYNC_STAGES``), and each
+Gray-coded register drives its synchronizer with no logic between. Each pair of
+clocks is bounded to one ``core_clk`` period (888 ps) without clock latency and
+has no hold check.
+
+=============================================  ===================  =========
+crossing (one partition)                       scheme               count
+=============================================  ===================  =========
+Gray-coded FIFO pointers and crossing counts   synchronizer         60
+link states of each FIFO and count             synchronizer         32
+``repay_done`` and the core side's link        synchronizer         3
+levels
+``TX_CREDIT``, loaded once at link start       synchronizer         4
+FIFO words, read behind the synchronized       qualified            2,204
+write pointer
+raw resets                                     reset synchronizer   3
+=============================================  ===================  =========
+
+The counts are the partition sign-off's, which checks structure only and
+leaves Gray coding, pulse widths and data stability to the bench.
+
+Synchronizer failure rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification uses the failure-rate estimate of "Chapter 2. Timing and
+synchronisation", section 2.1, with assumptions that no run measured (tau =
+20 ps and an aperture of 20 ps for an ASAP7 scan flop at SS, 110 ps of each
+stage's period lost to clock to output, setup and uncertainty). The switch of
+six adapters holds about 800 synchronizers, each bounded by the worst pair,
+sampling at 1.125 GHz a signal that changes at 425 MHz.
+
+======  ====================  ==============================
+stages  resolution time       MTBF of the switch (estimate)
+======  ====================  ==============================
+2       779 ps                0.34 years
+3       1558 ps               2.8e16 years
+======  ====================  ==============================
+
+Three stages keep the switch above 1,000 years for any tau up to 33 ps.
+Crossings that sample at 425 MHz have far more margin.
+
+Estimates resting on the SRAM model
+-----------------------------------
+
+The SRAM (``fakeram_256x128``) has a typical timing view only. Both modes
+therefore derate its cell delays by 10% either way (0.90 early, 1.10 late) in
+place of the 5% that the other cells take. The following rest on that model
+and are *estimates*:
+
+- every timing path to or from an SRAM pin, at every corner, which sign-off
+  marks as such,
+- the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
+  to read data,
+- the SRAM power, about 3.2 mW an SRAM in the workload (51.8 mW for the 16,
+  against 3 mW at full access in the specification's count), and with it the
+  block's 174.9 mW and both IR drop figures.
+
+The GDS keeps the SRAMs as empty cells, and DRC and LVS took them as their LEF
+pins, so the chip's GDS merge must supply the SRAM layout.
+
+Open items
+----------
+
+The block is not yet signed off. Both levels gave SIGNOFF PASS in run r12, but
+two of the project's own checks still fail on the top, the first two items
+below. As the README stands, the open items are:
+
+- Flat timing across the hierarchy fails in shift mode: hold -29.9 ps at the
+  fast corner and -12.8 ps at the slow one (TNS -826 ps) from partition 1's
+  configuration read data into ``u_config.rdata_q``, and -19.9 ps from
+  partition 0. The functional mode passes flat.
+- The occupancy counts stand +38.6 ps after the ordinary registers against the
+  +60 ps that the skew schedule declares. The SRAM and fabric egress offsets
+  are within 15 ps.
+- ``make signoff`` has not been run from a clean checkout in one go.
+- The instance counts are above the plan (196,626 cells at all levels against
+  about 112,000).
+- Mutant survivors judged equivalent by reading are not proved.
+
+The release section of README.md gives the final list.
