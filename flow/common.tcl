@@ -86,6 +86,38 @@ proc free_scan_enable {} {
     set_input_delay 0 -clock core_clk [get_ports scan_en]
 }
 
+# VIEW CONSTRAINTS
+# A block's timing views are written from its functional constraints without their driving
+# cells, which would count into every arc, and with scan_clk created beside the functional
+# clocks: scan_mode and scan_clk are left free, so that the clock muxes pass both roots and
+# the view carries both modes' arcs, each clock pin with its own insertion delay. The level
+# above selects the mode by case analysis on its clock ports. scan_en stays at 0, since the
+# level above holds it constant in both sign-off modes: with it free, its own arcs into the
+# partition's view read 326 ps short of the functional clock at a top whose flow leaves it
+# free. The scan inputs' arcs stand either way.
+proc write_view_constraints {path} {
+    global block flow_dir
+    set view [open $path w]
+    set lifted 0
+    set shift_clock_lines 0
+    set source [open $flow_dir/../constraints/$block.func.sdc]
+    foreach line [split [read $source] "\n"] {
+        if {[string match {set_driving_cell *} $line]} continue
+        if {[regexp {^set_case_analysis 0 \[get_ports scan_(mode|clk)\]} $line]} { incr lifted; continue }
+        puts $view $line
+    }
+    close $source
+    set source [open $flow_dir/../constraints/$block.shift.sdc]
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} { puts $view $line; incr shift_clock_lines }
+    }
+    close $source
+    close $view
+    if {$lifted != 2 || $shift_clock_lines < 2} {
+        error "view constraints: $lifted of 2 mode settings lifted, $shift_clock_lines scan clock lines taken"
+    }
+}
+
 # EXTRACTION
 # A saved stage's DEF is extracted in OpenROAD (flow/extract.tcl) and read back as SPEF. A
 # level that holds hardened blocks lists their LEFs in block_lefs.

@@ -18,30 +18,9 @@ if {$view eq "layout"} {
     load_stage 6_final
     set ::clock_tree_built 1
 
-    # VIEW CONSTRAINTS
-    # Written as the partition's views are: the functional constraints without their driving
-    # cells, scan_mode and scan_clk left free and scan_clk created beside the functional
-    # clocks, so that the model carries both modes' arcs. scan_en stays at 0.
+    # VIEW CONSTRAINTS, as the partition's views are written (common.tcl)
     set view_sdc $work_dir/${block}_view_$corner.sdc
-    set sdc [open $view_sdc w]
-    set lifted 0
-    set shift_clock_lines 0
-    set source [open $flow_dir/../constraints/$block.func.sdc]
-    foreach line [split [read $source] "\n"] {
-        if {[string match {set_driving_cell *} $line]} continue
-        if {[regexp {^set_case_analysis 0 \[get_ports scan_(mode|clk)\]} $line]} { incr lifted; continue }
-        puts $sdc $line
-    }
-    close $source
-    set source [open $flow_dir/../constraints/$block.shift.sdc]
-    foreach line [split [read $source] "\n"] {
-        if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} { puts $sdc $line; incr shift_clock_lines }
-    }
-    close $source
-    close $sdc
-    if {$lifted != 2 || $shift_clock_lines < 2} {
-        error "view constraints: $lifted of 2 mode settings lifted, $shift_clock_lines scan clock lines taken"
-    }
+    write_view_constraints $view_sdc
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
 
