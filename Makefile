@@ -75,8 +75,15 @@ $(BUILD)/$(1)/5_2_route.stamp: $(BUILD)/$(1)/5_1_grt.odb FORCE
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.stamp
 	$$(call flow_stage,$(1),detail_route,5_2_route)
 
-$(BUILD)/$(1)/5_3_repair.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
+$(BUILD)/$(1)/5_2_trim.stamp: $(BUILD)/$(1)/5_2_route.odb FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_route.def $(BUILD)/$(1)/5_2_route.spef $(BUILD)/$(1)/5_1_grt.guide $(2) $(ROUTE_LIBRARY) \
+		flow/schedule.tcl flow/schedule_trim.tcl $(wildcard flow/$(1)/clock_schedule.tcl) flow/$(1)/route.tcl \
+		constraints/$(1).func.sdc)
+$(BUILD)/$(1)/5_2_trim.odb: $(BUILD)/$(1)/5_2_trim.stamp
+	$$(call flow_stage,$(1),schedule_trim,5_2_trim)
+
+$(BUILD)/$(1)/5_3_repair.stamp: $(BUILD)/$(1)/5_2_trim.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)/5_2_trim.def $(BUILD)/$(1)/5_2_trim.spef $(BUILD)/$(1)/5_1_grt.guide $(2) $(ROUTE_LIBRARY) \
 		flow/route_repair.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 $(BUILD)/$(1)/5_3_repair.odb: $(BUILD)/$(1)/5_3_repair.stamp
 	$$(call flow_stage,$(1),route_repair,5_3_repair)
@@ -92,13 +99,14 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_1_fill.odb flow/merge_gds.py $($(1)_M
 		> $(BUILD)/$(1)/6_final_gds.log 2>&1 \
 		|| (rm -f $$@; tail -20 $(BUILD)/$(1)/6_final_gds.log; false)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) route-repair-$(1) fill-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) trim-$(1) route-repair-$(1) fill-$(1) gds-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
+trim-$(1): $(BUILD)/$(1)/5_2_trim.odb
 route-repair-$(1): $(BUILD)/$(1)/5_3_repair.odb
 fill-$(1): $(BUILD)/$(1)/6_1_fill.odb
 gds-$(1): $(BUILD)/$(1)/6_final.gds
@@ -173,9 +181,12 @@ model:
 # first since the top's run reads its verdict, then the own checks on the routed layouts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 OWN_CHECKS := scan-shift-fc_port scan-shift-fcoe_adapter reset-x flat-timing clock-check \
-	hold-buffers-fc_port hold-buffers-fcoe_adapter slvt-share-fc_port slvt-share-fcoe_adapter
+	hold-buffers-fc_port hold-buffers-fcoe_adapter slvt-share-fc_port slvt-share-fcoe_adapter \
+	check-floorplan check-floorplan-top
+# SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/fc_port/6_final.gds $(fc_port_VIEWS) $(BUILD)/fcoe_adapter/6_final.gds
-	signoff run signoff/fc_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fc_port
-	signoff run signoff/fcoe_adapter.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fcoe_adapter
+	signoff run signoff/fc_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fc_port $(SIGNOFF_FLAGS)
+	signoff run signoff/fcoe_adapter.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fcoe_adapter $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)

@@ -5,10 +5,10 @@ source $block_dir/setup.tcl
 
 # DESIGN
 # The routed layout is timed on its extraction, first in shift mode, then functionally
-load_shift_stage 5_2_route
+load_shift_stage 5_2_trim
 read_guides $results_dir/5_1_grt.guide
 source $block_dir/route.tcl
-read_spef $results_dir/5_2_route.spef
+read_spef $results_dir/5_2_trim.spef
 run_hook read
 set hold_repair_options {}
 run_hook repair
@@ -81,7 +81,7 @@ if {[info exists route_repair] && $route_repair} {
     report_corner_slacks 5_3_repair_shift_found
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_repair_options
     enter_functional_mode
-    read_spef $results_dir/5_2_route.spef
+    read_spef $results_dir/5_2_trim.spef
     report_corner_slacks 5_3_repair_found
     # Slew limits broken on the extracted wires: on the fifth routed top sign-off read 329 ps
     # at the loads of scan_mode, which a delay cell from placement repair drove, against the

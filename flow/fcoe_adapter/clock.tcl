@@ -17,49 +17,14 @@ set_wire_values
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 
-# CLOCK ARRIVALS
-# Midway between early and late at the slow corner, as the skew schedule and its check count
-proc arrival_mid {pin clock} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "clock arrival: no $clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-# {count mean} of a partition's registers on one of its clocks, counted from its pin, at SS
-proc partition_registers {clock} {
-    set source [open [dict get $::macro_clocks SS]]
-    set lines [split [string trim [read $source]] "\n"]
-    close $source
-    foreach line $lines {
-        lassign $line name count mean
-        if {$name eq $clock} { return [list $count $mean] }
-    }
-    error "clock arrival: the partition's clock summary has no $clock"
-}
-
 # SKEW SCHEDULE
-set clock_schedule {}
-proc clock_offset {group offset patterns} {
-    lappend ::clock_schedule $group $offset $patterns
-}
-source $block_dir/clock_schedule.tcl
+# The schedule's groups and their clock pins, and the measures of the routed trim stage
+source $flow_dir/schedule.tcl
+load_schedule
 
 set nominal_insertion 500
 foreach {group offset patterns} $clock_schedule {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set clock_pin [expr {[[$inst getMaster] getName] eq $sram_master ? "clk" : "CLK"}]
-                lappend pins [get_pins [$inst getName]/$clock_pin]
-                break
-            }
-        }
-    }
-    if {[llength $pins] == 0} { error "skew schedule: group $group matches no clock pin" }
-    set schedule_pins($group) $pins
+    set pins $schedule_pins($group)
     puts "skew schedule: $group, [llength $pins] clock pins at [expr {$nominal_insertion + $offset}] ps"
     set_clock_latency [expr {$nominal_insertion + $offset}] $pins
 }
@@ -69,90 +34,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$s
     {*}$clock_tree_options
 unset_clock_latency [get_clocks core_clk]
 
-# SCHEDULE TRIM
-# The builder fell short of the late group: on the fifth routed top the occupancy counts
-# came to +38.6 ps against +60, and by the flow's own timer at the clock stage to +48.5 ps
-# against the top's registers, while the partitions' registers stood about 10 ps later
-# than the top's. Each group is therefore measured as the offset check measures it, against
-# the mean of the ordinary registers of both levels (the partitions' registers counted as
-# their pin's arrival plus the mean that the partition's clock summary gives, once for each
-# register), and a late group gets one clock buffer ahead of its clock pins on each net that
-# drives them, while it is short of its offset by more than half a buffer. An early group
-# cannot be trimmed so and is only reported.
-set schedule_trim_buffer BUFx4_ASAP7_75t_SL
-set schedule_trim_limit 4
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc group_of_instance {name} {
-    foreach {group offset patterns} $::clock_schedule {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { return $group }
-        }
-    }
-    return ""
-}
-proc sum_of {sums key} {
-    expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}
-}
-# The ordinary registers' mean, which the trim leaves as it is: measured once
-proc ordinary_mean {} {
-    lassign [partition_registers core_clk] partition_count partition_mean
-    set sum 0.0
-    set count 0
-    foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
-        set sum [expr {$sum + $partition_count * \
-            ([arrival_mid [get_pins [get_full_name $inst]/core_clk] core_clk] + $partition_mean)}]
-        incr count $partition_count
-    }
-    dict for {pin latency} [dict get [::clock_arrival::sinks core_clk] slow] {
-        if {[group_of_instance [string map {\\ ""} [get_full_name [get_property $pin instance]]]] ne ""} continue
-        set sum [expr {$sum + $latency}]
-        incr count
-    }
-    expr {$sum / $count}
-}
-proc group_offset {group reference} {
-    set sum 0.0
-    foreach pin $::schedule_pins($group) {
-        set sum [expr {$sum + [arrival_mid $pin core_clk]}]
-    }
-    expr {$sum / [llength $::schedule_pins($group)] - $reference}
-}
-# The group's clock pins, gathered by the net that drives them
-proc group_leaf_loads {group} {
-    set loads {}
-    foreach pin $::schedule_pins($group) {
-        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    return [dict values $loads]
-}
-set reference [ordinary_mean]
-foreach {group offset patterns} $clock_schedule {
-    if {$offset <= 0} continue
-    set added 0
-    set step 15.0
-    while {$offset - [group_offset $group $reference] > $step / 2} {
-        if {$added >= $schedule_trim_limit} { error "schedule trim: $group still short after $added rounds" }
-        set before [group_offset $group $reference]
-        set leaves [group_leaf_loads $group]
-        set index 0
-        foreach pins $leaves {
-            insert_buffer -buffer_cell $schedule_trim_buffer -load_pins $pins \
-                -buffer_name ${group}_trim_${added}_[incr index] -net_name ${group}_trim_net_${added}_$index
-        }
-        estimate_parasitics -placement
-        set step [expr {[group_offset $group $reference] - $before}]
-        incr added
-        puts [format "schedule trim: %s, round %d, %d buffers, offset %+.1f ps" $group $added [llength $leaves] \
-            [group_offset $group $reference]]
-        if {$step <= 0} { error "schedule trim: a round on $group gained $step ps" }
-    }
-}
-foreach {group offset patterns} $clock_schedule {
-    puts [format "skew schedule: %s at %+.1f ps against %+d after the tree, ordinary registers at %.1f ps" \
-        $group [group_offset $group $reference] $offset $reference]
-}
+# The routed trim stage (schedule_trim.tcl) brings a late group that the tree leaves short
+# to its offset, measured on the extraction.
 
 # SCAN CLOCK
 # scan_clk is held at 0 in the functional mode, so placement repair buffered it as a
