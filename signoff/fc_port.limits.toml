@@ -30,3 +30,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0                # 200 MHz
 uncertainty_ns = [0.008, 0.060]
+
+[[goal]]
+figure = "die_area_um2"                # the outline at 58% utilization: 94.5 x 131.22 um
+max = 12401

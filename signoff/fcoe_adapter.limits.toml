@@ -78,3 +78,7 @@ max = 69
 [[goal]]
 figure = "bench_tx_gap_excess_cycles"  # transmit links idle no longer than the minimum gap
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                # the outline at 52% utilization: 441.0 x 264.6 um
+max = 116700
