@@ -69,13 +69,16 @@ through their wrappers (``sram_256x128``, ``clock_gate``, ``clock_mux``,
 Floorplan
 ~~~~~~~~~
 
-The top is a rectangle of 461 by 277 um with its long side to the south. Every
+The top is a rectangle of 441.0 by 264.6 um with its long side to the south
+(first sized at 461 by 277 um, and cut to the placed areas in run r08; the
+integration notes give the final placement of every partition and pin). Every
 wide interface meets the port-group neighbour on the south edge, in the
 neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
 
 - A strip of top rows 4.05 um high runs along the south edge and holds the
   buffers of the FC pins.
-- The four partitions, 94.5 by 148.5 um each, stand on that strip in the order
+- The four partitions, 94.5 by 131.22 um each (first 148.5 um high), stand on
+  that strip in the order
   0 to 3 from the west. Their FC pins are on their south edge, their ``enc``,
   ``dec``, ``cfg``, ``credit_return``, ``enc_flush``, ``enc_slot_sync`` and clock
   pins on their north edge.
@@ -90,7 +93,8 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   both queue managers, ``pfc`` and ``config_unit``, with ``fabric_rx`` and
   ``fabric_tx`` close to the gap.
 
-Both outlines were sized from the first synthesis (see Utilization). Along the
+Both outlines were first sized from the first synthesis (see Utilization); the
+figures of this paragraph are those of the first outline. Along the
 south edge, the core is 460 um wide. Four partitions of 94.5 um, the 29.9 um
 fabric gap and the channels of 5.7 um (partitions 0 and 1) and 6.2 um
 (partitions 2 and 3) take 420 um, and 20 um is left at each end. Partition
@@ -963,12 +967,23 @@ top: clock-to-output and the route to the pin       −460
 partition: pin to register, setup                   −298.88
 ==================================================  =========
 
-The partition's constraints therefore set 560 ps (460 + 100) as input and
-output delay on every ``core_clk`` port, and 0 ps as the minimum. The FC ports
-pass through one buffer in the top's strip. We give that 30 ps, so the partition
-sets 1.09 ns input delay on ``fc_rx_*`` and 1.21 ns output delay on ``fc_tx_*``.
-Scan ports get 42% of the scan period. Budgets count from the mean clock arrival
-at the registers.
+The partition's constraints set 500 ps as input delay on its ``core_clk``
+inputs (the top's clock-to-output and wire) and 560 ps as output delay on its
+``core_clk`` outputs (wire and setup at the top's boundary register), with a
+minimum of 20 ps on inputs and 0 ps on outputs. The FC ports pass through one
+buffer in the top's strip. We give that and the strip wire 40 ps, so the
+partition sets 1.10 ns input delay on ``fc_rx_*`` and 1.22 ns output delay on
+``fc_tx_*``. Scan ports get 40% of their chain's clock period in the functional
+mode, and 2 ns of the 5 ns scan period in shift mode. Budgets count from the
+mean clock arrival at the registers.
+
+Each partition's timing views carry both modes: they are written with
+``scan_clk`` created beside the functional clocks and ``scan_mode`` and
+``scan_clk`` free, so each clock pin has its own arcs and insertion delay, and
+the top selects the mode by case analysis on its clock ports. Beside each view
+the partition writes each clock's register count and mean clock arrival from
+its pin, to which the top balances its scan tree and measures its skew
+schedule.
 
 Clock plan
 ~~~~~~~~~~
@@ -987,9 +1002,13 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 Three groups are clocked apart from the 500 ps of ordinary registers. Each
-offset must land within 15 ps of its declared value at the slow corner. The
-schedule is not yet built: the clock trees are not final, and the present trees
-are balanced, with the SRAM clock pins joined to the nearest register leaf.
+offset must land within 15 ps of its declared value at the slow corner,
+measured against the mean of the ordinary ``core_clk`` registers of both levels.
+The top's tree builder builds the groups from latencies set on their clock pins
+(``flow/fcoe_adapter/clock_schedule.tcl``); a routed trim stage then measures
+each late group on the extraction and adds one clock buffer ahead of its pins
+on each driving net until it reaches its offset. An early group is built by the
+tree alone.
 
 =============================  =========  ========  ===============================
 group                          insertion  offset    reason
