@@ -10,7 +10,7 @@ fc_port,exceptions,9
 fc_port,hold_slack_ns,0.009014
 fc_port,max_delays_ns,0.888
 fc_port,period_ns,0.88888
-fc_port,power_mw,8.81836
+fc_port,power_mw,8.82972
 fc_port,setup_slack_ns,0.035584
 fc_port,synth_cells,37461
 fc_port,timed_endpoints,43548
@@ -18,16 +18,16 @@ fc_port,wire_length_um,243100
 fcoe_adapter,bench_credit_wait_cycles,0
 fcoe_adapter,bench_frame_beats,69
 fcoe_adapter,bench_tx_gap_excess_cycles,0
-fcoe_adapter,cell_area_um2,12863.2
+fcoe_adapter,cell_area_um2,13419.2
 fcoe_adapter,core_area_um2,115932
 fcoe_adapter,die_area_um2,116693
 fcoe_adapter,excepted_endpoints,13
 fcoe_adapter,exceptions,7
-fcoe_adapter,hold_slack_ns,7.5e-05
+fcoe_adapter,hold_slack_ns,0.005072
 fcoe_adapter,max_delays_ns,0.888
 fcoe_adapter,period_ns,0.88888
-fcoe_adapter,power_mw,174.859
-fcoe_adapter,setup_slack_ns,0.012613
+fcoe_adapter,power_mw,179.236
+fcoe_adapter,setup_slack_ns,0.008648
 fcoe_adapter,synth_cells,46888
-fcoe_adapter,timed_endpoints,70156
-fcoe_adapter,wire_length_um,1.40446e+06
+fcoe_adapter,timed_endpoints,73784
+fcoe_adapter,wire_length_um,1.38962e+06

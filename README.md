@@ -19,16 +19,17 @@ its foot.
 
 ## Status
 
-Both levels pass the sign-off command: a whole run of `signoff` gave SIGNOFF
-PASS on the partition `fc_port` (27 checks, r12) and on the top `fcoe_adapter`
-(29 checks, r12), in both modes at every corner. The design is **not yet
-signed off**, because two of the project's own checks still fail on the top:
-flat timing in shift mode (hold across partition 1's outputs) and the occupancy
-counts' scheduled offset. They are listed below and in signoff/pending. Figures
-come from the runs named in [runs/](runs/index.rst). Both levels' layouts were
-built from the flow of commit 9a7bd41 (the partition's is unchanged since
-11903c4) on the RTL of commit 88bc179, with the stages up to detailed routing of
-the top on 8 threads and its routed repair and fill on 10.
+**Signed off** by one clean `make signoff` of commit d8160d4 (r13): SIGNOFF PASS on
+the partition `fc_port` (27 checks) and on the top `fcoe_adapter` (29 checks, setup
++8.65 ps at SS, hold +5.07 ps at FF, both modes at every corner), and every own check
+passes (flat timing in both modes, clocks and offsets, hold buffers, SLVT share,
+scan shift, reset X, floorplan checks). signoff/pending is empty. The table
+below still gives r12 figures where r13 does not replace them; r13's are in
+[runs/r13_closure_classes.rst](runs/r13_closure_classes.rst). Open: the top's
+global routing ends with 1,842 overflows (cleared by the detailed router), and
+release 1.0 (`signoff run --release`, tag) is not yet made. `make handoff`
+builds the hand-off views; doc/integration.rst gives the integration notes
+(figures of r12).
 
 **RTL freeze** is declared at commit 88bc179: the last runs (r12) call for no
 further RTL change. A later RTL change needs a reason from a report, a review or
