@@ -5,12 +5,33 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Figures come from the fifth routed top and its whole sign-off run (run r12,
-SIGNOFF PASS on both levels), built by the flow of commit 9a7bd41 on the RTL of
-commit 88bc179. Where a figure depends on the layout, the table gives the
-figures of that run, and they can change with the release run. The top is
-handed over as GDS, DEF, netlist and SPEF with the constraints of both modes.
-The Makefile builds a LEF and Liberty views for the partition only.
+Figures come from the release run (r14) of commit 08eb3ea, SIGNOFF PASS on
+both levels, on the RTL of commit 88bc179. Its layouts are the same as those of
+run r13. The routed stages are extracted by OpenROAD, and each level's final
+SPEF equals sign-off's except for the date in its header, so the flow and
+sign-off time the same wires.
+
+``make handoff`` writes the views of both levels from the signed-off layouts.
+
+======================================  ========================================================
+view                                    files (``LEVEL`` is ``fc_port`` or ``fcoe_adapter``)
+======================================  ========================================================
+layout                                  ``LEVEL.gds``
+abstract with pins and blockages        ``LEVEL.lef``
+timing model per corner                 ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+netlist without tap and filler cells    ``LEVEL.v``
+netlist with every cell                 ``LEVEL_physical.v``
+sign-off's extraction per corner        ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+constraints per mode                    ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+======================================  ========================================================
+
+The partition's timing models are the views that the top was signed off with.
+The top's are written from its functional constraints with ``scan_clk``
+created beside the functional clocks and ``scan_mode`` and ``scan_clk`` left
+free, so they carry the arcs of both modes, and ``scan_en`` is held at 0 in
+them. The constraint files source the sign-off command's helper for port
+budgets (``/opt/signoff/sdc.tcl``) and can be read only where it is installed.
+No DEF is handed over.
 
 Outline and pins
 ----------------
@@ -91,17 +112,17 @@ blocks M1 to M5 over the whole outline. The SRAM LEF blocks M1 to M4, so the
 top crosses the SRAMs on M5 to M7. The sign-off routing check found no net and
 no supply shape above M7, so M8 and M9 are free over the whole block. M1 to M7
 inside the outline belong to the block, and the top's M7 carries both its
-supply pins and 170.6 mm of its signal wires.
+supply pins and 180.5 mm of its signal wires.
 
 =====  ===================  ==================
 layer  top wire length mm   partition (each)
 =====  ===================  ==================
-M2     169.4                41.5
-M3     273.6                91.4
-M4     246.0                54.9
-M5     248.1                55.3
-M6     296.8                none
-M7     170.6                none
+M2     154.8                41.5
+M3     254.4                91.4
+M4     233.3                54.9
+M5     236.6                55.3
+M6     330.1                none
+M7     180.5                none
 =====  ===================  ==================
 
 Supply pins and grid
@@ -137,18 +158,19 @@ chip grid above M7. Drop in the chip grid comes on top of these figures.
 =========  ====  ==========================================  =======
 level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
-top        VDD   0.75% (5.28 mV), over ``u_port2``           1.5%
-top        VSS   0.85% (5.97 mV), at a clock buffer by the   1.5%
-                 SRAM row
+top        VDD   1.07% (7.52 mV), at a clock buffer in the   1.5%
+                 decapsulation buffer's bank-2 channel
+                 by the north edge
+top        VSS   1.27% (8.89 mV), at the same clock buffer   1.5%
 fc_port    VDD   0.17% (1.18 mV)                             1.5%
 fc_port    VSS   0.18% (1.25 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore sees at most 0.85 + 0.18 = 1.03% of
+A register inside a partition therefore sees at most 1.27 + 0.18 = 1.45% of
 block drop on either rail. The drop was solved for the power of the workload
 run (four ports at line rate, functional mode, typical corner, 0.7 V), which
-is 174.9 mW for the whole block with each partition counted at the 8.83 mW of
-its own run. That is about 250 mA on each rail (174.9 mW over 0.7 V). Both the
+is 179.2 mW for the whole block with each partition counted at the 8.83 mW of
+its own run. That is about 256 mA on each rail (179.2 mW over 0.7 V). Both the
 power and the drop are *estimates*, because the SRAM power comes from the
 SRAM's typical model alone (see below). The activity was taken without cell
 delays, so glitch power is left out.
@@ -168,21 +190,22 @@ are the specification's.
 ====================  =========  ===================================  =====================  ===========
 clock                 period ps  insertion from the pin, ps           skew, ps               source
 ====================  =========  ===================================  =====================  ===========
-``core_clk``          888.88     ordinary registers 414.0 mean,       61.8 across both       clock check
-                                 464.4 latest (limit 595)             levels (limit 100)
-``core_clk``          888.88     port registers 408.1 mean at SS,     port skew 32.1         sign-off
-                                 316.7 at TT, 269.4 at FF             (limit 44.4)
-``fc_rx_clk[N]``      2352.94    248.9 latest (limit 350)             13.7 (limit 80)        clock check
-``fc_tx_clk[N]``      2352.94    223.3 latest (limit 350)             3.4 (limit 80)         clock check
-``scan_clk``          5000       port registers 458.3 mean at SS,     port skew 32.1         sign-off
-                                 354.0 at TT, 300.6 at FF             (limit 250)
+``core_clk``          888.88     ordinary registers 439.6 mean,       61.2 across both       clock check
+                                 512.0 latest at an occupancy         levels (limit 100)
+                                 count (limit 595)
+``core_clk``          888.88     port registers 424.7 mean at SS,     port skew 22.8         sign-off
+                                 330.5 at TT, 281.9 at FF             (limit 44.4)
+``fc_rx_clk[N]``      2352.94    248.7 latest (limit 350)             14.1 (limit 80)        clock check
+``fc_tx_clk[N]``      2352.94    222.1 latest (limit 350)             3.1 (limit 80)         clock check
+``scan_clk``          5000       port registers 465.7 mean at SS,     port skew 22.8         sign-off
+                                 361.4 at TT, 307.8 at FF             (limit 250)
 ====================  =========  ===================================  =====================  ===========
 
-The table gives the figures of the fifth routed top, from ``make clock-check``
-and from the sign-off clocks check at the port registers. Inside a partition the
-FC trees reach their registers within 229.1 ps (receive) and 203.4 ps
+The table gives the figures of the release run, from ``make clock-check`` and
+from the sign-off clocks check at the port registers. Inside a partition the
+FC trees reach their registers within 228.8 ps (receive) and 202.2 ps
 (transmit) of its own pin, so about 20 ps of each FC insertion lies in the
-top's strip. The clock slew at the registers is at most 30.6 ps at the typical
+top's strip. The clock slew at the registers is at most 31.6 ps at the typical
 corner (limit 60). The FC clocks are asynchronous to ``core_clk`` and to each
 other, so they need no balance against it.
 
@@ -190,40 +213,71 @@ Skew schedule
 ~~~~~~~~~~~~~
 
 Three groups of the top are clocked apart from the ordinary registers. Each
-offset must land within 15 ps of its declared value at the slow corner.
+offset must land within 15 ps of its declared value at the slow corner. The
+tree builder builds the groups, and the routed trim stage (``5_2_trim``) then
+measures each late group on the extraction and puts one clock buffer ahead of
+its pins on each driving net until it reaches its offset. In the release run
+the trim took one round of 32 buffers for the occupancy counts.
 
 ==============================  ========  ========  ============  ==============================================
 group                           declared  measured  mean          reason
                                 ps        ps        insertion ps
 ==============================  ========  ========  ============  ==============================================
-SRAM clock pins (16)            -80       -87.3     326.7         read data crosses the bank-pair mux to the far
+SRAM clock pins (16)            -80       -80.5     359.2         read data crosses the bank-pair mux to the far
                                                                   port's ``dec_*`` boundary register in one
                                                                   cycle (655 ps against 516 ps on the write
                                                                   side, *estimate*)
-occupancy counts and their      +60       +38.6     452.7         each queue's count is updated and compared
-clock gates (256 pins)                    (open)                  with its thresholds in one cycle
-fabric egress pin registers     -160      -149.8    264.3         the 400 ps output delay, counted from the
+occupancy counts and their      +60       +58.5     498.1         each queue's count is updated and compared
+clock gates (256 pins)                                            with its thresholds in one cycle
+fabric egress pin registers     -160      -147.6    292.0         the 400 ps output delay, counted from the
 and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
 (265 pins)                                                        to output and the route to the pins
 ==============================  ========  ========  ============  ==============================================
 
-Offsets are measured against the ordinary registers' mean of 414.0 ps (44,351
-pins). The table gives the figures of the fifth routed top (``make
-clock-check``). Because the fabric egress outputs are launched 149.8 ps early,
-hold is the short side at their pins (see Boundary timing budgets).
+Offsets are measured against the ordinary registers' mean of 439.6 ps (44,351
+pins) and all three lie within 15 ps. The table gives the figures of the
+release run (``make clock-check``). Because the fabric egress outputs are
+launched 147.6 ps early, hold is the short side at their pins (see Boundary
+timing budgets).
 
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From commit 089d548 on, the partition's Liberty views carry both modes' clocks
-(``core_clk``, ``fc_rx_clk``, ``fc_tx_clk`` and ``scan_clk``), each clock pin
-with its own insertion (282 to 296 ps at SS on ``scan_clk``), and the top
-selects the mode by case analysis. The flow now also buffers each partition's
-``scan_clk`` pin until its registers' mean arrival lies within half a buffer of
-the top's. The fifth routed top was signed off with the earlier views, which
-carry the functional clocks alone. Timed through the new views, sign-off's
-slack check finds shift hold of -45.1 ps at the fast corner on 525 ends of its
-partition boundary, which the earlier views hid.
+The partition's Liberty views carry both modes' clocks (``core_clk``,
+``fc_rx_clk``, ``fc_tx_clk`` and ``scan_clk``), each clock pin with its own
+insertion (282 to 296 ps at SS on ``scan_clk``), and the top selects the mode
+by case analysis. Each corner's view is written in a session of its own, from
+the partition's functional constraints without ``set_driving_cell``, with
+``scan_clk`` created beside the functional clocks and ``scan_mode`` and
+``scan_clk`` left free. ``scan_en`` stays at 0. Beside each view the partition
+writes each clock's register count and mean arrival from its pin (the
+``fc_port_SS.clocks`` summary and its TT and FF siblings, which ``make
+handoff`` does not copy).
+
+=============  =========  ========================================
+clock          registers  mean arrival from the pin, ps
+                          (SS / TT / FF)
+=============  =========  ========================================
+``core_clk``   7,301      230.61 / 177.60 / 149.69
+``fc_rx_clk``  2,670      214.02 / 163.42 / 137.05
+``fc_tx_clk``  683        192.64 / 146.81 / 122.71
+``scan_clk``   10,654     254.60 / 197.62 / 167.46
+=============  =========  ========================================
+
+The top balances its scan tree to the partitions' ``scan_clk`` pins from the
+SS summary. One clock buffer a partition brings their registers to 444.2 to
+446.6 ps against 449.0 ps at the top's own (clock stage of the release run).
+The top was signed off with these views, and flat timing across the
+hierarchy (``make flat-timing``) passes in both modes.
+
+=====  ======  ==========  =========
+mode   corner  setup ps    hold ps
+=====  ======  ==========  =========
+func   slow    +8.65       +18.56
+func   fast    +199.99     +5.15
+shift  slow    +2,298.08   +26.71
+shift  fast    +2,577.69   +5.16
+=====  ======  ==========  =========
 
 Boundary timing budgets
 -----------------------
@@ -262,17 +316,18 @@ from its own clock.
 
 Because the budgets count from the block's port registers, the chip's tree
 meets them when it clocks the fabric neighbour's registers in step with those
-registers, 408.1 ps (SS) after the block's ``core_clk`` pin on the fifth routed
-top. The fabric egress outputs were designed to the stricter reading from the
+registers, 424.7 ps (SS) after the block's ``core_clk`` pin in the release
+run. The fabric egress outputs were designed to the stricter reading from the
 pin as well (specification, section "Skew schedule"). The FC budgets count from
 the port's own FC registers in the same way.
 
-On the fifth routed top the block's worst setup path starts at a port
-(``fabric_out_ready`` to ``u_fabric_tx.pin_data[9]``, +12.6 ps at SS). The
-worst output setup is +104.9 ps at ``scan_out[3]`` and the worst output hold
-+28.8 ps at ``fabric_out_data[224]`` (FF), against a minimum output delay of
-0 ps. The block's worst hold, +0.1 ps at
-the fast corner, lies inside the top and leaves no margin.
+In the release run the block's worst setup path starts at a port
+(``fabric_out_ready`` to ``u_fabric_tx.pin_data[15]``, +8.65 ps at SS). The
+worst output setup is +68.4 ps at ``scan_out[3]`` (SS) and the worst output
+hold +33.0 ps at ``fabric_out_data[33]`` (FF), against a minimum output delay
+of 0 ps. The block's worst hold is +5.07 ps at the fast corner, from
+``fc_tx_rst_n[3]`` through the strip to partition 3's pin. Hold repair keeps
+5 ps of margin, so the worst ends inside the top also stand at +5.2 ps.
 
 Inside the block, signals cross the partition boundary register to register.
 The partition's constraints give its ``core_clk`` inputs an input delay of
@@ -320,7 +375,7 @@ reset               traffic                                               credit
 No FC reset changes a register. After either FC reset the far end may send
 only once STATUS of that port reads bits 1 and 2 set and bit 3 clear, and it
 then has three credits. The four-state reset check found all 62 control outputs
-known in reset, 16 cycles after release and 400 cycles after it (run r12).
+known in reset, 16 cycles after release and 400 cycles after it (release run).
 
 Scan
 ----
@@ -340,8 +395,9 @@ shift   1              1            5000 ps (200 MHz)   0 (stopped low)      ``s
 
 Note that both modes hold ``scan_en``, so no check times a change of it, and no
 capture mode (``scan_mode`` 1 with ``scan_en`` 0) is constrained. The top
-reaches its ``scan_en`` sinks through a tree of 1,376 buffers and inverters
-(flow report of the fifth routed top). The shift mode signs off with +2.43 ns setup and +0.1 ps hold at the top (run r12).
+reaches its ``scan_en`` sinks through a tree of 1,718 buffers and inverters
+(flow report of the release run). The shift mode signs off at the top with
++2.28 ns setup at SS and +5.15 ps hold at FF.
 
 Chains
 ~~~~~~
@@ -365,8 +421,8 @@ chains                      domain            flops           ``scan_out`` again
 
 The longest chain takes 1,959 shift cycles, 9.8 us at 200 MHz. The shift check
 loaded every chain of the routed netlists with a pattern and read it back
-without a mismatch (run r12). The table gives the chains of the fifth routed
-top, and the stitching may change with the release run.
+without a mismatch (release run). The table gives the chains of the release
+layout.
 
 Clock-domain crossings
 ----------------------
@@ -427,9 +483,9 @@ and are *estimates*:
   marks as such,
 - the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
   to read data,
-- the SRAM power, about 3.2 mW an SRAM in the workload (51.8 mW for the 16,
+- the SRAM power, about 3.2 mW an SRAM in the workload (52.0 mW for the 16,
   against 3 mW at full access in the specification's count), and with it the
-  block's 174.9 mW and both IR drop figures.
+  block's 179.2 mW and both IR drop figures.
 
 The GDS keeps the SRAMs as empty cells, and DRC and LVS took them as their LEF
 pins, so the chip's GDS merge must supply the SRAM layout.
@@ -437,20 +493,20 @@ pins, so the chip's GDS merge must supply the SRAM layout.
 Open items
 ----------
 
-The block is not yet signed off. Both levels gave SIGNOFF PASS in run r12, but
-two of the project's own checks still fail on the top, the first two items
-below. As the README stands, the open items are:
+The block is signed off. Both levels gave SIGNOFF PASS in the release run, no
+pending sign-off item is left, and the project's own checks pass (flat timing,
+clocks and offsets, hold-buffer area, SLVT share, scan shift and four-state
+reset). The open items are:
 
-- Flat timing across the hierarchy fails in shift mode: hold -29.9 ps at the
-  fast corner and -12.8 ps at the slow one (TNS -826 ps) from partition 1's
-  configuration read data into ``u_config.rdata_q``, and -19.9 ps from
-  partition 0. The functional mode passes flat.
-- The occupancy counts stand +38.6 ps after the ordinary registers against the
-  +60 ps that the skew schedule declares. The SRAM and fabric egress offsets
-  are within 15 ps.
-- ``make signoff`` has not been run from a clean checkout in one go.
-- The instance counts are above the plan (196,626 cells at all levels against
-  about 112,000).
+- The top's global routing ends with 1,842 overflows. Most lie in the SRAM
+  row, in and at the pin edges of the encapsulation buffer's bank-1 and bank-2
+  channels, where the buffer's read-data multiplexer gathers bank outputs
+  across the SRAM tops. The detailed router cleared them all. Its first call
+  left 43 violations, most at the west edge of the bank-2 channel, which the
+  routing of the trim stage closed, and sign-off's routing check found none.
+- The instance counts are above the plan: 37,461 cells synthesized a
+  partition against 24,000 planned and 46,888 at the top against 16,000
+  (196,626 cells at all levels).
 - Mutant survivors judged equivalent by reading are not proved.
 
 The release section of README.md gives the final list.
