@@ -495,13 +495,14 @@ Open items
 
 The block is signed off. Both levels gave SIGNOFF PASS in the release run, no
 pending sign-off item is left, and the project's own checks pass (flat timing,
-clocks and offsets, hold-buffer area, SLVT share, scan shift and four-state
-reset). The open items are:
+clocks and offsets, hold-buffer area, SLVT share, scan shift, four-state
+reset and the floorplan checks). The open items are:
 
 - The top's global routing ends with 1,842 overflows. Most lie in the SRAM
   row, in and at the pin edges of the encapsulation buffer's bank-1 and bank-2
-  channels, where the buffer's read-data multiplexer gathers bank outputs
-  across the SRAM tops. The detailed router cleared them all. Its first call
+  channels. Every bank pair takes the staged 256-bit cell of whichever port
+  owns it that cycle, so the 1,024 staged write-data bits cross the SRAM tops
+  on M6 between the channels (run record r14). The detailed router cleared them all. Its first call
   left 43 violations, most at the west edge of the bank-2 channel, which the
   routing of the trim stage closed, and sign-off's routing check found none.
 - The instance counts are above the plan: 37,461 cells synthesized a
