@@ -34,6 +34,14 @@ third top, delay cell  fcoe_adapter  routed      -4.16    -4        +5.58    2,4
 third top, no delay    fcoe_adapter  routed      -6.99    -11       +11.71   2,970     0      46,908     `r12_top_closure.rst`
 fourth top             fcoe_adapter  routed      +8.32    0         +5.15    1,205     0      46,908     `r12_top_closure.rst`
 fifth top              fcoe_adapter  routed      +8.25    0         +5.15    1,205     0      46,908     `r12_top_closure.rst`
+trial B, both modes    fcoe_adapter  routed      -200.5   n/a       -0.05    4,598     n/a    46,888     `r13_closure_classes.rst`
+trial E, M6-M7 0.15    fcoe_adapter  routed      +4.64    0         +5.09    1,842     n/a    46,888     `r13_closure_classes.rst`
+trial F, routed trim   fcoe_adapter  routed      +3.65    0         +5.09    1,842     n/a    46,888     `r13_closure_classes.rst`
+clean make signoff     fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r13_closure_classes.rst`
+clean make signoff     fcoe_adapter  sign-off    +8.65    0         +5.07    1,842     0      46,888     `r13_closure_classes.rst`
+wide SRAM channels     fcoe_adapter  global rt   -56.19   -1,791    +5.45    1,202     n/a    46,888     `r14_release.rst`
+release 1.0            fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r14_release.rst`
+release 1.0            fcoe_adapter  sign-off    +8.65    0         +5.07    1,842     0      46,888     `r14_release.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
