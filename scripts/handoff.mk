@@ -27,6 +27,32 @@ $(HANDOFF_FILES): fcoe_adapter_THREADS = $(HANDOFF_THREADS)
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	@scripts/handoff_check.sh "hand-off views in $(HANDOFF_OUT)" $(HANDOFF_FILES)
+	@scripts/handoff_check.sh --standalone "hand-off constraints in $(HANDOFF_OUT)" $(filter %.sdc,$(HANDOFF_FILES))
+
+# CONSTRAINTS
+# Each mode's constraints are read with sign-off's helper on the hand-off netlist, the partition's
+# views and sign-off's extraction of every corner, and written out with the port budgets resolved.
+# The written file is then read alone in a second session, and the two sessions' timing at every
+# corner (worst paths, every port, design rules) must match line for line.
+handoff_sdc_libs = $(if $(filter fcoe_adapter,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/fc_port_$(corner).lib))
+handoff_sdc_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
+	HANDOFF_NETLIST=$(3) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SPEF_DIR=$(SIGNOFF_OUT)/$(1)/parasitics \
+	HANDOFF_BLOCK_LIBS=$(if $(4),$(HANDOFF_OUT)/fc_port_%s.lib)
+define handoff_sdc
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	$(call handoff_sdc_env,$(1),$(2),$(3),$(4)) HANDOFF_SDC_OUT=$@ HANDOFF_SUMMARY=$(HANDOFF_WORK)/sdc/$(1).$(2).helper.txt \
+		sta -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1).$(2).write.log 2>&1 \
+		|| (rm -f $@; tail -5 $(HANDOFF_WORK)/sdc/$(1).$(2).write.log; false)
+	$(call handoff_sdc_env,$(1),$(2),$(3),$(4)) HANDOFF_SDC_IN=$@ HANDOFF_SUMMARY=$(HANDOFF_WORK)/sdc/$(1).$(2).resolved.txt \
+		sta -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1).$(2).read.log 2>&1 \
+		|| (rm -f $@; tail -5 $(HANDOFF_WORK)/sdc/$(1).$(2).read.log; false)
+	@! grep -E '^(Warning|Error):? 0*(349|351|361|363|366|471):' $(HANDOFF_WORK)/sdc/$(1).$(2).write.log $(HANDOFF_WORK)/sdc/$(1).$(2).read.log \
+		|| (rm -f $@; false)
+	@cmp -s $(HANDOFF_WORK)/sdc/$(1).$(2).helper.txt $(HANDOFF_WORK)/sdc/$(1).$(2).resolved.txt \
+		|| (echo "handoff: $@ times differently from constraints/$(1).$(2).sdc (diff $(HANDOFF_WORK)/sdc/$(1).$(2).helper.txt $(HANDOFF_WORK)/sdc/$(1).$(2).resolved.txt)"; \
+		    mv $@ $@.rejected; false)
+	@grep -h '^handoff-sdc' $(HANDOFF_WORK)/sdc/$(1).$(2).read.log
+endef
 
 # VIEWS OF ONE LEVEL
 define handoff_rules
@@ -46,8 +72,8 @@ $(HANDOFF_OUT)/$(1).gds: $(HANDOFF_WORK)/$(1).stamp
 $(HANDOFF_OUT)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).stamp
 	cp $$(SIGNOFF_OUT)/$(1)/parasitics/$$*.spef $$@
 
-$(HANDOFF_OUT)/$(1).%.sdc: $(HANDOFF_WORK)/$(1).stamp
-	cp constraints/$(1).$$*.sdc $$@
+$(HANDOFF_OUT)/$(1).%.sdc: $(HANDOFF_OUT)/$(1).v $(call handoff_sdc_libs,$(1)) scripts/handoff_sdc.tcl
+	$$(call handoff_sdc,$(1),$$*,$(HANDOFF_OUT)/$(1).v,$(call handoff_sdc_libs,$(1)))
 
 $(addprefix $(HANDOFF_OUT)/$(1),.lef .v _physical.v) &: $(HANDOFF_WORK)/$(1).stamp
 	$$(call handoff_flow,$(1),layout) \
@@ -81,8 +107,10 @@ $(HANDOFF_OUT)/README.txt: scripts/handoff.mk
 		"  LEVEL_SS.spef, _TT, _FF    sign-off's extraction of each corner" \
 		"  LEVEL.func.sdc, .shift.sdc constraints of the functional and the shift mode as signed off" \
 		"" \
-		"The constraint files source /opt/signoff/sdc.tcl, the sign-off command's helper for port" \
-		"budgets, so they can be read only where that helper is installed." \
+		"The constraint files stand alone and read in any SDC reader. Every port delay is a number," \
+		"and a budget that counts from a clock's mean arrival names the register clock pin nearest" \
+		"that mean as its reference pin, so it matches LEVEL.v with sign-off's extraction. Each file" \
+		"was timed against the constraints it was written from, at every corner, before hand-off." \
 		"" \
 		"The partition's timing models are the views that the top was signed off with. The top's" \
 		"are written from its functional constraints with scan_mode and scan_clk left free and" \
