@@ -37,5 +37,8 @@ run_unit egress egress_tb $common $units/models/fakeram_256x128.sv $rtl/sram_256
   $rtl/bank_calendar.sv $rtl/bank_pair.sv $rtl/queue_manager.sv $rtl/enc_buffer.sv \
   $rtl/crc32_words.sv $rtl/fabric_tx.sv $units/egress_tb.sv
 
+run_unit enc_buffer enc_buffer_tb $common $units/models/fakeram_256x128.sv $rtl/sram_256x128.sv \
+  $rtl/bank_calendar.sv $rtl/bank_pair.sv $rtl/queue_manager.sv $rtl/enc_buffer.sv $units/enc_buffer_tb.sv
+
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
