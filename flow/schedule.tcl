@@ -4,7 +4,7 @@
 # Times are taken midway between early and late at the slow corner, as the offset check
 # takes them, and each group is measured against the mean of the ordinary registers of both
 # levels, the partitions' registers counted as their pin's arrival plus the mean that the
-# partition's clock summary gives, once for each register.
+# partition's clock summary gives at the pin's transition, once for each register.
 
 proc load_schedule {} {
     global block_dir sram_master
@@ -37,14 +37,31 @@ proc arrival_mid {pin clock} {
     expr {($early + $late) / 2}
 }
 
-# {count mean} of a partition's registers on one of its clocks, counted from its pin, at SS
-proc partition_registers {clock} {
+proc slew_mid {pin} {
+    with_output_to_variable text [list report_slews -scenes slow -digits 6 $pin]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock arrival: no rising slew at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# {count mean} of a partition's registers on one of its clocks, counted from its pin, at SS,
+# interpolated at the pin's transition. Read at 0 ps in a free scan mode, as the view is
+# timed, the mean put the partitions' registers 10.6 to 13.2 ps earlier than flat timing did.
+proc partition_registers {clock {transition 0}} {
     set source [open [dict get $::macro_clocks SS]]
     set lines [split [string trim [read $source]] "\n"]
     close $source
     foreach line $lines {
-        lassign $line name count mean
-        if {$name eq $clock} { return [list $count $mean] }
+        set table [lassign $line name count]
+        if {$name ne $clock} continue
+        foreach {low low_mean} [lrange $table 0 end-2] {high high_mean} [lrange $table 2 end] {
+            if {$transition >= $low && $transition <= $high} {
+                set share [expr {($transition - $low) / ($high - $low)}]
+                return [list $count [expr {$low_mean + ($high_mean - $low_mean) * $share}]]
+            }
+        }
+        error "clock arrival: $transition ps at the partition's $clock pin lies outside its clock summary ($table)"
     }
     error "clock arrival: the partition's clock summary has no $clock"
 }
@@ -60,12 +77,12 @@ proc group_of_instance {name} {
 
 # The ordinary registers' mean, which a trim leaves as it is
 proc ordinary_mean {} {
-    lassign [partition_registers core_clk] partition_count partition_mean
     set sum 0.0
     set count 0
     foreach inst [get_cells -filter "ref_name == $::partition_master" *] {
-        set sum [expr {$sum + $partition_count * \
-            ([arrival_mid [get_pins [get_full_name $inst]/core_clk] core_clk] + $partition_mean)}]
+        set pin [get_pins [get_full_name $inst]/core_clk]
+        lassign [partition_registers core_clk [slew_mid $pin]] partition_count partition_mean
+        set sum [expr {$sum + $partition_count * ([arrival_mid $pin core_clk] + $partition_mean)}]
         incr count $partition_count
     }
     dict for {pin latency} [dict get [::clock_arrival::sinks core_clk] slow] {

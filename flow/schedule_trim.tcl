@@ -20,11 +20,9 @@ read_spef $results_dir/5_2_route.spef
 run_hook read
 
 set trim_buffer BUFx4_ASAP7_75t_SL
-# A group is brought to its full offset, not to within half a step of it: the offset check
-# times the partitions flat, and read their registers about 10 ps later than their pins
-# plus the partition's summary do here (443.1 against 433.0 ps on a trial), which puts its
-# reading of a late group that much lower than this stage's.
-set trim_tolerance 1.0
+# A group is trimmed while it is short by more than half a step, since one round moved the
+# occupancy counts 23.4 ps and a full-offset aim can overshoot the check's 15 ps
+set trim_tolerance 11.7
 set trim_rounds 3
 set rounds 0
 if {[file exists $block_dir/clock_schedule.tcl]} {
