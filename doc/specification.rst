@@ -91,9 +91,7 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   pair's address, data and read-mux cells.
 - The logic band between the SRAM row and the partitions holds the crossbars,
   both queue managers, ``pfc`` and ``config_unit``, with ``fabric_rx`` and
-  ``fabric_tx`` close to the gap. Every crossbar between the ports and the bank
-  pairs lies in the band, so that each pair takes one 256-bit bus up its own
-  channel (see Encapsulation write path).
+  ``fabric_tx`` close to the gap.
 
 Both outlines were first sized from the first synthesis (see Utilization); the
 figures of this paragraph are those of the first outline. Along the
@@ -387,10 +385,8 @@ staging or reorder buffer on the port side.
 - Encapsulation: ``fcs_gen`` loads a beat into its output register (the
   ``enc_*`` pins) only when it will sit in the top's boundary register in a slot
   of its pair, two cycles later. The top writes it from that register in that
-  cycle. The beat's data is staged in the register of the pair it is written
-  to (see Encapsulation write path). A non-first beat that arrives outside a
-  slot of its pair drops the frame and fires an assertion. This does not happen
-  with a correct partition. The
+  cycle. A non-first beat that arrives outside a slot of its pair drops the frame
+  and fires an assertion. This does not happen with a correct partition. The
   frame is still credited, but it counts in ENC_BAD only when its eop beat is
   itself misaligned, oversize or bad.
 - Decapsulation: each port's reader reads the beats of its current frame in
@@ -408,71 +404,6 @@ staging or reorder buffer on the port side.
   back-to-back frames on the egress stream. A port reader of the decapsulation
   side has the same 4 cycles and then waits up to 8 cycles for a slot of the
   start pair.
-
-Encapsulation write path
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-A port's beat is written in cycle t, the slot of its pair, from registers loaded
-at the start of t. The control of the beat (valid, sop, eop, empty, priority,
-bad) is registered per port, as the frame state, the cell take and the drop
-rules need it. The 256 data bits are registered per bank pair instead: in cycle
-t − 1 each pair's select picks the ``enc_data`` pins of the port that owns the
-pair in cycle t, and the pair's staging register (``pair_data``) loads them.
-The SRAMs of the pair take their write data from that register alone, so the
-ports' data meet only at the selects ahead of the staging registers.
-
-=====  ==========================================================================
-cycle  encapsulation write of a beat of port p into pair q
-=====  ==========================================================================
-t − 2  ``fcs_gen`` loads the beat into its output register at the end of the
-       cycle. The top's select of pair q loads the owner of q in count + 2.
-t − 1  The beat is on the ``enc_*`` pins. The select of pair q holds port p,
-       the owner of q in cycle t, and picks port p's data.
-t      The beat is in the per-port boundary register and in ``pair_data[q]``.
-       Write enable and row come from the boundary register and the frame
-       state through the calendar mux, and the SRAM writes at the end of t.
-=====  ==========================================================================
-
-The write latency from the partition pin to the SRAM is therefore the same as
-when the data was staged per port: one cycle in the boundary register and the
-write in the next. Nothing that counts cycles sees a difference. The calendar,
-the slot check and ``enc_slot_sync`` are unchanged, and so are the cell take at
-the first beat, the frame's link or free at its last beat and the
-``credit_return`` pulse one cycle after the free, since all of them come from
-the per-port boundary register. The R_RDY return therefore keeps its 2 core and
-4 FC cycles against the limit of 4 core plus 5 FC cycles (see R_RDY return).
-The occupancy counts that are updated and compared in one cycle belong to the
-decapsulation queue manager, which this path does not touch. Egress reads the
-same rows in the same cycles, so a full-size frame still leaves in 69
-consecutive cycles.
-
-The calendar count leaves reset at 0 and counts cycle 1 first, so the selects
-leave reset holding the owners of cycle 1. A beat that a port presents in the
-last cycle of reset is written in cycle 1 like any other, if the port owns a
-pair in it. An assertion checks in every cycle that the select of each pair held
-the pair's owner of that cycle, and no port when the fabric side owns the pair.
-
-A staging register loads its selected port's pins in every cycle, valid or not.
-The write enable alone decides whether the SRAM takes it, so a flush, a drop or
-an idle cycle of one port changes neither the data nor the write of another
-port's pair. A flush that begins in the cycle of a write of the flushing port
-blocks the write through the write enable, as before.
-
-Each pair's staging register (256 flops) and its selects are placed in the band
-below the pair's channel. The select of one bit takes that bit from all four
-partitions, so each ``enc_data`` pin drives four selects, one per pair, and the
-crossbar is spread along the band under the west half of the SRAM row. From the
-register the pair's bus climbs its own channel to the two SRAMs, 128 bits to
-each. The encapsulation side has the same number of data registers and select
-inputs as with per-port staging (1,024 and 4 x 1,024), plus 16 select flops.
-
-Timing: a partition's ``enc_data`` output leaves the top 560 ps for the wire,
-the select and the setup of the staging register (see Partition ports). The
-write into the SRAM gets the period less the SRAM clocks' 80 ps offset, 808 ps,
-for 50 ps of clock to output, the climb of up to 90 um to the SRAM pins
-(about 150 ps, *estimate*), 55 ps of SRAM setup and 30 ps of uncertainty, with
-no multiplexer left on the data. Hold into the SRAM gains the 80 ps, since the
-SRAM captures before the staging register launches.
 
 Fabric ingress keeps a staging store in ``fabric_rx``, because
 ``fabric_in_valid`` may fall inside a frame. A beat becomes eligible three
