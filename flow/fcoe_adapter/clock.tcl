@@ -84,14 +84,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set top_sinks [dict get [::clock_arrival::sinks scan_clk] slow]
 set top_mean [::clock_arrival::mean $top_sinks]
-set insertion [lindex [partition_registers scan_clk] 1]
 foreach inst [get_cells -filter "ref_name == $partition_master" *] {
     set name [get_full_name $inst]
     set pin [get_pins $name/scan_clk]
     set added 0
     # A first guess of one buffer's delay; each insertion measures its own
     set step 20.0
-    while {$top_mean - [arrival_mid $pin scan_clk] - $insertion > $step / 2} {
+    # The summary is read at the transition the pin sees, which each buffer changes
+    while {$top_mean - [arrival_mid $pin scan_clk] - [lindex [partition_registers scan_clk [slew_mid $pin]] 1] > $step / 2} {
         if {$added >= $scan_balance_limit} { error "scan clock balance: $name still early after $added buffers" }
         set before [arrival_mid $pin scan_clk]
         insert_buffer -buffer_cell $scan_balance_buffer -load_pins $pin \
@@ -102,7 +102,7 @@ foreach inst [get_cells -filter "ref_name == $partition_master" *] {
         if {$step <= 0} { error "scan clock balance: a buffer ahead of $name/scan_clk gained $step ps" }
     }
     puts [format "scan clock balance: %s, %d buffers, registers %.1f ps against %.1f at the top's" $name $added \
-        [expr {[arrival_mid $pin scan_clk] + $insertion}] $top_mean]
+        [expr {[arrival_mid $pin scan_clk] + [lindex [partition_registers scan_clk [slew_mid $pin]] 1]}] $top_mean]
 }
 
 # REPAIR MARGINS
