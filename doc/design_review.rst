@@ -259,6 +259,65 @@ are named by their ``+test`` argument.
      - sign-off ``crossings`` on the top; bench run ``reset_core`` with
        shortest pulses and an access in the first cycle after each
 
+Rows W1 to W6 come from the review of staging the encapsulation write data per
+bank pair, a change tried for the top's global-routing overflow and withdrawn
+after three placements (run record r15). The rows stand as reviewed, and the
+released write path is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A beat presented in the last reset cycle was said to be written in
+       count 1. Reset clears the per-port boundary register, so that beat is
+       discarded, and the select assertion is vacuous in count 0.
+     - low
+     - Specification text corrected before the change was withdrawn.
+     - unit testbench case ``first_counted_cycle``
+   * - W2
+     - All four ports at full rate: could a beat reach the wrong pair or be
+       overwritten before its write? Worked cycle by cycle, it cannot: the
+       staging register holds in count c the pins of the owner of c.
+     - none
+     - None needed.
+     - bench ``workload``; unit testbench case ``full_rate_all_ports``
+   * - W3
+     - A flush raised in the cycle of a write, of the same port and of another.
+       The flushing port's write is blocked by its write enable, and the other
+       port's data is stored intact.
+     - none
+     - None needed.
+     - unit testbench case ``flush_with_writes``
+   * - W4
+     - The partition-to-staging budget was given as 560 ps. With the
+       hierarchy's skew and the uncertainty taken off it is 460 ps, over a
+       net of about 300 um from port 3 to pair 0.
+     - medium
+     - Specification corrected; setup at global routing read -39.87 ps on
+       partition 3 into ``pair_data`` on the first placement.
+     - run r15 (RTL only)
+   * - W5
+     - Nothing placed the selects and staging registers where the plan put
+       them, and the selects are unnamed cells.
+     - high
+     - Regions built from the staging registers and the cells on their data
+       inputs, one a pair and then one for all.
+     - runs r15 (region per pair, one region)
+   * - W6
+     - The crossbar's nets move into the band, which also carries the
+       decapsulation readers' buses: about 1,800 nets against about 1,300
+       tracks at the worst cut.
+     - high
+     - None found. All three placements overflowed more than the released
+       layout, and the change was withdrawn.
+     - run r15
+
 The second review's cases stand as follows.
 
 - S1 is built. The link reset flush runs as the specification gives it, with

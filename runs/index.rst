@@ -42,8 +42,12 @@ clean make signoff     fcoe_adapter  sign-off    +8.65    0         +5.07    1,8
 wide SRAM channels     fcoe_adapter  global rt   -56.19   -1,791    +5.45    1,202     n/a    46,888     `r14_release.rst`
 release 1.0            fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r14_release.rst`
 release 1.0            fcoe_adapter  sign-off    +8.65    0         +5.07    1,842     0      46,888     `r14_release.rst`
+staging per pair       fcoe_adapter  global rt   -39.87   -936      +5.52    3,720     n/a    47,008     `r15_write_staging.rst`
+region per pair        fcoe_adapter  global rt   n/a      n/a       n/a      5,053     n/a    47,008     `r15_write_staging.rst`
+one staging region     fcoe_adapter  global rt   n/a      n/a       n/a      6,873     n/a    47,008     `r15_write_staging.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
 placement hold column is the worst hold slack that the placement report gives
-with ideal clocks, which says little until the trees are built.
+with ideal clocks, which says little until the trees are built. The two staging-region
+rows stopped in global routing, and their overflow is the first pass's.
