@@ -982,8 +982,12 @@ Each partition's timing views carry both modes: they are written with
 ``scan_clk`` free, so each clock pin has its own arcs and insertion delay, and
 the top selects the mode by case analysis on its clock ports. Beside each view
 the partition writes each clock's register count and mean clock arrival from
-its pin, to which the top balances its scan tree and measures its skew
-schedule.
+its pin, timed in that clock's own mode (``scan_clk`` in shift mode, the others
+in functional mode) at pin transitions of 0 to 100 ps in steps of 20 ps. The top
+reads it at the transition its partition pin sees when it balances its scan
+tree and measures its skew schedule. Read at an ideal transition with the scan
+mode free, the mean put the partitions' registers 10.6 to 13.2 ps earlier than
+flat timing does.
 
 Clock plan
 ~~~~~~~~~~
@@ -1007,8 +1011,8 @@ measured against the mean of the ordinary ``core_clk`` registers of both levels.
 The top's tree builder builds the groups from latencies set on their clock pins
 (``flow/fcoe_adapter/clock_schedule.tcl``); a routed trim stage then measures
 each late group on the extraction and adds one clock buffer ahead of its pins
-on each driving net until it reaches its offset. An early group is built by the
-tree alone.
+on each driving net until it lies within half a buffer's step (11.7 ps) of its
+offset. An early group is built by the tree alone.
 
 =============================  =========  ========  ===============================
 group                          insertion  offset    reason
