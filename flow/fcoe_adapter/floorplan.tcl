@@ -94,8 +94,27 @@ foreach pair $pairs {
 # drive the fabric pins at the foot of the fabric gap, and fabric_out_ready loads all of
 # them in the cycle it arrives. Left to the placer they stood 85 to 100 um up the gap or in
 # the channel between partitions 0 and 1, and fabric_out_ready's path took 412 ps against
-# 290. They are held to the foot of the gap.
+# 290. They are held to the foot of the gap, with the gates that alone feed their data
+# inputs: left outside, the last of those gates drove 17 fF of wire into the register, and
+# fabric_out_ready's path lost about 45 ps to that gate's delay and the register's setup at
+# the slew it gave.
 set fabric_band 12.0
+
+proc data_cone {inst} {
+    set cone {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[$cell isBlock] || [[$cell getMaster] isSequential]} continue
+        lappend cone $cell {*}[data_cone $cell]
+    }
+    return $cone
+}
+
 set gap_left [expr {[lindex [[lindex $partitions 1] getOrigin] 0] / double($dbu) + $partition_width + $partition_halo}]
 set gap_right [expr {[lindex [[lindex $partitions 2] getOrigin] 0] / double($dbu) - $partition_halo}]
 set region [odb::dbRegion_create $block fabric_pins]
@@ -103,15 +122,20 @@ odb::dbBox_create $region [expr {round($gap_left * $dbu)}] [expr {round($core_bo
     [expr {round($gap_right * $dbu)}] [expr {round(($partition_y + $fabric_band) * $dbu)}]
 set group [odb::dbGroup_create $region fabric_pins]
 set fabric_registers 0
+set fabric_gates 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match {u_fabric_tx.pin_*} $name] || [string match {u_fabric_rx.pin_in_ready*} $name]} {
         $group addInst $inst
         incr fabric_registers
+        foreach cell [data_cone $inst] {
+            $group addInst $cell
+            incr fabric_gates
+        }
     }
 }
 if {$fabric_registers == 0} { error "floorplan: no fabric pin registers found" }
-puts "floorplan: $fabric_registers fabric pin registers at the foot of the fabric gap"
+puts "floorplan: $fabric_registers fabric pin registers and $fabric_gates gates of their data inputs at the foot of the fabric gap"
 
 # PINS
 # Each FC and partition scan pin goes straight below its partition pin; the fabric and the
