@@ -83,8 +83,10 @@ neighbour's order: port 0, port 1, the fabric pins, port 2, port 3.
   ``dec``, ``cfg``, ``credit_return``, ``enc_flush``, ``enc_slot_sync`` and clock
   pins on their north edge.
 - The fabric gap between partitions 1 and 2 is 29.9 um wide. The fabric input and
-  output registers sit at its foot, and the fabric bus climbs it to the logic
-  band, partly on M7 over the partitions.
+  output registers sit at its foot, each egress register with the gates that
+  feed its data input alone, so that ``fabric_out_ready`` reaches them over a
+  short fan-out tree. The fabric bus climbs the gap to the logic band, partly on
+  M7 over the partitions.
 - The 16 SRAMs stand in one row along the north edge, the west half for
   encapsulation and the east half for decapsulation. Each bank pair is two
   SRAMs mirrored so that their pin edges face a shared channel, which holds the
