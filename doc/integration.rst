@@ -5,11 +5,14 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Figures come from the release run (r14) of commit 08eb3ea, SIGNOFF PASS on
-both levels, on the RTL of commit 88bc179. Its layouts are the same as those of
-run r13. The routed stages are extracted by OpenROAD, and each level's final
-SPEF equals sign-off's except for the date in its header, so the flow and
-sign-off time the same wires.
+Figures come from release 1.1 (run r16) of commit COMMIT_1_1, on the RTL of
+commit 88bc179, unless a figure is marked as one of release 1.0 (run r14 of
+commit 08eb3ea). Release 1.1 keeps the RTL and the partition's layout of
+release 1.0 and changes the top's layout: the gates that alone feed the fabric
+egress pin registers' data inputs are placed with the registers at the foot of
+the fabric gap. The routed stages are extracted by OpenROAD, and in run r16
+each level's final SPEF equals sign-off's except for the date in its header, so
+the flow and sign-off time the same wires.
 
 ``make handoff`` writes the views of both levels from the signed-off layouts.
 
@@ -29,9 +32,23 @@ The partition's timing models are the views that the top was signed off with.
 The top's are written from its functional constraints with ``scan_clk``
 created beside the functional clocks and ``scan_mode`` and ``scan_clk`` left
 free, so they carry the arcs of both modes, and ``scan_en`` is held at 0 in
-them. The constraint files source the sign-off command's helper for port
-budgets (``/opt/signoff/sdc.tcl``) and can be read only where it is installed.
-No DEF is handed over.
+them. No DEF is handed over.
+
+From release 1.1 the constraint files stand alone and read in any SDC reader.
+Each mode's file is written in a timing session that reads the level's own
+constraints with the sign-off command's port-budget procedures, on the
+hand-off netlist, the partition's views (top only) and sign-off's extraction
+of every corner. Every delay is written as a number in ps, and a budget that
+counts from a clock's mean arrival names the register clock pin nearest that
+mean as its reference pin (``-reference_pin``), so the file holds for
+``LEVEL.v`` with sign-off's extraction. A second session then reads the
+written file alone, and its timing at every corner (worst paths of each group,
+every port, design rule checks) must equal the first session's line for line.
+``make handoff`` fails on a constraint file that sources another file or names
+the sign-off command's folder. Release 1.0's files sourced the sign-off
+command's port-budget helper and could be read only where it is installed.
+The hand-off step of release 1.1 had not been run when these figures were
+taken.
 
 Outline and pins
 ----------------
@@ -98,7 +115,9 @@ The fabric group holds ``fabric_in_data[255:0]``, ``fabric_in_valid``,
 ``fabric_out_valid`` and ``fabric_out_data[255:0]``, in that order. It starts
 19.8 um under partition 1 and ends 3.1 um under partition 2, so ``core_clk``
 (x = 211.164 um) enters at the foot of the fabric gap, beside the fabric pin
-registers that the floorplan holds there.
+registers that the floorplan holds there. From release 1.1 the floorplan also
+holds there every gate that feeds only one of those registers' data inputs
+(776 gates in run r16).
 
 Layers, blockages and supply
 ----------------------------
@@ -112,18 +131,25 @@ blocks M1 to M5 over the whole outline. The SRAM LEF blocks M1 to M4, so the
 top crosses the SRAMs on M5 to M7. The sign-off routing check found no net and
 no supply shape above M7, so M8 and M9 are free over the whole block. M1 to M7
 inside the outline belong to the block, and the top's M7 carries both its
-supply pins and 180.5 mm of its signal wires.
+supply pins and 153.6 mm of its signal wires.
 
-=====  ===================  ==================
-layer  top wire length mm   partition (each)
-=====  ===================  ==================
-M2     154.8                41.5
-M3     254.4                91.4
-M4     233.3                54.9
-M5     236.6                55.3
-M6     330.1                none
-M7     180.5                none
-=====  ===================  ==================
+=====  ===================  ===================  ==================
+layer  top wire length mm   top, release 1.0     partition (each)
+=====  ===================  ===================  ==================
+M2     166.9                154.8                41.5
+M3     249.6                254.4                91.4
+M4     246.1                233.3                54.9
+M5     235.1                236.6                55.3
+M6     293.2                330.1                none
+M7     153.6                180.5                none
+total  1,344.5              1,389.7              243.1
+=====  ===================  ===================  ==================
+
+The top's figures are those of the final stage of run r16, whose total is
+the wire length that sign-off reports, and the partition's are those of its
+sign-off, the same in both releases. The top's layout of release 1.1
+routes 45.2 mm less wire. M6 and M7 carry 63.8 mm less, and M2 and M4 take up
+part of it.
 
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -160,17 +186,19 @@ level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
 top        VDD   1.07% (7.52 mV), at a clock buffer in the   1.5%
                  decapsulation buffer's bank-2 channel
-                 by the north edge
+                 by the north edge (release 1.0)
 top        VSS   1.27% (8.89 mV), at the same clock buffer   1.5%
+                 (release 1.0)
 fc_port    VDD   0.17% (1.18 mV)                             1.5%
 fc_port    VSS   0.18% (1.25 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore sees at most 1.27 + 0.18 = 1.45% of
-block drop on either rail. The drop was solved for the power of the workload
-run (four ports at line rate, functional mode, typical corner, 0.7 V), which
-is 179.2 mW for the whole block with each partition counted at the 8.83 mW of
-its own run. That is about 256 mA on each rail (179.2 mW over 0.7 V). Both the
+A register inside a partition therefore saw at most 1.27 + 0.18 = 1.45% of
+block drop on either rail in release 1.0. The drop is solved for the power of
+the workload run (four ports at line rate, functional mode, typical corner,
+0.7 V), which in run r16 is 177.97 mW for the whole block (179.24 mW in
+release 1.0) with each partition counted at the 8.83 mW of its own run. That
+is about 254 mA on each rail (177.97 mW over 0.7 V). Both the
 power and the drop are *estimates*, because the SRAM power comes from the
 SRAM's typical model alone (see below). The activity was taken without cell
 delays, so glitch power is left out.
@@ -190,24 +218,26 @@ are the specification's.
 ====================  =========  ===================================  =====================  ===========
 clock                 period ps  insertion from the pin, ps           skew, ps               source
 ====================  =========  ===================================  =====================  ===========
-``core_clk``          888.88     ordinary registers 439.6 mean,       61.2 across both       clock check
-                                 512.0 latest at an occupancy         levels (limit 100)
+``core_clk``          888.88     ordinary registers 439.5 mean,       53.0 across both       clock check
+                                 502.3 latest at an occupancy         levels (limit 100)
                                  count (limit 595)
 ``core_clk``          888.88     port registers 424.7 mean at SS,     port skew 22.8         sign-off
-                                 330.5 at TT, 281.9 at FF             (limit 44.4)
-``fc_rx_clk[N]``      2352.94    248.7 latest (limit 350)             14.1 (limit 80)        clock check
+                                 330.5 at TT, 281.9 at FF             (limit 44.4)           (release
+                                 (release 1.0)                                               1.0)
+``fc_rx_clk[N]``      2352.94    248.6 latest (limit 350)             14.1 (limit 80)        clock check
 ``fc_tx_clk[N]``      2352.94    222.1 latest (limit 350)             3.1 (limit 80)         clock check
 ``scan_clk``          5000       port registers 465.7 mean at SS,     port skew 22.8         sign-off
-                                 361.4 at TT, 307.8 at FF             (limit 250)
+                                 361.4 at TT, 307.8 at FF             (limit 250)            (release
+                                 (release 1.0)                                               1.0)
 ====================  =========  ===================================  =====================  ===========
 
-The table gives the figures of the release run, from ``make clock-check`` and
-from the sign-off clocks check at the port registers. Inside a partition the
-FC trees reach their registers within 228.8 ps (receive) and 202.2 ps
-(transmit) of its own pin, so about 20 ps of each FC insertion lies in the
-top's strip. The clock slew at the registers is at most 31.6 ps at the typical
-corner (limit 60). The FC clocks are asynchronous to ``core_clk`` and to each
-other, so they need no balance against it.
+The table gives the figures of run r16 from ``make clock-check``, and those of
+release 1.0 from the sign-off clocks check at the port registers. Inside a
+partition the FC trees reach their registers within 228.8 ps (receive) and
+202.2 ps (transmit) of its own pin, so about 20 ps of each FC insertion lies in
+the top's strip. The clock slew at the registers was at most 31.6 ps at the
+typical corner in release 1.0 (limit 60). The FC clocks are asynchronous to
+``core_clk`` and to each other, so they need no balance against it.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -216,29 +246,34 @@ Three groups of the top are clocked apart from the ordinary registers. Each
 offset must land within 15 ps of its declared value at the slow corner. The
 tree builder builds the groups, and the routed trim stage (``5_2_trim``) then
 measures each late group on the extraction and puts one clock buffer ahead of
-its pins on each driving net until it reaches its offset. In the release run
-the trim took one round of 32 buffers for the occupancy counts.
+its pins on each driving net, round by round, until the group stands within
+half a buffer's step (11.7 ps) of its offset. The measure reads the
+partitions' registers from the clock summary at the transition each partition
+pin sees (see Partition timing views). In run r16 the trim took one round of
+32 buffers for the occupancy counts, which moved them from +35.6 to +58.9 ps
+by its own measure.
 
 ==============================  ========  ========  ============  ==============================================
 group                           declared  measured  mean          reason
                                 ps        ps        insertion ps
 ==============================  ========  ========  ============  ==============================================
-SRAM clock pins (16)            -80       -80.5     359.2         read data crosses the bank-pair mux to the far
+SRAM clock pins (16)            -80       -89.8     349.6         read data crosses the bank-pair mux to the far
                                                                   port's ``dec_*`` boundary register in one
                                                                   cycle (655 ps against 516 ps on the write
                                                                   side, *estimate*)
-occupancy counts and their      +60       +58.5     498.1         each queue's count is updated and compared
+occupancy counts and their      +60       +58.5     498.0         each queue's count is updated and compared
 clock gates (256 pins)                                            with its thresholds in one cycle
-fabric egress pin registers     -160      -147.6    292.0         the 400 ps output delay, counted from the
+fabric egress pin registers     -160      -158.3    281.1         the 400 ps output delay, counted from the
 and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
 (265 pins)                                                        to output and the route to the pins
 ==============================  ========  ========  ============  ==============================================
 
-Offsets are measured against the ordinary registers' mean of 439.6 ps (44,351
-pins) and all three lie within 15 ps. The table gives the figures of the
-release run (``make clock-check``). Because the fabric egress outputs are
-launched 147.6 ps early, hold is the short side at their pins (see Boundary
-timing budgets).
+Offsets are measured against the ordinary registers' mean of 439.5 ps (44,351
+pins) and all three lie within 15 ps. The table gives the figures of run r16
+(``make clock-check``). The trim can only delay a group, so the two early
+groups keep the tree builder's offsets, and the SRAM pins stand 9.8 ps earlier
+than declared. Because the fabric egress outputs are launched 158.3 ps early,
+hold is the short side at their pins (see Boundary timing budgets).
 
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -249,34 +284,49 @@ insertion (282 to 296 ps at SS on ``scan_clk``), and the top selects the mode
 by case analysis. Each corner's view is written in a session of its own, from
 the partition's functional constraints without ``set_driving_cell``, with
 ``scan_clk`` created beside the functional clocks and ``scan_mode`` and
-``scan_clk`` left free. ``scan_en`` stays at 0. Beside each view the partition
-writes each clock's register count and mean arrival from its pin (the
-``fc_port_SS.clocks`` summary and its TT and FF siblings, which ``make
-handoff`` does not copy).
+``scan_clk`` left free. ``scan_en`` stays at 0.
 
-=============  =========  ========================================
-clock          registers  mean arrival from the pin, ps
-                          (SS / TT / FF)
-=============  =========  ========================================
-``core_clk``   7,301      230.61 / 177.60 / 149.69
-``fc_rx_clk``  2,670      214.02 / 163.42 / 137.05
-``fc_tx_clk``  683        192.64 / 146.81 / 122.71
-``scan_clk``   10,654     254.60 / 197.62 / 167.46
-=============  =========  ========================================
+Beside each view the partition writes each clock's register count and the
+mean arrival of those registers from the clock pin (the ``fc_port_SS.clocks``
+summary and its TT and FF siblings, which ``make handoff`` does not copy).
+Each mean is timed in its clock's own mode (``scan_mode`` at 0 for the
+functional clocks, at 1 for ``scan_clk``) at pin transitions of 0 to 100 ps in
+steps of 20 ps. The top's skew-schedule measures and its scan clock balance
+interpolate the summary at the transition each partition pin sees. Release
+1.0's summary was timed at an ideal transition with the scan mode free, which
+put ``core_clk``'s registers 5.0 ps early at SS (230.61 ps) and the more so at
+the 30 to 42 ps transitions that a trial top of run r16 gave its partition
+pins. The table gives the summary of run r16 at 0 ps for every corner and the
+SS means at the other transitions.
+
+=============  =========  ========================  ==========================================
+clock          registers  mean at 0 ps, ps          mean at SS, ps, at pin transitions
+                          (SS / TT / FF)            of 20 / 40 / 60 / 80 / 100 ps
+=============  =========  ========================  ==========================================
+``core_clk``   7,301      235.61 / 181.82 / 153.15  240.21 / 244.69 / 247.69 / 250.68 / 252.54
+``fc_rx_clk``  2,670      219.37 / 167.97 / 140.83  224.02 / 228.57 / 231.72 / 234.83 / 236.84
+``fc_tx_clk``  683        198.07 / 151.43 / 126.49  202.73 / 207.26 / 210.39 / 213.49 / 215.47
+``scan_clk``   10,654     259.42 / 201.62 / 170.99  263.94 / 267.25 / 269.59 / 271.66 / 273.06
+=============  =========  ========================  ==========================================
+
+On a trial top at the clock stage, the measure through the summary and the flat
+clock check agreed on every group offset within 0.1 ps, with 1.2 ps left in
+common on every register (see Open items).
 
 The top balances its scan tree to the partitions' ``scan_clk`` pins from the
-SS summary. One clock buffer a partition brings their registers to 444.2 to
-446.6 ps against 449.0 ps at the top's own (clock stage of the release run).
-The top was signed off with these views, and flat timing across the
-hierarchy (``make flat-timing``) passes in both modes.
+SS summary. One clock buffer for partitions 0 and 1 and two for partitions 2
+and 3 bring their registers to 449.8 to 460.2 ps against 455.3 ps at the top's
+own (clock stage of run r16). The top's sign-off times it with these views,
+and flat timing across the hierarchy (``make flat-timing``) passes in both
+modes (run r16).
 
 =====  ======  ==========  =========
 mode   corner  setup ps    hold ps
 =====  ======  ==========  =========
-func   slow    +8.65       +18.56
-func   fast    +199.99     +5.15
-shift  slow    +2,298.08   +26.71
-shift  fast    +2,577.69   +5.16
+func   slow    +35.58      +30.69
+func   fast    +222.82     +5.12
+shift  slow    +2,294.87   +32.80
+shift  fast    +2,609.21   +7.02
 =====  ======  ==========  =========
 
 Boundary timing budgets
@@ -316,18 +366,27 @@ from its own clock.
 
 Because the budgets count from the block's port registers, the chip's tree
 meets them when it clocks the fabric neighbour's registers in step with those
-registers, 424.7 ps (SS) after the block's ``core_clk`` pin in the release
-run. The fabric egress outputs were designed to the stricter reading from the
-pin as well (specification, section "Skew schedule"). The FC budgets count from
-the port's own FC registers in the same way.
+registers, 424.7 ps (SS) after the block's ``core_clk`` pin (release 1.0). The
+fabric egress outputs were designed to the stricter reading from the pin as
+well (specification, section "Skew schedule"). The FC budgets count from the
+port's own FC registers in the same way.
 
-In the release run the block's worst setup path starts at a port
-(``fabric_out_ready`` to ``u_fabric_tx.pin_data[15]``, +8.65 ps at SS). The
-worst output setup is +68.4 ps at ``scan_out[3]`` (SS) and the worst output
-hold +33.0 ps at ``fabric_out_data[33]`` (FF), against a minimum output delay
-of 0 ps. The block's worst hold is +5.07 ps at the fast corner, from
-``fc_tx_rst_n[3]`` through the strip to partition 3's pin. Hold repair keeps
-5 ps of margin, so the worst ends inside the top also stand at +5.2 ps.
+In run r16 the block's worst setup path lies inside the top, at +35.89 ps (SS),
+from the state of decapsulation reader 2
+(``u_dec_buffer.g_reader[2].next_state[0]``) to the enable of a cell's clock
+gate in the decapsulation buffer's queues
+(``u_dec_buffer.u_queues.g_cell[40].u_next_gate.u_icg``). Release 1.0's worst
+path, from ``fabric_out_ready`` to the fabric egress pin registers (+8.65 ps),
+has +42.89 ps at its worst in the flow's final timing report
+(``u_fabric_tx.pin_data[38]``), because the gates of the registers' data inputs
+now stand beside them. In release 1.0 the worst output setup was +68.4 ps at
+``scan_out[3]`` (SS) and the worst output hold +33.0 ps at
+``fabric_out_data[33]`` (FF), against a minimum output delay of 0 ps. The
+block's worst hold is +5.12 ps at the fast corner, between two registers of the
+encapsulation buffer (``u_enc_buffer.u_queues.g_queue[5].tail_entry[2]`` into
+the scan input of ``u_enc_buffer.write_data[247]``). Hold repair keeps 5 ps of
+margin, so the worst port inputs into the partitions also stand at +5.2 ps
+(``scan_in[13]`` into partition 0).
 
 Inside the block, signals cross the partition boundary register to register.
 The partition's constraints give its ``core_clk`` inputs an input delay of
@@ -343,7 +402,7 @@ every raw reset in its own domain, so a raw reset may change at any time, and
 the domain's clock must run while its reset is low. Each reset can be asserted
 alone. The bench covers each one alone in mid-traffic (runs ``reset_core``,
 ``reset_fc_rx`` and ``reset_fc_tx``), which passed on the RTL and on the final
-netlist in the sign-off run.
+netlist in the sign-off of run r16.
 
 ``core_rst_n`` must stay low for at least four ``core_clk`` cycles, which is as
 long as the top's reset takes to reach ``fabric_in_ready``. A shorter pulse
@@ -375,7 +434,7 @@ reset               traffic                                               credit
 No FC reset changes a register. After either FC reset the far end may send
 only once STATUS of that port reads bits 1 and 2 set and bit 3 clear, and it
 then has three credits. The four-state reset check found all 62 control outputs
-known in reset, 16 cycles after release and 400 cycles after it (release run).
+known in reset, 16 cycles after release and 400 cycles after it (run r16).
 
 Scan
 ----
@@ -395,9 +454,10 @@ shift   1              1            5000 ps (200 MHz)   0 (stopped low)      ``s
 
 Note that both modes hold ``scan_en``, so no check times a change of it, and no
 capture mode (``scan_mode`` 1 with ``scan_en`` 0) is constrained. The top
-reaches its ``scan_en`` sinks through a tree of 1,718 buffers and inverters
-(flow report of the release run). The shift mode signs off at the top with
-+2.28 ns setup at SS and +5.15 ps hold at FF.
+reaches its ``scan_en`` sinks through a tree of 1,340 buffers and inverters
+(flow report of run r16, 1,718 in release 1.0). The shift mode signs off at
+the top with +2.28 ns setup at SS and +5.1 ps hold at FF (sign-off of run
+r16).
 
 Chains
 ~~~~~~
@@ -421,8 +481,8 @@ chains                      domain            flops           ``scan_out`` again
 
 The longest chain takes 1,959 shift cycles, 9.8 us at 200 MHz. The shift check
 loaded every chain of the routed netlists with a pattern and read it back
-without a mismatch (release run). The table gives the chains of the release
-layout.
+without a mismatch (run r16). The table gives the chains of the release 1.1
+layout, which are those of release 1.0.
 
 Clock-domain crossings
 ----------------------
@@ -483,9 +543,9 @@ and are *estimates*:
   marks as such,
 - the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
   to read data,
-- the SRAM power, about 3.2 mW an SRAM in the workload (52.0 mW for the 16,
-  against 3 mW at full access in the specification's count), and with it the
-  block's 179.2 mW and both IR drop figures.
+- the SRAM power, about 3.2 mW an SRAM in the workload (52.0 mW for the 16 in
+  release 1.0, against 3 mW at full access in the specification's count), and
+  with it the block's 177.97 mW and both IR drop figures.
 
 The GDS keeps the SRAMs as empty cells, and DRC and LVS took them as their LEF
 pins, so the chip's GDS merge must supply the SRAM layout.
@@ -493,21 +553,32 @@ pins, so the chip's GDS merge must supply the SRAM layout.
 Open items
 ----------
 
-The block is signed off. Both levels gave SIGNOFF PASS in the release run, no
-pending sign-off item is left, and the project's own checks pass (flat timing,
-clocks and offsets, hold-buffer area, SLVT share, scan shift, four-state
-reset and the floorplan checks). The open items are:
+In run r16 the partition gave SIGNOFF PASS. The top's first sign-off passed
+every check but the record of its figures, which had moved with the new layout
+(setup +35.89 ps against the recorded +8.65 ps), and its run with the renewed
+record was still in progress when these figures were taken. The project's own
+checks pass (flat timing, clocks and offsets, hold-buffer area, SLVT share,
+scan shift, four-state reset and the floorplan checks). The open items are:
 
-- The top's global routing ends with 1,842 overflows. Most lie in the SRAM
-  row, in and at the pin edges of the encapsulation buffer's bank-1 and bank-2
-  channels. Every bank pair takes the staged 256-bit cell of whichever port
-  owns it that cycle, so the 1,024 staged write-data bits cross the SRAM tops
-  on M6 between the channels (run record r14). The detailed router cleared them all. Its first call
-  left 43 violations, most at the west edge of the bank-2 channel, which the
-  routing of the trim stage closed, and sign-off's routing check found none.
+- The top's global routing ends with 579 overflows (582 after the first
+  pass), against 1,842 in release 1.0. The overflow map puts 432 of them in
+  the logic band, 75 in the pin strip and 53 in the SRAM row, and those in the
+  band lie mostly between x = 100 and 200 um and between x = 300 and 350 um.
+  The nets of the
+  overflowed band gcells are the two buffers' data crossing the middle of the
+  top: the decapsulation readers' data to ports 0 and 1 and the data of ports
+  2 and 3 to the encapsulation staging registers. Run record r15 traced these
+  flows to the west-east split of the SRAM row. Holding the staging registers
+  of ports 2 and 3 over their own partitions, so that their data would cross
+  west over the SRAMs, stopped global routing with 26,643 overflows (run record
+  r16). The detailed router cleared all 579 in its own call (0 violations),
+  and sign-off's routing check found none.
 - The instance counts are above the plan: 37,461 cells synthesized a
   partition against 24,000 planned and 46,888 at the top against 16,000
-  (196,626 cells at all levels).
+  (196,626 cells at all levels in release 1.0).
 - Mutant survivors judged equivalent by reading are not proved.
+- The partition's clock summary and the flat clock check still differ by
+  1.2 ps on every register, while the group offsets agree within 0.1 ps. The
+  cause was not found (run record r16).
 
-The release section of README.md gives the final list.
+The Releases section of the project README gives the final list.
