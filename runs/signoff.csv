@@ -18,16 +18,16 @@ fc_port,wire_length_um,243100
 fcoe_adapter,bench_credit_wait_cycles,0
 fcoe_adapter,bench_frame_beats,69
 fcoe_adapter,bench_tx_gap_excess_cycles,0
-fcoe_adapter,cell_area_um2,13419.2
+fcoe_adapter,cell_area_um2,13061
 fcoe_adapter,core_area_um2,115932
 fcoe_adapter,die_area_um2,116693
 fcoe_adapter,excepted_endpoints,13
 fcoe_adapter,exceptions,7
-fcoe_adapter,hold_slack_ns,0.005072
+fcoe_adapter,hold_slack_ns,0.00512
 fcoe_adapter,max_delays_ns,0.888
 fcoe_adapter,period_ns,0.88888
-fcoe_adapter,power_mw,179.236
-fcoe_adapter,setup_slack_ns,0.008648
+fcoe_adapter,power_mw,177.968
+fcoe_adapter,setup_slack_ns,0.035889
 fcoe_adapter,synth_cells,46888
 fcoe_adapter,timed_endpoints,73784
-fcoe_adapter,wire_length_um,1.38962e+06
+fcoe_adapter,wire_length_um,1.34449e+06
