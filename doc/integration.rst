@@ -5,7 +5,7 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Figures come from release 1.1 (run r16) of commit COMMIT_1_1, on the RTL of
+Figures come from release 1.1 (run r16) of commit 0838298, on the RTL of
 commit 88bc179, unless a figure is marked as one of release 1.0 (run r14 of
 commit 08eb3ea). Release 1.1 keeps the RTL and the partition's layout of
 release 1.0 and changes the top's layout: the gates that alone feed the fabric
@@ -184,17 +184,15 @@ chip grid above M7. Drop in the chip grid comes on top of these figures.
 =========  ====  ==========================================  =======
 level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
-top        VDD   1.07% (7.52 mV), at a clock buffer in the   1.5%
-                 decapsulation buffer's bank-2 channel
-                 by the north edge (release 1.0)
-top        VSS   1.27% (8.89 mV), at the same clock buffer   1.5%
-                 (release 1.0)
+top        VDD   0.75% (5.28 mV), at partition 2             1.5%
+top        VSS   0.83% (5.79 mV), at a buffer by the north   1.5%
+                 edge in the encapsulation half
 fc_port    VDD   0.17% (1.18 mV)                             1.5%
 fc_port    VSS   0.18% (1.25 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore saw at most 1.27 + 0.18 = 1.45% of
-block drop on either rail in release 1.0. The drop is solved for the power of
+A register inside a partition therefore sees at most 0.83 + 0.18 = 1.01% of
+block drop on either rail (1.45% in release 1.0). The drop is solved for the power of
 the workload run (four ports at line rate, functional mode, typical corner,
 0.7 V), which in run r16 is 177.97 mW for the whole block (179.24 mW in
 release 1.0) with each partition counted at the 8.83 mW of its own run. That
@@ -221,22 +219,22 @@ clock                 period ps  insertion from the pin, ps           skew, ps  
 ``core_clk``          888.88     ordinary registers 439.5 mean,       53.0 across both       clock check
                                  502.3 latest at an occupancy         levels (limit 100)
                                  count (limit 595)
-``core_clk``          888.88     port registers 424.7 mean at SS,     port skew 22.8         sign-off
-                                 330.5 at TT, 281.9 at FF             (limit 44.4)           (release
-                                 (release 1.0)                                               1.0)
+``core_clk``          888.88     port registers 424.0 mean at SS,     port skew 18.5 at SS,  sign-off
+                                 330.5 at TT, 282.3 at FF             19.1 at FF
+                                                                      (limit 44.4)
 ``fc_rx_clk[N]``      2352.94    248.6 latest (limit 350)             14.1 (limit 80)        clock check
 ``fc_tx_clk[N]``      2352.94    222.1 latest (limit 350)             3.1 (limit 80)         clock check
-``scan_clk``          5000       port registers 465.7 mean at SS,     port skew 22.8         sign-off
-                                 361.4 at TT, 307.8 at FF             (limit 250)            (release
-                                 (release 1.0)                                               1.0)
+``scan_clk``          5000       port registers 472.3 mean at SS,     port skew 18.5 at SS,  sign-off
+                                 366.5 at TT, 312.5 at FF             19.1 at FF
+                                                                      (limit 250)
 ====================  =========  ===================================  =====================  ===========
 
-The table gives the figures of run r16 from ``make clock-check``, and those of
-release 1.0 from the sign-off clocks check at the port registers. Inside a
+The table gives the figures of run r16 from ``make clock-check``, and at the
+port registers from the sign-off clocks check of the same run. Inside a
 partition the FC trees reach their registers within 228.8 ps (receive) and
 202.2 ps (transmit) of its own pin, so about 20 ps of each FC insertion lies in
-the top's strip. The clock slew at the registers was at most 31.6 ps at the
-typical corner in release 1.0 (limit 60). The FC clocks are asynchronous to
+the top's strip. The clock slew at the registers is at most 31.2 ps at the
+typical corner (limit 60). The FC clocks are asynchronous to
 ``core_clk`` and to each other, so they need no balance against it.
 
 Skew schedule
@@ -366,7 +364,7 @@ from its own clock.
 
 Because the budgets count from the block's port registers, the chip's tree
 meets them when it clocks the fabric neighbour's registers in step with those
-registers, 424.7 ps (SS) after the block's ``core_clk`` pin (release 1.0). The
+registers, 424.0 ps (SS) after the block's ``core_clk`` pin. The
 fabric egress outputs were designed to the stricter reading from the pin as
 well (specification, section "Skew schedule"). The FC budgets count from the
 port's own FC registers in the same way.
@@ -555,8 +553,9 @@ Open items
 
 In run r16 the partition gave SIGNOFF PASS. The top's first sign-off passed
 every check but the record of its figures, which had moved with the new layout
-(setup +35.89 ps against the recorded +8.65 ps), and its run with the renewed
-record was still in progress when these figures were taken. The project's own
+(setup +35.89 ps against the recorded +8.65 ps). Its run repeated on the same
+build with ``--record`` gave SIGNOFF PASS, and the top's sign-off figures here
+come from that run. The release runs are in the run record r16. The project's own
 checks pass (flat timing, clocks and offsets, hold-buffer area, SLVT share,
 scan shift, four-state reset and the floorplan checks). The open items are:
 
@@ -575,7 +574,7 @@ scan shift, four-state reset and the floorplan checks). The open items are:
   and sign-off's routing check found none.
 - The instance counts are above the plan: 37,461 cells synthesized a
   partition against 24,000 planned and 46,888 at the top against 16,000
-  (196,626 cells at all levels in release 1.0).
+  (196,626 cells at all levels).
 - Mutant survivors judged equivalent by reading are not proved.
 - The partition's clock summary and the flat clock check still differ by
   1.2 ps on every register, while the group offsets agree within 0.1 ps. The
