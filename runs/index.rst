@@ -45,9 +45,14 @@ release 1.0            fcoe_adapter  sign-off    +8.65    0         +5.07    1,8
 staging per pair       fcoe_adapter  global rt   -39.87   -936      +5.52    3,720     n/a    47,008     `r15_write_staging.rst`
 region per pair        fcoe_adapter  global rt   n/a      n/a       n/a      5,053     n/a    47,008     `r15_write_staging.rst`
 one staging region     fcoe_adapter  global rt   n/a      n/a       n/a      6,873     n/a    47,008     `r15_write_staging.rst`
+fabric pin gates       fcoe_adapter  global rt   +12.54   0         +5.50    579       n/a    46,888     `r16_release.rst`
+east staging held      fcoe_adapter  global rt   n/a      n/a       n/a      26,643    n/a    46,888     `r16_release.rst`
+release 1.1            fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r16_release.rst`
+release 1.1            fcoe_adapter  sign-off    +35.89   0         +5.12    579       0      46,888     `r16_release.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
 placement hold column is the worst hold slack that the placement report gives
 with ideal clocks, which says little until the trees are built. The two staging-region
-rows stopped in global routing, and their overflow is the first pass's.
+rows and the east staging row stopped in global routing, and their overflow is
+the first pass's.
