@@ -138,14 +138,20 @@ own checks (``make -k``)                          1,929 s     0     all pass
                                                                     alone times as its
                                                                     constraints
 partition release run                             1,550 s     0     SIGNOFF PASS (28 checks)
-top release run                                   running     n/a   not yet known
+top release run                                   5,524 s     0     SIGNOFF PASS (30 checks)
 ================================================  ==========  ====  ==========================
 
 The release runs are ``signoff run signoff/fc_port.toml --release`` and the
 same for ``fcoe_adapter``. They wrote to folders of their own (``--out``), so that
 ``make handoff``, which ran beside them, read the sign-off reports and
 extraction of the runs above. The partition's default report, which the top's
-levels check reads, was that of ``make signoff``.
+levels check reads, was that of ``make signoff``. Both release reports give
+``"release": true`` and list nothing as not run, and their figures equal those
+of the runs above. The last line of the top's release run:
+
+.. code-block:: text
+
+    SIGNOFF PASS fcoe_adapter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks: flat timing func slow setup +35.58 ps, fast hold +5.12 ps, shift slow
 hold +32.80 ps, fast hold +7.02 ps (177,060 register data pins); clock check
