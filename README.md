@@ -12,80 +12,104 @@ managers, 802.1Qbb priority flow control, the configuration unit and the
 
 ![Top level after routing](doc/images/fcoe_adapter_routed.png)
 
-The picture shows the routed top of the release (runs r13 and r14 built the same
-layout): the SRAM row in mirrored pairs along the north edge, the logic band below
-it, the four partitions on the south edge and the fabric gap between partitions 1
-and 2, with the fabric pin registers at its foot.
+The picture shows the routed top of release 1.1 (run r16): the SRAM
+row in mirrored pairs along the north edge, the logic band below it, the four
+partitions on the south edge and the fabric gap between partitions 1 and 2, with
+the fabric pin registers at its foot.
 
 ## Status
 
-**Signed off, release 1.0** (tag `v1.0`, commit 08eb3ea). From a clean checkout
-of that commit with an empty build folder, `make signoff` built both levels to
-GDS on the pinned thread counts and gave SIGNOFF PASS on the partition `fc_port`
-and on the top `fcoe_adapter`, and every own check passed. `make handoff` then
+**Signed off, release 1.1** (commit 0838298). Both levels were built from a clean
+checkout of commit fb6ebde with an empty build folder by `make signoff`, which
+gave SIGNOFF PASS on the partition `fc_port`. The top's run passed every check
+but the record of its figures, which had moved with the layout (setup +35.89 ps
+against the recorded +8.65 ps), so make stopped before its own checks. The top's
+run was repeated with `--record` on the same build (SIGNOFF PASS), and the
+renewed runs/signoff.csv is the only file that commit 0838298 adds to the
+build's inputs. The own checks (`make -k` of the list that `make signoff` runs
+last) all passed on the same build. `make handoff` then
 wrote the hand-off views of both levels, and `signoff run --release` gave
-SIGNOFF PASS on both levels. The run is recorded in
-[runs/r14_release.rst](runs/r14_release.rst); the figures below come from it
+SIGNOFF PASS on both levels at commit 0838298. The run is recorded in
+[runs/r16_release.rst](runs/r16_release.rst). The figures below come from it
 unless a row names another run. signoff/pending is empty.
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
-from a report, a review or a failing test, given in its commit.
+from a report, a review or a failing test, given in its commit. Release 1.1 has
+the RTL of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888.88 ps at SS | sign-off setup +35.6 ps (SS), hold +9.0 ps (FF) | r14 |
-| core clock, top | 888.88 ps at SS | sign-off setup +8.65 ps (SS), hold +5.07 ps (FF), in both modes at every corner | r14 |
-| shift mode | 5 ns scan clock | partition passes; top setup +2.28 ns, hold +5.15 ps (sign-off) | r14 |
+| core clock, partition | 888.88 ps at SS | sign-off setup +35.6 ps (SS), hold +9.0 ps (FF) | r16 |
+| core clock, top | 888.88 ps at SS | sign-off setup +35.89 ps (SS), hold +5.12 ps (FF), in both modes at every corner | r16 |
+| shift mode | 5 ns scan clock | partition passes; top setup +2.28 ns, hold +5.12 ps (sign-off) | r16 |
 | four ports at line rate, no credit wait | 0 cycles | 0 (`credit_wait_cycles`) | bench `workload` |
 | full-size frame on egress | 69 beats | 69 at CDC_DEPTH 4, 8 and 12 | bench `workload`, `regress-depth` |
 | transmit gap beyond the minimum | 0 cycles | 0 (`tx_gap_excess_cycles`) | bench `workload` |
-| partition cells | 24,000 planned, 72,000 ceiling | 37,461 synthesized, 45,273 placed | r14 |
-| top cells | 16,000 planned, 48,000 ceiling | 46,888 synthesized (partitions and SRAMs as cells), 84,784 placed with repair and hold buffers | r14 |
-| die area | at most 12,401 um² partition, 116,700 um² top | 12,400.3 and 116,693.4 um² | r14 |
-| utilization | 58% partition, 52% top | 58.0% and 52.8% at the outlines; 62.1% partition routed | r08, r14 |
-| mutants | 85% caught (70% control) | partition 86.7% (85%), top 96.7% (80%) | r14 |
-| line and branch coverage | 90% | partition 97.6% and 96.5%; top 98.2% and 97.4% | r14 |
-| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 61.2 ps and 512.0 ps; sign-off port skew 22.8 ps | r14 (`make clock-check`) |
-| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -80.5 ps, occupancy +58.5 ps, fabric egress -147.6 ps | r14 (`make clock-check`) |
-| hold buffers | 8% partition, 10% top | partition 5.01%, top 2.90% | r14 (`make hold-buffers-LEVEL`) |
-| SLVT share | at most 25% of instances | partition 2.0%, top 10.7% | r14 (`make slvt-share-LEVEL`) |
-| static IR drop | 1.5% per level | partition 0.18%, top 1.27% | r14 |
-| power (workload) | none given | partition 8.83 mW; whole adapter 179.2 mW (top with four partitions and 16 SRAMs, an estimate since the SRAM model has a typical view only) | r14 |
-| equivalence | netlist equal to RTL | both levels' final netlists proved | r14 |
-| flat timing | slack 0 or more | func slow setup +8.65 ps, fast hold +5.15 ps; shift slow hold +26.71 ps, fast +5.16 ps | r14 (`make flat-timing`) |
-| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r14 (`make scan-shift-LEVEL`) |
-| reset with unknown start | no control output unknown | 62 outputs known at three times | r14 (`make reset-x`) |
-| global routing of the top | no overflow | 1,842 overflows, cleared by the detailed router (open) | r13, r14 |
+| partition cells | 24,000 planned, 72,000 ceiling | 37,461 synthesized, 45,273 placed | r16 |
+| top cells | 16,000 planned, 48,000 ceiling | 46,888 synthesized (partitions and SRAMs as cells), 83,592 placed with repair and hold buffers | r16 |
+| die area | at most 12,401 um² partition, 116,700 um² top | 12,400.3 and 116,693.4 um² | r16 |
+| utilization | 58% partition, 52% top | 58.1% and 52.6% at placement | r16 |
+| mutants | 85% caught (70% control) | partition 86.7% (85%), top 96.7% (80%) | r16 |
+| line and branch coverage | 90% | partition 97.6% and 96.5%; top 98.2% and 97.4% | r16 |
+| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 53.0 ps and 502.3 ps; FC clocks at most 14.1 ps and 248.6 ps; sign-off port skew 19.1 ps | r16 (`make clock-check`) |
+| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -89.8 ps, occupancy +58.5 ps, fabric egress -158.3 ps | r16 (`make clock-check`) |
+| hold buffers | 8% partition, 10% top | partition 5.01%, top 2.84% | r16 (`make hold-buffers-LEVEL`) |
+| SLVT share | at most 25% of instances | partition 2.0%, top 8.0% | r16 (`make slvt-share-LEVEL`) |
+| static IR drop | 1.5% per level | partition 0.18%, top 0.83% | r16 |
+| power (workload) | none given | partition 8.83 mW; whole adapter 177.97 mW (top with four partitions and 16 SRAMs, an estimate since the SRAM model has a typical view only) | r16 |
+| equivalence | netlist equal to RTL | both levels' final netlists proved | r16 |
+| flat timing | slack 0 or more | func slow setup +35.58 ps, fast hold +5.12 ps; shift slow hold +32.80 ps, fast +7.02 ps | r16 (`make flat-timing`) |
+| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r16 (`make scan-shift-LEVEL`) |
+| reset with unknown start | no control output unknown | 62 outputs known at three times | r16 (`make reset-x`) |
+| global routing of the top | no overflow | 579 overflows (1,842 in release 1.0), cleared by the detailed router (open) | r15, r16 |
 
 Closed: the specification, interface and design review documents, the protocol
 models, the RTL of both levels (frozen), the self-checking testbench (eleven
-runs), the CDC_DEPTH regression, constraints for both modes, both levels through
-routing and GDS, sign-off of both levels, the own checks (scan shift,
-four-state reset, flat timing, clocks and offsets, hold-buffer area, SLVT share,
-floorplan checks), each seen to fail on a bad input, the hand-off views
-(`make handoff`) and the integration notes
-([doc/integration.rst](doc/integration.rst)).
+runs) and the unit testbenches, the CDC_DEPTH regression, constraints for both
+modes, both levels through routing and GDS, sign-off of both levels, the own
+checks (scan shift, four-state reset, flat timing, clocks and offsets,
+hold-buffer area, SLVT share, floorplan checks), each seen to fail on a bad
+input, the hand-off views (`make handoff`, with constraints that stand alone)
+and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- The top's global routing ends with 1,842 overflows, which the detailed router
-  clears. Nine tenths lie in the SRAM row, in and at the pin edges of the
-  encapsulation buffer's bank-1 and bank-2 channels, where the staged write data
-  of the four ports (1,024 bits) crosses the SRAM tops to every bank's
-  multiplexer. Three attempts are recorded (r13, r14): the M6-M7 layer
-  adjustment (taken), the fabric pins moved into the gap and wider SRAM channels
-  (both moved the overflow into the band above partition 1 and were not taken).
+- The top's global routing ends with 579 overflows, which the detailed router
+  clears. They lie in the logic band where the two buffers' data cross the
+  middle of the top: the decapsulation readers' data to ports 0 and 1 and the
+  data of ports 2 and 3 to the encapsulation staging registers. Staging the
+  write data per bank pair (three placements, r15) and holding the east ports'
+  staging registers over their partitions (r16) overflowed far more. Removing
+  the rest would take a floorplan whose SRAM halves do not face the other half's
+  ports, which no run has tried.
 - The instance counts are above the plan: 37,461 cells a partition against
   24,000 even at the smallest CDC_DEPTH, and 46,888 synthesized at the top
-  against 16,000, so the whole design (196,626 cells at all levels) is far above
-  the 112,000 instances that the plan expects.
+  against 16,000, so the whole design is far above the 112,000 instances that
+  the plan expects.
 - Mutant survivors judged equivalent by reading are not proved.
+- The partition's clock summary and flat timing still differ by 1.2 ps on every
+  register (group offsets agree within 0.1 ps); the cause was not found (r16).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 08eb3ea, tagged `v1.0`. What is signed off: both levels,
-`fc_port` and `fcoe_adapter`, in the functional and shift modes at the SS, TT
-and FF corners, by `signoff run --release` (SIGNOFF PASS) and by the own checks
-listed above. `make handoff` writes, for each level, into `build/handoff/`:
+Each release is named by its commit. A tag may be added, but nothing depends on
+one. Each is rebuilt from a clean checkout of its commit with an empty build
+folder:
+
+    git checkout COMMIT
+    make signoff THREADS=4
+    make handoff THREADS=4
+    signoff run signoff/fc_port.toml --release
+    signoff run signoff/fcoe_adapter.toml --release
+
+| release | commit | record | what changed |
+|---|---|---|---|
+| 1.1 | 0838298 | [r16](runs/r16_release.rst) | fabric pin gates at the foot of the gap (overflow 1,842 to 579, top setup +8.65 to +35.89 ps); clock summary per mode and pin transition; hand-off constraints resolved |
+| 1.0 | 08eb3ea | [r14](runs/r14_release.rst) | first release |
+
+What is signed off in each: both levels, `fc_port` and `fcoe_adapter`, in the
+functional and shift modes at the SS, TT and FF corners, by `signoff run
+--release` (SIGNOFF PASS) and by the own checks listed above. `make handoff`
+writes, for each level, into `build/handoff/`:
 
 | view | files |
 |---|---|
@@ -94,10 +118,7 @@ listed above. `make handoff` writes, for each level, into `build/handoff/`:
 | timing | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib`, one corner a session, with the clock pins' insertion delays |
 | netlist | `LEVEL.v` (without physical-only cells), `LEVEL_physical.v` |
 | parasitics | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` from sign-off's extraction |
-| constraints | `LEVEL.func.sdc`, `LEVEL.shift.sdc`, as signed off (they source the sign-off command's port-budget helper) |
-
-What stays open is the list above: the global-route overflow at the top, the
-instance counts against the plan, and the unproved mutant survivors.
+| constraints | `LEVEL.func.sdc`, `LEVEL.shift.sdc`: from release 1.1 every port delay resolved to a number with the register clock pin it counts from, read and timed alone against the block's own constraints; in release 1.0 they source the sign-off command's port-budget helper |
 
 ## Tools
 
@@ -110,8 +131,9 @@ protocol models.
 ## Running
 
     bash .ci/run                     # the test command: bench, mutants and coverage,
-                                     # reset check, flow to global placement, equivalence,
-                                     # early sign-off, floorplan check
+                                     # the top's unit testbenches, reset check, flow to
+                                     # global placement, equivalence, early sign-off,
+                                     # floorplan check
     make bench                       # the eleven bench runs on the RTL
     make regress-depth               # the workload at CDC_DEPTH 4, 8 and 12
     make model                       # protocol models (outside CI, about 4 minutes)
