@@ -31,7 +31,9 @@ last) all passed on the same build. `make handoff` then
 wrote the hand-off views of both levels, and `signoff run --release` gave
 SIGNOFF PASS on both levels at commit 0838298. The run is recorded in
 [runs/r16_release.rst](runs/r16_release.rst). The figures below come from it
-unless a row names another run. signoff/pending is empty.
+unless a row names another run. signoff/pending is empty. CI (`.ci/run`) passed
+7 of 7 on commit fb6ebde from an empty build folder (847 s); the commits after
+it change documents and runs/signoff.csv only.
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit. Release 1.1 has
