@@ -280,7 +280,7 @@ Top registers (target 4)
 =======  ================  =====  ==========  ======  ===========================================
 address  name              width  reset       access  meaning
 =======  ================  =====  ==========  ======  ===========================================
-0x00     ID                32     0xFC0E0001  RO      adapter identity
+0x00     ID                32     0xFC0E0002  RO      adapter identity (0xFC0E0001 before ECO 1)
 0x04     MAC_HI            16     0           RW      adapter MAC bytes 0 and 1, source of sent
                                                       PFC frames and responses
 0x08     MAC_LO            32     0           RW      adapter MAC bytes 2 to 5
@@ -312,6 +312,8 @@ address  name              width  reset       access  meaning
                                                       buffer
 0x48     CFG_DROPPED       32     0           RO      configuration requests dropped with four
                                                       waiting
+0x4C     PAUSE_QUANTUM     11     0x200       RW      one received pause quantum in core cycles,
+                                                      unsigned with 8 fraction bits (2.0 at reset)
 =======  ================  =====  ==========  ======  ===========================================
 
 Each ingress frame counts once in FAB_FRAMES and at most once in one of
@@ -364,6 +366,12 @@ Register changes take effect as follows.
   link runs changes nothing until then.
 - Pause thresholds, PAUSE_QUANTA, PFC_ENABLE, MAC: in effect from the write's
   response.
+- PAUSE_QUANTUM: taken by each running pause timer at its next quantum, so the
+  quantum in progress keeps its old length. A timer loaded in the cycle of the
+  write, or earlier, starts with the old length. The supported range is 0x100
+  to 0x7FF. A smaller value reads back as written, and the timers count it as
+  0x100 (one quantum a cycle). The settings for the port rates are given in the
+  specification, section "PFC".
 
 Requests that meet
 ------------------
@@ -393,6 +401,11 @@ one queue meets XOFF_CELLS and is below    XOFF is set (XON_CELLS above XOFF_CEL
 XON_CELLS at once
 a received PFC frame loads a timer in the  the load wins
 cycle it would reach zero
+a received PFC frame loads a timer in the  the load starts with a quantum of the old
+cycle PAUSE_QUANTUM is written             length; later quanta have the new length
+PAUSE_QUANTUM written while timers run     each timer ends its quantum in progress at the
+                                           old length and takes the new length for the
+                                           next
 PFC frame, configuration response and      PFC frame first, then the response, then data,
 data ready at one frame boundary           all at frame boundaries
 ``credit_return`` of a port and that       both apply; whether the 27-cell check sees the

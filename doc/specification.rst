@@ -272,7 +272,10 @@ bytes      contents
 60 to 63   FCS
 =========  ==========================================================
 
-One pause quantum is 512 bit times, which is 2 core cycles on the 256-bit bus.
+One pause quantum is 512 bit times of the Ethernet port that exchanges PFC
+frames with the adapter. Its length in core cycles is set in PAUSE_QUANTUM
+(section "PFC"). The reset value of 2.0 cycles is 512 bit times on the 256-bit
+bus at the core clock, which release 1.1 used at every rate.
 
 Configuration request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,18 +580,56 @@ written, and a priority then stays paused until XON_CELLS is raised. A shared st
 pause state of priority p is PFC_ENABLE[p] AND (the OR of its four queues' XOFF
 states, OR the shared state). ``pfc`` requests a PFC frame whenever the pause
 state of any priority changes, and, while any priority is paused, again every
-PAUSE_QUANTA core cycles after the last one started (half the pause time). A
+PAUSE_QUANTA core cycles after the last one started. A
 sent frame carries the whole state, taken when ``fabric_tx`` starts it:
 PAUSE_QUANTA for a paused priority and 0 for the others. If the state changes
 again while a frame waits, one frame carries the latest state. After a core
 reset ``pfc`` sends one frame with every time 0, so that a fabric paused before
 the reset resumes at once.
 
+The refresh interval counts core cycles, while the time that the frame asks for
+counts quanta of the port, PAUSE_QUANTA x Q cycles. The interval is therefore
+1/Q of the pause time: 17.4% at 100 Gb/s, 34.7% at 200 Gb/s and 69.4% at
+400 Gb/s, and half of it at the reset value. A refresh frame may wait up to 80
+cycles behind a frame in progress, so the pause stays unbroken while
+PAUSE_QUANTA x (Q - 1) is above 80 cycles: PAUSE_QUANTA must be at least 17 at
+100 Gb/s, 43 at 200 Gb/s and 182 at 400 Gb/s. The reset value of 0xFFFF gives
+65,535 cycles against a pause of 377,595, 188,926 and 94,463 cycles.
+
 Receiving: a good PFC frame, at its last beat, loads the pause timer of every
-priority whose class-enable bit is set with its time. The timers count down
-every other core cycle, one quantum, and a priority is paused while its timer is
-not zero. A load in the cycle where the timer would reach zero wins.
-PFC_ENABLE does not affect received PFC.
+priority whose class-enable bit is set with its time, in quanta. A priority is
+paused while its timer is not zero. Each timer also holds the time left in its
+current quantum, in 1/256 core cycle, which the load sets to one quantum. Every
+cycle this time falls by one cycle, and where one cycle or less was left the
+count falls by one and a new quantum is added to the time left. A timer loaded
+with n quanta therefore reaches zero exactly ceil(n x Q) cycles after its load,
+where Q is the quantum in effect (PAUSE_QUANTUM, or 1.0 where its integer part
+is 0). Received pauses at the three port rates are:
+
+========  =============  ==============  ===============  ======================
+port      one quantum    PAUSE_QUANTUM   Q in cycles      longer than asked by
+========  =============  ==============  ===============  ======================
+100 Gb/s  5.12 ns        0x5C3           5.76171875       0.030% + under 1 cycle
+200 Gb/s  2.56 ns        0x2E2           2.8828125        0.098% + under 1 cycle
+400 Gb/s  1.28 ns        0x171           1.44140625       0.098% + under 1 cycle
+========  =============  ==============  ===============  ======================
+
+Each setting is the rate's quantum in core cycles, 0.8889 ns each, rounded up
+to the next 1/256, so a pause is never shorter than asked. At the largest time,
+65,535 quanta, the pause at 400 Gb/s lasts 94,463 cycles against 94,370.4 asked
+(92.6 cycles, 0.098%, longer). At 200 Gb/s it lasts 188,926 against 188,740.8,
+and at 100 Gb/s 377,595 against 377,481.6. The supported range of PAUSE_QUANTUM
+is 0x100 to 0x7FF (1.0 to 7.996 cycles, ports of 512 down to 64 Gb/s). A value
+below 0x100 reads back as written, and the timers then count one quantum a
+cycle.
+
+A load in the cycle where the timer would reach zero wins. A write of
+PAUSE_QUANTUM takes effect at each timer's next quantum: the quantum in
+progress ends at the old length. A load in the cycle of the write starts with a
+quantum of the old length. A core reset clears every timer, and a pause in
+progress ends with it. PFC_ENABLE does not affect received PFC. At the reset
+value a pause of n quanta lasts exactly 2n cycles, the longer of the two
+lengths that release 1.1 gave, depending on the phase of its shared count.
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
