@@ -34,7 +34,9 @@ are named by their ``+test`` argument.
        above XOFF past the pause time gets no refresh.
      - high
      - Pause state per priority as the OR of its four queues, XON only when all
-       are clear, XOFF repeated at half the pause time.
+       are clear, XOFF repeated every PAUSE_QUANTA cycles (half the pause time
+       at the reset quantum, 1/q of it at a port whose quantum is q cycles
+       since ECO 1).
      - ``pfc`` with two congested ports on one priority; no lossless drop and
        refresh checked; credit model (``make model``)
    * - R3
@@ -317,6 +319,92 @@ released write path is unchanged.
      - None found. All three placements overflowed more than the released
        layout, and the change was withdrawn.
      - run r15
+
+Rows E1 to E8 come from the review of ECO 1 (received pause at the port's
+rate). The reviewer had the requirements and the changed sections of the
+specification and the interface, and worked the cases below through them. The
+text was corrected before the patch was tested. Cases that held are listed
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The supported range was given as ports of 512 down to 64 Gb/s. It is
+       576 down to 72 Gb/s, and a 64 Gb/s port needs 9.0 cycles (0x900),
+       which 11 bits store as 0x100, so its pauses last 1/9 of the time.
+       A write above 0x7FF had no stated outcome.
+     - medium
+     - Range corrected; a write keeps bits 10:0, with 0x900 as the example.
+     - ``control`` unit testbench (values outside the range), ``pause_rates``
+   * - E2
+     - Both new rows of "Requests that meet" named the cycle of the
+       register write, which cannot be seen at the ports, and a quantum that
+       ends in that cycle was left open.
+     - medium
+     - The write takes effect in one cycle between the request's last beat
+       and its response; the quantum in progress and a load at the time of
+       the write are order free, later quanta take the new length.
+     - ``control`` (cycle-exact write cases), ``pause_rates`` (write in
+       mid-pause)
+   * - E3
+     - The minimum PAUSE_QUANTA for an unbroken pause left 0.08 cycle of
+       margin at 400 Gb/s, ignored ``fabric_out_ready`` low, and the 80-cycle
+       wait was not derived.
+     - medium
+     - The wait is derived, the claim holds with ``fabric_out_ready`` high,
+       minimums raised to 20, 50 and 200, and the outcome below them stated.
+     - ``pfc`` (refresh within PAUSE_QUANTA + 80 cycles)
+   * - E4
+     - The refresh paragraph compared the interval with the adapter's own
+       received pause lengths instead of the far end's (Q x PAUSE_QUANTA at
+       the port's quantum).
+     - low
+     - Figures given against the far end's pause (377,481.6, 188,740.8 and
+       94,370.4 cycles).
+     - specification only
+   * - E5
+     - A core reset returns PAUSE_QUANTUM to 2.0, so at 100 and 200 Gb/s
+       pauses are short until software writes it again (100 quanta at
+       100 Gb/s asked for 576 cycles and ran 200).
+     - medium
+     - Stated, with the rule that software writes the setting after each
+       core reset, and "never shorter" limited to a register holding the
+       port's setting.
+     - ``pause_rates`` (core reset in mid-pause, register read after it)
+   * - E6
+     - Read literally, a timer at zero kept counting, wrapped to 65,535 and
+       paused the priority again.
+     - low
+     - A timer at zero holds, with its clock gated off.
+     - ``control``, ``pfc``
+   * - E7
+     - The 99 added registers were not described for scan or clock gating,
+       and the chain table of the integration notes would go stale.
+     - low
+     - Clock gates and scan stated; chains after the ECO in the integration
+       notes.
+     - scan shift of the ECO'd top (``make signoff``)
+   * - E8
+     - The design review (R2) and the protocol model's notes still said the
+       refresh comes at half the pause time.
+     - low
+     - Both updated.
+     - documents only
+
+Cases that held: a load in the cycle where a quantum ends (the load wins and
+the pause lasts exactly ceil(n x Q) cycles), the settings 0x5C3, 0x2E2 and
+0x171 as each rate's quantum rounded up, the error over 65,535 quanta (+0.030%,
++0.098%, +0.098%), the bound of 0.2% plus one quantum with room for 100 ppm at
+each end, the range ends (0x100 gives 65,535 cycles and 0x7FF 524,025 at
+65,535 quanta), exactly 2n cycles at the reset value, and the unchanged 8-cycle
+pause latency and 24-cycle egress bound.
 
 The second review's cases stand as follows.
 

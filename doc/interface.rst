@@ -366,12 +366,13 @@ Register changes take effect as follows.
   link runs changes nothing until then.
 - Pause thresholds, PAUSE_QUANTA, PFC_ENABLE, MAC: in effect from the write's
   response.
-- PAUSE_QUANTUM: taken by each running pause timer at its next quantum, so the
-  quantum in progress keeps its old length. A timer loaded in the cycle of the
-  write, or earlier, starts with the old length. The supported range is 0x100
-  to 0x7FF. A smaller value reads back as written, and the timers count it as
-  0x100 (one quantum a cycle). The settings for the port rates are given in the
-  specification, section "PFC".
+- PAUSE_QUANTUM: in effect from one cycle between the request's last beat and
+  the start of its response. Each running pause timer ends its quantum in
+  progress at the old length. The supported range is 0x100 to 0x7FF, and a
+  write keeps bits 10:0. A value below 0x100 reads back as written, and the
+  timers count it as 0x100 (one quantum a cycle). A core reset returns it to
+  0x200, so software writes the port's setting again after each core reset. The
+  settings for the port rates are given in the specification, section "PFC".
 
 Requests that meet
 ------------------
@@ -401,11 +402,12 @@ one queue meets XOFF_CELLS and is below    XOFF is set (XON_CELLS above XOFF_CEL
 XON_CELLS at once
 a received PFC frame loads a timer in the  the load wins
 cycle it would reach zero
-a received PFC frame loads a timer in the  the load starts with a quantum of the old
-cycle PAUSE_QUANTUM is written             length; later quanta have the new length
-PAUSE_QUANTUM written while timers run     each timer ends its quantum in progress at the
-                                           old length and takes the new length for the
-                                           next
+a received PFC frame loads a timer while  order free: the first quantum has the old
+a write of PAUSE_QUANTUM is in progress    length or the new one; every later quantum
+                                           has the new one
+PAUSE_QUANTUM written while timers run     order free for the quantum in progress of each
+                                           timer (old or new length); every quantum that
+                                           starts after the response has the new length
 PFC frame, configuration response and      PFC frame first, then the response, then data,
 data ready at one frame boundary           all at frame boundaries
 ``credit_return`` of a port and that       both apply; whether the 27-cell check sees the

@@ -84,7 +84,10 @@ step. A priority's pause state is the OR of its queues and the shared flag. A ch
 requests a PFC frame, which carries every priority's state when egress grants it. Time moves in
 steps of half the pause time, and a step passes only when no PFC frame waits, so a frame reaches
 the fabric within half the pause time. In every step a priority whose state holds requests a
-refresh. The fabric may start one more frame of a priority after that priority's XOFF is
+refresh. Since ECO 1 the refresh comes every PAUSE_QUANTA cycles, 1/q of the far end's pause
+time where q is the port's quantum in cycles (69% at 400 Gb/s). The model needs only a refresh
+that reaches the fabric within the pause time, which the specification bounds. The fabric may
+start one more frame of a priority after that priority's XOFF is
 requested, until a PFC frame carrying it arrives.
 
 What it checks

@@ -587,24 +587,31 @@ again while a frame waits, one frame carries the latest state. After a core
 reset ``pfc`` sends one frame with every time 0, so that a fabric paused before
 the reset resumes at once.
 
-The refresh interval counts core cycles, while the time that the frame asks for
-counts quanta of the port, PAUSE_QUANTA x Q cycles. The interval is therefore
-1/Q of the pause time: 17.4% at 100 Gb/s, 34.7% at 200 Gb/s and 69.4% at
-400 Gb/s, and half of it at the reset value. A refresh frame may wait up to 80
-cycles behind a frame in progress, so the pause stays unbroken while
-PAUSE_QUANTA x (Q - 1) is above 80 cycles: PAUSE_QUANTA must be at least 17 at
-100 Gb/s, 43 at 200 Gb/s and 182 at 400 Gb/s. The reset value of 0xFFFF gives
-65,535 cycles against a pause of 377,595, 188,926 and 94,463 cycles.
+The refresh interval counts core cycles, while the frame asks the far end for
+PAUSE_QUANTA quanta of its own rate, PAUSE_QUANTA x q cycles, where q is the
+port's quantum in core cycles (5.76, 2.88 or 1.44). The interval is therefore
+1/q of the pause time: 17.4% at 100 Gb/s, 34.7% at 200 Gb/s and 69.4% at
+400 Gb/s. With ``fabric_out_ready`` high, a refresh frame starts at most 80
+cycles after it falls due: up to 69 cycles behind a full-size data frame in
+progress, up to 8 to build it, and the egress pipeline's cycles. The pause at
+the far end stays unbroken while PAUSE_QUANTA x (q - 1) is above 80 cycles,
+that is with PAUSE_QUANTA at least 20 at 100 Gb/s, 50 at 200 Gb/s and 200 at
+400 Gb/s, which leaves a few cycles of margin. With a smaller value the far end
+may resume for up to 80 - PAUSE_QUANTA x (q - 1) cycles before the next frame
+reaches it, and cycles with ``fabric_out_ready`` low add to that. The reset
+value of 0xFFFF gives 65,535 cycles against a pause at the far end of 377,481.6,
+188,740.8 and 94,370.4 cycles.
 
 Receiving: a good PFC frame, at its last beat, loads the pause timer of every
 priority whose class-enable bit is set with its time, in quanta. A priority is
 paused while its timer is not zero. Each timer also holds the time left in its
-current quantum, in 1/256 core cycle, which the load sets to one quantum. Every
-cycle this time falls by one cycle, and where one cycle or less was left the
-count falls by one and a new quantum is added to the time left. A timer loaded
-with n quanta therefore reaches zero exactly ceil(n x Q) cycles after its load,
-where Q is the quantum in effect (PAUSE_QUANTUM, or 1.0 where its integer part
-is 0). Received pauses at the three port rates are:
+current quantum, in 1/256 core cycle, which the load sets to one quantum. In
+every cycle while the count is not zero this time falls by one cycle, and where
+one cycle or less was left the count falls by one and a new quantum is added
+to the time left. A timer at zero holds there, with its clock gated off. A
+timer loaded with n quanta therefore reaches zero exactly ceil(n x Q) cycles
+after its load, where Q is the quantum in effect (PAUSE_QUANTUM, or 1.0 where
+its integer part is 0). Received pauses at the three port rates are:
 
 ========  =============  ==============  ===============  ======================
 port      one quantum    PAUSE_QUANTUM   Q in cycles      longer than asked by
@@ -615,21 +622,34 @@ port      one quantum    PAUSE_QUANTUM   Q in cycles      longer than asked by
 ========  =============  ==============  ===============  ======================
 
 Each setting is the rate's quantum in core cycles, 0.8889 ns each, rounded up
-to the next 1/256, so a pause is never shorter than asked. At the largest time,
-65,535 quanta, the pause at 400 Gb/s lasts 94,463 cycles against 94,370.4 asked
-(92.6 cycles, 0.098%, longer). At 200 Gb/s it lasts 188,926 against 188,740.8,
-and at 100 Gb/s 377,595 against 377,481.6. The supported range of PAUSE_QUANTUM
-is 0x100 to 0x7FF (1.0 to 7.996 cycles, ports of 512 down to 64 Gb/s). A value
-below 0x100 reads back as written, and the timers then count one quantum a
-cycle.
+to the next 1/256, so a pause is never shorter than asked while the register
+holds the port's setting. At the largest time, 65,535 quanta, the pause at
+400 Gb/s lasts 94,463 cycles against 94,370.4 asked (92.6 cycles, 0.098%,
+longer). At 200 Gb/s it lasts 188,926 against 188,740.8, and at 100 Gb/s
+377,595 against 377,481.6.
+
+The supported range of PAUSE_QUANTUM is 0x100 to 0x7FF (1.0 to 7.996 cycles,
+ports of 576 Gb/s down to 72 Gb/s). The register has 11 bits, so a write keeps
+bits 10:0 and ignores the rest (0x900, 9.0 cycles for 64 Gb/s, is stored as
+0x100). A value below 0x100 reads back as written, and the timers then count
+one quantum a cycle.
 
 A load in the cycle where the timer would reach zero wins. A write of
-PAUSE_QUANTUM takes effect at each timer's next quantum: the quantum in
-progress ends at the old length. A load in the cycle of the write starts with a
-quantum of the old length. A core reset clears every timer, and a pause in
-progress ends with it. PFC_ENABLE does not affect received PFC. At the reset
-value a pause of n quanta lasts exactly 2n cycles, the longer of the two
+PAUSE_QUANTUM takes effect in one cycle between the request's last beat and
+the start of its response. A quantum that starts before that cycle keeps the
+old length, and later quanta take the new one, so the quantum in progress and
+a timer loaded at about the time of the write may run at the old length. A core
+reset clears every timer, so a pause in progress ends with it, and returns
+PAUSE_QUANTUM to 0x200. Software must write the port's setting again after each
+core reset. Until then received pauses are timed at 2.0 cycles a quantum, which
+is short at 100 and 200 Gb/s. PFC_ENABLE does not affect received PFC. At the
+reset value a pause of n quanta lasts exactly 2n cycles, the longer of the two
 lengths that release 1.1 gave, depending on the phase of its shared count.
+
+PAUSE_QUANTUM has its own clock gate, like the other top registers. The time
+left in each quantum shares its timer's clock gate, which is open while the
+count is not zero. The 99 registers that ECO 1 adds (11 for PAUSE_QUANTUM and
+11 for each timer) are scan flops on ``core_clk`` and stand in its chains.
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
