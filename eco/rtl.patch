@@ -109,7 +109,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
    input  logic [7:0]    pfc_enable,
  
    // PFC FRAMES TO SEND
-@@ -30,41 +31,52 @@
+@@ -30,41 +31,74 @@
    import fcoe_pkg::*;
  
    // PAUSE TIMERS
@@ -121,6 +121,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +  localparam logic [10:0] CYCLE = 11'h100;
 +
 +  logic [10:0] quantum;
++  logic [10:0] step;
    logic [15:0] timer [PRIORITIES];
  
 -  always_ff @(posedge clk) begin
@@ -131,18 +132,40 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 -  end
 +  assign quantum = pause_quantum[10:8] == 3'd0 ? CYCLE : pause_quantum;
  
-   for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
+-  for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
 -    logic load;
 -    logic timer_clk;
++  // The end of a quantum adds the next one less the cycle that ends it. The step is registered,
++  // so that the register and its clamp stay off the timers' adders.
++  always_ff @(posedge clk)
++    step <= quantum - CYCLE;
+ 
+-    assign load = rx_valid && rx_class_enable[p];
++  for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
 +    logic        load;
 +    logic        timer_clk;
 +    logic [15:0] count;
 +    logic [10:0] remaining;
 +    logic        quantum_end;
- 
--    assign load = rx_valid && rx_class_enable[p];
++    logic [4:0]  low_sum;
++    logic [4:0]  high_sum [2];
++    logic        low_carry;
++    logic        high_carry;
++    logic [10:0] next_quantum;
++
 +    assign load        = rx_valid && rx_class_enable[p];
 +    assign quantum_end = remaining <= CYCLE;
++
++    // Carry select: at the end of a quantum at most one cycle is left (bits 10:9 clear), so the
++    // sum is the low byte's, with its carry or bit 8 stepping the integer part
++    assign low_sum      = {1'b0, remaining[3:0]} + {1'b0, step[3:0]};
++    assign high_sum[0]  = {1'b0, remaining[7:4]} + {1'b0, step[7:4]};
++    assign high_sum[1]  = {1'b0, remaining[7:4]} + {1'b0, step[7:4]} + 5'd1;
++    assign low_carry    = low_sum[4];
++    assign high_carry   = low_carry ? high_sum[1][4] : high_sum[0][4];
++    assign next_quantum = {step[10:8] + {2'd0, remaining[8] | high_carry},
++                           low_carry ? high_sum[1][3:0] : high_sum[0][3:0],
++                           low_sum[3:0]};
  
      clock_gate u_gate (
        .clk_in      (clk),
@@ -169,9 +192,9 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +      if (load)
 +        remaining <= quantum;
 +      else if (quantum_end)
-+        remaining <= remaining + quantum - CYCLE;
++        remaining <= next_quantum;
 +      else
-+        remaining <= remaining - CYCLE;
++        remaining <= {remaining[10:8] - 3'd1, remaining[7:0]};
 +    end
 +
      assign timer[p] = count;
