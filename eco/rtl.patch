@@ -109,7 +109,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
    input  logic [7:0]    pfc_enable,
  
    // PFC FRAMES TO SEND
-@@ -30,41 +31,74 @@
+@@ -30,31 +31,64 @@
    import fcoe_pkg::*;
  
    // PAUSE TIMERS
@@ -144,6 +144,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +  for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
 +    logic        load;
 +    logic        timer_clk;
++    logic        quantum_clk;
 +    logic [15:0] count;
 +    logic [10:0] remaining;
 +    logic        quantum_end;
@@ -167,28 +168,32 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +                           low_carry ? high_sum[1][3:0] : high_sum[0][3:0],
 +                           low_sum[3:0]};
  
++    // The count's clock opens at the end of each quantum, and the time left runs on its own
++    // gate while the count is not zero
      clock_gate u_gate (
        .clk_in      (clk),
 -      .enable      (load || (tick && timer[p] != 16'd0) || !rst_n),
-+      .enable      (load || count != 16'd0 || !rst_n),
++      .enable      (load || (quantum_end && count != 16'd0) || !rst_n),
        .test_enable (scan_en),
        .clk_out     (timer_clk)
      );
  
 -    logic [15:0] count;
--
++    clock_gate u_quantum_gate (
++      .clk_in      (clk),
++      .enable      (load || count != 16'd0 || !rst_n),
++      .test_enable (scan_en),
++      .clk_out     (quantum_clk)
++    );
+ 
      always_ff @(posedge timer_clk) begin
        if (!rst_n)
-         count <= '0;
-       else if (load)
-         count <= rx_times[127 - 16 * p -: 16];
--      else
-+      else if (quantum_end)
+@@ -65,6 +99,16 @@
          count <= count - 16'd1;
      end
  
 +    // No reset: a load sets it before the count leaves zero
-+    always_ff @(posedge timer_clk) begin
++    always_ff @(posedge quantum_clk) begin
 +      if (load)
 +        remaining <= quantum;
 +      else if (quantum_end)
