@@ -53,3 +53,43 @@ eco-units: $(ECO_SRC)/applied.stamp
 eco-regress-depth: $(ECO_SRC)/applied.stamp
 	$(MAKE) regress-depth BENCH_BUILD=$(ECO_DIR)/bench BENCH_FILES="$(ECO_BENCH_FILES)" \
 		BENCH_DEPTH_RTL="$(filter-out %/fc_port.sv %/sync_cell.sv,$(ECO_RTL)) tests/units/models/sync_cell_model.sv"
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and constraints as the release's top, so that unchanged logic maps alike
+$(ECO_DIR)/1_synth.stamp: $(ECO_SRC)/applied.stamp FORCE
+	$(call stamp,$@,$(ECO_RTL) tools/synth.tcl constraints/fcoe_adapter.func.sdc flow/fcoe_adapter/config.mk)
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
+	rm -rf $(ECO_DIR)/stages
+	$(call synthesize,fcoe_adapter,$(ECO_DIR),$(ECO_RTL),constraints/fcoe_adapter.func.sdc,,$(fcoe_adapter_BLACKBOXES)) \
+		|| (tail -20 $(ECO_DIR)/1_synth.log; false)
+
+# ECO ON THE RELEASE'S ROUTED TOP
+# The patch is worked out from the release's database and the new netlist, placed with every
+# standing cell locked, and routed incrementally; fill, the final views and the GDS follow.
+ECO_FLOW := $(ROUTE_LIBRARY) flow/eco1.tcl flow/fcoe_adapter/eco1.tcl flow/fcoe_adapter/setup.tcl \
+	flow/fcoe_adapter/route.tcl scripts/eco_patch.py constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc
+
+$(ECO_DIR)/5_2_route.stamp: $(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_1_fill.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_final.def $(BUILD)/fcoe_adapter/5_1_grt.guide \
+		$(fcoe_adapter_MACRO_VIEWS) $(ECO_FLOW))
+$(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/5_2_route.stamp
+	PYTHON_EXE=$(PYTHON_EXE) $(call run_flow,fcoe_adapter,flow/eco1.tcl,$(ECO_DIR)/5_2_route.log) \
+		|| (rm -f $@; tail -20 $(ECO_DIR)/5_2_route.log; false)
+	$(call check_unmatched,$(ECO_DIR)/5_2_route.log) || (rm -f $@; false)
+
+$(ECO_DIR)/6_1_fill.stamp: $(ECO_DIR)/5_2_route.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/5_2_route.def $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) flow/eco1_fill.tcl \
+		flow/fcoe_adapter/setup.tcl flow/fcoe_adapter/route.tcl tools/hooks/fill.tcl \
+		constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc)
+$(ECO_DIR)/6_1_fill.odb: $(ECO_DIR)/6_1_fill.stamp
+	$(call run_flow,fcoe_adapter,flow/eco1_fill.tcl,$(ECO_DIR)/6_1_fill.log) \
+		|| (rm -f $@; tail -20 $(ECO_DIR)/6_1_fill.log; false)
+	$(call check_unmatched,$(ECO_DIR)/6_1_fill.log) || (rm -f $@; false)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_1_fill.odb flow/merge_gds.py $(fcoe_adapter_MACRO_LAYOUTS)
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/6_final.def $@ $(PLATFORM_DIR) $(fcoe_adapter_GDS_MACROS) \
+		> $(ECO_DIR)/6_final_gds.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/6_final_gds.log; false)
+
+.PHONY: eco-route eco-gds
+eco-route: $(ECO_DIR)/5_2_route.odb
+eco-gds: $(ECO_DIR)/6_final.gds

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/checks.tcl
+source $block_dir/setup.tcl
+source $block_dir/eco1.tcl
+
+# DESIGN
+# The release's routed top, with the guides that its routing repair started from. The ECO's
+# stages stand beside the release's, whose names they keep.
+load_shift_stage 6_final
+read_guides $results_dir/5_1_grt.guide
+set results_dir $build_dir/eco1
+set eco_dir $results_dir
+source $block_dir/route.tcl
+run_hook read
+
+# NETLIST OF THE RELEASE
+set dump [open $eco_dir/release_netlist.txt w]
+set db_block [ord::get_db_block]
+foreach bterm [$db_block getBTerms] {
+    set net [$bterm getNet]
+    puts $dump "B [$bterm getName] [expr {$net eq "NULL" ? "-" : [$net getName]}] [$bterm getIoType]"
+}
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    puts $dump "I [$inst getName] [$master getName] $x $y [$inst getPlacementStatus] [$master getWidth] [$master getHeight]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $dump "P [[$iterm getMTerm] getName] [$net getName] [$iterm getIoType]"
+    }
+}
+close $dump
+
+# PATCH
+set patch_options {}
+foreach pattern $eco_changed { lappend patch_options --changed $pattern }
+foreach {pattern donor} $eco_donors { lappend patch_options --donor $pattern=$donor }
+foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] $platform_dir/lef/fakeram_256x128.lef $block_lefs] {
+    lappend patch_options --lef $lef
+}
+exec $::env(PYTHON_EXE) $flow_dir/../scripts/eco_patch.py --database $eco_dir/release_netlist.txt \
+    --netlist $eco_dir/1_synth.v --top $block {*}$patch_options --prefix eco1 --density $eco_density \
+    --tcl $eco_dir/edits.tcl --summary $eco_dir/patch.txt --removed $eco_dir/removed.txt --added $eco_dir/added.txt \
+    > $eco_dir/patch.log 2>@1
+
+set standing {}
+foreach inst [$db_block getInsts] { dict set standing [$inst getName] 1 }
+global_route -start_incremental
+set eco_touched {}
+source $eco_dir/edits.tcl
+global_connect
+
+# FILL AROUND THE NEW CELLS
+set clearance [expr {round($eco_fill_clearance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set new_cells {}
+set bins {}
+foreach inst [$db_block getInsts] {
+    if {[dict exists $standing [$inst getName]]} continue
+    lappend new_cells $inst
+    lassign [$inst getLocation] x y
+    dict set bins "[expr {$x / $clearance}] [expr {$y / $clearance}]" 1
+}
+set cleared 0
+foreach inst [$db_block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            if {[dict exists $bins "[expr {$x / $clearance + $dx}] [expr {$y / $clearance + $dy}]"]} { set near 1 }
+        }
+    }
+    if {$near} {
+        odb::dbInst_destroy $inst
+        incr cleared
+    }
+}
+puts "eco: [llength $new_cells] new cells, $cleared fill cells cleared around them"
+
+# PLACEMENT
+# Standing cells are locked, so that legalization moves new cells alone
+set locked {}
+foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+report_design_area
+
+# ROUTING
+foreach name [lsort -unique $eco_touched] {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -verbose -congestion_report_file $eco_dir/5_1_grt.congestion.rpt
+save_stage 5_1_grt
+write_guides $results_dir/5_1_grt.guide
