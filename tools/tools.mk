@@ -60,3 +60,32 @@ define prove_equal
 	cd $(realpath $(BUILD))/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
 endef
 comma := ,
+
+# $(call prove_equal_eco,TOP,DIR,DATABASE,RTL_FILES): an ECO's routed database against its patched
+# RTL, in DIR beside the ECO's synthesis stages; partitions stay black boxes on both sides
+define prove_equal_eco
+	rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox fc_port \
+		--remove-port scan_out -o $(2)/equiv/in/ref.v $(4) > $(2)/equiv/ref.log 2>&1
+	EQUIV_STAGE=eco EQUIV_DB=$(3) $(call run_flow,$(1),$(TOOLS_DIR)/hooks/equiv_netlist.tcl,$(2)/equiv/netlist.log)
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['core_clk', 'fc_rx_clk', 'fc_tx_clk', 'scan_clk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: report.json" \
+		> $(2)/equiv/job.yaml
+	cp -r $(2)/stages $(2)/equiv/in/stages
+	cd $(realpath $(2))/equiv && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
+endef
