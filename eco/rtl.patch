@@ -109,7 +109,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
    input  logic [7:0]    pfc_enable,
  
    // PFC FRAMES TO SEND
-@@ -30,31 +31,64 @@
+@@ -30,31 +31,63 @@
    import fcoe_pkg::*;
  
    // PAUSE TIMERS
@@ -135,8 +135,8 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 -  for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
 -    logic load;
 -    logic timer_clk;
-+  // The end of a quantum adds the next one less the cycle that ends it. The step is registered,
-+  // so that the register and its clamp stay off the timers' adders.
++  // The end of a quantum adds the next one less the cycle that ends it. Timers take the
++  // registered step alone, so that every quantum has one length.
 +  always_ff @(posedge clk)
 +    step <= quantum - CYCLE;
  
@@ -147,26 +147,25 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +    logic        quantum_clk;
 +    logic [15:0] count;
 +    logic [10:0] remaining;
++    logic [10:0] following;     // time left after the next quantum end
 +    logic        quantum_end;
 +    logic [4:0]  low_sum;
 +    logic [4:0]  high_sum [2];
-+    logic        low_carry;
-+    logic        high_carry;
-+    logic [10:0] next_quantum;
++    logic [7:0]  following_low;
++    logic        carry;
 +
 +    assign load        = rx_valid && rx_class_enable[p];
 +    assign quantum_end = remaining <= CYCLE;
 +
-+    // Carry select: at the end of a quantum at most one cycle is left (bits 10:9 clear), so the
-+    // sum is the low byte's, with its carry or bit 8 stepping the integer part
-+    assign low_sum      = {1'b0, remaining[3:0]} + {1'b0, step[3:0]};
-+    assign high_sum[0]  = {1'b0, remaining[7:4]} + {1'b0, step[7:4]};
-+    assign high_sum[1]  = {1'b0, remaining[7:4]} + {1'b0, step[7:4]} + 5'd1;
-+    assign low_carry    = low_sum[4];
-+    assign high_carry   = low_carry ? high_sum[1][4] : high_sum[0][4];
-+    assign next_quantum = {step[10:8] + {2'd0, remaining[8] | high_carry},
-+                           low_carry ? high_sum[1][3:0] : high_sum[0][3:0],
-+                           low_sum[3:0]};
++    // The time left after an end is the time left at it plus the step, worked out a quantum
++    // ahead. At the end the time left is at most one cycle, and exactly one cycle (bit 8 set)
++    // only with a low byte of zero, so the low byte's carry and that cycle never meet. Carry select
++    // keeps the sum's chain to four bits.
++    assign low_sum       = {1'b0, following[3:0]} + {1'b0, step[3:0]};
++    assign high_sum[0]   = {1'b0, following[7:4]} + {1'b0, step[7:4]};
++    assign high_sum[1]   = {1'b0, following[7:4]} + {1'b0, step[7:4]} + 5'd1;
++    assign following_low = {low_sum[4] ? high_sum[1][3:0] : high_sum[0][3:0], low_sum[3:0]};
++    assign carry         = low_sum[4] ? high_sum[1][4] : high_sum[0][4];
  
 +    // The count's clock opens at the end of each quantum, and the time left runs on its own
 +    // gate while the count is not zero
@@ -188,18 +187,23 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
  
      always_ff @(posedge timer_clk) begin
        if (!rst_n)
-@@ -65,6 +99,16 @@
+@@ -65,6 +98,21 @@
          count <= count - 16'd1;
      end
  
-+    // No reset: a load sets it before the count leaves zero
++    // No reset: a load sets both before the count leaves zero. A load takes one quantum
++    // (step + 1 cycle), and the time left after its end is twice the step's low byte over the
++    // step's integer part, with bit 8 set where that byte is zero.
 +    always_ff @(posedge quantum_clk) begin
-+      if (load)
-+        remaining <= quantum;
-+      else if (quantum_end)
-+        remaining <= next_quantum;
-+      else
++      if (load) begin
++        remaining <= {step[10:8] + 3'd1, step[7:0]};
++        following <= {step[10:8] + {2'd0, step[7]} + {2'd0, step[7:0] == 8'd0}, step[6:0], 1'b0};
++      end else if (quantum_end) begin
++        remaining <= following;
++        following <= {step[10:8] + {2'd0, carry} + {2'd0, following[7:0] == 8'd0}, following_low};
++      end else begin
 +        remaining <= {remaining[10:8] - 3'd1, remaining[7:0]};
++      end
 +    end
 +
      assign timer[p] = count;

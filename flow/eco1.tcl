@@ -38,6 +38,9 @@ close $dump
 set patch_options {}
 foreach pattern $eco_changed { lappend patch_options --changed $pattern }
 foreach {pattern donor} $eco_donors { lappend patch_options --donor $pattern=$donor }
+foreach group {INVBUF_RVT_TT_nldm_220122 SIMPLE_RVT_TT_nldm_211120 AO_RVT_TT_nldm_211120 OA_RVT_TT_nldm_211120} {
+    lappend patch_options --liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group.lib.gz
+}
 foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] $platform_dir/lef/fakeram_256x128.lef $block_lefs] {
     lappend patch_options --lef $lef
 }
@@ -92,7 +95,50 @@ foreach inst [$db_block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# TIMING OF THE PATCH
+# New cells are sized and buffered on placement estimates, shift hold first as in the flow.
+# Standing cells and the nets among them are held, so that repair works on the patch alone.
+set new_names {}
+foreach inst $new_cells { lappend new_names [$inst getName] }
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach name $new_names {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} { error "eco: no cell $name in timing" }
+    unset_dont_touch $cell
+    unset_dont_touch [get_nets -of_objects $cell]
+}
+report_corner_slacks 5_1_grt_shift_found
+repair_timing -hold -hold_margin $hold_margin
+enter_functional_mode
+estimate_parasitics -placement
+report_corner_slacks 5_1_grt_found
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin
+report_corner_slacks 5_1_grt
+set locked {}
+foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 report_design_area
+
+# Nets of cells that repair added or resized are routed again too
+foreach inst [$db_block getInsts] {
+    if {[dict exists $standing [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend eco_touched [$net getName] }
+    }
+}
 
 # ROUTING
 foreach name [lsort -unique $eco_touched] {

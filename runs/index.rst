@@ -49,6 +49,8 @@ fabric pin gates       fcoe_adapter  global rt   +12.54   0         +5.50    579
 east staging held      fcoe_adapter  global rt   n/a      n/a       n/a      26,643    n/a    46,888     `r16_release.rst`
 release 1.1            fc_port       sign-off    +35.6    0         +9.0     0         0      37,461     `r16_release.rst`
 release 1.1            fcoe_adapter  sign-off    +35.89   0         +5.12    579       0      46,888     `r16_release.rst`
+ECO 1, 944 cells       fcoe_adapter  fill        -708.47  -20,285   -8.61    673       0      -          `r17_eco1.rst`
+ECO 1, 1,204 cells     fcoe_adapter  global rt.  +4.91    0         +3.65    818       -      -          `r17_eco1.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The

@@ -65,17 +65,25 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
 
 # ECO ON THE RELEASE'S ROUTED TOP
 # The patch is worked out from the release's database and the new netlist, placed with every
-# standing cell locked, and routed incrementally; fill, the final views and the GDS follow.
+# standing cell locked, repaired on placement estimates and routed incrementally; detailed
+# routing, fill, the final views and the GDS follow.
 ECO_FLOW := $(ROUTE_LIBRARY) flow/eco1.tcl flow/fcoe_adapter/eco1.tcl flow/fcoe_adapter/setup.tcl \
 	flow/fcoe_adapter/route.tcl scripts/eco_patch.py constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc
 
-$(ECO_DIR)/5_2_route.stamp: $(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_1_fill.odb FORCE
+$(ECO_DIR)/5_1_grt.stamp: $(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_1_fill.odb FORCE
 	$(call stamp,$@,$(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_final.def $(BUILD)/fcoe_adapter/5_1_grt.guide \
 		$(fcoe_adapter_MACRO_VIEWS) $(ECO_FLOW))
+$(ECO_DIR)/5_1_grt.odb: $(ECO_DIR)/5_1_grt.stamp
+	PYTHON_EXE=$(PYTHON_EXE) $(call run_flow,fcoe_adapter,flow/eco1.tcl,$(ECO_DIR)/5_1_grt.log) \
+		|| (rm -f $@; tail -20 $(ECO_DIR)/5_1_grt.log; false)
+	$(call check_unmatched,$(ECO_DIR)/5_1_grt.log) || (rm -f $@; false)
+
+$(ECO_DIR)/5_2_route.stamp: $(ECO_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/5_1_grt.def $(ECO_DIR)/5_1_grt.guide $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) \
+		flow/eco1_route.tcl flow/fcoe_adapter/route.tcl constraints/fcoe_adapter.func.sdc)
 $(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/5_2_route.stamp
-	PYTHON_EXE=$(PYTHON_EXE) $(call run_flow,fcoe_adapter,flow/eco1.tcl,$(ECO_DIR)/5_2_route.log) \
+	$(call run_flow,fcoe_adapter,flow/eco1_route.tcl,$(ECO_DIR)/5_2_route.log) \
 		|| (rm -f $@; tail -20 $(ECO_DIR)/5_2_route.log; false)
-	$(call check_unmatched,$(ECO_DIR)/5_2_route.log) || (rm -f $@; false)
 
 $(ECO_DIR)/6_1_fill.stamp: $(ECO_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$(ECO_DIR)/5_2_route.def $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) flow/eco1_fill.tcl \
@@ -93,3 +101,9 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_1_fill.odb flow/merge_gds.py $(fcoe_adapter
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_DIR)/5_2_route.odb
 eco-gds: $(ECO_DIR)/6_final.gds
+
+# EQUIVALENCE
+# The ECO'd top's final netlist against the patched RTL, scan outputs off and scan_en at 0
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/6_1_fill.odb
+	$(call prove_equal_eco,fcoe_adapter,$(ECO_DIR),$(ECO_DIR)/6_final.odb,$(ECO_RTL))

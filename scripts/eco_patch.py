@@ -71,6 +71,30 @@ def read_lef_directions(paths):
     return directions
 
 
+def read_liberty_functions(paths):
+    """Output functions of the kit's gates by kind, as Python expressions on input pin names."""
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = pin = None
+        with opener(path, 'rt') as liberty:
+            for line in liberty:
+                match = re.match(r'\s*cell\s*\(\s*"?([^)"\s]+)"?\s*\)', line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?([^)"\s]+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1).replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
+                    functions[(function_of(cell), pin)] = compile(text.strip(), cell, 'eval')
+    return functions
+
+
 class Design:
     def __init__(self):
         self.cells = {}          # name -> master
@@ -215,7 +239,19 @@ def read_netlist(path, top):
 
 # PATCH
 class Patch:
-    def __init__(self, old, new, directions, changed, donors, prefix):
+    def __init__(self, old, new, directions, changed, donors, prefix, functions=None, patterns=3072):
+        import random
+        self.functions = functions or {}
+        self.patterns = patterns
+        self.mask = (1 << patterns) - 1
+        self.random = random.Random(1)
+        self.leaf_values = {}
+        self.old_values = {}
+        self.new_values = {}
+        self.functional_matches = 0
+        self.new_support_memo = {}
+        self.old_support_memo = {}
+        self.inverted_matches = 0
         self.old = old
         self.new = new
         self.directions = directions
@@ -236,6 +272,8 @@ class Patch:
         self.old_by_key = {}
         self.canonical_cache = {}
         self.index_old_gates()
+        if self.functions:
+            self.index_signatures()
         self.new_cells = {}      # name -> master
         self.new_pins = defaultdict(dict)  # name -> {pin: net reference}
         self.new_nets = set()
@@ -286,6 +324,178 @@ class Patch:
                 key = self.key(function_of(master), pin, inputs)
                 self.old_by_key.setdefault(key, self.canonical(self.old.pins[cell][pin]))
 
+    # SIGNATURES
+    # Random values on the registers, ports and macro outputs, with three densities of ones,
+    # give every net a signature. A new gate whose signature an old net has takes that net (or
+    # an inverter of it for the complement); the equivalence proof of the final netlist stands
+    # behind each such match.
+    def leaf_value(self, key):
+        if key not in self.leaf_values:
+            value = 0
+            for bias in (0.5, 0.1, 0.9):
+                for _ in range(self.patterns // 3):
+                    value = (value << 1) | (self.random.random() < bias)
+            self.leaf_values[key] = value
+        return self.leaf_values[key]
+
+    def evaluate(self, design, cell, pin, inputs):
+        code = self.functions.get((function_of(design.cells[cell]), pin))
+        if code is None:
+            return None
+        return eval(code, {}, inputs) & self.mask
+
+    def old_signature(self, net):
+        if net in self.old_values:
+            return self.old_values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.old_values:
+                stack.pop()
+                continue
+            driver = self.old.driver.get(current)
+            if driver is None or driver[0] == 'PORT' or STATE.match(self.old.cells[driver[0]]) \
+                    or TIE.match(self.old.cells[driver[0]]):
+                self.old_values[current] = self.leaf_value(('old', self.canonical(current)))
+                stack.pop()
+                continue
+            cell, pin = driver
+            missing = [self.old.pins[cell][name] for name in self.input_pins(self.old, cell)
+                       if self.old.pins[cell].get(name) is not None and self.old.pins[cell][name] not in self.old_values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {name: self.old_values[self.old.pins[cell][name]] for name in self.input_pins(self.old, cell)
+                      if self.old.pins[cell].get(name) is not None}
+            value = self.evaluate(self.old, cell, pin, inputs)
+            self.old_values[current] = self.leaf_value(('opaque', current)) if value is None else value
+            stack.pop()
+        return self.old_values[net]
+
+    def index_signatures(self):
+        self.by_signature = {}
+        for net, driver in sorted(self.old.driver.items()):
+            if driver[0] == 'PORT':
+                continue
+            master = self.old.cells[driver[0]]
+            if STATE.match(master) or TIE.match(master) or BUFFER.match(master):
+                continue
+            value = self.old_signature(net)
+            if value in (0, self.mask):
+                continue
+            self.by_signature.setdefault(value, self.canonical(net))
+
+    # EXACT CHECK
+    # A match by signature stands only where both cones depend on at most MAX_SUPPORT leaves and
+    # agree on every assignment of them
+    MAX_SUPPORT = 20
+
+    def old_leaf(self, net):
+        driver = self.old.driver.get(net)
+        if driver is None or driver[0] == 'PORT' or STATE.match(self.old.cells[driver[0]]) \
+                or TIE.match(self.old.cells[driver[0]]):
+            return ('old', self.canonical(net))
+        return None
+
+    def new_leaf(self, net):
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] == 'PORT':
+            return ('old', self.canonical(self.old.ports[driver[1]][0])) if driver else ('undriven', net)
+        master = self.new.cells[driver[0]]
+        if STATE.match(master) or TIE.match(master):
+            reference = self.mapped.get(net)
+            if reference is None or reference[0] != 'old':
+                return ('new', net)
+            return ('old', self.canonical(reference[1]))
+        return None
+
+    def support(self, design, net, leaf_of, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = leaf_of(current)
+            if leaf is not None:
+                memo[current] = frozenset([leaf])
+                stack.pop()
+                continue
+            cell = design.driver[current][0]
+            inputs = [design.pins[cell][name] for name in self.input_pins(design, cell)]
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            union = set()
+            for item in inputs:
+                if memo[item] is None:
+                    union = None
+                    break
+                union |= memo[item]
+                if len(union) > self.MAX_SUPPORT:
+                    union = None
+                    break
+            memo[current] = None if union is None else frozenset(union)
+            stack.pop()
+        return memo[net]
+
+    def cone_value(self, design, net, leaf_of, leaf_values, memo):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = leaf_of(current)
+            if leaf is not None:
+                memo[current] = leaf_values[leaf]
+                stack.pop()
+                continue
+            cell, pin = design.driver[current]
+            names = self.input_pins(design, cell)
+            missing = [design.pins[cell][name] for name in names if design.pins[cell][name] not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            code = self.functions[(function_of(design.cells[cell]), pin)]
+            memo[current] = eval(code, {}, {name: memo[design.pins[cell][name]] for name in names})
+            stack.pop()
+        return memo[net]
+
+    def proven(self, new_net, old_net, inverted):
+        new_support = self.support(self.new, new_net, self.new_leaf, self.new_support_memo)
+        old_support = self.support(self.old, old_net, self.old_leaf, self.old_support_memo)
+        if new_support is None or old_support is None:
+            return False
+        leaves = sorted(new_support | old_support)
+        if len(leaves) > self.MAX_SUPPORT:
+            return False
+        size = 1 << len(leaves)
+        mask = (1 << size) - 1
+        values = {}
+        for index, leaf in enumerate(leaves):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            value = 0
+            period = 2 * block
+            chunk = pattern
+            filled = period
+            value = chunk
+            while filled < size:
+                value |= value << filled
+                filled *= 2
+            values[leaf] = value & mask
+        left = self.cone_value(self.new, new_net, self.new_leaf, values, {}) & mask
+        right = self.cone_value(self.old, old_net, self.old_leaf, values, {}) & mask
+        return left == (right ^ mask if inverted else right)
+
+    def reference_signature(self, reference):
+        kind, net = reference
+        if kind == 'old':
+            return self.old_signature(net)
+        return self.new_values.get(net, self.leaf_value(('new', net)))
+
     def fresh(self, kind):
         self.counter += 1
         return f'{self.prefix}_{kind}_{self.counter}'
@@ -330,12 +540,36 @@ class Patch:
                 key = None
                 if all(kind == 'old' for kind, _ in inputs):
                     key = self.key(function_of(master), pin, [net for _, net in inputs])
+                value = None
+                if self.functions:
+                    names = self.input_pins(self.new, cell)
+                    value = self.evaluate(self.new, cell, pin,
+                                          {name: self.reference_signature(reference) for name, reference in zip(names, inputs)})
                 if key is not None and key in self.old_by_key:
                     result = ('old', self.old_by_key[key])
+                elif value is not None and value not in (0, self.mask) and value in self.by_signature \
+                        and self.proven(net, self.by_signature[value], False):
+                    result = ('old', self.by_signature[value])
+                    self.functional_matches += 1
+                elif value is not None and value not in (0, self.mask) and (value ^ self.mask) in self.by_signature \
+                        and self.proven(net, self.by_signature[value ^ self.mask], True):
+                    result = self.inverter_of(('old', self.by_signature[value ^ self.mask]))
+                    self.inverted_matches += 1
                 else:
                     result = self.copy_gate(cell, pin, inputs)
+                if value is not None:
+                    self.new_values[result[1]] = value
         self.mapped[net] = result
         return result
+
+    def inverter_of(self, reference):
+        name = self.fresh('cell')
+        self.new_cells[name] = 'INVx1_ASAP7_75t_R'
+        self.new_pins[name]['A'] = reference
+        net = self.fresh('net')
+        self.new_nets.add(net)
+        self.new_pins[name]['Y'] = ('new', net)
+        return ('new', net)
 
     def copy_gate(self, cell, pin, inputs):
         name = self.fresh('cell')
@@ -623,6 +857,7 @@ def main():
     parser.add_argument('--netlist', required=True, help='netlist of the patched RTL')
     parser.add_argument('--top', required=True)
     parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--liberty', action='append', default=[], help='gate functions for matching by signature')
     parser.add_argument('--changed', action='append', required=True, help='registers whose inputs change')
     parser.add_argument('--donor', action='append', default=[], help='NEW_PATTERN=OLD_REGISTER')
     parser.add_argument('--prefix', default='eco1')
@@ -641,7 +876,8 @@ def main():
     new = read_netlist(args.netlist, args.top)
     new.index(directions)
     donors = [tuple(item.split('=', 1)) for item in args.donor]
-    patch = Patch(old, new, directions, args.changed, donors, args.prefix)
+    functions = read_liberty_functions(args.liberty)
+    patch = Patch(old, new, directions, args.changed, donors, args.prefix, functions)
     for pattern in args.changed:
         if not any(fnmatch.fnmatchcase(base, pattern) for base in patch.new_state):
             sys.exit(f'eco: {pattern} matches no register of the new netlist')
@@ -715,6 +951,8 @@ def main():
         summary.write(f'added registers {len(patch.added_registers)}\n')
         summary.write(f'removed registers {len(patch.removed_registers)} {" ".join(patch.removed_registers)}\n')
         summary.write(f'rewired pins {len(patch.rewired)}\n')
+        summary.write(f'gates matched by signature {patch.functional_matches}, by inverted signature '
+                      f'{patch.inverted_matches}\n')
         summary.write(f'cells added {len(patch.new_cells)}\n')
         summary.write(f'cells removed {len(patch.removed)}\n')
         for function in sorted(set(added) | set(removed)):

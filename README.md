@@ -31,9 +31,17 @@ last) all passed on the same build. `make handoff` then
 wrote the hand-off views of both levels, and `signoff run --release` gave
 SIGNOFF PASS on both levels at commit 0838298. The run is recorded in
 [runs/r16_release.rst](runs/r16_release.rst). The figures below come from it
-unless a row names another run. signoff/pending is empty. CI (`.ci/run`) passed
+unless a row names another run. signoff/pending was empty for release 1.1. CI (`.ci/run`) passed
 7 of 7 on commit fb6ebde from an empty build folder (847 s); the commits after
 it change documents and runs/signoff.csv only.
+
+**ECO 1 (received pause at the port's rate) is open.** Its specification,
+review (rows E1 to E8 of doc/design_review.rst) and RTL patch (eco/) landed,
+with the flow that applies it to release 1.1's routed top (`make eco-route`,
+flow/eco1*.tcl, scripts/eco_patch.py). No ECO'd layout has yet passed routing
+and timing together, so release 1.2 was not made and release 1.1 remains the
+signed-off design. The trials and their figures are in
+[runs/r17_eco1.rst](runs/r17_eco1.rst), and the misses stand in signoff/pending.
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit. Release 1.1 has
