@@ -646,10 +646,14 @@ is short at 100 and 200 Gb/s. PFC_ENABLE does not affect received PFC. At the
 reset value a pause of n quanta lasts exactly 2n cycles, the longer of the two
 lengths that release 1.1 gave, depending on the phase of its shared count.
 
-PAUSE_QUANTUM has its own clock gate, like the other top registers. The time
-left in each quantum shares its timer's clock gate, which is open while the
-count is not zero. The 99 registers that ECO 1 adds (11 for PAUSE_QUANTUM and
-11 for each timer) are scan flops on ``core_clk`` and stand in its chains.
+PAUSE_QUANTUM has its own clock gate, like the other top registers. Each
+timer's count keeps its clock gate, which opens at a load and at the end of
+each quantum. The time left in the current quantum and the time left after its
+end (worked out a quantum ahead, so that no adder stands between the end of a
+quantum and the next one) have a second gate per timer, open while the count is
+not zero. A registered copy of the quantum less one cycle serves all timers.
+The 199 registers that ECO 1 adds (11 for PAUSE_QUANTUM, 11 for the step and 22
+for each timer) are scan flops on ``core_clk`` and stand in its chains.
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
