@@ -636,9 +636,10 @@ one quantum a cycle.
 
 A load in the cycle where the timer would reach zero wins. A write of
 PAUSE_QUANTUM takes effect in one cycle between the request's last beat and
-the start of its response. A quantum that starts before that cycle keeps the
-old length, and later quanta take the new one, so the quantum in progress and
-a timer loaded at about the time of the write may run at the old length. A core
+the start of its response. Each timer works out its next quantum a quantum
+ahead, so the quantum in progress and the one after it may keep the old length,
+and later quanta take the new one. A timer loaded at about the time of the
+write may also run its first two quanta at the old length. A core
 reset clears every timer, so a pause in progress ends with it, and returns
 PAUSE_QUANTUM to 0x200. Software must write the port's setting again after each
 core reset. Until then received pauses are timed at 2.0 cycles a quantum, which

@@ -63,6 +63,11 @@ Open
 - No ECO'd top is routed clean with timing met, so its sign-off, the
   equivalence proof, the own checks on the ECO'd top and release 1.2 were not
   run. The sign-off configuration has no except list yet.
-- The patched testbench and unit tests were written but not run here on the
-  last RTL version, and mutants and coverage of the changed units were not run.
+- On the last RTL version the patched testbench (the eleven locked runs and
+  ``pause_rates``), the top's unit testbenches and the CDC_DEPTH regression
+  passed, and sign-off's lock, design, bench, mutants and coverage passed on the
+  ECO configuration (mutants 29 of 30, control 16 of 20, no survivor in
+  ``pfc`` or ``config_unit``; ``pfc`` fully covered). The unit checks of a
+  write accept an effect up to 9 cycles late, since the next quantum is worked
+  out a quantum ahead.
 - The overflow figure is above 579 in every trial.
