@@ -9,6 +9,7 @@ source $block_dir/eco1.tcl
 # stages stand beside the release's, whose names they keep.
 load_shift_stage 6_final
 read_guides $results_dir/5_1_grt.guide
+set release_dir $results_dir
 set results_dir $build_dir/eco1
 set eco_dir $results_dir
 source $block_dir/route.tcl
@@ -46,6 +47,8 @@ foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] $pl
 }
 exec $::env(PYTHON_EXE) $flow_dir/../scripts/eco_patch.py --database $eco_dir/release_netlist.txt \
     --netlist $eco_dir/1_synth.v --top $block {*}$patch_options --prefix eco1 --density $eco_density \
+    --crowded $release_dir/5_1_grt.congestion.rpt --crowded-density $eco_crowded_density \
+    --pin-density $eco_pin_density {*}[lmap box $eco_regions { string cat --region= [join $box ,] }] \
     --tcl $eco_dir/edits.tcl --summary $eco_dir/patch.txt --removed $eco_dir/removed.txt --added $eco_dir/added.txt \
     > $eco_dir/patch.log 2>@1
 
@@ -118,6 +121,26 @@ report_corner_slacks 5_1_grt_found
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold that repair left under the margin (RSZ-0064): a scan input that a new flop now drives,
+# on a standing flop, kept 3.4 ps at the fast corner. A buffer goes ahead of each such pin
+# whose net the patch made.
+set patch_nets {}
+foreach name $new_names {
+    # Repair may have removed a new buffer
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} continue
+    foreach net [get_nets -quiet -of_objects $cell] { dict set patch_nets [get_full_name $net] 1 }
+}
+set hold_buffered 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![dict exists $patch_nets [get_full_name $net]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold_net
+    incr hold_buffered
+}
+puts "eco: $hold_buffered hold buffers ahead of pins under the margin"
 report_corner_slacks 5_1_grt
 set locked {}
 foreach inst [$db_block getInsts] {
@@ -147,6 +170,6 @@ foreach name [lsort -unique $eco_touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -verbose -congestion_report_file $eco_dir/5_1_grt.congestion.rpt
+global_route -end_incremental -congestion_iterations $eco_congestion_iterations -verbose -congestion_report_file $eco_dir/5_1_grt.congestion.rpt
 save_stage 5_1_grt
 write_guides $results_dir/5_1_grt.guide

@@ -6,7 +6,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
 ECO_COPIED := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tests/units/*.sv tests/units/*.sh tests/units/models/*.sv)
 
-.PHONY: eco-source eco-bench eco-units eco-regress-depth
+.PHONY: eco-source eco-bench eco-units eco-control eco-regress-depth
 
 $(ECO_DIR)/source.stamp: FORCE
 	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPIED))
@@ -46,8 +46,16 @@ eco-bench: $(ECO_DIR)/bench/rtl/sim
 	exit $$failed
 
 # UNIT TESTBENCHES OF THE TOP ON THE PATCHED RTL
+# eco-control runs the control units' bench alone, which holds the quantum counter's cases
 eco-units: $(ECO_SRC)/applied.stamp
 	BUILD_DIR=$(abspath $(ECO_DIR))/units bash $(ECO_SRC)/tests/units/run_top.sh
+
+eco-control: $(ECO_SRC)/applied.stamp
+	mkdir -p $(ECO_DIR)/units
+	UNITS=control BUILD_DIR=$(abspath $(ECO_DIR))/units bash $(ECO_SRC)/tests/units/run_top.sh > $(ECO_DIR)/units/control.out \
+		|| { cat $(ECO_DIR)/units/control.out; false; }
+	cat $(ECO_DIR)/units/control.out
+	grep -qx 'units: 1 passed, 0 failed' $(ECO_DIR)/units/control.out
 
 # CROSSING FIFO DEPTHS ON THE PATCHED RTL
 eco-regress-depth: $(ECO_SRC)/applied.stamp
@@ -72,6 +80,7 @@ ECO_FLOW := $(ROUTE_LIBRARY) flow/eco1.tcl flow/fcoe_adapter/eco1.tcl flow/fcoe_
 
 $(ECO_DIR)/5_1_grt.stamp: $(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_1_fill.odb FORCE
 	$(call stamp,$@,$(ECO_DIR)/1_synth.v $(BUILD)/fcoe_adapter/6_final.def $(BUILD)/fcoe_adapter/5_1_grt.guide \
+		$(BUILD)/fcoe_adapter/5_1_grt.congestion.rpt \
 		$(fcoe_adapter_MACRO_VIEWS) $(ECO_FLOW))
 $(ECO_DIR)/5_1_grt.odb: $(ECO_DIR)/5_1_grt.stamp
 	PYTHON_EXE=$(PYTHON_EXE) $(call run_flow,fcoe_adapter,flow/eco1.tcl,$(ECO_DIR)/5_1_grt.log) \
@@ -98,6 +107,13 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_1_fill.odb flow/merge_gds.py $(fcoe_adapter
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/6_final.def $@ $(PLATFORM_DIR) $(fcoe_adapter_GDS_MACROS) \
 		> $(ECO_DIR)/6_final_gds.log 2>&1 || (rm -f $@; tail -20 $(ECO_DIR)/6_final_gds.log; false)
 
+# The [frozen] except list of the ECO's sign-off configuration, written from the patch's lists
+# of removed and added cells; the configuration is committed with the list
+.PHONY: eco-except
+eco-except: $(ECO_DIR)/5_1_grt.odb
+	$(PYTHON_EXE) scripts/eco_frozen.py --removed $(ECO_DIR)/removed.txt --added $(ECO_DIR)/added.txt \
+		--config signoff/fcoe_adapter_eco1.toml
+
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_DIR)/5_2_route.odb
 eco-gds: $(ECO_DIR)/6_final.gds
@@ -107,3 +123,25 @@ eco-gds: $(ECO_DIR)/6_final.gds
 .PHONY: eco-equiv
 eco-equiv: $(ECO_DIR)/6_1_fill.odb
 	$(call prove_equal_eco,fcoe_adapter,$(ECO_DIR),$(ECO_DIR)/6_final.odb,$(ECO_RTL))
+
+# OWN CHECKS ON THE ECO'D TOP
+# The release's own checks, on a folder whose top is the ECO's layout and whose partition is
+# the release's: flat timing in both modes at both corners, the clock check, hold-buffer area,
+# SLVT share, scan shift through every chain, the floorplan checks, and reset X on the patched
+# RTL. No rule builds files in that folder: its two entries are links.
+ECO_VIEW := $(ECO_DIR)/view
+ECO_CHECKS := flat-timing clock-check-fcoe_adapter hold-buffers-fcoe_adapter slvt-share-fcoe_adapter
+
+.PHONY: eco-checks eco-view
+eco-view: $(ECO_DIR)/6_1_fill.odb
+	mkdir -p $(ECO_VIEW)
+	ln -sfn $(abspath $(ECO_DIR)) $(ECO_VIEW)/fcoe_adapter
+	ln -sfn $(abspath $(BUILD)/fc_port) $(ECO_VIEW)/fc_port
+
+eco-checks: eco-view
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(ECO_VIEW) TIMING_BUILD=$(ECO_DIR)/timing STAGE=6_final
+	$(MAKE) --no-print-directory scan-shift-fcoe_adapter SCAN_BUILD=$(ECO_DIR)/scan_shift \
+		SCAN_NETLIST_fcoe_adapter=$(ECO_DIR)/6_final.v SCAN_NETLIST_fc_port=$(BUILD)/fc_port/6_final.v
+	BLOCK=fcoe_adapter CHECK_STAGE=6_final BUILD_DIR=$(ECO_VIEW) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(ECO_DIR)/reset_x RESET_X_RTL="$(ECO_RTL)"

@@ -782,22 +782,47 @@ class Patch:
                     position[cell] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         return position
 
-    def spread(self, position, units, bin_um, density):
+    def spread(self, position, units, bin_um, density, crowded=None, crowded_density=None, pin_density=None,
+               regions=None):
         """New cells go to the nearest square of the grid whose cells, old and new, stay under the
-        density: packed at their wished places, they left the router more violations than it
-        could mend around the timers."""
+        density, and whose pins stay under PIN_DENSITY a square um: packed at their wished places,
+        they left the router more violations than it could mend around the timers. A square under
+        a macro or partition takes nothing, and a square with one of the CROWDED boxes (those that
+        the release's global routing left over capacity) takes new cells only up to
+        CROWDED_DENSITY. Given REGIONS (boxes in um), new cells go only to squares inside one."""
         size = bin_um * units
         used = defaultdict(float)
+        pins = defaultdict(int)
+        pin_capacity = bin_um * bin_um * pin_density if pin_density else float('inf')
+        blocked = set()
         gone = set(self.removed)
         for cell, (x, y) in self.old.place.items():
             if cell in gone:
                 continue
             width, height = self.old.size[cell]
+            if width * height > MACRO_AREA_UM2 * units * units:
+                for i in range(int(x // size), int((x + width) // size) + 1):
+                    for j in range(int(y // size), int((y + height) // size) + 1):
+                        blocked.add((i, j))
+                continue
             used[(int(x // size), int(y // size))] += width * height / units / units
+            pins[(int(x // size), int(y // size))] += len(self.old.pins[cell])
         xs = [x for x, _ in self.old.place.values()]
         ys = [y for _, y in self.old.place.values()]
         limit = (int(max(xs) // size), int(max(ys) // size))
-        capacity = bin_um * bin_um * density
+        capacity = defaultdict(lambda: bin_um * bin_um * density)
+        for x0, y0, x1, y1 in crowded or []:
+            for i in range(int(x0 * units // size), int(x1 * units // size) + 1):
+                for j in range(int(y0 * units // size), int(y1 * units // size) + 1):
+                    capacity[(i, j)] = bin_um * bin_um * crowded_density
+        for b in blocked:
+            capacity[b] = 0.0
+
+        def inside(b):
+            if not regions:
+                return True
+            x0, y0, x1, y1 = b[0] * size / units, b[1] * size / units, (b[0] + 1) * size / units, (b[1] + 1) * size / units
+            return any(r[0] <= x0 and x1 <= r[2] and r[1] <= y0 and y1 <= r[3] for r in regions)
         placed = {}
         order = sorted(self.new_cells, key=lambda cell: (cell not in self.added_registers, cell))
         for cell in order:
@@ -806,13 +831,14 @@ class Patch:
                 continue
             width, height = SIZES[self.new_cells[cell]]
             area = width * height
+            count = len(self.new_pins[cell])
             home = (int(wish[0] // size), int(wish[1] // size))
             found = None
             for radius in range(0, 40):
                 ring = [(home[0] + dx, home[1] + dy) for dx in range(-radius, radius + 1)
                         for dy in range(-radius, radius + 1) if max(abs(dx), abs(dy)) == radius]
-                ring = [b for b in ring if 0 <= b[0] <= limit[0] and 0 <= b[1] <= limit[1]
-                        and used[b] + area <= capacity]
+                ring = [b for b in ring if 0 <= b[0] <= limit[0] and 0 <= b[1] <= limit[1] and inside(b)
+                        and used[b] + area <= capacity[b] and pins[b] + count <= pin_capacity]
                 if ring:
                     found = min(ring, key=lambda b: (abs((b[0] + 0.5) * size - wish[0]) +
                                                      abs((b[1] + 0.5) * size - wish[1]), b))
@@ -820,6 +846,7 @@ class Patch:
             if found is None:
                 sys.exit(f'eco: no room for {cell}')
             used[found] += area
+            pins[found] += count
             placed[cell] = ((found[0] + 0.5) * size, (found[1] + 0.5) * size)
         return placed
 
@@ -851,6 +878,23 @@ class Patch:
         return best
 
 
+# A cell above this area (um2) is a macro or partition: no new cell goes over it
+MACRO_AREA_UM2 = 50.0
+
+
+def read_crowded(path):
+    """Boxes (um) of the gcells that a global-routing congestion report lists."""
+    boxes = []
+    with open(path) as report:
+        for line in report:
+            match = re.match(r'\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)', line)
+            if match:
+                boxes.append(tuple(float(v) for v in match.groups()))
+    if not boxes:
+        sys.exit(f'eco: no boxes in {path}')
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--database', required=True, help='dump of the routed database')
@@ -864,6 +908,10 @@ def main():
     parser.add_argument('--units', type=int, default=1000, help='database units per um')
     parser.add_argument('--bin-um', type=float, default=3.24)
     parser.add_argument('--density', type=float, default=0.7)
+    parser.add_argument('--region', action='append', default=[], help='x0,y0,x1,y1 in um: new cells go only here')
+    parser.add_argument('--pin-density', type=float, help='pins a square um, old and new, at most')
+    parser.add_argument('--crowded', help="the release's global-routing congestion report")
+    parser.add_argument('--crowded-density', type=float, default=0.5)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--summary', required=True)
     parser.add_argument('--removed', required=True)
@@ -884,7 +932,11 @@ def main():
     patch.build()
     patch.stitch()
     patch.sweep()
-    position = patch.spread(patch.locations(), args.units, args.bin_um, args.density)
+    crowded = read_crowded(args.crowded) if args.crowded else []
+    regions = [tuple(float(v) for v in box.split(',')) for box in args.region]
+    position = patch.spread(patch.locations(), args.units, args.bin_um, args.density, crowded,
+                            args.crowded_density, args.pin_density, regions)
+
 
     # EDITS
     # Every net whose pins change loses its wires, so that the router routes it again

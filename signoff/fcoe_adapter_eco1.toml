@@ -68,5 +68,7 @@ reason = "the occupancy counts are clocked 60 ps after the ordinary registers by
 [frozen]
 start = "$build/fcoe_adapter/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except: begin (written by scripts/eco_frozen.py from the patch's lists)
 except = []
-reason = "the replaced gates and the new flops are listed once an ECO'd layout passes routing and timing (run record r17)"
+# except: end
+reason = "placement: the patch sweeps the gates whose only loads were the changed registers' old cones, and removes the quantum toggle of release 1.1; clock_tree: PAUSE_QUANTUM, the step and each timer's time left and next quantum are new registers on core_clk, with a new clock gate for each timer and one for PAUSE_QUANTUM, as the patched RTL has them"

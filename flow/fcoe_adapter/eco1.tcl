@@ -32,7 +32,25 @@ set eco_donors {
 }
 
 # PLACEMENT
-# New cells are spread over squares of 3.24 um up to this share of their area, old cells counted
-set eco_density 0.9
+# New cells go to the two channels between SRAM pairs above the timers and the configuration
+# unit (x 191.3 to 203.3 and 237.7 to 249.7 um), from y 202 um, kept 1.5 um off the SRAMs'
+# pins. The release left them nearly empty: 1 to 30 % of their rows hold cells, and its wires
+# fill 2 to 19 % of their tracks, against 40 to 50 % in the band below. Placed in the band
+# itself (run r17), the patch overfilled its tracks there: at a density of 0.9, and still at
+# 0.65 and with pins held to the band's median, detailed routing stalled at 7,000 to 20,000
+# violations on 12 x 8 um beside port 2's pins.
+set eco_regions {
+    {192.8 202.0 201.8 262.0}
+    {239.2 202.0 248.2 262.0}
+}
+# Within them, new cells are spread over squares of 3.24 um up to this share of their area,
+# old cells counted, and up to this many pins a square um (the band's median is 11.7)
+set eco_density 0.6
+set eco_pin_density 12
+# Squares with a gcell that the release's global routing left over capacity take new cells
+# only to this share
+set eco_crowded_density 0.45
 # Fill cells this close to a new cell give way to it, in um
 set eco_fill_clearance 3.0
+# Rounds of the incremental global route against overflow, as many as the release's own
+set eco_congestion_iterations 50

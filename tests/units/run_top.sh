@@ -1,5 +1,6 @@
 #!/bin/bash
 # Builds and runs the unit testbenches of the top's fabric side; the last line gives the totals.
+# UNITS="control egress" runs only the benches named.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/units}
@@ -12,6 +13,9 @@ run_unit() {
   local top=$2
   shift 2
   local dir=$build/$name
+  if [ -n "${UNITS:-}" ] && [[ " $UNITS " != *" $name "* ]]; then
+    return
+  fi
   rm -rf "$dir" "$build/$name.log"
   if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        -j 4 --Mdir "$dir" --top-module "$top" -o sim "$@" >"$build/$name.build.log" 2>&1 \
