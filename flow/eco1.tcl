@@ -59,32 +59,35 @@ set eco_touched {}
 source $eco_dir/edits.tcl
 global_connect
 
-# FILL AROUND THE NEW CELLS
-set clearance [expr {round($eco_fill_clearance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set new_cells {}
-set bins {}
-foreach inst [$db_block getInsts] {
-    if {[dict exists $standing [$inst getName]]} continue
-    lappend new_cells $inst
-    lassign [$inst getLocation] x y
-    dict set bins "[expr {$x / $clearance}] [expr {$y / $clearance}]" 1
+# Every net that the patch touched and that has loads keeps a driver
+set undriven {}
+foreach name [lsort -unique $eco_touched] {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    if {$loads > 0 && $drivers != 1} { lappend undriven "$name ($drivers drivers)" }
 }
+if {[llength $undriven] > 0} { error "eco: nets without one driver: [join $undriven {, }]" }
+
+# FILL
+# All fill gives way, so that repair's buffers find room beside the paths that they mend: with
+# fill cleared only around the new cells, legalization moved 939 of them up to 73 um. The fill
+# stage fills the gaps again.
+set new_cells {}
 set cleared 0
 foreach inst [$db_block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            if {[dict exists $bins "[expr {$x / $clearance + $dx}] [expr {$y / $clearance + $dy}]"]} { set near 1 }
-        }
-    }
-    if {$near} {
-        odb::dbInst_destroy $inst
-        incr cleared
-    }
+    if {![dict exists $standing [$inst getName]]} { lappend new_cells $inst }
+    if {[string match FILLER* [[$inst getMaster] getName]]} { incr cleared }
 }
-puts "eco: [llength $new_cells] new cells, $cleared fill cells cleared around them"
+remove_fillers
+puts "eco: [llength $new_cells] new cells, $cleared fill cells removed"
 
 # PLACEMENT
 # Standing cells are locked, so that legalization moves new cells alone
@@ -141,7 +144,6 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
     incr hold_buffered
 }
 puts "eco: $hold_buffered hold buffers ahead of pins under the margin"
-report_corner_slacks 5_1_grt
 set locked {}
 foreach inst [$db_block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing [$inst getName]]} {
@@ -153,6 +155,10 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_design_area
+
+# Slack on the legal places
+estimate_parasitics -placement
+report_corner_slacks 5_1_grt
 
 # Nets of cells that repair added or resized are routed again too
 foreach inst [$db_block getInsts] {
@@ -171,5 +177,9 @@ foreach name [lsort -unique $eco_touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_iterations $eco_congestion_iterations -verbose -congestion_report_file $eco_dir/5_1_grt.congestion.rpt
+
+# The holds come off, supplies included, before the stage is saved
+foreach net [$db_block getNets] { $net setDoNotTouch 0 }
+foreach inst [$db_block getInsts] { $inst setDoNotTouch 0 }
 save_stage 5_1_grt
 write_guides $results_dir/5_1_grt.guide

@@ -6,12 +6,12 @@ source $block_dir/setup.tcl
 # DESIGN
 # The ECO's stages stand beside the release's, whose names they keep
 set results_dir $build_dir/eco1
-load_shift_stage 5_2_route
+load_shift_stage 5_3_repair
 source $block_dir/route.tcl
 run_hook read
 
 # FILLERS
-# New fill takes the gaps around the patch under names of its own
+# New fill takes every gap, under names of its own: the ECO stage removed the release's
 filler_placement -prefix ECO1_FILLER_ $filler_cells
 global_connect
 check_placement -verbose

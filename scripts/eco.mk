@@ -94,8 +94,17 @@ $(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/5_2_route.stamp
 	$(call run_flow,fcoe_adapter,flow/eco1_route.tcl,$(ECO_DIR)/5_2_route.log) \
 		|| (rm -f $@; tail -20 $(ECO_DIR)/5_2_route.log; false)
 
-$(ECO_DIR)/6_1_fill.stamp: $(ECO_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/5_2_route.def $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) flow/eco1_fill.tcl \
+$(ECO_DIR)/5_3_repair.stamp: $(ECO_DIR)/5_2_route.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/5_2_route.def $(ECO_DIR)/release_netlist.txt $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) \
+		flow/eco1_repair.tcl flow/extract.tcl flow/fcoe_adapter/setup.tcl flow/fcoe_adapter/route.tcl \
+		constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc)
+$(ECO_DIR)/5_3_repair.odb: $(ECO_DIR)/5_3_repair.stamp
+	$(call run_flow,fcoe_adapter,flow/eco1_repair.tcl,$(ECO_DIR)/5_3_repair.log) \
+		|| (rm -f $@; tail -20 $(ECO_DIR)/5_3_repair.log; false)
+	$(call check_unmatched,$(ECO_DIR)/5_3_repair.log) || (rm -f $@; false)
+
+$(ECO_DIR)/6_1_fill.stamp: $(ECO_DIR)/5_3_repair.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/5_3_repair.def $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) flow/eco1_fill.tcl \
 		flow/fcoe_adapter/setup.tcl flow/fcoe_adapter/route.tcl tools/hooks/fill.tcl \
 		constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc)
 $(ECO_DIR)/6_1_fill.odb: $(ECO_DIR)/6_1_fill.stamp
@@ -114,8 +123,9 @@ eco-except: $(ECO_DIR)/5_1_grt.odb
 	$(PYTHON_EXE) scripts/eco_frozen.py --removed $(ECO_DIR)/removed.txt --added $(ECO_DIR)/added.txt \
 		--config signoff/fcoe_adapter_eco1.toml
 
-.PHONY: eco-route eco-gds
+.PHONY: eco-route eco-repair eco-gds
 eco-route: $(ECO_DIR)/5_2_route.odb
+eco-repair: $(ECO_DIR)/5_3_repair.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 
 # EQUIVALENCE
@@ -145,3 +155,15 @@ eco-checks: eco-view
 	BLOCK=fcoe_adapter CHECK_STAGE=6_final BUILD_DIR=$(ECO_VIEW) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(ECO_DIR)/reset_x RESET_X_RTL="$(ECO_RTL)"
+
+# HAND-OFF OF RELEASE 1.2
+# The partition's views as signed off and the ECO'd top's under the top's name, written by the
+# release's hand-off rules on the view folder and a folder of links to the two sign-off runs
+ECO_SIGNOFF_VIEW := $(ECO_DIR)/signoff_view
+.PHONY: handoff
+handoff: eco-view
+	mkdir -p $(ECO_SIGNOFF_VIEW)
+	ln -sfn $(abspath $(SIGNOFF_OUT)/fc_port) $(ECO_SIGNOFF_VIEW)/fc_port
+	ln -sfn $(abspath $(SIGNOFF_OUT)/fcoe_adapter_eco1) $(ECO_SIGNOFF_VIEW)/fcoe_adapter
+	$(MAKE) --no-print-directory handoff-levels BUILD=$(ECO_VIEW) SIGNOFF_OUT=$(ECO_SIGNOFF_VIEW) \
+		HANDOFF_OUT=$(abspath $(BUILD))/handoff

@@ -705,6 +705,18 @@ class Patch:
                 loads[self.old.ports[pin][0]].discard((cell, pin))
             else:
                 loads[self.old.pins[cell][pin]].discard((cell, pin))
+        # What the patch connects to a standing net keeps that net's driver: the new cells'
+        # inputs, rewired pins and bridged scan links
+        for cell, pins in self.new_pins.items():
+            for pin, (kind, net) in pins.items():
+                if kind == 'old' and self.directions[self.new_cells[cell]].get(pin) == 'INPUT':
+                    loads[net].add(('NEW', cell, pin))
+        for cell, pin, (kind, net) in self.rewired:
+            if kind == 'old':
+                loads[net].add(('REWIRED', cell, pin))
+        for (cell, pin), (kind, net) in self.scan_edits:
+            if kind == 'old':
+                loads[net].add(('SCAN', cell, pin))
         removed = set()
         for base in self.removed_registers:
             removed.add(self.old_state[base])
@@ -855,12 +867,14 @@ class Patch:
         kind, net = reference
         if kind != 'old' or at is None:
             return net
+        # A buffer that the sweep removed drives nothing any more
+        gone = set(getattr(self, 'removed', []))
         members = [net]
         frontier = [net]
         while frontier:
             current = frontier.pop()
             for cell, pin in self.old.loads.get(current, []):
-                if cell != 'PORT' and BUFFER.match(self.old.cells[cell]) and pin == 'A':
+                if cell != 'PORT' and cell not in gone and BUFFER.match(self.old.cells[cell]) and pin == 'A':
                     out = self.old.pins[cell].get('Y')
                     if out is not None and out not in members:
                         members.append(out)

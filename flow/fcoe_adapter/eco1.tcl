@@ -50,7 +50,5 @@ set eco_pin_density 12
 # Squares with a gcell that the release's global routing left over capacity take new cells
 # only to this share
 set eco_crowded_density 0.45
-# Fill cells this close to a new cell give way to it, in um
-set eco_fill_clearance 3.0
 # Rounds of the incremental global route against overflow, as many as the release's own
 set eco_congestion_iterations 50
