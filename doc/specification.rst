@@ -653,7 +653,7 @@ each quantum. The time left in the current quantum and the time left after its
 end (worked out a quantum ahead, so that no adder stands between the end of a
 quantum and the next one) have a second gate per timer, open while the count is
 not zero. A registered copy of the quantum less one cycle serves all timers.
-The 199 registers that ECO 1 adds (11 for PAUSE_QUANTUM, 11 for the step and 22
+The 198 registers that ECO 1 adds (11 for PAUSE_QUANTUM, 11 for the step and 22
 for each timer) are scan flops on ``core_clk`` and stand in its chains.
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat

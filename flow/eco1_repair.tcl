@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/checks.tcl
 source $block_dir/setup.tcl
+source $block_dir/eco1_repair.tcl
 
 # DESIGN
 # The ECO's routed top, timed on its own extraction, first in shift mode, then functionally
@@ -35,6 +36,8 @@ foreach inst [$db_block getInsts] {
     lappend patch_cells [$inst getName]
 }
 puts "eco repair: [llength $patch_cells] cells of the patch"
+set patch_set {}
+foreach name $patch_cells { dict set patch_set $name 1 }
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach name $patch_cells {
@@ -54,26 +57,35 @@ proc cell_masters {} {
     return $masters
 }
 
-# Hold that repair leaves under the margin gets a buffer ahead of the register's pin. Repair
+# Hold that repair leaves under the ECO's floor gets a buffer ahead of the register's pin. Repair
 # works on the patch's nets alone, but the new cells also load standing clock leaves, which
 # moves standing registers' clock arrival: on a trial of this stage a standing scan link
 # (u_fabric_rx.desc_entry[29] in shift mode) kept 1.2 ps of hold. Such a net is released
 # for its buffer; the register and its driver stay.
 proc buffer_hold_pins {} {
     set count 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-                      -slack_max $::hold_margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $::eco_hold_floor] {
         set pin [get_property $path endpoint]
         # The block's own output ports keep their drivers
         if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
+        set inst [get_cells -of_objects $pin]
         unset_dont_touch $net
+        unset_dont_touch $inst
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold_net
+        if {![dict exists $::patch_set [get_full_name $inst]]} { set_dont_touch $inst }
         incr count
     }
     puts "eco repair: $count hold buffers ahead of pins under the margin"
 }
+
+# MARGINS
+# The ECO's own (flow/fcoe_adapter/eco1_repair.tcl): with the release's 5 ps the configuration unit's
+# read path kept +2.69 ps after its nets were routed again, under the +8.65 ps of release 1.0
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
 
 # REPAIR
 # Shift hold first, then functional setup and hold. Cells keep their places; new and resized
@@ -136,9 +148,7 @@ check_supplies
 save_stage 5_3_repair
 
 # TIMING ON EXTRACTED WIRES
+# In the functional mode, which the repair left set; the fill stage times both modes
 extract_stage 5_3_repair
-report_corner_slacks 5_3_repair_shift
-enter_functional_mode
-read_spef $results_dir/5_3_repair.spef
 report_stage_timing 5_3_repair
 report_corner_slacks 5_3_repair

@@ -96,7 +96,7 @@ $(ECO_DIR)/5_2_route.odb: $(ECO_DIR)/5_2_route.stamp
 
 $(ECO_DIR)/5_3_repair.stamp: $(ECO_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$(ECO_DIR)/5_2_route.def $(ECO_DIR)/release_netlist.txt $(fcoe_adapter_MACRO_VIEWS) $(ROUTE_LIBRARY) \
-		flow/eco1_repair.tcl flow/extract.tcl flow/fcoe_adapter/setup.tcl flow/fcoe_adapter/route.tcl \
+		flow/eco1_repair.tcl flow/fcoe_adapter/eco1_repair.tcl flow/extract.tcl flow/fcoe_adapter/setup.tcl flow/fcoe_adapter/route.tcl \
 		constraints/fcoe_adapter.func.sdc constraints/fcoe_adapter.shift.sdc)
 $(ECO_DIR)/5_3_repair.odb: $(ECO_DIR)/5_3_repair.stamp
 	$(call run_flow,fcoe_adapter,flow/eco1_repair.tcl,$(ECO_DIR)/5_3_repair.log) \

@@ -194,7 +194,6 @@ except = [
     "_069152_",
     "_069153_",
     "_069154_",
-    "_069155_",
     "_069156_",
     "_069157_",
     "_069158_",
@@ -218,17 +217,14 @@ except = [
     "_069176_",
     "_069177_",
     "_069178_",
-    "_080772_",
     "_080773_",
     "_080774_",
     "_081614_",
-    "hold54860",
     "hold61704",
     "load_slew43020",
     "load_slew43021",
     "load_slew43022",
     "load_slew43023",
-    "load_slew43025",
     "load_slew43027",
     "rebuffer17126",
     "rebuffer17138",
@@ -267,7 +263,6 @@ except = [
     "rebuffer49603",
     "rebuffer5191",
     "rebuffer5192",
-    "rebuffer5194",
     "rebuffer5196",
     "rebuffer5226",
     "rebuffer5228",
