@@ -53,7 +53,7 @@ exec $::env(PYTHON_EXE) $flow_dir/../scripts/eco_patch.py --database $eco_dir/re
     > $eco_dir/patch.log 2>@1
 
 set standing {}
-foreach inst [$db_block getInsts] { dict set standing [$inst getName] 1 }
+foreach inst [$db_block getInsts] { dict set standing [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
 global_route -start_incremental
 set eco_touched {}
 source $eco_dir/edits.tcl
@@ -144,6 +144,22 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
     incr hold_buffered
 }
 puts "eco: $hold_buffered hold buffers ahead of pins under the margin"
+
+# Repair moved six standing cells by up to 0.2 um (run r18), which [frozen] placement forbids:
+# every standing cell goes back to its place, and legalization moves the new cells alone
+set restored 0
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $standing $name]} continue
+    lassign [dict get $standing $name] x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
+puts "eco: $restored standing cells put back in their places"
 set locked {}
 foreach inst [$db_block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $standing [$inst getName]]} {

@@ -15,11 +15,11 @@ END = '# except: end'
 
 def group_pattern(name):
     """A register's group as a glob, its indices and the mapper's suffix left open; a clock gate
-    by its own name, each bracket matched by '?'."""
+    by its own name, each bracket as '*' (sign-off's patterns take '*' alone)."""
     base = name.split('$')[0].replace('\\', '')
     if re.search(r'\[\d+\]$', base):
         return re.sub(r'\[\d+\]', '*', base[:base.rindex('[')]) + '*'
-    return re.sub(r'[\[\]]', '?', base)
+    return re.sub(r'[\[\]]', '*', base)
 
 
 def main():

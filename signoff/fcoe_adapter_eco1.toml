@@ -71,18 +71,18 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except: begin (written by scripts/eco_frozen.py from the patch's lists)
 except = [
     # clock_tree: the registers and clock gates that the patch adds
-    "u_config.g_top_gate?7?.u_gate.u_icg",
+    "u_config.g_top_gate*7*.u_gate.u_icg",
     "u_config.pause_quantum*",
     "u_pfc.g_timer*.following*",
     "u_pfc.g_timer*.remaining*",
-    "u_pfc.g_timer?0?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?1?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?2?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?3?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?4?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?5?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?6?.u_quantum_gate.u_icg",
-    "u_pfc.g_timer?7?.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*0*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*1*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*2*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*3*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*4*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*5*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*6*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*7*.u_quantum_gate.u_icg",
     "u_pfc.step*",
     # placement: the swept gates and the removed quantum toggle
     "_057527_",
@@ -282,3 +282,28 @@ except = [
 ]
 # except: end
 reason = "placement: the patch sweeps the gates whose only loads were the changed registers' old cones, and removes the quantum toggle of release 1.1; clock_tree: PAUSE_QUANTUM, the step and each timer's time left and next quantum are new registers on core_clk, with a new clock gate for each timer and one for PAUSE_QUANTUM, as the patched RTL has them"
+
+# ECO GOALS
+# Bounds from the planned patch: 1,204 new cells (198 scan flops, 9 clock gates, 997 gates)
+# and 194 swept, from build/eco1/patch.txt. Repair's buffers over the 30 to 80 um between the
+# SRAM channels and the timers are allowed up to twice the patch again, and no standing cell
+# may move or change size.
+[[goal]]
+figure = "cells_added"      # 1,204 planned, at most 3 x 1,204 with repair
+max = 3612
+
+[[goal]]
+figure = "cells_removed"    # the 194 that the patch sweeps
+max = 194
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"    # the 3,820 nets of the incremental global route, and up to 60% more that the router moves aside
+max = 6100
