@@ -649,12 +649,14 @@ lengths that release 1.1 gave, depending on the phase of its shared count.
 
 PAUSE_QUANTUM has its own clock gate, like the other top registers. Each
 timer's count keeps its clock gate, which opens at a load and at the end of
-each quantum. The time left in the current quantum and the time left after its
-end (worked out a quantum ahead, so that no adder stands between the end of a
-quantum and the next one) have a second gate per timer, open while the count is
-not zero. A registered copy of the quantum less one cycle serves all timers.
-The 198 registers that ECO 1 adds (11 for PAUSE_QUANTUM, 11 for the step and 22
-for each timer) are scan flops on ``core_clk`` and stand in its chains.
+each quantum. The time left in the current quantum (its whole cycles, and
+whether it is whole: its fraction decides nothing before the quantum ends) and
+the time left after its end (worked out a quantum ahead, so that no adder
+stands between the end of a quantum and the next one) have a second gate per
+timer, open while the count is not zero. A registered copy of the quantum less
+one cycle serves all timers. The 142 registers that ECO 1 adds (11 for
+PAUSE_QUANTUM, 11 for the step and 15 for each timer) are scan flops on
+``core_clk`` and stand in its chains.
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and

@@ -109,7 +109,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
    input  logic [7:0]    pfc_enable,
  
    // PFC FRAMES TO SEND
-@@ -30,31 +31,63 @@
+@@ -30,31 +31,59 @@
    import fcoe_pkg::*;
  
    // PAUSE TIMERS
@@ -146,26 +146,22 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +    logic        timer_clk;
 +    logic        quantum_clk;
 +    logic [15:0] count;
-+    logic [10:0] remaining;
++    logic [2:0]  remaining;       // whole cycles left in the current quantum
++    logic        remaining_whole; // the time left is a whole number of cycles
 +    logic [10:0] following;     // time left after the next quantum end
 +    logic        quantum_end;
-+    logic [4:0]  low_sum;
-+    logic [4:0]  high_sum [2];
 +    logic [7:0]  following_low;
 +    logic        carry;
 +
 +    assign load        = rx_valid && rx_class_enable[p];
-+    assign quantum_end = remaining <= CYCLE;
++    assign quantum_end = remaining == 3'd0 || (remaining == 3'd1 && remaining_whole);
 +
 +    // The time left after an end is the time left at it plus the step, worked out a quantum
 +    // ahead. At the end the time left is at most one cycle, and exactly one cycle (bit 8 set)
-+    // only with a low byte of zero, so the low byte's carry and that cycle never meet. Carry select
-+    // keeps the sum's chain to four bits.
-+    assign low_sum       = {1'b0, following[3:0]} + {1'b0, step[3:0]};
-+    assign high_sum[0]   = {1'b0, following[7:4]} + {1'b0, step[7:4]};
-+    assign high_sum[1]   = {1'b0, following[7:4]} + {1'b0, step[7:4]} + 5'd1;
-+    assign following_low = {low_sum[4] ? high_sum[1][3:0] : high_sum[0][3:0], low_sum[3:0]};
-+    assign carry         = low_sum[4] ? high_sum[1][4] : high_sum[0][4];
++    // only with a low byte of zero, so the low byte's carry and that cycle never meet. The time
++    // left in the current quantum keeps its whole cycles and whether it is whole: its fraction
++    // decides nothing before the quantum ends.
++    assign {carry, following_low} = {1'b0, following[7:0]} + {1'b0, step[7:0]};
  
 +    // The count's clock opens at the end of each quantum, and the time left runs on its own
 +    // gate while the count is not zero
@@ -187,7 +183,7 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
  
      always_ff @(posedge timer_clk) begin
        if (!rst_n)
-@@ -65,6 +98,21 @@
+@@ -65,6 +94,23 @@
          count <= count - 16'd1;
      end
  
@@ -196,13 +192,15 @@ diff -ruN a/rtl/pfc.sv b/rtl/pfc.sv
 +    // step's integer part, with bit 8 set where that byte is zero.
 +    always_ff @(posedge quantum_clk) begin
 +      if (load) begin
-+        remaining <= {step[10:8] + 3'd1, step[7:0]};
++        remaining       <= step[10:8] + 3'd1;
++        remaining_whole <= step[7:0] == 8'd0;
 +        following <= {step[10:8] + {2'd0, step[7]} + {2'd0, step[7:0] == 8'd0}, step[6:0], 1'b0};
 +      end else if (quantum_end) begin
-+        remaining <= following;
++        remaining       <= following[10:8];
++        remaining_whole <= following[7:0] == 8'd0;
 +        following <= {step[10:8] + {2'd0, carry} + {2'd0, following[7:0] == 8'd0}, following_low};
 +      end else begin
-+        remaining <= {remaining[10:8] - 3'd1, remaining[7:0]};
++        remaining <= remaining - 3'd1;
 +      end
 +    end
 +

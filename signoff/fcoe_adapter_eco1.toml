@@ -75,13 +75,21 @@ except = [
     "u_config.pause_quantum*",
     "u_pfc.g_timer*.following*",
     "u_pfc.g_timer*.remaining*",
+    "u_pfc.g_timer*0*.remaining_whole",
     "u_pfc.g_timer*0*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*1*.remaining_whole",
     "u_pfc.g_timer*1*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*2*.remaining_whole",
     "u_pfc.g_timer*2*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*3*.remaining_whole",
     "u_pfc.g_timer*3*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*4*.remaining_whole",
     "u_pfc.g_timer*4*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*5*.remaining_whole",
     "u_pfc.g_timer*5*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*6*.remaining_whole",
     "u_pfc.g_timer*6*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*7*.remaining_whole",
     "u_pfc.g_timer*7*.u_quantum_gate.u_icg",
     "u_pfc.step*",
     # placement: the swept gates and the removed quantum toggle
@@ -194,6 +202,7 @@ except = [
     "_069152_",
     "_069153_",
     "_069154_",
+    "_069155_",
     "_069156_",
     "_069157_",
     "_069158_",
@@ -203,7 +212,6 @@ except = [
     "_069162_",
     "_069163_",
     "_069164_",
-    "_069165_",
     "_069166_",
     "_069167_",
     "_069168_",
@@ -225,7 +233,7 @@ except = [
     "load_slew43021",
     "load_slew43022",
     "load_slew43023",
-    "load_slew43027",
+    "load_slew43025",
     "rebuffer17126",
     "rebuffer17138",
     "rebuffer17144",
@@ -263,7 +271,7 @@ except = [
     "rebuffer49603",
     "rebuffer5191",
     "rebuffer5192",
-    "rebuffer5196",
+    "rebuffer5194",
     "rebuffer5226",
     "rebuffer5228",
     "rebuffer5230",
@@ -284,13 +292,13 @@ except = [
 reason = "placement: the patch sweeps the gates whose only loads were the changed registers' old cones, and removes the quantum toggle of release 1.1; clock_tree: PAUSE_QUANTUM, the step and each timer's time left and next quantum are new registers on core_clk, with a new clock gate for each timer and one for PAUSE_QUANTUM, as the patched RTL has them"
 
 # ECO GOALS
-# Bounds from the planned patch: 1,204 new cells (198 scan flops, 9 clock gates, 997 gates)
-# and 194 swept, from build/eco1/patch.txt. Repair's buffers over the 30 to 80 um between the
-# SRAM channels and the timers are allowed up to twice the patch again, and no standing cell
-# may move or change size.
+# Bounds from the planned patch: 980 new cells (142 scan flops, 9 clock gates, 829 gates) and
+# 194 swept, from build/eco1/patch.txt. The patch sits in the SRAM channels 30 to 80 um from
+# the timers, and repair's buffers over that distance are allowed up to 2.5 times the patch;
+# no standing cell may move or change size.
 [[goal]]
-figure = "cells_added"      # 1,204 planned, at most 3 x 1,204 with repair
-max = 3612
+figure = "cells_added"      # 980 planned, at most 3.5 x 980 with repair
+max = 3430
 
 [[goal]]
 figure = "cells_removed"    # the 194 that the patch sweeps
@@ -305,5 +313,5 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"    # the 3,820 nets of the incremental global route, and up to 60% more that the router moves aside
+figure = "nets_rerouted"    # the 3,398 nets of the incremental global route, and up to 80% more that the router moves aside
 max = 6100

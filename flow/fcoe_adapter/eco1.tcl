@@ -1,14 +1,16 @@
 # CHANGED REGISTERS
 # Registers whose next state or enable ECO 1 changes, with their cones taken from the patched
 # RTL's netlist. The pause timers' clock gates now open at the end of each programmed quantum,
-# while the counts keep their logic. The time left in each quantum and after its end, their clock gate, the step
-# added at a quantum's end and PAUSE_QUANTUM are added. The configuration unit's result takes
+# while the counts keep their logic. The time left in each quantum (its whole cycles, and
+# whether it is whole) and after its end, their clock gate, the step added at a quantum's end
+# and PAUSE_QUANTUM are added. The configuration unit's result takes
 # the new register in bits 10:0 and the changed bits of ID in bits 1:0, and bits 31:11 keep
 # their function.
 set eco_changed {
     u_pfc.g_timer[[]*[]].u_gate.u_icg
     u_pfc.g_timer[[]*[]].u_quantum_gate.u_icg
     u_pfc.g_timer[[]*[]].remaining[[]*[]]
+    u_pfc.g_timer[[]*[]].remaining_whole
     u_pfc.g_timer[[]*[]].following[[]*[]]
     u_pfc.step[[]*[]]
     u_config.pause_quantum[[]*[]]
