@@ -6,6 +6,7 @@ registers and clock gates that join the clock tree (from the patch's added list,
 register group). It replaces the lines between the two marker comments in the configuration.
 """
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,13 +14,14 @@ BEGIN = '# except: begin (written by scripts/eco_frozen.py from the patch\'s lis
 END = '# except: end'
 
 
-def group_pattern(name):
+def group_pattern(name, register):
     """A register's group as a glob, its indices and the mapper's suffix left open; a clock gate
     by its own name, each bracket as '*' (sign-off's patterns take '*' alone)."""
     base = name.split('$')[0].replace('\\', '')
     if re.search(r'\[\d+\]$', base):
         return re.sub(r'\[\d+\]', '*', base[:base.rindex('[')]) + '*'
-    return re.sub(r'[\[\]]', '*', base)
+    # A register keeps the mapper's suffix ($_DFFE_PP_) in the layout's names
+    return re.sub(r'[\[\]]', '*', base) + ('*' if register else '')
 
 
 def main():
@@ -42,7 +44,16 @@ def main():
                 continue
             name, master = words
             if master.startswith(('SDF', 'DFF', 'ICG')) and not name.startswith('eco1_'):
-                sinks.add(group_pattern(name))
+                sinks.add(group_pattern(name, not master.startswith('ICG')))
+    # Clock gates added in a group (one a timer) share one pattern; a lone one keeps its index
+    groups = {}
+    for pattern in sinks:
+        groups.setdefault(re.sub(r'\*\d+\*', '*', pattern), set()).add(pattern)
+    sinks = {group if len(members) > 1 else next(iter(members)) for group, members in groups.items()}
+    # A pattern that another already covers would match no change of its own
+    sinks = {pattern for pattern in sinks
+             if not any(other != pattern and fnmatch.fnmatchcase(pattern.replace('*', '0'), other)
+                        for other in sinks)}
     if not removed or not sinks:
         sys.exit('eco_frozen: empty removed or added list')
 

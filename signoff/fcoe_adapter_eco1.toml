@@ -75,22 +75,7 @@ except = [
     "u_config.pause_quantum*",
     "u_pfc.g_timer*.following*",
     "u_pfc.g_timer*.remaining*",
-    "u_pfc.g_timer*0*.remaining_whole",
-    "u_pfc.g_timer*0*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*1*.remaining_whole",
-    "u_pfc.g_timer*1*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*2*.remaining_whole",
-    "u_pfc.g_timer*2*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*3*.remaining_whole",
-    "u_pfc.g_timer*3*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*4*.remaining_whole",
-    "u_pfc.g_timer*4*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*5*.remaining_whole",
-    "u_pfc.g_timer*5*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*6*.remaining_whole",
-    "u_pfc.g_timer*6*.u_quantum_gate.u_icg",
-    "u_pfc.g_timer*7*.remaining_whole",
-    "u_pfc.g_timer*7*.u_quantum_gate.u_icg",
+    "u_pfc.g_timer*.u_quantum_gate.u_icg",
     "u_pfc.step*",
     # placement: the swept gates and the removed quantum toggle
     "_057527_",
