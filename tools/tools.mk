@@ -62,7 +62,9 @@ endef
 comma := ,
 
 # $(call prove_equal_eco,TOP,DIR,DATABASE,RTL_FILES): an ECO's routed database against its patched
-# RTL, in DIR beside the ECO's synthesis stages; partitions stay black boxes on both sides
+# RTL, in DIR beside the ECO's synthesis stages; partitions stay black boxes on both sides, so
+# the top's FC clock ports, which feed only the partitions, are no clocks of the proof (the
+# checker refused the job that named them: golden-lacks-named-port)
 define prove_equal_eco
 	rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --blackbox fc_port \
@@ -78,7 +80,7 @@ define prove_equal_eco
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
-		"clock: ['core_clk', 'fc_rx_clk', 'fc_tx_clk', 'scan_clk']" \
+		"clock: ['core_clk', 'scan_clk']" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
 		"hints: ['in/stages']" \
