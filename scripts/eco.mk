@@ -142,18 +142,27 @@ eco-equiv: $(ECO_DIR)/6_1_fill.odb
 ECO_VIEW := $(ECO_DIR)/view
 ECO_CHECKS := flat-timing clock-check-fcoe_adapter hold-buffers-fcoe_adapter slvt-share-fcoe_adapter
 
-.PHONY: eco-checks eco-view
+.PHONY: eco-checks eco-view eco-timing-checks eco-scan-shift eco-floorplan eco-reset-x
 eco-view: $(ECO_DIR)/6_1_fill.odb
 	mkdir -p $(ECO_VIEW)
 	ln -sfn $(abspath $(ECO_DIR)) $(ECO_VIEW)/fcoe_adapter
 	ln -sfn $(abspath $(BUILD)/fc_port) $(ECO_VIEW)/fc_port
 
-eco-checks: eco-view
+# make -k eco-checks runs every one, whatever fails
+eco-checks: eco-timing-checks eco-scan-shift eco-floorplan eco-reset-x
+
+eco-timing-checks: eco-view
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) BUILD=$(ECO_VIEW) TIMING_BUILD=$(ECO_DIR)/timing STAGE=6_final
+
+eco-scan-shift: eco-view
 	$(MAKE) --no-print-directory scan-shift-fcoe_adapter SCAN_BUILD=$(ECO_DIR)/scan_shift \
 		SCAN_NETLIST_fcoe_adapter=$(ECO_DIR)/6_final.v SCAN_NETLIST_fc_port=$(BUILD)/fc_port/6_final.v
+
+eco-floorplan: eco-view
 	BLOCK=fcoe_adapter CHECK_STAGE=6_final BUILD_DIR=$(ECO_VIEW) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit scripts/check_floorplan.tcl
+
+eco-reset-x: $(ECO_SRC)/applied.stamp
 	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(ECO_DIR)/reset_x RESET_X_RTL="$(ECO_RTL)"
 
 # HAND-OFF OF RELEASE 1.2
@@ -167,3 +176,27 @@ handoff: eco-view
 	ln -sfn $(abspath $(SIGNOFF_OUT)/fcoe_adapter_eco1) $(ECO_SIGNOFF_VIEW)/fcoe_adapter
 	$(MAKE) --no-print-directory handoff-levels BUILD=$(ECO_VIEW) SIGNOFF_OUT=$(ECO_SIGNOFF_VIEW) \
 		HANDOFF_OUT=$(abspath $(BUILD))/handoff
+
+# SLACK CHANGES
+# Every register data pin and output of the flat top timed on release 1.1's final layout and
+# on the ECO'd one (functional mode, setup at the slow corner, hold at the fast one), and
+# the endpoints that lost more than 0.5 ps listed (runs/r18_slack_changes.txt is a copy)
+ECO_SLACKS := $(ECO_DIR)/timing/slacks
+eco_slack_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP_NETLIST=$(1)/6_final.v TOP_SPEF=$(1)/6_final.spef \
+	PARTITION_NETLIST=$(BUILD)/fc_port/6_final.v PARTITION_SPEF=$(BUILD)/fc_port/6_final.spef FLAT_MODE=func
+.PHONY: eco-slack-changes
+eco-slack-changes: $(ECO_DIR)/6_1_fill.odb
+	@mkdir -p $(ECO_SLACKS)
+	for item in release:$(BUILD)/fcoe_adapter eco:$(ECO_DIR); do \
+		for side in slow:max fast:min; do \
+			$(call eco_slack_env,$${item#*:}) FLAT_CORNER=$${side%:*} SLACK_SIDE=$${side#*:} \
+				SLACK_OUT=$(ECO_SLACKS)/$${item%%:*}_$${side%:*}_$${side#*:}.txt \
+				sta -no_init -exit scripts/endpoint_slacks.tcl > $(ECO_SLACKS)/$${item%%:*}_$${side%:*}.log 2>&1 \
+				|| { tail -5 $(ECO_SLACKS)/$${item%%:*}_$${side%:*}.log; exit 1; }; \
+		done; \
+	done
+	{ echo "# SETUP, slow corner"; \
+	  $(PYTHON_EXE) scripts/slack_compare.py $(ECO_SLACKS)/release_slow_max.txt $(ECO_SLACKS)/eco_slow_max.txt --under 1e9 && \
+	  echo "# HOLD, fast corner" && \
+	  $(PYTHON_EXE) scripts/slack_compare.py $(ECO_SLACKS)/release_fast_min.txt $(ECO_SLACKS)/eco_fast_min.txt --under 1e9; } \
+		> $(ECO_SLACKS)/slack_changes.txt
