@@ -14,7 +14,31 @@ the fabric gap. The routed stages are extracted by OpenROAD, and in run r16
 each level's final SPEF equals sign-off's except for the date in its header, so
 the flow and sign-off time the same wires.
 
-``make handoff`` writes the views of both levels from the signed-off layouts.
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is release 1.1 with ECO 1 applied to the top's routed layout (run
+r18). The partition, the pins, the outline, the SRAMs and the clock tree's
+standing cells are those of release 1.1; the patch adds 1,204 cells in the two
+channels between the SRAM pairs above the pause timers and the configuration
+unit, and the buffers that their repair needs. What software and the switch
+see:
+
+- ``ID`` (0x00) reads 0xFC0E0002, against 0xFC0E0001 in releases 1.0 and 1.1,
+  so that software can tell the revisions apart.
+- ``PAUSE_QUANTUM`` (0x4C, RW, 11 bits with 8 fraction bits, reset 0x200 =
+  2.0 core cycles, release 1.1's timing) holds one received pause quantum
+  (512 bit times) in core cycles. Program 0x5C3 for a 100 Gb/s Ethernet port,
+  0x2E2 for 200 Gb/s and 0x171 for 400 Gb/s. A received pause of n quanta then
+  lasts ceil(n x quantum) core cycles; values below 0x100 count as 0x100. The
+  interface specification gives the change rule and the outcome of a write
+  while timers run.
+- No port, pin or timing budget of the block changes.
+
+Release 1.2 is not complete (run r18): the ECO'd top's sign-off failed on
+clock slew at the new registers alone, and its hand-off views were not written.
+``make handoff`` writes the views of both levels from the signed-off layouts:
+at release 1.2's commit the top's are those of the ECO'd layout.
 
 ======================================  ========================================================
 view                                    files (``LEVEL`` is ``fc_port`` or ``fcoe_adapter``)
@@ -377,9 +401,12 @@ gate in the decapsulation buffer's queues
 path, from ``fabric_out_ready`` to the fabric egress pin registers (+8.65 ps),
 has +42.89 ps at its worst in the flow's final timing report
 (``u_fabric_tx.pin_data[38]``), because the gates of the registers' data inputs
-now stand beside them. In release 1.0 the worst output setup was +68.4 ps at
-``scan_out[3]`` (SS) and the worst output hold +33.0 ps at
-``fabric_out_data[33]`` (FF), against a minimum output delay of 0 ps. The
+now stand beside them. On the flat top in the functional mode (run r18,
+``make eco-slack-changes``) the worst output setup is +85.00 ps at
+``scan_out[2]`` (SS) and the worst output hold +36.08 ps at
+``fabric_out_data[241]`` (FF) in release 1.2, against +83.73 ps and +36.92 ps at
+the same ports in release 1.1, and a minimum output delay of 0 ps (release 1.0's
+report gave +68.4 ps at ``scan_out[3]`` and +33.0 ps at ``fabric_out_data[33]``). The
 block's worst hold is +5.12 ps at the fast corner, between two registers of the
 encapsulation buffer (``u_enc_buffer.u_queues.g_queue[5].tail_entry[2]`` into
 the scan input of ``u_enc_buffer.write_data[247]``). Hold repair keeps 5 ps of
@@ -543,7 +570,10 @@ and are *estimates*:
   to read data,
 - the SRAM power, about 3.2 mW an SRAM in the workload (52.0 mW for the 16 in
   release 1.0, against 3 mW at full access in the specification's count), and
-  with it the block's 177.97 mW and both IR drop figures.
+  with it the block's 177.97 mW and both IR drop figures. Release 1.2's sign-off
+  (run r18) gives 178.17 mW for the block, 135.12 mW of it in the partitions
+  and SRAMs together, and 0.83% IR drop; that run did not split the SRAMs'
+  share out, so the per-SRAM figure is still release 1.0's.
 
 The GDS keeps the SRAMs as empty cells, and DRC and LVS took them as their LEF
 pins, so the chip's GDS merge must supply the SRAM layout.

@@ -51,6 +51,10 @@ release 1.1            fc_port       sign-off    +35.6    0         +9.0     0  
 release 1.1            fcoe_adapter  sign-off    +35.89   0         +5.12    579       0      46,888     `r16_release.rst`
 ECO 1, 944 cells       fcoe_adapter  fill        -708.47  -20,285   -8.61    673       0      -          `r17_eco1.rst`
 ECO 1, 1,204 cells     fcoe_adapter  global rt.  +4.91    0         +3.65    818       -      -          `r17_eco1.rst`
+ECO 1, band, 0.65      fcoe_adapter  routed      n/a      n/a       n/a      1,914     7,104  -          `r18_eco1.rst`
+ECO 1, channels        fcoe_adapter  fill        -400.76  -13,477   -20.13   406       0      -          `r18_eco1.rst`
+ECO 1, 980 cells       fcoe_adapter  fill        +10.21   0         +5.52    478       0      47,995     `r18_eco1.rst`
+release 1.2 (ECO 1)    fcoe_adapter  sign-off    +10.33   0         +5.47     478       0      47,995     `r18_eco1.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The

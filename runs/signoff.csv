@@ -31,3 +31,22 @@ fcoe_adapter,setup_slack_ns,0.035889
 fcoe_adapter,synth_cells,46888
 fcoe_adapter,timed_endpoints,73784
 fcoe_adapter,wire_length_um,1.34449e+06
+fcoe_adapter_eco1,bench_credit_wait_cycles,0
+fcoe_adapter_eco1,bench_frame_beats,69
+fcoe_adapter_eco1,bench_pause_egress_delay_max,10
+fcoe_adapter_eco1,bench_pause_egress_delay_min,7
+fcoe_adapter_eco1,bench_refresh_gap_max,92
+fcoe_adapter_eco1,bench_tx_gap_excess_cycles,0
+fcoe_adapter_eco1,cell_area_um2,13358.2
+fcoe_adapter_eco1,core_area_um2,115932
+fcoe_adapter_eco1,die_area_um2,116693
+fcoe_adapter_eco1,excepted_endpoints,13
+fcoe_adapter_eco1,exceptions,7
+fcoe_adapter_eco1,hold_slack_ns,0.005471
+fcoe_adapter_eco1,max_delays_ns,0.888
+fcoe_adapter_eco1,period_ns,0.88888
+fcoe_adapter_eco1,power_mw,178.167
+fcoe_adapter_eco1,setup_slack_ns,0.010325
+fcoe_adapter_eco1,synth_cells,47995
+fcoe_adapter_eco1,timed_endpoints,74366
+fcoe_adapter_eco1,wire_length_um,1.41486e+06

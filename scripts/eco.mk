@@ -200,3 +200,10 @@ eco-slack-changes: $(ECO_DIR)/6_1_fill.odb
 	  echo "# HOLD, fast corner" && \
 	  $(PYTHON_EXE) scripts/slack_compare.py $(ECO_SLACKS)/release_fast_min.txt $(ECO_SLACKS)/eco_fast_min.txt --under 1e9; } \
 		> $(ECO_SLACKS)/slack_changes.txt
+
+# PICTURE
+# The ECO'd top routed (doc/images/fcoe_adapter_eco1_routed.png is a copy)
+.PHONY: picture-eco
+picture-eco: eco-view
+	BLOCK=fcoe_adapter PICTURE_STAGE=6_final PICTURE_RESOLUTION=0.3 BUILD_DIR=$(ECO_VIEW) PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO_DIR)/picture_routed.log 2>&1

@@ -35,13 +35,38 @@ unless a row names another run. signoff/pending was empty for release 1.1. CI (`
 7 of 7 on commit fb6ebde from an empty build folder (847 s); the commits after
 it change documents and runs/signoff.csv only.
 
-**ECO 1 (received pause at the port's rate) is open.** Its specification,
-review (rows E1 to E8 of doc/design_review.rst) and RTL patch (eco/) landed,
-with the flow that applies it to release 1.1's routed top (`make eco-route`,
-flow/eco1*.tcl, scripts/eco_patch.py). No ECO'd layout has yet passed routing
-and timing together, so release 1.2 was not made and release 1.1 remains the
-signed-off design. The trials and their figures are in
-[runs/r17_eco1.rst](runs/r17_eco1.rst), and the misses stand in signoff/pending.
+**Release 1.2: ECO 1 (received pause at the port's rate)**. The pause timers
+count a received quantum at the programmed length of PAUSE_QUANTUM (0x4C, reset
+2.0 core cycles), and `ID` reads 0xFC0E0002. The change is a functional ECO on
+release 1.1's routed top: the RTL and test changes are patches in eco/ that make
+applies to a copy under the build folder, and the ECO's stages (flow/eco1*.tcl,
+scripts/eco_patch.py) copy the changed registers' cones into release 1.1's
+database, place the 980 new cells in the two SRAM channels above the timers
+with every standing cell held, and route, repair and fill incrementally. Its
+sign-off configuration is signoff/fcoe_adapter_eco1.toml, with a `[frozen]`
+table whose start is release 1.1's top. The ECO'd top was built on the build folder of release 1.1's commit
+and signed off with `--record`: SIGNOFF FAIL on the clock check alone (29 of 30 checks pass, the `[frozen]` check, slack, DRC and LVS among them): clock slew at the timers' new registers is 102.94 ps against 60. The own checks on the ECO'd top
+pass except the clock check (core_clk skew 113.5 ps against 100: the timers'
+new registers in the SRAM channel are clocked late) and two floorplan items
+written for the placement stage; sign-off's own equivalence and RTL checks
+pass, while the own equivalence proof of the ECO'd netlist against the patched
+RTL ended undecided. The partition's release run passed again on this tree
+(SIGNOFF PASS, 28 checks). Not done for want of time: one clean `make signoff`
+of the release 1.2 commit, `make handoff` of the ECO'd top, and the release
+runs of the top and of the ECO configuration. These stand in signoff/pending,
+so release 1.2 is not complete: release 1.1 (commit 0838298) remains the
+released design, and release 1.2's figures below come from run r18. The run is recorded in
+[runs/r18_eco1.rst](runs/r18_eco1.rst).
+
+| figure (top) | release 1.0 | release 1.1 | release 1.2 (ECO 1) |
+|---|---|---|---|
+| patch (cells added / removed before repair) | n/a | n/a | 980 / 194 (142 scan flops, 9 clock gates) |
+| synthesized cells (ceiling 48,000) | 46,888 | 46,888 | 47,995 |
+| setup (SS), flow's final stage / flat timing | +3.65 / n/a ps | +35.61 / +35.58 ps | +10.21 / +10.32 ps |
+| hold (FF), flow's final stage / flat timing | +5.09 / n/a ps | +5.10 / +5.12 ps | +5.52 / +5.47 ps |
+| sign-off setup (SS) / hold (FF) | +8.65 / +5.07 ps | +35.89 / +5.12 ps | +10.33 / +5.47 ps |
+| global-route overflow (own stage, limit 579 for the ECO) | 1,842 | 579 | 478 (incremental) |
+| core_clk skew (own clock check, limit 100 ps) | n/a | 53.0 ps | 113.5 ps (open) |
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit. Release 1.1 has
@@ -83,6 +108,11 @@ input, the hand-off views (`make handoff`, with constraints that stand alone)
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
+- Release 1.2 (ECO 1): the ECO'd top's sign-off fails on clock slew at the
+  timers' new registers (102.94 ps against 60) and the own clock check on its
+  skew (113.5 ps against 100); the own equivalence proof ended undecided; the
+  clean `make signoff`, hand-off and release runs of release 1.2 were not run.
+  Each stands in signoff/pending with its figure and cause (run r18).
 - The top's global routing ends with 579 overflows, which the detailed router
   clears. They lie in the logic band where the two buffers' data cross the
   middle of the top: the decapsulation readers' data to ports 0 and 1 and the
@@ -99,6 +129,11 @@ Open:
 - The partition's clock summary and flat timing still differ by 1.2 ps on every
   register (group offsets agree within 0.1 ps); the cause was not found (r16).
 
+![ECO'd top after routing](doc/images/fcoe_adapter_eco1_routed.png)
+
+The ECO'd top of run r18 (`make picture-eco`): release 1.1's layout with the
+patch in the two SRAM channels above the pause timers.
+
 ## Releases
 
 Each release is named by its commit. A tag may be added, but nothing depends on
@@ -110,9 +145,17 @@ folder:
     make handoff THREADS=4
     signoff run signoff/fc_port.toml --release
     signoff run signoff/fcoe_adapter.toml --release
+    signoff run signoff/fcoe_adapter_eco1.toml --release     # release 1.2 on
+
+At release 1.2's commit `make signoff` also builds ECO 1 on release 1.1's top,
+signs it off with signoff/fcoe_adapter_eco1.toml and runs the own checks and the
+equivalence proof on the ECO'd top, and `make handoff` writes the partition's
+views beside the ECO'd top's (`make handoff-levels` writes those of the layouts
+under `BUILD`).
 
 | release | commit | record | what changed |
 |---|---|---|---|
+| 1.2 (not complete) | 0fb024b (inputs of r18) | [r18](runs/r18_eco1.rst) | ECO 1 on release 1.1's routed top: received pause quanta at PAUSE_QUANTUM's length, `ID` 0xFC0E0002; the partition is release 1.1's |
 | 1.1 | 0838298 | [r16](runs/r16_release.rst) | fabric pin gates at the foot of the gap (overflow 1,842 to 579, top setup +8.65 to +35.89 ps); clock summary per mode and pin transition; hand-off constraints resolved |
 | 1.0 | 08eb3ea | [r14](runs/r14_release.rst) | first release |
 
@@ -151,6 +194,11 @@ protocol models.
     make early                       # early sign-off of both levels
     make signoff                     # both levels to GDS, sign-off and the own checks
     make handoff                     # hand-off views of both levels (after make signoff)
+    make eco-source eco-bench eco-units eco-control eco-regress-depth
+                                     # ECO 1: patched copy and its tests
+    make eco-gds                     # ECO 1 on release 1.1's routed top, to GDS
+    make -k eco-checks eco-equiv     # own checks and equivalence on the ECO'd top
+    make eco-slack-changes           # endpoints whose slack the ECO made worse
     make overflow-map                # the top's global-route overflow by region
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
