@@ -85,9 +85,12 @@ Faults found on the way
   clock gates one pattern.
 - The own equivalence job named the top's FC clock ports as clocks, which feed
   only the black-boxed partitions: the checker refused it
-  (golden-lacks-named-port). Without them it ended undecided after its
-  1,800 s budget (no relation found between the registers); the job then
-  named ``core_rst_n`` as the reset (result under Sign-off).
+  (golden-lacks-named-port). Without them it ended undecided (exit 2: no
+  relation found between the registers), and again in two hand-edited runs of
+  the job that named ``core_rst_n`` as the reset (4 cycles) and then also
+  ``unset_registers: chosen_after_reset``. The proof stays open
+  (signoff/pending); sign-off's own equiv (final netlist against the patched
+  RTL's synthesis) and rtl (against the patched RTL) checks pass.
 
 The patch
 ---------

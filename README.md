@@ -44,8 +44,9 @@ scripts/eco_patch.py) copy the changed registers' cones into release 1.1's
 database, place the 980 new cells in the two SRAM channels above the timers
 with every standing cell held, and route, repair and fill incrementally. Its
 sign-off configuration is signoff/fcoe_adapter_eco1.toml, with a `[frozen]`
-table whose start is release 1.1's top. The ECO'd top was built on the build folder of release 1.1's commit
-and signed off with `--record`: SIGNOFF FAIL on the clock check alone (29 of 30 checks pass, the `[frozen]` check, slack, DRC and LVS among them): clock slew at the timers' new registers is 102.94 ps against 60. The own checks on the ECO'd top
+table whose start is release 1.1's top. The ECO'd top was built with the ECO
+stages of commit 0fb024b on the build folder of release 1.1's commit and signed
+off with `--record`: SIGNOFF FAIL on the clock check alone (29 of 30 checks pass, the `[frozen]` check, slack, DRC and LVS among them): clock slew at the timers' new registers is 102.94 ps against 60. The own checks on the ECO'd top
 pass except the clock check (core_clk skew 113.5 ps against 100: the timers'
 new registers in the SRAM channel are clocked late) and two floorplan items
 written for the placement stage; sign-off's own equivalence and RTL checks
@@ -55,7 +56,10 @@ RTL ended undecided. The partition's release run passed again on this tree
 of the release 1.2 commit, `make handoff` of the ECO'd top, and the release
 runs of the top and of the ECO configuration. These stand in signoff/pending,
 so release 1.2 is not complete: release 1.1 (commit 0838298) remains the
-released design, and release 1.2's figures below come from run r18. The run is recorded in
+released design, and release 1.2's figures below come from run r18. CI
+(`.ci/run`, which now also applies the patches and runs the ECO configuration's
+lock, design and bench and the control units' bench) passed 10 of 10 on commit
+31e7790 from an empty build folder (about 1,060 s). The run is recorded in
 [runs/r18_eco1.rst](runs/r18_eco1.rst).
 
 | figure (top) | release 1.0 | release 1.1 | release 1.2 (ECO 1) |
@@ -70,7 +74,8 @@ released design, and release 1.2's figures below come from run r18. The run is r
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit. Release 1.1 has
-the RTL of release 1.0.
+the RTL of release 1.0. ECO 1 changes no file under rtl/: its RTL change is the
+patch in eco/, for the reason that the specification's ECO description gives.
 
 | target | specification | measured | run |
 |---|---|---|---|
