@@ -274,7 +274,14 @@ drive their registers with no clock buffer, which the ECO's repair leaves alone.
 The own clock check sees it as skew (113.5 ps). A cure is a clock buffer on each
 gate's clock input and output, or the gates beside the leaves they take the
 clock from, in another round of the ECO and its sign-off; this run had no time
-for one. It stands in signoff/pending.
+for a whole one. A trial of the routed repair stage with a BUFx12f behind each
+of the nine new clock gates, placed at the middle of its registers, ended with
+setup at -10.62 ps at the slow corner on the stage's extraction
+(``u_pfc.step[0]`` into ``u_pfc.g_timer[1].following[9]``: the registers behind
+the gates now take their clock earlier), so it was not kept and was not signed
+off; its slew was not measured. The next round should balance the gates'
+registers against the step register, for example by giving the step register
+the same buffered clock, before sign-off. The miss stands in signoff/pending.
 
 The partition's release run was repeated on this tree
 (``signoff run signoff/fc_port.toml --release``): SIGNOFF PASS, 28 checks. CI
