@@ -111,6 +111,11 @@ checks (scan shift, four-state reset, flat timing, clocks and offsets,
 hold-buffer area, SLVT share, floorplan checks), each seen to fail on a bad
 input, the hand-off views (`make handoff`, with constraints that stand alone)
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
+For ECO 1: its specification and review, the RTL and test patches with their
+passing runs, the ECO flow on release 1.1's routed top (routing with 0
+violations, global-route overflow 478, setup and hold above release 1.0's), and
+every sign-off check of the ECO configuration but the clock check, the
+`[frozen]` check among them (run r18).
 
 Open:
 - Release 1.2 (ECO 1): the ECO'd top's sign-off fails on clock slew at the
