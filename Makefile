@@ -5,7 +5,9 @@ PYTHON_EXE ?= python3
 
 include tools/tools.mk
 -include tests/bench.mk
-include $(wildcard scripts/*.mk)
+# ECO 1's targets (scripts/eco.mk) patched release 1.1; its RTL is now the design's own, so
+# they run only at the commit the README names
+include $(filter-out scripts/eco.mk,$(wildcard scripts/*.mk))
 
 RTL_FILES := rtl/fcoe_pkg.sv $(sort $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv)))
 LEVELS := fc_port fcoe_adapter
@@ -178,9 +180,7 @@ model:
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command on each, the partition
-# first since the top's run reads its verdict, then the own checks on the routed layouts.
-# ECO 1 follows on the release's top: its layout, its sign-off, the own checks on the ECO'd
-# top and the equivalence of its netlist with the patched RTL.
+# first since the top's run reads its verdict, then the own checks on the routed layouts
 SIGNOFF_OUT ?= $(BUILD)/signoff
 OWN_CHECKS := scan-shift-fc_port scan-shift-fcoe_adapter reset-x flat-timing clock-check \
 	hold-buffers-fc_port hold-buffers-fcoe_adapter slvt-share-fc_port slvt-share-fcoe_adapter \
@@ -188,9 +188,7 @@ OWN_CHECKS := scan-shift-fc_port scan-shift-fcoe_adapter reset-x flat-timing clo
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(BUILD)/fc_port/6_final.gds $(fc_port_VIEWS) $(BUILD)/fcoe_adapter/6_final.gds $(ECO_DIR)/6_final.gds
+signoff: $(BUILD)/fc_port/6_final.gds $(fc_port_VIEWS) $(BUILD)/fcoe_adapter/6_final.gds
 	signoff run signoff/fc_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fc_port $(SIGNOFF_FLAGS)
 	signoff run signoff/fcoe_adapter.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fcoe_adapter $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)
-	signoff run signoff/fcoe_adapter_eco1.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/fcoe_adapter_eco1 $(SIGNOFF_FLAGS)
-	$(MAKE) -k eco-checks eco-equiv

@@ -125,7 +125,8 @@
       "+test=reset_fc_rx",
       "+test=reset_fc_tx",
       "+test=backpressure",
-      "+test=min_frames"
+      "+test=min_frames",
+      "+test=pause_rates"
     ]
   },
   "spec": "doc/specification.rst",

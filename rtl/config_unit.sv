@@ -39,6 +39,7 @@ module config_unit (
   output logic [7:0]        xoff_cells,
   output logic [7:0]        xon_cells,
   output logic [15:0]       pause_quanta,
+  output logic [10:0]       pause_quantum,       // core cycles, 8 fraction bits
   output logic [7:0]        shared_xoff,
   output logic [7:0]        pfc_enable,
 
@@ -153,7 +154,7 @@ module config_unit (
     endcase
     case (head_address)
       TREG_MAC_HI, TREG_MAC_LO, TREG_XOFF_CELLS, TREG_XON_CELLS, TREG_PAUSE_QUANTA,
-      TREG_SHARED_XOFF, TREG_PFC_ENABLE:
+      TREG_SHARED_XOFF, TREG_PFC_ENABLE, TREG_PAUSE_QUANTUM:
         top_writable = 1'b1;
       default:
         top_writable = 1'b0;
@@ -245,6 +246,7 @@ module config_unit (
       TREG_CFG_REQUESTS: top_read_data = counter[8];
       TREG_DEC_DROPPED:  top_read_data = counter[9];
       TREG_CFG_DROPPED:  top_read_data = counter[10];
+      TREG_PAUSE_QUANTUM: top_read_data = {21'd0, pause_quantum};
       default:           top_readable  = 1'b0;
     endcase
   end
@@ -404,8 +406,8 @@ module config_unit (
 
   // TOP REGISTERS
   // Each register has its own clock gate, opened in reset for its default
-  logic [6:0] top_load;
-  logic [6:0] top_clk;
+  logic [7:0] top_load;
+  logic [7:0] top_clk;
 
   assign top_load[0] = top_write && head_address == TREG_MAC_HI;
   assign top_load[1] = top_write && head_address == TREG_MAC_LO;
@@ -414,8 +416,9 @@ module config_unit (
   assign top_load[4] = top_write && head_address == TREG_PAUSE_QUANTA;
   assign top_load[5] = top_write && head_address == TREG_SHARED_XOFF;
   assign top_load[6] = top_write && head_address == TREG_PFC_ENABLE;
+  assign top_load[7] = top_write && head_address == TREG_PAUSE_QUANTUM;
 
-  for (genvar r = 0; r < 7; r++) begin : g_top_gate
+  for (genvar r = 0; r < 8; r++) begin : g_top_gate
     clock_gate u_gate (
       .clk_in      (clk),
       .enable      (top_load[r] || !rst_n),
@@ -444,6 +447,9 @@ module config_unit (
 
   always_ff @(posedge top_clk[6])
     pfc_enable <= rst_n ? head_data[7:0] : 8'hFF;
+
+  always_ff @(posedge top_clk[7])
+    pause_quantum <= rst_n ? head_data[10:0] : 11'h200;
 
   // RESPONSE
   assign response_valid       = step == RESPOND;

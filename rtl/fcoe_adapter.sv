@@ -436,6 +436,7 @@ module fcoe_adapter (
 
   // PRIORITY FLOW CONTROL
   logic [15:0]  pause_quanta;
+  logic [10:0]  pause_quantum;
   logic         pfc_request;
   logic [127:0] pfc_times;
   logic         pfc_grant;
@@ -452,6 +453,7 @@ module fcoe_adapter (
     .queue_xoff      (queue_xoff),
     .shared_xoff     (shared_xoff),
     .pause_quanta    (pause_quanta),
+    .pause_quantum   (pause_quantum),
     .pfc_enable      (pfc_enable),
     .pfc_request     (pfc_request),
     .pfc_times       (pfc_times),
@@ -504,6 +506,7 @@ module fcoe_adapter (
     .xoff_cells             (xoff_cells),
     .xon_cells              (xon_cells),
     .pause_quanta           (pause_quanta),
+    .pause_quantum          (pause_quantum),
     .shared_xoff            (shared_xoff_cells),
     .pfc_enable             (pfc_enable),
     .count_fab_frame        (count_fab_frame),

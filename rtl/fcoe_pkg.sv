@@ -98,7 +98,8 @@ package fcoe_pkg;
   localparam logic [7:0] TREG_CFG_REQUESTS = 8'h40;
   localparam logic [7:0] TREG_DEC_DROPPED  = 8'h44;
   localparam logic [7:0] TREG_CFG_DROPPED  = 8'h48;
+  localparam logic [7:0] TREG_PAUSE_QUANTUM = 8'h4C;
 
-  localparam logic [31:0] ADAPTER_ID       = 32'hFC0E0001;
+  localparam logic [31:0] ADAPTER_ID       = 32'hFC0E0002;
 
 endpackage

@@ -18,6 +18,7 @@ module pfc (
 
   // REGISTERS
   input  logic [15:0]   pause_quanta,
+  input  logic [10:0]   pause_quantum,       // core cycles, 8 fraction bits
   input  logic [7:0]    pfc_enable,
 
   // PFC FRAMES TO SEND
@@ -30,31 +31,59 @@ module pfc (
   import fcoe_pkg::*;
 
   // PAUSE TIMERS
-  // One quantum is 512 bit times, two core cycles, so the timers count down every other cycle
-  logic        tick;
+  // Each timer keeps the time left in its current quantum, in 1/256 core cycles, so that a pause
+  // of n quanta ends exactly ceil(n * quantum) cycles after its load. A quantum below one cycle
+  // counts as one cycle, because a timer takes at most one quantum a cycle.
+  localparam logic [10:0] CYCLE = 11'h100;
+
+  logic [10:0] quantum;
+  logic [10:0] step;
   logic [15:0] timer [PRIORITIES];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tick <= 1'b0;
-    else
-      tick <= !tick;
-  end
+  assign quantum = pause_quantum[10:8] == 3'd0 ? CYCLE : pause_quantum;
+
+  // The end of a quantum adds the next one less the cycle that ends it. Timers take the
+  // registered step alone, so that every quantum has one length.
+  always_ff @(posedge clk)
+    step <= quantum - CYCLE;
 
   for (genvar p = 0; p < PRIORITIES; p++) begin : g_timer
-    logic load;
-    logic timer_clk;
+    logic        load;
+    logic        timer_clk;
+    logic        quantum_clk;
+    logic [15:0] count;
+    logic [2:0]  remaining;       // whole cycles left in the current quantum
+    logic        remaining_whole; // the time left is a whole number of cycles
+    logic [10:0] following;     // time left after the next quantum end
+    logic        quantum_end;
+    logic [7:0]  following_low;
+    logic        carry;
 
-    assign load = rx_valid && rx_class_enable[p];
+    assign load        = rx_valid && rx_class_enable[p];
+    assign quantum_end = remaining == 3'd0 || (remaining == 3'd1 && remaining_whole);
 
+    // The time left after an end is the time left at it plus the step, worked out a quantum
+    // ahead. At the end the time left is at most one cycle, and exactly one cycle (bit 8 set)
+    // only with a low byte of zero, so the low byte's carry and that cycle never meet. The time
+    // left in the current quantum keeps its whole cycles and whether it is whole: its fraction
+    // decides nothing before the quantum ends.
+    assign {carry, following_low} = {1'b0, following[7:0]} + {1'b0, step[7:0]};
+
+    // The count's clock opens at the end of each quantum, and the time left runs on its own
+    // gate while the count is not zero
     clock_gate u_gate (
       .clk_in      (clk),
-      .enable      (load || (tick && timer[p] != 16'd0) || !rst_n),
+      .enable      (load || (quantum_end && count != 16'd0) || !rst_n),
       .test_enable (scan_en),
       .clk_out     (timer_clk)
     );
 
-    logic [15:0] count;
+    clock_gate u_quantum_gate (
+      .clk_in      (clk),
+      .enable      (load || count != 16'd0 || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (quantum_clk)
+    );
 
     always_ff @(posedge timer_clk) begin
       if (!rst_n)
@@ -63,6 +92,23 @@ module pfc (
         count <= rx_times[127 - 16 * p -: 16];
       else
         count <= count - 16'd1;
+    end
+
+    // No reset: a load sets both before the count leaves zero. A load takes one quantum
+    // (step + 1 cycle), and the time left after its end is twice the step's low byte over the
+    // step's integer part, with bit 8 set where that byte is zero.
+    always_ff @(posedge quantum_clk) begin
+      if (load) begin
+        remaining       <= step[10:8] + 3'd1;
+        remaining_whole <= step[7:0] == 8'd0;
+        following <= {step[10:8] + {2'd0, step[7]} + {2'd0, step[7:0] == 8'd0}, step[6:0], 1'b0};
+      end else if (quantum_end) begin
+        remaining       <= following[10:8];
+        remaining_whole <= following[7:0] == 8'd0;
+        following <= {step[10:8] + {2'd0, carry} + {2'd0, following[7:0] == 8'd0}, following_low};
+      end else begin
+        remaining <= remaining - 3'd1;
+      end
     end
 
     assign timer[p] = count;

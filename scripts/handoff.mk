@@ -1,5 +1,5 @@
 # HAND-OFF
-# make handoff-levels writes both levels' views into HANDOFF_OUT from the signed-off layouts and
+# make handoff writes both levels' views into HANDOFF_OUT from the signed-off layouts and
 # sign-off's own extraction. The views never depend on the stage targets: the stages stamp
 # their inputs on every call, so a flow file changed since sign-off would rebuild the layouts
 # that were signed off, and an order-only prerequisite would still run the stage rules. The
@@ -24,10 +24,8 @@ handoff_flow = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_V
 $(HANDOFF_FILES): fc_port_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_FILES): fcoe_adapter_THREADS = $(HANDOFF_THREADS)
 
-# handoff-levels writes the views of the layouts under BUILD and SIGNOFF_OUT; make handoff
-# (scripts/eco.mk) calls it on release 1.2's partition and ECO'd top
-.PHONY: handoff-levels
-handoff-levels: $(HANDOFF_FILES)
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
 	@scripts/handoff_check.sh "hand-off views in $(HANDOFF_OUT)" $(HANDOFF_FILES)
 	@scripts/handoff_check.sh --standalone "hand-off constraints in $(HANDOFF_OUT)" $(filter %.sdc,$(HANDOFF_FILES))
 

@@ -175,6 +175,7 @@ module fcoe_adapter_tb;
   logic [47:0] adapter_mac;
   logic [15:0] pause_quanta;
   logic [7:0]  pfc_enable;
+  logic [10:0] pause_quantum;
 
   initial
     for (int p = 0; p < 4; p++)
@@ -707,6 +708,22 @@ module fcoe_adapter_tb;
   longint     decap_sent [4];
   longint     adapter_pause_from [8];
   longint     adapter_pause_to [8];
+  longint     pause_loaded [8];
+
+  // A timer loaded with n quanta at edge 0 reaches zero at edge ceil(n x Q), Q below 1.0 taken as
+  // 1.0. A quantum that starts at or before the edge of a PAUSE_QUANTUM write has the old length.
+  function automatic longint received_pause_cycles(int quanta, logic [10:0] quantum, logic [10:0] written = '0,
+                                                   longint write_edge = 64'h7FFF_FFFF_FFFF_FFFF);
+    longint elapsed = 0;
+    longint start;
+    logic [10:0] length;
+    for (int i = 0; i < quanta; i++) begin
+      start = (elapsed + 255) / 256;
+      length = start <= write_edge ? quantum : written;
+      elapsed += length[10:8] == 3'd0 ? 256 : longint'(length);
+    end
+    return (elapsed + 255) / 256;
+  endfunction
 
   function automatic bit fabric_eligible(fabric_item item);
     if (item.kind == KIND_FCOE && fabric_hold)
@@ -720,7 +737,8 @@ module fcoe_adapter_tb;
     for (int i = 0; i < 8; i++)
       if (item.class_enable[i]) begin
         adapter_pause_from[i] = core_cycle + PAUSE_ACT;
-        adapter_pause_to[i] = core_cycle + 2 * longint'(item.pause_times[i]);
+        adapter_pause_to[i] = core_cycle + received_pause_cycles(int'(item.pause_times[i]), pause_quantum);
+        pause_loaded[i] = core_cycle;
       end
   endfunction
 
@@ -899,6 +917,7 @@ module fcoe_adapter_tb;
 
   pfc_record pfc_log [$];
   pfc_record pfc_effects [$];
+  longint    fcoe_starts [8][$];       // first beat of each FCoE frame on egress, by priority
 
   class config_expect;
     logic [15:0] sequence_number;
@@ -940,6 +959,7 @@ module fcoe_adapter_tb;
     priority_value = int'(data[14][7:5]);
     if (egress_first_cycle >= adapter_pause_from[priority_value] && egress_first_cycle < adapter_pause_to[priority_value])
       fail($sformatf("egress: frame %0d of paused priority %0d started", id, priority_value));
+    fcoe_starts[priority_value].push_back(egress_first_cycle);
     encap_delivered++;
     egress_fcoe_frames++;
     egress_fcoe_bytes += data.size();
@@ -1163,6 +1183,7 @@ module fcoe_adapter_tb;
         TREG_MAC_LO:       adapter_mac[31:0] = data_value;
         TREG_PAUSE_QUANTA: pause_quanta = data_value[15:0];
         TREG_PFC_ENABLE:   pfc_enable = data_value[7:0];
+        TREG_PAUSE_QUANTUM: pause_quantum = data_value[10:0];
         default: ;
       endcase
     else if (target < 4)
@@ -1181,6 +1202,7 @@ module fcoe_adapter_tb;
     adapter_mac = 48'h0;
     pause_quanta = 16'hFFFF;
     pfc_enable = 8'hFF;
+    pause_quantum = 11'h200;
     for (int p = 0; p < 4; p++)
       port_settings[p] = new();
   endfunction
@@ -2363,6 +2385,271 @@ module fcoe_adapter_tb;
                      frames_after, length_after));
   endtask
 
+  // RECEIVED PAUSE AT THE PORT RATES
+  // Each pause is timed from its PFC frame's last beat on ingress to the first frame of its
+  // priority on egress. Frames of that priority wait in the buffer, and nothing else is on egress.
+  localparam int PAUSE_SEEN  = 8;      // last beat of a PFC frame to the scheduler's pause state
+  localparam int PAUSE_LOAD  = 6;      // last beat of a PFC frame to the timer load
+  localparam int CHOICE_LATE = 10;     // a chosen frame's first beat on egress, nothing merged ahead
+
+  longint pause_delay_min = 1 << 30;
+  longint pause_delay_max = -1;
+
+  function automatic pause_times_t pause_of(int priority_value, int quanta);
+    pause_times_t times;
+    for (int i = 0; i < 8; i++)
+      times[i] = 16'h0;
+    times[priority_value] = 16'(quanta);
+    return times;
+  endfunction
+
+  task automatic ingress_idle();
+    wait (fabric_queue.size() == 0 && fabric_current == null);
+  endtask
+
+  // Two frames of the priority from port 0 wait in the buffer behind a long pause
+  task automatic pause_backlog(int priority_value);
+    fabric_pfc(16'(1 << priority_value), pause_of(priority_value, 16'hFFFF));
+    ingress_idle();
+    core_wait(PAUSE_ACT);
+    for (int k = 0; k < 2; k++)
+      send_fc(0, fc_item(0, priority_value, 64));
+    wait (send_queue[0].size() == 0 && word_queue[0].size() == 0);
+    core_wait(300);
+  endtask
+
+  task automatic send_pause(int priority_value, int quanta, output longint last_beat);
+    fabric_pfc(16'(1 << priority_value), pause_of(priority_value, quanta));
+    ingress_idle();
+    last_beat = pause_loaded[priority_value];
+  endtask
+
+  task automatic egress_after(int priority_value, longint from, longint limit_cycles, output longint start);
+    start = -1;
+    while (start < 0 && core_cycle < from + limit_cycles) begin
+      @(posedge core_clk);
+      foreach (fcoe_starts[priority_value][i])
+        if (start < 0 && fcoe_starts[priority_value][i] > from)
+          start = fcoe_starts[priority_value][i];
+    end
+  endtask
+
+  // The scheduler sees the pause end between CHOICE_LATE cycles before the frame's first beat
+  // and that beat, and the rule puts the end between `shortest` and `longest` cycles
+  function automatic void check_rule(string what, longint last_beat, longint start, longint shortest,
+                                     longint longest);
+    longint seen;
+    seen = start - last_beat - PAUSE_SEEN;
+    note($sformatf("pause %s: first frame %0d cycles after the last beat, rule %0d to %0d cycles", what,
+                   start - last_beat, shortest, longest));
+    if (seen < shortest || seen - CHOICE_LATE > longest)
+      fail($sformatf("pause %s: the priority's first frame left %0d cycles after the pause was seen, the rule gives %0d to %0d",
+                     what, seen, shortest, longest));
+    if (shortest == longest && seen - shortest < pause_delay_min)
+      pause_delay_min = seen - shortest;
+    if (shortest == longest && seen - shortest > pause_delay_max)
+      pause_delay_max = seen - shortest;
+  endfunction
+
+  // Never shorter than asked, and at most 0.2% and one quantum longer
+  function automatic void check_asked(string what, longint last_beat, longint start, int quanta,
+                                      real quantum_cycles);
+    longint seen;
+    real    asked;
+    seen = start - last_beat - PAUSE_SEEN;
+    asked = real'(quanta) * quantum_cycles;
+    if (real'(seen) < asked)
+      fail($sformatf("pause %s: the priority's first frame left %0d cycles after the pause was seen, %0.1f asked",
+                     what, seen, asked));
+    if (real'(seen - CHOICE_LATE) > asked * 1.002 + quantum_cycles)
+      fail($sformatf("pause %s: at least %0d cycles, %0.1f asked", what, seen - CHOICE_LATE, asked));
+  endfunction
+
+  task automatic timed_pause(string what, int priority_value, int quanta, real quantum_cycles);
+    longint last_beat;
+    longint start;
+    longint cycles;
+    pause_backlog(priority_value);
+    send_pause(priority_value, quanta, last_beat);
+    cycles = received_pause_cycles(quanta, pause_quantum);
+    egress_after(priority_value, last_beat, cycles + 400, start);
+    if (start < 0)
+      fail($sformatf("pause %s: no frame of priority %0d on egress", what, priority_value));
+    else begin
+      check_rule(what, last_beat, start, cycles, cycles);
+      check_asked(what, last_beat, start, quanta, quantum_cycles);
+    end
+    drain(4000);
+  endtask
+
+  function automatic real port_quantum(real rate_gbps);
+    return 512.0 / rate_gbps / core_period_ns;
+  endfunction
+
+  task automatic write_quantum(logic [31:0] value, logic [31:0] read_back);
+    config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTUM, value);
+    config_check(CFG_TARGET_TOP, TREG_PAUSE_QUANTUM, read_back, "pause quantum");
+  endtask
+
+  task automatic test_pause_rates();
+    longint last_beat;
+    longint start;
+    longint write_low;
+    longint write_high;
+    longint shortest;
+    longint longest;
+    longint reset_cycle;
+    longint refresh_gap = 0;
+    int     first;
+    pause_times_t times;
+    bring_up();
+    config_check(CFG_TARGET_TOP, TREG_ID, 32'hFC0E0002, "identifier");
+    config_check(CFG_TARGET_TOP, TREG_PAUSE_QUANTUM, 32'h200, "pause quantum after reset");
+
+    // Reset value and the three port rates
+    timed_pause("at the reset value", 0, 300, 2.0);
+    write_quantum(32'h5C3, 32'h5C3);
+    timed_pause("of 1 quantum at 100 Gb/s", 1, 1, port_quantum(100.0));
+    timed_pause("at 100 Gb/s", 1, 300, port_quantum(100.0));
+    write_quantum(32'h2E2, 32'h2E2);
+    timed_pause("of 1 quantum at 200 Gb/s", 2, 1, port_quantum(200.0));
+    timed_pause("at 200 Gb/s", 2, 600, port_quantum(200.0));
+    write_quantum(32'h171, 32'h171);
+    timed_pause("of 1 quantum at 400 Gb/s", 3, 1, port_quantum(400.0));
+    timed_pause("at 400 Gb/s", 3, 1200, port_quantum(400.0));
+
+    // Every timer at 400 Gb/s, loaded by one frame. The times are far enough apart that each
+    // priority's frame is alone on egress when its pause ends.
+    for (int i = 0; i < 8; i++)
+      times[i] = 16'hFFFF;
+    fabric_pfc(16'h00FF, times);
+    ingress_idle();
+    core_wait(PAUSE_ACT);
+    for (int i = 0; i < 8; i++)
+      send_fc(i % 4, fc_item(i % 4, i, 64));
+    for (int p = 0; p < 4; p++)
+      wait (send_queue[p].size() == 0 && word_queue[p].size() == 0);
+    core_wait(300);
+    for (int i = 0; i < 8; i++)
+      times[i] = 16'(600 + 60 * i);
+    fabric_pfc(16'h00FF, times);
+    ingress_idle();
+    last_beat = pause_loaded[0];
+    for (int i = 0; i < 8; i++) begin
+      string what;
+      what = $sformatf("of priority %0d at 400 Gb/s", i);
+      egress_after(i, last_beat, received_pause_cycles(600 + 60 * i, 11'h171) + 400, start);
+      if (start < 0)
+        fail($sformatf("pause %s: no frame on egress", what));
+      else begin
+        check_rule(what, last_beat, start, received_pause_cycles(600 + 60 * i, 11'h171),
+                   received_pause_cycles(600 + 60 * i, 11'h171));
+        check_asked(what, last_beat, start, 600 + 60 * i, port_quantum(400.0));
+      end
+    end
+    drain(4000);
+
+    // Bits 10:0 are kept, a value below 1.0 reads back as written and a quantum takes one cycle
+    write_quantum(32'h900, 32'h100);
+    write_quantum(32'hFFFF_F8A5, 32'h0A5);
+    timed_pause("below 1.0", 4, 500, 1.0);
+
+    // A write in mid-pause takes effect at each timer's next quantum. The write lands between
+    // the request and its response, and a quantum that starts about then may have either length,
+    // so the rule gives a range.
+    write_quantum(32'h5C3, 32'h5C3);
+    pause_backlog(6);
+    send_pause(6, 300, last_beat);
+    core_wait(600);
+    write_low = core_cycle - last_beat - PAUSE_LOAD;
+    config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTUM, 32'h171);
+    write_high = core_cycle - last_beat - PAUSE_LOAD;
+    shortest = received_pause_cycles(300, 11'h5C3, 11'h171, write_low - 1);
+    longest = received_pause_cycles(300, 11'h5C3, 11'h171, write_high + 1);
+    adapter_pause_to[6] = last_beat + shortest;
+    egress_after(6, last_beat, longest + 400, start);
+    if (start < 0)
+      fail("pause with a write in mid-pause: no frame of priority 6 on egress");
+    else
+      check_rule("with a write in mid-pause", last_beat, start, shortest, longest);
+    drain(4000);
+
+    // Refresh at the smallest PAUSE_QUANTA for 100 Gb/s with full-size frames on egress. Port 1
+    // uses up its transmit credit, so that its priority 5 queue fills and stays above XOFF.
+    config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'd20);
+    rrdy_hold[1] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 2, 256));
+    wait (adapter_frames[1] == 3);
+    first = pfc_log.size();
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 5, FC_MAX_PAYLOAD));
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4 && p != 1; k++)
+        send_fc(p, fc_item(p, 0, FC_MAX_PAYLOAD));
+    wait_pfc(first, 5, 1, 4000, "no XOFF for priority 5 with its queue full");
+    first = pfc_log.size() - 1;
+    core_wait(1500);
+    check_refresh(first, 5, core_cycle);
+    for (int i = first + 1; i < pfc_log.size(); i++)
+      if (pfc_log[i].cycle - pfc_log[i - 1].cycle > refresh_gap)
+        refresh_gap = pfc_log[i].cycle - pfc_log[i - 1].cycle;
+    if (real'(refresh_gap) > 20.0 * port_quantum(100.0))
+      fail($sformatf("refresh after %0d cycles, the far end's pause of 20 quanta at 100 Gb/s is %0.1f", refresh_gap,
+                     20.0 * port_quantum(100.0)));
+    rrdy_hold[1] = 0;
+    drain(8000);
+    if (pfc_log[pfc_log.size() - 1].times[5] != 0)
+      fail("no XON for priority 5 after its queue drained");
+    config_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'hFFFF);
+
+    // A core reset ends a pause, and PAUSE_QUANTUM returns to its reset value
+    pause_backlog(7);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_cycle = core_cycle;
+    fabric_hold = 1;
+    for (int p = 0; p < 4; p++) begin
+      rx_dead[p] = 1;
+      sender_on[p] = 0;
+      may_lose(0, p);
+      may_lose(1, p);
+      resync_pacing(p);
+    end
+    for (int i = 0; i < 8; i++)
+      adapter_pause_to[i] = core_cycle;
+    config_waiting.delete();
+    repeat (CORE_RESET_MIN + 4)
+      @(negedge core_clk);
+    core_release_read(TREG_PAUSE_QUANTUM, 32'h200, "pause quantum read in the first cycle after the core reset");
+    wait_links_up();
+    configure_ports();
+    while (far_credit[0] != FAR_END_CREDIT && core_cycle < reset_cycle + 4000)
+      core_wait(8);
+    if (far_credit[0] != FAR_END_CREDIT)
+      fail($sformatf("port 0 far end holds %0d credits after the core reset", far_credit[0]));
+    for (int p = 0; p < 4; p++) begin
+      rx_dead[p] = 0;
+      sender_on[p] = 1;
+      resync_pacing(p);
+    end
+    fabric_hold = 0;
+    send_fc(0, fc_item(0, 7, 64));
+    egress_after(7, reset_cycle, 6000, start);
+    if (start < 0)
+      fail("priority 7 still paused after the core reset");
+    else
+      note($sformatf("pause ended by the core reset: a new frame of priority 7 left %0d cycles after it",
+                     start - reset_cycle));
+    drain(4000);
+    settle_lost();
+    if (encap_lost[0] > 2)
+      fail($sformatf("%0d frames of port 0 lost in the core reset, 2 were stored", encap_lost[0]));
+    $display("FIGURE pause_egress_delay_min %0d", pause_delay_min);
+    $display("FIGURE pause_egress_delay_max %0d", pause_delay_max);
+    $display("FIGURE refresh_gap_max %0d", refresh_gap);
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2396,6 +2683,7 @@ module fcoe_adapter_tb;
   initial if (selected("reset_fc_tx")) begin fc_reset(2, 0); finish_run(); end
   initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
+  initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2414,7 +2702,7 @@ module fcoe_adapter_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
-                            "reset_fc_tx", "backpressure", "min_frames"})) begin
+                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end

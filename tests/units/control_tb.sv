@@ -25,6 +25,7 @@ module control_tb;
   logic [31:0]   queue_xoff;
   logic          shared_xoff;
   logic [15:0]   pause_quanta;
+  logic [10:0]   pause_quantum;
   logic [7:0]    pfc_enable;
   logic          pfc_request;
   logic [127:0]  pfc_times;
@@ -42,6 +43,7 @@ module control_tb;
     .queue_xoff      (queue_xoff),
     .shared_xoff     (shared_xoff),
     .pause_quanta    (pause_quanta),
+    .pause_quantum   (pause_quantum),
     .pfc_enable      (pfc_enable),
     .pfc_request     (pfc_request),
     .pfc_times       (pfc_times),
@@ -204,6 +206,299 @@ module control_tb;
     expect_frame(8'h00, "the last XON");
   endtask
 
+  // PAUSE QUANTUM
+  // The edges after which each priority's pause state rose or fell
+  longint     rise_edges [8][$];
+  longint     fall_edges [8][$];
+  logic [7:0] paused_before = '0;
+
+  always @(posedge clk) begin
+    #0.05;
+    for (int p = 0; p < 8; p++) begin
+      if (paused[p] === 1'b1 && paused_before[p] !== 1'b1)
+        rise_edges[p].push_back(cycle);
+      if (paused[p] !== 1'b1 && paused_before[p] === 1'b1)
+        fall_edges[p].push_back(cycle);
+    end
+    paused_before = paused;
+  end
+
+  function automatic longint quantum_length(logic [10:0] value);
+    return value[10:8] == 3'd0 ? 64'd256 : longint'(value);
+  endfunction
+
+  // Cycles from a load at edge 0 until the timer is zero, kept in 1/256 cycles. A quantum that
+  // starts at or before the edge of a write still has the old length.
+  function automatic longint pause_cycles(int quanta, logic [10:0] quantum, logic [10:0] written = '0,
+                                          longint write_edge = 64'h7FFF_FFFF_FFFF_FFFF);
+    longint elapsed = 0;
+    longint start;
+    for (int i = 0; i < quanta; i++) begin
+      start = (elapsed + 255) / 256;
+      elapsed += quantum_length(start <= write_edge ? quantum : written);
+    end
+    return (elapsed + 255) / 256;
+  endfunction
+
+  // A write takes effect at one edge for every timer, which may come up to WRITE_LAG cycles after
+  // the write (the longest quantum and a register). Quanta that start before it keep the old length.
+  localparam int WRITE_LAG = 9;
+
+  function automatic void write_lengths(int quanta, logic [10:0] quantum, logic [10:0] written, longint write_edge,
+                                        ref longint lengths [$]);
+    lengths.delete();
+    for (longint last_old = write_edge - 1; last_old < write_edge + WRITE_LAG; last_old++)
+      lengths.push_back(pause_cycles(quanta, quantum, written, last_old));
+  endfunction
+
+  task automatic set_quantum(logic [10:0] quantum);
+    pause_quantum = quantum;
+    step(WRITE_LAG + 1);
+  endtask
+
+  function automatic longint first_after(longint edges [$], longint after);
+    foreach (edges[i])
+      if (edges[i] > after)
+        return edges[i];
+    return -1;
+  endfunction
+
+  // Returns the edge that took the load
+  task automatic load_timers(logic [7:0] enable, int quanta [8], output longint load_edge);
+    logic [127:0] times;
+    for (int p = 0; p < 8; p++)
+      times[127 - 16 * p -: 16] = 16'(quanta[p]);
+    receive_pfc(enable, times);
+    load_edge = cycle;
+  endtask
+
+  task automatic load_timer(int priority_index, int quanta, output longint load_edge);
+    int values [8] = '{default: 0};
+    values[priority_index] = quanta;
+    load_timers(8'(1 << priority_index), values, load_edge);
+  endtask
+
+  task automatic step_to(longint target);
+    while (cycle < target)
+      step();
+  endtask
+
+  // The pause state is a register after the timer, so it rises one edge after the load and falls
+  // one edge after the timer reaches zero. Any of the lengths given may be right.
+  task automatic check_pause_any(int priority_index, longint load_edge, longint lengths [$], string what,
+                                 bit from_idle = 1);
+    longint fall;
+    longint rise;
+    longint cycles;
+    string  expected;
+    cycles = lengths.max()[0];
+    step_to(load_edge + cycles + 2);
+    fall = first_after(fall_edges[priority_index], load_edge);
+    rise = first_after(rise_edges[priority_index], load_edge);
+    expected = $sformatf("%0d", lengths[0]);
+    foreach (lengths[i])
+      if (i > 0 && lengths[i] != lengths[i - 1])
+        expected = {expected, $sformatf(" or %0d", lengths[i])};
+    if (fall < 0)
+      fail($sformatf("%s: priority %0d still paused %0d cycles after a load of %s cycles", what,
+                     priority_index, cycle - load_edge, expected));
+    else if (!(fall - load_edge - 1 inside {lengths}))
+      fail($sformatf("%s: priority %0d paused for %0d cycles after its load, expected %s", what,
+                     priority_index, fall - load_edge - 1, expected));
+    if (from_idle && cycles != 0 && rise < 0)
+      fail($sformatf("%s: priority %0d never paused", what, priority_index));
+    else if (from_idle && cycles != 0 && rise != load_edge + 1)
+      fail($sformatf("%s: priority %0d paused from edge %0d after its load", what, priority_index,
+                     rise - load_edge));
+  endtask
+
+  task automatic check_pause(int priority_index, longint load_edge, longint cycles, string what,
+                             bit from_idle = 1);
+    longint lengths [$];
+    lengths.push_back(cycles);
+    check_pause_any(priority_index, load_edge, lengths, what, from_idle);
+  endtask
+
+  task automatic check_write(int priority_index, longint load_edge, int quanta, logic [10:0] quantum,
+                             logic [10:0] written, longint write_edge, string what);
+    longint lengths [$];
+    write_lengths(quanta, quantum, written, write_edge - load_edge, lengths);
+    check_pause_any(priority_index, load_edge, lengths, what);
+  endtask
+
+  task automatic timed_pause(int priority_index, logic [10:0] quantum, int quanta);
+    longint load_edge;
+    set_quantum(quantum);
+    load_timer(priority_index, quanta, load_edge);
+    check_pause(priority_index, load_edge, pause_cycles(quanta, quantum),
+                $sformatf("%0d quanta of %03x", quanta, quantum));
+
+    // A timer at zero stays there
+    step(10);
+    if (first_after(rise_edges[priority_index], load_edge + 1) >= 0)
+      fail($sformatf("%0d quanta of %03x: paused again without a load", quanta, quantum));
+  endtask
+
+  task automatic test_quantum();
+    logic [10:0]  slow [3] = '{11'h000, 11'h080, 11'h0FF};
+    logic [10:0]  rates [3] = '{11'h5C3, 11'h2E2, 11'h171};
+    longint       rate_cycles [3] = '{377595, 188926, 94463};
+    int           counts [6] = '{1, 2, 3, 7, 100, 65535};
+    int           values [8];
+    longint       load_edge;
+    longint       second_edge;
+    longint       write_edge;
+
+    // The reference against the figures for 65,535 quanta
+    foreach (rates[r])
+      if (pause_cycles(65535, rates[r]) != rate_cycles[r])
+        fail($sformatf("reference gives %0d cycles for 65535 quanta of %03x", pause_cycles(65535, rates[r]),
+                       rates[r]));
+
+    // Whole quanta, one a cycle at 1.0 and below
+    timed_pause(0, 11'h200, 10);
+    foreach (counts[i])
+      if (counts[i] < 1000)
+        timed_pause(1, 11'h100, counts[i]);
+    timed_pause(1, 11'h100, 1000);
+    foreach (slow[s]) begin
+      timed_pause(2, slow[s], 1);
+      timed_pause(2, slow[s], 50);
+    end
+
+    // Largest quantum and the port rates
+    foreach (counts[i])
+      timed_pause(3, 11'h7FF, counts[i]);
+    foreach (rates[r])
+      foreach (counts[i])
+        timed_pause(4 + r, rates[r], counts[i]);
+
+    // Timers keep their own phase
+    set_quantum(11'h2E2);
+    values = '{default: 0};
+    values[1] = 5;
+    values[3] = 9;
+    load_timers(8'h0A, values, load_edge);
+    load_timer(2, 5, second_edge);
+    check_pause(1, load_edge, pause_cycles(5, 11'h2E2), "two priorities loaded together");
+    check_pause(3, load_edge, pause_cycles(9, 11'h2E2), "two priorities loaded together");
+    check_pause(2, second_edge, pause_cycles(5, 11'h2E2), "a priority loaded one cycle later");
+
+    // Reloads where a quantum ends and inside a quantum
+    load_timer(4, 10, load_edge);
+    step_to(load_edge + pause_cycles(3, 11'h2E2) - 1);
+    load_timer(4, 5, second_edge);
+    if (second_edge != load_edge + pause_cycles(3, 11'h2E2))
+      fail("reload missed the end of the third quantum");
+    check_pause(4, second_edge, pause_cycles(5, 11'h2E2), "a load where a quantum ends", 0);
+    load_timer(4, 10, load_edge);
+    step_to(load_edge + pause_cycles(1, 11'h2E2));
+    load_timer(4, 6, second_edge);
+    check_pause(4, second_edge, pause_cycles(6, 11'h2E2), "a load inside a quantum", 0);
+
+    // A load where the timer would reach zero wins, and one edge later the pause restarts
+    set_quantum(11'h171);
+    load_timer(5, 5, load_edge);
+    step_to(load_edge + pause_cycles(5, 11'h171) - 1);
+    load_timer(5, 4, second_edge);
+    check_pause(5, second_edge, pause_cycles(4, 11'h171), "a load where the timer reaches zero", 0);
+    load_timer(5, 5, load_edge);
+    step_to(load_edge + pause_cycles(5, 11'h171));
+    load_timer(5, 3, second_edge);
+    check_pause(5, load_edge, pause_cycles(5, 11'h171), "a pause followed by a load");
+    check_pause(5, second_edge, pause_cycles(3, 11'h171), "a load right after a pause ended");
+
+    // No time gives no pause and ends a running one
+    load_timer(6, 0, load_edge);
+    step(10);
+    if (first_after(rise_edges[6], load_edge) >= 0)
+      fail("a load of no time paused");
+    load_timer(6, 40, load_edge);
+    step(17);
+    load_timer(6, 0, second_edge);
+    check_pause(6, second_edge, 0, "a load of no time in mid-pause", 0);
+
+    // A write ends the quantum in progress at the old length, and quanta that start later than
+    // WRITE_LAG cycles after it have the new one. Two timers see the write at different points.
+    set_quantum(11'h5C3);
+    load_timer(7, 10, load_edge);
+    step_to(load_edge + 8);
+    pause_quantum = 11'h171;
+    check_write(7, load_edge, 10, 11'h5C3, 11'h171, load_edge + 8, "a write inside a quantum");
+
+    set_quantum(11'h5C3);
+    load_timer(7, 10, load_edge);
+    step_to(load_edge + pause_cycles(1, 11'h5C3));
+    pause_quantum = 11'h171;
+    check_write(7, load_edge, 10, 11'h5C3, 11'h171, cycle, "a write where a quantum starts");
+
+    set_quantum(11'h171);
+    load_timer(0, 10, load_edge);
+    step_to(load_edge + 4);
+    pause_quantum = 11'h5C3;
+    check_write(0, load_edge, 10, 11'h171, 11'h5C3, cycle, "a write to a longer quantum");
+
+    set_quantum(11'h2E2);
+    load_timer(1, 8, load_edge);
+    load_timer(2, 8, second_edge);
+    step_to(load_edge + 4);
+    pause_quantum = 11'h040;
+    write_edge = cycle;
+    check_write(1, load_edge, 8, 11'h2E2, 11'h040, write_edge, "a write below 1.0");
+    check_write(2, second_edge, 8, 11'h2E2, 11'h040, write_edge, "a write below 1.0");
+
+    // A load in the cycle of a write may start with either length, a load after WRITE_LAG cycles
+    // with the new one
+    set_quantum(11'h5C3);
+    load_timer(3, 4, load_edge);
+    pause_quantum = 11'h171;
+    check_write(3, load_edge, 4, 11'h5C3, 11'h171, load_edge, "a load in the cycle of a write");
+    set_quantum(11'h5C3);
+    load_timer(3, 4, load_edge);
+    check_pause(3, load_edge, pause_cycles(4, 11'h5C3), "a load after a write");
+
+    // A reset in mid-pause ends it for good
+    load_timer(6, 1000, load_edge);
+    step(100);
+    rst_n = 1'b0;
+    step(2);
+    if (paused != 8'h00)
+      fail("pause kept through a reset");
+    step();
+    rst_n = 1'b1;
+    expect_frame(8'h00, "the reset in mid-pause");
+    if (paused != 8'h00 || first_after(rise_edges[6], load_edge + 1) >= 0)
+      fail("pause back after a reset");
+    pause_quantum = 11'h200;
+  endtask
+
+  task automatic test_quantum_register();
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h200, 8'h00);
+    settle();
+    if (config_quantum != 11'h200)
+      fail("PAUSE_QUANTUM reset value not driven");
+    request(8'h01, 8'h04, 8'h4C, 32'h5C3, 32'h5C3, 8'h00);
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h5C3, 8'h00);
+    settle();
+    if (config_quantum != 11'h5C3)
+      fail("PAUSE_QUANTUM not written");
+
+    // Bits 10:0 are kept, and a value below 1.0 stays as written
+    request(8'h01, 8'h04, 8'h4C, 32'h900, 32'h900, 8'h00);
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h100, 8'h00);
+    request(8'h01, 8'h04, 8'h4C, 32'hFFFF_F8A5, 32'hFFFF_F8A5, 8'h00);
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h0A5, 8'h00);
+    settle();
+    if (config_quantum != 11'h0A5)
+      fail("PAUSE_QUANTUM below 1.0 not kept as written");
+    request(8'h01, 8'h04, 8'h4C, 32'h7FF, 32'h7FF, 8'h00);
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h7FF, 8'h00);
+    request(8'h01, 8'h04, 8'h4C, 32'h171, 32'h171, 8'h00);
+    settle();
+    if (config_quantum != 11'h171)
+      fail("PAUSE_QUANTUM not written");
+  endtask
+
   // CONFIGURATION UNIT
   logic              request_valid;
   logic [47:0]       request_source;
@@ -233,6 +528,7 @@ module control_tb;
   logic [7:0]        xoff_cells;
   logic [7:0]        xon_cells;
   logic [15:0]       config_quanta;
+  logic [10:0]       config_quantum;
   logic [7:0]        shared_cells;
   logic [7:0]        config_enable;
   logic              count_fab_frame;
@@ -270,6 +566,7 @@ module control_tb;
     .xoff_cells             (xoff_cells),
     .xon_cells              (xon_cells),
     .pause_quanta           (config_quanta),
+    .pause_quantum          (config_quantum),
     .shared_xoff            (shared_cells),
     .pfc_enable             (config_enable),
     .count_fab_frame        (count_fab_frame),
@@ -380,7 +677,7 @@ module control_tb;
 
   task automatic test_config();
 
-    request(8'h00, 8'h04, 8'h00, 32'h0, 32'hFC0E0001, 8'h00);
+    request(8'h00, 8'h04, 8'h00, 32'h0, 32'hFC0E0002, 8'h00);
     request(8'h01, 8'h04, 8'h04, 32'hFFFF1234, 32'hFFFF1234, 8'h00);
     request(8'h01, 8'h04, 8'h08, 32'h56789ABC, 32'h56789ABC, 8'h00);
     request(8'h00, 8'h04, 8'h0C, 32'h0, 32'd18, 8'h00);
@@ -399,7 +696,7 @@ module control_tb;
     request(8'h01, 8'h04, 8'h0C, 32'h1FF, 32'h1FF, 8'h00);
     request(8'h00, 8'h04, 8'h0C, 32'h0, 32'hFF, 8'h00);
     request(8'h01, 8'h04, 8'h00, 32'h1, 32'h1, 8'h01);
-    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h0, 8'h01);
+    request(8'h00, 8'h04, 8'h50, 32'h0, 32'h0, 8'h01);
     settle();
     request(8'h00, 8'h07, 8'h00, 32'h0, 32'h0, 8'h01);
     request(8'h02, 8'h04, 8'h00, 32'h5, 32'h0, 8'h01);
@@ -426,7 +723,7 @@ module control_tb;
     // Four requests wait until their responses start; a fifth and sixth are dropped
     serve_response = 0;
     for (int i = 0; i < 6; i++)
-      request(8'h00, 8'h04, 8'h00, 32'h0, 32'hFC0E0001, 8'h00, i >= 4);
+      request(8'h00, 8'h04, 8'h00, 32'h0, 32'hFC0E0002, 8'h00, i >= 4);
     step(20);
     serve_response = 1;
     settle();
@@ -460,6 +757,7 @@ module control_tb;
     queue_xoff      = '0;
     shared_xoff     = 1'b0;
     pause_quanta    = 16'hFFFF;
+    pause_quantum   = 11'h200;
     pfc_enable      = 8'hFF;
     request_valid   = 1'b0;
     count_fab_frame = 1'b0;
@@ -469,7 +767,9 @@ module control_tb;
       fail("active in reset");
     rst_n = 1'b1;
     test_pfc();
+    test_quantum();
     test_config();
+    test_quantum_register();
 
     // Reset clears the queue, state and registers
     queue_xoff[5] = 1'b1;
@@ -479,6 +779,7 @@ module control_tb;
     step(3);
     rst_n = 1'b1;
     request(8'h00, 8'h04, 8'h14, 32'h0, 32'hFFFF, 8'h00);
+    request(8'h00, 8'h04, 8'h4C, 32'h0, 32'h200, 8'h00);
     settle();
     step(20);
     if (last_times != times_for(8'h20, 16'hFFFF))
@@ -492,7 +793,7 @@ module control_tb;
   end
 
   initial begin
-    #200000;
+    #3000000;
     $display("UNIT FAIL: watchdog");
     $finish;
   end
