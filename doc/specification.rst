@@ -1070,7 +1070,8 @@ it. The limit is 595 ps from the pin to any register of either level, and skew
 is at most 100 ps across the hierarchy, scheduled offsets excluded.
 ``fc_rx_clk[N]`` and ``fc_tx_clk[N]`` enter on port N's pin group and go
 straight into partition N, with at most 350 ps of insertion (320 ps inside the
-partition) and 80 ps of skew per domain.
+partition). Inside a partition each of its three domains, ``core_clk``
+included, has at most 80 ps of skew.
 
 Skew schedule
 ~~~~~~~~~~~~~

@@ -12,9 +12,11 @@ file mkdir $out_dir
 
 # LIMITS
 # Latencies are taken midway between early and late arrival, so the symmetric 5% derates
-# cancel and the figures compare with the clock plan's nominal ones. Alone, a partition is
-# held to the fc clocks' share inside it; core_clk insertion is judged only from the top's pin.
-set skew_limits {core_clk 100 fc_rx_clk 80 fc_tx_clk 80}
+# cancel and the figures compare with the clock plan's nominal ones. Inside a partition every
+# domain, core_clk included, is held to 80 ps of skew; core_clk insertion is judged only from
+# the top's pin.
+set skew_limits [dict get {fcoe_adapter {core_clk 100 fc_rx_clk 80 fc_tx_clk 80}
+                           fc_port {core_clk 80 fc_rx_clk 80 fc_tx_clk 80}} $level]
 set insertion_limits [dict get {fcoe_adapter {core_clk 595 fc_rx_clk 350 fc_tx_clk 350}
                                 fc_port {fc_rx_clk 320 fc_tx_clk 320}} $level]
 set offset_tolerance 15
