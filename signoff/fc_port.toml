@@ -117,5 +117,5 @@ reason = "decapsulated frames are whole 32-bit words, since ingress frames of ot
 
 # SYNTHESIS
 [[retimed]]
-registers = ["u_rx_front.u_crc.*"]
+registers = ["u_rx_front.u_crc.delay_valid[1]", "u_rx_front.u_crc.delay_valid[2]"]
 reason = "the netlist's delay_valid[1] and [2] of the CRC engine take other next-state functions than the RTL's, because synthesis merges registers that are equal from reset on; the equivalence run proves the netlist equal to the RTL"
