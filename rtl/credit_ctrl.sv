@@ -16,7 +16,7 @@ module credit_ctrl #(
   input  logic                  rrdy_up,
 
   // CORE STATE, SYNCHRONIZED
-  input  logic [3:0]            credit_limit,     // TX_CREDIT
+  input  logic [3:0]            credit_limit,     // TX_CREDIT as taken by the core side, held while loaded
   input  logic                  flush,            // link reset in progress
 
   // FRAMER
@@ -120,28 +120,38 @@ module credit_ctrl #(
 
   // TRANSMIT CREDIT
   // Loaded from TX_CREDIT when the link starts, and again after each link reset.
+  // The load waits until flush has been low for three cycles. A core reset lowers
+  // flush and returns TX_CREDIT to its reset value at once, and core_up falls at
+  // most a cycle after flush here, so no load meets that change.
   logic [3:0] credit;
   logic       credit_loaded;
   logic [4:0] credit_sum;
+  logic [1:0] flush_history;
+  logic       load;
 
   assign credit_sum = 5'(credit) + 5'(rrdy_delta) - 5'(frame_started);
+  assign load       = core_up && !flush && flush_history == 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit        <= '0;
       credit_loaded <= 1'b0;
-    end else if (flush) begin
-      credit        <= '0;
-      credit_loaded <= 1'b0;
-    end else if (!credit_loaded) begin
-      if (core_up) begin
-        credit        <= credit_limit;
-        credit_loaded <= 1'b1;
-      end
-    end else if (rrdy_delta > COUNT_BITS'(15) || credit_sum[4]) begin
-      credit <= 4'd15;
+      flush_history <= 2'b11;
     end else begin
-      credit <= credit_sum[3:0];
+      flush_history <= {flush_history[0], flush};
+      if (flush) begin
+        credit        <= '0;
+        credit_loaded <= 1'b0;
+      end else if (!credit_loaded) begin
+        if (load) begin
+          credit        <= credit_limit;
+          credit_loaded <= 1'b1;
+        end
+      end else if (rrdy_delta > COUNT_BITS'(15) || credit_sum[4]) begin
+        credit <= 4'd15;
+      end else begin
+        credit <= credit_sum[3:0];
+      end
     end
   end
 

@@ -648,14 +648,25 @@ module fc_port #(
   // SYNCHRONIZED LEVELS
   logic       repay_done;
   logic       flush_tx;
-  logic [3:0] tx_credit_tx;
+  logic [3:0] credit_taken;
+  logic [3:0] credit_taken_tx;
 
   sync_cell u_repay_sync (.clk(core_root), .rst_n(core_rst_sync_n), .d(repay_done), .q(repay_done_sync));
   sync_cell u_flush_sync (.clk(tx_root),   .rst_n(tx_rst_sync_n),   .d(flush_level), .q(flush_tx));
 
-  // TX_CREDIT is taken only when the link starts; a write is expected while the link is down
+  // TX_CREDIT TAKEN FOR THE TRANSMIT SIDE
+  // Copied only late in a flush, when the transmit side has long seen flush high and
+  // cannot load, and held from then until the next flush. The transmit side loads it
+  // at least three cycles after flush falls, so every bit has settled by then.
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n)
+      credit_taken <= fcoe_pkg::TX_CREDIT_DEFAULT;
+    else if (state == FLUSH && state_time[4])
+      credit_taken <= tx_credit;
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_credit_sync
-    sync_cell u_credit_sync (.clk(tx_root), .rst_n(tx_rst_sync_n), .d(tx_credit[b]), .q(tx_credit_tx[b]));
+    sync_cell u_credit_sync (.clk(tx_root), .rst_n(tx_rst_sync_n), .d(credit_taken[b]), .q(credit_taken_tx[b]));
   end
 
   // TRANSMIT
@@ -677,7 +688,7 @@ module fc_port #(
     .core_up        (returned_up),
     .rrdy_count     (rrdy_count),
     .rrdy_up        (rrdy_up),
-    .credit_limit   (tx_credit_tx),
+    .credit_limit   (credit_taken_tx),
     .flush          (flush_tx),
     .rrdy_due       (rrdy_due),
     .rrdy_sent      (rrdy_sent),

@@ -89,8 +89,8 @@ reason = "a level from the transmit side that the core side waits for after a co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.tx_credit"]
-reason = "TX_CREDIT, a configuration register that the transmit side loads once when its link starts"
+from = ["credit_taken"]
+reason = "TX_CREDIT as the core side copies it late in a flush and holds it until the next flush, each bit into a synchronizer of its own. The transmit side loads it only after flush has been low for three of its cycles, when every bit has settled"
 
 [[crossing]]
 scheme = "qualified"
