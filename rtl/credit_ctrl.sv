@@ -19,6 +19,10 @@ module credit_ctrl #(
   input  logic [3:0]            credit_limit,     // TX_CREDIT as taken by the core side, held while loaded
   input  logic                  flush,            // link reset in progress
 
+  // TRANSMIT CREDIT HANDED TO THE CORE SIDE
+  output logic                  credit_grant,     // one more frame may be taken from the top
+  input  logic                  grant_up,         // the grant count is up at both ends
+
   // FRAMER
   output logic [2:0]            rrdy_due,         // R_RDYs due now, at most 7 shown
   input  logic [2:0]            rrdy_sent,        // R_RDYs sent this cycle, never more than due
@@ -156,5 +160,24 @@ module credit_ctrl #(
   end
 
   assign credit_ok = credit_loaded && (credit != 4'd0) && !flush;
+
+  // CREDIT GRANTS
+  // handed counts grants not yet used by a frame start, that is frames the core
+  // side may still take plus frames it holds. A grant goes out while credit exceeds
+  // it, so the core side never holds a frame beyond credit. Grants outlive a flush,
+  // because the frames and grants held by the core side do; both are lost only
+  // when the grant count goes down, with the core side's frames.
+  logic [3:0] handed;
+
+  assign credit_grant = grant_up && credit_ok && credit > handed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !grant_up)
+      handed <= '0;
+    else if (credit_grant && !frame_started)
+      handed <= handed + 4'd1;
+    else if (!credit_grant && frame_started && handed != 4'd0)
+      handed <= handed - 4'd1;
+  end
 
 endmodule

@@ -340,18 +340,31 @@ module fc_port #(
   logic [4:0]   checked_empty;
   logic         checked_good;
 
-  // While the link is not running, a frame in progress on dec is taken to its end
-  // and discarded, and no new one is admitted.
+  // A frame in progress on dec is taken to its end. A new one is admitted only while
+  // the link runs and a grant of transmit credit is left for it, so frames beyond
+  // credit wait in the top's buffer. Ready for the next frame falls in the cycle its
+  // last beat arrives, which is early enough because the top's reader spends at least
+  // four cycles between two frames.
   logic dec_open;
+  logic dec_open_next;
+  logic dec_start;
   logic dec_admit;
+
+  assign dec_start = dec_valid_q && dec_sop_q;
+
+  always_comb begin
+    dec_open_next = dec_open;
+    if (dec_valid_q && dec_eop_q)
+      dec_open_next = 1'b0;
+    else if (dec_start)
+      dec_open_next = 1'b1;
+  end
 
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n)
       dec_open <= 1'b0;
-    else if (dec_valid_q && dec_eop_q)
-      dec_open <= 1'b0;
-    else if (dec_valid_q && dec_sop_q)
-      dec_open <= 1'b1;
+    else
+      dec_open <= dec_open_next;
   end
 
   // The buffer's registered ready is the boundary flop of dec_ready
@@ -545,7 +558,6 @@ module fc_port #(
     end
   end
 
-  assign dec_admit   = (state == RUN) || dec_open;
   assign status      = {enc_flush, tx_core_link_up && !flush_level, rx_core_link_up && !flush_level, 1'b1};
 
   // CREDIT COUNTS
@@ -669,6 +681,49 @@ module fc_port #(
     sync_cell u_credit_sync (.clk(tx_root), .rst_n(tx_rst_sync_n), .d(credit_taken[b]), .q(credit_taken_tx[b]));
   end
 
+  // TRANSMIT CREDIT GRANTS
+  // The transmit side hands over one grant for each frame it has credit for beyond
+  // those the core side holds or may take. The count is registered here, to keep
+  // the Gray decode and the grant count's add in separate cycles.
+  logic       credit_grant;
+  logic       grant_up;
+  logic [3:0] grant_count;
+  logic       grant_count_up;
+  logic [3:0] grant_seen;
+  logic       grant_seen_up;
+  logic [3:0] grant_last;
+  logic [3:0] grants;
+
+  cdc_count #(.WIDTH(4)) u_grant_count (
+    .src_clk     (tx_root),
+    .src_rst_n   (tx_rst_sync_n),
+    .src_add     (3'(credit_grant)),
+    .src_link_up (grant_up),
+    .dst_clk     (core_root),
+    .dst_rst_n   (core_rst_sync_n),
+    .dst_count   (grant_count),
+    .dst_link_up (grant_count_up)
+  );
+
+  always_ff @(posedge core_root) begin
+    if (!core_rst_sync_n) begin
+      grant_seen    <= '0;
+      grant_seen_up <= 1'b0;
+      grant_last    <= '0;
+      grants        <= '0;
+    end else begin
+      grant_seen    <= grant_count;
+      grant_seen_up <= grant_count_up;
+      grant_last    <= grant_seen_up ? grant_seen : '0;
+      if (!grant_seen_up)
+        grants <= '0;
+      else
+        grants <= grants + (grant_seen - grant_last) - 4'(dec_start && grants != 4'd0);
+    end
+  end
+
+  assign dec_admit = dec_open_next || (state == RUN && (grants > 4'd1 || (grants == 4'd1 && !dec_start)));
+
   // TRANSMIT
   logic [2:0] rrdy_due;
   logic [2:0] rrdy_sent;
@@ -690,6 +745,8 @@ module fc_port #(
     .rrdy_up        (rrdy_up),
     .credit_limit   (credit_taken_tx),
     .flush          (flush_tx),
+    .credit_grant   (credit_grant),
+    .grant_up       (grant_up),
     .rrdy_due       (rrdy_due),
     .rrdy_sent      (rrdy_sent),
     .credit_ok      (credit_ok),

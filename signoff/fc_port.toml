@@ -75,7 +75,7 @@ reason = "scan flops replace the plain ones and are stitched into chains after p
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray", "*.rd_gray", "*.src_gray"]
-reason = "Gray-coded FIFO pointers and crossing counts, which step by one bit at most per cycle, each bit into a synchronizer of its own"
+reason = "Gray-coded FIFO pointers and crossing counts, transmit credit grants among them, which step by one bit at most per cycle, each bit into a synchronizer of its own. A pointer or count is cleared only while the other side ignores it except to compare it with the cleared code"
 
 [[crossing]]
 scheme = "synchroniser"
