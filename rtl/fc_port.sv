@@ -558,7 +558,12 @@ module fc_port #(
     end
   end
 
-  assign status      = {enc_flush, tx_core_link_up && !flush_level, rx_core_link_up && !flush_level, 1'b1};
+  // STATUS shows the link up only once the receive side has seen the hold fall, which
+  // takes the register, its synchronizer and a cycle of phase, under 12 core cycles.
+  logic link_shown;
+
+  assign link_shown = (state == RUN) && state_time[4];
+  assign status     = {enc_flush, tx_core_link_up && link_shown, rx_core_link_up && link_shown, 1'b1};
 
   // CREDIT COUNTS
   logic [COUNT_BITS-1:0] passed_count;
