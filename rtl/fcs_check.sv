@@ -26,9 +26,11 @@ module fcs_check (
   // Ready high in cycle c lets the top read a beat in c + 1 that reaches in_valid
   // in c + 4, through the top's copy of ready, the SRAM, the top's boundary flop
   // and the capture flop. Beats of the last FLIGHT cycles of ready may therefore
-  // still arrive, and ready rises only while they and one more fit.
+  // still arrive, and ready rises only while they and two more fit. The second spare
+  // slot keeps ready high while one beat waits for decap, because a single low cycle
+  // costs the top's reader its bank-pair slot and starves the transmit FIFO.
   localparam int FLIGHT     = 4;
-  localparam int DEPTH      = FLIGHT + 1;
+  localparam int DEPTH      = FLIGHT + 2;
   localparam int ENTRY_BITS = 256 + 1 + 1 + 5;
   localparam int RESULTS    = 4;
 

@@ -35,7 +35,7 @@ module tx_framer
 
   // PERMITS
   // A frame starts only when its last entry is in the FIFO or the FIFO is full, so
-  // it never runs dry inside the frame.
+  // it never runs dry inside the frame. A permit counts in the cycle it arrives.
   logic [7:0] permit_last;
   logic [7:0] permit_delta;
   logic [7:0] permits;
@@ -80,7 +80,7 @@ module tx_framer
   assign trailing        = 3'(entry_ctrl[0]) + 3'(entry_ctrl[1]) + 3'(entry_ctrl[2]) + 3'(entry_ctrl[3]) - 3'd1;
 
   // Due R_RDYs go first in a gap; the SOF waits for six ordered sets after the EOF
-  assign start_frame = !in_frame && in_valid && in_start && permits != 8'd0 && credit_ok
+  assign start_frame = !in_frame && in_valid && in_start && (permits != 8'd0 || permit_delta != 8'd0) && credit_ok
                        && rrdy_due == 3'd0 && gap >= 4'(MIN_GAP);
   assign send_entry  = (in_frame && in_valid) || start_frame;
   assign close_cut   = in_frame && !in_valid && !in_link_up;
