@@ -75,7 +75,7 @@ reason = "scan flops replace the plain ones and are stitched into chains after p
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray", "*.rd_gray", "*.src_gray"]
-reason = "Gray-coded FIFO pointers and crossing counts, which step by one bit at most per cycle, each bit into a synchronizer of its own"
+reason = "Gray-coded FIFO pointers and crossing counts, transmit credit grants among them, which step by one bit at most per cycle, each bit into a synchronizer of its own. A pointer or count is cleared only while the other side ignores it except to compare it with the cleared code"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,8 +89,8 @@ reason = "a level from the transmit side that the core side waits for after a co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.tx_credit"]
-reason = "TX_CREDIT, a configuration register that the transmit side loads once when its link starts"
+from = ["credit_taken"]
+reason = "TX_CREDIT as the core side copies it late in a flush and holds it until the next flush, each bit into a synchronizer of its own. The transmit side loads it only after flush has been low for three of its cycles, when every bit has settled"
 
 [[crossing]]
 scheme = "qualified"
