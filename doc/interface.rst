@@ -123,9 +123,10 @@ flagged lane holds an ordered set whose byte 0 is K28.5 (0xBC). An unflagged lan
 holds frame content, or nothing of meaning between frames.
 
 On receive, ``fc_rx_valid`` low means no word this cycle, which the PCS may do in
-any cycle, inside a frame too. On transmit, a word leaves every cycle. While
-``fc_tx_rst_n`` is low, and until the link starts, every lane of
-``fc_tx_data`` is Idle with ``fc_tx_ctrl`` = 4'b1111.
+any cycle, inside a frame too. On transmit, a word leaves every cycle. From the
+fourth ``fc_tx_clk`` cycle after the first cycle in which ``fc_tx_rst_n`` is
+low, and until the link starts, every lane of ``fc_tx_data`` is Idle with
+``fc_tx_ctrl`` = 4'b1111.
 
 The transmitter places at least six ordered sets between an EOF and the next
 SOF and may start a SOF in any lane. The receiver accepts frames with any
@@ -155,9 +156,14 @@ while valid is high and ready is low.
   that.
 - ``fabric_out_valid`` is low in reset. The adapter offers one beat a cycle
   within a frame while ``fabric_out_ready`` is high, but the fabric must accept
-  valid falling inside a frame. Frames are whole Ethernet frames with their FCS.
-- A frame in progress on egress when ``core_rst_n`` falls is never completed.
-  The fabric must discard a frame that has no eop when the adapter leaves reset.
+  valid falling inside a frame. After ``fabric_out_ready`` has been low inside a
+  frame, or in the 6 cycles before its sop beat is first offered, the adapter
+  may leave up to 3 cycles with ready high and valid low between two beats of
+  that frame. Frames are whole Ethernet frames with their FCS.
+- A frame whose eop beat would come later than the fourth cycle after the
+  first cycle in which ``core_rst_n`` is low is never completed, and one whose
+  eop beat comes earlier may be. The fabric must discard a frame that has no eop
+  when the adapter leaves reset.
 
 Partition streams
 ~~~~~~~~~~~~~~~~~
@@ -252,13 +258,15 @@ section "Configuration request and response".
   A bad one is counted as an FCS or length error and gets no response.
 - Opcode 0x00 reads and 0x01 writes. Target 0 to 3 is port N, 4 is the top.
 - The response carries the request's sequence number, opcode OR 0x80, target and
-  address. Its data is the read data for a read, and the request's data for a
-  write. Status is 0x00 when done, and 0x01 for an unknown target, an unknown
-  opcode, an unmapped address, or a write to a read-only register. A read with
-  status 0x01 returns data 0.
+  address. Its data is the read data for a read, the request's data for a
+  write, and 0 for an unknown opcode. Status is 0x00 when done, and 0x01 for an
+  unknown target, an unknown opcode, an unmapped address, or a write to a
+  read-only register. A read with status 0x01 returns data 0.
 - Up to four requests wait, counted from acceptance until their response starts
-  on egress. A request arriving while four wait is dropped, counted in
-  CFG_DROPPED and gets no response.
+  on egress, that is until its first beat enters the egress pipeline, at most two
+  beats behind ``fabric_out_*``. With egress stalled, five or six requests can
+  therefore be accepted. A request arriving while four wait is dropped, counted
+  in CFG_DROPPED and gets no response.
 - Requests are served one at a time in arrival order, and responses leave in the
   same order, at frame boundaries of egress, after any waiting PFC frame and
   ahead of data.
@@ -318,9 +326,11 @@ address  name              width  reset       access  meaning
 
 Each ingress frame counts once in FAB_FRAMES and at most once in one of
 FAB_LEN_ERR, FAB_FCS_ERR, FAB_DROPPED, DEC_DROPPED, PFC_RX, CFG_REQUESTS and
-CFG_DROPPED. A length error takes precedence over an FCS error. Length rules: a
-multiple of 4 bytes, 64 to 2184 bytes with the FCS, and for FCoE 7 to 535
-content words. A frame discarded by a flush or a reset is not counted.
+CFG_DROPPED. A length error takes precedence over an FCS error, and an error
+found at a frame's last beat (FAB_LEN_ERR, FAB_FCS_ERR or FAB_DROPPED) over
+DEC_DROPPED. Length rules: a multiple of 4 bytes, 64 to 2184 bytes with the FCS,
+and for FCoE 7 to 535 content words. A frame discarded by a flush or a reset is
+not counted.
 
 Partition registers (targets 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +375,9 @@ Register changes take effect as follows.
 - TX_CREDIT: taken when the link starts, after an FC reset. Writing it while the
   link runs changes nothing until then.
 - Pause thresholds, PAUSE_QUANTA, PFC_ENABLE, MAC: in effect from the write's
-  response.
+  response. The refresh interval running when PAUSE_QUANTA is written ends when
+  its count of core cycles reaches the new value, or 65,536 cycles later if the
+  count has already passed it.
 - PAUSE_QUANTUM: in effect from one cycle between the request's last beat and
   the start of its response. Each running pause timer ends its quantum in
   progress at the old length. The supported range is 0x100 to 0x7FF, and a
@@ -462,9 +474,13 @@ figure                           target  definition
 ``FIGURE frame_beats``           69      core cycles from the sop beat to the eop beat,
                                          both included, of a full-size frame on
                                          fabric egress with ``fabric_out_ready`` high
-                                         throughout
+                                         from 6 cycles before its sop beat is first
+                                         offered until its eop beat
 ``FIGURE tx_gap_excess_cycles``  0       words strictly between an EOF word and the next SOF
                                          word, beyond two, that carry no R_RDY, counted while
                                          the port had a whole frame stored for it and
-                                         transmit credit
+                                         transmit credit. A frame counts as stored 20 ns
+                                         after its last beat is taken on fabric ingress,
+                                         and a received R_RDY counts as credit 25 ns after
+                                         it is on ``fcN_rx_data``
 ===============================  ======  ====================================================
