@@ -281,8 +281,9 @@ Configuration request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration uses EtherType 0x88B5. A request may carry an 802.1Q tag, which
-shifts the fields below by 4 bytes. The response is untagged. Both are 64 bytes.
-The destination MAC of a request is not checked.
+shifts the fields below by 4 bytes. The response is untagged and 64 bytes. A
+request of any good length acts, and its bytes from 24 up to the FCS are
+ignored. The destination MAC of a request is not checked.
 
 =========  ===========================  ==================================
 bytes      request                      response
@@ -520,7 +521,8 @@ in the balance is owed, because the buffer that held the rest was discarded. The
 core side keeps the front end dropping new frames until the transmit side
 reports that repayment is done, so no frame of the new core epoch enters the
 balance before normal accounting resumes. Frames dropped meanwhile are answered
-by the partition itself.
+by the partition itself, and the R_RDY of such a frame may leave from its SOF on,
+before its EOF.
 
 Repayment depends on the order in which the counts reach the ledger. Every frame
 passed to the core side before the reset must be in the balance before
@@ -581,11 +583,14 @@ pause state of priority p is PFC_ENABLE[p] AND (the OR of its four queues' XOFF
 states, OR the shared state). ``pfc`` requests a PFC frame whenever the pause
 state of any priority changes, and, while any priority is paused, again every
 PAUSE_QUANTA core cycles after the last one started. A
-sent frame carries the whole state, taken when ``fabric_tx`` starts it:
-PAUSE_QUANTA for a paused priority and 0 for the others. If the state changes
-again while a frame waits, one frame carries the latest state. After a core
-reset ``pfc`` sends one frame with every time 0, so that a fabric paused before
-the reset resumes at once.
+sent frame carries the whole state, taken when ``fabric_tx`` builds it, 6 or
+more cycles before its first beat enters the egress pipeline: PAUSE_QUANTA for
+a paused priority and 0 for the others. If the state changes again while a
+frame waits, one frame carries the latest state. A frame whose first beat has
+entered the egress pipeline is sent as it is, even while it waits behind a
+stall of ``fabric_out_ready``, and one frame with the latest state follows it.
+After a core reset ``pfc`` sends one frame with every time 0, so that a fabric
+paused before the reset resumes at once.
 
 The refresh interval counts core cycles, while the frame asks the far end for
 PAUSE_QUANTA quanta of its own rate, PAUSE_QUANTA x q cycles, where q is the
@@ -718,7 +723,10 @@ Receive reset of one port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An ``fc_rx_rst_n[N]`` pulse is a link reset of port N. The frame being received
-is cut and reaches the core side marked bad, or not at all. A cut frame that
+is cut and reaches the core side marked bad, or not at all. A frame whose EOF
+was on the pins in the ``fc_rx_clk`` cycle before the first cycle with
+``fc_rx_rst_n`` low may still be cut, as it is still in the receive pipeline.
+A cut frame that
 reached the core side counts once in RX_FRAMES and once in RX_LEN_ERR. The
 partition starts the flush below, which also frees the cells of the cut frame
 already stored, and the link restarts with fresh credit at both ends.
@@ -743,6 +751,11 @@ frames sent before the reset. The sequence is:
 1. The partition sees either FC domain of the port go down and raises
    ``enc_flush``. Its receive side drops every new frame (RX_DROPPED), its
    transmit side sends idles without R_RDY, and it ignores ``credit_return``.
+   No frame starts and no R_RDY of the old link leaves from the tenth
+   ``fc_tx_clk`` cycle after the first cycle in which ``fc_rx_rst_n`` is low,
+   or from the fourth after the first cycle in which ``fc_tx_rst_n`` is low. A
+   frame in progress on transmit is sent to its end at a receive reset, and is
+   cut by idles without an EOF at a transmit reset.
 2. While the top sees ``enc_flush``, it frees every stored frame of the port
    without ``credit_return``, drops every beat from the port, including the rest
    of a frame in progress, lets a frame of the port already on egress finish and
