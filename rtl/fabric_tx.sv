@@ -29,7 +29,7 @@ module fabric_tx (
   input  logic [7:0]    response_address,
   input  logic [31:0]   response_data,
   input  logic [7:0]    response_status,
-  output logic          response_grant,        // contents taken in this cycle
+  output logic          response_grant,        // contents used, in the cycle the frame starts
   output logic          response_started,      // a response frame enters the egress stream
 
   input  logic [47:0]   adapter_mac,
@@ -76,7 +76,10 @@ module fabric_tx (
   logic [255:0]  pfc_first;
   logic [255:0]  response_first;
   logic          capture;
-  logic          rebuild;
+  logic          replace;
+  logic          committed;
+  logic          response_take;
+  logic          response_back;          // a response put back for a PFC frame
   logic          take_control;
   logic          control_ready;
   logic          control_response;       // the built frame is a response
@@ -87,12 +90,26 @@ module fabric_tx (
   logic          crc_valid;
   logic [31:0]   crc_fcs;
 
-  // A PFC frame that waits behind a data frame is built again when the state changes, so that
-  // one frame carries the latest state.
-  assign rebuild        = build == BUILD_READY && !control_response && merge == MERGE_DATA;
-  assign pfc_grant      = (build == BUILD_IDLE || rebuild) && pfc_request;
-  assign response_grant = build == BUILD_IDLE && !pfc_request && response_valid;
-  assign capture        = pfc_grant || response_grant;
+  // A PFC request takes the builder from a waiting PFC frame, so that one frame carries the
+  // latest state, and from a response at any build step, so that the PFC frame goes first. Only
+  // a frame whose first beat is taken in this cycle or already in the merge stage is kept. The
+  // source holds a response until it is granted as it starts, so a response put back is built
+  // again from the source.
+  assign committed      = take_control || merge == MERGE_CONTROL;
+  assign replace        = (control_response || build == BUILD_READY) && build != BUILD_IDLE &&
+                          !committed;
+  assign pfc_grant      = (build == BUILD_IDLE || replace) && pfc_request;
+  assign response_take  = build == BUILD_IDLE && !pfc_request && response_valid;
+  assign capture        = pfc_grant || response_take;
+
+  // A response put back holds egress until it starts
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      response_back <= 1'b0;
+    else
+      response_back <= (response_back || (pfc_grant && build != BUILD_IDLE && control_response))
+                       && !response_started;
+  end
 
   assign pfc_first      = {PFC_DEST_MAC, adapter_mac, ETHERTYPE_PAUSE, PFC_OPCODE, 16'h00FF,
                            pfc_times[127:16]};
@@ -110,9 +127,9 @@ module fabric_tx (
   // The built frame is held as its complement. The flops offer only an inverted output, so the
   // merge stage and the CRC then read it without an inverter per bit.
   always_ff @(posedge control_clk) begin
-    control_first_n  <= ~(pfc_grant ? pfc_first : response_first);
-    control_time7_n  <= ~(pfc_grant ? pfc_times[15:0] : 16'd0);
-    control_response <= !pfc_grant;
+    control_first_n  <= ~(response_take ? response_first : pfc_first);
+    control_time7_n  <= ~(response_take ? 16'd0 : pfc_times[15:0]);
+    control_response <= response_take;
   end
 
   assign control_first = ~control_first_n;
@@ -168,15 +185,16 @@ module fabric_tx (
       build <= BUILD_IDLE;
     end else begin
       case (build)
-        BUILD_IDLE:   if (capture) build <= BUILD_FIRST;
+        BUILD_IDLE:   if (response_take) build <= BUILD_FIRST;
         BUILD_FIRST:  build <= BUILD_SECOND;
         BUILD_SECOND: build <= BUILD_THIRD;
         BUILD_THIRD:  build <= BUILD_LAST;
         BUILD_LAST:   build <= BUILD_WAIT;
         BUILD_WAIT:   if (crc_valid) build <= BUILD_READY;
-        default:      if (pfc_grant) build <= BUILD_FIRST;
-                      else if (control_sent) build <= BUILD_IDLE;
+        default:      if (control_sent) build <= BUILD_IDLE;
       endcase
+      if (pfc_grant)
+        build <= BUILD_FIRST;
     end
   end
 
@@ -200,12 +218,23 @@ module fabric_tx (
   // the reader reads ahead in step with the pair rotation, and stopped with its queue full it
   // loses up to 3 cycles inside the frame. The reader therefore starts no frame from the build's
   // last cycle until the control frame has left the merge stage (early enough to keep a PFC
-  // frame on idle egress at 8 cycles), and a data frame already started goes first.
+  // frame on idle egress at 8 cycles), and a data frame already started goes first. A PFC
+  // request that meets a response being taken, and a response put back for a PFC frame, hold
+  // the reader until their frame starts, so that no data frame comes between.
   logic data_started;
   logic control_now;
+  logic pfc_behind;
 
-  assign egr_hold      = build == BUILD_LAST || build == BUILD_WAIT || build == BUILD_READY
-                         || merge == MERGE_CONTROL;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pfc_behind <= 1'b0;
+    else
+      pfc_behind <= (pfc_behind || (pfc_request && committed && control_response)) &&
+                    !pfc_started && (pfc_request || build != BUILD_IDLE);
+  end
+
+  // The merge stage holds a control frame only while the builder is ready
+  assign egr_hold      = pfc_behind || response_back || build >= BUILD_LAST;
   assign data_started  = egr_starting || (egr_valid && egr_sop);
   assign control_now   = control_ready && !data_started;
   assign take_control  = stage_advance && merge == MERGE_BOUNDARY && control_now;
@@ -216,6 +245,7 @@ module fabric_tx (
   assign stage_load    = take_control || take_data || control_sent;
   assign stage_advance = !stage_valid || !skid_valid;
   assign response_started = take_control && control_response;
+  assign response_grant   = response_started;
   assign pfc_started      = take_control && !control_response;
 
   always_ff @(posedge clk) begin
