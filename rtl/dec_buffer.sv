@@ -34,7 +34,7 @@ module dec_buffer (
   output logic [3:0][4:0]   dec_empty,
 
   // EVENTS FOR THE COUNTERS
-  output logic              dropped_frame   // refused or out of cells, one pulse per frame
+  output logic              dropped_frame   // refused or out of cells and ending good
 );
 
   localparam int MAX_FRAME_BEATS = 72;   // nine cells, above the largest legal frame
@@ -226,13 +226,14 @@ module dec_buffer (
   assign frame_end     = ing_valid && !orphan && ing_eop;
   assign needs_discard = frame_end && drop_beat && cells_after;
 
+  // A lost frame that ends bad counts only in the ingress error found at its last beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link          <= 1'b0;
       dropped_frame <= 1'b0;
     end else begin
       link          <= frame_end && !drop_beat;
-      dropped_frame <= frame_end && ((!ing_sop && frame_counted) || lost);
+      dropped_frame <= frame_end && !ing_bad && ((!ing_sop && frame_counted) || lost);
     end
   end
 
