@@ -52,7 +52,7 @@ are named by their ``+test`` argument.
        so an XOFF at 512 beats never fires.
      - high
      - Occupancy, thresholds and headroom in cells, headroom sized for the
-       smallest frame.
+       smallest frames in the pause response and a full-size frame at its end.
      - ``min_frames`` to one slow port; assertion that a cell is free whenever a
        lossless frame arrives
    * - R5
@@ -413,8 +413,9 @@ The second review's cases stand as follows.
 - S2 is built. Every received frame is counted in ``fc_rx_clk`` and repaid
   after a core reset. The partition keeps the order of the counts by time
   rather than by the model's marker (F5).
-- S3 is built. SHARED_XOFF defaults to 80 cells against the 76 now needed,
-  since the PFC frame takes 8 cycles to build and send.
+- S3 is built. SHARED_XOFF defaults to 88 cells against the 84 now needed,
+  since the PFC frame takes 8 cycles to build and send and the fabric may start
+  a full-size frame at the end of its response window.
 - S4 is built. The ingress staging store holds at most 6 beats and has 6
   entries.
 - S5 is in the specification but not yet built. The clock trees are not final,

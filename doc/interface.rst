@@ -290,7 +290,7 @@ address  name              width  reset       access  meaning
                                                       must be at least 1
 0x14     PAUSE_QUANTA      16     0xFFFF      RW      pause time sent for a paused priority, and
                                                       the refresh interval in core cycles
-0x18     SHARED_XOFF       8      80          RW      every lossless priority is paused while free
+0x18     SHARED_XOFF       8      88          RW      every lossless priority is paused while free
                                                       decapsulation cells are at or below this
 0x1C     PFC_ENABLE        8      0xFF        RW      bit p: priority p is lossless (pause is
                                                       sent for it)

@@ -816,21 +816,31 @@ state compared and registered                                   1
 egress frame in progress finishes (full size)                   68
 PFC frame built and sent (6 pipeline cycles and 2 beats)        8
 fabric pause response (assumed)                                 64
-smallest frame already started at the fabric finishes           1
 beats accepted but not yet holding a cell (boundary register,   8
 parsing, staging)
-total                                                           151
+total                                                           150
 ==============================================================  ======
 
-With the smallest frame, 2 beats and one cell, 151 beats take 76 cells. This is
-the headroom every XOFF needs. Reserving it for each of 32 queues is impossible
-(32 x 75 is far beyond 128), and per-queue thresholds alone fail. Even at one
-cell, each priority collects about 18 full-size cells before its pause takes
-effect, and eight priorities would need 144 cells. The shared state reserves
-one headroom for the single ingress stream, so SHARED_XOFF must be at least 76.
-Its default of 80 cells gives 4 cells of margin and leaves 48 cells, five
-full-size frames, for normal queueing. XOFF_CELLS and XON_CELLS default to two
-full-size frames and one.
+The worst mix fills these 150 cycles with the smallest frames, 2 beats and one
+cell each, and then starts the largest frame at the end of the fabric's response
+window, which the fabric finishes:
+
+==============================================================  ======
+frames                                                          cells
+==============================================================  ======
+smallest frames in the 150 cycles                               75
+full-size frame started at the end of the window (69 beats)     9
+headroom                                                        84
+==============================================================  ======
+
+This is the headroom every XOFF needs. Reserving it for each of 32 queues is
+impossible (32 x 84 is far beyond 128), and per-queue thresholds alone fail. Even
+at one cell, each priority collects about 18 full-size cells before its pause
+takes effect, and eight priorities would need 144 cells. The shared state
+reserves one headroom for the single ingress stream, so SHARED_XOFF must be at
+least 84. Its default of 88 cells gives 4 cells of margin and leaves 40 cells,
+four full-size frames, for normal queueing. XOFF_CELLS and XON_CELLS default to
+two full-size frames and one.
 
 The protocol model states the rule in frames: SHARED_XOFF must be at least the
 number of priorities times the frames the fabric starts in the response window
@@ -850,7 +860,7 @@ XOFF is what keeps it there.
 The shared threshold costs no throughput. Once the fabric resumes, the first new
 beat arrives about 150 cycles after free cells rise above the threshold. In that
 time four ports at line rate drain at most 4 x 150 / 360 full-size frames, about
-15 cells, far less than the 48 cells in use.
+15 cells, far less than the 40 cells in use.
 
 Throughput by frame size
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@ module config_unit (
 
   localparam logic [7:0] XOFF_CELLS_DEFAULT  = 8'd18;
   localparam logic [7:0] XON_CELLS_DEFAULT   = 8'd9;
-  localparam logic [7:0] SHARED_XOFF_DEFAULT = 8'd80;
+  localparam logic [7:0] SHARED_XOFF_DEFAULT = 8'd88;
 
   // REQUEST QUEUE
   logic [ENTRY_BITS-1:0] entry [QUEUE_DEPTH];

@@ -1892,7 +1892,7 @@ module fcoe_adapter_tb;
     config_check(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd18, "XOFF threshold");
     config_check(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd9, "XON threshold");
     config_check(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'hFFFF, "pause quanta");
-    config_check(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd80, "shared XOFF threshold");
+    config_check(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd88, "shared XOFF threshold");
     config_check(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hFF, "PFC enable");
 
     // Written, read back, and bits above each width dropped

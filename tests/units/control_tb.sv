@@ -685,7 +685,7 @@ module control_tb;
     request(8'h00, 8'h04, 8'h10, 32'h0, 32'd9, 8'h00);
     request(8'h00, 8'h04, 8'h14, 32'h0, 32'hFFFF, 8'h00);
     settle();
-    request(8'h00, 8'h04, 8'h18, 32'h0, 32'd80, 8'h00);
+    request(8'h00, 8'h04, 8'h18, 32'h0, 32'd88, 8'h00);
     request(8'h00, 8'h04, 8'h1C, 32'h0, 32'hFF, 8'h00);
     request(8'h00, 8'h04, 8'h04, 32'h0, 32'h1234, 8'h00);
     settle();
