@@ -22,7 +22,7 @@ module config_unit (
   output logic [7:0]        response_address,
   output logic [31:0]       response_data,
   output logic [7:0]        response_status,
-  input  logic              response_grant,      // response taken in this cycle
+  input  logic              response_grant,      // the head leaves when the response starts
   input  logic              response_started,    // a response frame enters the egress stream
 
   // PARTITION REGISTER BUSES
@@ -69,7 +69,6 @@ module config_unit (
   logic [ENTRY_BITS-1:0] entry [QUEUE_DEPTH];
   logic [1:0]            write_index;
   logic [1:0]            read_index;
-  logic [2:0]            queued;
   logic [2:0]            waiting;        // from acceptance until the response starts on egress
   logic                  push;
   logic                  pop;
@@ -101,7 +100,6 @@ module config_unit (
     if (!rst_n) begin
       write_index   <= '0;
       read_index    <= '0;
-      queued        <= '0;
       waiting       <= '0;
       count_request <= 1'b0;
       count_dropped <= 1'b0;
@@ -110,7 +108,6 @@ module config_unit (
         write_index <= write_index + 2'd1;
       if (pop)
         read_index <= read_index + 2'd1;
-      queued        <= queued + 3'(push) - 3'(pop);
       waiting       <= waiting + 3'(push) - 3'(response_started);
       count_request <= push;
       count_dropped <= request_valid && !push;
@@ -182,13 +179,19 @@ module config_unit (
   assign counter_add[9]  = 3'(count_dec_dropped);
   assign counter_add[10] = 3'(count_dropped);
 
-  // Events are registered first, because several of them come from logic in other units
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < COUNTERS; k++) begin
-      if (!rst_n)
-        counter_add_q[k] <= '0;
-      else
-        counter_add_q[k] <= counter_add[k];
+  // Events are registered first, because several of them come from logic in other units. Only
+  // the two counters fed by all four ports add more than one.
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_event
+    if (k == 6 || k == 7) begin : g_ports
+      always_ff @(posedge clk)
+        counter_add_q[k] <= rst_n ? counter_add[k] : 3'd0;
+    end else begin : g_single
+      logic event_q;
+
+      always_ff @(posedge clk)
+        event_q <= rst_n && counter_add[k][0];
+
+      assign counter_add_q[k] = 3'(event_q);
     end
   end
 
@@ -254,7 +257,7 @@ module config_unit (
   // PARTITION BUS INPUTS
   logic [3:0]       ready_q;
   logic [3:0]       rvalid_q;
-  logic [3:0][31:0] rdata_q;
+  logic [31:0]      rdata_q;           // from the port of the request in progress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,9 +268,6 @@ module config_unit (
       rvalid_q <= cfg_rvalid;
     end
   end
-
-  always_ff @(posedge clk)
-    rdata_q <= cfg_rdata;
 
   // REQUEST SEQUENCE
   typedef enum logic [1:0] {
@@ -287,9 +287,13 @@ module config_unit (
 
   assign port       = head_target[1:0];
   assign timed_out  = timer == 6'(TIMEOUT);
-  assign top_write  = step == IDLE && queued != '0 && head_target == CFG_TARGET_TOP &&
+  assign top_write  = step == IDLE && waiting != '0 && head_target == CFG_TARGET_TOP &&
                       head_write && top_writable;
-  assign pop        = step == RESPOND && response_grant;
+  assign pop        = step == RESPOND && response_started;
+
+  // Only the port of the request in progress answers
+  always_ff @(posedge clk)
+    rdata_q <= cfg_rdata[port];
 
   // A partition that is in reset never answers, so a request gives up after 63 cycles and
   // answers with an error; the partition answers in a few cycles otherwise.
@@ -302,7 +306,7 @@ module config_unit (
       case (step)
         IDLE: begin
           timer <= '0;
-          if (queued != '0) begin
+          if (waiting != '0) begin
             result_error <= 1'b1;
             step         <= RESPOND;
             if (head_target == CFG_TARGET_TOP) begin
@@ -333,7 +337,7 @@ module config_unit (
           end
         end
         default: begin
-          if (response_grant)
+          if (response_started)
             step <= IDLE;
         end
       endcase
@@ -344,7 +348,7 @@ module config_unit (
   logic result_load;
   logic result_clk;
 
-  assign result_load = !rst_n || (step == IDLE && queued != '0) ||
+  assign result_load = !rst_n || (step == IDLE && waiting != '0) ||
                        (step == WAIT && rvalid_q[port] && head_read);
 
   clock_gate u_result_gate (
@@ -358,7 +362,7 @@ module config_unit (
     if (!rst_n)
       result_data <= '0;
     else if (step == WAIT)
-      result_data <= rdata_q[port];
+      result_data <= rdata_q;
     else if (head_target == CFG_TARGET_TOP && head_read && top_readable)
       result_data <= top_read_data;
     else

@@ -132,7 +132,14 @@ module fabric_tx (
     control_response <= response_take;
   end
 
-  assign control_first = ~control_first_n;
+  // The two EtherTypes share ten bits, which are constants rather than flops
+  localparam logic [15:0] TYPE_SHARED = ~(ETHERTYPE_PAUSE ^ ETHERTYPE_CONFIG);
+
+  logic [15:0] control_type;
+
+  assign control_type  = (ETHERTYPE_PAUSE & TYPE_SHARED) |
+                         (~control_first_n[159:144] & ~TYPE_SHARED);
+  assign control_first = {~control_first_n[255:160], control_type, ~control_first_n[143:0]};
   assign control_time7 = ~control_time7_n;
 
   logic fcs_clk;
