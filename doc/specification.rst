@@ -673,10 +673,13 @@ after that last beat, counting only cycles with ``fabric_out_ready`` high.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
 configuration response, then data. The boundary is decided when the egress
-reader reads a data frame's first beat. The reader starts no data frame while a
-control frame is in its last build cycle, waiting or in the merge stage, and a
-data frame already started goes ahead of a control frame that becomes ready
-after it. A data frame then leaves one beat a cycle, 69 cycles for a full-size
+reader reads a data frame's first beat. A PFC request takes the builder from a
+response whose first beat has not been taken, and that response is built again
+after the PFC frame. The reader starts no data frame while a control frame is
+in its last build cycle, waiting or in the merge stage, while a response that
+gave way waits, or in the cycle in which a PFC request meets a response being
+taken. A data frame already started goes ahead of a control frame that becomes
+ready after it. A data frame then leaves one beat a cycle, 69 cycles for a full-size
 frame, whatever control frames surround it.
 
 Configuration
