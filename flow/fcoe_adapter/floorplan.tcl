@@ -97,7 +97,11 @@ foreach pair $pairs {
 # 290. They are held to the foot of the gap, with the gates that alone feed their data
 # inputs: left outside, the last of those gates drove 17 fF of wire into the register, and
 # fabric_out_ready's path lost about 45 ps to that gate's delay and the register's setup at
-# the slew it gave.
+# the slew it gave. The skid register's valid bit joins them: it selects the pin stage's
+# 256 data multiplexers and takes fabric_out_ready, and the merge stage's control logic that
+# it also feeds pulled it 100 um up the gap, from where the repair after the clock tree
+# buffered its wire to the multiplexers into setup paths of the merge stage (-238 ps at
+# global routing).
 set fabric_band 12.0
 
 proc data_cone {inst} {
@@ -125,7 +129,8 @@ set fabric_registers 0
 set fabric_gates 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match {u_fabric_tx.pin_*} $name] || [string match {u_fabric_rx.pin_in_ready*} $name]} {
+    if {[string match {u_fabric_tx.pin_*} $name] || [string match {u_fabric_rx.pin_in_ready*} $name]
+        || [string match {u_fabric_tx.skid_valid*} $name]} {
         $group addInst $inst
         incr fabric_registers
         foreach cell [data_cone $inst] {
