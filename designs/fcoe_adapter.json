@@ -126,7 +126,8 @@
       "+test=reset_fc_tx",
       "+test=backpressure",
       "+test=min_frames",
-      "+test=pause_rates"
+      "+test=pause_rates",
+      "+test=shared_headroom"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2650,6 +2650,283 @@ module fcoe_adapter_tb;
     $display("FIGURE refresh_gap_max %0d", refresh_gap);
   endtask
 
+  // EGRESS STARTS AND SHARED FILL
+  localparam int START_DATA     = 0;
+  localparam int START_PFC      = 1;
+  localparam int START_RESPONSE = 2;
+  localparam int REFRESH_LATE   = 80;      // most cycles a refresh frame may start after it falls due
+
+  int     start_kind [$];                  // every frame's first beat on egress, in order
+  longint start_cycle [$];
+  int     start_pfc_entry [$];             // the pfc_log entry a PFC frame gets at its last beat
+
+  always @(posedge core_clk)
+    if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_sop) begin
+      start_cycle.push_back(core_cycle);
+      start_pfc_entry.push_back(pfc_log.size());
+      case (fabric_out_data[159:144])
+        ETHERTYPE_PAUSE:  start_kind.push_back(START_PFC);
+        ETHERTYPE_CONFIG: start_kind.push_back(START_RESPONSE);
+        default:          start_kind.push_back(START_DATA);
+      endcase
+    end
+
+  function automatic string start_name(int kind);
+    case (kind)
+      START_PFC:      return "PFC frame";
+      START_RESPONSE: return "response";
+      default:        return "data frame";
+    endcase
+  endfunction
+
+  // Frames that started on egress after entry `from`, with their start relative to `origin`
+  function automatic string starts_after(int from, longint origin, int count);
+    string text;
+    text = "";
+    for (int i = from + 1; i < start_kind.size() && i <= from + count; i++)
+      text = {text, i > from + 1 ? ", " : "", $sformatf("%s at %0d", start_name(start_kind[i]),
+                                                       start_cycle[i] - origin)};
+    return text;
+  endfunction
+
+  function automatic int last_start(int kind);
+    for (int i = start_kind.size() - 1; i >= 0; i--)
+      if (start_kind[i] == kind)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit pfc_all(int entry, bit paused);
+    for (int i = 0; i < 8; i++)
+      if ((pfc_log[entry].times[i] != 0) != paused)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int pfc_all_after(int first, bit paused);
+    for (int i = first; i < pfc_log.size(); i++)
+      if (pfc_all(i, paused))
+        return i;
+    return -1;
+  endfunction
+
+  // A data frame's first beat on the pins with ready high, seen at a falling edge, so that
+  // it transfers at the next rising edge, in cycle `start`
+  task automatic await_data_start(output longint start, input int limit_cycles);
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    start = -1;
+    while (core_cycle < give_up) begin
+      @(negedge core_clk);
+      if (fabric_out_valid && fabric_out_ready && fabric_out_sop && fabric_out_data[159:144] == ETHERTYPE_VLAN) begin
+        start = core_cycle;
+        return;
+      end
+    end
+    fail($sformatf("no data frame started on egress within %0d cycles", limit_cycles));
+  endtask
+
+  function automatic int start_index(longint cycle);
+    for (int i = start_kind.size() - 1; i >= 0; i--)
+      if (start_cycle[i] == cycle)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_tx_started(int p, longint count, int limit_cycles);
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    while (tx_started[p] < count && core_cycle < give_up)
+      @(posedge core_clk);
+    if (tx_started[p] < count)
+      fail($sformatf("port %0d sent %0d frames, %0d expected", p, tx_started[p], count));
+  endtask
+
+  // Every far end holds back R_RDY once its credit is used, and the fabric fills the buffer
+  // with one-cell frames of priorities 1 to 7 until the shared state pauses every priority.
+  // One frame then leaves, so that free cells are one above SHARED_XOFF. Egress carries only
+  // control frames meanwhile, so that each PFC frame leaves within a few cycles.
+  task automatic shared_fill();
+    logic [31:0] threshold;
+    longint      sent_before [4];
+    int          first;
+    int          entry;
+    int          quick;
+    int          count;
+    longint      give_up;
+    config_read(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    for (int p = 0; p < 4; p++) begin
+      rrdy_hold[p] = 1;
+      sent_before[p] = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 1 + k, 0));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_tx_started(p, sent_before[p] + 3, 2000);
+    first = pfc_log.size();
+
+    // Frames the partitions take beyond their credit only leave more cells free
+    quick = 128 - int'(threshold) - 2;
+    count = 0;
+    for (int k = 0; k < quick; k++, count++)
+      fabric_send(fcoe_item(count % 4, 1 + (count / 4) % 7, 0));
+    ingress_idle();
+    core_wait(60);
+    if (pfc_all_after(first, 1) >= 0)
+      fail($sformatf("every priority paused after %0d frames, SHARED_XOFF %0d", quick, threshold));
+    entry = -1;
+    for (int k = 0; k < 100 && entry < 0; k++, count++) begin
+      fabric_send(fcoe_item(count % 4, 1 + (count / 4) % 7, 0));
+      ingress_idle();
+      core_wait(50);
+      entry = pfc_all_after(first, 1);
+    end
+    if (entry < 0) begin
+      fail("the shared state never paused every priority");
+      return;
+    end
+    note($sformatf("shared state set by frame %0d of the fill", count));
+
+    // One R_RDY on port 0, taken out of the far end's ledger
+    if (rrdy_release[0].size() != 0)
+      void'(rrdy_release[0].pop_front());
+    special_words[0].push_back({4'hF, OS_R_RDY, OS_IDLE, OS_IDLE, OS_IDLE});
+    give_up = core_cycle + 2000;
+    while (pfc_all_after(entry + 1, 0) < 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    if (pfc_all_after(entry + 1, 0) < 0)
+      fail("no PFC frame released the shared state after one frame left");
+  endtask
+
+  // Full-size frames from every far end, held on egress for a while, so that several wait in
+  // the encapsulation buffer and leave back to back. Returns the first data frame's start.
+  task automatic egress_backlog(int frames, output longint first_data);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < frames; k++)
+        send_fc(p, fc_item(p, 0, FC_MAX_PAYLOAD));
+    await_data_start(first_data, 3000);
+    ready_low_percent = 100;
+    core_wait(400);
+    ready_low_percent = 0;
+    await_data_start(first_data, 400);
+  endtask
+
+  // Back-to-back 64-byte untagged frames of priority 0, the first starting in cycle
+  // `first_start`, until the fabric's pause response ends 64 cycles after the last beat of the
+  // PFC frame that pauses priority 0. With `large_last` the last frame is a full-size one,
+  // started 62 or 63 cycles after that beat. With `request` a configuration read goes first.
+  // A frame is queued at the falling edge before the cycle in which its first beat is taken.
+  task automatic flood(longint first_start, bit large_last, bit request, output longint pfc_end,
+                       output longint last_start_cycle, output int frames);
+    fabric_item item;
+    int         first;
+    longint     start;
+    longint     give_up;
+    pfc_end = -1;
+    last_start_cycle = -1;
+    frames = 0;
+    first = pfc_log.size();
+    if (core_cycle >= first_start - 1) begin
+      fail($sformatf("flood start %0d already passed at %0d", first_start, core_cycle));
+      return;
+    end
+    while (core_cycle < first_start - 1)
+      @(negedge core_clk);
+    give_up = first_start + 600;
+    if (request)
+      void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+    forever begin
+      for (int i = first; i < pfc_log.size() && pfc_end < 0; i++)
+        if (pfc_log[i].times[0] != 0)
+          pfc_end = pfc_log[i].cycle;
+      if (fabric_queue.size() == 0 &&
+          (fabric_current == null || fabric_beat == beats_of(fabric_current.data.size()) - 1)) begin
+        start = core_cycle + 1;
+        if (pfc_end >= 0 && start > pfc_end + PAUSE_RESPONSE)
+          break;
+        if (start > give_up) begin
+          fail("no PFC frame paused priority 0 during the flood");
+          break;
+        end
+        if (large_last && pfc_end >= 0 && start >= pfc_end + PAUSE_RESPONSE - 2) begin
+          item = fcoe_item(frames % 4, 0, FC_MAX_PAYLOAD);
+          item.pausable = 0;
+          item.delivery = MAY_LOSE;
+          fabric_send(item);
+          last_start_cycle = start;
+          frames++;
+          break;
+        end
+        item = fcoe_item(frames % 4, 0, 0, 0);
+        item.pausable = 0;
+        item.delivery = MAY_LOSE;
+        fabric_send(item);
+        last_start_cycle = start;
+        frames++;
+      end
+      @(negedge core_clk);
+    end
+    ingress_idle();
+  endtask
+
+  // Fill, backlog and flood, starting the flood `lead` cycles before a data frame's last beat;
+  // then every far end returns its R_RDYs. No lossless frame may be lost.
+  task automatic headroom_case(string what, int lead, bit large_last, bit request);
+    longint first_data;
+    longint pfc_end;
+    longint final_start;
+    longint first_start;
+    int     frames;
+    int     lost_before;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    shared_fill();
+    egress_backlog(6, first_data);
+    first_start = first_data + 68 - lead;
+    flood(first_start, large_last, request, pfc_end, final_start, frames);
+    note($sformatf("%s: %0d frames from cycle %0d (data frame ends at %0d), PFC frame ended at +%0d, last frame started %0d after it",
+                   what, frames, first_start, first_data + 68 - first_start, pfc_end - first_start,
+                   final_start - pfc_end));
+    if (pfc_end >= 0 && final_start > pfc_end + PAUSE_RESPONSE)
+      fail($sformatf("%s: the flood broke the pause response", what));
+    core_wait(300);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("%s: DEC_DROPPED rose by %0d while the fabric kept its pause response (PFC frame ended %0d cycles after the flood began)",
+                     what, dropped_after - dropped_before, pfc_end - first_start));
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    lost_before = decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3];
+    drain(20000);
+    settle_quiet(20000);
+    settle_lost();
+    if (decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3] != lost_before)
+      fail($sformatf("%s: %0d lossless frames never reached their port", what,
+                     decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3] - lost_before));
+  endtask
+
+  // Frames that may be lost are counted lost once no frame has left on any port for 800 cycles
+  task automatic settle_quiet(int limit_cycles);
+    longint seen;
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    do begin
+      seen = tx_started[0] + tx_started[1] + tx_started[2] + tx_started[3];
+      core_wait(800);
+    end while (seen != tx_started[0] + tx_started[1] + tx_started[2] + tx_started[3] && core_cycle < give_up);
+  endtask
+
+  // SHARED HEADROOM
+  // The worst mix for the headroom at reset values: smallest frames up to the fabric's
+  // deadline, then a full-size frame started at it, with the PFC frame behind a full-size
+  // data frame.
+  task automatic test_shared_headroom();
+    bring_up();
+    headroom_case("flood 5 cycles before a data frame ends", 5, 1, 0);
+    headroom_case("flood 8 cycles before a data frame ends", 8, 1, 0);
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2684,6 +2961,7 @@ module fcoe_adapter_tb;
   initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
+  initial if (selected("shared_headroom")) begin test_shared_headroom(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2702,7 +2980,7 @@ module fcoe_adapter_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
-                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates"})) begin
+                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
