@@ -127,7 +127,8 @@
       "+test=backpressure",
       "+test=min_frames",
       "+test=pause_rates",
-      "+test=shared_headroom"
+      "+test=shared_headroom",
+      "+test=merge_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2927,6 +2927,189 @@ module fcoe_adapter_tb;
     headroom_case("flood 8 cycles before a data frame ends", 8, 1, 0);
   endtask
 
+  // MERGE ORDER
+  // The data frame whose first beat transfers in cycle `data_start` is followed by a PFC frame
+  // and then the response. Returns the PFC frame's entry in the start list.
+  task automatic check_merge(string what, longint data_start, output int pfc_index);
+    int     data_index;
+    longint give_up;
+    bit     complete;
+    pfc_index = -1;
+    @(negedge core_clk);
+    data_index = start_index(data_start);
+    if (data_index < 0) begin
+      fail($sformatf("%s: the data frame from cycle %0d is not on record", what, data_start));
+      return;
+    end
+    give_up = core_cycle + 600;
+    complete = 0;
+    while (!complete && core_cycle < give_up) begin
+      bit pfc_seen;
+      bit response_seen;
+      @(posedge core_clk);
+      pfc_seen = 0;
+      response_seen = 0;
+      for (int i = data_index + 1; i < start_kind.size(); i++) begin
+        pfc_seen |= start_kind[i] == START_PFC;
+        response_seen |= start_kind[i] == START_RESPONSE;
+      end
+      complete = pfc_seen && response_seen;
+    end
+    if (!complete) begin
+      fail($sformatf("%s: after the data frame: %s", what, starts_after(data_index, data_start, 4)));
+      return;
+    end
+    if (start_kind[data_index + 1] != START_PFC || start_kind[data_index + 2] != START_RESPONSE)
+      fail($sformatf("%s: after the data frame from cycle 0: %s; expected the PFC frame, then the response",
+                     what, starts_after(data_index, data_start, 3)));
+    else
+      note($sformatf("%s: after the data frame from cycle 0: %s", what, starts_after(data_index, data_start, 3)));
+    for (int i = data_index + 1; i < start_kind.size() && pfc_index < 0; i++)
+      if (start_kind[i] == START_PFC)
+        pfc_index = i;
+  endtask
+
+  // A data frame starts, a configuration read of a top register ends two cycles later, and a
+  // queue of port 2 reaches XOFF_CELLS about 30 cycles into the data frame
+  task automatic merge_with_xoff(int priority_value);
+    longint data_start;
+    int     pfc_index;
+    string  what;
+    what = $sformatf("queue (2, %0d) reaching XOFF_CELLS", priority_value);
+    config_waiting_empty();
+    await_data_start(data_start, 3000);
+    if (data_start < 0)
+      return;
+    void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+    fabric_send(fcoe_item(2, priority_value, 640));
+    check_merge(what, data_start, pfc_index);
+    if (pfc_index >= 0) begin
+      wait (pfc_log.size() > start_pfc_entry[pfc_index]);
+      if (pfc_log[start_pfc_entry[pfc_index]].times[priority_value] == 0)
+        fail($sformatf("%s: the first PFC frame after the data frame does not pause it", what));
+    end
+  endtask
+
+  // As above with a refresh falling due 14 to 44 cycles into the data frame. A refresh falls due
+  // PAUSE_QUANTA cycles after the last PFC frame started, which is about 2 cycles before its
+  // first beat transfers.
+  task automatic merge_with_refresh(int quanta);
+    longint data_start;
+    longint due;
+    longint give_up;
+    int     previous;
+    int     pfc_index;
+    int     refreshes;
+    string  what;
+    what = $sformatf("refresh at PAUSE_QUANTA %0d", quanta);
+    write_quanta(32'(quanta));
+    refreshes = start_kind.size();
+    give_up = core_cycle + 3 * quanta;
+    while (count_kind_after(refreshes, START_PFC) == 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    data_start = -1;
+    give_up = core_cycle + 12 * quanta;
+    while (data_start < 0 && core_cycle < give_up) begin
+      @(negedge core_clk);
+      previous = last_start(START_PFC);
+      due = start_cycle[previous] + longint'(quanta) - 1;
+      if (fabric_out_valid && fabric_out_ready && fabric_out_sop && fabric_out_data[159:144] == ETHERTYPE_VLAN &&
+          due - core_cycle >= 14 && due - core_cycle <= 44 && config_waiting.size() == 0) begin
+        data_start = core_cycle;
+        void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+      end
+    end
+    if (data_start < 0) begin
+      fail($sformatf("%s: no data frame started 14 to 44 cycles before a refresh fell due", what));
+      return;
+    end
+    note($sformatf("%s: data frame from cycle %0d, request ends at 2, refresh due at about %0d", what, data_start,
+                   due - data_start));
+    check_merge(what, data_start, pfc_index);
+    if (pfc_index >= 0 && start_cycle[pfc_index] - start_cycle[previous] - quanta > REFRESH_LATE)
+      fail($sformatf("%s: the refresh started %0d cycles after it fell due, at most %0d allowed", what,
+                     start_cycle[pfc_index] - start_cycle[previous] - quanta, REFRESH_LATE));
+  endtask
+
+  // A refresh built before the write may leave after it with the old time, so the model takes
+  // the write once its response is in
+  task automatic write_quanta(logic [31:0] value);
+    logic [31:0] result;
+    config_access(CFG_OP_WRITE, CFG_TARGET_TOP, TREG_PAUSE_QUANTA, value, CFG_STATUS_OK, 1, result);
+    model_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, value);
+  endtask
+
+  function automatic int count_kind_after(int from, int kind);
+    int total = 0;
+    for (int i = from; i < start_kind.size(); i++)
+      if (start_kind[i] == kind)
+        total++;
+    return total;
+  endfunction
+
+  task automatic config_waiting_empty();
+    while (config_waiting.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_merge_order();
+    int first;
+    int xoff_priorities [4] = '{1, 3, 4, 6};
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    bring_up();
+
+    // Input C: the headroom case with 64-byte frames only and a read as the flood starts
+    headroom_case("flood of 64-byte frames behind a read", 6, 0, 1);
+
+    // Input B. Ports 2 and 3 use up their credit, and a full-size frame then stops each
+    // partition, so that every queue of theirs keeps its cells.
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd2);
+    for (int p = 2; p < 4; p++) begin
+      longint sent_before;
+      rrdy_hold[p] = 1;
+      sent_before = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 2, 0));
+      wait_tx_started(p, sent_before + 3, 2000);
+    end
+    first = pfc_log.size();
+    fabric_send(fcoe_item(2, 7, FC_MAX_PAYLOAD));
+    wait_pfc(first, 7, 1, 2000, "no XOFF for priority 7 with a full-size frame in queue (2, 7)");
+    // Random gaps keep the data frames from locking to the refresh interval
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 30; k++) begin
+        send_item item;
+        item = fc_item(p, 0, FC_MAX_PAYLOAD);
+        item.gap = RX_GAP + $urandom_range(0, 160);
+        send_fc(p, item);
+      end
+    foreach (xoff_priorities[i]) begin
+      core_wait(200);
+      merge_with_xoff(xoff_priorities[i]);
+    end
+
+    // Input A, with priority 5 held paused by queue (3, 5). Its XOFF starts a PFC frame, from
+    // which the refresh interval counts.
+    write_quanta(32'd300);
+    first = pfc_log.size();
+    fabric_send(fcoe_item(3, 5, FC_MAX_PAYLOAD));
+    wait_pfc(first, 5, 1, 2000, "no XOFF for priority 5 with a full-size frame in queue (3, 5)");
+    merge_with_refresh(300);
+    merge_with_refresh(500);
+    merge_with_refresh(700);
+
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    write_quanta(32'hFFFF);
+    drain(20000);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("DEC_DROPPED rose by %0d with queues held in XOFF", dropped_after - dropped_before));
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2962,6 +3145,7 @@ module fcoe_adapter_tb;
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
   initial if (selected("shared_headroom")) begin test_shared_headroom(); finish_run(); end
+  initial if (selected("merge_order")) begin test_merge_order(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2980,7 +3164,8 @@ module fcoe_adapter_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
-                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom"})) begin
+                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
+                            "merge_order"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
