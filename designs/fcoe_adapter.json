@@ -128,7 +128,8 @@
       "+test=min_frames",
       "+test=pause_rates",
       "+test=shared_headroom",
-      "+test=merge_order"
+      "+test=merge_order",
+      "+test=drop_counts"
     ]
   },
   "spec": "doc/specification.rst",

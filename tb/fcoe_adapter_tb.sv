@@ -3110,6 +3110,113 @@ module fcoe_adapter_tb;
       fail($sformatf("DEC_DROPPED rose by %0d with queues held in XOFF", dropped_after - dropped_before));
   endtask
 
+  // DROP COUNTS
+  // Sends one frame and checks that it counts once, in `counter` alone
+  task automatic count_once(string what, fabric_item item, logic [7:0] counter);
+    logic [7:0]  counters [4] = '{TREG_FAB_FCS_ERR, TREG_FAB_LEN_ERR, TREG_FAB_DROPPED, TREG_DEC_DROPPED};
+    string       names [4] = '{"FAB_FCS_ERR", "FAB_LEN_ERR", "FAB_DROPPED", "DEC_DROPPED"};
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
+    string       text;
+    string       expected_name;
+    bit          wrong;
+    for (int i = 0; i < 4; i++) begin
+      config_read(CFG_TARGET_TOP, counters[i], counts_before[i]);
+      if (counters[i] == counter)
+        expected_name = names[i];
+    end
+    fabric_send(item);
+    ingress_idle();
+    core_wait(100);
+    for (int i = 0; i < 4; i++)
+      config_read(CFG_TARGET_TOP, counters[i], counts_after[i]);
+    text = "";
+    wrong = 0;
+    for (int i = 0; i < 4; i++) begin
+      text = {text, i > 0 ? ", " : "", $sformatf("%s +%0d", names[i], counts_after[i] - counts_before[i])};
+      if (counts_after[i] - counts_before[i] != ((counters[i] == counter) ? 1 : 0))
+        wrong = 1;
+    end
+    if (wrong)
+      fail($sformatf("%s: %s; expected +1 in %s alone", what, text, expected_name));
+    else
+      note($sformatf("%s: %s", what, text));
+  endtask
+
+  task automatic test_drop_counts();
+    fabric_item  item;
+    fc_frame     frame;
+    bytes_t      data;
+    logic [31:0] threshold;
+    logic [31:0] dropped;
+    logic [31:0] dropped_before;
+    longint      sent_before [4];
+    bit          full;
+    bring_up();
+
+    // Every lossy frame is refused at its first beat
+    config_read(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'h0);
+    config_write(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd255);
+    item = fcoe_item(0, 2, 300);
+    item.delivery = NEVER;
+    count_once("good lossy frame refused", item, TREG_DEC_DROPPED);
+    item = fcoe_item(0, 2, 300);
+    item.delivery = NEVER;
+    item.data[100] = item.data[100] ^ 8'h01;
+    count_once("lossy frame with a bad FCS", item, TREG_FAB_FCS_ERR);
+    data = fcoe_item(1, 2, 64).data;
+    data = data[0 : data.size() - 5];
+    data.push_back(8'h00);
+    data.push_back(8'h00);
+    append_crc(data);
+    count_once("lossy frame of a length not a multiple of 4", fabric_raw(data), TREG_FAB_LEN_ERR);
+    item = fcoe_item(3, 1, 64, 1, SOF_N3_CODE, 8'h77);
+    item.delivery = NEVER;
+    count_once("lossy frame with an unknown EOF code", item, TREG_FAB_DROPPED);
+    frame = make_fc_frame({port_settings[2].port_id, 8'h01}, 24'h0A0B0C, 3'd0, FC_MAX_PAYLOAD + 4, new_frame_id());
+    count_once("lossy frame of 536 content words",
+               fabric_raw(fabric_fcoe(48'h0E_FC_00_FF_FF_FE, FABRIC_MAC, 1, 3'd0, 12'h064, frame)), TREG_FAB_LEN_ERR);
+    config_write(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hFF);
+
+    // Lossless full-size frames with nothing draining, until one finds no cell. The fabric
+    // ignores the pause, and the frame lost leaves fewer free cells than a full-size frame needs.
+    for (int p = 0; p < 4; p++) begin
+      rrdy_hold[p] = 1;
+      sent_before[p] = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 1, 0));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_tx_started(p, sent_before[p] + 3, 2000);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    full = 0;
+    for (int round = 0; round < 8 && !full; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        item = fcoe_item(p, 3, FC_MAX_PAYLOAD);
+        item.pausable = 0;
+        item.delivery = MAY_LOSE;
+        fabric_send(item);
+      end
+      ingress_idle();
+      core_wait(100);
+      config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped);
+      full = dropped != dropped_before;
+    end
+    if (!full)
+      fail("the buffer never ran out of cells");
+    item = fcoe_item(0, 3, FC_MAX_PAYLOAD);
+    item.pausable = 0;
+    item.delivery = NEVER;
+    item.data[1000] = item.data[1000] ^ 8'h01;
+    count_once("lossless frame out of cells with a bad FCS", item, TREG_FAB_FCS_ERR);
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    drain(20000);
+    settle_lost();
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -3146,6 +3253,7 @@ module fcoe_adapter_tb;
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
   initial if (selected("shared_headroom")) begin test_shared_headroom(); finish_run(); end
   initial if (selected("merge_order")) begin test_merge_order(); finish_run(); end
+  initial if (selected("drop_counts")) begin test_drop_counts(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -3165,7 +3273,7 @@ module fcoe_adapter_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
-                            "merge_order"})) begin
+                            "merge_order", "drop_counts"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
