@@ -129,7 +129,8 @@
       "+test=pause_rates",
       "+test=shared_headroom",
       "+test=merge_order",
-      "+test=drop_counts"
+      "+test=drop_counts",
+      "+test=pfc_rebuild"
     ]
   },
   "spec": "doc/specification.rst",

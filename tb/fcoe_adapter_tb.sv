@@ -3217,6 +3217,65 @@ module fcoe_adapter_tb;
     settle_lost();
   endtask
 
+  // PFC FRAME REBUILT BEHIND A STALLED EGRESS
+  // A 3-beat data frame fills the pin, skid and merge stages with fabric_out_ready low. Queue
+  // (1, 4) reaches XOFF_CELLS and drains below XON_CELLS before ready rises, so that no PFC
+  // frame may pause priority 4 afterwards.
+  task automatic test_pfc_rebuild();
+    longint sent_before;
+    longint give_up;
+    int     first;
+    int     stalled_from;
+    send_item stalled;
+    bring_up();
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd3);
+    rrdy_hold[1] = 1;
+    sent_before = tx_started[1];
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 2, 0));
+    wait_tx_started(1, sent_before + 3, 2000);
+    core_wait(100);
+
+    ready_low_percent = 100;
+    core_wait(4);
+    first = pfc_log.size();
+    stalled_from = start_kind.size();
+
+    // Its credit returns once its cells are read, before ready rises, so the far end's ledger
+    // must not count it as stored
+    stalled = fc_item(0, 0, 0);
+    stalled.delivery = MAY_LOSE;
+    send_fc(0, stalled);
+    give_up = core_cycle + 2000;
+    while (!(fabric_out_valid && fabric_out_sop) && core_cycle < give_up)
+      @(negedge core_clk);
+    if (!(fabric_out_valid && fabric_out_sop))
+      fail("the data frame never reached the egress pins");
+    core_wait(20);
+    for (int k = 0; k < 14; k++) begin
+      fabric_send(fcoe_item(1, 4, 0));
+      core_wait(150);
+    end
+    rrdy_hold[1] = 0;
+    give_up = core_cycle + 4000;
+    while (count_pending(1, 8, 8) != 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    core_wait(100);
+    ready_low_percent = 0;
+    core_wait(200);
+    drain(8000);
+    settle_lost();
+    if (encap_lost[0] != 0)
+      fail("the stalled data frame never left on egress");
+    if (start_kind.size() <= stalled_from || start_kind[stalled_from] != START_DATA)
+      fail("the stalled data frame was not the first frame after the stall");
+    note($sformatf("after the stall: %s", starts_after(stalled_from - 1, start_cycle[stalled_from], 4)));
+    if (pfc_count(first, 4, 1) != 0)
+      fail($sformatf("%0d PFC frames paused priority 4 after the stall, whose queue had fallen below XON_CELLS (%0d PFC frames in all)",
+                     pfc_count(first, 4, 1), pfc_log.size() - first));
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -3254,6 +3313,7 @@ module fcoe_adapter_tb;
   initial if (selected("shared_headroom")) begin test_shared_headroom(); finish_run(); end
   initial if (selected("merge_order")) begin test_merge_order(); finish_run(); end
   initial if (selected("drop_counts")) begin test_drop_counts(); finish_run(); end
+  initial if (selected("pfc_rebuild")) begin test_pfc_rebuild(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -3273,7 +3333,7 @@ module fcoe_adapter_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
-                            "merge_order", "drop_counts"})) begin
+                            "merge_order", "drop_counts", "pfc_rebuild"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
