@@ -2923,8 +2923,8 @@ module fcoe_adapter_tb;
   // data frame.
   task automatic test_shared_headroom();
     bring_up();
-    headroom_case("flood 5 cycles before a data frame ends", 5, 1, 0);
-    headroom_case("flood 8 cycles before a data frame ends", 8, 1, 0);
+    for (int lead = 5; lead <= 8; lead++)
+      headroom_case($sformatf("flood %0d cycles before a data frame ends", lead), lead, 1, 0);
   endtask
 
   // MERGE ORDER
