@@ -3218,11 +3218,22 @@ module fcoe_adapter_tb;
   endtask
 
   // PFC FRAME REBUILT BEHIND A STALLED EGRESS
+  // Port 1 uses up its transmit credit and its far end holds back R_RDY
+  task automatic rebuild_credit();
+    longint sent_before;
+    sent_before = tx_started[1];
+    rrdy_hold[1] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 2, 0));
+    wait_tx_started(1, sent_before + 3, 2000);
+    core_wait(100);
+  endtask
+
   // A 3-beat data frame fills the pin, skid and merge stages with fabric_out_ready low. Queue
   // (1, 4) reaches XOFF_CELLS and drains below XON_CELLS before ready rises, so that no PFC
-  // frame may pause priority 4 afterwards.
+  // frame may pause priority 4 afterwards. The same frames without the stall show that they
+  // take the queue to XOFF_CELLS.
   task automatic test_pfc_rebuild();
-    longint sent_before;
     longint give_up;
     int     first;
     int     stalled_from;
@@ -3230,13 +3241,20 @@ module fcoe_adapter_tb;
     bring_up();
     config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
     config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd3);
-    rrdy_hold[1] = 1;
-    sent_before = tx_started[1];
-    for (int k = 0; k < 3; k++)
-      fabric_send(fcoe_item(1, 2, 0));
-    wait_tx_started(1, sent_before + 3, 2000);
-    core_wait(100);
+    rebuild_credit();
+    first = pfc_log.size();
+    for (int k = 0; k < 14; k++) begin
+      fabric_send(fcoe_item(1, 4, 0));
+      core_wait(150);
+    end
+    if (pfc_count(first, 4, 1) == 0)
+      fail("14 frames in queue (1, 4) with egress running paused no priority 4");
+    rrdy_hold[1] = 0;
+    drain(8000);
+    if (pfc_log[pfc_log.size() - 1].times[4] != 0)
+      fail("priority 4 still paused after its queue drained");
 
+    rebuild_credit();
     ready_low_percent = 100;
     core_wait(4);
     first = pfc_log.size();
