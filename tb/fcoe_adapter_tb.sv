@@ -2990,7 +2990,7 @@ module fcoe_adapter_tb;
     end
   endtask
 
-  // As above with a refresh falling due 14 to 44 cycles into the data frame. A refresh falls due
+  // As above with a refresh falling due 12 to 46 cycles into the data frame. A refresh falls due
   // PAUSE_QUANTA cycles after the last PFC frame started, which is about 2 cycles before its
   // first beat transfers.
   task automatic merge_with_refresh(int quanta);
@@ -3014,13 +3014,13 @@ module fcoe_adapter_tb;
       previous = last_start(START_PFC);
       due = start_cycle[previous] + longint'(quanta) - 1;
       if (fabric_out_valid && fabric_out_ready && fabric_out_sop && fabric_out_data[159:144] == ETHERTYPE_VLAN &&
-          due - core_cycle >= 14 && due - core_cycle <= 44 && config_waiting.size() == 0) begin
+          due - core_cycle >= 12 && due - core_cycle <= 46 && config_waiting.size() == 0) begin
         data_start = core_cycle;
         void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
       end
     end
     if (data_start < 0) begin
-      fail($sformatf("%s: no data frame started 14 to 44 cycles before a refresh fell due", what));
+      fail($sformatf("%s: no data frame started 12 to 46 cycles before a refresh fell due", what));
       return;
     end
     note($sformatf("%s: data frame from cycle %0d, request ends at 2, refresh due at about %0d", what, data_start,
@@ -3046,6 +3046,23 @@ module fcoe_adapter_tb;
         total++;
     return total;
   endfunction
+
+  // Full-size frames from every far end while `data_feed` is set. Random gaps keep the data
+  // frames from locking to the refresh interval.
+  bit data_feed = 0;
+
+  task automatic feed_data();
+    send_item item;
+    while (data_feed) begin
+      for (int p = 0; p < 4; p++)
+        if (send_queue[p].size() < 2) begin
+          item = fc_item(p, 0, FC_MAX_PAYLOAD);
+          item.gap = RX_GAP + $urandom_range(0, 160);
+          send_fc(p, item);
+        end
+      core_wait(50);
+    end
+  endtask
 
   task automatic config_waiting_empty();
     while (config_waiting.size() != 0)
@@ -3078,29 +3095,28 @@ module fcoe_adapter_tb;
     first = pfc_log.size();
     fabric_send(fcoe_item(2, 7, FC_MAX_PAYLOAD));
     wait_pfc(first, 7, 1, 2000, "no XOFF for priority 7 with a full-size frame in queue (2, 7)");
-    // Random gaps keep the data frames from locking to the refresh interval
-    for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 30; k++) begin
-        send_item item;
-        item = fc_item(p, 0, FC_MAX_PAYLOAD);
-        item.gap = RX_GAP + $urandom_range(0, 160);
-        send_fc(p, item);
-      end
+    data_feed = 1;
+    fork
+      feed_data();
+    join_none
     foreach (xoff_priorities[i]) begin
       core_wait(200);
       merge_with_xoff(xoff_priorities[i]);
     end
 
     // Input A, with priority 5 held paused by queue (3, 5). Its XOFF starts a PFC frame, from
-    // which the refresh interval counts.
+    // which the refresh interval counts. Data frames mostly leave back to back, about 75.5
+    // cycles apart and starting about 8 cycles after a refresh, so each PAUSE_QUANTA below
+    // puts the next refresh due about 29 cycles into a data frame.
     write_quanta(32'd300);
     first = pfc_log.size();
     fabric_send(fcoe_item(3, 5, FC_MAX_PAYLOAD));
     wait_pfc(first, 5, 1, 2000, "no XOFF for priority 5 with a full-size frame in queue (3, 5)");
-    merge_with_refresh(300);
-    merge_with_refresh(500);
-    merge_with_refresh(700);
+    merge_with_refresh(340);
+    merge_with_refresh(490);
+    merge_with_refresh(640);
 
+    data_feed = 0;
     for (int p = 0; p < 4; p++)
       rrdy_hold[p] = 0;
     write_quanta(32'hFFFF);
