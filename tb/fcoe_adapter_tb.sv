@@ -2885,11 +2885,13 @@ module fcoe_adapter_tb;
     egress_backlog(6, first_data);
     first_start = first_data + 68 - lead;
     flood(first_start, large_last, request, pfc_end, final_start, frames);
-    note($sformatf("%s: %0d frames from cycle %0d (data frame ends at %0d), PFC frame ended at +%0d, last frame started %0d after it",
-                   what, frames, first_start, first_data + 68 - first_start, pfc_end - first_start,
-                   final_start - pfc_end));
-    if (pfc_end >= 0 && final_start > pfc_end + PAUSE_RESPONSE)
-      fail($sformatf("%s: the flood broke the pause response", what));
+    if (pfc_end >= 0) begin
+      note($sformatf("%s: %0d frames from cycle %0d (data frame ends at %0d), PFC frame ended at +%0d, last frame started %0d after it",
+                     what, frames, first_start, first_data + 68 - first_start, pfc_end - first_start,
+                     final_start - pfc_end));
+      if (final_start > pfc_end + PAUSE_RESPONSE)
+        fail($sformatf("%s: the flood broke the pause response", what));
+    end
     core_wait(300);
     config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
     if (dropped_after != dropped_before)
