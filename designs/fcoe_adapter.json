@@ -126,7 +126,11 @@
       "+test=reset_fc_tx",
       "+test=backpressure",
       "+test=min_frames",
-      "+test=pause_rates"
+      "+test=pause_rates",
+      "+test=shared_headroom",
+      "+test=merge_order",
+      "+test=drop_counts",
+      "+test=pfc_rebuild"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2650,6 +2650,668 @@ module fcoe_adapter_tb;
     $display("FIGURE refresh_gap_max %0d", refresh_gap);
   endtask
 
+  // EGRESS STARTS AND SHARED FILL
+  localparam int START_DATA     = 0;
+  localparam int START_PFC      = 1;
+  localparam int START_RESPONSE = 2;
+  localparam int REFRESH_LATE   = 80;      // most cycles a refresh frame may start after it falls due
+
+  int     start_kind [$];                  // every frame's first beat on egress, in order
+  longint start_cycle [$];
+  int     start_pfc_entry [$];             // the pfc_log entry a PFC frame gets at its last beat
+
+  always @(posedge core_clk)
+    if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_sop) begin
+      start_cycle.push_back(core_cycle);
+      start_pfc_entry.push_back(pfc_log.size());
+      case (fabric_out_data[159:144])
+        ETHERTYPE_PAUSE:  start_kind.push_back(START_PFC);
+        ETHERTYPE_CONFIG: start_kind.push_back(START_RESPONSE);
+        default:          start_kind.push_back(START_DATA);
+      endcase
+    end
+
+  function automatic string start_name(int kind);
+    case (kind)
+      START_PFC:      return "PFC frame";
+      START_RESPONSE: return "response";
+      default:        return "data frame";
+    endcase
+  endfunction
+
+  // Frames that started on egress after entry `from`, with their start relative to `origin`
+  function automatic string starts_after(int from, longint origin, int count);
+    string text;
+    text = "";
+    for (int i = from + 1; i < start_kind.size() && i <= from + count; i++)
+      text = {text, i > from + 1 ? ", " : "", $sformatf("%s at %0d", start_name(start_kind[i]),
+                                                       start_cycle[i] - origin)};
+    return text;
+  endfunction
+
+  function automatic int last_start(int kind);
+    for (int i = start_kind.size() - 1; i >= 0; i--)
+      if (start_kind[i] == kind)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit pfc_all(int entry, bit paused);
+    for (int i = 0; i < 8; i++)
+      if ((pfc_log[entry].times[i] != 0) != paused)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int pfc_all_after(int first, bit paused);
+    for (int i = first; i < pfc_log.size(); i++)
+      if (pfc_all(i, paused))
+        return i;
+    return -1;
+  endfunction
+
+  // A data frame's first beat on the pins with ready high, seen at a falling edge, so that
+  // it transfers at the next rising edge, in cycle `start`
+  task automatic await_data_start(output longint start, input int limit_cycles);
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    start = -1;
+    while (core_cycle < give_up) begin
+      @(negedge core_clk);
+      if (fabric_out_valid && fabric_out_ready && fabric_out_sop && fabric_out_data[159:144] == ETHERTYPE_VLAN) begin
+        start = core_cycle;
+        return;
+      end
+    end
+    fail($sformatf("no data frame started on egress within %0d cycles", limit_cycles));
+  endtask
+
+  function automatic int start_index(longint cycle);
+    for (int i = start_kind.size() - 1; i >= 0; i--)
+      if (start_cycle[i] == cycle)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_tx_started(int p, longint count, int limit_cycles);
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    while (tx_started[p] < count && core_cycle < give_up)
+      @(posedge core_clk);
+    if (tx_started[p] < count)
+      fail($sformatf("port %0d sent %0d frames, %0d expected", p, tx_started[p], count));
+  endtask
+
+  // Every far end holds back R_RDY once its credit is used, and the fabric fills the buffer
+  // with one-cell frames of priorities 1 to 7 until the shared state pauses every priority.
+  // One frame then leaves, so that free cells are one above SHARED_XOFF. Egress carries only
+  // control frames meanwhile, so that each PFC frame leaves within a few cycles.
+  task automatic shared_fill();
+    logic [31:0] threshold;
+    longint      sent_before [4];
+    int          first;
+    int          entry;
+    int          quick;
+    int          count;
+    longint      give_up;
+    config_read(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    for (int p = 0; p < 4; p++) begin
+      rrdy_hold[p] = 1;
+      sent_before[p] = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 1 + k, 0));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_tx_started(p, sent_before[p] + 3, 2000);
+    first = pfc_log.size();
+
+    // Frames the partitions take beyond their credit only leave more cells free
+    quick = 128 - int'(threshold) - 2;
+    count = 0;
+    for (int k = 0; k < quick; k++, count++)
+      fabric_send(fcoe_item(count % 4, 1 + (count / 4) % 7, 0));
+    ingress_idle();
+    core_wait(60);
+    if (pfc_all_after(first, 1) >= 0)
+      fail($sformatf("every priority paused after %0d frames, SHARED_XOFF %0d", quick, threshold));
+    entry = -1;
+    for (int k = 0; k < 100 && entry < 0; k++, count++) begin
+      fabric_send(fcoe_item(count % 4, 1 + (count / 4) % 7, 0));
+      ingress_idle();
+      core_wait(50);
+      entry = pfc_all_after(first, 1);
+    end
+    if (entry < 0) begin
+      fail("the shared state never paused every priority");
+      return;
+    end
+    note($sformatf("shared state set by frame %0d of the fill", count));
+
+    // One R_RDY on port 0, taken out of the far end's ledger
+    if (rrdy_release[0].size() != 0)
+      void'(rrdy_release[0].pop_front());
+    special_words[0].push_back({4'hF, OS_R_RDY, OS_IDLE, OS_IDLE, OS_IDLE});
+    give_up = core_cycle + 2000;
+    while (pfc_all_after(entry + 1, 0) < 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    if (pfc_all_after(entry + 1, 0) < 0)
+      fail("no PFC frame released the shared state after one frame left");
+  endtask
+
+  // Full-size frames from every far end, held on egress for a while, so that several wait in
+  // the encapsulation buffer and leave back to back. Returns the first data frame's start.
+  task automatic egress_backlog(int frames, output longint first_data);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < frames; k++)
+        send_fc(p, fc_item(p, 0, FC_MAX_PAYLOAD));
+    await_data_start(first_data, 3000);
+    ready_low_percent = 100;
+    core_wait(400);
+    ready_low_percent = 0;
+    await_data_start(first_data, 400);
+  endtask
+
+  // Back-to-back 64-byte untagged frames of priority 0, the first starting in cycle
+  // `first_start`, until the fabric's pause response ends 64 cycles after the last beat of the
+  // PFC frame that pauses priority 0. With `large_last` the last frame is a full-size one,
+  // started 62 or 63 cycles after that beat. With `request` a configuration read goes first.
+  // A frame is queued at the falling edge before the cycle in which its first beat is taken.
+  task automatic flood(longint first_start, bit large_last, bit request, output longint pfc_end,
+                       output longint last_start_cycle, output int frames);
+    fabric_item item;
+    int         first;
+    longint     start;
+    longint     give_up;
+    pfc_end = -1;
+    last_start_cycle = -1;
+    frames = 0;
+    first = pfc_log.size();
+    if (core_cycle >= first_start - 1) begin
+      fail($sformatf("flood start %0d already passed at %0d", first_start, core_cycle));
+      return;
+    end
+    while (core_cycle < first_start - 1)
+      @(negedge core_clk);
+    give_up = first_start + 600;
+    if (request)
+      void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+    forever begin
+      for (int i = first; i < pfc_log.size() && pfc_end < 0; i++)
+        if (pfc_log[i].times[0] != 0)
+          pfc_end = pfc_log[i].cycle;
+      if (fabric_queue.size() == 0 &&
+          (fabric_current == null || fabric_beat == beats_of(fabric_current.data.size()) - 1)) begin
+        start = core_cycle + 1;
+        if (pfc_end >= 0 && start > pfc_end + PAUSE_RESPONSE)
+          break;
+        if (start > give_up) begin
+          fail("no PFC frame paused priority 0 during the flood");
+          break;
+        end
+        if (large_last && pfc_end >= 0 && start >= pfc_end + PAUSE_RESPONSE - 2) begin
+          item = fcoe_item(frames % 4, 0, FC_MAX_PAYLOAD);
+          item.pausable = 0;
+          item.delivery = MAY_LOSE;
+          fabric_send(item);
+          last_start_cycle = start;
+          frames++;
+          break;
+        end
+        item = fcoe_item(frames % 4, 0, 0, 0);
+        item.pausable = 0;
+        item.delivery = MAY_LOSE;
+        fabric_send(item);
+        last_start_cycle = start;
+        frames++;
+      end
+      @(negedge core_clk);
+    end
+    ingress_idle();
+  endtask
+
+  // Fill, backlog and flood, starting the flood `lead` cycles before a data frame's last beat;
+  // then every far end returns its R_RDYs. No lossless frame may be lost.
+  task automatic headroom_case(string what, int lead, bit large_last, bit request);
+    longint first_data;
+    longint pfc_end;
+    longint final_start;
+    longint first_start;
+    int     frames;
+    int     lost_before;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    shared_fill();
+    egress_backlog(6, first_data);
+    first_start = first_data + 68 - lead;
+    flood(first_start, large_last, request, pfc_end, final_start, frames);
+    if (pfc_end >= 0) begin
+      note($sformatf("%s: %0d frames from cycle %0d (data frame ends at %0d), PFC frame ended at +%0d, last frame started %0d after it",
+                     what, frames, first_start, first_data + 68 - first_start, pfc_end - first_start,
+                     final_start - pfc_end));
+      if (final_start > pfc_end + PAUSE_RESPONSE)
+        fail($sformatf("%s: the flood broke the pause response", what));
+    end
+    core_wait(300);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("%s: DEC_DROPPED rose by %0d while the fabric kept its pause response (PFC frame ended %0d cycles after the flood began)",
+                     what, dropped_after - dropped_before, pfc_end - first_start));
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    lost_before = decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3];
+    drain(20000);
+    settle_quiet(20000);
+    settle_lost();
+    if (decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3] != lost_before)
+      fail($sformatf("%s: %0d lossless frames never reached their port", what,
+                     decap_lost[0] + decap_lost[1] + decap_lost[2] + decap_lost[3] - lost_before));
+  endtask
+
+  // Frames that may be lost are counted lost once no frame has left on any port for 800 cycles
+  task automatic settle_quiet(int limit_cycles);
+    longint seen;
+    longint give_up;
+    give_up = core_cycle + longint'(limit_cycles);
+    do begin
+      seen = tx_started[0] + tx_started[1] + tx_started[2] + tx_started[3];
+      core_wait(800);
+    end while (seen != tx_started[0] + tx_started[1] + tx_started[2] + tx_started[3] && core_cycle < give_up);
+  endtask
+
+  // SHARED HEADROOM
+  // The worst mix for the headroom at reset values: smallest frames up to the fabric's
+  // deadline, then a full-size frame started at it, with the PFC frame behind a full-size
+  // data frame.
+  task automatic test_shared_headroom();
+    bring_up();
+    for (int lead = 5; lead <= 8; lead++)
+      headroom_case($sformatf("flood %0d cycles before a data frame ends", lead), lead, 1, 0);
+  endtask
+
+  // MERGE ORDER
+  // The data frame whose first beat transfers in cycle `data_start` is followed by a PFC frame
+  // and then the response. Returns the PFC frame's entry in the start list.
+  task automatic check_merge(string what, longint data_start, output int pfc_index);
+    int     data_index;
+    longint give_up;
+    bit     complete;
+    pfc_index = -1;
+    @(negedge core_clk);
+    data_index = start_index(data_start);
+    if (data_index < 0) begin
+      fail($sformatf("%s: the data frame from cycle %0d is not on record", what, data_start));
+      return;
+    end
+    give_up = core_cycle + 600;
+    complete = 0;
+    while (!complete && core_cycle < give_up) begin
+      bit pfc_seen;
+      bit response_seen;
+      @(posedge core_clk);
+      pfc_seen = 0;
+      response_seen = 0;
+      for (int i = data_index + 1; i < start_kind.size(); i++) begin
+        pfc_seen |= start_kind[i] == START_PFC;
+        response_seen |= start_kind[i] == START_RESPONSE;
+      end
+      complete = pfc_seen && response_seen;
+    end
+    if (!complete) begin
+      fail($sformatf("%s: after the data frame: %s", what, starts_after(data_index, data_start, 4)));
+      return;
+    end
+    if (start_kind[data_index + 1] != START_PFC || start_kind[data_index + 2] != START_RESPONSE)
+      fail($sformatf("%s: after the data frame from cycle 0: %s; expected the PFC frame, then the response",
+                     what, starts_after(data_index, data_start, 3)));
+    else
+      note($sformatf("%s: after the data frame from cycle 0: %s", what, starts_after(data_index, data_start, 3)));
+    for (int i = data_index + 1; i < start_kind.size() && pfc_index < 0; i++)
+      if (start_kind[i] == START_PFC)
+        pfc_index = i;
+  endtask
+
+  // A data frame starts, a configuration read of a top register ends two cycles later, and a
+  // queue of port 2 reaches XOFF_CELLS about 30 cycles into the data frame
+  task automatic merge_with_xoff(int priority_value);
+    longint data_start;
+    int     pfc_index;
+    string  what;
+    what = $sformatf("queue (2, %0d) reaching XOFF_CELLS", priority_value);
+    config_waiting_empty();
+    await_data_start(data_start, 3000);
+    if (data_start < 0)
+      return;
+    void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+    fabric_send(fcoe_item(2, priority_value, 640));
+    check_merge(what, data_start, pfc_index);
+    if (pfc_index >= 0) begin
+      wait (pfc_log.size() > start_pfc_entry[pfc_index]);
+      if (pfc_log[start_pfc_entry[pfc_index]].times[priority_value] == 0)
+        fail($sformatf("%s: the first PFC frame after the data frame does not pause it", what));
+    end
+  endtask
+
+  // As above with a refresh falling due 12 to 46 cycles into the data frame. A refresh falls due
+  // PAUSE_QUANTA cycles after the last PFC frame started, which is about 2 cycles before its
+  // first beat transfers.
+  task automatic merge_with_refresh(int quanta);
+    longint data_start;
+    longint due;
+    longint give_up;
+    int     previous;
+    int     pfc_index;
+    int     refreshes;
+    string  what;
+    what = $sformatf("refresh at PAUSE_QUANTA %0d", quanta);
+    write_quanta(32'(quanta));
+    refreshes = start_kind.size();
+    give_up = core_cycle + 3 * quanta;
+    while (count_kind_after(refreshes, START_PFC) == 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    data_start = -1;
+    give_up = core_cycle + 12 * quanta;
+    while (data_start < 0 && core_cycle < give_up) begin
+      @(negedge core_clk);
+      previous = last_start(START_PFC);
+      due = start_cycle[previous] + longint'(quanta) - 1;
+      if (fabric_out_valid && fabric_out_ready && fabric_out_sop && fabric_out_data[159:144] == ETHERTYPE_VLAN &&
+          due - core_cycle >= 12 && due - core_cycle <= 46 && config_waiting.size() == 0) begin
+        data_start = core_cycle;
+        void'(config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1));
+      end
+    end
+    if (data_start < 0) begin
+      fail($sformatf("%s: no data frame started 12 to 46 cycles before a refresh fell due", what));
+      return;
+    end
+    note($sformatf("%s: data frame from cycle %0d, request ends at 2, refresh due at about %0d", what, data_start,
+                   due - data_start));
+    check_merge(what, data_start, pfc_index);
+    if (pfc_index >= 0 && start_cycle[pfc_index] - start_cycle[previous] - quanta > REFRESH_LATE)
+      fail($sformatf("%s: the refresh started %0d cycles after it fell due, at most %0d allowed", what,
+                     start_cycle[pfc_index] - start_cycle[previous] - quanta, REFRESH_LATE));
+  endtask
+
+  // A refresh built before the write may leave after it with the old time, so the model takes
+  // the write once its response is in
+  task automatic write_quanta(logic [31:0] value);
+    logic [31:0] result;
+    config_access(CFG_OP_WRITE, CFG_TARGET_TOP, TREG_PAUSE_QUANTA, value, CFG_STATUS_OK, 1, result);
+    model_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, value);
+  endtask
+
+  function automatic int count_kind_after(int from, int kind);
+    int total = 0;
+    for (int i = from; i < start_kind.size(); i++)
+      if (start_kind[i] == kind)
+        total++;
+    return total;
+  endfunction
+
+  // Full-size frames from every far end while `data_feed` is set. Random gaps keep the data
+  // frames from locking to the refresh interval.
+  bit data_feed = 0;
+
+  task automatic feed_data();
+    send_item item;
+    while (data_feed) begin
+      for (int p = 0; p < 4; p++)
+        if (send_queue[p].size() < 2) begin
+          item = fc_item(p, 0, FC_MAX_PAYLOAD);
+          item.gap = RX_GAP + $urandom_range(0, 160);
+          send_fc(p, item);
+        end
+      core_wait(50);
+    end
+  endtask
+
+  task automatic config_waiting_empty();
+    while (config_waiting.size() != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_merge_order();
+    int first;
+    int xoff_priorities [4] = '{1, 3, 4, 6};
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    bring_up();
+
+    // Input C: the headroom case with 64-byte frames only and a read as the flood starts
+    headroom_case("flood of 64-byte frames behind a read", 6, 0, 1);
+
+    // Input B. Ports 2 and 3 use up their credit, and a full-size frame then stops each
+    // partition, so that every queue of theirs keeps its cells.
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd2);
+    for (int p = 2; p < 4; p++) begin
+      longint sent_before;
+      rrdy_hold[p] = 1;
+      sent_before = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 2, 0));
+      wait_tx_started(p, sent_before + 3, 2000);
+    end
+    first = pfc_log.size();
+    fabric_send(fcoe_item(2, 7, FC_MAX_PAYLOAD));
+    wait_pfc(first, 7, 1, 2000, "no XOFF for priority 7 with a full-size frame in queue (2, 7)");
+    data_feed = 1;
+    fork
+      feed_data();
+    join_none
+    foreach (xoff_priorities[i]) begin
+      core_wait(200);
+      merge_with_xoff(xoff_priorities[i]);
+    end
+
+    // Input A, with priority 5 held paused by queue (3, 5). Its XOFF starts a PFC frame, from
+    // which the refresh interval counts. Data frames mostly leave back to back, about 75.5
+    // cycles apart and starting about 8 cycles after a refresh, so each PAUSE_QUANTA below
+    // puts the next refresh due about 29 cycles into a data frame.
+    write_quanta(32'd300);
+    first = pfc_log.size();
+    fabric_send(fcoe_item(3, 5, FC_MAX_PAYLOAD));
+    wait_pfc(first, 5, 1, 2000, "no XOFF for priority 5 with a full-size frame in queue (3, 5)");
+    merge_with_refresh(340);
+    merge_with_refresh(490);
+    merge_with_refresh(640);
+
+    data_feed = 0;
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    write_quanta(32'hFFFF);
+    drain(20000);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("DEC_DROPPED rose by %0d with queues held in XOFF", dropped_after - dropped_before));
+  endtask
+
+  // DROP COUNTS
+  // Sends one frame and checks that it counts once, in `counter` alone
+  task automatic count_once(string what, fabric_item item, logic [7:0] counter);
+    logic [7:0]  counters [4] = '{TREG_FAB_FCS_ERR, TREG_FAB_LEN_ERR, TREG_FAB_DROPPED, TREG_DEC_DROPPED};
+    string       names [4] = '{"FAB_FCS_ERR", "FAB_LEN_ERR", "FAB_DROPPED", "DEC_DROPPED"};
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
+    string       text;
+    string       expected_name;
+    bit          wrong;
+    for (int i = 0; i < 4; i++) begin
+      config_read(CFG_TARGET_TOP, counters[i], counts_before[i]);
+      if (counters[i] == counter)
+        expected_name = names[i];
+    end
+    fabric_send(item);
+    ingress_idle();
+    core_wait(100);
+    for (int i = 0; i < 4; i++)
+      config_read(CFG_TARGET_TOP, counters[i], counts_after[i]);
+    text = "";
+    wrong = 0;
+    for (int i = 0; i < 4; i++) begin
+      text = {text, i > 0 ? ", " : "", $sformatf("%s +%0d", names[i], counts_after[i] - counts_before[i])};
+      if (counts_after[i] - counts_before[i] != ((counters[i] == counter) ? 1 : 0))
+        wrong = 1;
+    end
+    if (wrong)
+      fail($sformatf("%s: %s; expected +1 in %s alone", what, text, expected_name));
+    else
+      note($sformatf("%s: %s", what, text));
+  endtask
+
+  task automatic test_drop_counts();
+    fabric_item  item;
+    fc_frame     frame;
+    bytes_t      data;
+    logic [31:0] threshold;
+    logic [31:0] dropped;
+    logic [31:0] dropped_before;
+    longint      sent_before [4];
+    bit          full;
+    bring_up();
+
+    // Every lossy frame is refused at its first beat
+    config_read(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'h0);
+    config_write(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd255);
+    item = fcoe_item(0, 2, 300);
+    item.delivery = NEVER;
+    count_once("good lossy frame refused", item, TREG_DEC_DROPPED);
+    item = fcoe_item(0, 2, 300);
+    item.delivery = NEVER;
+    item.data[100] = item.data[100] ^ 8'h01;
+    count_once("lossy frame with a bad FCS", item, TREG_FAB_FCS_ERR);
+    data = fcoe_item(1, 2, 64).data;
+    data = data[0 : data.size() - 5];
+    data.push_back(8'h00);
+    data.push_back(8'h00);
+    append_crc(data);
+    count_once("lossy frame of a length not a multiple of 4", fabric_raw(data), TREG_FAB_LEN_ERR);
+    item = fcoe_item(3, 1, 64, 1, SOF_N3_CODE, 8'h77);
+    item.delivery = NEVER;
+    count_once("lossy frame with an unknown EOF code", item, TREG_FAB_DROPPED);
+    frame = make_fc_frame({port_settings[2].port_id, 8'h01}, 24'h0A0B0C, 3'd0, FC_MAX_PAYLOAD + 4, new_frame_id());
+    count_once("lossy frame of 536 content words",
+               fabric_raw(fabric_fcoe(48'h0E_FC_00_FF_FF_FE, FABRIC_MAC, 1, 3'd0, 12'h064, frame)), TREG_FAB_LEN_ERR);
+    config_write(CFG_TARGET_TOP, TREG_SHARED_XOFF, threshold);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'hFF);
+
+    // Lossless full-size frames with nothing draining, until one finds no cell. The fabric
+    // ignores the pause, and the frame lost leaves fewer free cells than a full-size frame needs.
+    for (int p = 0; p < 4; p++) begin
+      rrdy_hold[p] = 1;
+      sent_before[p] = tx_started[p];
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, 1, 0));
+    end
+    for (int p = 0; p < 4; p++)
+      wait_tx_started(p, sent_before[p] + 3, 2000);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+    full = 0;
+    for (int round = 0; round < 8 && !full; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        item = fcoe_item(p, 3, FC_MAX_PAYLOAD);
+        item.pausable = 0;
+        item.delivery = MAY_LOSE;
+        fabric_send(item);
+      end
+      ingress_idle();
+      core_wait(100);
+      config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped);
+      full = dropped != dropped_before;
+    end
+    if (!full)
+      fail("the buffer never ran out of cells");
+    item = fcoe_item(0, 3, FC_MAX_PAYLOAD);
+    item.pausable = 0;
+    item.delivery = NEVER;
+    item.data[1000] = item.data[1000] ^ 8'h01;
+    count_once("lossless frame out of cells with a bad FCS", item, TREG_FAB_FCS_ERR);
+    for (int p = 0; p < 4; p++)
+      rrdy_hold[p] = 0;
+    drain(20000);
+    settle_lost();
+  endtask
+
+  // PFC FRAME REBUILT BEHIND A STALLED EGRESS
+  // Port 1 uses up its transmit credit and its far end holds back R_RDY
+  task automatic rebuild_credit();
+    longint sent_before;
+    sent_before = tx_started[1];
+    rrdy_hold[1] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 2, 0));
+    wait_tx_started(1, sent_before + 3, 2000);
+    core_wait(100);
+  endtask
+
+  // A 3-beat data frame fills the pin, skid and merge stages with fabric_out_ready low. Queue
+  // (1, 4) reaches XOFF_CELLS and drains below XON_CELLS before ready rises, so that no PFC
+  // frame may pause priority 4 afterwards. The same frames without the stall show that they
+  // take the queue to XOFF_CELLS.
+  task automatic test_pfc_rebuild();
+    longint give_up;
+    int     first;
+    int     stalled_from;
+    send_item stalled;
+    bring_up();
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd3);
+    rebuild_credit();
+    first = pfc_log.size();
+    for (int k = 0; k < 14; k++) begin
+      fabric_send(fcoe_item(1, 4, 0));
+      core_wait(150);
+    end
+    if (pfc_count(first, 4, 1) == 0)
+      fail("14 frames in queue (1, 4) with egress running paused no priority 4");
+    rrdy_hold[1] = 0;
+    drain(8000);
+    if (pfc_log[pfc_log.size() - 1].times[4] != 0)
+      fail("priority 4 still paused after its queue drained");
+
+    rebuild_credit();
+    ready_low_percent = 100;
+    core_wait(4);
+    first = pfc_log.size();
+    stalled_from = start_kind.size();
+
+    // Its credit returns once its cells are read, before ready rises, so the far end's ledger
+    // must not count it as stored
+    stalled = fc_item(0, 0, 0);
+    stalled.delivery = MAY_LOSE;
+    send_fc(0, stalled);
+    give_up = core_cycle + 2000;
+    while (!(fabric_out_valid && fabric_out_sop) && core_cycle < give_up)
+      @(negedge core_clk);
+    if (!(fabric_out_valid && fabric_out_sop))
+      fail("the data frame never reached the egress pins");
+    core_wait(20);
+    for (int k = 0; k < 14; k++) begin
+      fabric_send(fcoe_item(1, 4, 0));
+      core_wait(150);
+    end
+    rrdy_hold[1] = 0;
+    give_up = core_cycle + 4000;
+    while (count_pending(1, 8, 8) != 0 && core_cycle < give_up)
+      @(posedge core_clk);
+    core_wait(100);
+    ready_low_percent = 0;
+    core_wait(200);
+    drain(8000);
+    settle_lost();
+    if (encap_lost[0] != 0)
+      fail("the stalled data frame never left on egress");
+    if (start_kind.size() <= stalled_from || start_kind[stalled_from] != START_DATA)
+      fail("the stalled data frame was not the first frame after the stall");
+    note($sformatf("after the stall: %s", starts_after(stalled_from - 1, start_cycle[stalled_from], 4)));
+    if (pfc_count(first, 4, 1) != 0)
+      fail($sformatf("%0d PFC frames paused priority 4 after the stall, whose queue had fallen below XON_CELLS (%0d PFC frames in all)",
+                     pfc_count(first, 4, 1), pfc_log.size() - first));
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2684,6 +3346,10 @@ module fcoe_adapter_tb;
   initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
+  initial if (selected("shared_headroom")) begin test_shared_headroom(); finish_run(); end
+  initial if (selected("merge_order")) begin test_merge_order(); finish_run(); end
+  initial if (selected("drop_counts")) begin test_drop_counts(); finish_run(); end
+  initial if (selected("pfc_rebuild")) begin test_pfc_rebuild(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2702,7 +3368,8 @@ module fcoe_adapter_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
-                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates"})) begin
+                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
+                            "merge_order", "drop_counts", "pfc_rebuild"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
