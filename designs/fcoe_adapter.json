@@ -126,7 +126,9 @@
       "+test=reset_fc_tx",
       "+test=backpressure",
       "+test=min_frames",
-      "+test=pause_rates"
+      "+test=pause_rates",
+      "+test=credit_pause",
+      "+test=credit_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2650,6 +2650,150 @@ module fcoe_adapter_tb;
     $display("FIGURE refresh_gap_max %0d", refresh_gap);
   endtask
 
+  // FRAMES WAITING FOR TRANSMIT CREDIT
+  // Port 1 has used its credit and its far end holds back R_RDY. A one-cell frame of priority 5
+  // follows every 600 cycles. The first must wait in the buffer, where with XOFF_CELLS 1 it
+  // holds its priority paused. A frame that the port takes at once pauses it only briefly.
+  task automatic test_credit_pause();
+    int     first;
+    int     paused_after;
+    longint start;
+    bring_up();
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd1);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd1);
+    rrdy_hold[1] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(1, 0, 256));
+    start = core_cycle;
+    while (adapter_frames[1] < 3 && core_cycle < start + 4000)
+      @(posedge core_clk);
+    if (adapter_frames[1] != 3)
+      fail($sformatf("port 1 sent %0d of the three frames that use its credit", adapter_frames[1]));
+    core_wait(300);
+
+    first = pfc_log.size();
+    paused_after = 0;
+    for (int k = 1; k <= 10 && paused_after == 0; k++) begin
+      fabric_send(fcoe_item(1, 5, 0));
+      core_wait(600);
+      if (pfc_log.size() > first && pfc_log[pfc_log.size() - 1].times[5] != 0)
+        paused_after = k;
+      else if (pfc_count(first, 5, 1) != 0)
+        note($sformatf("priority 5 paused and released again by frame %0d", k));
+    end
+    if (paused_after == 0)
+      fail("priority 5 not held paused after ten one-cell frames waiting for credit on port 1");
+    else if (paused_after != 1)
+      fail($sformatf("priority 5 held paused only from one-cell frame %0d waiting for credit on port 1, expected from the first",
+                     paused_after));
+    else
+      note("priority 5 held paused from the first frame waiting for credit");
+
+    rrdy_hold[1] = 0;
+    drain(16000);
+    if (pfc_log[pfc_log.size() - 1].times[5] != 0)
+      fail("no XON for priority 5 after port 1 drained");
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
+  // Transmit reset of 5 to 40 FC cycles, with a receive reset in the same cycles if asked
+  task automatic short_link_reset(int p, bit with_receive, int hold_cycles);
+    fc_edge(p, 0, 1);
+    fc_tx_rst_n[p] = 1'b0;
+    if (with_receive)
+      fc_rx_rst_n[p] = 1'b0;
+    quiet_rule[p] = 3;
+    link_goes_down(p);
+    rrdy_forbidden[p] = 1;
+    sender_on[p] = 0;
+    repeat (hold_cycles)
+      fc_edge(p, 0, 0);
+    fc_edge(p, 0, 1);
+    before_start[p] = 1;
+    fc_tx_rst_n[p] = 1'b1;
+    fc_rx_rst_n[p] = 1'b1;
+    repeat (8)
+      fc_edge(p, 0, 0);
+    if (before_start[p])
+      quiet_rule[p] = 1;
+    note($sformatf("port %0d: reset of %0d FC cycles ends", p, hold_cycles));
+  endtask
+
+  // Ten frames for a port wait for credit through a short link reset, and all of them must
+  // leave after it
+  task automatic test_credit_reset();
+    int     waiting_ids [$];
+    int     lost_before;
+    int     lost;
+    longint start;
+    longint last_start;
+    longint started;
+    bit     left;
+    bring_up();
+    for (int round = 0; round < 4; round++) begin
+      int    p;
+      string reset_kind;
+      p = round;
+      reset_kind = (round % 2) ? "transmit and receive" : "transmit";
+      rrdy_hold[p] = 1;
+      start = core_cycle;
+      for (int k = 0; k < 3; k++)
+        fabric_send(fcoe_item(p, $urandom_range(7), 4 * $urandom_range(0, 39)));
+      while (adapter_frames[p] < 3 && core_cycle < start + 4000)
+        @(posedge core_clk);
+      if (adapter_frames[p] != 3)
+        fail($sformatf("round %0d: port %0d sent %0d of the three frames that use its credit", round, p,
+                       adapter_frames[p]));
+
+      // Frames of 3 to 7 beats that wait for credit. They may not be lost, but are marked so
+      // that the bench counts them here rather than failing on each one.
+      waiting_ids.delete();
+      for (int k = 0; k < 10; k++) begin
+        fabric_item item;
+        item = fcoe_item(p, $urandom_range(7), 4 * $urandom_range(0, 39));
+        item.delivery = MAY_LOSE;
+        waiting_ids.push_back(item.id);
+        fabric_send(item);
+      end
+      ingress_idle();
+      core_wait(400);
+      if (adapter_frames[p] != 3)
+        fail($sformatf("round %0d: port %0d sent %0d frames on a credit of 3", round, p, adapter_frames[p]));
+
+      lost_before = decap_lost[p];
+      short_link_reset(p, round % 2, $urandom_range(5, 40));
+      port_status_up(p);
+      far_end_restart(p);
+      rrdy_hold[p] = 0;
+
+      // Done when all ten have left, or once the port has started nothing for 2000 cycles
+      start = core_cycle;
+      last_start = core_cycle;
+      started = tx_started[p];
+      left = 0;
+      while (!left && core_cycle < last_start + 2000) begin
+        core_wait(16);
+        if (tx_started[p] != started) begin
+          started = tx_started[p];
+          last_start = core_cycle;
+        end
+        left = 1;
+        foreach (waiting_ids[i])
+          if (decap_key.exists(waiting_ids[i]))
+            left = 0;
+      end
+      settle_lost();
+      lost = decap_lost[p] - lost_before;
+      if (lost != 0)
+        fail($sformatf("round %0d: %0d of the ten frames waiting for credit never left port %0d after its %s reset",
+                       round, lost, p, reset_kind));
+      else
+        note($sformatf("round %0d: all ten frames waiting for credit left port %0d after its reset", round, p));
+      drain(8000);
+    end
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2684,6 +2828,8 @@ module fcoe_adapter_tb;
   initial if (selected("backpressure")) begin test_backpressure(); finish_run(); end
   initial if (selected("min_frames")) begin test_min_frames(); finish_run(); end
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
+  initial if (selected("credit_pause")) begin test_credit_pause(); finish_run(); end
+  initial if (selected("credit_reset")) begin test_credit_reset(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2702,7 +2848,8 @@ module fcoe_adapter_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
-                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates"})) begin
+                            "reset_fc_tx", "backpressure", "min_frames", "pause_rates",
+                            "credit_pause", "credit_reset"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
