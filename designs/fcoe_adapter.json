@@ -128,7 +128,8 @@
       "+test=min_frames",
       "+test=pause_rates",
       "+test=credit_pause",
-      "+test=credit_reset"
+      "+test=credit_reset",
+      "+test=tx_gap"
     ]
   },
   "spec": "doc/specification.rst",

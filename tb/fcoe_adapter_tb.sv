@@ -2794,6 +2794,49 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
   endtask
 
+  // TRANSMIT GAP AT LINE RATE
+  // Four ports at line rate with full-size frames both ways, and up to three frames a port
+  // waiting in the buffer. Each far end returns an R_RDY 2 to 6 FC cycles after the EOF. No gap
+  // may exceed the minimum while the port has its next frame stored and credit for it.
+  localparam int GAP_RUN_CYCLES = 36000;
+
+  task automatic test_tx_gap();
+    longint start;
+    longint gap_before;
+    longint seen;
+    bring_up();
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd36);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd27);
+    config_write(CFG_TARGET_TOP, TREG_SHARED_XOFF, 32'd12);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 30; k++)
+        send_fc(p, fc_item(p, p, FC_MAX_PAYLOAD));
+    fabric_streams(30, 3, 0);
+    gap_before = tx_gap_excess_cycles;
+    measure_gaps = 1;
+    start = core_cycle;
+    seen = gap_before;
+    while (core_cycle < start + GAP_RUN_CYCLES) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 4; p++)
+        rrdy_delay_ns[p] = FC_PERIOD_NS * real'($urandom_range(2, 6));
+      if (tx_gap_excess_cycles != seen) begin
+        note($sformatf("transmit gap beyond the minimum in core cycle %0d of the run", core_cycle - start));
+        seen = tx_gap_excess_cycles;
+      end
+    end
+    measure_gaps = 0;
+    note($sformatf("transmit gap beyond the minimum: %0d words over %0d core cycles, %0d frames sent",
+                   tx_gap_excess_cycles - gap_before, GAP_RUN_CYCLES,
+                   tx_started[0] + tx_started[1] + tx_started[2] + tx_started[3]));
+    if (tx_gap_excess_cycles != gap_before)
+      fail($sformatf("transmit links idled %0d words beyond the minimum gap with a frame stored and credit in hand",
+                     tx_gap_excess_cycles - gap_before));
+    wait (pacers_running == 0);
+    drain(30000);
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2830,11 +2873,12 @@ module fcoe_adapter_tb;
   initial if (selected("pause_rates")) begin test_pause_rates(); finish_run(); end
   initial if (selected("credit_pause")) begin test_credit_pause(); finish_run(); end
   initial if (selected("credit_reset")) begin test_credit_reset(); finish_run(); end
+  initial if (selected("tx_gap")) begin test_tx_gap(); finish_run(); end
 
   // WATCHDOG
   initial begin
     real limit_ns;
-    limit_ns = 30000.0;
+    limit_ns = selected("tx_gap") ? 45000.0 : 30000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, test_name);
@@ -2849,7 +2893,7 @@ module fcoe_adapter_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates",
-                            "credit_pause", "credit_reset"})) begin
+                            "credit_pause", "credit_reset", "tx_gap"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
