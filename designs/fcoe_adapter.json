@@ -129,7 +129,8 @@
       "+test=pause_rates",
       "+test=credit_pause",
       "+test=credit_reset",
-      "+test=tx_gap"
+      "+test=tx_gap",
+      "+test=status_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2837,6 +2837,78 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
   endtask
 
+  // STATUS AFTER A CORE RESET WITHIN A TRANSMIT RESET
+  // A core reset comes 5 to 60 cycles into a transmit reset of one port, which ends 300 to 1,500
+  // cycles after it. The far end sends one frame as soon as STATUS reads 0x7, and the frame must
+  // be delivered.
+  task automatic test_status_after_core_reset();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    int          reads;
+    longint      start;
+    bring_up();
+    for (int round = 0; round < 3; round++) begin
+      int p;
+      p = round + 1;
+      fc_edge(p, 0, 1);
+      fc_tx_rst_n[p] = 1'b0;
+      quiet_rule[p] = 3;
+      link_goes_down(p);
+      rrdy_forbidden[p] = 1;
+      sender_on[p] = 0;
+      core_wait($urandom_range(5, 60));
+
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      config_waiting.delete();
+      repeat ($urandom_range(4, 60))
+        @(negedge core_clk);
+      model_reset_registers();
+      expect_reset_pfc = 1;
+      core_rst_n = 1'b1;
+      core_wait($urandom_range(300, 1500));
+
+      fc_edge(p, 0, 1);
+      before_start[p] = 1;
+      fc_tx_rst_n[p] = 1'b1;
+      repeat (8)
+        fc_edge(p, 0, 0);
+      if (before_start[p])
+        quiet_rule[p] = 1;
+
+      status = '0;
+      reads = 0;
+      while (status[3:0] != 4'h7 && reads < 400) begin
+        config_read(8'(p), PREG_STATUS, status);
+        reads++;
+      end
+      if (status[3:0] != 4'h7) begin
+        fail($sformatf("round %0d: port %0d STATUS %08x after %0d reads", round, p, status, reads));
+        continue;
+      end
+      far_end_restart(p);
+      send_fc(p, fc_item(p, 3, 256));
+      note($sformatf("round %0d: port %0d STATUS reads 0x7 at read %0d, the far end sends a frame", round, p, reads));
+
+      start = core_cycle;
+      while ((send_queue[p].size() != 0 || word_queue[p].size() != 0) && core_cycle < start + 1000)
+        @(posedge core_clk);
+      while (count_pending(0, p * 8, 8) != 0 && core_cycle < start + 3000)
+        @(posedge core_clk);
+      config_read(8'(p), PREG_RX_DROPPED, dropped);
+      if (count_pending(0, p * 8, 8) != 0) begin
+        fail($sformatf("round %0d: the frame port %0d received once STATUS read 0x7 never reached egress (RX_DROPPED %0d)",
+                       round, p, dropped));
+        may_lose(0, p);
+        settle_lost();
+      end
+      else if (dropped != 0)
+        fail($sformatf("round %0d: port %0d RX_DROPPED %0d after its frame was delivered", round, p, dropped));
+      configure_ports();
+      drain(8000);
+    end
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -2874,6 +2946,7 @@ module fcoe_adapter_tb;
   initial if (selected("credit_pause")) begin test_credit_pause(); finish_run(); end
   initial if (selected("credit_reset")) begin test_credit_reset(); finish_run(); end
   initial if (selected("tx_gap")) begin test_tx_gap(); finish_run(); end
+  initial if (selected("status_core_reset")) begin test_status_after_core_reset(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -2893,7 +2966,7 @@ module fcoe_adapter_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates",
-                            "credit_pause", "credit_reset", "tx_gap"})) begin
+                            "credit_pause", "credit_reset", "tx_gap", "status_core_reset"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
