@@ -71,5 +71,15 @@ run_unit fc_port_reset fc_port_reset_tb $rtl/fcoe_pkg.sv $rtl/sync_cell.sv $rtl/
   $rtl/encap.sv $rtl/fcs_gen.sv $rtl/fcs_check.sv $rtl/decap.sv $rtl/tx_fifo.sv $rtl/tx_framer.sv \
   $rtl/credit_ctrl.sv $rtl/port_regs.sv $rtl/fc_port.sv $units/fc_port_reset_tb.sv
 
+# TRANSMIT CREDIT AT LINK START
+run_unit fc_port_credit fc_port_credit_tb $rtl/fcoe_pkg.sv $units/models/sync_cell_model.sv $rtl/clock_gate.sv \
+  $units/models/icg_model.sv $rtl/clock_mux.sv $rtl/reset_sync.sv $rtl/crc32_words.sv $rtl/cdc_fifo.sv \
+  $rtl/cdc_count.sv $rtl/rx_delineate.sv $rtl/rx_crc.sv $rtl/rx_fifo.sv $rtl/rx_front.sv \
+  $rtl/encap.sv $rtl/fcs_gen.sv $rtl/fcs_check.sv $rtl/decap.sv $rtl/tx_fifo.sv $rtl/tx_framer.sv \
+  $rtl/credit_ctrl.sv $rtl/port_regs.sv $rtl/fc_port.sv $units/fc_port_credit_tb.sv
+for seed in 2 3 4; do
+  rerun_unit fc_port_credit $seed
+done
+
 echo "units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
