@@ -261,7 +261,7 @@ module fc_port_credit_tb;
   // the cycle in which the transmit side takes the credit. The port then has more frames than
   // any credit and no R_RDY, so the frames it sends are the credit it took, which must be the
   // value before or after the write, and the value written if the write was answered before the
-  // flush ended.
+  // flush ended. Once the far end returns R_RDYs every frame must leave.
   localparam int FRAMES       = 16;
   localparam int OFFSET_FIRST = -6;
   localparam int OFFSET_LAST  = 12;
@@ -332,8 +332,12 @@ module fc_port_credit_tb;
     $display("trial %0d: write %0d cycles after the flush was released, credit %0d taken, TX_CREDIT %0d then %0d",
              trials, offset, credit_taken, previous, written);
     drain_frames($sformatf("trial %0d", trials), drained);
-    if (!drained)
+    if (!drained) begin
+      $display("UNIT FAIL trial %0d: %0d frames never left with every R_RDY returned", trials,
+               dec_frames_queued - far_received);
+      errors++;
       stuck++;
+    end
   endtask
 
   // SEQUENCE
