@@ -130,7 +130,11 @@
       "+test=shared_headroom",
       "+test=merge_order",
       "+test=drop_counts",
-      "+test=pfc_rebuild"
+      "+test=pfc_rebuild",
+      "+test=credit_pause",
+      "+test=credit_reset",
+      "+test=tx_gap",
+      "+test=status_core_reset"
     ]
   },
   "spec": "doc/specification.rst",
