@@ -162,22 +162,22 @@ module credit_ctrl #(
   assign credit_ok = credit_loaded && (credit != 4'd0) && !flush;
 
   // CREDIT GRANTS
-  // handed counts grants not yet used by a frame start, that is frames the core
+  // handed counts grants not yet matched by a frame start, that is frames the core
   // side may still take plus frames it holds. A grant goes out while credit exceeds
   // it, so the core side never holds a frame beyond credit. Grants outlive a flush,
   // because the frames and grants held by the core side do; both are lost only
-  // when the grant count goes down, with the core side's frames.
-  logic [3:0] handed;
+  // when the grant count goes down, with the core side's frames. The count is signed
+  // and never clamped, like the core side's, so that a frame taken without a grant
+  // is matched by its start and the two ends cannot drift apart.
+  logic signed [4:0] handed;
 
-  assign credit_grant = grant_up && credit_ok && credit > handed;
+  assign credit_grant = grant_up && credit_ok && $signed({1'b0, credit}) > handed;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !grant_up)
       handed <= '0;
-    else if (credit_grant && !frame_started)
-      handed <= handed + 4'd1;
-    else if (!credit_grant && frame_started && handed != 4'd0)
-      handed <= handed - 4'd1;
+    else
+      handed <= handed + 5'(credit_grant) - 5'(frame_started);
   end
 
 endmodule

@@ -343,8 +343,8 @@ module fc_port #(
   // A frame in progress on dec is taken to its end. A new one is admitted only while
   // the link runs and a grant of transmit credit is left for it, so frames beyond
   // credit wait in the top's buffer. Ready for the next frame falls in the cycle its
-  // last beat arrives, which is early enough because the top's reader spends at least
-  // four cycles between two frames.
+  // last beat arrives here, two cycles after the pins; a frame that starts in those
+  // cycles without a grant takes the grant count below zero, so no grant is lost.
   logic dec_open;
   logic dec_open_next;
   logic dec_start;
@@ -697,7 +697,8 @@ module fc_port #(
   logic [3:0] grant_seen;
   logic       grant_seen_up;
   logic [3:0] grant_last;
-  logic [3:0] grants;
+  logic [3:0] grant_new;
+  logic signed [4:0] grants;            // below zero for a frame taken without a grant
 
   cdc_count #(.WIDTH(4)) u_grant_count (
     .src_clk     (tx_root),
@@ -709,6 +710,8 @@ module fc_port #(
     .dst_count   (grant_count),
     .dst_link_up (grant_count_up)
   );
+
+  assign grant_new = grant_seen - grant_last;
 
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n) begin
@@ -723,11 +726,11 @@ module fc_port #(
       if (!grant_seen_up)
         grants <= '0;
       else
-        grants <= grants + (grant_seen - grant_last) - 4'(dec_start && grants != 4'd0);
+        grants <= grants + 5'(grant_new) - 5'(dec_start);
     end
   end
 
-  assign dec_admit = dec_open_next || (state == RUN && (grants > 4'd1 || (grants == 4'd1 && !dec_start)));
+  assign dec_admit = dec_open_next || (state == RUN && (grants > 5'sd1 || (grants == 5'sd1 && !dec_start)));
 
   // TRANSMIT
   logic [2:0] rrdy_due;

@@ -3310,6 +3310,8 @@ module fcoe_adapter_tb;
     if (pfc_count(first, 4, 1) != 0)
       fail($sformatf("%0d PFC frames paused priority 4 after the stall, whose queue had fallen below XON_CELLS (%0d PFC frames in all)",
                      pfc_count(first, 4, 1), pfc_log.size() - first));
+  endtask
+
   // FRAMES WAITING FOR TRANSMIT CREDIT
   // Port 1 has used its credit and its far end holds back R_RDY. A one-cell frame of priority 5
   // follows every 600 cycles. The first must wait in the buffer, where with XOFF_CELLS 1 it
