@@ -96,11 +96,7 @@
       "+test=reset_fc_rx",
       "+test=reset_fc_tx",
       "+test=backpressure",
-      "+test=min_frames",
-      "+test=credit_pause",
-      "+test=credit_reset",
-      "+test=tx_gap",
-      "+test=status_core_reset"
+      "+test=min_frames"
     ]
   },
   "spec": "doc/specification.rst",

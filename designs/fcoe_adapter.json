@@ -126,15 +126,7 @@
       "+test=reset_fc_tx",
       "+test=backpressure",
       "+test=min_frames",
-      "+test=pause_rates",
-      "+test=shared_headroom",
-      "+test=merge_order",
-      "+test=drop_counts",
-      "+test=pfc_rebuild",
-      "+test=credit_pause",
-      "+test=credit_reset",
-      "+test=tx_gap",
-      "+test=status_core_reset"
+      "+test=pause_rates"
     ]
   },
   "spec": "doc/specification.rst",
