@@ -527,7 +527,8 @@ Gray-coded FIFO pointers and crossing counts   synchronizer         60
 link states of each FIFO and count             synchronizer         32
 ``repay_done`` and the core side's link        synchronizer         3
 levels
-``TX_CREDIT``, loaded once at link start       synchronizer         4
+``TX_CREDIT`` copy, taken late in a flush and   synchronizer         4
+held until the next one
 FIFO words, read behind the synchronized       qualified            2,204
 write pointer
 raw resets                                     reset synchronizer   3

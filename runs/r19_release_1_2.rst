@@ -1,0 +1,118 @@
+r19: release 1.2, eight RTL repairs in a new layout of both levels
+==================================================================
+
+Release 1.2 carries ECO 1's change (PAUSE_QUANTUM, ``ID`` 0xFC0E0002) in the RTL
+itself and repairs eight defects that a test of release 1.2's ECO'd design at
+its ports found. Both levels were laid out again from synthesis. This record
+gives the repairs with their tests, the layout runs that decided the floorplan
+change, and the sign-off figures.
+
+RTL repairs
+-----------
+
+Each repair has a run of the top-level bench or a unit testbench that failed on
+the RTL before it and passes after it. "Depths" are the CDC_DEPTH copies of
+``make regress-depth``.
+
+====  =======================================  ====================================  ============================================
+item  defect                                   repair                                test, result before the repair
+====  =======================================  ====================================  ============================================
+1     the partition took frames beyond its     ``credit_ctrl`` hands the core side   ``credit_pause``: priority held paused only
+      transmit credit, outside the buffer's    one grant a frame of credit beyond    from the 5th waiting frame (depth 4), 7th
+      occupancy                                those it holds, over a Gray count;    (8), 9th (12). ``credit_reset``: 3 to 5 of
+                                               ``dec_ready`` admits a frame only     ten waiting frames never left after a
+                                               with a grant                          transmit reset
+2     shared pause headroom short by a         headroom counts the smallest frames   ``shared_headroom``: DEC_DROPPED +1 with the
+      full-size frame started at the end of    to the deadline and a full-size       PFC frame 83 to 85 cycles after the flood
+      the response window                      frame then (84 cells); SHARED_XOFF    (1 to 3 of 4 cases a run)
+                                               resets to 88
+3     PFC frame behind a configuration         a PFC request takes the builder from  ``merge_order``: response at 69, data at 73,
+      response and a data frame                a response not yet taken; the reader  PFC at 142; refresh 106 to 128 cycles after
+                                               holds while either waits              due; 30 lossless frames dropped in input C
+4     TX_CREDIT taken across bit by bit at     a core-side copy taken late in the    ``fc_port_credit`` (unit, random-resolution
+      link start                               flush and held until the next one;    synchronizers): 3 to 10 mixed loads a run
+                                               the transmit side loads three cycles  (credits 1, 2, 5, 8 to 11, 13 to 15 for 3
+                                               after flush falls                     or 12)
+5     a bad frame lost in the buffer counted   DEC_DROPPED counts only a lost frame  ``drop_counts``: DEC_DROPPED +1 beside
+      twice                                    that ends good                        FAB_FCS_ERR, FAB_LEN_ERR or FAB_DROPPED for
+                                                                                     each of five frames
+6     a transmit gap beyond the minimum at     ``fcs_check`` keeps ready with one    ``tx_gap``: 2 words beyond the minimum at
+      depth 4                                  beat waiting (a sixth slot), and the  depth 4, 0 at 8 and 12
+                                               framer uses a permit as it arrives
+7     a waiting PFC frame not rebuilt while    rebuilt also while the merge stage    ``pfc_rebuild``: a PFC frame pausing the
+      egress stalled                           stalls, never in the cycle it is      priority, then one releasing it
+                                               taken
+8     STATUS showed the link up before the     STATUS bits 1 and 2 also need 16      ``status_core_reset``: RX_DROPPED +1, the
+      partition took frames                    cycles of the running state           frame never reached egress
+====  =======================================  ====================================  ============================================
+
+The cause of item 6 was the ready rule of ``fcs_check``: it dropped
+``dec_ready`` for a cycle after every beat, each drop cost the top's reader its
+bank-pair slot, and a port then got a beat every 3 to 7 cycles instead of every
+2. At depth 4 the transmit FIFO then emptied behind a frame and its "full"
+permit had to cross back before the next frame could start.
+
+The first form of item 1's grants clamped both counts at zero. The item 4 unit
+testbench found the fault: a frame that starts on the partition's decapsulation
+input in the two cycles before ``dec_ready`` falls takes no grant at the core
+side but is counted at the transmit side, so the two counts drifted apart, the
+core side's 4-bit count wrapped, and after a TX_CREDIT change at link start the
+transmit side held more grants than credit while the core side had none. The
+port then stopped with 8 frames waiting and every R_RDY returned (seeds 2 to 4
+of the unit testbench). Both counts are now signed and take every start. The
+unit testbench passes at every seed.
+
+Every run of the top-level bench (20 runs), ``make regress-depth`` (eight runs at
+each of depths 4, 8 and 12, ``tx_gap_excess_cycles`` 0 at each) and the unit
+testbenches of both levels (14 and 5) pass on the final RTL (commit 2d714ad).
+
+Floorplan: the skid register's valid bit
+----------------------------------------
+
+The first layout of the repaired RTL (fc_port of commit f94f7bd, top of
+commit cba3035) missed setup after the clock tree:
+
+.. code-block:: text
+
+    4_cts_tree slow  setup wns  -1575.59 tns -1740808.83
+    4_cts      slow  setup wns   -296.72 tns   -67763.63
+    5_1_grt    slow  setup wns   -238.10 tns   -46662.79     overflow 1,185
+
+     time                 point
+    434.65 ^ u_fabric_tx.skid_valid$_SDFF_PP0_/CLK
+    518.38 ^ u_fabric_tx.skid_valid$_SDFF_PP0_/QN
+    790.23 ^ rebuffer69527/Y          11 buffers down to the foot of the gap and back
+   1066.38 v rebuffer27956/Y          10 buffers
+   1531.61 ^ u_fabric_tx.stage_data[138]$_DFF_P_/D      slack -296.72
+
+``skid_valid`` selects the pin stage's 256 data multiplexers and takes
+``fabric_out_ready``. The merge stage's new control logic (a PFC grant that
+must not meet the cycle a control frame is taken) also reads it, and the placer
+moved the register from 41 um to 144 um up the fabric gap. The repair after the
+clock tree then buffered its wire to the multiplexers in the south into the
+merge stage's paths. The floorplan now holds ``skid_valid`` in the fabric pin
+registers' region. With that alone the tree stage ended at +17.71 ps and global
+routing at +1.83 ps with 250 overflows.
+
+==================================  ========  ========  ========  ========  =========
+top run                             4_cts     5_1_grt   overflow  DRC       6_final
+                                    setup ps  setup ps                      setup/hold
+==================================  ========  ========  ========  ========  =========
+ECO 1's RTL folded, no repairs      +23.96    n/a       496       0         +34.82 / +5.19
+repairs, first layout               -296.72   -238.10   1,185     stopped   stopped
+skid_valid held at the foot         +17.71    +1.83     250       not run   not run
+same, partition with signed grants  +16.40    +11.82    617       0         +24.56 / +4.98
+==================================  ========  ========  ========  ========  =========
+
+The last row is the released layout. Its 617 overflows (global router's count)
+lie again mostly in the SRAM row (416 of 587 in the congestion report at the
+west pairs' channels), where release 1.1's 579 were. The previous row's 250 came
+from a placement of the same top RTL with the partition before its last repair,
+whose timing views moved the placement. The detailed router ends with 0
+violations.
+
+The partition's layout (commit 2d714ad): 38,530 synthesized cells, flow setup
++44.24 ps (SS), hold +8.17 ps (FF), shift hold +3.59 ps (FF). The top
+synthesizes to 47,765 cells against the ceiling of 48,000, after 127 registers
+were taken out of ``config_unit`` and ``fabric_tx`` (the repairs alone would have
+ended at 47,967).
