@@ -1,4 +1,4 @@
-// Transmit credit testbench of the port partition: TX_CREDIT written as the link starts after a link reset.
+// Transmit credit testbench of the port partition: a frame offered in a link-reset flush, and TX_CREDIT written as the link starts.
 module fc_port_credit_tb;
   import fcoe_pkg::*;
 
@@ -254,6 +254,82 @@ module fc_port_credit_tb;
     drained = far_received == dec_frames_queued && far_owed == 0;
   endtask
 
+  // FRAME OFFERED IN A FLUSH
+  // The grants handed over before a link reset outlive the flush, but the transmit credit does
+  // not, so the port must leave a frame offered in the flush in the top's buffer until the link
+  // runs again. The flush is held by withholding the acknowledge, and the frame must then leave
+  // on the credit reloaded at link start, with no R_RDY returned.
+  logic flush_watch = 1'b0;
+  int   flush_ready_cycles = 0;
+
+  always @(posedge core_clk)
+    if (flush_watch && dec_ready)
+      flush_ready_cycles++;
+
+  task automatic offer_in_flush();
+    int  pending;
+    int  sent_before;
+    int  tries;
+    bit  drained;
+
+    ack_allowed = 1'b0;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (20) @(posedge rx_clk);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    for (int k = 0; k < 2000 && enc_flush !== 1'b1; k++)
+      @(posedge core_clk);
+    if (enc_flush !== 1'b1) begin
+      $display("UNIT FAIL frame offered in a flush: no flush after the receive reset");
+      errors++;
+    end
+
+    // Offer while the flush is held
+    sent_before = far_received;
+    queue_dec_frame(2);
+    pending = dec_beats.size();
+    flush_ready_cycles = 0;
+    flush_watch = 1'b1;
+    repeat (1000) @(posedge core_clk);
+    if (dec_beats.size() != pending || flush_ready_cycles != 0) begin
+      $display("UNIT FAIL frame offered in a flush: dec_ready high for %0d cycles and %0d of %0d beats taken while the flush was held",
+               flush_ready_cycles, pending - dec_beats.size(), pending);
+      errors++;
+    end
+    ack_allowed = 1'b1;
+    for (int k = 0; k < 2000 && enc_flush !== 1'b0; k++)
+      @(posedge core_clk);
+    flush_watch = 1'b0;
+    if (flush_ready_cycles != 0 && dec_beats.size() == pending) begin
+      $display("UNIT FAIL frame offered in a flush: dec_ready high for %0d cycles before the flush ended",
+               flush_ready_cycles);
+      errors++;
+    end
+    wait_link_up("frame offered in a flush");
+
+    // Sent on the credit reloaded at link start
+    tries = 0;
+    while (far_received == sent_before && tries < 5000) begin
+      @(posedge core_clk);
+      tries++;
+    end
+    repeat (500) @(posedge core_clk);
+    if (far_received - sent_before != 1 || dec_beats.size() != 0) begin
+      $display("UNIT FAIL frame offered in a flush: %0d frames sent after the link started and %0d beats left in the top's buffer, 1 frame and no beat expected",
+               far_received - sent_before, dec_beats.size());
+      errors++;
+    end
+    drain_frames("frame offered in a flush", drained);
+    if (!drained) begin
+      $display("UNIT FAIL frame offered in a flush: %0d frames never left with every R_RDY returned",
+               dec_frames_queued - far_received);
+      errors++;
+    end
+    $display("Frame offered in a flush: dec_ready high for %0d cycles in the flush, %0d frames sent after the link started",
+             flush_ready_cycles, far_received - sent_before);
+  endtask
+
   // TRIALS
   // Each trial resets the receive link, holds the flush until the top acknowledges it, and writes
   // TX_CREDIT so that all four bits change, `offset` core cycles after the acknowledge. The
@@ -356,6 +432,8 @@ module fc_port_credit_tb;
       $display("UNIT FAIL TX_CREDIT %0d after reset", value[3:0]);
       errors++;
     end
+
+    offer_in_flush();
 
     credit = 4'd3;
     for (int sweep = 0; sweep < SWEEPS; sweep++)
