@@ -247,9 +247,12 @@ module decap_tb;
     dec_empty  <= flop_beat.empty;
   end
 
+  int results_peak = 0;
+
   always @(posedge core_clk) begin
     if (fcs_error) fcs_errors_seen++;
     if (frame_sent) frames_sent_seen++;
+    if (int'(u_fcs_check.result_count) > results_peak) results_peak = int'(u_fcs_check.result_count);
   end
 
   // LINK MONITOR
@@ -376,6 +379,16 @@ module decap_tb;
     @(negedge tx_clk);
     credit_ok = 1'b1;
     drain();
+
+    // Smallest frames back to back behind a long one, so that three results wait in the check
+    gap_percent = 0;
+    queue_frame(FC_MAX_CONTENT_WORDS, 1'b1, 1'b0);
+    repeat (16) queue_frame(FC_MIN_CONTENT_WORDS, 1'b0, 1'b0);
+    drain();
+    if (results_peak < 3) begin
+      $display("UNIT FAIL at most %0d results waited in the FCS check", results_peak);
+      errors++;
+    end
 
     repeat (20) @(posedge tx_clk);
     if (fcs_errors_seen != corrupt_count) begin
