@@ -358,14 +358,18 @@ module decap_tb;
       corrupt_count += int'(corrupt);
       queue_frame($urandom_range(FC_MIN_CONTENT_WORDS, FC_MAX_CONTENT_WORDS), $urandom_range(1), corrupt);
     end
+    // A SOF waits while R_RDYs are due, so the window ends with none due
     fork
       drain();
-      repeat (300) begin
+      begin
+        repeat (300) begin
+          @(negedge tx_clk);
+          rrdy_due = ($urandom_range(2) == 0) ? 3'($urandom_range(1, 5)) : 3'd0;
+        end
         @(negedge tx_clk);
-        rrdy_due = ($urandom_range(2) == 0) ? 3'($urandom_range(1, 5)) : 3'd0;
+        rrdy_due = 3'd0;
       end
     join
-    rrdy_due = 3'd0;
 
     // No frame starts without credit
     @(negedge tx_clk);

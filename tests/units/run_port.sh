@@ -51,6 +51,9 @@ run_unit encap encap_tb $common $rtl/encap.sv $rtl/fcs_gen.sv $units/encap_tb.sv
 # TRANSMIT PATH
 run_unit decap decap_tb $common $units/models/sync_cell_model.sv $rtl/cdc_fifo.sv $rtl/cdc_count.sv \
   $rtl/fcs_check.sv $rtl/decap.sv $rtl/tx_fifo.sv $rtl/tx_framer.sv $units/decap_tb.sv
+for seed in 2 3 4; do
+  rerun_unit decap $seed
+done
 
 # REGISTERS
 run_unit port_regs port_regs_tb $rtl/fcoe_pkg.sv $rtl/clock_gate.sv $units/models/icg_model.sv \
