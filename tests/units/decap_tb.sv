@@ -247,9 +247,12 @@ module decap_tb;
     dec_empty  <= flop_beat.empty;
   end
 
+  int results_peak = 0;
+
   always @(posedge core_clk) begin
     if (fcs_error) fcs_errors_seen++;
     if (frame_sent) frames_sent_seen++;
+    if (int'(u_fcs_check.result_count) > results_peak) results_peak = int'(u_fcs_check.result_count);
   end
 
   // LINK MONITOR
@@ -355,14 +358,18 @@ module decap_tb;
       corrupt_count += int'(corrupt);
       queue_frame($urandom_range(FC_MIN_CONTENT_WORDS, FC_MAX_CONTENT_WORDS), $urandom_range(1), corrupt);
     end
+    // A SOF waits while R_RDYs are due, so the window ends with none due
     fork
       drain();
-      repeat (300) begin
+      begin
+        repeat (300) begin
+          @(negedge tx_clk);
+          rrdy_due = ($urandom_range(2) == 0) ? 3'($urandom_range(1, 5)) : 3'd0;
+        end
         @(negedge tx_clk);
-        rrdy_due = ($urandom_range(2) == 0) ? 3'($urandom_range(1, 5)) : 3'd0;
+        rrdy_due = 3'd0;
       end
     join
-    rrdy_due = 3'd0;
 
     // No frame starts without credit
     @(negedge tx_clk);
@@ -376,6 +383,16 @@ module decap_tb;
     @(negedge tx_clk);
     credit_ok = 1'b1;
     drain();
+
+    // Smallest frames back to back behind a long one, so that three results wait in the check
+    gap_percent = 0;
+    queue_frame(FC_MAX_CONTENT_WORDS, 1'b1, 1'b0);
+    repeat (16) queue_frame(FC_MIN_CONTENT_WORDS, 1'b0, 1'b0);
+    drain();
+    if (results_peak < 3) begin
+      $display("UNIT FAIL at most %0d results waited in the FCS check", results_peak);
+      errors++;
+    end
 
     repeat (20) @(posedge tx_clk);
     if (fcs_errors_seen != corrupt_count) begin
