@@ -5,40 +5,44 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Figures come from release 1.1 (run r16) of commit 0838298, on the RTL of
-commit 88bc179, unless a figure is marked as one of release 1.0 (run r14 of
-commit 08eb3ea). Release 1.1 keeps the RTL and the partition's layout of
-release 1.0 and changes the top's layout: the gates that alone feed the fabric
-egress pin registers' data inputs are placed with the registers at the foot of
-the fabric gap. The routed stages are extracted by OpenROAD, and in run r16
-each level's final SPEF equals sign-off's except for the date in its header, so
-the flow and sign-off time the same wires.
+Release 1.2 is a new layout of both levels (run r19). Its RTL is release 1.1's
+with ECO 1's change and eight repairs. The outline, the pins, the SRAM row and
+the power grid are release 1.1's. Sign-off figures, the own checks and the
+crossing counts below are release 1.2's (run r19). Sections that give a figure
+of release 1.1 (run r16, commit 0838298) or release 1.0 (run r14, commit
+08eb3ea) say so: those tables were not measured again on the new layout, and
+the layout's figures differ from them by the amounts a new placement gives.
+The routed stages are extracted by OpenROAD, with the same rules as sign-off.
 
-Release 1.2 (ECO 1)
--------------------
+Release 1.2
+-----------
 
-Release 1.2 is release 1.1 with ECO 1 applied to the top's routed layout (run
-r18). The partition, the pins, the outline, the SRAMs and the clock tree's
-standing cells are those of release 1.1; the patch adds 1,204 cells in the two
-channels between the SRAM pairs above the pause timers and the configuration
-unit, and the buffers that their repair needs. What software and the switch
-see:
+What software and the switch see, against release 1.1:
 
-- ``ID`` (0x00) reads 0xFC0E0002, against 0xFC0E0001 in releases 1.0 and 1.1,
-  so that software can tell the revisions apart.
+- ``ID`` (0x00) reads 0xFC0E0002, against 0xFC0E0001 in releases 1.0 and 1.1.
 - ``PAUSE_QUANTUM`` (0x4C, RW, 11 bits with 8 fraction bits, reset 0x200 =
-  2.0 core cycles, release 1.1's timing) holds one received pause quantum
-  (512 bit times) in core cycles. Program 0x5C3 for a 100 Gb/s Ethernet port,
-  0x2E2 for 200 Gb/s and 0x171 for 400 Gb/s. A received pause of n quanta then
-  lasts ceil(n x quantum) core cycles; values below 0x100 count as 0x100. The
-  interface specification gives the change rule and the outcome of a write
-  while timers run.
+  2.0 core cycles) holds one received pause quantum (512 bit times) in core
+  cycles. Program 0x5C3 for a 100 Gb/s Ethernet port, 0x2E2 for 200 Gb/s and
+  0x171 for 400 Gb/s. A received pause of n quanta then lasts ceil(n x quantum)
+  core cycles.
+- SHARED_XOFF resets to 88 cells, the pause headroom of the specification's
+  worst mix (84 cells) with 4 of margin.
+- A port's partition takes a frame from the top only with transmit credit for
+  it beyond the frames it holds, so frames waiting for credit stay in the
+  decapsulation buffer and count towards its pause thresholds, and frames for a
+  port in a transmit reset wait there until its link is up.
+- STATUS bits 1 and 2 show a link up 16 core cycles after the partition's link
+  starts, once it takes frames again.
+- A PFC frame goes ahead of a configuration response not yet started, and one
+  that waits behind a stalled egress carries the latest state.
+- A bad frame lost in the decapsulation buffer counts only in FAB_LEN_ERR,
+  FAB_FCS_ERR or FAB_DROPPED.
 - No port, pin or timing budget of the block changes.
 
-Release 1.2 is not complete (run r18): the ECO'd top's sign-off failed on
-clock slew at the new registers alone, and its hand-off views were not written.
-``make handoff`` writes the views of both levels from the signed-off layouts:
-at release 1.2's commit the top's are those of the ECO'd layout.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the signed-off layouts.
 
 ======================================  ========================================================
 view                                    files (``LEVEL`` is ``fc_port`` or ``fcoe_adapter``)
@@ -523,11 +527,12 @@ has no hold check.
 =============================================  ===================  =========
 crossing (one partition)                       scheme               count
 =============================================  ===================  =========
-Gray-coded FIFO pointers and crossing counts   synchronizer         60
-link states of each FIFO and count             synchronizer         32
+Gray-coded FIFO pointers and crossing counts   synchronizer         64
+(the transmit credit grants among them)
+link states of each FIFO and count             synchronizer         36
 ``repay_done`` and the core side's link        synchronizer         3
 levels
-``TX_CREDIT`` copy, taken late in a flush and   synchronizer         4
+``TX_CREDIT`` copy, taken late in a flush and  synchronizer         4
 held until the next one
 FIFO words, read behind the synchronized       qualified            2,204
 write pointer

@@ -55,6 +55,12 @@ ECO 1, band, 0.65      fcoe_adapter  routed      n/a      n/a       n/a      1,9
 ECO 1, channels        fcoe_adapter  fill        -400.76  -13,477   -20.13   406       0      -          `r18_eco1.rst`
 ECO 1, 980 cells       fcoe_adapter  fill        +10.21   0         +5.52    478       0      47,995     `r18_eco1.rst`
 release 1.2 (ECO 1)    fcoe_adapter  sign-off    +10.33   0         +5.47     478       0      47,995     `r18_eco1.rst`
+ECO 1 RTL folded       fc_port       fill        +31.54   0         +9.03    n/a       0      37,461     `r19_release_1_2.rst`
+ECO 1 RTL folded       fcoe_adapter  fill        +34.82   0         +5.19    496       0      48,015     `r19_release_1_2.rst`
+repairs, first         fcoe_adapter  global rt   -238.10  -46,663   +5.59    1,185     n/a    47,765     `r19_release_1_2.rst`
+skid_valid at foot     fcoe_adapter  global rt   +1.83    0         +5.52    250       n/a    47,765     `r19_release_1_2.rst`
+release 1.2            fc_port       sign-off    +46.74   0         +5.39    n/a       0      38,530     `r19_release_1_2.rst`
+release 1.2            fcoe_adapter  sign-off    +26.78   0         +4.97    617       0      47,765     `r19_release_1_2.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
