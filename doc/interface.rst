@@ -414,7 +414,7 @@ one queue meets XOFF_CELLS and is below    XOFF is set (XON_CELLS above XOFF_CEL
 XON_CELLS at once
 a received PFC frame loads a timer in the  the load wins
 cycle it would reach zero
-a received PFC frame loads a timer while  order free: the first quantum has the old
+a received PFC frame loads a timer while   order free: the first quantum has the old
 a write of PAUSE_QUANTUM is in progress    length or the new one; every later quantum
                                            has the new one
 PAUSE_QUANTUM written while timers run     order free for the quantum in progress of each

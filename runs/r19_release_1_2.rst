@@ -116,3 +116,101 @@ The partition's layout (commit 2d714ad): 38,530 synthesized cells, flow setup
 synthesizes to 47,765 cells against the ceiling of 48,000, after 127 registers
 were taken out of ``config_unit`` and ``fabric_tx`` (the repairs alone would have
 ended at 47,967).
+
+Sign-off
+--------
+
+The partition's sign-off (``--record``) gave SIGNOFF PASS with 27 checks and
+wrote its figures to ``runs/signoff.csv``. The top's first run gave 28 of 29
+checks and failed the levels check: the partition's run had been given its
+build folder as an absolute path outside the project, as in run r11, so its
+report named no GDS that the top could match. The partition was run again
+through the project's ``build`` link, with ``--release``: SIGNOFF PASS, 28
+checks, release true. The top's levels check then passed alone (``--only
+levels``), and the top was run whole again with ``--record`` (below).
+
+The top's first run counted only the top's own power (142.37 mW), since the
+partitions' figures come from their own passing runs. Its figures went into
+``runs/signoff.csv`` and were replaced by the second run's.
+
+=================================  ===============  ===============
+figure                             ``fc_port``      ``fcoe_adapter``
+=================================  ===============  ===============
+setup, func SS                     +46.7 ps         +26.8 ps
+hold, func FF                      +8.2 ps          +5.0 ps
+hold, shift FF                     +5.4 ps          +5.0 ps
+setup, shift SS                    +2.65 ns         +2.30 ns
+placed cells                       47,307           84,751
+wire length                        244.1 mm         1,309.4 mm
+mutants caught (all, control)      86.7%, 80%       96.7%, 75%
+lines, branches covered            97.6%, 96.6%     98.2%, 97.5%
+=================================  ===============  ===============
+
+The partition's rtl check, with ``[[retimed]]`` naming only
+``u_rx_front.u_crc.delay_valid[1]`` and ``[2]``, passes with 138 of 33,365
+compare points left to 20,000 random cycles because the proof does not decide
+them: 77 in the transmit and decapsulation CRC engines, 24 in the encapsulation
+word stage, and 37 in the receive CRC checker (its engine's partial sums and
+state, and ``shared_good``).
+
+Own checks
+----------
+
+Every own check passes on this layout (``make -k`` of the list that ``make
+signoff`` runs):
+
+.. code-block:: text
+
+    clock fc_port pass  core_clk    skew   25.8 ps against 80, 7600 sinks
+    clock fcoe_adapter pass  core_clk    skew   42.2 ps against 100, 46100 sinks
+    clock fcoe_adapter pass  core_clk    insertion  494.9 ps against 595
+    clock fcoe_adapter pass  offset sram           -77.5 ps against -80
+    clock fcoe_adapter pass  offset occupancy      +64.4 ps against +60
+    clock fcoe_adapter pass  offset fabric_egress -168.8 ps against -160
+    flat func slow pass  setup wns    26.78   hold wns    24.69 ps
+    flat func fast pass  setup wns   215.74   hold wns     4.97 ps
+    flat shift fast pass  setup wns  2593.90   hold wns     5.26 ps
+    hold-area    pass  5.88% against 8% (fc_port), 2.66% against 10% (top)
+    slvt         pass  2.3% (fc_port), 8.8% (top) against 25%
+    SCAN SHIFT PASS: 40 chains at the top, 8 in the partition
+    RESET X PASS: 62 control outputs known at 3 times
+    utilization    pass  59.5% (fc_port), 53.0% (top) against 58% and 52% (within 3 points)
+
+The partition's ``core_clk`` skew is now held to 80 ps (it measures 25.8 ps).
+
+Mutant survivors of the partition
+---------------------------------
+
+Sign-off's mutation runs use the twelve bench runs that the design descriptions
+list. Of the partition's survivors, 91 (``state == RUN`` stuck at 1 in
+``dec_admit``) now fails the TX_CREDIT unit testbench, which offers a frame
+during a held link-reset flush ("dec_ready high for 999 cycles and 2 of 2 beats
+taken while the flush was held"). Mutant 8 hits one of four copies of the FCS
+result write. Copies 0 and 1 fail the transmit path unit testbench, copy 3 can't
+be reached (at most three last beats fit the check's six slots), and copy 2
+passed every run until the transmit path unit testbench sent sixteen smallest
+frames behind a full-size one. It now fails there ("19 FCS errors counted, 5
+sent"). The others were judged by reading: 7 (a counter's clock gate always on:
+the count adds zero while it would be closed), 16 (a FIFO entry written at the
+falling edge with the data of the next rising edge, before the pointer moves),
+21 (``in_frame`` read only after the drain resets the pipeline), 90 (the
+framer's head entry is always a frame start between frames), 94 (``stage_empty``
+is masked by ``stage_eop`` wherever read) and 107 in its last copy (the last slot
+has no shift path). None of these is proved.
+
+Weaknesses found
+----------------
+
+- Lowering PAUSE_QUANTA while a priority is paused delays the next refresh by
+  up to 65,536 cycles, because the running interval ends only when its count
+  equals the new value (a write of 1000 about 2,020 cycles into a 3,000 interval
+  put the next PFC frame 66,544 cycles later). The interface specification
+  states the behaviour. It is not repaired in this release.
+- A TX_CREDIT write in the short window between the flush's copy and the link
+  start is taken only at the next link reset. After a link reset that lowers
+  TX_CREDIT, grants handed out before it stay with the core side, so the
+  partition may hold up to the old credit's frames once.
+- A frame in progress on transmit is not cut with EOFni at an FC reset of its
+  port: at a receive reset it is sent to its EOF, at a transmit reset it is cut
+  by Idles without an EOF, and EOFni is sent only when the core side goes away.
+  The specification states this behaviour.
