@@ -164,6 +164,7 @@ module decap_tb;
     logic         sop;
     logic         eop;
     logic [4:0]   empty;
+    int           pause;       // cycles the source waits before this beat
   } beat_t;
   beat_t beats[$];
   int    errors = 0;
@@ -215,6 +216,7 @@ module decap_tb;
       b.sop   = (k == 0);
       b.eop   = (k + 32 >= bytes.size());
       b.empty = b.eop ? 5'(k + 32 - bytes.size()) : 5'd0;
+      b.pause = 0;
       beats.push_back(b);
     end
   endtask
@@ -233,7 +235,9 @@ module decap_tb;
   always @(posedge core_clk) begin
     ready_seen <= dec_ready;
     read_valid <= 1'b0;
-    if (core_rst_n && ready_seen && beats.size() != 0 && $urandom_range(99) >= gap_percent) begin
+    if (core_rst_n && ready_seen && beats.size() != 0 && beats[0].pause != 0) begin
+      beats[0].pause = beats[0].pause - 1;
+    end else if (core_rst_n && ready_seen && beats.size() != 0 && $urandom_range(99) >= gap_percent) begin
       read_valid <= 1'b1;
       read_beat  <= beats[0];
       void'(beats.pop_front());
@@ -393,6 +397,14 @@ module decap_tb;
       $display("UNIT FAIL at most %0d results waited in the FCS check", results_peak);
       errors++;
     end
+
+    // A source that stalls before the last beat of a frame that fits in the FIFO: the frame
+    // waits for its last entry, so no fill word goes out inside it
+    for (int n = 0; n < 4; n++) begin
+      queue_frame(20, 1'b1, 1'b0);
+      beats[beats.size() - 1].pause = 200;
+    end
+    drain();
 
     repeat (20) @(posedge tx_clk);
     if (fcs_errors_seen != corrupt_count) begin
