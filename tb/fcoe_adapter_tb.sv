@@ -3571,6 +3571,30 @@ module fcoe_adapter_tb;
     end
   endtask
 
+  // A BAD FRAME BETWEEN GOOD ONES
+  // Each port sends two good frames of five cells, one with a CRC error and four more good
+  // ones. The good frames before the bad one are already linked when it is freed, so the
+  // drop must free its own cells only and leave the port's cell count as it was.
+  task automatic test_bad_between_good();
+    send_item item;
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      repeat (2) send_fc(p, fc_item(p, 1, 1000));
+      item = fc_item(p, 1, 400);
+      item.frame.corrupt_crc();
+      item.delivery = NEVER;
+      send_fc(p, item);
+      repeat (4) send_fc(p, fc_item(p, 1, 1000));
+    end
+    drain(20000);
+    for (int p = 0; p < 4; p++) begin
+      counter_check(8'(p), PREG_RX_FRAMES, 7, $sformatf("port %0d frames received", p));
+      counter_check(8'(p), PREG_RX_CRC_ERR, 1, $sformatf("port %0d CRC errors", p));
+    end
+    counter_check(CFG_TARGET_TOP, TREG_ENC_BAD, 4, "bad frames freed");
+    counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -3613,6 +3637,7 @@ module fcoe_adapter_tb;
   initial if (selected("credit_reset")) begin test_credit_reset(); finish_run(); end
   initial if (selected("tx_gap")) begin test_tx_gap(); finish_run(); end
   initial if (selected("status_core_reset")) begin test_status_after_core_reset(); finish_run(); end
+  initial if (selected("bad_between_good")) begin test_bad_between_good(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -3633,7 +3658,7 @@ module fcoe_adapter_tb;
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
                             "merge_order", "drop_counts", "pfc_rebuild", "credit_pause", "credit_reset", "tx_gap",
-                            "status_core_reset"})) begin
+                            "status_core_reset", "bad_between_good"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
