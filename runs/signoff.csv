@@ -29,7 +29,7 @@ fcoe_adapter,exceptions,7
 fcoe_adapter,hold_slack_ns,0.00497
 fcoe_adapter,max_delays_ns,0.888
 fcoe_adapter,period_ns,0.88888
-fcoe_adapter,power_mw,142.373
+fcoe_adapter,power_mw,177.67
 fcoe_adapter,setup_slack_ns,0.026775
 fcoe_adapter,synth_cells,47745
 fcoe_adapter,timed_endpoints,73922
