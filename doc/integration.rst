@@ -212,22 +212,21 @@ chip grid above M7. Drop in the chip grid comes on top of these figures.
 =========  ====  ==========================================  =======
 level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
-top        VDD   0.75% (5.28 mV), at partition 2             1.5%
-top        VSS   0.83% (5.79 mV), at a buffer by the north   1.5%
-                 edge in the encapsulation half
-fc_port    VDD   0.17% (1.18 mV)                             1.5%
-fc_port    VSS   0.18% (1.25 mV)                             1.5%
+top        VDD   1.11% (7.77 mV), at a clock leaf buffer by   1.5%
+                 the north edge (109, 264 um)
+top        VSS   1.09% (7.64 mV), at a clock leaf buffer by   1.5%
+                 the north edge (285, 264 um)
+fc_port    both  0.23% (1.60 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore sees at most 0.83 + 0.18 = 1.01% of
-block drop on either rail (1.45% in release 1.0). The drop is solved for the power of
-the workload run (four ports at line rate, functional mode, typical corner,
-0.7 V), which in run r16 is 177.97 mW for the whole block (179.24 mW in
-release 1.0) with each partition counted at the 8.83 mW of its own run. That
-is about 254 mA on each rail (177.97 mW over 0.7 V). Both the
-power and the drop are *estimates*, because the SRAM power comes from the
-SRAM's typical model alone (see below). The activity was taken without cell
-delays, so glitch power is left out.
+A register inside a partition therefore sees at most 1.11 + 0.23 = 1.34% of
+block drop on either rail (1.01% in release 1.1). The drop is solved for the
+power of the workload run (four ports at line rate, functional mode, typical
+corner, 0.7 V), which in run r19 is 177.67 mW for the whole block (177.97 mW in
+release 1.1), with each partition counted at the 8.82 mW of its own run. That
+is about 254 mA on each rail. Both the power and the drop are *estimates*,
+because the SRAM power comes from the SRAM's typical model alone (see below).
+The activity was taken without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -283,22 +282,22 @@ by its own measure.
 group                           declared  measured  mean          reason
                                 ps        ps        insertion ps
 ==============================  ========  ========  ============  ==============================================
-SRAM clock pins (16)            -80       -89.8     349.6         read data crosses the bank-pair mux to the far
+SRAM clock pins (16)            -80       -77.5     345.4         read data crosses the bank-pair mux to the far
                                                                   port's ``dec_*`` boundary register in one
                                                                   cycle (655 ps against 516 ps on the write
                                                                   side, *estimate*)
-occupancy counts and their      +60       +58.5     498.0         each queue's count is updated and compared
+occupancy counts and their      +60       +64.4     487.3         each queue's count is updated and compared
 clock gates (256 pins)                                            with its thresholds in one cycle
-fabric egress pin registers     -160      -158.3    281.1         the 400 ps output delay, counted from the
+fabric egress pin registers     -160      -168.8    254.1         the 400 ps output delay, counted from the
 and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
 (265 pins)                                                        to output and the route to the pins
 ==============================  ========  ========  ============  ==============================================
 
-Offsets are measured against the ordinary registers' mean of 439.5 ps (44,351
-pins) and all three lie within 15 ps. The table gives the figures of run r16
+Offsets are measured against the ordinary registers' mean of 423.0 ps (45,563
+pins) and all three lie within 15 ps. The table gives the figures of run r19
 (``make clock-check``). The trim can only delay a group, so the two early
-groups keep the tree builder's offsets, and the SRAM pins stand 9.8 ps earlier
-than declared. Because the fabric egress outputs are launched 158.3 ps early,
+groups keep the tree builder's offsets. Because the fabric egress outputs are
+launched about 160 ps early,
 hold is the short side at their pins (see Boundary timing budgets).
 
 Partition timing views
@@ -397,11 +396,11 @@ fabric egress outputs were designed to the stricter reading from the pin as
 well (specification, section "Skew schedule"). The FC budgets count from the
 port's own FC registers in the same way.
 
-In run r16 the block's worst setup path lies inside the top, at +35.89 ps (SS),
-from the state of decapsulation reader 2
-(``u_dec_buffer.g_reader[2].next_state[0]``) to the enable of a cell's clock
-gate in the decapsulation buffer's queues
-(``u_dec_buffer.u_queues.g_cell[40].u_next_gate.u_icg``). Release 1.0's worst
+In run r19 the block's worst setup slack is +26.8 ps (SS, sign-off), and the
+flow's final report puts its worst path from ``fabric_out_ready`` into the
+fabric egress pin registers (``u_fabric_tx.pin_data[166]``). In run r16 it lay
+inside the top, at +35.89 ps, from the state of decapsulation reader 2 to the
+enable of a cell's clock gate in the decapsulation buffer's queues. Release 1.0's worst
 path, from ``fabric_out_ready`` to the fabric egress pin registers (+8.65 ps),
 has +42.89 ps at its worst in the flow's final timing report
 (``u_fabric_tx.pin_data[38]``), because the gates of the registers' data inputs
@@ -574,12 +573,11 @@ and are *estimates*:
   marks as such,
 - the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
   to read data,
-- the SRAM power, about 3.2 mW an SRAM in the workload (52.0 mW for the 16 in
-  release 1.0, against 3 mW at full access in the specification's count), and
-  with it the block's 177.97 mW and both IR drop figures. Release 1.2's sign-off
-  (run r18) gives 178.17 mW for the block, 135.12 mW of it in the partitions
-  and SRAMs together, and 0.83% IR drop; that run did not split the SRAMs'
-  share out, so the per-SRAM figure is still release 1.0's.
+- the SRAM power and with it the block's power and both IR drop figures. Run
+  r19 gives 177.67 mW for the block, 134.94 mW of it in the partitions and SRAMs
+  together, with each partition at the 8.82 mW of its own run. The run does
+  not split the SRAMs' share out (52.0 mW for the 16 in release 1.0, against
+  3 mW an SRAM at full access in the specification's count).
 
 The GDS keeps the SRAMs as empty cells, and DRC and LVS took them as their LEF
 pins, so the chip's GDS merge must supply the SRAM layout.
@@ -587,33 +585,19 @@ pins, so the chip's GDS merge must supply the SRAM layout.
 Open items
 ----------
 
-In run r16 the partition gave SIGNOFF PASS. The top's first sign-off passed
-every check but the record of its figures, which had moved with the new layout
-(setup +35.89 ps against the recorded +8.65 ps). Its run repeated on the same
-build with ``--record`` gave SIGNOFF PASS, and the top's sign-off figures here
-come from that run. The release runs are in the run record r16. The project's own
-checks pass (flat timing, clocks and offsets, hold-buffer area, SLVT share,
-scan shift, four-state reset and the floorplan checks). The open items are:
+In run r19 both levels gave SIGNOFF PASS in their release runs (see the run
+record for the runs and their order), and the project's own checks pass (flat
+timing, clocks and offsets, hold-buffer area, SLVT share, scan shift,
+four-state reset and the floorplan checks). The open items are:
 
-- The top's global routing ends with 579 overflows (582 after the first
-  pass), against 1,842 in release 1.0. The overflow map puts 432 of them in
-  the logic band, 75 in the pin strip and 53 in the SRAM row, and those in the
-  band lie mostly between x = 100 and 200 um and between x = 300 and 350 um.
-  The nets of the
-  overflowed band gcells are the two buffers' data crossing the middle of the
-  top: the decapsulation readers' data to ports 0 and 1 and the data of ports
-  2 and 3 to the encapsulation staging registers. Run record r15 traced these
-  flows to the west-east split of the SRAM row. Holding the staging registers
-  of ports 2 and 3 over their own partitions, so that their data would cross
-  west over the SRAMs, stopped global routing with 26,643 overflows (run record
-  r16). The detailed router cleared all 579 in its own call (0 violations),
-  and sign-off's routing check found none.
-- The instance counts are above the plan: 37,461 cells synthesized a
-  partition against 24,000 planned and 46,888 at the top against 16,000
-  (196,626 cells at all levels).
+- The top's global routing ends with 617 overflows (579 in release 1.1), most
+  of them in the SRAM row at the west pairs' channels, where the two buffers'
+  data cross the top. The detailed router clears them (0 violations), and
+  sign-off's routing check finds none.
+- The instance counts are above the plan: 38,530 cells synthesized a partition
+  against 24,000 planned and 47,765 at the top against 16,000.
 - Mutant survivors judged equivalent by reading are not proved.
-- The partition's clock summary and the flat clock check still differ by
-  1.2 ps on every register, while the group offsets agree within 0.1 ps. The
-  cause was not found (run record r16).
+- Lowering PAUSE_QUANTA while a priority is paused can delay the next refresh
+  by up to 65,536 cycles (interface specification, register changes).
 
 The Releases section of the project README gives the final list.

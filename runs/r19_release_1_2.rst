@@ -198,6 +198,27 @@ framer's head entry is always a frame start between frames), 94 (``stage_empty``
 is masked by ``stage_eop`` wherever read) and 107 in its last copy (the last slot
 has no shift path). None of these is proved.
 
+Mutant survivors of the top
+---------------------------
+
+The design's assertions catch 92 and 109 at once, but sign-off's mutation runs
+judge behaviour alone, so each was run as a rendered mutant with assertions off.
+92 (bit 7 of port 1's permit count inverted) lets the framer start a frame
+before its last entry is stored. It fails ``shared_headroom``, ``pfc_rebuild``
+and ``credit_pause`` ("port 1 transmit: Idle inside a frame"), which are outside
+sign-off's twelve runs, and now also the transmit path unit testbench (four
+20-word frames whose last beat comes 200 cycles late). 109 (``link[3]`` dropped
+from port 3's close) passed all 20 runs, since none sends a port-3 frame after a
+port-3 drop. The new bench run ``bad_between_good`` (two good frames, one with a
+CRC error and four good ones on every port) fails on it ("excess frames: read
+00000004, expected 00000000"). 22 (a partition's scan clock inverted in its
+clock mux) shows only in shift mode, whose RTL chains are not stitched. 95, 96
+and 107 pass all 21 runs as rendered mutants and are judged equivalent by
+reading: an orphan beat frees nothing once the flush has cleared the open
+frame's map, words between a frame's end and the next SOF are dropped by the
+receive FIFO, and a region's spare cell never runs out while a port holds at
+most 27 of its 32 cells.
+
 Weaknesses found
 ----------------
 
