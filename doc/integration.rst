@@ -75,8 +75,8 @@ every port, design rule checks) must equal the first session's line for line.
 ``make handoff`` fails on a constraint file that sources another file or names
 the sign-off command's folder. Release 1.0's files sourced the sign-off
 command's port-budget helper and could be read only where it is installed.
-The hand-off step of release 1.1 had not been run when these figures were
-taken.
+For release 1.2 the hand-off step was stopped before the top's two constraint
+files were written (run r19), so its hand-off is not complete.
 
 Outline and pins
 ----------------

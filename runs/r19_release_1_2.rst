@@ -235,3 +235,14 @@ Weaknesses found
   port: at a receive reset it is sent to its EOF, at a transmit reset it is cut
   by Idles without an EOF, and EOFni is sent only when the core side goes away.
   The specification states this behaviour.
+
+Not done
+--------
+
+- The top's ``--release`` run, which needs a whole run after the record run.
+- One clean ``make signoff`` from an empty build folder: both levels were built
+  by ``make`` in one folder over several calls, on content equal to commit
+  2d714ad's.
+- ``make handoff`` was stopped before the top's two constraint files and the
+  final check of the files: the partition's thirteen views and the top's layout,
+  abstract, netlists, timing views and parasitics were written.

@@ -22,13 +22,18 @@ the fabric pin registers at its foot.
 **Release 1.2** is a new layout of both levels from release 1.1's RTL with two
 sets of changes: ECO 1's change (received pause quanta timed at PAUSE_QUANTUM,
 `ID` 0xFC0E0002), now in rtl/ itself, and the repair of eight RTL defects that
-a test of release 1.2's ECO'd design at its ports found (run record
+a test at the ports of the ECO'd design of run r18 found (run record
 [r19](runs/r19_release_1_2.rst) lists each defect, its repair and the bench run
-that failed before it). Both levels were built by `make` from the committed
-files of commit 2d714ad (later commits change tests, documents, CI and the
-record only), and `signoff` judged each, the partition first: the partition gave SIGNOFF PASS with `--record` (27 checks) and then with
-`--release` (28 checks, release true), and the top gave SIGNOFF PASS with
-`--record` (29 checks). The top's `--release` run was not done for want of time. The own checks (`make -k` of the list that `make signoff` runs last) all pass
+that failed before it). Both levels were built by `make` from the files of
+commit 2d714ad (later commits change tests, documents, CI and the record only),
+in one build folder over several make calls rather than by one clean `make
+signoff`. `signoff` judged each, the partition first: the partition gave
+SIGNOFF PASS with `--record` (27 checks) and then with `--release` (28 checks,
+release true), and the top gave SIGNOFF PASS with `--record` (29 checks). The
+top's `--release` run was not done for want of time. `make handoff` was started
+on these runs and stopped for want of time: the partition's thirteen views and
+the top's views but its two constraint files were written, and its final check
+of the files did not run, so release 1.2 has no complete hand-off. The own checks (`make -k` of the list that `make signoff` runs last) all pass
 on the same build. CI (`.ci/run`) passed 9 of 9 on commit 7aa7287 from an empty build folder
 (1,532 s); the later commits change documents and runs/signoff.csv only.
 
@@ -87,7 +92,6 @@ for both modes, both levels through routing and GDS, sign-off of both levels,
 the own checks (scan shift, four-state reset, flat timing, clocks and offsets,
 hold-buffer area, SLVT share, floorplan checks), each seen to fail on a bad
 input, and the integration notes ([doc/integration.rst](doc/integration.rst)).
-`make handoff` of release 1.2: see the Status paragraph.
 
 Open:
 - The top's global routing ends with 617 overflows (release 1.1: 579), which
