@@ -526,13 +526,14 @@ has no hold check.
 =============================================  ===================  =========
 crossing (one partition)                       scheme               count
 =============================================  ===================  =========
-Gray-coded FIFO pointers and crossing counts   synchronizer         64
-(the transmit credit grants among them)
-link states of each FIFO and count             synchronizer         36
+Gray-coded FIFO pointers and crossing counts   synchronizer         68
+(the transmit credit grants and the grants
+given back among them)
+link states of each FIFO and count             synchronizer         40
 ``repay_done`` and the core side's link        synchronizer         3
 levels
-``TX_CREDIT`` copy, taken late in a flush and  synchronizer         4
-held until the next one
+``TX_CREDIT`` copy and its hold, copied until  synchronizer         5
+STATUS shows the link up
 FIFO words, read behind the synchronized       qualified            2,204
 write pointer
 raw resets                                     reset synchronizer   3

@@ -372,12 +372,16 @@ Register changes take effect as follows.
   one consistent set.
 - PORT_ID: used for ingress frames whose first beat comes after the write's
   response.
-- TX_CREDIT: taken when the link starts, after an FC reset. Writing it while the
-  link runs changes nothing until then.
+- TX_CREDIT: taken when the link starts after an FC reset, whether or not a core
+  reset came with it. The value taken is the one the register holds when STATUS
+  bits 1 and 2 first read 1 after that reset, so a write followed by a STATUS
+  read whose bit 1 reads 0 is taken at that link start. A core reset alone does
+  not restart the link, and the port keeps its credit. A write while the link
+  runs, or after a core reset alone, changes nothing until the next FC reset.
 - Pause thresholds, PAUSE_QUANTA, PFC_ENABLE, MAC: in effect from the write's
   response. The refresh interval running when PAUSE_QUANTA is written ends when
-  its count of core cycles reaches the new value, or 65,536 cycles later if the
-  count has already passed it.
+  its count of core cycles reaches the new value, or at once if the count has
+  already passed it.
 - PAUSE_QUANTUM: in effect from one cycle between the request's last beat and
   the start of its response. Each running pause timer ends its quantum in
   progress at the old length. The supported range is 0x100 to 0x7FF, and a

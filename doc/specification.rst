@@ -563,8 +563,13 @@ The transmit BB_Credit count is TX_CREDIT at link start, less one for every
 frame started and plus one for every R_RDY received. The partition takes a frame
 from the top only when it has credit for it beyond the frames it already holds,
 so frames waiting for credit stay in the decapsulation buffer and count towards
-its pause thresholds. ``tx_framer`` starts a frame only when ``tx_fifo`` holds
-the frame's last entry or is full.
+its pause thresholds. The transmit side hands the core side one grant for each
+frame it has credit for beyond the grants not yet matched by a frame start, and
+the core side takes a frame only against a grant. A link reset ends the credit
+that the grants stood for, so during the flush the core side gives back every
+grant it has not used, and the frames it still holds count against the new
+credit. ``tx_framer`` starts a frame only when ``tx_fifo`` holds the frame's
+last entry or is full.
 
 Within a gap, due R_RDYs go first. The next frame starts once at least six
 ordered sets have followed the EOF, it has credit and no further R_RDY is due.
@@ -582,7 +587,9 @@ written, and a priority then stays paused until XON_CELLS is raised. A shared st
 pause state of priority p is PFC_ENABLE[p] AND (the OR of its four queues' XOFF
 states, OR the shared state). ``pfc`` requests a PFC frame whenever the pause
 state of any priority changes, and, while any priority is paused, again every
-PAUSE_QUANTA core cycles after the last one started. A
+PAUSE_QUANTA core cycles after the last one started. A write that lowers
+PAUSE_QUANTA below the cycles already counted ends the running interval at
+once, and the interval asks for one frame however long that frame waits. A
 sent frame carries the whole state, taken when ``fabric_tx`` builds it, 6 or
 more cycles before its first beat enters the egress pipeline: PAUSE_QUANTA for
 a paused priority and 0 for the others. If the state changes again while a
@@ -667,19 +674,21 @@ The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
 chooses no frame of that priority from then on. A frame chosen before that may
 still leave. Its first beat reaches ``fabric_out_*`` within 10 cycles of its
-choice, or 14 with a PFC frame and a response merged ahead of it. No frame of a
-paused priority therefore starts on fabric egress later than 24 core cycles
-after that last beat, counting only cycles with ``fabric_out_ready`` high.
+choice, and 8 more for each control frame that starts on egress ahead of it,
+since a control frame requested before the data frame's first beat is read is
+built and sent first. No frame of a paused priority therefore starts on fabric
+egress later than 24 core cycles after that last beat, and 8 more for each
+control frame that starts on egress in between, counting only cycles with
+``fabric_out_ready`` high.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
 configuration response, then data. The boundary is decided when the egress
 reader reads a data frame's first beat. A PFC request takes the builder from a
 response whose first beat has not been taken, and that response is built again
-after the PFC frame. The reader starts no data frame while a control frame is
-in its last build cycle, waiting or in the merge stage, while a response that
-gave way waits, or in the cycle in which a PFC request meets a response being
-taken. A data frame already started goes ahead of a control frame that becomes
-ready after it. A data frame then leaves one beat a cycle, 69 cycles for a full-size
+after the PFC frame. The reader starts no data frame while a PFC frame is
+requested or a response is valid, while either waits for the builder or is
+built, or until its frame has left the merge stage. A data frame whose first
+beat is already read goes ahead of a control frame requested after that. A data frame then leaves one beat a cycle, 69 cycles for a full-size
 frame, whatever control frames surround it.
 
 Configuration
@@ -779,9 +788,10 @@ frames sent before the reset. The sequence is:
    from before the reset is left in ``rx_fifo`` or on ``enc`` when the link
    starts, which would otherwise be stored and credited after the restart.
 5. The top lowers ``enc_flushed`` when it sees ``enc_flush`` low.
-6. When the partition sees ``enc_flushed`` low, the link starts: transmit credit
-   is TX_CREDIT, the ledger is cleared, frames are delivered again, ``dec_ready``
-   may rise and STATUS shows the link up.
+6. When the partition sees ``enc_flushed`` low, the link starts: the ledger is
+   cleared, frames are delivered again, ``dec_ready`` may rise and STATUS shows
+   the link up. Transmit credit is TX_CREDIT as the register holds it when STATUS
+   shows the link up, loaded a few ``fc_tx_clk`` cycles later.
 
 A further FC reset during the flush extends it at step 4. A core reset during
 the flush empties the buffer, and the link starts at step 6 once the core side

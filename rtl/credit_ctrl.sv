@@ -16,12 +16,15 @@ module credit_ctrl #(
   input  logic                  rrdy_up,
 
   // CORE STATE, SYNCHRONIZED
-  input  logic [3:0]            credit_limit,     // TX_CREDIT as taken by the core side, held while loaded
+  input  logic [3:0]            credit_limit,     // TX_CREDIT as taken by the core side
+  input  logic                  credit_hold,      // credit_limit may change, load nothing
   input  logic                  flush,            // link reset in progress
 
   // TRANSMIT CREDIT HANDED TO THE CORE SIDE
   output logic                  credit_grant,     // one more frame may be taken from the top
   input  logic                  grant_up,         // the grant count is up at both ends
+  input  logic [3:0]            revoked_count,    // grants given back by the core side
+  input  logic                  revoked_up,
 
   // FRAMER
   output logic [2:0]            rrdy_due,         // R_RDYs due now, at most 7 shown
@@ -123,26 +126,26 @@ module credit_ctrl #(
   assign rrdy_due = flush ? 3'd0 : ((due > COUNT_BITS'(7)) ? 3'd7 : 3'(due));
 
   // TRANSMIT CREDIT
-  // Loaded from TX_CREDIT when the link starts, and again after each link reset.
-  // The load waits until flush has been low for three cycles. A core reset lowers
-  // flush and returns TX_CREDIT to its reset value at once, and core_up falls at
-  // most a cycle after flush here, so no load meets that change.
+  // Loaded from TX_CREDIT when the link starts, and again after each link reset. The
+  // load waits until both flush and the core side's hold on its copy have been low for
+  // three cycles. A core reset raises that hold and returns the copy to its reset value
+  // at once, and core_up falls a few cycles later, so no load takes a mixed value.
   logic [3:0] credit;
   logic       credit_loaded;
   logic [4:0] credit_sum;
-  logic [1:0] flush_history;
+  logic [1:0] stop_history;
   logic       load;
 
   assign credit_sum = 5'(credit) + 5'(rrdy_delta) - 5'(frame_started);
-  assign load       = core_up && !flush && flush_history == 2'b00;
+  assign load       = core_up && !flush && !credit_hold && stop_history == 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit        <= '0;
       credit_loaded <= 1'b0;
-      flush_history <= 2'b11;
+      stop_history  <= 2'b11;
     end else begin
-      flush_history <= {flush_history[0], flush};
+      stop_history  <= {stop_history[0], flush || credit_hold};
       if (flush) begin
         credit        <= '0;
         credit_loaded <= 1'b0;
@@ -164,20 +167,31 @@ module credit_ctrl #(
   // CREDIT GRANTS
   // handed counts grants not yet matched by a frame start, that is frames the core
   // side may still take plus frames it holds. A grant goes out while credit exceeds
-  // it, so the core side never holds a frame beyond credit. Grants outlive a flush,
-  // because the frames and grants held by the core side do; both are lost only
-  // when the grant count goes down, with the core side's frames. The count is signed
-  // and never clamped, like the core side's, so that a frame taken without a grant
-  // is matched by its start and the two ends cannot drift apart.
+  // it, so the core side never holds a frame beyond credit. Frames the core side holds
+  // outlive a flush, but grants it has not used do not: it gives them back during the
+  // flush, before the new credit is loaded. The count is signed and never clamped, like
+  // the core side's, so that a frame taken without a grant is matched by its start and
+  // the two ends cannot drift apart. Both are cleared when the grant count goes down,
+  // with the core side's frames.
   logic signed [4:0] handed;
+  logic [3:0]        revoked_last;
+  logic [3:0]        revoked_delta;
 
-  assign credit_grant = grant_up && credit_ok && $signed({1'b0, credit}) > handed;
+  assign credit_grant  = grant_up && credit_ok && $signed({1'b0, credit}) > handed;
+  assign revoked_delta = revoked_up ? revoked_count - revoked_last : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      revoked_last <= '0;
+    else
+      revoked_last <= revoked_up ? revoked_count : '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !grant_up)
       handed <= '0;
     else
-      handed <= handed + 5'(credit_grant) - 5'(frame_started);
+      handed <= handed + 5'(credit_grant) - 5'(frame_started) - 5'(revoked_delta);
   end
 
 endmodule

@@ -79,7 +79,6 @@ module fabric_tx (
   logic          replace;
   logic          committed;
   logic          response_take;
-  logic          response_back;          // a response put back for a PFC frame
   logic          take_control;
   logic          control_ready;
   logic          control_response;       // the built frame is a response
@@ -101,15 +100,6 @@ module fabric_tx (
   assign pfc_grant      = (build == BUILD_IDLE || replace) && pfc_request;
   assign response_take  = build == BUILD_IDLE && !pfc_request && response_valid;
   assign capture        = pfc_grant || response_take;
-
-  // A response put back holds egress until it starts
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      response_back <= 1'b0;
-    else
-      response_back <= (response_back || (pfc_grant && build != BUILD_IDLE && control_response))
-                       && !response_started;
-  end
 
   assign pfc_first      = {PFC_DEST_MAC, adapter_mac, ETHERTYPE_PAUSE, PFC_OPCODE, 16'h00FF,
                            pfc_times[127:16]};
@@ -223,25 +213,14 @@ module fabric_tx (
 
   // A control frame must never go in front of a data frame whose first beat is already read:
   // the reader reads ahead in step with the pair rotation, and stopped with its queue full it
-  // loses up to 3 cycles inside the frame. The reader therefore starts no frame from the build's
-  // last cycle until the control frame has left the merge stage (early enough to keep a PFC
-  // frame on idle egress at 8 cycles), and a data frame already started goes first. A PFC
-  // request that meets a response being taken, and a response put back for a PFC frame, hold
-  // the reader until their frame starts, so that no data frame comes between.
+  // loses up to 3 cycles inside the frame. A data frame already started therefore goes first,
+  // and the reader starts no frame from a control request until that frame has left the merge
+  // stage. A response waiting outside a busy builder and a PFC request waiting behind a
+  // committed response hold it too, so no data frame comes between.
   logic data_started;
   logic control_now;
-  logic pfc_behind;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      pfc_behind <= 1'b0;
-    else
-      pfc_behind <= (pfc_behind || (pfc_request && committed && control_response)) &&
-                    !pfc_started && (pfc_request || build != BUILD_IDLE);
-  end
-
-  // The merge stage holds a control frame only while the builder is ready
-  assign egr_hold      = pfc_behind || response_back || build >= BUILD_LAST;
+  assign egr_hold      = pfc_request || response_valid || build != BUILD_IDLE;
   assign data_started  = egr_starting || (egr_valid && egr_sop);
   assign control_now   = control_ready && !data_started;
   assign take_control  = stage_advance && merge == MERGE_BOUNDARY && control_now;

@@ -672,24 +672,38 @@ module fc_port #(
   sync_cell u_flush_sync (.clk(tx_root),   .rst_n(tx_rst_sync_n),   .d(flush_level), .q(flush_tx));
 
   // TX_CREDIT TAKEN FOR THE TRANSMIT SIDE
-  // Copied only late in a flush, when the transmit side has long seen flush high and
-  // cannot load, and held from then until the next flush. The transmit side loads it
-  // at least three cycles after flush falls, so every bit has settled by then.
+  // Copied in every cycle until STATUS shows the link up, whichever way the link starts, and
+  // held from then on. credit_hold falls a cycle after the last copy, and the transmit side
+  // loads the copy only once it has seen the hold low for three of its cycles, when every bit
+  // has settled.
+  logic credit_hold;
+  logic credit_hold_tx;
+
   always_ff @(posedge core_root) begin
-    if (!core_rst_sync_n)
+    if (!core_rst_sync_n) begin
       credit_taken <= fcoe_pkg::TX_CREDIT_DEFAULT;
-    else if (state == FLUSH && state_time[4])
-      credit_taken <= tx_credit;
+      credit_hold  <= 1'b1;
+    end else begin
+      if (!link_shown)
+        credit_taken <= tx_credit;
+      credit_hold <= !link_shown;
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_credit_sync
     sync_cell u_credit_sync (.clk(tx_root), .rst_n(tx_rst_sync_n), .d(credit_taken[b]), .q(credit_taken_tx[b]));
   end
 
+  sync_cell u_credit_hold_sync (.clk(tx_root), .rst_n(tx_rst_sync_n), .d(credit_hold), .q(credit_hold_tx));
+
   // TRANSMIT CREDIT GRANTS
   // The transmit side hands over one grant for each frame it has credit for beyond
   // those the core side holds or may take. The count is registered here, to keep
-  // the Gray decode and the grant count's add in separate cycles.
+  // the Gray decode and the grant count's add in separate cycles. A link reset ends
+  // the credit that the grants stood for: while the port flushes, the core side gives
+  // back every grant it has not used, one a cycle, and the transmit side takes them
+  // off the grants it counts as handed. Grants handed before the transmit side saw the
+  // flush arrive within 20 cycles, and the flush lasts at least 32.
   logic       credit_grant;
   logic       grant_up;
   logic [3:0] grant_count;
@@ -699,6 +713,9 @@ module fc_port #(
   logic [3:0] grant_last;
   logic [3:0] grant_new;
   logic signed [4:0] grants;            // below zero for a frame taken without a grant
+  logic       grant_revoke;
+  logic [3:0] revoked_count;
+  logic       revoked_up;
 
   cdc_count #(.WIDTH(4)) u_grant_count (
     .src_clk     (tx_root),
@@ -711,7 +728,19 @@ module fc_port #(
     .dst_link_up (grant_count_up)
   );
 
-  assign grant_new = grant_seen - grant_last;
+  cdc_count #(.WIDTH(4)) u_revoked_count (
+    .src_clk     (core_root),
+    .src_rst_n   (core_rst_sync_n),
+    .src_add     (3'(grant_revoke)),
+    .src_link_up (),
+    .dst_clk     (tx_root),
+    .dst_rst_n   (tx_rst_sync_n),
+    .dst_count   (revoked_count),
+    .dst_link_up (revoked_up)
+  );
+
+  assign grant_new    = grant_seen - grant_last;
+  assign grant_revoke = (state == FLUSH || state == RELEASE) && grants > 5'sd0;
 
   always_ff @(posedge core_root) begin
     if (!core_rst_sync_n) begin
@@ -726,7 +755,7 @@ module fc_port #(
       if (!grant_seen_up)
         grants <= '0;
       else
-        grants <= grants + 5'(grant_new) - 5'(dec_start);
+        grants <= grants + 5'(grant_new) - 5'(dec_start) - 5'(grant_revoke);
     end
   end
 
@@ -752,9 +781,12 @@ module fc_port #(
     .rrdy_count     (rrdy_count),
     .rrdy_up        (rrdy_up),
     .credit_limit   (credit_taken_tx),
+    .credit_hold    (credit_hold_tx),
     .flush          (flush_tx),
     .credit_grant   (credit_grant),
     .grant_up       (grant_up),
+    .revoked_count  (revoked_count),
+    .revoked_up     (revoked_up),
     .rrdy_due       (rrdy_due),
     .rrdy_sent      (rrdy_sent),
     .credit_ok      (credit_ok),

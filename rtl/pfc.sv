@@ -126,6 +126,7 @@ module pfc (
   logic [7:0]  state;
   logic        held;
   logic        refresh_due;
+  logic        refresh_asked;     // a refresh is requested for the running interval
   logic [15:0] refresh_count;
 
   always_comb begin
@@ -135,23 +136,32 @@ module pfc (
   end
 
   assign held        = state != 8'd0;
-  assign refresh_due = held && (pause_quanta != 16'd0) && (refresh_count == pause_quanta);
+  // The count runs on until the requested frame starts, and a write can lower PAUSE_QUANTA
+  // below it, so an interval ends once the count reaches the register and asks for one frame
+  assign refresh_due = held && (pause_quanta != 16'd0) && (refresh_count >= pause_quanta) &&
+                       !refresh_asked;
 
-  // A change of state asks for a frame; while any priority is held the frame is repeated after
-  // half the pause time, counted from the start of the last one. A reset asks for one frame of zero
-  // times, so that a fabric paused before the reset resumes at once.
+  // A change of state asks for a frame; while any priority is held the frame is repeated every
+  // PAUSE_QUANTA cycles, counted from the start of the last one. A reset asks for one frame of
+  // zero times, so that a fabric paused before the reset resumes at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= '0;
       pfc_request   <= 1'b1;
       refresh_count <= '0;
+      refresh_asked <= 1'b0;
     end else begin
       state       <= state_next;
-      pfc_request <= (pfc_request && !pfc_grant) || refresh_due || (state_next != state);
-      if (pfc_started || !held)
+      pfc_request <= (pfc_request && !pfc_grant) || (refresh_due && !pfc_started) ||
+                     (state_next != state);
+      if (pfc_started || !held) begin
         refresh_count <= '0;
-      else
+        refresh_asked <= 1'b0;
+      end else begin
         refresh_count <= refresh_count + 16'd1;
+        if (refresh_due)
+          refresh_asked <= 1'b1;
+      end
     end
   end
 

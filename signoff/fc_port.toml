@@ -75,7 +75,7 @@ reason = "scan flops replace the plain ones and are stitched into chains after p
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray", "*.rd_gray", "*.src_gray"]
-reason = "Gray-coded FIFO pointers and crossing counts, transmit credit grants among them, which step by one bit at most per cycle, each bit into a synchronizer of its own. A pointer or count is cleared only while the other side ignores it except to compare it with the cleared code"
+reason = "Gray-coded FIFO pointers and crossing counts, transmit credit grants and the grants given back among them, which step by one bit at most per cycle, each bit into a synchronizer of its own. A pointer or count is cleared only while the other side ignores it except to compare it with the cleared code"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,8 +89,8 @@ reason = "a level from the transmit side that the core side waits for after a co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["credit_taken"]
-reason = "TX_CREDIT as the core side copies it late in a flush and holds it until the next flush, each bit into a synchronizer of its own. The transmit side loads it only after flush has been low for three of its cycles, when every bit has settled"
+from = ["credit_taken", "credit_hold"]
+reason = "TX_CREDIT as the core side copies it until STATUS shows the link up, each bit into a synchronizer of its own, and the registered level that holds the transmit side's load while the copy may change. The hold falls a core cycle after the last copy, and the transmit side loads the copy only after the hold has been low for three of its cycles, when every bit has settled"
 
 [[crossing]]
 scheme = "qualified"

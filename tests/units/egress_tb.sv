@@ -295,11 +295,16 @@ module egress_tb;
   longint last_control_end = -100;
   longint data_start;
   longint choice_cycle [$];
-  int     choice_worst = 0;
+  int     choice_controls [$];    // control frames started on the pins before each choice
+  int     control_starts = 0;
+  int     choice_worst = 0;       // cycles from choice to pins, less 8 per control frame between
+  int     choice_raw_worst = 0;
 
   always @(posedge clk) begin
-    if (rst_n && u_enc_buffer.choice_valid)
+    if (rst_n && u_enc_buffer.choice_valid) begin
       choice_cycle.push_back(cycle_count);
+      choice_controls.push_back(control_starts);
+    end
   end
 
   always @(negedge clk) begin
@@ -327,6 +332,7 @@ module egress_tb;
           if (fabric_out_data[255:208] == PFC_DESTINATION ||
               fabric_out_data[255:208] == RESPONSE_DESTINATION) begin
             in_control = 1'b1;
+            control_starts++;
             if (fabric_out_data[255:208] == PFC_DESTINATION && pfc_request_cycle >= 0) begin
               if (choice_cycle.size() == 0 && !in_data)
                 pfc_idle_cycles = int'(cycle_count - pfc_request_cycle);
@@ -342,8 +348,12 @@ module egress_tb;
               merged_before++;
             if (choice_cycle.size() != 0) begin
               int wait_cycles;
+              int controls_between;
               wait_cycles = int'(cycle_count - choice_cycle.pop_front());
-              if (!stalling && wait_cycles > choice_worst) choice_worst = wait_cycles;
+              controls_between = control_starts - choice_controls.pop_front();
+              if (!stalling && wait_cycles > choice_raw_worst) choice_raw_worst = wait_cycles;
+              if (!stalling && wait_cycles - 8 * controls_between > choice_worst)
+                choice_worst = wait_cycles - 8 * controls_between;
             end
             if (expect_queue[word[31:27]].size() == 0) begin
               $display("UNIT FAIL unexpected data frame %h", word);
@@ -455,7 +465,8 @@ module egress_tb;
 
     $display("FIGURE frame_cycles_worst %0d", frame_cycles_worst);
     $display("FIGURE merged_before %0d", merged_before);
-    $display("FIGURE choice_to_pins_worst %0d", choice_worst);
+    $display("FIGURE choice_to_pins_worst %0d", choice_raw_worst);
+    $display("FIGURE choice_to_pins_beyond_controls_worst %0d", choice_worst);
     if (merged_before < 20) begin
       $display("UNIT FAIL only %0d data frames followed a control frame closely", merged_before);
       errors++;
@@ -464,8 +475,9 @@ module egress_tb;
       $display("UNIT FAIL a full-size frame took %0d cycles on the pins", frame_cycles_worst);
       errors++;
     end
-    if (choice_worst > 14) begin
-      $display("UNIT FAIL a chosen frame reached the pins after %0d cycles", choice_worst);
+    if (choice_worst > 10) begin
+      $display("UNIT FAIL a chosen frame reached the pins %0d cycles after its choice, beyond 8 for each control frame ahead",
+               choice_worst);
       errors++;
     end
 
