@@ -485,6 +485,7 @@ module fcoe_adapter_tb;
   bytes_t     receive_bytes [4];
   logic [7:0] receive_sof [4];
   longint     adapter_frames [4];        // frames the adapter started since its link started
+  longint     link_start_cycle [4];      // core cycle in which the adapter's link last started
   longint     rrdy_settled [4];
   int         tx_credit_limit [4];       // TX_CREDIT as the link took it at its start
   int         gap_words [4];             // ordered sets since the last EOF
@@ -516,6 +517,7 @@ module fcoe_adapter_tb;
     before_start[p] = 0;
     epoch[p]++;
     adapter_frames[p] = 0;
+    link_start_cycle[p] = core_cycle;
     far_rrdy_sent[p] = 0;
     rrdy_settled[p] = 0;
     rrdy_times[p].delete();
@@ -3595,6 +3597,297 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
   endtask
 
+  // TRANSMIT CREDIT TAKEN AT LINK START
+  // Software writes TX_CREDIT while the port's FC resets are held, at power-up, after a core
+  // reset or during a link reset. Once STATUS of every port reads 0x7 the far end holds back
+  // R_RDY, TX_CREDIT + 3 frames wait for the port, and exactly TX_CREDIT of them must leave.
+  localparam int CREDIT_SETTLE = 2000;
+
+  task automatic hold_fc_resets(int p, bit with_receive);
+    fc_edge(p, 0, 1);
+    fc_tx_rst_n[p] = 1'b0;
+    if (with_receive)
+      fc_rx_rst_n[p] = 1'b0;
+    quiet_rule[p] = 3;
+    link_goes_down(p);
+    rrdy_forbidden[p] = 1;
+    sender_on[p] = 0;
+  endtask
+
+  task automatic release_fc_resets(int p);
+    fc_edge(p, 0, 1);
+    before_start[p] = 1;
+    fc_tx_rst_n[p] = 1'b1;
+    fc_rx_rst_n[p] = 1'b1;
+    repeat (8)
+      fc_edge(p, 0, 0);
+    if (before_start[p])
+      quiet_rule[p] = 1;
+  endtask
+
+  function automatic string reset_name(bit with_receive);
+    if (with_receive)
+      return "transmit and receive";
+    return "transmit";
+  endfunction
+
+  task automatic write_credit(int p, int credit);
+    config_write(8'(p), PREG_TX_CREDIT, 32'(credit));
+    config_check(8'(p), PREG_TX_CREDIT, 32'(credit), $sformatf("port %0d TX_CREDIT", p));
+  endtask
+
+  // The frames bypass the fabric's pause, so that all of them reach the buffer whatever PFC
+  // the waiting frames cause
+  task automatic credit_count_check(int p, int credit, string what);
+    fabric_item item;
+    rrdy_hold[p] = 1;
+    for (int k = 0; k < credit + 3; k++) begin
+      item = fcoe_item(p, 3, 4 * $urandom_range(0, 39));
+      item.pausable = 0;
+      fabric_send(item);
+    end
+    ingress_idle();
+    core_wait(CREDIT_SETTLE);
+    if (adapter_frames[p] != credit)
+      fail($sformatf("%s: port %0d sent %0d of %0d frames with TX_CREDIT %0d and no R_RDY returned",
+                     what, p, adapter_frames[p], credit + 3, credit));
+    else
+      note($sformatf("%s: port %0d sent %0d frames, its TX_CREDIT", what, p, credit));
+    rrdy_hold[p] = 0;
+    drain(8000);
+  endtask
+
+  task automatic credit_at_power_up(int p, int credit);
+    string what;
+    what = $sformatf("power-up, TX_CREDIT %0d", credit);
+    model_reset_registers();
+    #(20.0);
+    $asserton;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    expect_reset_pfc = 1;
+    while (fabric_in_ready !== 1'b1)
+      @(posedge core_clk);
+    configure_ports();
+    write_credit(p, credit);
+    core_wait($urandom_range(100, 1500));
+    for (int q = 0; q < 4; q++)
+      before_start[q] = 1;
+    @(negedge core_clk);
+    fc_rx_rst_n = '1;
+    fc_tx_rst_n = '1;
+    outputs_live = 1;
+    wait_links_up();
+    for (int q = 0; q < 4; q++)
+      far_end_restart(q);
+    credit_count_check(p, credit, what);
+  endtask
+
+  task automatic credit_after_core_reset(int p, int credit, bit with_receive);
+    string what;
+    what = $sformatf("core reset within a %s reset, TX_CREDIT %0d", reset_name(with_receive), credit);
+    hold_fc_resets(p, with_receive);
+    core_wait($urandom_range(5, 60));
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    config_waiting.delete();
+    repeat ($urandom_range(4, 60))
+      @(negedge core_clk);
+    model_reset_registers();
+    expect_reset_pfc = 1;
+    core_rst_n = 1'b1;
+    while (fabric_in_ready !== 1'b1)
+      @(posedge core_clk);
+    configure_ports();
+    write_credit(p, credit);
+    core_wait($urandom_range(100, 1500));
+    release_fc_resets(p);
+    wait_links_up();
+    far_end_restart(p);
+    credit_count_check(p, credit, what);
+  endtask
+
+  task automatic credit_in_link_reset(int p, int credit, bit with_receive);
+    string what;
+    what = $sformatf("%s reset with the core up, TX_CREDIT %0d", reset_name(with_receive), credit);
+    hold_fc_resets(p, with_receive);
+    core_wait($urandom_range(5, 60));
+    write_credit(p, credit);
+    core_wait($urandom_range(100, 1500));
+    release_fc_resets(p);
+    wait_links_up();
+    far_end_restart(p);
+    credit_count_check(p, credit, what);
+  endtask
+
+  task automatic test_credit_core_reset();
+    int credits [3] = '{6, 8, 1};
+    credit_at_power_up($urandom_range(3), credits[$urandom_range(2)]);
+    for (int round = 0; round < 6; round++)
+      credit_after_core_reset($urandom_range(3), credits[round % 3], round >= 3);
+    for (int round = 0; round < 2; round++)
+      credit_in_link_reset($urandom_range(3), credits[$urandom_range(2)], round);
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
+  // FRAMES WAITING FOR CREDIT AFTER TX_CREDIT IS LOWERED
+  // Port p runs with a TX_CREDIT of 10 to 15, then TX_CREDIT is lowered to 3 and a receive reset
+  // restarts the link. Once the three fresh credits are used and the far end holds back R_RDY,
+  // every one-cell frame of lossless priority q must wait in the buffer, where with XOFF_CELLS 1
+  // it holds q paused. A transmit reset follows, and all ten frames must leave after it.
+  task automatic receive_reset(int p, int hold_cycles);
+    fc_edge(p, 1, 1);
+    fc_rx_rst_n[p] = 1'b0;
+    link_goes_down(p);
+    rrdy_forbidden[p] = 1;
+    sender_on[p] = 0;
+    repeat (hold_cycles)
+      fc_edge(p, 1, 0);
+    fc_edge(p, 1, 1);
+    before_start[p] = 1;
+    fc_rx_rst_n[p] = 1'b1;
+    repeat (8)
+      fc_edge(p, 0, 0);
+    if (before_start[p])
+      quiet_rule[p] = 2;
+    note($sformatf("port %0d: receive reset of %0d FC cycles ends", p, hold_cycles));
+  endtask
+
+  task automatic credit_lowered_round(int round);
+    int       p;
+    int       q;
+    int       high;
+    int       first;
+    int       lost_before;
+    int       lost;
+    int       paused_from;
+    int       releases;
+    longint   first_release;
+    longint   arrival [10];
+    longint   start;
+    longint   last_start;
+    longint   started;
+    bit       left;
+    int       waiting_ids [$];
+    fabric_item item;
+    p = $urandom_range(3);
+    q = $urandom_range(7);
+    high = $urandom_range(10, 15);
+    note($sformatf("round %0d: port %0d, priority %0d, TX_CREDIT %0d lowered to 3", round, p, q, high));
+    config_write(8'(p), PREG_TX_CREDIT, 32'(high));
+    short_link_reset(p, 1'($urandom_range(1)), $urandom_range(5, 40));
+    port_status_up(p);
+    far_end_restart(p);
+    core_wait($urandom_range(1000, 3000));
+
+    config_write(8'(p), PREG_TX_CREDIT, 32'd3);
+    receive_reset(p, $urandom_range(5, 40));
+    port_status_up(p);
+    far_end_restart(p);
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd1);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd1);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'(1 << q));
+
+    rrdy_hold[p] = 1;
+    for (int k = 0; k < 3; k++) begin
+      item = fcoe_item(p, q, 0);
+      item.pausable = 0;
+      fabric_send(item);
+    end
+    start = core_cycle;
+    while (adapter_frames[p] < 3 && core_cycle < start + 4000)
+      @(posedge core_clk);
+    if (adapter_frames[p] != 3)
+      fail($sformatf("round %0d: port %0d sent %0d of the three frames that use its fresh credit", round, p,
+                     adapter_frames[p]));
+    core_wait(300);
+
+    // The fabric sends them in spite of the pause, so that each one meets the pause state
+    first = pfc_log.size();
+    paused_from = 0;
+    waiting_ids.delete();
+    for (int k = 0; k < 10; k++) begin
+      item = fcoe_item(p, q, 0);
+      item.pausable = 0;
+      item.delivery = MAY_LOSE;
+      waiting_ids.push_back(item.id);
+      fabric_send(item);
+      ingress_idle();
+      arrival[k] = core_cycle;
+      core_wait(600);
+      if (pfc_log.size() > first && pfc_log[pfc_log.size() - 1].times[q] != 0) begin
+        if (paused_from == 0)
+          paused_from = k + 1;
+      end
+      else
+        paused_from = 0;
+    end
+    if (adapter_frames[p] != 3)
+      fail($sformatf("round %0d: port %0d sent %0d frames on a credit of 3", round, p, adapter_frames[p]));
+
+    lost_before = decap_lost[p];
+    short_link_reset(p, 0, $urandom_range(5, 40));
+    port_status_up(p);
+    far_end_restart(p);
+    rrdy_hold[p] = 0;
+
+    // Done when all ten have left, or once the port has started nothing for 2000 cycles
+    last_start = core_cycle;
+    started = tx_started[p];
+    left = 0;
+    while (!left && core_cycle < last_start + 2000) begin
+      core_wait(16);
+      if (tx_started[p] != started) begin
+        started = tx_started[p];
+        last_start = core_cycle;
+      end
+      left = 1;
+      foreach (waiting_ids[i])
+        if (decap_key.exists(waiting_ids[i]))
+          left = 0;
+    end
+    settle_lost();
+    lost = decap_lost[p] - lost_before;
+
+    // Every frame of q waits with no credit from its arrival until the link restarts
+    releases = 0;
+    first_release = -1;
+    for (int i = first; i < pfc_log.size(); i++)
+      if (pfc_log[i].times[q] == 0 && pfc_log[i].cycle > arrival[0] && pfc_log[i].cycle < link_start_cycle[p]) begin
+        releases++;
+        if (first_release < 0)
+          first_release = pfc_log[i].cycle;
+      end
+    if (paused_from == 0)
+      fail($sformatf("round %0d: priority %0d not held paused with ten frames waiting for credit on port %0d",
+                     round, q, p));
+    else if (paused_from != 1)
+      fail($sformatf("round %0d: priority %0d held paused only from frame %0d waiting for credit on port %0d, expected from the first",
+                     round, q, paused_from, p));
+    if (releases != 0) begin
+      int after;
+      after = 0;
+      while (after < 10 && arrival[after] < first_release)
+        after++;
+      fail($sformatf("round %0d: %0d PFC frames released priority %0d while its frames waited with no credit on port %0d, the first %0d cycles after frame %0d",
+                     round, releases, q, p, first_release - arrival[after - 1], after));
+    end
+    if (lost != 0)
+      fail($sformatf("round %0d: %0d of the ten frames waiting for credit never left port %0d after its transmit reset",
+                     round, lost, p));
+    else
+      note($sformatf("round %0d: all ten frames waiting for credit left port %0d in order after its transmit reset",
+                     round, p));
+    drain(8000);
+  endtask
+
+  task automatic test_credit_rx_reset_lower();
+    bring_up();
+    for (int round = 0; round < 3; round++)
+      credit_lowered_round(round);
+    counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -3638,11 +3931,18 @@ module fcoe_adapter_tb;
   initial if (selected("tx_gap")) begin test_tx_gap(); finish_run(); end
   initial if (selected("status_core_reset")) begin test_status_after_core_reset(); finish_run(); end
   initial if (selected("bad_between_good")) begin test_bad_between_good(); finish_run(); end
+  initial if (selected("credit_core_reset")) begin test_credit_core_reset(); finish_run(); end
+  initial if (selected("credit_rx_reset_lower")) begin test_credit_rx_reset_lower(); finish_run(); end
 
   // WATCHDOG
   initial begin
     real limit_ns;
-    limit_ns = selected("tx_gap") ? 45000.0 : 30000.0;
+    if (selected("credit_core_reset"))
+      limit_ns = 80000.0;
+    else if (selected("credit_rx_reset_lower"))
+      limit_ns = 60000.0;
+    else
+      limit_ns = selected("tx_gap") ? 45000.0 : 30000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, test_name);
@@ -3658,7 +3958,8 @@ module fcoe_adapter_tb;
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
                             "merge_order", "drop_counts", "pfc_rebuild", "credit_pause", "credit_reset", "tx_gap",
-                            "status_core_reset", "bad_between_good"})) begin
+                            "status_core_reset", "bad_between_good", "credit_core_reset",
+                            "credit_rx_reset_lower"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
