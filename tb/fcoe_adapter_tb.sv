@@ -709,6 +709,8 @@ module fcoe_adapter_tb;
   longint     adapter_pause_from [8];
   longint     adapter_pause_to [8];
   longint     pause_loaded [8];
+  real        fabric_quantum_cycles = 2.0;   // the fabric's pause quantum in core cycles
+  longint     config_taken [int];           // last beat of each configuration request, by sequence number
 
   // A timer loaded with n quanta at edge 0 reaches zero at edge ceil(n x Q), Q below 1.0 taken as
   // 1.0. A quantum that starts at or before the edge of a PAUSE_QUANTUM write has the old length.
@@ -745,9 +747,16 @@ module fcoe_adapter_tb;
   function automatic void fabric_accepted(fabric_item item);
     expected_frame entry;
     int key;
+    bytes_t request;
+    int sequence_at;
     trace($sformatf("ingress: %0d bytes taken, kind %0d port %0d id %0d", item.data.size(), item.kind, item.port,
                     item.id));
     fabric_frames_accepted++;
+    if (item.kind == KIND_CONFIG) begin
+      request = item.data;
+      sequence_at = ethertype_offset(request) + 2;
+      config_taken[int'(get16(request, sequence_at))] = core_cycle;
+    end
     if (item.is_pfc)
       pause_accepted(item);
     if (item.kind != KIND_FCOE || item.delivery == NEVER)
@@ -907,6 +916,7 @@ module fcoe_adapter_tb;
   longint egress_fcoe_frames = 0;
   longint egress_fcoe_bytes = 0;
   bit     expect_reset_pfc = 0;        // the first frame after a core reset is a PFC frame with every time 0
+  int     pause_quanta_writing = -1;   // a PAUSE_QUANTA value being written, which PFC frames may carry
   logic [263:0] held_beat;
   bit     held = 0;
 
@@ -980,7 +990,7 @@ module fcoe_adapter_tb;
     for (int i = 0; i < 8; i++) begin
       times[i] = get16(data, 18 + 2*i);
       record.times[i] = times[i];
-      if (times[i] != 16'h0 && times[i] != pause_quanta)
+      if (times[i] != 16'h0 && times[i] != pause_quanta && int'(times[i]) != pause_quanta_writing)
         fail($sformatf("egress: PFC time %04x for priority %0d, pause quanta %04x", times[i], i, pause_quanta));
       if (times[i] != 16'h0 && !pfc_enable[i])
         fail($sformatf("egress: PFC pauses lossy priority %0d", i));
@@ -1100,7 +1110,7 @@ module fcoe_adapter_tb;
     while (pfc_effects.size() != 0 && pfc_effects[0].cycle + PAUSE_RESPONSE <= core_cycle) begin
       record = pfc_effects.pop_front();
       for (int i = 0; i < 8; i++)
-        pause_end[i] = core_cycle + 2 * longint'(record.times[i]);
+        pause_end[i] = core_cycle + longint'($ceil(fabric_quantum_cycles * real'(record.times[i])));
     end
   end
 
@@ -2655,10 +2665,12 @@ module fcoe_adapter_tb;
   localparam int START_PFC      = 1;
   localparam int START_RESPONSE = 2;
   localparam int REFRESH_LATE   = 80;      // most cycles a refresh frame may start after it falls due
+  localparam int REFRESH_BUILD  = 8;       // most cycles a refresh frame may start after it falls due on quiet egress
 
   int     start_kind [$];                  // every frame's first beat on egress, in order
   longint start_cycle [$];
   int     start_pfc_entry [$];             // the pfc_log entry a PFC frame gets at its last beat
+  longint response_start [int];            // first beat of each response on egress, by sequence number
 
   always @(posedge core_clk)
     if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_sop) begin
@@ -2666,7 +2678,10 @@ module fcoe_adapter_tb;
       start_pfc_entry.push_back(pfc_log.size());
       case (fabric_out_data[159:144])
         ETHERTYPE_PAUSE:  start_kind.push_back(START_PFC);
-        ETHERTYPE_CONFIG: start_kind.push_back(START_RESPONSE);
+        ETHERTYPE_CONFIG: begin
+          start_kind.push_back(START_RESPONSE);
+          response_start[int'(fabric_out_data[143:128])] = core_cycle;
+        end
         default:          start_kind.push_back(START_DATA);
       endcase
     end
@@ -3595,6 +3610,453 @@ module fcoe_adapter_tb;
     counter_check(CFG_TARGET_TOP, TREG_ENC_EXCESS, 0, "excess frames");
   endtask
 
+  // PAUSE_QUANTA WRITTEN WHILE A PRIORITY IS HELD
+  // Only the held priority is lossless, and port 2's far end holds back R_RDY, so that three
+  // one-cell frames keep queue (2, 6) in XOFF and only refreshes send PFC frames. The fabric
+  // keeps each pause for its time at 100 Gb/s and holds 160 lossless one-cell frames for the
+  // queue until the pause runs out.
+  localparam int HELD_PORT     = 2;
+  localparam int HELD_PRIORITY = 6;
+  localparam int HELD_FRAMES   = 160;
+  localparam int QUIET_LIMIT   = 25000;   // cycles after a refresh that a missing one is waited for
+
+  // Egress carries only PFC frames and the few responses, so each PFC frame reaches the pins a
+  // fixed number of cycles after it starts. A refresh then starts up to REFRESH_BUILD cycles
+  // after it falls due, and up to 2 more behind a response's two beats.
+  localparam int REFRESH_SLACK = 2;
+
+  longint write_cycles = 0;               // a write posted to its response on quiet egress
+  longint refresh_after_write_max = 0;
+  longint interval_excess_max = 0;
+  int     writes_checked = 0;
+  bit     refresh_lost = 0;
+
+  // Waits for the first PFC frame on egress after start entry `after`, until cycle `limit`
+  task automatic next_pfc(int after, longint limit, output int index);
+    index = -1;
+    forever begin
+      for (int i = after + 1; i < start_kind.size() && index < 0; i++)
+        if (start_kind[i] == START_PFC)
+          index = i;
+      if (index >= 0 || core_cycle >= limit)
+        return;
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic pfc_time(int index, output logic [15:0] time_value);
+    wait (pfc_log.size() > start_pfc_entry[index]);
+    time_value = pfc_log[start_pfc_entry[index]].times[HELD_PRIORITY];
+  endtask
+
+  // `count` refreshes follow start entry `index` every `quanta` cycles
+  task automatic check_intervals(string what, int index, int quanta, int count);
+    int          next;
+    longint      gap;
+    logic [15:0] time_value;
+    for (int k = 0; k < count; k++) begin
+      next_pfc(index, start_cycle[index] + quanta + REFRESH_LATE, next);
+      if (next < 0) begin
+        fail($sformatf("%s: no PFC frame within %0d cycles of the one before, PAUSE_QUANTA %0d", what,
+                       quanta + REFRESH_LATE, quanta));
+        refresh_lost = 1;
+        return;
+      end
+      gap = start_cycle[next] - start_cycle[index];
+      if ((gap > quanta ? gap - quanta : quanta - gap) > interval_excess_max)
+        interval_excess_max = gap > quanta ? gap - quanta : quanta - gap;
+      if (gap < quanta || gap > quanta + REFRESH_BUILD + REFRESH_SLACK)
+        fail($sformatf("%s: PFC frame %0d cycles after the one before, PAUSE_QUANTA %0d", what, gap, quanta));
+      pfc_time(next, time_value);
+      if (time_value != 16'(quanta))
+        fail($sformatf("%s: refresh carries %0d quanta, PAUSE_QUANTA %0d", what, time_value, quanta));
+      index = next;
+    end
+  endtask
+
+  // Writes `value` so that its response starts about `offset` cycles after a refresh starts on
+  // egress, then checks the next refresh and `intervals` more. The write takes effect between its
+  // request's last beat and its response. Where the count had passed the new value by the request's
+  // last beat, a refresh is due at once, and where the response starts before the count reaches it,
+  // the refresh is due when it does.
+  task automatic quanta_write(string what, int value, int offset, int intervals);
+    int           old_value;
+    int           last_index;
+    int           first_index;
+    longint       refresh;
+    longint       taken;
+    longint       response;
+    longint       due;
+    longint       deadline;
+    longint       seen;
+    string        rule;
+    config_expect waiting;
+    logic [31:0]  result;
+    logic [15:0]  time_value;
+    if (refresh_lost)
+      return;
+    old_value = int'(pause_quanta);
+    next_pfc(start_kind.size() - 1, core_cycle + old_value + REFRESH_LATE, last_index);
+    if (last_index < 0) begin
+      fail($sformatf("%s: no refresh within %0d cycles", what, old_value + REFRESH_LATE));
+      refresh_lost = 1;
+      return;
+    end
+    refresh = start_cycle[last_index];
+    while (core_cycle < refresh + longint'(offset) - write_cycles)
+      @(negedge core_clk);
+    pause_quanta_writing = value;
+    waiting = config_post(CFG_OP_WRITE, CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'(value), CFG_STATUS_OK, 1);
+    config_wait(waiting, result);
+    model_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'(value));
+    pause_quanta_writing = -1;
+    taken = config_taken[int'(waiting.sequence_number)] - refresh;
+    response = response_start[int'(waiting.sequence_number)] - refresh;
+    if (taken >= longint'(value)) begin
+      due = response;
+      deadline = response + REFRESH_LATE;
+      rule = "the count had passed it, so a refresh is due at once";
+    end
+    else if (response < longint'(value)) begin
+      due = value;
+      deadline = value + REFRESH_LATE;
+      rule = "the count had not reached it";
+    end
+    else begin
+      due = response;
+      deadline = response + REFRESH_LATE;
+      rule = "the count reached it during the write";
+    end
+    writes_checked++;
+    next_pfc(last_index, refresh + QUIET_LIMIT, first_index);
+    if (first_index < 0) begin
+      fail($sformatf("%s: PAUSE_QUANTA %0d to %0d, request taken %0d and response %0d cycles after a refresh (%s): no PFC frame up to %0d cycles after the refresh, expected by %0d",
+                     what, old_value, value, taken, response, rule, QUIET_LIMIT, deadline));
+      refresh_lost = 1;
+      return;
+    end
+    seen = start_cycle[first_index] - refresh;
+    note($sformatf("%s: PAUSE_QUANTA %0d to %0d, request taken %0d and response %0d cycles after a refresh (%s), next PFC frame at %0d",
+                   what, old_value, value, taken, response, rule, seen));
+    if (seen > deadline)
+      fail($sformatf("%s: next PFC frame %0d cycles after the refresh, expected by %0d (%s)", what, seen, deadline,
+                     rule));
+    else if (due == value && seen < value)
+      fail($sformatf("%s: next PFC frame %0d cycles after the refresh, before PAUSE_QUANTA %0d", what, seen, value));
+    if (seen - due > refresh_after_write_max)
+      refresh_after_write_max = seen - due;
+    pfc_time(first_index, time_value);
+    if (time_value != 16'(value))
+      fail($sformatf("%s: the first PFC frame after the write carries %0d quanta, %0d written", what, time_value,
+                     value));
+    check_intervals(what, first_index, value, intervals);
+  endtask
+
+  task automatic test_pause_quanta_lower();
+    int           lower;
+    int           higher;
+    int           held_sent;
+    longint       posted;
+    longint       give_up;
+    int           first;
+    fabric_item   item;
+    config_expect waiting;
+    logic [31:0]  result;
+    logic [31:0]  dropped_before;
+    logic [31:0]  dropped_after;
+    bring_up();
+    fabric_quantum_cycles = port_quantum(100.0);
+
+    // Port 2 uses up its transmit credit
+    rrdy_hold[HELD_PORT] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(HELD_PORT, 0, 256));
+    give_up = core_cycle + 4000;
+    while (adapter_frames[HELD_PORT] < 3 && core_cycle < give_up)
+      @(posedge core_clk);
+    if (adapter_frames[HELD_PORT] != 3)
+      fail($sformatf("port %0d sent %0d of the three frames that use its credit", HELD_PORT,
+                     adapter_frames[HELD_PORT]));
+    core_wait(300);
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'(1 << HELD_PRIORITY));
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd2);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd1);
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_before);
+
+    // Write latency on quiet egress
+    higher = $urandom_range(2500, 4000);
+    @(negedge core_clk);
+    posted = core_cycle;
+    model_write(CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'(higher));
+    waiting = config_post(CFG_OP_WRITE, CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'(higher), CFG_STATUS_OK, 1);
+    config_wait(waiting, result);
+    write_cycles = response_start[int'(waiting.sequence_number)] - posted;
+    note($sformatf("a write's response starts %0d cycles after its request is posted", write_cycles));
+
+    // The held queue reaches XOFF_CELLS
+    first = pfc_log.size();
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(HELD_PORT, HELD_PRIORITY, 0));
+    wait_pfc(first, HELD_PRIORITY, 1, 2000, "no XOFF for the held priority with three frames in its queue");
+    core_wait(PAUSE_RESPONSE + 4);
+    for (int k = 0; k < HELD_FRAMES; k++) begin
+      item = fcoe_item(HELD_PORT, HELD_PRIORITY, 0);
+      item.delivery = MAY_LOSE;
+      fabric_send(item);
+    end
+    check_intervals("refresh", last_start(START_PFC), higher, 2);
+
+    // Lowered before the count reaches the new value, raised, then lowered after the count
+    // has passed it, twice
+    lower = $urandom_range(600, 1200);
+    quanta_write("lowered ahead of the count", lower, $urandom_range(200, lower - 200), 3);
+    higher = $urandom_range(2500, 4000);
+    quanta_write("raised", higher, $urandom_range(150, lower - 250), 1);
+    for (int round = 0; round < 2; round++) begin
+      lower = $urandom_range(600, 1200);
+      quanta_write("lowered behind the count", lower, lower + $urandom_range(200, 800), 3);
+      higher = $urandom_range(2500, 4000);
+      quanta_write("raised", higher, $urandom_range(150, lower - 250), 1);
+    end
+    if (refresh_lost)
+      note("the remaining writes are not made");
+
+    // No lossless frame may be lost while the pause holds
+    config_read(CFG_TARGET_TOP, TREG_DEC_DROPPED, dropped_after);
+    held_sent = HELD_FRAMES;
+    foreach (fabric_queue[i])
+      if (fabric_queue[i].kind == KIND_FCOE)
+        held_sent--;
+    note($sformatf("the fabric sent %0d of its %0d held frames while the priority was held", held_sent, HELD_FRAMES));
+    if (dropped_after != dropped_before)
+      fail($sformatf("DEC_DROPPED rose by %0d while queue (%0d, %0d) was held in XOFF", dropped_after - dropped_before,
+                     HELD_PORT, HELD_PRIORITY));
+    rrdy_hold[HELD_PORT] = 0;
+    drain(40000);
+    settle_quiet(30000);
+    settle_lost();
+    if (decap_lost[HELD_PORT] != 0)
+      fail($sformatf("%0d of the %0d lossless frames never reached port %0d", decap_lost[HELD_PORT], HELD_FRAMES,
+                     HELD_PORT));
+    $display("FIGURE pause_quanta_writes %0d", writes_checked);
+    $display("FIGURE refresh_after_write_max %0d", refresh_after_write_max);
+    $display("FIGURE refresh_interval_excess_max %0d", interval_excess_max);
+    $display("FIGURE held_frames_sent_while_held %0d", held_sent);
+  endtask
+
+  // RESPONSE AND REFRESH AT ONE BOUNDARY
+  // Priority 5 is held paused while full-size data frames keep egress busy, and reads of a top
+  // register are timed so that their responses become ready about when a refresh falls due.
+  // A response counts as ready a fixed latency after its request's last beat, the latency seen on
+  // quiet egress, and a response queued behind another no earlier than it follows that one on
+  // quiet egress. Both are as late as the response can be ready inside the adapter. A data frame
+  // whose first beat reaches the pins more than CHOICE_LATE cycles with ready high after that,
+  // was chosen after the response was ready and must not come before it.
+  localparam int MERGE_TRIALS = 72;
+  localparam int STALL_FROM   = 48;       // trials from here on see short egress stalls
+  localparam int MEET_JITTER  = 6;        // response ready this many cycles either side of the refresh
+  localparam int SAME_CYCLE   = 2;        // ready and due this close count as one cycle
+
+  bit     merge_watch = 0;
+  longint request_cycles = 0;             // a request posted to its last beat taken
+  longint response_latency = 0;           // request taken to response on quiet egress
+  longint response_follow = 0;            // one response's first beat to the next one's, queued
+  int     watched [$];
+  int     watched_behind [int];           // the request each one queued behind, or -1
+  longint ready_high_total = 0;
+  longint ready_high_at [longint];
+  longint data_sop [$];
+  longint data_eop [$];
+  longint refresh_due [$];                // when each refresh would reach the pins on quiet egress
+  int     merge_violations = 0;
+  bit     violation_seen [int];
+
+  function automatic longint response_ready(int sequence_number);
+    longint ready;
+    int     behind;
+    if (!config_taken.exists(sequence_number))
+      return -1;
+    ready = config_taken[sequence_number] + response_latency;
+    behind = watched_behind[sequence_number];
+    if (behind >= 0) begin
+      if (!response_start.exists(behind))
+        return -1;
+      if (response_start[behind] + response_follow > ready)
+        ready = response_start[behind] + response_follow;
+    end
+    return ready;
+  endfunction
+
+  function automatic longint last_due_before(longint cycle);
+    longint due = -1;
+    foreach (refresh_due[i])
+      if (refresh_due[i] <= cycle)
+        due = refresh_due[i];
+    return due;
+  endfunction
+
+  function automatic void data_before_response(int sequence_number, longint ready);
+    longint origin;
+    longint due;
+    origin = data_sop.size() != 0 ? data_sop[data_sop.size() - 1] : 0;
+    due = last_due_before(core_cycle);
+    merge_violations++;
+    violation_seen[sequence_number] = 1;
+    if (merge_violations <= 10)
+      fail($sformatf("data frame at %0d came before response %04x, ready by %0d (request taken at %0d), refresh due at %0d, last PFC frame at %0d (cycles from the data frame before it)",
+                     core_cycle - origin, sequence_number, ready - origin, config_taken[sequence_number] - origin,
+                     due - origin, start_cycle[last_start(START_PFC)] - origin));
+  endfunction
+
+  always @(posedge core_clk)
+    if (merge_watch) begin
+      longint ready;
+      if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_sop &&
+          fabric_out_data[159:144] != ETHERTYPE_PAUSE && fabric_out_data[159:144] != ETHERTYPE_CONFIG) begin
+        foreach (watched[i]) begin
+          ready = response_ready(watched[i]);
+          if (ready >= 0 && ready < core_cycle && !response_start.exists(watched[i]) &&
+              !violation_seen.exists(watched[i]) && ready_high_total - ready_high_at[ready] > CHOICE_LATE)
+            data_before_response(watched[i], ready);
+        end
+        data_sop.push_back(core_cycle);
+      end
+      if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_sop &&
+          fabric_out_data[159:144] == ETHERTYPE_PAUSE)
+        refresh_due.push_back(core_cycle + longint'(pause_quanta) + REFRESH_BUILD);
+      if (core_rst_n && fabric_out_valid && fabric_out_ready && fabric_out_eop && data_eop.size() < data_sop.size())
+        data_eop.push_back(core_cycle);
+      ready_high_at[core_cycle] = ready_high_total;
+      if (fabric_out_ready)
+        ready_high_total++;
+    end
+
+  // Reads posted so that the response is ready `jitter` cycles after the next refresh falls due,
+  // with a second read queued behind the first if asked
+  task automatic merge_trial(int jitter, bit queued);
+    int           index;
+    longint       due;
+    config_expect first_read;
+    config_expect second_read;
+    logic [31:0]  result;
+    next_pfc(start_kind.size() - 1, core_cycle + 3000, index);
+    if (index < 0) begin
+      fail("no refresh of the held priority within 3000 cycles");
+      return;
+    end
+    due = start_cycle[index] + longint'(pause_quanta) + REFRESH_BUILD;
+    while (core_cycle < due + longint'(jitter) - response_latency - request_cycles)
+      @(negedge core_clk);
+    first_read = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1);
+    watched.push_back(int'(first_read.sequence_number));
+    watched_behind[int'(first_read.sequence_number)] = -1;
+    second_read = first_read;
+    if (queued) begin
+      second_read = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_PAUSE_QUANTA, 32'(pause_quanta), CFG_STATUS_OK, 1);
+      watched.push_back(int'(second_read.sequence_number));
+      watched_behind[int'(second_read.sequence_number)] = int'(first_read.sequence_number);
+    end
+    config_wait(second_read, result);
+  endtask
+
+  task automatic test_merge_response_pfc();
+    int           first;
+    int           quanta;
+    int           met;
+    int           same_cycle;
+    longint       posted;
+    longint       ready;
+    longint       due;
+    longint       nearest;
+    config_expect first_read;
+    config_expect second_read;
+    logic [31:0]  result;
+    bring_up();
+
+    // Request and response latencies on quiet egress
+    for (int k = 0; k < 4; k++) begin
+      @(negedge core_clk);
+      posted = core_cycle;
+      first_read = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1);
+      second_read = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd18, CFG_STATUS_OK, 1);
+      config_wait(second_read, result);
+      if (config_taken[int'(first_read.sequence_number)] - posted > request_cycles)
+        request_cycles = config_taken[int'(first_read.sequence_number)] - posted;
+      if (response_start[int'(first_read.sequence_number)] - config_taken[int'(first_read.sequence_number)] >
+          response_latency)
+        response_latency = response_start[int'(first_read.sequence_number)] -
+                           config_taken[int'(first_read.sequence_number)];
+      if (response_start[int'(second_read.sequence_number)] - response_start[int'(first_read.sequence_number)] >
+          response_follow)
+        response_follow = response_start[int'(second_read.sequence_number)] -
+                          response_start[int'(first_read.sequence_number)];
+      core_wait(100);
+    end
+    note($sformatf("quiet egress: request taken %0d cycles after it is posted, response %0d cycles after that, a queued response %0d cycles after the one before",
+                   request_cycles, response_latency, response_follow));
+
+    // Priority 5 held paused by queue (3, 5), as in the merge order run
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
+    config_write(CFG_TARGET_TOP, TREG_XON_CELLS, 32'd2);
+    rrdy_hold[3] = 1;
+    for (int k = 0; k < 3; k++)
+      fabric_send(fcoe_item(3, 2, 0));
+    wait_tx_started(3, 3, 2000);
+    quanta = $urandom_range(300, 700);
+    write_quanta(32'(quanta));
+    first = pfc_log.size();
+    fabric_send(fcoe_item(3, 5, FC_MAX_PAYLOAD));
+    wait_pfc(first, 5, 1, 2000, "no XOFF for priority 5 with a full-size frame in queue (3, 5)");
+    data_feed = 1;
+    fork
+      feed_data();
+    join_none
+    core_wait(600);
+    merge_watch = 1;
+
+    for (int trial = 0; trial < MERGE_TRIALS; trial++) begin
+      if (trial % 24 == 0 && trial != 0) begin
+        quanta = $urandom_range(300, 700);
+        write_quanta(32'(quanta));
+        next_pfc(start_kind.size() - 1, core_cycle + 3000, first);
+      end
+      if (trial == STALL_FROM)
+        ready_low_percent = 15;
+      merge_trial(int'($urandom_range(0, 2 * MEET_JITTER)) - MEET_JITTER, trial % 4 == 3);
+    end
+    ready_low_percent = 0;
+    core_wait(200);
+    merge_watch = 0;
+
+    // Boundaries where a refresh and a response were both waiting: both fell due inside one data frame
+    met = 0;
+    same_cycle = 0;
+    foreach (watched[i]) begin
+      ready = response_ready(watched[i]);
+      nearest = -1;
+      foreach (refresh_due[k])
+        if (nearest < 0 || (refresh_due[k] > ready ? refresh_due[k] - ready : ready - refresh_due[k]) <
+                           (nearest > ready ? nearest - ready : ready - nearest))
+          nearest = refresh_due[k];
+      foreach (data_eop[k])
+        if (data_sop[k] < (ready < nearest ? ready : nearest) && data_eop[k] > (ready > nearest ? ready : nearest)) begin
+          met++;
+          if ((nearest > ready ? nearest - ready : ready - nearest) <= SAME_CYCLE)
+            same_cycle++;
+        end
+    end
+    data_feed = 0;
+    rrdy_hold[3] = 0;
+    write_quanta(32'hFFFF);
+    drain(30000);
+    if (merge_violations > 10)
+      fail($sformatf("%0d data frames in all came before a ready response", merge_violations));
+    $display("FIGURE merge_responses %0d", watched.size());
+    $display("FIGURE merge_boundaries_met %0d", met);
+    $display("FIGURE merge_boundaries_met_same_cycle %0d", same_cycle);
+    $display("FIGURE merge_data_before_response %0d", merge_violations);
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -3638,11 +4100,15 @@ module fcoe_adapter_tb;
   initial if (selected("tx_gap")) begin test_tx_gap(); finish_run(); end
   initial if (selected("status_core_reset")) begin test_status_after_core_reset(); finish_run(); end
   initial if (selected("bad_between_good")) begin test_bad_between_good(); finish_run(); end
+  initial if (selected("pause_quanta_lower")) begin test_pause_quanta_lower(); finish_run(); end
+  initial if (selected("merge_response_pfc")) begin test_merge_response_pfc(); finish_run(); end
 
   // WATCHDOG
   initial begin
     real limit_ns;
     limit_ns = selected("tx_gap") ? 45000.0 : 30000.0;
+    if (selected("pause_quanta_lower") || selected("merge_response_pfc"))
+      limit_ns = 150000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, test_name);
@@ -3658,7 +4124,8 @@ module fcoe_adapter_tb;
     if (!(test_name inside {"workload", "mixed_sizes", "errors", "pfc", "credit", "config", "reset_core", "reset_fc_rx",
                             "reset_fc_tx", "backpressure", "min_frames", "pause_rates", "shared_headroom",
                             "merge_order", "drop_counts", "pfc_rebuild", "credit_pause", "credit_reset", "tx_gap",
-                            "status_core_reset", "bad_between_good"})) begin
+                            "status_core_reset", "bad_between_good", "pause_quanta_lower",
+                            "merge_response_pfc"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end

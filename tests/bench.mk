@@ -2,7 +2,7 @@
 BENCH_BUILD  ?= build/bench
 BENCH_RUNS   := workload mixed_sizes errors pfc credit config reset_core reset_fc_rx reset_fc_tx backpressure \
                 min_frames pause_rates shared_headroom merge_order drop_counts pfc_rebuild credit_pause \
-                credit_reset tx_gap status_core_reset bad_between_good
+                credit_reset tx_gap status_core_reset bad_between_good pause_quanta_lower merge_response_pfc
 BENCH_PERIOD := 0.88888
 BENCH_RTL    := rtl/fcoe_pkg.sv $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_MODELS := tests/units/models/icg_model.sv tests/units/models/fakeram_256x128.sv
@@ -39,7 +39,7 @@ bench: $(BENCH_BUILD)/rtl/sim
 # crossings also see a late first stage.
 BENCH_DEPTHS := 4 8 12
 BENCH_DEPTH_RUNS := workload reset_fc_rx shared_headroom merge_order credit_pause credit_reset tx_gap \
-                    status_core_reset
+                    status_core_reset pause_quanta_lower merge_response_pfc
 BENCH_DEPTH_RTL := $(filter-out rtl/fc_port.sv rtl/sync_cell.sv,$(BENCH_RTL)) tests/units/models/sync_cell_model.sv
 
 .PRECIOUS: $(BENCH_BUILD)/depth%/fc_port.sv
