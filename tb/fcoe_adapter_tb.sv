@@ -3907,6 +3907,8 @@ module fcoe_adapter_tb;
     for (int round = 0; round < 3; round++)
       credit_lowered_round(round);
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
+  endtask
+
   // PAUSE_QUANTA WRITTEN WHILE A PRIORITY IS HELD
   // Only the held priority is lossless, and port 2's far end holds back R_RDY, so that three
   // one-cell frames keep queue (2, 6) in XOFF and only refreshes send PFC frames. The fabric
