@@ -41,24 +41,49 @@ proc stronger_buffer {master} {
 proc repair_slew_violators {} {
     set pins [slew_violators]
     puts "route repair: [llength $pins] pins over their slew limit"
+    # One repair a net: a driver's own pin and its loads can all be over the limit
+    set groups [dict create]
+    set group_nets [dict create]
     foreach name $pins {
         # The report names pins plainly; brackets in a pattern would be a class of characters
         set pattern [string map {[ \\[ ] \\]} $name]
         set pin [get_pins -quiet $pattern]
-        if {$pin eq ""} { set pin [get_ports $pattern] }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set drives 0
+        if {$pin eq ""} {
+            set pin [get_ports $pattern]
+        } elseif {[get_property $pin direction] eq "output"} {
+            set drives 1
+        }
+        set net [get_nets -of_objects $pin]
+        dict lappend groups [get_full_name $net] [list $name $pin $drives]
+        dict set group_nets [get_full_name $net] $net
+    }
+    dict for {net_name entries} $groups {
+        set net [dict get $group_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set stronger ""
         if {[llength $driver] == 1} {
             set inst [get_property $driver instance]
             set stronger [stronger_buffer [get_property $inst ref_name]]
         }
+        set names [lmap entry $entries { lindex $entry 0 }]
         if {$stronger ne ""} {
             replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
-            puts "route repair: [get_full_name $inst] to $stronger for $name"
-        } else {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name slew -net_name slew_net
-            puts "route repair: a buffer ahead of $name"
+            puts "route repair: [get_full_name $inst] to $stronger for $names"
+            continue
         }
+        # A driver that cannot be sized drives one buffer ahead of every load over the limit,
+        # or of all its loads where its own pin is over it
+        set loads {}
+        foreach entry $entries {
+            if {[lindex $entry 2]} {
+                set loads [get_pins -of_objects $net -filter "direction == input"]
+                break
+            }
+            lappend loads [lindex $entry 1]
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name slew -net_name slew_net
+        puts "route repair: a buffer ahead of [llength $loads] loads for $names"
     }
 }
 
