@@ -3741,6 +3741,64 @@ module fcoe_adapter_tb;
     credit_count_check(p, credit, what);
   endtask
 
+  // TRANSMIT CREDIT WRITTEN AFTER THE RESETS END
+  // TX_CREDIT is written up to LATE_WRITE_MAX core cycles after the FC resets of port p end, with
+  // or without a core reset within them, and STATUS is read behind the write. While bit 1 still
+  // reads 0 the link has not started, so the write must be taken. A case in which bit 1 already
+  // reads 1 does not count and another is drawn, and the run fails if a quarter of the cases
+  // do not count.
+  localparam int LATE_WRITE_MAX = 50;
+  localparam int LATE_CASES = 12;
+  int late_counted = 0;
+  int late_missed = 0;
+
+  task automatic credit_written_late(int p, int credit, bit with_core, bit with_receive);
+    string what;
+    logic [31:0] status;
+    int delay;
+    bit counted;
+    counted = 0;
+    while (!counted && late_missed < LATE_CASES / 4) begin
+      delay = $urandom_range(0, LATE_WRITE_MAX);
+      what = $sformatf("TX_CREDIT %0d written %0d cycles after a %s reset", credit, delay, reset_name(with_receive));
+      if (with_core)
+        what = {what, " with a core reset within it"};
+      hold_fc_resets(p, with_receive);
+      core_wait($urandom_range(5, 60));
+      if (with_core) begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        config_waiting.delete();
+        repeat ($urandom_range(4, 60))
+          @(negedge core_clk);
+        model_reset_registers();
+        expect_reset_pfc = 1;
+        core_rst_n = 1'b1;
+        while (fabric_in_ready !== 1'b1)
+          @(posedge core_clk);
+        configure_ports();
+      end
+      else
+        write_credit(p, (credit == 6) ? 2 : 6);
+      core_wait($urandom_range(100, 1500));
+      release_fc_resets(p);
+      core_wait(delay);
+      config_write(8'(p), PREG_TX_CREDIT, 32'(credit));
+      config_read(8'(p), PREG_STATUS, status);
+      wait_links_up();
+      far_end_restart(p);
+      if (status[1]) begin
+        note($sformatf("%s: STATUS read %08x behind the write, case not counted", what, status));
+        late_missed++;
+        continue;
+      end
+      counted = 1;
+      late_counted++;
+      tx_credit_limit[p] = credit;
+      credit_count_check(p, credit, what);
+    end
+  endtask
+
   task automatic test_credit_core_reset();
     int credits [3] = '{6, 8, 1};
     credit_at_power_up($urandom_range(3), credits[$urandom_range(2)]);
@@ -3748,6 +3806,11 @@ module fcoe_adapter_tb;
       credit_after_core_reset($urandom_range(3), credits[round % 3], round >= 3);
     for (int round = 0; round < 2; round++)
       credit_in_link_reset($urandom_range(3), credits[$urandom_range(2)], round);
+    for (int round = 0; round < LATE_CASES; round++)
+      credit_written_late(round % 4, credits[$urandom_range(2)], round >= 4, 1'($urandom_range(1)));
+    if (late_counted < LATE_CASES)
+      fail($sformatf("%0d of %0d late TX_CREDIT writes came before STATUS showed the link", late_counted,
+                     LATE_CASES));
     counter_check(CFG_TARGET_TOP, TREG_DEC_DROPPED, 0, "frames dropped at decapsulation");
   endtask
 
@@ -4408,7 +4471,7 @@ module fcoe_adapter_tb;
   initial begin
     real limit_ns;
     if (selected("credit_core_reset"))
-      limit_ns = 80000.0;
+      limit_ns = 110000.0;
     else if (selected("credit_rx_reset_lower"))
       limit_ns = 60000.0;
     else
