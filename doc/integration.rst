@@ -5,14 +5,38 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Release 1.2 is a new layout of both levels (run r19). Its RTL is release 1.1's
-with ECO 1's change and eight repairs. The outline, the pins, the SRAM row and
-the power grid are release 1.1's. Sign-off figures, the own checks and the
-crossing counts below are release 1.2's (run r19). Sections that give a figure
-of release 1.1 (run r16, commit 0838298) or release 1.0 (run r14, commit
+Release 1.3 is a new layout of both levels (run r20). Its RTL is release 1.2's
+with four repairs. The outline, the pins, the SRAM row and the power grid are
+release 1.1's. Sign-off figures, the own checks and the crossing counts below
+are release 1.3's (run r20). Sections that give a figure of release 1.2 (run
+r19), release 1.1 (run r16, commit 0838298) or release 1.0 (run r14, commit
 08eb3ea) say so: those tables were not measured again on the new layout, and
 the layout's figures differ from them by the amounts a new placement gives.
 The routed stages are extracted by OpenROAD, with the same rules as sign-off.
+
+Release 1.3
+-----------
+
+What software and the switch see, against release 1.2:
+
+- A write that lowers PAUSE_QUANTA below the cycles already counted in the
+  running refresh interval ends that interval at once, and each interval asks
+  for one PFC frame.
+- TX_CREDIT is taken at every link start after an FC reset, also when a core
+  reset or power-up came with it. The value taken is the one the register holds
+  in the cycle from which STATUS bits 1 and 2 read 1, and the transmit side
+  loads it a few ``fc_tx_clk`` cycles later.
+- After a link reset that lowers TX_CREDIT, the partition takes frames from the
+  top only within the new credit, so frames waiting for it count towards the
+  pause thresholds from the first one.
+- A PFC frame or configuration response requested before a data frame's first
+  beat is read goes ahead of that frame, also while it is being built. A data
+  frame therefore reaches ``fabric_out_*`` within 10 cycles of the egress
+  scheduler's choice and 8 more for each control frame ahead of it, and the
+  last frame of a paused priority starts 24 cycles after the PFC frame's last
+  beat and 8 more for each control frame between.
+- No register, port, pin or timing budget of the block changes, and ``ID``
+  still reads 0xFC0E0002.
 
 Release 1.2
 -----------
@@ -212,19 +236,19 @@ chip grid above M7. Drop in the chip grid comes on top of these figures.
 =========  ====  ==========================================  =======
 level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
-top        VDD   1.11% (7.77 mV), at a clock leaf buffer by   1.5%
-                 the north edge (109, 264 um)
-top        VSS   1.09% (7.64 mV), at a clock leaf buffer by   1.5%
-                 the north edge (285, 264 um)
-fc_port    both  0.23% (1.60 mV)                             1.5%
+top        VDD   0.93% (6.49 mV), at a clock leaf buffer in   1.5%
+                 the SRAM row (109, 222 um)
+top        VSS   1.18% (8.28 mV), at the same buffer          1.5%
+                 (109, 222 um)
+fc_port    both  0.24% (1.66 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore sees at most 1.11 + 0.23 = 1.34% of
-block drop on either rail (1.01% in release 1.1). The drop is solved for the
+A register inside a partition therefore sees at most 1.18 + 0.24 = 1.42% of
+block drop on either rail (1.34% in release 1.2). The drop is solved for the
 power of the workload run (four ports at line rate, functional mode, typical
-corner, 0.7 V), which in run r19 is 177.67 mW for the whole block (177.97 mW in
-release 1.1), with each partition counted at the 8.82 mW of its own run. That
-is about 254 mA on each rail. Both the power and the drop are *estimates*,
+corner, 0.7 V), which in run r20 is 175.21 mW for the whole block (177.67 mW in
+release 1.2), with each partition counted at the 9.04 mW of its own run. That
+is about 250 mA on each rail. Both the power and the drop are *estimates*,
 because the SRAM power comes from the SRAM's typical model alone (see below).
 The activity was taken without cell delays, so glitch power is left out.
 
@@ -282,19 +306,19 @@ by its own measure.
 group                           declared  measured  mean          reason
                                 ps        ps        insertion ps
 ==============================  ========  ========  ============  ==============================================
-SRAM clock pins (16)            -80       -77.5     345.4         read data crosses the bank-pair mux to the far
+SRAM clock pins (16)            -80       -83.5     297.3         read data crosses the bank-pair mux to the far
                                                                   port's ``dec_*`` boundary register in one
                                                                   cycle (655 ps against 516 ps on the write
                                                                   side, *estimate*)
-occupancy counts and their      +60       +64.4     487.3         each queue's count is updated and compared
+occupancy counts and their      +60       +62.2     443.0         each queue's count is updated and compared
 clock gates (256 pins)                                            with its thresholds in one cycle
-fabric egress pin registers     -160      -168.8    254.1         the 400 ps output delay, counted from the
+fabric egress pin registers     -160      -157.3    223.4         the 400 ps output delay, counted from the
 and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
 (265 pins)                                                        to output and the route to the pins
 ==============================  ========  ========  ============  ==============================================
 
-Offsets are measured against the ordinary registers' mean of 423.0 ps (45,563
-pins) and all three lie within 15 ps. The table gives the figures of run r19
+Offsets are measured against the ordinary registers' mean of 380.8 ps (45,646
+pins) and all three lie within 15 ps. The table gives the figures of run r20
 (``make clock-check``). The trim can only delay a group, so the two early
 groups keep the tree builder's offsets. Because the fabric egress outputs are
 launched about 160 ps early,
@@ -396,9 +420,8 @@ fabric egress outputs were designed to the stricter reading from the pin as
 well (specification, section "Skew schedule"). The FC budgets count from the
 port's own FC registers in the same way.
 
-In run r19 the block's worst setup slack is +26.8 ps (SS, sign-off), and the
-flow's final report puts its worst path from ``fabric_out_ready`` into the
-fabric egress pin registers (``u_fabric_tx.pin_data[166]``). In run r16 it lay
+In run r20 the block's worst setup slack is +28.1 ps (SS, sign-off; release
+1.2: +26.8 ps). In run r16 it lay
 inside the top, at +35.89 ps, from the state of decapsulation reader 2 to the
 enable of a cell's clock gate in the decapsulation buffer's queues. Release 1.0's worst
 path, from ``fabric_out_ready`` to the fabric egress pin registers (+8.65 ps),
@@ -410,9 +433,9 @@ now stand beside them. On the flat top in the functional mode (run r18,
 ``fabric_out_data[241]`` (FF) in release 1.2, against +83.73 ps and +36.92 ps at
 the same ports in release 1.1, and a minimum output delay of 0 ps (release 1.0's
 report gave +68.4 ps at ``scan_out[3]`` and +33.0 ps at ``fabric_out_data[33]``). The
-block's worst hold is +5.12 ps at the fast corner, between two registers of the
-encapsulation buffer (``u_enc_buffer.u_queues.g_queue[5].tail_entry[2]`` into
-the scan input of ``u_enc_buffer.write_data[247]``). Hold repair keeps 5 ps of
+block's worst hold in run r20 is +5.2 ps at the fast corner (sign-off; +5.18 ps
+in flat timing), and in release 1.1 it lay between two registers of the
+encapsulation buffer. Hold repair keeps 5 ps of
 margin, so the worst port inputs into the partitions also stand at +5.2 ps
 (``scan_in[13]`` into partition 0).
 
@@ -575,8 +598,8 @@ and are *estimates*:
 - the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
   to read data,
 - the SRAM power and with it the block's power and both IR drop figures. Run
-  r19 gives 177.67 mW for the block, 134.94 mW of it in the partitions and SRAMs
-  together, with each partition at the 8.82 mW of its own run. The run does
+  r20 gives 175.21 mW for the block, 135.85 mW of it in the partitions and SRAMs
+  together, with each partition at the 9.04 mW of its own run. The run does
   not split the SRAMs' share out (52.0 mW for the 16 in release 1.0, against
   3 mW an SRAM at full access in the specification's count).
 
@@ -586,19 +609,19 @@ pins, so the chip's GDS merge must supply the SRAM layout.
 Open items
 ----------
 
-In run r19 both levels gave SIGNOFF PASS in their release runs (see the run
-record for the runs and their order), and the project's own checks pass (flat
-timing, clocks and offsets, hold-buffer area, SLVT share, scan shift,
-four-state reset and the floorplan checks). The open items are:
+In run r20 both levels gave SIGNOFF PASS in one ``make signoff`` from an empty
+build folder and in their release runs (see the run record for the runs and
+their order), and the project's own checks pass (flat timing, clocks and
+offsets, hold-buffer area, SLVT share, scan shift, four-state reset and the
+floorplan checks). The open items are:
 
-- The top's global routing ends with 617 overflows (579 in release 1.1), most
+- The top's global routing ends with 458 overflows (617 in release 1.2), most
   of them in the SRAM row at the west pairs' channels, where the two buffers'
-  data cross the top. The detailed router clears them (0 violations), and
-  sign-off's routing check finds none.
-- The instance counts are above the plan: 38,530 cells synthesized a partition
-  against 24,000 planned and 47,765 at the top against 16,000.
-- Mutant survivors judged equivalent by reading are not proved.
-- Lowering PAUSE_QUANTA while a priority is paused can delay the next refresh
-  by up to 65,536 cycles (interface specification, register changes).
+  data cross the top, and at the fabric pins. The detailed router clears them
+  (0 violations), and sign-off's routing check finds none.
+- The instance counts are above the plan: 38,755 cells synthesized a partition
+  against 24,000 planned and 47,974 at the top against 16,000.
+- The top's control mutants are caught at 70%, the limit itself. Mutant
+  survivors judged equivalent by reading are not proved.
 
 The Releases section of the project README gives the final list.

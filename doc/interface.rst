@@ -373,9 +373,10 @@ Register changes take effect as follows.
 - PORT_ID: used for ingress frames whose first beat comes after the write's
   response.
 - TX_CREDIT: taken when the link starts after an FC reset, whether or not a core
-  reset came with it. The value taken is the one the register holds when STATUS
-  bits 1 and 2 first read 1 after that reset, so a write followed by a STATUS
-  read whose bit 1 reads 0 is taken at that link start. A core reset alone does
+  reset came with it. The value taken is the one the register holds in the
+  cycle from which STATUS bits 1 and 2 read 1 after that reset. A write followed
+  by a STATUS read whose bit 1 reads 0 is therefore taken at that link start,
+  and a write that lands after that cycle is not. A core reset alone does
   not restart the link, and the port keeps its credit. A write while the link
   runs, or after a core reset alone, changes nothing until the next FC reset.
 - Pause thresholds, PAUSE_QUANTA, PFC_ENABLE, MAC: in effect from the write's

@@ -61,6 +61,11 @@ repairs, first         fcoe_adapter  global rt   -238.10  -46,663   +5.59    1,1
 skid_valid at foot     fcoe_adapter  global rt   +1.83    0         +5.52    250       n/a    47,765     `r19_release_1_2.rst`
 release 1.2            fc_port       sign-off    +46.74   0         +5.39    n/a       0      38,530     `r19_release_1_2.rst`
 release 1.2            fcoe_adapter  sign-off    +26.78   0         +4.97    617       0      47,765     `r19_release_1_2.rst`
+four repairs           fc_port       fill        +47.47   0         +9.07    n/a       0      38,755     `r20_release_1_3.rst`
+four repairs           fcoe_adapter  global rt   +13.28   0         +5.59    458       n/a    47,974     `r20_release_1_3.rst`
+four repairs           fcoe_adapter  fill        +27.54   0         +5.19    458       0      47,974     `r20_release_1_3.rst`
+release 1.3            fc_port       sign-off    +47.41   0         +9.11    n/a       0      38,755     `r20_release_1_3.rst`
+release 1.3            fcoe_adapter  sign-off    +28.09   0         +5.18    458       0      47,974     `r20_release_1_3.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
