@@ -99,8 +99,9 @@ every port, design rule checks) must equal the first session's line for line.
 ``make handoff`` fails on a constraint file that sources another file or names
 the sign-off command's folder. Release 1.0's files sourced the sign-off
 command's port-budget helper and could be read only where it is installed.
-For release 1.2 the hand-off step was stopped before the top's two constraint
-files were written (run r19), so its hand-off is not complete.
+For release 1.3 ``make handoff`` ran to its end on the clean build of run r20
+and found all 25 files present. Release 1.2's hand-off was stopped before the
+top's two constraint files were written (run r19).
 
 Outline and pins
 ----------------

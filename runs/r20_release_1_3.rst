@@ -163,6 +163,13 @@ cycles in the record runs, where release 1.2 left 138 of 33,365. In the
 partition's release run, made while two other sign-off runs loaded the
 machine, it left 762 (among them ``u_credit.owed``), and the run passed.
 
+``make handoff THREADS=4`` then ran in the clean checkout on the clean run's
+sign-off folders and ended without error after 1 h 23 min. Its final check
+found the 25 view files of both levels present, and none of the four constraint
+files sources a file or names the sign-off command's folder. The top's release
+run was made in the working build folder so that it did not empty a sign-off
+folder that the hand-off was reading.
+
 Own checks
 ----------
 

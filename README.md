@@ -12,124 +12,126 @@ managers, 802.1Qbb priority flow control, the configuration unit and the
 
 ![Top level after routing](doc/images/fcoe_adapter_routed.png)
 
-The picture shows the routed top of release 1.2 (run r19): the SRAM
+The picture shows the routed top of release 1.3 (run r20): the SRAM
 row in mirrored pairs along the north edge, the logic band below it, the four
 partitions on the south edge and the fabric gap between partitions 1 and 2, with
 the fabric pin registers at its foot.
 
 ## Status
 
-**Release 1.2** is a new layout of both levels from release 1.1's RTL with two
-sets of changes: ECO 1's change (received pause quanta timed at PAUSE_QUANTUM,
-`ID` 0xFC0E0002), now in rtl/ itself, and the repair of eight RTL defects that
-a test at the ports of the ECO'd design of run r18 found (run record
-[r19](runs/r19_release_1_2.rst) lists each defect, its repair and the bench run
-that failed before it). Both levels were built by `make` from the files of
-commit 2d714ad (later commits change tests, documents, CI and the record only),
-in one build folder over several make calls rather than by one clean `make
-signoff`. `signoff` judged each, the partition first: the partition gave
-SIGNOFF PASS with `--record` (27 checks) and then with `--release` (28 checks,
-release true), and the top gave SIGNOFF PASS with `--record` (29 checks). The
-top's `--release` run was not done for want of time. `make handoff` was started
-on these runs and stopped for want of time: the partition's thirteen views and
-the top's views but its two constraint files were written, and its final check
-of the files did not run, so release 1.2 has no complete hand-off. The own checks (`make -k` of the list that `make signoff` runs last) all pass
-on the same build. CI (`.ci/run`) passed 9 of 9 on commit 7aa7287 from an empty build folder
-(1,532 s); the later commits change documents and runs/signoff.csv only.
+**Release 1.3** is a new layout of both levels from release 1.2's RTL with four
+repairs that a test at the ports of release 1.2 found (run record
+[r20](runs/r20_release_1_3.rst) lists each defect, its repair and the bench run
+that failed before it): the PFC refresh after PAUSE_QUANTA is lowered below the
+running count, TX_CREDIT taken on every way to a link start, unused transmit
+grants given back at a link reset, and control frames ahead of data at every
+frame boundary.
+
+Both levels were built and signed off by one `make signoff`
+(`SIGNOFF_FLAGS=--record`) in a clean checkout of commit c90b57e with an empty
+build folder (later commits change tests, documents and the record only). The
+partition gave SIGNOFF PASS (26 checks), the top SIGNOFF PASS (28 checks), and
+every own check that the target runs last passed. In that checkout the lock
+check does not apply, since the locked limits are not beside it. A second build
+of the same commit, made stage by stage in the working build folder, gave the
+same DEF at both levels (the GDS files have the same length and differ in their
+date stamps). Its sign-off runs, which also read the locked limits, gave
+SIGNOFF PASS for the partition with `--record` (27 checks) and with `--release`
+(28 checks, release true), and for the top with `--release` (30 checks, release
+true) on the clean run's recorded figures. `make handoff` then ran in the clean checkout on those runs and ended without error (1 h 23 min): both levels' views, 25 files, are present, and none of the four constraint files sources a file or names the sign-off command's folder. CI (`.ci/run`) passed 9 of 9
+on commit 9066721 from an empty build folder in 1,600 s, above the aim of 20
+minutes; the later commits change documents and runs/signoff.csv only.
+Excerpts of the sign-off summaries are in
+[runs/r20_signoff.txt](runs/r20_signoff.txt).
 
 | figure | partition `fc_port` | top `fcoe_adapter` |
 |---|---|---|
-| synthesized cells (ceiling) | 38,530 (72,000) | 47,765 (48,000) |
-| sign-off setup (SS) / hold (FF), both modes, every corner | +46.7 / +5.4 ps | +26.8 / +5.0 ps |
-| global-route overflow | n/a | 617 (release 1.1: 579), cleared by the detailed router |
+| synthesized cells (ceiling) | 38,755 (72,000) | 47,974 (48,000) |
+| sign-off setup (SS) / hold (FF), both modes, every corner | +47.4 / +9.1 ps | +28.1 / +5.2 ps |
+| global-route overflow | n/a | 458 (release 1.2: 617), cleared by the detailed router |
 | detailed-route violations | 0 | 0 |
-| power on the workload | 8.82 mW | 177.67 mW for the whole block (estimate: typical-only SRAM model) |
-| static IR drop (limit 1.5%) | 0.23% | 1.11% (release 1.1: 0.83%) |
+| power on the workload | 9.04 mW | 175.21 mW for the whole block (estimate: typical-only SRAM model) |
+| static IR drop (limit 1.5%) | 0.24% | 1.18% (release 1.2: 1.11%) |
 
-Release 1.1 (commit 0838298) stays as it was released. ECO 1's scripts and
-patches (eco/, flow/eco1*.tcl, scripts/eco.mk, scripts/eco_patch.py,
-scripts/eco_frozen.py, signoff/fcoe_adapter_eco1.toml) are no longer part of the
-build or CI: they run at commit 5c3ee9d, on release 1.1's routed top, as run
-record r18 describes.
+Release 1.2 (commit 7a529e1) and release 1.1 (commit 0838298) stay as they were
+released. ECO 1's scripts and patches (eco/, flow/eco1*.tcl, scripts/eco.mk,
+scripts/eco_patch.py, scripts/eco_frozen.py, signoff/fcoe_adapter_eco1.toml)
+are not part of the build or CI: they run at commit 5c3ee9d, on release 1.1's
+routed top, as run record r18 describes.
 
 **RTL freeze** is declared at commit 88bc179. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit. Release 1.1 has
 the RTL of release 1.0. Release 1.2's RTL is release 1.1's with ECO 1's patch
-and the eight repairs of run record r19, each with its failing test.
+and the eight repairs of run record r19, and release 1.3's is release 1.2's
+with the four repairs of run record r20, each with its failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 888.88 ps at SS | sign-off setup +46.7 ps (SS), hold +5.4 ps (FF), both modes at every corner | r19 |
-| core clock, top | 888.88 ps at SS | sign-off setup +26.8 ps (SS), hold +5.0 ps (FF), both modes at every corner | r19 |
-| shift mode | 5 ns scan clock | partition setup +2.65 ns; top setup +2.30 ns, hold +5.0 ps (sign-off) | r19 |
+| core clock, partition | 888.88 ps at SS | sign-off setup +47.4 ps (SS), hold +9.1 ps (FF), both modes at every corner | r20 |
+| core clock, top | 888.88 ps at SS | sign-off setup +28.1 ps (SS), hold +5.2 ps (FF), both modes at every corner | r20 |
+| shift mode | 5 ns scan clock | partition setup +2.60 ns; top setup +2.28 ns, hold +5.2 ps (sign-off) | r20 |
 | four ports at line rate, no credit wait | 0 cycles | 0 (`credit_wait_cycles`) | bench `workload` |
 | full-size frame on egress | 69 beats | 69 at CDC_DEPTH 4, 8 and 12 | bench `workload`, `regress-depth` |
 | transmit gap beyond the minimum | 0 cycles | 0 (`tx_gap_excess_cycles`) at CDC_DEPTH 4, 8 and 12 | bench `workload`, `tx_gap`, `regress-depth` |
-| partition cells | 24,000 planned, 72,000 ceiling | 38,530 synthesized, 47,307 placed | r19 |
-| top cells | 16,000 planned, 48,000 ceiling | 47,765 synthesized (partitions and SRAMs as cells), 84,751 placed with repair and hold buffers | r19 |
-| die area | at most 12,401 um² partition, 116,700 um² top | 12,400.3 and 116,693.4 um² (release 1.1's outlines) | r19 |
-| utilization | 58% partition, 52% top | 59.5% and 53.0% at placement | r19 (`make check-floorplan`, `check-floorplan-top`) |
-| mutants | 85% caught (70% control) | partition 86.7% (80%), top 96.7% (75%) | r19 |
-| line and branch coverage | 90% | partition 97.6% and 96.6%; top 98.2% and 97.5% | r19 |
-| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 42.2 ps and 494.9 ps; inside the partition core_clk 25.8 ps (limit 80), FC clocks at most 13.8 ps and 233.9 ps; sign-off port skew 9.8 ps | r19 (`make clock-check`) |
-| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -77.5 ps, occupancy +64.4 ps, fabric egress -168.8 ps | r19 (`make clock-check`) |
-| hold buffers | 8% partition, 10% top | partition 5.88%, top 2.66% | r19 (`make hold-buffers-LEVEL`) |
-| SLVT share | at most 25% of instances | partition 2.3%, top 8.8% | r19 (`make slvt-share-LEVEL`) |
-| static IR drop | 1.5% per level | partition 0.23%, top 1.11% | r19 |
-| power (workload) | none given | partition 8.82 mW; whole adapter 177.67 mW (top with four partitions and 16 SRAMs, an estimate since the SRAM model has a typical view only) | r19 |
-| equivalence | netlist equal to RTL | both levels' final netlists proved | r19 |
-| flat timing | slack 0 or more | func slow setup +26.78 ps, fast hold +4.97 ps; shift slow hold +28.68 ps, fast +5.26 ps | r19 (`make flat-timing`) |
-| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r19 (`make scan-shift-LEVEL`) |
-| reset with unknown start | no control output unknown | 62 outputs known at three times | r19 (`make reset-x`) |
-| global routing of the top | no overflow | 617 overflows (579 in release 1.1), cleared by the detailed router (open) | r19 |
+| partition cells | 24,000 planned, 72,000 ceiling | 38,755 synthesized, 46,382 placed | r20 |
+| top cells | 16,000 planned, 48,000 ceiling | 47,974 synthesized (partitions and SRAMs as cells; 47,954 by sign-off's count), 83,502 placed with repair and hold buffers | r20 |
+| die area | at most 12,401 um² partition, 116,700 um² top | 12,400.3 and 116,693.4 um² (release 1.1's outlines) | r20 |
+| utilization | 58% partition, 52% top | 59.9% and 52.6% at placement | r20 (`make check-floorplan`, `check-floorplan-top`) |
+| mutants | 85% caught (70% control) | partition 86.7% (80%), top 96.7% (70%) | r20 |
+| line and branch coverage | 90% | partition 97.6% and 96.6%; top 98.2% and 97.5% | r20 |
+| skew, insertion | 80/100 ps, 595/350 ps | core_clk across both levels 45.9 ps and 453.5 ps; inside the partition core_clk 20.0 ps (limit 80), FC clocks at most 17.6 ps and 244.1 ps; sign-off port skew 15.0 ps | r20 (`make clock-check`) |
+| scheduled offsets | within 15 ps of -80, +60, -160 ps | SRAM -83.5 ps, occupancy +62.2 ps, fabric egress -157.3 ps | r20 (`make clock-check`) |
+| hold buffers | 8% partition, 10% top | partition 4.67%, top 2.91% | r20 (`make hold-buffers-LEVEL`) |
+| SLVT share | at most 25% of instances | partition 1.7%, top 6.3% | r20 (`make slvt-share-LEVEL`) |
+| static IR drop | 1.5% per level | partition 0.24%, top 1.18% (release 1.2: 1.11%) | r20 |
+| power (workload) | none given | partition 9.04 mW; whole adapter 175.21 mW (top with four partitions and 16 SRAMs, an estimate since the SRAM model has a typical view only) | r20 |
+| equivalence | netlist equal to RTL | both levels' final netlists proved | r20 |
+| flat timing | slack 0 or more | func slow setup +28.09 ps, fast hold +5.18 ps; shift slow hold +27.70 ps, fast +6.08 ps | r20 (`make flat-timing`) |
+| scan shift | every chain shifts | 40 chains at the top and 8 in the partition, routed netlists | r20 (`make scan-shift-LEVEL`) |
+| reset with unknown start | no control output unknown | 62 outputs known at three times | r20 (`make reset-x`) |
+| global routing of the top | no overflow | 458 overflows (617 in release 1.2), cleared by the detailed router (open) | r20 |
 
 Closed: the specification, interface and design review documents, the protocol
-models, the RTL of both levels with ECO 1's change and the eight repairs of run
-r19, the self-checking testbench (twenty-one runs in `make bench`, of which the twelve
-that sign-off takes are listed in the design descriptions) and the unit
-testbenches, the CDC_DEPTH regression (eight runs at each depth), constraints
-for both modes, both levels through routing and GDS, sign-off of both levels,
-the own checks (scan shift, four-state reset, flat timing, clocks and offsets,
-hold-buffer area, SLVT share, floorplan checks), each seen to fail on a bad
-input, and the integration notes ([doc/integration.rst](doc/integration.rst)).
+models, the RTL of both levels with ECO 1's change and the repairs of runs r19
+and r20, the self-checking testbench (twenty-five runs in `make bench`, of which
+the twelve that sign-off takes are listed in the design descriptions) and the
+unit testbenches, the CDC_DEPTH regression (twelve runs at each depth),
+constraints for both modes, both levels through routing and GDS, sign-off of
+both levels, the own checks (scan shift, four-state reset, flat timing, clocks
+and offsets, hold-buffer area, SLVT share, floorplan checks), each seen to fail
+on a bad input, and the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- The top's global routing ends with 617 overflows (release 1.1: 579), which
+- The top's global routing ends with 458 overflows (release 1.2: 617), which
   the detailed router clears. Most lie in the SRAM row at the west pairs'
-  channels, where the two buffers' data cross the top. Staging the write data
-  per bank pair (three placements, r15) and holding the east ports' staging
-  registers over their partitions (r16) overflowed far more. Removing the rest
-  would take a floorplan whose SRAM halves do not face the other half's ports,
-  which no run has tried.
-- The instance counts are above the plan: 38,530 cells a partition against
-  24,000, and 47,765 synthesized at the top against 16,000 (235 under its
+  channels, where the two buffers' data cross the top, and at the fabric pins.
+  Staging the write data per bank pair (three placements, r15) and holding the
+  east ports' staging registers over their partitions (r16) overflowed far
+  more. Removing the rest would take a floorplan whose SRAM halves do not face
+  the other half's ports, which no run has tried.
+- The instance counts are above the plan: 38,755 cells a partition against
+  24,000, and 47,974 synthesized at the top against 16,000 (26 under its
   ceiling of 48,000).
-- Sign-off's mutation runs use the twelve listed bench runs. Partition
-  survivors: 91 (`dec_admit` without the running state) and 8 in its reachable
-  form (the third FCS result slot) are caught by the partition's unit testbenches
-  (`fc_port_credit`, `decap`), which sign-off does not run; 7, 16, 21, 90, 94
-  and 107 are judged equivalent by reading, some also by simulation of a
-  rendering of the mutant, and none is proved. Top
-  survivors: 92 (a permit count's top bit) fails three bench runs outside
-  sign-off's twelve and the transmit path unit testbench, 109 (port 3's open
-  frames not closed at a link) fails the bench run `bad_between_good`, and 22,
-  95, 96 and 107 are judged equivalent by reading (95, 96 and 107 also pass
-  every bench run as rendered mutants).
-- The partition's rtl check leaves 138 of its 33,365 compare points to 20,000
-  random cycles, since the proof does not decide them: 77 in the transmit and decapsulation CRC
-  engines, 24 in the encapsulation word stage and 37 in the receive CRC checker
-  (`u_rx_front.u_crc`: its engine's partial sums and state, and `shared_good`).
-  The `[[retimed]]` entry now names only the two registers that synthesis merges,
-  so the rest of the receive CRC checker is proved where the proof decides. The `[[retimed]]` entry now names only
-  the two registers that synthesis merges.
-- Lowering PAUSE_QUANTA while a priority is paused can delay the next refresh
-  by up to 65,536 cycles, because the interval in progress ends only when its
-  count equals the new value; the far end may then resume before the adapter
-  releases it. The interface specification states the behaviour.
-- A TX_CREDIT write in the few cycles between the flush's copy and the link
-  start is not taken until the next link reset. After a link reset that lowers
-  TX_CREDIT, grants handed out before it stay with the core side, so the
-  partition may hold up to the old credit's frames once.
+- The top's control mutants are caught at 70%, the limit itself (release 1.2:
+  75%). Sign-off's mutation runs use the twelve listed bench runs. Top
+  survivors: 107 (the reset of port 3's TX_CREDIT hold synchronizer inverted)
+  fails the bench run `credit_core_reset`, and 97 (a permit count's top bit)
+  fails `shared_headroom`, `pfc_rebuild` and `credit_pause`, all outside
+  sign-off's twelve. 93 (port 2's TX_CREDIT copy never stopped) takes only a
+  write that lands in the 8 cycles between the link start and the transmit
+  side's load, which software cannot place there: a write lands 14 cycles after
+  the STATUS read before it at the earliest. 22, 95, 96 and 108 are judged
+  equivalent by reading, as in release 1.2 (108 is release 1.2's 107). None of
+  these is proved. Partition survivors: 91 and 8 in its reachable form are
+  caught by the partition's unit testbenches, which sign-off does not run; 7,
+  16, 21, 90, 94 and 107 are judged equivalent by reading.
+- The partition's rtl check leaves 141 of its 33,509 compare points to random
+  cycles in the record runs (138 of 33,365 in release 1.2), and 762 in its
+  release run, which ran while the machine was loaded with two other sign-off
+  runs. The proof leaves them undecided (most in the CRC engines, the
+  encapsulation word stage and the receive CRC checker). The `[[retimed]]`
+  entry names only the two registers that synthesis merges.
 - The partition's clock summary and flat timing differed by 1.2 ps on every
   register in release 1.1 (r16); it was not measured again.
 
@@ -145,13 +147,17 @@ folder:
     signoff run signoff/fc_port.toml --release
     signoff run signoff/fcoe_adapter.toml --release
 
-At release 1.2's commit the sign-off runs of `make signoff` take the partition
+From release 1.2 the sign-off runs of `make signoff` take the partition
 first, since the top's levels check reads the partition's verdict, and they run
 through the project's `build` folder (a path outside it leaves the partition's
-report without its GDS).
+report without its GDS). A run empties its `--out` folder, and `make handoff`
+reads the sign-off folders of both levels, so the release runs come after the
+hand-off or take folders of their own. A top sign-off run needs about 12 GB;
+two beside each other and a third job ran out of memory on a 47 GB machine.
 
 | release | commit | record | what changed |
 |---|---|---|---|
+| 1.3 | 5cc3645 | [r20](runs/r20_release_1_3.rst) | new layout of both levels with four RTL repairs (refresh after a lowered PAUSE_QUANTA, TX_CREDIT taken on every way to a link start, unused transmit grants given back at a link reset, control frames ahead of data at every boundary) and one flow repair (route repair one action a net) |
 | 1.2 | 7a529e1 (top's `--release` run not done) | [r19](runs/r19_release_1_2.rst) | new layout of both levels: ECO 1's change in the RTL (PAUSE_QUANTUM, `ID` 0xFC0E0002) and eight RTL repairs (transmit credit at the partition's input, TX_CREDIT crossing, transmit gap at CDC_DEPTH 4, STATUS after a core reset, pause headroom and SHARED_XOFF 88, PFC before a response, PFC rebuilt behind a stall, one counter a bad frame) |
 | 1.1 | 0838298 | [r16](runs/r16_release.rst) | fabric pin gates at the foot of the gap (overflow 1,842 to 579, top setup +8.65 to +35.89 ps); clock summary per mode and pin transition; hand-off constraints resolved |
 | 1.0 | 08eb3ea | [r14](runs/r14_release.rst) | first release |
@@ -184,8 +190,8 @@ protocol models.
                                      # coverage, every bench run, the unit testbenches of
                                      # both levels, reset check, flow to global placement,
                                      # equivalence, early sign-off, floorplan check
-    make bench                       # the twenty-one bench runs on the RTL
-    make regress-depth               # eight runs at CDC_DEPTH 4, 8 and 12
+    make bench                       # the twenty-five bench runs on the RTL
+    make regress-depth               # twelve runs at CDC_DEPTH 4, 8 and 12
     make model                       # protocol models (outside CI, about 4 minutes)
     make place                       # both levels through placement
     make early                       # early sign-off of both levels
