@@ -407,7 +407,9 @@ staging or reorder buffer on the port side.
 - Between two frames, egress spends 4 cycles releasing the last cell, choosing
   the next queue and fetching its first cell, and then waits up to 3 cycles for
   the frame's start pair. There are therefore 4 to 7 idle cycles between
-  back-to-back frames on the egress stream. A port reader of the decapsulation
+  back-to-back frames on the egress stream while ``fabric_out_ready`` is high
+  from 6 cycles before the first frame's sop beat is first offered. After a
+  stall the gap can be shorter, down to none. A port reader of the decapsulation
   side has the same 4 cycles and then waits up to 8 cycles for a slot of the
   start pair.
 
