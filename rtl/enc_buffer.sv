@@ -396,7 +396,10 @@ module enc_buffer (
   // The reader holds the cell it reads and the next one with its information,
   // fetched through the shared access while the present cell is read, so a
   // frame leaves at one beat a cycle. It reads the fabric-side pair of each
-  // cycle, in order from the frame's start pair.
+  // cycle, in order from the frame's start pair. A chosen frame whose first
+  // beat is not yet read when its priority becomes paused is put back: nothing
+  // of it has been read or released, so it stays at the head of its queue and
+  // the scheduler chooses again in the next cycle.
   typedef enum logic [1:0] {NEXT_NONE, NEXT_WANT, NEXT_HAVE} next_state_t;
 
   logic        current_valid;
@@ -420,11 +423,13 @@ module enc_buffer (
   logic [7:0]  read_row;
   logic        room;
   logic        promote;
+  logic        put_back;
 
+  assign put_back       = egress_active && egress_beat == 7'd0 && paused[egress_queue[2:0]];
   assign egress_request = egress_active && (next_state == NEXT_WANT || release_pending);
   assign final_beat     = current_last ? egress_beat[2:0] == current_last_beat : egress_beat[2:0] == 3'd7;
   assign read_issue     = current_valid && fabric_pair == start_pair + egress_beat[1:0] && room
-                          && !(egr_hold && egress_beat == 7'd0);
+                          && !((egr_hold || paused[egress_queue[2:0]]) && egress_beat == 7'd0);
   assign read_row       = {current_cell, egress_beat[2]};
   assign promote        = next_state == NEXT_HAVE && (!current_valid || (read_issue && final_beat));
 
@@ -437,6 +442,8 @@ module enc_buffer (
       egress_active <= 1'b1;
       last_served   <= choice;
     end else if (egress_request && release_pending && release_advance) begin
+      egress_active <= 1'b0;
+    end else if (put_back) begin
       egress_active <= 1'b0;
     end
   end
@@ -464,6 +471,10 @@ module enc_buffer (
       if (promote) begin
         current_valid <= 1'b1;
         next_state    <= next_info[8] ? NEXT_NONE : NEXT_WANT;
+      end
+      if (put_back) begin
+        current_valid <= 1'b0;
+        next_state    <= NEXT_NONE;
       end
     end
   end
