@@ -711,8 +711,6 @@ module fcoe_adapter_tb;
   longint     adapter_pause_from [8];
   longint     adapter_pause_to [8];
   longint     pause_loaded [8];
-  longint     pause_controls [8];        // control frames on egress before each load
-  longint     egress_controls = 0;       // PFC frames and responses that have left on egress
   real        fabric_quantum_cycles = 2.0;   // the fabric's pause quantum in core cycles
   longint     config_taken [int];           // last beat of each configuration request, by sequence number
 
@@ -738,15 +736,13 @@ module fcoe_adapter_tb;
   endfunction
 
   // The adapter must start no frame of a priority it was told to pause, from PAUSE_ACT
-  // cycles after the PFC frame's last beat, and 8 more for each control frame that leaves on
-  // egress in between, until the pause time runs out
+  // cycles after the PFC frame's last beat until the pause time runs out
   function automatic void pause_accepted(fabric_item item);
     for (int i = 0; i < 8; i++)
       if (item.class_enable[i]) begin
         adapter_pause_from[i] = core_cycle + PAUSE_ACT;
         adapter_pause_to[i] = core_cycle + received_pause_cycles(int'(item.pause_times[i]), pause_quantum);
         pause_loaded[i] = core_cycle;
-        pause_controls[i] = egress_controls;
       end
   endfunction
 
@@ -973,10 +969,10 @@ module fcoe_adapter_tb;
       return;
     end
     priority_value = int'(data[14][7:5]);
-    if (egress_first_cycle >= adapter_pause_from[priority_value] +
-                              8 * (egress_controls - pause_controls[priority_value]) &&
-        egress_first_cycle < adapter_pause_to[priority_value])
-      fail($sformatf("egress: frame %0d of paused priority %0d started", id, priority_value));
+    if (egress_first_cycle >= adapter_pause_from[priority_value] && egress_first_cycle < adapter_pause_to[priority_value])
+      fail($sformatf("egress: frame %0d of paused priority %0d started in cycle %0d, %0d cycles after the PFC frame's last beat in cycle %0d",
+                     id, priority_value, egress_first_cycle, egress_first_cycle - pause_loaded[priority_value],
+                     pause_loaded[priority_value]));
     fcoe_starts[priority_value].push_back(egress_first_cycle);
     encap_delivered++;
     egress_fcoe_frames++;
@@ -1065,8 +1061,8 @@ module fcoe_adapter_tb;
     end
     case (ethertype)
       ETHERTYPE_FCOE:   egress_fcoe(data, cycles);
-      ETHERTYPE_PAUSE:  begin egress_controls++; egress_pfc(data); end
-      ETHERTYPE_CONFIG: begin egress_controls++; egress_config(data); end
+      ETHERTYPE_PAUSE:  egress_pfc(data);
+      ETHERTYPE_CONFIG: egress_config(data);
       default:          fail($sformatf("egress: frame with EtherType %04x", ethertype));
     endcase
   endfunction
