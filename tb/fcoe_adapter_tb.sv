@@ -4317,21 +4317,12 @@ module fcoe_adapter_tb;
     config_wait(second_read, result);
   endtask
 
-  task automatic test_merge_response_pfc();
-    int           first;
-    int           quanta;
-    int           met;
-    int           same_cycle;
+  // Request and response latencies on quiet egress, with XOFF_CELLS at its reset value
+  task automatic response_timing();
     longint       posted;
-    longint       ready;
-    longint       due;
-    longint       nearest;
     config_expect first_read;
     config_expect second_read;
     logic [31:0]  result;
-    bring_up();
-
-    // Request and response latencies on quiet egress
     for (int k = 0; k < 4; k++) begin
       @(negedge core_clk);
       posted = core_cycle;
@@ -4352,6 +4343,18 @@ module fcoe_adapter_tb;
     end
     note($sformatf("quiet egress: request taken %0d cycles after it is posted, response %0d cycles after that, a queued response %0d cycles after the one before",
                    request_cycles, response_latency, response_follow));
+  endtask
+
+  task automatic test_merge_response_pfc();
+    int           first;
+    int           quanta;
+    int           met;
+    int           same_cycle;
+    longint       ready;
+    longint       due;
+    longint       nearest;
+    bring_up();
+    response_timing();
 
     // Priority 5 held paused by queue (3, 5), as in the merge order run
     config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd3);
@@ -4415,6 +4418,144 @@ module fcoe_adapter_tb;
     $display("FIGURE merge_data_before_response %0d", merge_violations);
   endtask
 
+  // PAUSE WITH CONTROL FRAMES AT THE BOUNDARY
+  // Every far end sends short frames of one priority, so that the egress scheduler chooses one of
+  // its frames every few cycles once a pause ends. The fabric pauses that priority again and again,
+  // and the last beat of a read of a top register comes at most 12 cycles before or after each PFC
+  // frame's, so that its response is built about when the pause is seen. In the second phase
+  // priority 7 is held paused by XOFF_CELLS 0, and the adapter's refreshes fall due at times
+  // unrelated to the traffic. The bench's egress check fails a frame of the paused priority that
+  // starts PAUSE_ACT cycles or more after the PFC frame's last beat.
+  localparam int BOUNDARY_TRIALS = 300;     // trials in each phase
+  localparam int BOUNDARY_SPREAD = 12;      // most cycles between the two frames' last beats
+
+  bit     short_feed = 0;
+  int     boundary_priority;
+  longint boundary_start_max = -1;         // latest start of a paused frame after the last beat
+  int     boundary_late_frames = 0;        // paused frames started after the scheduler saw the pause
+  longint boundary_spread_max = 0;         // most cycles seen between the two last beats
+
+  task automatic feed_short();
+    send_item item;
+    while (short_feed) begin
+      for (int p = 0; p < 4; p++)
+        if (send_queue[p].size() < 2) begin
+          item = fc_item(p, boundary_priority, 4 * $urandom_range(0, 47));
+          send_fc(p, item);
+        end
+      core_wait(8);
+    end
+  endtask
+
+  // One PFC frame of 40 to 120 quanta and one read, sent after the last pause has run out
+  task automatic boundary_trial();
+    int           quanta;
+    bit           read_first;
+    int           spread;
+    longint       last_beat;
+    longint       pause_to;
+    config_expect waiting;
+    logic [31:0]  result;
+    while (core_cycle < adapter_pause_to[boundary_priority])
+      @(posedge core_clk);
+    core_wait($urandom_range(0, 40));
+    quanta = $urandom_range(40, 120);
+    read_first = $urandom_range(1);
+    spread = $urandom_range(0, BOUNDARY_SPREAD - 3);
+    if (read_first) begin
+      waiting = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1);
+      ingress_idle();
+      core_wait(spread);
+      send_pause(boundary_priority, quanta, last_beat);
+    end
+    else begin
+      send_pause(boundary_priority, quanta, last_beat);
+      core_wait(spread);
+      waiting = config_post(CFG_OP_READ, CFG_TARGET_TOP, TREG_ID, ADAPTER_ID, CFG_STATUS_OK, 1);
+    end
+    watched.push_back(int'(waiting.sequence_number));
+    watched_behind[int'(waiting.sequence_number)] = -1;
+    config_wait(waiting, result);
+    spread = int'(config_taken[int'(waiting.sequence_number)] - last_beat);
+    if (spread < 0)
+      spread = -spread;
+    if (spread > boundary_spread_max)
+      boundary_spread_max = spread;
+    pause_to = adapter_pause_to[boundary_priority];
+    while (core_cycle < pause_to)
+      @(posedge core_clk);
+    foreach (fcoe_starts[boundary_priority][i])
+      if (fcoe_starts[boundary_priority][i] >= last_beat && fcoe_starts[boundary_priority][i] < pause_to) begin
+        if (fcoe_starts[boundary_priority][i] - last_beat > boundary_start_max)
+          boundary_start_max = fcoe_starts[boundary_priority][i] - last_beat;
+        if (fcoe_starts[boundary_priority][i] - last_beat >= PAUSE_SEEN)
+          boundary_late_frames++;
+      end
+  endtask
+
+  task automatic test_pause_behind_controls();
+    int first;
+    int quanta;
+    bring_up();
+    response_timing();
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'h0);
+    boundary_priority = $urandom_range(0, 6);
+    note($sformatf("all traffic on priority %0d", boundary_priority));
+    short_feed = 1;
+    fork
+      feed_short();
+    join_none
+    core_wait(400);
+    merge_watch = 1;
+
+    // Phase A: no PFC frame of the adapter's own
+    for (int trial = 0; trial < BOUNDARY_TRIALS; trial++)
+      boundary_trial();
+    note($sformatf("PFC_ENABLE 0: latest start of a paused frame %0d cycles after the last beat, %0d frames after the pause was seen",
+                   boundary_start_max, boundary_late_frames));
+
+    // Phase B: priority 7 held paused, refreshed at three PAUSE_QUANTA values
+    merge_watch = 0;
+    config_write(CFG_TARGET_TOP, TREG_PFC_ENABLE, 32'h80);
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'h0);
+    for (int round = 0; round < 3; round++) begin
+      quanta = $urandom_range(150, 400);
+      pause_quanta_writing = quanta;
+      write_quanta(32'(quanta));
+      pause_quanta_writing = -1;
+      first = pfc_log.size();
+      wait_pfc(first, 7, 1, quanta + REFRESH_LATE, "no refresh of priority 7 after a PAUSE_QUANTA write");
+      first = pfc_log.size() - 1;
+      merge_watch = 1;
+      for (int trial = 0; trial < BOUNDARY_TRIALS / 3; trial++)
+        boundary_trial();
+      merge_watch = 0;
+      check_refresh(first, 7, core_cycle);
+      note($sformatf("PAUSE_QUANTA %0d: %0d refreshes of priority 7", quanta, pfc_count(first, 7, 1)));
+    end
+    first = pfc_log.size();
+    config_write(CFG_TARGET_TOP, TREG_XOFF_CELLS, 32'd18);
+    wait_pfc(first, 7, 0, 400, "no XON for priority 7 after XOFF_CELLS returned to 18");
+
+    short_feed = 0;
+    drain(20000);
+    settle_lost();
+    for (int p = 0; p < 4; p++)
+      if (encap_lost[p] != 0)
+        fail($sformatf("%0d frames of port %0d never left on egress", encap_lost[p], p));
+    if (fcoe_starts[boundary_priority].size() < 4 * BOUNDARY_TRIALS)
+      fail($sformatf("only %0d frames of priority %0d on egress", fcoe_starts[boundary_priority].size(),
+                     boundary_priority));
+    if (merge_violations > 10)
+      fail($sformatf("%0d data frames in all came before a ready response", merge_violations));
+    $display("FIGURE boundary_trials %0d", 2 * BOUNDARY_TRIALS);
+    $display("FIGURE boundary_spread_max %0d", boundary_spread_max);
+    $display("FIGURE boundary_data_frames %0d", fcoe_starts[boundary_priority].size());
+    $display("FIGURE boundary_paused_start_max %0d", boundary_start_max);
+    $display("FIGURE boundary_frames_after_seen %0d", boundary_late_frames);
+    $display("FIGURE boundary_data_before_response %0d", merge_violations);
+  endtask
+
   // RUNS
   // Each run has its own process, so that the simulator compiles the runs apart.
   function automatic bit selected(string name);
@@ -4462,6 +4603,7 @@ module fcoe_adapter_tb;
   initial if (selected("credit_rx_reset_lower")) begin test_credit_rx_reset_lower(); finish_run(); end
   initial if (selected("pause_quanta_lower")) begin test_pause_quanta_lower(); finish_run(); end
   initial if (selected("merge_response_pfc")) begin test_merge_response_pfc(); finish_run(); end
+  initial if (selected("pause_behind_controls")) begin test_pause_behind_controls(); finish_run(); end
 
   // WATCHDOG
   initial begin
@@ -4474,6 +4616,8 @@ module fcoe_adapter_tb;
       limit_ns = selected("tx_gap") ? 45000.0 : 30000.0;
     if (selected("pause_quanta_lower") || selected("merge_response_pfc"))
       limit_ns = 150000.0;
+    if (selected("pause_behind_controls"))
+      limit_ns = 200000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in %s", $realtime, test_name);
@@ -4491,7 +4635,7 @@ module fcoe_adapter_tb;
                             "merge_order", "drop_counts", "pfc_rebuild", "credit_pause", "credit_reset", "tx_gap",
                             "status_core_reset", "bad_between_good", "credit_core_reset",
                             "credit_rx_reset_lower", "pause_quanta_lower",
-                            "merge_response_pfc"})) begin
+                            "merge_response_pfc", "pause_behind_controls"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end

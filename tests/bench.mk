@@ -3,7 +3,7 @@ BENCH_BUILD  ?= build/bench
 BENCH_RUNS   := workload mixed_sizes errors pfc credit config reset_core reset_fc_rx reset_fc_tx backpressure \
                 min_frames pause_rates shared_headroom merge_order drop_counts pfc_rebuild credit_pause \
                 credit_reset tx_gap status_core_reset bad_between_good credit_core_reset credit_rx_reset_lower \
-                pause_quanta_lower merge_response_pfc
+                pause_quanta_lower merge_response_pfc pause_behind_controls
 BENCH_PERIOD := 0.88888
 BENCH_RTL    := rtl/fcoe_pkg.sv $(filter-out rtl/fcoe_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_MODELS := tests/units/models/icg_model.sv tests/units/models/fakeram_256x128.sv

@@ -190,7 +190,7 @@ protocol models.
                                      # coverage, every bench run, the unit testbenches of
                                      # both levels, reset check, flow to global placement,
                                      # equivalence, early sign-off, floorplan check
-    make bench                       # the twenty-five bench runs on the RTL
+    make bench                       # the twenty-six bench runs on the RTL
     make regress-depth               # twelve runs at CDC_DEPTH 4, 8 and 12
     make model                       # protocol models (outside CI, about 4 minutes)
     make place                       # both levels through placement
