@@ -32,9 +32,10 @@ What software and the switch see, against release 1.2:
 - A PFC frame or configuration response requested before a data frame's first
   beat is read goes ahead of that frame, also while it is being built. A data
   frame therefore reaches ``fabric_out_*`` within 10 cycles of the egress
-  scheduler's choice and 8 more for each control frame ahead of it, and the
-  last frame of a paused priority starts 24 cycles after the PFC frame's last
-  beat and 8 more for each control frame between.
+  scheduler's choice and 8 more for each control frame ahead of it. In release
+  1.3 a frame of a paused priority held in this way can start later than the
+  specification's 24 cycles after the PFC frame's last beat, by up to 8 cycles
+  for each control frame between. Release 1.4 meets the 24 cycles.
 - No register, port, pin or timing budget of the block changes, and ``ID``
   still reads 0xFC0E0002.
 

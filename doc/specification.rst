@@ -674,14 +674,13 @@ PAUSE_QUANTUM, 11 for the step and 15 for each timer) are scan flops on
 
 The egress scheduler sees a pause 8 core cycles after the PFC frame's last beat
 is on ``fabric_in_*`` (6 cycles to the timer load and 2 to the pause state), and
-chooses no frame of that priority from then on. A frame chosen before that may
-still leave. Its first beat reaches ``fabric_out_*`` within 10 cycles of its
-choice, and 8 more for each control frame that starts on egress ahead of it,
-since a control frame requested before the data frame's first beat is read is
-built and sent first. No frame of a paused priority therefore starts on fabric
-egress later than 24 core cycles after that last beat, and 8 more for each
-control frame that starts on egress in between, counting only cycles with
-``fabric_out_ready`` high.
+chooses no frame of that priority from then on. The reader then reads no first
+beat of that priority, and a chosen frame whose first beat is not yet read goes
+back to the head of its queue until the pause ends. A frame whose first beat is
+already read leaves, and that beat reaches ``fabric_out_*`` 4 cycles after its
+read while ``fabric_out_ready`` is high. No frame of a paused priority therefore
+starts on fabric egress later than 24 core cycles after that last beat, counting
+only cycles with ``fabric_out_ready`` high, whatever control frames meet it.
 
 ``fabric_tx`` merges at frame boundaries in this order: a PFC frame, then a
 configuration response, then data. The boundary is decided when the egress
@@ -690,7 +689,11 @@ response whose first beat has not been taken, and that response is built again
 after the PFC frame. The reader starts no data frame while a PFC frame is
 requested or a response is valid, while either waits for the builder or is
 built, or until its frame has left the merge stage. A data frame whose first
-beat is already read goes ahead of a control frame requested after that. A data frame then leaves one beat a cycle, 69 cycles for a full-size
+beat is already read goes ahead of a control frame requested after that. A data
+frame's first beat therefore reaches ``fabric_out_*`` within 10 cycles of the
+scheduler's choice, and 8 more for each control frame that starts on egress
+ahead of it, unless its priority is paused in between and it goes back to its
+queue. A data frame then leaves one beat a cycle, 69 cycles for a full-size
 frame, whatever control frames surround it.
 
 Configuration
