@@ -41,7 +41,7 @@ bench: $(BENCH_BUILD)/rtl/sim
 BENCH_DEPTHS := 4 8 12
 BENCH_DEPTH_RUNS := workload reset_fc_rx shared_headroom merge_order credit_pause credit_reset tx_gap \
                     status_core_reset credit_core_reset credit_rx_reset_lower \
-                    pause_quanta_lower merge_response_pfc
+                    pause_quanta_lower merge_response_pfc pause_behind_controls
 BENCH_DEPTH_RTL := $(filter-out rtl/fc_port.sv rtl/sync_cell.sv,$(BENCH_RTL)) tests/units/models/sync_cell_model.sv
 
 .PRECIOUS: $(BENCH_BUILD)/depth%/fc_port.sv
