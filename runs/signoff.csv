@@ -21,19 +21,19 @@ fcoe_adapter,bench_pause_egress_delay_max,10
 fcoe_adapter,bench_pause_egress_delay_min,7
 fcoe_adapter,bench_refresh_gap_max,87
 fcoe_adapter,bench_tx_gap_excess_cycles,0
-fcoe_adapter,cell_area_um2,12979.6
+fcoe_adapter,cell_area_um2,12924.4
 fcoe_adapter,core_area_um2,115932
 fcoe_adapter,die_area_um2,116693
 fcoe_adapter,excepted_endpoints,13
 fcoe_adapter,exceptions,7
-fcoe_adapter,hold_slack_ns,0.005179
+fcoe_adapter,hold_slack_ns,0.00509
 fcoe_adapter,max_delays_ns,0.888
 fcoe_adapter,period_ns,0.88888
-fcoe_adapter,power_mw,175.211
-fcoe_adapter,setup_slack_ns,0.02809
-fcoe_adapter,synth_cells,47954
+fcoe_adapter,power_mw,174.359
+fcoe_adapter,setup_slack_ns,0.012544
+fcoe_adapter,synth_cells,47937
 fcoe_adapter,timed_endpoints,73918
-fcoe_adapter,wire_length_um,1.34923e+06
+fcoe_adapter,wire_length_um,1.3054e+06
 fcoe_adapter_eco1,bench_credit_wait_cycles,0
 fcoe_adapter_eco1,bench_frame_beats,69
 fcoe_adapter_eco1,bench_pause_egress_delay_max,10
