@@ -66,6 +66,9 @@ four repairs           fcoe_adapter  global rt   +13.28   0         +5.59    458
 four repairs           fcoe_adapter  fill        +27.54   0         +5.19    458       0      47,974     `r20_release_1_3.rst`
 release 1.3            fc_port       sign-off    +47.41   0         +9.11    n/a       0      38,755     `r20_release_1_3.rst`
 release 1.3            fcoe_adapter  sign-off    +28.09   0         +5.18    458       0      47,974     `r20_release_1_3.rst`
+paused frame put back  fcoe_adapter  global rt   +11.56   0         +3.63    385       n/a    47,957     `r21_release_1_4.rst`
+paused frame put back  fcoe_adapter  fill        +9.36    0         +4.60    385       0      47,957     `r21_release_1_4.rst`
+release 1.4            fcoe_adapter  sign-off    +12.54   0         +5.09    385       0      47,957     `r21_release_1_4.rst`
 =====================  ============  ==========  =======  ========  =======  ========  =====  =========  =========================================
 
 The synthesis WNS is the synthesis tool's own estimate of the layout. The
