@@ -5,14 +5,35 @@ The switch holds six ``fcoe_adapter`` blocks, each a hard macro with four
 hardened ``fc_port`` partitions, 16 SRAMs and every pin on its south edge. Ports
 and protocols are in the interface specification.
 
-Release 1.3 is a new layout of both levels (run r20). Its RTL is release 1.2's
-with four repairs. The outline, the pins, the SRAM row and the power grid are
-release 1.1's. Sign-off figures, the own checks and the crossing counts below
-are release 1.3's (run r20). Sections that give a figure of release 1.2 (run
-r19), release 1.1 (run r16, commit 0838298) or release 1.0 (run r14, commit
-08eb3ea) say so: those tables were not measured again on the new layout, and
-the layout's figures differ from them by the amounts a new placement gives.
-The routed stages are extracted by OpenROAD, with the same rules as sign-off.
+Release 1.4 is a new layout of the top (run r21). Its RTL is release 1.3's
+with one repair in the encapsulation buffer, and the partition's layout is
+release 1.3's, built again from the same sources. The outline, the pins, the
+SRAM row and the power grid are release 1.1's. Sign-off figures and the own
+checks below are release 1.4's (run r21). Sections that give a figure of
+release 1.3 (run r20), release 1.2 (run r19), release 1.1 (run r16, commit
+0838298) or release 1.0 (run r14, commit 08eb3ea) say so: those tables were not
+measured again on the new layout, and the layout's figures differ from them by
+the amounts a new placement gives. The routed stages are extracted by
+OpenROAD, with the same rules as sign-off.
+
+Release 1.4
+-----------
+
+What software and the switch see, against release 1.3:
+
+- No frame of a paused priority starts on fabric egress later than 24 cycles
+  after the received PFC frame's last beat, counting only cycles with
+  ``fabric_out_ready`` high, whatever PFC frames and responses meet it. A
+  chosen frame whose first beat is not yet read when its priority becomes
+  paused goes back to its queue until the pause ends. In the bench the last
+  such frame started 11 cycles after the PFC frame's last beat.
+- The merge order at a frame boundary (PFC frame, response, data) and the
+  refresh bound of 80 cycles are unchanged.
+- After ``fabric_out_ready`` has been low, the first gap between back-to-back
+  egress frames can be shorter than 4 idle cycles, down to none. Releases 1.0
+  to 1.3 behave the same; the specification now says so.
+- No register, port, pin or timing budget of the block changes, and ``ID``
+  still reads 0xFC0E0002.
 
 Release 1.3
 -----------
@@ -100,8 +121,8 @@ every port, design rule checks) must equal the first session's line for line.
 ``make handoff`` fails on a constraint file that sources another file or names
 the sign-off command's folder. Release 1.0's files sourced the sign-off
 command's port-budget helper and could be read only where it is installed.
-For release 1.3 ``make handoff`` ran to its end on the clean build of run r20
-and found all 25 files present. Release 1.2's hand-off was stopped before the
+For release 1.4 ``make handoff`` ran to its end on the clean build of run r21
+and found all 25 files present, as it did for release 1.3 (run r20). Release 1.2's hand-off was stopped before the
 top's two constraint files were written (run r19).
 
 Outline and pins
@@ -238,18 +259,18 @@ chip grid above M7. Drop in the chip grid comes on top of these figures.
 =========  ====  ==========================================  =======
 level      rail  worst static drop (at 0.7 V)                limit
 =========  ====  ==========================================  =======
-top        VDD   0.93% (6.49 mV), at a clock leaf buffer in   1.5%
-                 the SRAM row (109, 222 um)
-top        VSS   1.18% (8.28 mV), at the same buffer          1.5%
-                 (109, 222 um)
+top        VDD   0.96% (6.71 mV), at a clock buffer at the    1.5%
+                 north edge (285, 264 um)
+top        VSS   0.78% (5.47 mV), at a clock leaf buffer at   1.5%
+                 the north edge (341, 264 um)
 fc_port    both  0.24% (1.66 mV)                             1.5%
 =========  ====  ==========================================  =======
 
-A register inside a partition therefore sees at most 1.18 + 0.24 = 1.42% of
-block drop on either rail (1.34% in release 1.2). The drop is solved for the
+A register inside a partition therefore sees at most 0.96 + 0.24 = 1.20% of
+block drop on either rail (1.42% in release 1.3). The drop is solved for the
 power of the workload run (four ports at line rate, functional mode, typical
-corner, 0.7 V), which in run r20 is 175.21 mW for the whole block (177.67 mW in
-release 1.2), with each partition counted at the 9.04 mW of its own run. That
+corner, 0.7 V), which in run r21 is 174.36 mW for the whole block (175.21 mW in
+release 1.3), with each partition counted at the 9.04 mW of its own run. That
 is about 250 mA on each rail. Both the power and the drop are *estimates*,
 because the SRAM power comes from the SRAM's typical model alone (see below).
 The activity was taken without cell delays, so glitch power is left out.
@@ -308,19 +329,19 @@ by its own measure.
 group                           declared  measured  mean          reason
                                 ps        ps        insertion ps
 ==============================  ========  ========  ============  ==============================================
-SRAM clock pins (16)            -80       -83.5     297.3         read data crosses the bank-pair mux to the far
+SRAM clock pins (16)            -80       -69.1     349.9         read data crosses the bank-pair mux to the far
                                                                   port's ``dec_*`` boundary register in one
                                                                   cycle (655 ps against 516 ps on the write
                                                                   side, *estimate*)
-occupancy counts and their      +60       +62.2     443.0         each queue's count is updated and compared
+occupancy counts and their      +60       +65.4     484.4         each queue's count is updated and compared
 clock gates (256 pins)                                            with its thresholds in one cycle
-fabric egress pin registers     -160      -157.3    223.4         the 400 ps output delay, counted from the
+fabric egress pin registers     -160      -145.3    273.8         the 400 ps output delay, counted from the
 and ``fabric_in_ready``                                           ``core_clk`` pin, leaves 458.88 ps for clock
 (265 pins)                                                        to output and the route to the pins
 ==============================  ========  ========  ============  ==============================================
 
-Offsets are measured against the ordinary registers' mean of 380.8 ps (45,646
-pins) and all three lie within 15 ps. The table gives the figures of run r20
+Offsets are measured against the ordinary registers' mean of 419.0 ps (45,646
+pins) and all three lie within 15 ps. The table gives the figures of run r21
 (``make clock-check``). The trim can only delay a group, so the two early
 groups keep the tree builder's offsets. Because the fabric egress outputs are
 launched about 160 ps early,
@@ -422,8 +443,8 @@ fabric egress outputs were designed to the stricter reading from the pin as
 well (specification, section "Skew schedule"). The FC budgets count from the
 port's own FC registers in the same way.
 
-In run r20 the block's worst setup slack is +28.1 ps (SS, sign-off; release
-1.2: +26.8 ps). In run r16 it lay
+In run r21 the block's worst setup slack is +12.5 ps (SS, sign-off; release
+1.3: +28.1 ps). In run r16 it lay
 inside the top, at +35.89 ps, from the state of decapsulation reader 2 to the
 enable of a cell's clock gate in the decapsulation buffer's queues. Release 1.0's worst
 path, from ``fabric_out_ready`` to the fabric egress pin registers (+8.65 ps),
@@ -435,11 +456,10 @@ now stand beside them. On the flat top in the functional mode (run r18,
 ``fabric_out_data[241]`` (FF) in release 1.2, against +83.73 ps and +36.92 ps at
 the same ports in release 1.1, and a minimum output delay of 0 ps (release 1.0's
 report gave +68.4 ps at ``scan_out[3]`` and +33.0 ps at ``fabric_out_data[33]``). The
-block's worst hold in run r20 is +5.2 ps at the fast corner (sign-off; +5.18 ps
-in flat timing), and in release 1.1 it lay between two registers of the
-encapsulation buffer. Hold repair keeps 5 ps of
-margin, so the worst port inputs into the partitions also stand at +5.2 ps
-(``scan_in[13]`` into partition 0).
+block's worst hold in run r21 is +5.1 ps at the fast corner (sign-off; +5.12 ps
+in flat timing), from the block input ``fc1_rx_ctrl[2]`` into partition 1.
+Hold repair keeps 5 ps of margin, so the worst port inputs into the partitions
+stand there.
 
 Inside the block, signals cross the partition boundary register to register.
 The partition's constraints give its ``core_clk`` inputs an input delay of
@@ -600,7 +620,7 @@ and are *estimates*:
 - the SRAM offset of the skew schedule, derived from 218 x 1.1 = 240 ps clock
   to read data,
 - the SRAM power and with it the block's power and both IR drop figures. Run
-  r20 gives 175.21 mW for the block, 135.85 mW of it in the partitions and SRAMs
+  r21 gives 174.36 mW for the block, 135.85 mW of it in the partitions and SRAMs
   together, with each partition at the 9.04 mW of its own run. The run does
   not split the SRAMs' share out (52.0 mW for the 16 in release 1.0, against
   3 mW an SRAM at full access in the specification's count).
@@ -611,18 +631,19 @@ pins, so the chip's GDS merge must supply the SRAM layout.
 Open items
 ----------
 
-In run r20 both levels gave SIGNOFF PASS in one ``make signoff`` from an empty
+In run r21 both levels gave SIGNOFF PASS in one ``make signoff`` from an empty
 build folder and in their release runs (see the run record for the runs and
 their order), and the project's own checks pass (flat timing, clocks and
 offsets, hold-buffer area, SLVT share, scan shift, four-state reset and the
 floorplan checks). The open items are:
 
-- The top's global routing ends with 458 overflows (617 in release 1.2), most
-  of them in the SRAM row at the west pairs' channels, where the two buffers'
-  data cross the top, and at the fabric pins. The detailed router clears them
+- The top's global routing ends with 385 overflows (458 in release 1.3), 323
+  of them in the logic band between the partitions and the SRAM row, where the
+  two buffers' data cross the top, 35 in the pin strip under the partitions and
+  18 in the SRAM row. The detailed router clears them
   (0 violations), and sign-off's routing check finds none.
 - The instance counts are above the plan: 38,755 cells synthesized a partition
-  against 24,000 planned and 47,974 at the top against 16,000.
+  against 24,000 planned and 47,957 at the top against 16,000.
 - The top's control mutants are caught at 70%, the limit itself. Mutant
   survivors judged equivalent by reading are not proved.
 
